@@ -1,0 +1,215 @@
+Replay logger interface
+=======================
+
+This is what you see of ``rpl_top`` at its ports and registers. The
+behaviour behind them is in :doc:`specification`.
+
+Ports
+-----
+
+=================  ====  =====  ==============================================
+Port               Dir   Width  Function
+=================  ====  =====  ==============================================
+``clk_core``       in    1      core clock, 117.5 MHz
+``rst_core_n``     in    1      core domain reset, asynchronous, active low
+``ev0_valid``      in    1      channel 0 event valid
+``ev0_ready``      out   1      channel 0 ready (a register)
+``ev0_type``       in    4      event type
+``ev0_addr``       in    32     event address
+``ev0_value``      in    64     event value
+``ev0_icount``     in    48     retired-instruction count, valid every cycle
+``ev1_*``          as ev0       channel 1
+``irq``            out   1      interrupt, a level (a register)
+``clk_dbg``        in    1      debug clock, 25 MHz
+``rst_dbg_n``      in    1      register port reset, asynchronous, active low
+``reg_req``        in    1      register request
+``reg_we``         in    1      1 for a write
+``reg_addr``       in    8      byte address
+``reg_wdata``      in    32     write data
+``reg_ack``        out   1      acknowledge
+``reg_rdata``      out   32     read data, valid while ``reg_ack`` is high
+``clk_trc``        in    1      trace clock, 100 MHz, 50 +/- 0.5% duty cycle
+``rst_trc_n``      in    1      trace domain reset, asynchronous, active low
+``trc_clk0``       out   1      lane 0 clock, 50 MHz DDR, stops when idle
+``trc_d0``         out   8      lane 0 data
+``trc_clk1``       out   1      lane 1 clock
+``trc_d1``         out   8      lane 1 data
+``test_mode``      in    1      0 in functional mode
+``scan_en``        in    1      scan shift enable
+``scan_in``        in    8      scan chain inputs
+``scan_out``       out   8      scan chain outputs
+=================  ====  =====  ==============================================
+
+Event port
+----------
+
+An event moves at a rising edge of ``clk_core`` where ``evN_valid`` and
+``evN_ready`` are both high. ``evN_valid`` may rise whether or not ready is
+high, and the event fields must stay stable until the transfer. Ready is a
+register and can fall at any edge. With both channels valid on every cycle,
+each channel transfers one event per cycle until the ring is full.
+
+``evN_icount`` must be valid on every cycle, never decrease, and rise by at
+most 4 from one edge to the next. The type codes and the record format are
+in :doc:`specification`.
+
+Register port
+-------------
+
+A four-phase handshake on ``clk_dbg``:
+
+1. The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
+   ``reg_wdata`` stable.
+2. The block performs the access once in the core domain and raises
+   ``reg_ack``. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high.
+   For a write it reads 0.
+3. The master drops ``reg_req``.
+4. The block drops ``reg_ack``. The master may then start the next access.
+
+``reg_addr[7:2]`` selects the register and ``reg_addr[1:0]`` is ignored. A
+read of an address that is not in the map returns 0, and a write there
+changes nothing.
+
+Register map
+------------
+
+=======  ===============  ======  ============  ==================================================
+Offset   Name             Access  Reset         Fields
+=======  ===============  ======  ============  ==================================================
+0x00     ``ID``           RO      0x52504C01    identification and version
+0x04     ``CTRL``         RW      0x00000003    [0] ``EN0``, [1] ``EN1``: channel enables
+0x08     ``STATUS``       RO      --            [0] ``ev0_ready``, [1] ``ev1_ready``,
+                                                [2] drain empty, [3] restart in progress
+0x0C     ``FLUSH_IDLE``   RW      0x00000040    [15:0] idle cycles before a partial word
+                                                is padded; 0 disables the flush
+0x10     ``WATERMARK``    RW      0x00000600    [11:0] ring words at which ``WATERMARK`` is
+                                                raised
+0x14     ``IRQ_RAW``      RO      --            [0] ``WATERMARK``, [1] ``DRAIN_EMPTY``,
+                                                [2] ``ERR``
+0x18     ``IRQ_EN``       RW      0x00000000    [2:0] enables of the ``IRQ_RAW`` bits
+0x1C     ``IRQ_STAT``     RO      --            [2:0] ``IRQ_RAW & IRQ_EN``
+0x20     ``ERR``          W1C     0x00000000    [0] ``STEP``, [1] ``LOST``: sticky errors
+0x24     ``RING_USED``    RO      --            [11:0] used ring words, open word included
+0x28     ``WR_PTR``       RO      --            [10:0] ring word of the open word
+0x2C     ``RD_PTR``       RO      --            [10:0] next ring word that the drain reads
+=======  ===============  ======  ============  ==================================================
+
+Interrupts
+~~~~~~~~~~
+
+The interrupt follows the rule of the reference chapter *UART Module 13,
+Interrupts: Sources, Enables and Clear Semantics*, sections 4 and 7: a
+level source is reported as raw AND enable and ends when it is serviced, and
+only sticky errors are write-one-to-clear.
+
+===============  ================================================  =========================
+Source           Condition                                         Ended by
+===============  ================================================  =========================
+``WATERMARK``    used ring words at or above ``WATERMARK``         draining the ring
+``DRAIN_EMPTY``  no closed word left to send, FIFO and             new records reaching the
+                 serializer empty                                  drain
+``ERR``          any ``ERR`` bit set                               writing 1 to the ``ERR``
+                                                                   bits
+===============  ================================================  =========================
+
+``IRQ_RAW`` shows the conditions whatever the enables are. ``IRQ_STAT`` is
+``IRQ_RAW & IRQ_EN`` with no state of its own, so a write to ``IRQ_RAW`` or
+``IRQ_STAT`` changes nothing, and masking a source hides the interrupt but
+never the condition. ``irq`` is the OR of ``IRQ_STAT``, registered once in
+``clk_core``.
+
+Sticky errors
+~~~~~~~~~~~~~
+
+============  =========================================================
+Bit           Set when
+============  =========================================================
+``STEP``      an accepted event's delta exceeded 511 (the count rose by
+              more than 4 in one cycle)
+``LOST``      a drain restart discarded words (a reset of ``clk_trc``)
+============  =========================================================
+
+Writing 1 to a bit clears it and writing 0 leaves it. When an error is set at
+the same edge at which its bit is written with 1, the bit stays set.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+=============================================  ===========================================
+Case                                           Outcome
+=============================================  ===========================================
+error set and W1C of its bit at one edge       the bit stays set
+``CTRL.ENx`` written 1 to 0 while events       events accepted before the write are logged;
+flow                                           ready is low from the edge after the write
+``CTRL.ENx`` written 0 to 1                    a log start: ready low until the start sync
+                                               has its slot
+``CTRL.ENx`` written during a drain restart    the value is stored; the channel starts when
+                                               the restart ends, if its bit is 1
+``FLUSH_IDLE`` written while a count runs      the running count is compared with the new
+                                               value from the next cycle
+``WATERMARK`` or a pointer read while the      the value of one core cycle is returned;
+ring moves                                     which one is free
+access open when ``rst_dbg_n`` asserts         performed at most once; whether it is
+                                               performed is free
+``reg_req`` while the core domain is in reset  ``reg_ack`` waits until the core domain is
+                                               out of reset, then the access is performed
+``reg_req`` still high when ``rst_core_n``      the access is performed again after the
+asserts, after its ``reg_ack``                  reset, because the core domain has lost it
+=============================================  ===========================================
+
+Trace port
+----------
+
+Each lane carries one byte on each edge of its lane clock. The data of a
+unit is launched on a rising edge of ``clk_trc``, and the lane clocks toggle
+on the falling edges, so every lane clock edge lies in the middle of its data
+bit. At the block's ports every data bit switches within +/-300 ps of its
+lane clock's edge less 5.0 ns, and the two lane clocks lie within 1.0 ns of
+each other.
+
+===============  ==============================  ==============================
+Lane clock edge  Lane 0 (``trc_d0``)             Lane 1 (``trc_d1``)
+===============  ==============================  ==============================
+1st, rising      word bits [7:0]                 word bits [15:8]
+2nd, falling     word bits [23:16]               word bits [31:24]
+3rd, rising      word bits [39:32]               word bits [47:40]
+4th, falling     word bits [55:48]               word bits [63:56]
+===============  ==============================  ==============================
+
+A word starts with a rising edge of both lane clocks. Both lane clocks stop
+low between words when the FIFO is empty. A pause lasts at least four
+``clk_trc`` cycles, so a gap of more than 15 ns between two lane clock edges
+marks a pause (edges are 10 ns apart otherwise).
+
+A reset can cut a word while a lane clock is high. That clock then falls
+only after a pause, so after a pause a word starts only at a rising edge,
+and a falling edge that directly follows a pause ends a cut word and carries
+no data.
+
+The first word after each pause, and the first word after a reset of either
+``clk_core`` or ``clk_trc``, is a control word. Every other word is the next
+ring word.
+
+===========  ===========================================================
+Bits         Control word field
+===========  ===========================================================
+[63:56]      0xC5
+[55:48]      kind: 0x01 resume, 0x02 restart
+[47:32]      zero
+[31:0]       ring words sent since the last restart, modulo 2\ :sup:`32`
+===========  ===========================================================
+
+After a resume word the decoder goes on with its record state. After a
+restart word it drops any partly decoded record and both mirror tables, and
+each channel's next record is a start sync.
+
+Decoding records
+~~~~~~~~~~~~~~~~
+
+A decoder reads the ring words in order and, in each, the units from 0 to 3.
+It keeps one record state across words and pauses. For each header it reads
+the channel, kind and length, takes the payload units that follow, and
+rebuilds each event with its exact count. A pad unit ends the word. For a
+full bus-read record it writes the channel's mirror entry, and for a hit
+token it takes the address and value from the entry (tag and index give
+the address).

@@ -1,0 +1,481 @@
+Replay logger specification
+===========================
+
+The replay logger (``rpl_top``) records every nondeterministic input of the
+two lockstep core pairs of the microcontroller, so that a fault can be
+replayed exactly on the bench. Each pair sends events over its own
+valid/ready port on ``clk_core``. The logger stamps each event with an
+instruction-count delta, replaces a bus-read value that its shadow table
+already holds with a short hit token, encodes the event as a record of 16 to
+112 bits, packs the records of both channels into 64-bit words of a 16 KiB
+ring held in four SRAM banks, and drains the ring through a flop FIFO to a
+16-bit DDR trace port on ``clk_trc``. A register port on ``clk_dbg`` carries
+configuration and status.
+
+The ports, the register map and the trace framing are given in
+:doc:`interface`. This document gives the behaviour behind them, the
+pipeline, and the floorplan and clocking that the implementation follows.
+
+Events and capture
+------------------
+
+An event is accepted at a rising edge of ``clk_core`` where ``evN_valid``
+and ``evN_ready`` are both high. It carries a type, an address and a value.
+``evN_icount`` is the pair's retired-instruction count. It is sampled at
+every edge, not only with an event, and it must meet these rules:
+
+* It never decreases, and it wraps modulo 2\ :sup:`48`.
+* Between two consecutive rising edges of ``clk_core`` it rises by at most
+  ``ICOUNT_STEP_MAX`` = 4.
+
+The value sampled with an accepted event is that event's count.
+
+Event types
+~~~~~~~~~~~
+
+===========  ==========================  =====================================
+Type code    Event                       Logged as
+===========  ==========================  =====================================
+0            bus read                    hit token or full record
+1            interrupt entry             full record
+2            DMA completion              full record
+3 to 15      reserved                    full record, type as given
+===========  ==========================  =====================================
+
+Instruction-count delta
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every record of a channel except a pad carries a delta, the count of the
+record minus the count of the channel's previous record (modulo
+2\ :sup:`48`). A sync record carries the full 48-bit count instead. The count
+of a sync record is the value of ``evN_icount`` at the edge where the sync
+takes its slot.
+
+A channel's count base goes stale when the sampled count minus the count of
+its last record reaches 256. The capture then sends a sync record in the
+next slot that carries no event and for which the ring has room. While the
+base is stale, ``evN_ready`` is low, so a slot is always free for the sync
+one cycle after the base goes stale, unless the ring is full. With the step
+limit and the one-cycle lag of the registered ready, the delta of an
+accepted event therefore never exceeds 256 + 2 x 4 = 264, inside the 9-bit
+field of a full record.
+
+At the full step rate of 4 per cycle, an idle channel sends one 64-bit sync
+every 64 cycles, which costs the ring one bit per cycle and channel.
+
+Beyond the step limit, an accepted event can have a delta above 511. Its
+record then carries 511, the sticky error ``STEP`` is set, and the channel's
+next record is a sync (its ready stays low for one cycle to make the slot).
+The replayed counts between that record and the sync are then wrong.
+
+Log start
+~~~~~~~~~
+
+A log start happens at the release of ``rst_core_n``, when a channel's
+enable bit (``CTRL.EN0`` or ``CTRL.EN1``) is written from 0 to 1, and at a
+restart of the drain (see Resets). For the channel concerned:
+
+1. ``evN_ready`` is held low until every event accepted earlier has passed
+   its shadow-table write.
+2. The channel's valid bits and its forwarding select are cleared together,
+   in one cycle.
+3. The first record is a sync record with its start flag set. It takes a
+   slot in which ready is still low, and ready rises at the next edge when
+   the ring has room.
+
+A replayer clears its mirror of the channel's shadow table when it reads a
+sync record with the start flag.
+
+While a channel is disabled, its ready is low and it sends no records, syncs
+included. Events accepted before the enable bit fell are logged normally.
+
+Record format
+-------------
+
+A record is one to seven 16-bit units. Unit 0 is the header, and payload
+units follow in order, low half first.
+
+===========  ======  ============================================  ========
+Kind         Code    Header bits                                   Units
+===========  ======  ============================================  ========
+pad          00      all zero                                      1
+hit token    01      [15:14] 01, [13] channel, [12:5] index,       1
+                     [4:0] delta
+full         10      [15:14] 10, [13] channel, [12:9] type,        7
+                     [8:0] delta
+sync         11      [15:14] 11, [13] channel, [12] start,         4
+                     [11:0] zero
+===========  ======  ============================================  ========
+
+Payload of a full record: units 1 and 2 hold ``addr[15:0]`` and
+``addr[31:16]``, units 3 to 6 hold ``value[15:0]`` up to ``value[63:48]``.
+Payload of a sync record: units 1 to 3 hold ``icount[15:0]`` up to
+``icount[47:32]``.
+
+A pad unit closes a word. Every unit from a pad to the end of its 64-bit
+word is a pad, and a decoder continues with unit 0 of the next word.
+
+Read dedup
+----------
+
+Each channel has a direct-mapped shadow table of 256 entries. A bus read at
+address ``a`` uses index ``a[10:3]`` and the 24-bit tag
+``{a[31:11], a[2:0]}``. An entry holds a tag, a 64-bit value and a valid bit.
+The tag and the two value halves are held in three 256 x 32 two-port macros
+(the tag in bits [23:0] of its word); the valid bits are flops.
+
+A bus read is a hit when its entry is valid and both its tag and its value
+equal the entry's. A hit whose delta fits the 5-bit field (0 to 31) is
+logged as a hit token. Every other bus read, including a hit with a larger
+delta, is logged as a full record.
+
+The table is written on every bus read with the event's own tag and value,
+and the entry is marked valid, whether the read was a hit or not. The next
+content of an entry therefore never depends on the compare, and a replayer
+keeps an exact mirror: it writes the entry for each full bus-read record,
+and for a hit token it takes the address and value from the entry.
+
+Table timing
+~~~~~~~~~~~~
+
+Port A of each macro reads the entry at edge E1 (the macro latches the
+address from the port register). Port B writes the entry one cycle later, at
+E2. When two bus reads of a channel are accepted at consecutive edges and
+use the same index, the second one reads the entry at the same edge as the
+first one writes it. A read and a write of one address at the same edge give
+undefined read data in this macro, so that read data is never used: the
+second read takes the first one's tag and value from a forwarding register
+instead. The select for this is registered one cycle ahead. Reads further
+apart see the written entry in the macro, so a forwarding distance of one
+covers every case.
+
+The valid bits are read at E1 as well and forwarded in the same way.
+
+Pipeline and latency
+--------------------
+
+=====  =====================  ==================================================
+Edge   Unit                   Registered at this edge
+=====  =====================  ==================================================
+E0     capture                event accepted into the port register
+E1     capture, read dedup    delta, sync decision, lookup address in the macros
+E2     read dedup             macro read data in the register beside the pins
+E3     read dedup             hit, after the 88-bit compare and forwarding mux
+E4     encoder                record and its length in units
+E5     packer                 units merged into the window words
+E6     ring                   complete words written to their banks
+E7     ring                   the open word, written with its unit mask
+=====  =====================  ==================================================
+
+An accepted event is in the log banks at E7 at the latest, seven cycles
+after its acceptance. The safety checker freezes the pairs eight cycles
+after a miscompare, so every event accepted up to the freeze is in the banks
+when the log is read.
+
+Throughput is one event per channel per core cycle. The workload run of the
+testbench measures it as ``accept_rate``.
+
+Packer and ring
+---------------
+
+The ring holds 2,048 words of 64 bits. Word ``w`` lies in bank ``w mod 4``
+at row ``w / 4``, so consecutive words lie in different banks. Units are
+appended in ring order, each word filled from unit 0 (bits [15:0]) to unit 3
+(bits [63:48]). Records arriving at the same edge are appended channel 0
+first.
+
+The packer's window is eight words (32 units), the two words being written
+and up to six more. Each cycle appends at most 14 units, so at most four
+words complete in one cycle, always in four different banks.
+
+Write rules:
+
+* A word that completes at E5 is written whole at E6.
+* The open word, when it holds units that are not yet in its bank, is
+  written at E7 with a mask of those units. The units that complete it later
+  are written again with the whole word.
+* Bank writes have priority over drain reads. Two writes never meet in one
+  bank at one edge, because the open word of one cycle and the words that
+  the next cycle completes lie in different rows of different banks or are
+  the same word.
+
+A word is closed when it is complete. The drain reads only closed words.
+
+Idle flush
+~~~~~~~~~~
+
+When no record has been appended for ``FLUSH_IDLE`` cycles and the open word
+holds at least one unit, the packer fills the rest of the word with pad
+units, which closes it. ``FLUSH_IDLE`` = 0 disables the flush.
+
+Ring full and ready
+~~~~~~~~~~~~~~~~~~~
+
+The free space is 2,048 words less the words from the drain's read pointer
+up to and including the open word. Ready is a register, so a decision at one
+edge still admits the events of the next edge. Each channel's ready is high
+only while the free space covers every record that can be in the pipeline
+(stages E0 to E5, sync records included, at most 14 units per stage) plus two
+more cycles of 112-bit records on both channels (7 words). The ring
+implements this as a fixed reservation, ``RING_RESERVE`` words, derived in
+the ring's source. Ready rises again as the drain frees words.
+
+Watermark
+~~~~~~~~~
+
+The level ``WATERMARK`` of ``IRQ_RAW`` is high while the used space (2,048
+less the free space) is at or above the ``WATERMARK`` register. It ends when
+the drain has brought the used space below the register.
+
+Drain
+-----
+
+The drain reads closed words in ring order into a register row beside each
+bank's pins and moves each word to the drain FIFO in the next cycle. At peak
+writes a given bank is free only about one cycle in six, so the drain reads
+ahead into any bank's read register among the next four closed words and
+passes the words on in ring order.
+
+The drain FIFO holds ``DRAIN_DEPTH`` words in flops (16; 8 or 32 are
+accepted). Its write side is on ``clk_core`` and its read side on
+``clk_trc``. The pointers cross in Gray code through two-flop synchronizers,
+and a FIFO entry is read as held data once the synchronized write pointer
+shows it. The read pointer moves past a word only after the word's last unit
+has left on the trace port, so a word in the serializer still counts as
+held.
+
+Drain empty
+~~~~~~~~~~~
+
+The level ``DRAIN_EMPTY`` of ``IRQ_RAW`` is formed in ``clk_core``. It is
+high when the ring holds no closed word that the drain has not read, no
+bank read register holds a word, no word is on its way to the FIFO, and the
+FIFO's write pointer equals the synchronized read pointer. Because the read
+pointer moves only after a word has left the port, the level never shows
+empty while a word is in the FIFO or in the serializer. An open word that is
+not yet flushed does not count.
+
+Serializer and trace framing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every rising edge of ``clk_trc`` launches one 16-bit unit on the two lanes
+(lane 0 the low byte, lane 1 the high byte), so a word takes four
+``clk_trc`` cycles. Each lane clock is divided by two from the falling edge
+of ``clk_trc``: its edges fall 5.0 ns after each data launch, in the middle
+of each data bit. The framing rules are given in :doc:`interface`.
+
+While words are available, both lane clocks run without a break. When the
+FIFO has no word at a word boundary, both lane clocks stop low, and they stay
+stopped for at least four ``clk_trc`` cycles. The first word after every
+pause, and after every reset, is a control word. Data can therefore never
+imitate idle time or a control word: idle time has no lane clock edges, and
+a control word is recognised by its position, never by its value.
+
+Clocks, resets and modes
+------------------------
+
+================  ============  ===========  =========================================
+Clock             Source        Period       Sinks
+================  ============  ===========  =========================================
+``clk_core``      port          8.51 ns      capture to the FIFO write side, ten macros
+``clk_trc``       port          10 ns        FIFO read side, serializer, trace lanes
+``tclk0/tclk1``   divided       20 ns        forwarded on ``trc_clk0``/``trc_clk1``
+``clk_dbg``       port          40 ns        register port front end
+================  ============  ===========  =========================================
+
+``clk_core``, ``clk_trc`` and ``clk_dbg`` are asynchronous to each other.
+Each domain has its own active-low reset port. A reset is asserted
+asynchronously and released through a two-flop synchronizer in its domain.
+In ``test_mode`` each reset comes straight from its port.
+
+Resets
+~~~~~~
+
+Every clock must run while its reset is asserted.
+
+=================  ==================  ==============================================
+Reset              Minimum length      What it clears
+=================  ==================  ==============================================
+``rst_core_n``     10 ``clk_core``     the whole core domain: capture, shadow valid
+                   cycles              bits, packer, ring pointers, registers; and,
+                                       through the drain handshake, both sides of the
+                                       drain FIFO and the serializer
+``rst_trc_n``      10 ``clk_trc``      the FIFO read side and serializer; and, through
+                   cycles              the handshake, the FIFO write side and the
+                                       ring's unread words (a drain restart)
+``rst_dbg_n``      4 ``clk_dbg``       the register port front end
+                   cycles
+=================  ==================  ==============================================
+
+One domain's reset never clears a flop of another domain asynchronously. It
+reaches the other domain as a level through a two-flop synchronizer and
+acts there as a synchronous clear. The clear of the drain FIFO is a
+handshake: the side whose reset is asserted keeps its pointer until the
+other side is in its clear, so neither side ever samples a pointer that
+jumps by more than one Gray step. The minimum lengths cover this handshake
+(two synchronizer hops, under 60 ns) with margin.
+
+No port accepts a transfer while the logic behind it is in reset:
+``evN_ready`` is low while the core domain is in reset or in a drain
+restart, and ``reg_ack`` stays low until both the front end and the core
+domain are out of reset.
+
+A reset of ``clk_trc`` alone starts a drain restart in the core domain:
+
+1. Both channels' ready go low.
+2. Once the records in the pipeline are in the window, the open word is
+   closed with pads, and the drain's read pointer is moved to the write
+   pointer. Every word that was in the ring, the FIFO or the serializer and
+   had not completely left the port is lost, and the sticky error ``LOST`` is
+   set.
+3. When the reset has ended on both sides, each channel makes a log start:
+   its valid bits are cleared and its first record is a start sync.
+4. The serializer's first word is a control word of kind restart.
+
+A reset of ``clk_core`` alone loses the same words and also returns every
+register to its reset value (so ``LOST`` is clear afterwards). Each channel
+then makes a log start, and the trace port sends a restart control word
+ahead of the new words.
+
+A reset of ``clk_dbg`` alone returns the front end to idle. An access that
+is open when it asserts is performed at most once; whether it is performed
+is not defined.
+
+The events lost by a restart are exactly those whose records were not
+completely sent before the restart control word. The events of each channel
+that a decoder recovers are a gapless run from the channel's previous log
+start, then a gapless run from the first event accepted after the restart.
+
+Modes
+~~~~~
+
+The block has two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0.
+In ``shift``, both are 1 and every clock runs at 25 MHz. Scan uses eight
+chains, of which chains 0 to 5 are on ``clk_core``, chain 6 on ``clk_trc``
+with the falling-edge dividers at its head, and chain 7 on ``clk_dbg``.
+
+Floorplan
+---------
+
+The block is implemented flat. Each channel's shadow loop sits beside its
+own macros, so a partition line would only add boundaries to the two paths
+that decide timing.
+
+The outline is a 2:1 rectangle whose core is sized for 52% utilization at
+the floorplan. The macros take 1.18 mm\ :sup:`2` (six 2P macros of 702.8 x
+137.0 um and four 1P banks of 784.5 x 191.3 um). The standard-cell area is
+taken from the first synthesis (see Sizes). The core width is set by the
+macro row: the west column of shadow macros (703 um), two banks side by side
+(1,569 um), the margin to the west edge (60 um), 20 um halos, and an east
+strip for the drain.
+
+Macros
+~~~~~~
+
+============================  ===================  ===============================
+Macros                        Place                Orientation
+============================  ===================  ===============================
+channel 0: value low, value   west column, upper   value low R0 at the top; value
+high, tag                     half, top down       high MX facing it across the
+                                                   compare channel; tag R0 facing
+                                                   the centre band
+channel 1: tag, value high,   west column, lower   mirror image of channel 0
+value low                     half, top down
+banks 0 and 1                 above the packer     R0, pins facing down into it
+                              band, west to east
+banks 2 and 3                 below the packer     MX, pins facing up into it
+                              band, west to east
+============================  ===================  ===============================
+
+Every macro pin lies on one long edge in Metal2. The data bits are spread
+over the whole width and the address and control pins lie in the middle, so
+each macro's pin edge faces the logic that drives and reads it. Every macro
+has a 20 um halo on its edges without pins. The floorplan script finds the
+macros by querying the netlist for the two macro masters and the channel or
+bank in each instance's name, never by a typed list.
+
+Regions
+~~~~~~~
+
+* The centre band of the west column holds both channels' capture, tag
+  compare and encoder, next to the event pins.
+* The packer band runs along the middle of the die from the west column to
+  the east strip. Both records are registered at its west end and broadcast
+  east. Each window word and each bank read register row sits beside its
+  bank's pin edge.
+* The east strip holds the drain FIFO over its full height, with the
+  serializer and the two trace lanes at its centre, lane 0 above lane 1
+  beside their pins.
+* The register block sits north of the banks under the register port pins.
+
+Pins
+~~~~
+
+============================  =========================================
+Ports                         Edge
+============================  =========================================
+``ev0_*``                     west, upper half
+``ev1_*``                     west, lower half
+``ev0_ready``, ``ev1_ready``,  west, centre
+``irq``
+``clk_core``, ``rst_core_n``  north, centre
+``clk_dbg``, ``rst_dbg_n``,   north, east part
+``reg_*``
+``clk_trc``, ``rst_trc_n``    east, centre
+``trc_clk0``, ``trc_d0``      east, upper lane
+``trc_clk1``, ``trc_d1``      east, lower lane
+scan and test ports           south
+============================  =========================================
+
+Signals route on Metal1 to Metal5. TopMetal2 is left to the chip.
+
+Power grid
+~~~~~~~~~~
+
+The grid has Metal1 rails along the rows, Metal5 stripes that also cross the
+macros' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), and TopMetal1
+stripes that are the block's supply pins. Static IR drop must stay within 3%
+of the supply on each rail, which is the block's share of the limit.
+
+Clock trees and trace lanes
+---------------------------
+
+The ``clk_core`` tree is rooted near the die's centre and reaches about
+5,000 flops and all ten macros. Skew counts every sink, macro clock pins
+included, and must stay within 0.6 ns at the slow corner, with an insertion
+delay within 3.0 ns. The shadow macros may be clocked up to 0.3 ns early,
+which shortens the read path and the input hold, and that offset counts
+inside the skew limit. The ``clk_trc`` tree serves only the east strip, with
+at most 0.5 ns of skew and 2.7 ns of insertion delay.
+
+Each trace lane is one cluster beside its pins, with eight launch flops on
+the rising edge of ``clk_trc`` and the divider flop on the falling edge. The
+nine flops share one leaf of the ``clk_trc`` tree, each output has the same
+buffer, and the wires to the pins are matched. The SDC times each lane's
+data against its lane clock, generated on the output port, with an output
+delay of +4.7 ns maximum and -4.7 ns minimum on both edges. That is the
++/-300 ps window around the lane clock edge less 5.0 ns.
+
+Trace window budget
+~~~~~~~~~~~~~~~~~~~
+
+=============================================  ===========
+Item                                           Budget
+=============================================  ===========
+window at the pins                             +/-300 ps
+lane clock uncertainty (hold figure plus duty  100 ps
+cycle error of 0.5%)
+divider clock inverter (slow, fast)            about 90 ps, 30 ps
+tree rise and fall imbalance, OCV, lane        rest, timed by sign-off
+mismatch
+=============================================  ===========
+
+Scan
+----
+
+Scan uses eight chains, stitched by location after the first global
+placement. Chains 0 to 5 are on ``clk_core``, chain 6 on ``clk_trc`` with
+the falling-edge dividers at its head, and chain 7 on ``clk_dbg``. No chain
+crosses a domain, and none ends on a synchronizer's first stage. Clock gates
+are the kit's ``sg13g2_slgcp_1`` behind a wrapper, with the test enable on
+``scan_en``. ``scan_en`` is buffered as a tree.
