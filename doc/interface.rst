@@ -18,7 +18,7 @@ Port               Dir   Width  Function
 ``ev0_addr``       in    32     event address
 ``ev0_value``      in    64     event value
 ``ev0_icount``     in    48     retired-instruction count, valid every cycle
-``ev1_*``          as ev0       channel 1
+``ev1_*``          --    --     channel 1, as ``ev0_*``
 ``irq``            out   1      interrupt, a level (a register)
 ``clk_dbg``        in    1      debug clock, 25 MHz
 ``rst_dbg_n``      in    1      register port reset, asynchronous, active low

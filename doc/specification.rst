@@ -416,8 +416,7 @@ Ports                         Edge
 ============================  =========================================
 ``ev0_*``                     west, upper half
 ``ev1_*``                     west, lower half
-``ev0_ready``, ``ev1_ready``,  west, centre
-``irq``
+``evN_ready``, ``irq``         west, centre
 ``clk_core``, ``rst_core_n``  north, centre
 ``clk_dbg``, ``rst_dbg_n``,   north, east part
 ``reg_*``
