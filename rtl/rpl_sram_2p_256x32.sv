@@ -1,0 +1,54 @@
+// Shadow table macro wrapper
+
+module rpl_sram_2p_256x32 (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [7:0]  read_address,
+  output logic [31:0] read_data,
+  input  logic        write_enable,
+  input  logic [7:0]  write_address,
+  input  logic [31:0] write_data
+);
+
+  // Port A reads and port B writes. The delay inputs are tied to 1 and the
+  // BIST inputs to 0 as the macro's datasheet asks.
+  RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (read_enable),
+    .A_WEN       (1'b0),
+    .A_REN       (read_enable),
+    .A_ADDR      (read_address),
+    .A_DIN       (32'd0),
+    .A_DLY       (1'b1),
+    .A_DOUT      (read_data),
+    .A_BM        (32'd0),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (32'd0),
+    .A_BIST_BM   (32'd0),
+    .B_CLK       (clk),
+    .B_MEN       (write_enable),
+    .B_WEN       (write_enable),
+    .B_REN       (1'b0),
+    .B_ADDR      (write_address),
+    .B_DIN       (write_data),
+    .B_DLY       (1'b1),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .B_DOUT      (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .B_BM        ({32{1'b1}}),
+    .B_BIST_CLK  (1'b0),
+    .B_BIST_EN   (1'b0),
+    .B_BIST_MEN  (1'b0),
+    .B_BIST_WEN  (1'b0),
+    .B_BIST_REN  (1'b0),
+    .B_BIST_ADDR (8'd0),
+    .B_BIST_DIN  (32'd0),
+    .B_BIST_BM   (32'd0)
+  );
+
+endmodule
