@@ -52,21 +52,22 @@ of a sync record is the value of ``evN_icount`` at the edge where the sync
 takes its slot.
 
 A channel's count base goes stale when the sampled count minus the count of
-its last record reaches 256. The capture then sends a sync record in the
-next slot that carries no event and for which the ring has room. While the
-base is stale, ``evN_ready`` is low, so a slot is always free for the sync
-one cycle after the base goes stale, unless the ring is full. With the step
-limit and the one-cycle lag of the registered ready, the delta of an
-accepted event therefore never exceeds 256 + 2 x 4 = 264, inside the 9-bit
+its last record reaches 256. The capture then holds ``evN_ready`` low and
+sends a sync record in the next slot that carries no event and for which the
+ring has room. The stale test is registered, so it lags the count by one
+cycle, and ready lags it by one more. An event accepted before ready falls
+is itself a record and renews the base. Under the step limit, the delta of an
+accepted event therefore never exceeds 255 + 3 x 4 = 267, inside the 9-bit
 field of a full record.
 
 At the full step rate of 4 per cycle, an idle channel sends one 64-bit sync
-every 64 cycles, which costs the ring one bit per cycle and channel.
+about every 66 cycles, which costs the ring one bit per cycle and channel.
 
 Beyond the step limit, an accepted event can have a delta above 511. Its
-record then carries 511, the sticky error ``STEP`` is set, and the channel's
-next record is a sync (its ready stays low for one cycle to make the slot).
-The replayed counts between that record and the sync are then wrong.
+record then carries 511, the sticky error ``STEP`` is set, and ready falls
+so that a sync follows within three slots (events already admitted by the
+registered ready are logged first). The replayed counts from that record up
+to the sync are wrong.
 
 Log start
 ~~~~~~~~~

@@ -51,9 +51,14 @@ module rpl_capture
   logic [47:0] icount_sampled;
   logic [47:0] count_base;
   logic [47:0] difference;
+  logic [38:0] base_high_next;
+  logic [8:0]  low_difference;
+  logic        low_borrow;
+  logic        beyond_limit;
   logic        record_clock;
   logic        port_record;
   logic        stale;
+  logic        distance_far;
   logic        oversize;
 
   logic        start_pending;
@@ -63,7 +68,7 @@ module rpl_capture
   logic        sync_take;
   logic        ready_next;
 
-  localparam int DELTA_BOUND = STALE_LIMIT - 1 + 2 * ICOUNT_STEP_MAX;
+  localparam int DELTA_BOUND = STALE_LIMIT - 1 + 3 * ICOUNT_STEP_MAX;
 
   assign accept = ev_valid & ev_ready;
 
@@ -103,15 +108,35 @@ module rpl_capture
   // Subtract the count of the last record
   assign port_record = port_valid | port_sync;
   assign difference = icount_sampled - count_base;
-  assign stale = ~port_record & (|difference[47:8]);
-  assign oversize = port_valid & (|difference[47:9]);
+
+  // Compare the upper count bits instead of subtracting them
+  // The difference reaches 512 exactly when the upper bits differ by more
+  // than the borrow out of the low nine bits. The base's upper bits plus one
+  // are stored with the base, so only equality tests remain on this path.
+  assign {low_borrow, low_difference} = {1'b0, icount_sampled[8:0]} - {1'b0, count_base[8:0]};
+  assign beyond_limit = low_borrow ? (icount_sampled[47:9] != base_high_next) : (icount_sampled[47:9] != count_base[47:9]);
+  assign oversize = port_valid & beyond_limit;
+
+  // Judge the distance a cycle late
+  // The 48-bit subtract ends in a flop to keep it off the ready path. The
+  // flop is ignored in the cycle after a record, when it still measures
+  // against the old base, and the lag adds one step to the delta bound.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      distance_far <= 1'b0;
+    end else begin
+      distance_far <= beyond_limit | low_difference[8];
+    end
+  end
+
+  assign stale = ~port_record & ~e1_valid & distance_far;
 
   // Decide the sync for the next slot
   // A sync takes a slot only while ready is low, which keeps events out of
   // it. The start sync also waits until the slot before it holds no bus
   // read, because the table clear must not meet a table write.
   assign allowed = enable & ~log_hold & room;
-  assign want_sync = start_pending | resync_pending | oversize | stale;
+  assign want_sync = start_pending | resync_pending | stale;
   assign sync_take = ~ev_ready & want_sync & allowed & ~(start_pending & port_read);
   assign ready_next = allowed & ~(want_sync & ~sync_take);
 
@@ -154,11 +179,12 @@ module rpl_capture
   // Carry the sync count in the value field
   always_ff @(posedge record_clock) begin
     count_base <= icount_sampled;
+    base_high_next <= icount_sampled[47:9] + 39'd1;
     e1_type <= port_type;
     e1_address <= port_address;
     e1_value[63:48] <= port_value[63:48];
     e1_value[47:0] <= port_sync ? icount_sampled : port_value[47:0];
-    e1_delta <= (|difference[47:9]) ? 9'(DELTA_FULL_MAX) : difference[8:0];
+    e1_delta <= beyond_limit ? 9'(DELTA_FULL_MAX) : low_difference;
   end
 
   assign lookup_enable = port_read;
@@ -179,6 +205,7 @@ module rpl_capture
     port_valid
       && icount_sampled - $past(icount_sampled) <= 48'(ICOUNT_STEP_MAX)
       && $past(icount_sampled) - $past(icount_sampled, 2) <= 48'(ICOUNT_STEP_MAX)
+      && $past(icount_sampled, 2) - $past(icount_sampled, 3) <= 48'(ICOUNT_STEP_MAX)
       |-> difference <= 48'(DELTA_BOUND)
   );
 
@@ -187,6 +214,7 @@ module rpl_capture
     port_valid
       && icount_sampled - $past(icount_sampled) <= 48'(ICOUNT_STEP_MAX)
       && $past(icount_sampled) - $past(icount_sampled, 2) <= 48'(ICOUNT_STEP_MAX)
+      && $past(icount_sampled, 2) - $past(icount_sampled, 3) <= 48'(ICOUNT_STEP_MAX)
       |-> !oversize
   );
 
