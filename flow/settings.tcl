@@ -1,0 +1,96 @@
+# Flow settings
+
+# Design and views
+set design rpl_top
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set shadow_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set macro_masters [list $shadow_master $bank_master]
+set thread_count 4
+
+# Take the platform's views, which sign-off reads, and the kit's where the platform has none
+proc view {platform_file kit_file} {
+    expr {[file exists $platform_file] ? $platform_file : $kit_file}
+}
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lefs [list $platform/lef/sg13g2_stdcell.lef]
+set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach macro $macro_masters {
+    lappend cell_lefs [view $platform/lef/$macro.lef $kit/sg13g2_sram/lef/$macro.lef]
+    lappend slow_libs [view $platform/lib/${macro}_slow_1p08V_125C.lib $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib]
+    lappend fast_libs [view $platform/lib/${macro}_fast_1p32V_m55C.lib $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib]
+}
+
+# Cells kept out of repair: clock gates, the kit's barred cells and scan flops
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdf*}
+
+# Floorplan outline
+set core_utilization 0.52
+set die_aspect 2.0
+set core_margin 10.0
+
+# Shadow macro column
+set column_margin 60.0
+set macro_halo 20.0
+set compare_channel 70.0
+set least_centre_band 60.0
+
+# Shadow macro roles, matched against instance names with escapes removed.
+# The first group of each pattern gives the channel.
+set shadow_roles {
+    value_low  {channel\[?(\d)\]?\..*value_low}
+    value_high {channel\[?(\d)\]?\..*value_high}
+    tag        {channel\[?(\d)\]?\..*tag}
+}
+
+# Log banks, packer band and east strip
+set bank_pattern {bank\[?(\d)\]?}
+set packer_band 250.0
+set bank_gap 20.0
+set least_east_strip 40.0
+
+# Read registers along each macro's pin edge
+set read_register_depth 20.0
+
+# Pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set lane_pin_pitch 2.0
+set lane_spacing 40.0
+
+# Power grid
+set rail_width 0.44
+set top_strap_width 5.0
+set top_strap_pitch 75.6
+set top_strap_offset 20.0
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+set macro_strap_offset 5.0
+
+# Placement and repair
+set place_density 0.50
+set port_buffer sg13g2_buf_4
+set lane_port_buffer sg13g2_buf_8
+set setup_margin 0.05
+set scan_chains {
+    0 clk_core
+    1 clk_core
+    2 clk_core
+    3 clk_core
+    4 clk_core
+    5 clk_core
+    6 clk_trc
+    7 clk_dbg
+}
+set scan_pairs {
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set synchronizer_first_stage {*first_stage*}
+
+# Routing
+set signal_layers Metal2-Metal5

@@ -1,0 +1,88 @@
+include = "signoff/rpl_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/rpl_top.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rpl_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rpl_top.shift.sdc"]
+
+# Scan ports in the functional mode, against the clock of their chain
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0.0, 40.0]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into eight chains after the floorplan, and scan_out is tied low in the RTL"
+
+# Two-flop synchronizers: Gray pointers of the drain FIFO, its clear and
+# request levels, and the register port's request and done levels
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_drain.write_gray", "u_drain.u_serializer.read_gray", "u_drain.core_clear", "u_drain.core_request",
+        "u_drain.u_serializer.trace_clear", "u_registers.u_port.request", "u_registers.done"]
+reason = "each level or Gray-coded pointer bit enters its own two-flop synchronizer in the receiving domain"
+
+# Drain FIFO words, read only behind the synchronized write pointer
+[[crossing]]
+scheme = "qualified"
+from = ["u_drain.u_fifo.g_entry[*].entry"]
+to = ["u_drain.u_lane0.lane_data", "u_drain.u_lane1.lane_data"]
+reason = "a FIFO word is read on clk_trc only after the Gray write pointer that covers it has passed its synchronizer"
+
+# Register port access, held by the debug side while its request is open
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_port.access_data", "u_registers.u_port.access_address", "u_registers.u_port.access_write"]
+reason = "address, write flag and data stay fixed from the request until the synchronized done level returns"
+
+# Register read data, held by the core side while its done level is high
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.done_data"]
+to = ["u_registers.u_port.reg_rdata"]
+reason = "read data is taken on clk_dbg only after the synchronized done level, and the core side holds it until the request drops"
+
+# Reset ports into their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_core.first_stage", "u_reset_core.second_stage"]
+modes = ["func"]
+reason = "clk_core reset, asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_trc_n"]
+to = ["u_reset_trc.first_stage", "u_reset_trc.second_stage"]
+modes = ["func"]
+reason = "clk_trc reset, asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_dbg_n"]
+to = ["u_reset_dbg.first_stage", "u_reset_dbg.second_stage"]
+modes = ["func"]
+reason = "clk_dbg reset, asserted asynchronously and released through its two-flop synchronizer"
