@@ -479,3 +479,46 @@ the falling-edge dividers at its head, and chain 7 on ``clk_dbg``. No chain
 crosses a domain, and none ends on a synchronizer's first stage. Clock gates
 are the kit's ``sg13g2_slgcp_1`` behind a wrapper, with the test enable on
 ``scan_en``. ``scan_en`` is buffered as a tree.
+
+Model checking
+--------------
+
+Two Murphi models check the shadow table's rules before and beside the RTL,
+run by ``make model`` (outside CI, about three minutes). Each model is also
+run with a deliberate fault switched on by a constant, and the script
+requires the checker to find it.
+
+=====================  ============================================  ==============================
+Model                  What it checks                                Faults it is seen to catch
+=====================  ============================================  ==============================
+``shadow_messages``    One channel's shadow table against the        valid bits kept at a log start;
+                       replayer's mirror, with hit tokens, full      no log start after a drain
+                       reads, syncs, enable, a drain restart that    restart
+                       drops a suffix of the records, and a core
+                       reset. Hit tokens need a valid matching
+                       entry, records come in order, and nothing
+                       comes before a start sync.
+``dedup_pipeline``     The table pipeline cycle by cycle (E0 to      forwarding disabled; the wait
+                       E3), with undefined read data when a read     for table writes ending one
+                       meets a write of its address, distance-1      edge early, with and without
+                       forwarding and the log start. Every hit       the forwarding select kept
+                       decision equals the compare against the
+                       true previous content, and undefined data
+                       never reaches a decision.
+=====================  ============================================  ==============================
+
+Both models use one channel, two entries, two tags and two values. They
+leave out the second channel, the deltas (only whether a delta fits is
+chosen), units, words, pads and the flush, the ring reservation, the
+``STEP`` error, and the bank writes at E5 to E7, which the latency check
+covers instead.
+
+The models fixed these rules, which the RTL keeps:
+
+* A log start's valid-bit clear never meets a table write. The start sync
+  waits until neither E0 nor E1 holds a bus read, and the clear takes
+  effect at the edge at which the sync enters E1.
+* The valid bits read at the edge of a write give the old value, because
+  they are flops. Port A reads only for bus reads.
+* A replayer waits for a start sync after power-up and after each restart
+  word. A plain sync leaves its mirror as it is.
