@@ -515,9 +515,10 @@ covers instead.
 
 The models fixed these rules, which the RTL keeps:
 
-* A log start's valid-bit clear never meets a table write. The start sync
-  waits until neither E0 nor E1 holds a bus read, and the clear takes
-  effect at the edge at which the sync enters E1.
+* A log start's valid-bit clear never meets or precedes the table write of
+  an earlier bus read. The clear takes effect at the edge at which the
+  start sync enters E1, and the sync takes its slot only when the slot
+  before it holds no bus read, whose write would fall on that edge.
 * The valid bits read at the edge of a write give the old value, because
   they are flops. Port A reads only for bus reads.
 * A replayer waits for a start sync after power-up and after each restart
