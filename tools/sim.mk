@@ -1,0 +1,122 @@
+# Simulation commands
+
+# Run from the repository root, alone or included by the Makefile:
+#   make -f tools/sim.mk bench | latency | latency-bad | model-test | xcheck
+
+PDK_ROOT ?= /opt/pdk
+SIM_BUILD ?= build/bench
+SIM_THREADS ?= 4
+PERIOD_NS ?= 8.51
+PYTHON ?= python3
+
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+KIT_MODELS := \
+  $(SRAM_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(SRAM_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(CELL_DIR)/sg13g2_udp.v \
+  $(CELL_DIR)/sg13g2_stdcell.v
+
+# File lists come from design.json when it names them
+design_field = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); v = d$(1); print(" ".join(v) if isinstance(v, list) else "")' 2>/dev/null)
+
+RTL_FILES := $(call design_field,["files"])
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := rtl/rpl_pkg.sv $(filter-out rtl/rpl_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+BENCH_FILES := $(call design_field,["bench"]["files"])
+ifeq ($(strip $(BENCH_FILES)),)
+BENCH_FILES := model/rpl_model_pkg.sv tb/rpl_tb.sv
+endif
+
+# Runs as comma-joined plusargs; design.json's list wins when it has one
+BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" +", ",").lstrip("+") for a in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
+ifeq ($(strip $(BENCH_RUNS)),)
+BENCH_RUNS := test=workload test=dedup test=flush_enable test=ring test=registers \
+  test=resets,seed=1 test=resets,seed=2 test=restart test=random,seed=1 test=random,seed=2 \
+  test=random,seed=3
+endif
+
+comma := ,
+plusargs = $(addprefix +,$(subst $(comma), ,$(1)))
+
+VERILATOR ?= verilator
+VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+  --timescale 1ns/1ps -y rtl -j $(SIM_THREADS) --build-jobs $(SIM_THREADS)
+
+POPPY ?= poppy
+POPPY_FLAGS := -DFUNCTIONAL --timescale 1ns/1ps -y rtl +libext+.sv --threads 1 --build-threads $(SIM_THREADS)
+
+.PHONY: bench bench-build bench-poppy latency latency-bad model-test xcheck
+
+# Testbench in Verilator, every run as sign-off runs it
+BENCH_BIN := $(SIM_BUILD)/verilator/Vrpl_tb
+
+bench-build: $(BENCH_BIN)
+
+$(BENCH_BIN): $(RTL_FILES) $(BENCH_FILES)
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module rpl_tb -Mdir $(SIM_BUILD)/verilator \
+	  $(RTL_FILES) $(KIT_MODELS) $(BENCH_FILES) > $(SIM_BUILD)/verilator.log 2>&1 \
+	  || (tail -40 $(SIM_BUILD)/verilator.log; exit 1)
+
+bench: $(BENCH_BIN)
+	@mkdir -p $(SIM_BUILD)/runs
+	@status=0; \
+	for run in $(BENCH_RUNS); do \
+	  args="$$(echo $$run | sed 's/^/+/; s/,/ +/g')"; \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_BIN) $$args +period_ns=$(PERIOD_NS) > $(SIM_BUILD)/runs/$$run.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_BUILD)/runs/$$run.log | tail -1); \
+	  printf '%-24s %-12s %6.1f s\n' "$$run" "$${verdict:-NO VERDICT}" "$$(echo "$$end - $$start" | bc)"; \
+	  grep -q '^BENCH PASS' $(SIM_BUILD)/runs/$$run.log && ! grep -q 'BENCH FAIL' $(SIM_BUILD)/runs/$$run.log || status=1; \
+	done; \
+	exit $$status
+
+# One run in the four-state simulator: make -f tools/sim.mk bench-poppy RUN=test=resets,seed=1
+RUN ?= test=dedup
+bench-poppy:
+	@mkdir -p $(SIM_BUILD)/poppy
+	$(POPPY) sim $(POPPY_FLAGS) --top rpl_tb $(RTL_FILES) $(KIT_MODELS) $(BENCH_FILES) \
+	  $(call plusargs,$(RUN)) +period_ns=$(PERIOD_NS) 2>&1 | tee $(SIM_BUILD)/poppy/$(RUN).log
+	@grep -E '^BENCH (PASS|FAIL)' $(SIM_BUILD)/poppy/$(RUN).log | tail -1 | grep -q 'PASS'
+
+# Latency check against the log banks' write pins
+LATENCY_FILES := model/rpl_model_pkg.sv tb/rpl_latency_tb.sv
+LATENCY_BIN := $(SIM_BUILD)/latency/Vrpl_latency_tb
+
+$(LATENCY_BIN): $(RTL_FILES) $(LATENCY_FILES)
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module rpl_latency_tb -Mdir $(SIM_BUILD)/latency \
+	  $(RTL_FILES) $(KIT_MODELS) $(LATENCY_FILES) > $(SIM_BUILD)/latency.log 2>&1 \
+	  || (tail -40 $(SIM_BUILD)/latency.log; exit 1)
+
+latency: $(LATENCY_BIN)
+	$(LATENCY_BIN) +period_ns=$(PERIOD_NS) | tee $(SIM_BUILD)/latency/run.log
+	@grep -E '^LATENCY (PASS|FAIL)' $(SIM_BUILD)/latency/run.log | tail -1 | grep -q 'PASS'
+
+# A deadline one cycle short must fail, or the check proves nothing
+latency-bad: $(LATENCY_BIN)
+	$(LATENCY_BIN) +period_ns=$(PERIOD_NS) +deadline=6 > $(SIM_BUILD)/latency/bad.log 2>&1 || true
+	@grep -m3 'ERROR' $(SIM_BUILD)/latency/bad.log || true
+	@if grep -E '^LATENCY (PASS|FAIL)' $(SIM_BUILD)/latency/bad.log | tail -1 | grep -q 'FAIL'; then \
+	  echo "latency-bad: the shortened deadline failed as expected"; \
+	else \
+	  echo "latency-bad: the shortened deadline did not fail"; exit 1; \
+	fi
+
+# Reference model self-test
+MODEL_FILES := rtl/rpl_pkg.sv model/rpl_model_pkg.sv model/rpl_model_test.sv
+model-test:
+	@mkdir -p $(SIM_BUILD)/model
+	$(POPPY) sim $(POPPY_FLAGS) --top rpl_model_test $(MODEL_FILES) 2>&1 | tee $(SIM_BUILD)/model/run.log
+	@grep -q '^MODEL PASS' $(SIM_BUILD)/model/run.log
+
+# Four-state check that no control output is unknown after each reset
+xcheck:
+	@mkdir -p $(SIM_BUILD)/xcheck
+	$(POPPY) sim $(POPPY_FLAGS) --top rpl_xcheck_tb $(RTL_FILES) $(KIT_MODELS) tb/rpl_xcheck_tb.sv \
+	  +period_ns=$(PERIOD_NS) 2>&1 | tee $(SIM_BUILD)/xcheck/run.log
+	@grep -E '^XCHECK (PASS|FAIL)' $(SIM_BUILD)/xcheck/run.log | tail -1 | grep -q 'PASS'
