@@ -57,7 +57,33 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "rpl_tb",
+    "files": [
+      "model/rpl_model_pkg.sv",
+      "tb/rpl_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "defines": [
+      "FUNCTIONAL"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 6,
+    "plusargs": [
+      "+test=workload",
+      "+test=dedup",
+      "+test=flush_enable",
+      "+test=ring",
+      "+test=registers",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=restart",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/rpl_model_pkg.sv",
   "macros": [

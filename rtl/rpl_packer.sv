@@ -211,6 +211,12 @@ module rpl_packer
   end
 
   // Check that a restart close meets no record
-  assert property (@(posedge clk) close_word |-> !appended);
+  // The linter counts the reset in disable iff as a synchronous use.
+  /* verilator lint_off SYNCASYNCNET */
+  close_meets_no_record : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    close_word |-> !appended
+  );
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -1,0 +1,1952 @@
+// Replay logger testbench
+
+module rpl_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import rpl_pkg::*;
+  import rpl_model_pkg::*;
+
+  localparam bit [2:0] IRQ_WATERMARK = 3'b001;
+  localparam bit [2:0] IRQ_DRAIN_EMPTY = 3'b010;
+  localparam bit [2:0] IRQ_ERR = 3'b100;
+  localparam bit [1:0] ERR_STEP = 2'b01;
+  localparam bit [1:0] ERR_LOST = 2'b10;
+
+  // Two synchronizer flops, the restart decision and the ready register
+  localparam int TRC_READY_EDGES = 8;
+
+  typedef enum int {
+    TRAFFIC_NONE,
+    TRAFFIC_WORKLOAD,
+    TRAFFIC_MISS,
+    TRAFFIC_RANDOM,
+    TRAFFIC_ONE_INDEX
+  } traffic_t;
+
+  // Run settings
+  string      test_name;
+  int         seed = 0;
+  real        core_period = 0.0;
+  real        trc_period = 0.0;
+  real        dbg_period = 0.0;
+  real        watchdog_us = 0.0;
+  rpl_random  rng;
+
+  // Ports
+  logic         clk_core = '0;
+  logic         clk_trc = '0;
+  logic         clk_dbg = '0;
+  logic         rst_core_n = '0;
+  logic         rst_trc_n = '0;
+  logic         rst_dbg_n = '0;
+  logic         ev_valid [2] = '{default: '0};
+  logic [3:0]   ev_type [2] = '{default: '0};
+  logic [31:0]  ev_addr [2] = '{default: '0};
+  logic [63:0]  ev_value [2] = '{default: '0};
+  logic [47:0]  ev_icount [2] = '{default: '0};
+  wire          ev0_ready;
+  wire          ev1_ready;
+  wire          irq;
+  logic         reg_req = '0;
+  logic         reg_we = '0;
+  logic [7:0]   reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  wire          reg_ack;
+  wire  [31:0]  reg_rdata;
+  wire          trc_clk0;
+  wire  [7:0]   trc_d0;
+  wire          trc_clk1;
+  wire  [7:0]   trc_d1;
+  logic         test_mode = '0;
+  logic         scan_en = '0;
+  logic [7:0]   scan_in = '0;
+  wire  [7:0]   scan_out;
+
+  rpl_top dut (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .ev0_valid  (ev_valid[0]),
+    .ev0_ready  (ev0_ready),
+    .ev0_type   (ev_type[0]),
+    .ev0_addr   (ev_addr[0]),
+    .ev0_value  (ev_value[0]),
+    .ev0_icount (ev_icount[0]),
+    .ev1_valid  (ev_valid[1]),
+    .ev1_ready  (ev1_ready),
+    .ev1_type   (ev_type[1]),
+    .ev1_addr   (ev_addr[1]),
+    .ev1_value  (ev_value[1]),
+    .ev1_icount (ev_icount[1]),
+    .irq        (irq),
+    .clk_dbg    (clk_dbg),
+    .rst_dbg_n  (rst_dbg_n),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .clk_trc    (clk_trc),
+    .rst_trc_n  (rst_trc_n),
+    .trc_clk0   (trc_clk0),
+    .trc_d0     (trc_d0),
+    .trc_clk1   (trc_clk1),
+    .trc_d1     (trc_d1),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  wire [1:0] ready = {ev1_ready, ev0_ready};
+
+  // Checkers shared by every run
+  rpl_scoreboard  board;
+  rpl_decoder     decoder;
+  int             errors = 0;
+  bit             trace_words = 0;
+  realtime        core_reset_from = -1.0;
+  realtime        core_reset_until = -1.0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 30) begin
+      $display("%t ERROR bench: %s", $realtime, message);
+    end else if (errors == 31) begin
+      $display("%t ERROR bench: further errors are counted only", $realtime);
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("%t %s", $realtime, message);
+  endfunction
+
+  // Settings from the command line
+  initial begin
+    $timeformat(-9, 2, " ns", 12);
+    test_name = "workload";
+    seed = 1;
+    core_period = 8.51;
+    trc_period = 10.0;
+    dbg_period = 40.0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    trace_words = $test$plusargs("trace_words");
+    rng = new(64'(seed) * 64'd7919 + 64'(test_name.len()));
+    board = new("scoreboard");
+    decoder = new("decoder", board);
+    board.verbose = $test$plusargs("trace_events");
+  end
+
+  // Clocks start at random phases to each other
+  initial begin
+    clk_core = 1'b0;
+    #0.5;
+    forever begin
+      #(core_period / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    clk_trc = 1'b0;
+    #0.5;
+    #(real'(rng.range(0, 999)) / 100.0);
+    forever begin
+      #(trc_period / 2.0);
+      clk_trc = ~clk_trc;
+    end
+  end
+
+  initial begin
+    clk_dbg = 1'b0;
+    #0.5;
+    #(real'(rng.range(0, 3999)) / 100.0);
+    forever begin
+      #(dbg_period / 2.0);
+      clk_dbg = ~clk_dbg;
+    end
+  end
+
+  // Event drivers
+  rpl_event   plan [2][$];
+  traffic_t   traffic [2] = '{default: TRAFFIC_NONE};
+  int         step_fixed [2] = '{default: 0};
+  bit         step_random [2] = '{default: 0};
+  count_t     icount [2] = '{default: '0};
+  bit         offered [2] = '{default: 0};
+  bit         holding [2] = '{default: 0};
+  rpl_event   current [2];
+  int         gap_left [2] = '{default: 0};
+  bit         start_pending [2] = '{default: 0};
+  bit         disabled [2] = '{default: 0};
+  bit         urgent [2] = '{default: 0};
+  bit         inject_jump [2] = '{default: 0};
+  int         jumps_done [2] = '{default: 0};
+  longint     accepted [2] = '{default: 0};
+  longint     last_accept_cycle [2] = '{default: 0};
+  count_t     last_accept_count [2] = '{default: '0};
+  bit [31:0]  recent_addr [2][$];
+  bit [63:0]  recent_value [2][$];
+  bit [31:0]  index_addr [2][4] = '{default: '{default: '0}};
+  bit [63:0]  index_value [2][2] = '{default: '{default: '0}};
+  longint     cycle = 0;
+  longint     first_accept_cycle = 0;
+
+  // Ready must stay low in these windows
+  // Monitors read these flags, never the reset nets: a reset net sampled
+  // in a clocked process as well as used asynchronously in the design is
+  // mis-scheduled by the two-state simulator.
+  bit         core_in_reset = 0;
+  bit         dbg_in_reset = 0;
+  event       core_released;
+  int         core_release_edges = 0;
+  int         trc_restart_countdown = 0;
+  bit         trc_restart_hold = 0;
+  bit         trc_in_reset = 0;
+  int         taken_in_reset = 0;
+  int         trc_ready_edges = 0;
+  int         trc_ready_worst = 0;
+  longint     stall_start [2] = '{default: 0};
+  longint     longest_stall [2] = '{default: 0};
+
+  initial begin
+    for (int ch = 0; ch < 2; ch++) begin
+      ev_valid[ch] = 1'b0;
+      ev_type[ch] = '0;
+      ev_addr[ch] = '0;
+      ev_value[ch] = '0;
+      ev_icount[ch] = '0;
+      traffic[ch] = TRAFFIC_NONE;
+      step_fixed[ch] = 1;
+      icount[ch] = 48'h0000_0100_0000 * count_t'(ch + 1);
+      ev_icount[ch] = icount[ch];
+      last_accept_cycle[ch] = -10;
+      start_pending[ch] = 1'b1;
+      for (int i = 0; i < 4; i++) begin
+        index_addr[ch][i] = {21'(100 + 17 * i), 8'h5A, 3'(i)};
+      end
+      index_value[ch][0] = 64'h0123_4567_89AB_CDEF;
+      index_value[ch][1] = 64'd0;
+    end
+    first_accept_cycle = -1;
+  end
+
+  function automatic void remember(int ch, bit [31:0] addr, bit [63:0] value);
+    recent_addr[ch].push_back(addr);
+    recent_value[ch].push_back(value);
+    if (recent_addr[ch].size() > 48) begin
+      void'(recent_addr[ch].pop_front());
+      void'(recent_value[ch].pop_front());
+    end
+  endfunction
+
+  function automatic bit [63:0] random_value();
+    int pick;
+    pick = rng.range(0, 99);
+    if (pick < 8) begin
+      return 64'd0;
+    end else if (pick < 12) begin
+      return {CONTROL_TAG, rng.chance(50) ? CONTROL_RESTART : CONTROL_RESUME, 16'd0, 32'(rng.next())};
+    end
+    return rng.next();
+  endfunction
+
+  // Make the next event of a traffic profile
+  function automatic rpl_event next_event(int ch);
+    rpl_event e = new(1'(ch));
+    int pick;
+    pick = rng.range(0, 99);
+    case (traffic[ch])
+      TRAFFIC_WORKLOAD: begin
+        e.gap = 0;
+        if (pick < 60 || (pick < 75 && recent_addr[ch].size() == 0)) begin
+          e.event_type = TYPE_READ;
+          e.addr = 32'(rng.next());
+          e.value = rng.next();
+        end else if (pick < 75) begin
+          int k;
+          k = rng.range(0, recent_addr[ch].size() - 1);
+          e.event_type = TYPE_READ;
+          e.addr = recent_addr[ch][k];
+          e.value = recent_value[ch][k];
+        end else if (pick < 90) begin
+          e.event_type = TYPE_IRQ;
+          e.addr = 32'(rng.range(0, 255)) << 2;
+          e.value = rng.next();
+        end else begin
+          e.event_type = TYPE_DMA;
+          e.addr = 32'(rng.next());
+          e.value = 64'(rng.range(1, 4096));
+        end
+      end
+      TRAFFIC_MISS: begin
+        e.gap = 0;
+        e.addr = 32'(rng.next());
+        e.value = rng.next();
+        e.event_type = pick < 50 ? TYPE_READ : 4'(rng.range(1, 15));
+      end
+      TRAFFIC_ONE_INDEX: begin
+        e.gap = rng.chance(70) ? 0 : rng.range(1, 3);
+        if (pick < 85) begin
+          e.event_type = TYPE_READ;
+          e.addr = index_addr[ch][rng.range(0, pick < 60 ? 1 : 3)];
+          e.value = index_value[ch][rng.chance(80) ? 0 : 1];
+        end else begin
+          e.event_type = TYPE_IRQ;
+          e.addr = 32'(rng.next());
+          e.value = random_value();
+        end
+      end
+      default: begin
+        int burst;
+        burst = rng.range(0, 99);
+        e.gap = burst < 55 ? 0 : burst < 80 ? rng.range(1, 3) : burst < 95 ? rng.range(4, 40) : rng.range(41, 400);
+        if (pick < 35 && recent_addr[ch].size() != 0) begin
+          int k;
+          k = rng.range(0, recent_addr[ch].size() - 1);
+          e.event_type = TYPE_READ;
+          e.addr = recent_addr[ch][k];
+          e.value = rng.chance(85) ? recent_value[ch][k] : random_value();
+        end else if (pick < 45) begin
+          e.event_type = TYPE_READ;
+          e.addr = index_addr[ch][rng.range(0, 3)];
+          e.value = index_value[ch][rng.range(0, 1)];
+        end else if (pick < 70) begin
+          e.event_type = TYPE_READ;
+          e.addr = 32'(rng.next());
+          e.value = random_value();
+        end else if (pick < 85) begin
+          e.event_type = TYPE_IRQ;
+          e.addr = 32'(rng.next());
+          e.value = random_value();
+        end else if (pick < 95) begin
+          e.event_type = TYPE_DMA;
+          e.addr = 32'(rng.next());
+          e.value = random_value();
+        end else begin
+          e.event_type = 4'(rng.range(3, 15));
+          e.addr = 32'(rng.next());
+          e.value = random_value();
+        end
+      end
+    endcase
+    return e;
+  endfunction
+
+  // Queue one event on a channel
+  function automatic void send(int ch, bit [3:0] event_type, bit [31:0] addr, bit [63:0] value, int gap = 0);
+    rpl_event e = new(1'(ch), event_type, addr, value);
+    e.gap = gap;
+    plan[ch].push_back(e);
+  endfunction
+
+  // One core edge of one channel: acceptance, count and next offer
+  task automatic channel_edge(int ch, logic ready_in);
+    if (offered[ch] && ready_in === 1'b1) begin
+      rpl_event e;
+      e = current[ch];
+      e.icount = icount[ch];
+      e.cycle = cycle;
+      e.time_accepted = $realtime;
+      e.after_start = start_pending[ch];
+      e.step_violation = last_accept_cycle[ch] == cycle - 1
+                         && count_t'(icount[ch] - last_accept_count[ch]) > count_t'(DELTA_FULL_MAX);
+
+      // A transfer taken in reset is already reported; keep it out of the log
+      if (core_in_reset) begin
+        taken_in_reset++;
+      end else begin
+        board.sent(e);
+        start_pending[ch] = 1'b0;
+      end
+      accepted[ch]++;
+      last_accept_cycle[ch] = cycle;
+      last_accept_count[ch] = icount[ch];
+      if (e.event_type == TYPE_READ) begin
+        remember(ch, e.addr, e.value);
+      end
+      if (first_accept_cycle < 0) begin
+        first_accept_cycle = cycle;
+      end
+      offered[ch] = 1'b0;
+    end
+
+    // Step the count for the next edge
+    icount[ch] += count_t'(step_random[ch] ? int'(rng.range(0, ICOUNT_STEP_MAX)) : step_fixed[ch]);
+    ev_icount[ch] <= icount[ch];
+
+    // Offer the next event after its gap
+    if (!offered[ch]) begin
+      if (!holding[ch]) begin
+        if (plan[ch].size() != 0) begin
+          current[ch] = plan[ch].pop_front();
+          holding[ch] = 1'b1;
+        end else if (traffic[ch] != TRAFFIC_NONE) begin
+          current[ch] = next_event(ch);
+          holding[ch] = 1'b1;
+        end
+        if (holding[ch]) begin
+          gap_left[ch] = current[ch].gap;
+        end
+      end
+      if (urgent[ch] && !holding[ch]) begin
+        current[ch] = next_event(ch);
+        holding[ch] = 1'b1;
+      end
+      if (urgent[ch]) begin
+        gap_left[ch] = 0;
+      end
+      if (holding[ch]) begin
+        if (gap_left[ch] == 0) begin
+          offered[ch] = 1'b1;
+          holding[ch] = 1'b0;
+        end else begin
+          gap_left[ch]--;
+        end
+      end
+    end
+
+    ev_valid[ch] <= offered[ch];
+    if (offered[ch]) begin
+      ev_type[ch] <= current[ch].event_type;
+      ev_addr[ch] <= current[ch].addr;
+      ev_value[ch] <= current[ch].value;
+    end else begin
+      ev_type[ch] <= 4'(rng.next());
+      ev_addr[ch] <= 32'(rng.next());
+      ev_value[ch] <= rng.next();
+    end
+  endtask
+
+  // Accept rate from the first acceptance until ready first falls
+  bit         rate_armed = 0;
+  bit         rate_done = 0;
+  longint     rate_start = 0;
+  longint     rate_end = 0;
+  longint     rate_taken [2] = '{default: 0};
+
+  always @(posedge clk_core) begin
+    cycle++;
+    for (int ch = 0; ch < 2; ch++) begin
+      board.saw_count(1'(ch), icount[ch], disabled[ch]);
+    end
+    check_ready();
+    if (rate_armed && rate_start >= 0 && ready !== 2'b11) begin
+      rate_armed = 1'b0;
+      rate_done = 1'b1;
+      rate_end = cycle;
+    end
+    for (int ch = 0; ch < 2; ch++) begin
+      if (rate_armed && offered[ch] && ready[ch] === 1'b1) begin
+        if (rate_start < 0) begin
+          rate_start = cycle;
+        end
+        rate_taken[ch]++;
+      end
+      channel_edge(ch, ready[ch]);
+    end
+  end
+
+  // Move a count past the step limit between two accepted events
+  always @(negedge clk_core) begin
+    for (int ch = 0; ch < 2; ch++) begin
+      if (inject_jump[ch] && offered[ch] && ready[ch] === 1'b1 && last_accept_cycle[ch] == cycle) begin
+        icount[ch] += count_t'(1000);
+        ev_icount[ch] <= icount[ch];
+        inject_jump[ch] = 1'b0;
+        jumps_done[ch]++;
+      end
+    end
+  end
+
+  // Ready windows: reset, drain restart and disabled channels
+  function automatic void check_ready();
+    if (core_in_reset) begin
+      core_release_edges = 3;
+    end else if (core_release_edges > 0) begin
+      core_release_edges--;
+    end
+    // A drain restart starts where both readies are low after rst_trc_n
+    if (trc_restart_countdown > 0) begin
+      trc_ready_edges++;
+      if (ready === 2'b00 && trc_ready_edges > 1) begin
+        trc_restart_countdown = 0;
+        trc_restart_hold = 1'b1;
+        board.new_epoch($realtime);
+        start_pending[0] = 1'b1;
+        start_pending[1] = 1'b1;
+        if (trc_ready_edges > trc_ready_worst) begin
+          trc_ready_worst = trc_ready_edges;
+        end
+      end else if (trc_ready_edges == TRC_READY_EDGES + 1) begin
+        fail($sformatf("ready still high %0d clk_core edges after rst_trc_n asserted", TRC_READY_EDGES));
+      end
+    end
+    if (trc_restart_hold && !trc_in_reset) begin
+      trc_restart_hold = 1'b0;
+    end
+
+    for (int ch = 0; ch < 2; ch++) begin
+      // A flop whose reset net is low from the start clears at its first edge
+      if (ready[ch] === 1'b1 && (core_in_reset || core_release_edges > 0) && cycle > 1) begin
+        fail($sformatf("ev%0d_ready high while the core domain is in reset", ch));
+      end
+      if (ready[ch] === 1'b1 && trc_restart_hold) begin
+        fail($sformatf("ev%0d_ready high during a drain restart (rst_trc_n asserted)", ch));
+      end
+      if (ready[ch] === 1'b1 && disabled[ch]) begin
+        fail($sformatf("ev%0d_ready high while the channel is disabled", ch));
+      end
+      if (!core_in_reset && cycle > 40 && $isunknown(ready[ch])) begin
+        fail($sformatf("ev%0d_ready unknown", ch));
+      end
+
+      // Longest stall of an offered event
+      if (offered[ch] && ready[ch] !== 1'b1) begin
+        if (stall_start[ch] < 0) begin
+          stall_start[ch] = cycle;
+        end
+      end else if (stall_start[ch] >= 0) begin
+        if (cycle - stall_start[ch] > longest_stall[ch]) begin
+          longest_stall[ch] = cycle - stall_start[ch];
+        end
+        stall_start[ch] = -1;
+      end
+    end
+  endfunction
+
+  initial begin
+    stall_start[0] = -1;
+    stall_start[1] = -1;
+  end
+
+  // Register port master
+  bit [31:0]  expect_ctrl = '0;
+  bit [31:0]  expect_flush = '0;
+  bit [31:0]  expect_watermark = '0;
+  bit [2:0]   expect_irq_en = '0;
+  longint     irq_en_since = 0;
+  bit         reg_aborted = 0;
+  realtime    reg_request_time = 0.0;
+  realtime    reg_ack_time = 0.0;
+  int         reg_accesses = 0;
+
+  function automatic void reset_expectations();
+    expect_ctrl = 32'h3;
+    expect_flush = 32'h40;
+    expect_watermark = 32'h600;
+    expect_irq_en = 3'b000;
+    irq_en_since = cycle;
+  endfunction
+
+  initial begin
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    reset_expectations();
+  end
+
+  // Four-phase access, driven and sampled on the falling edge of clk_dbg
+  // because the port's inputs arrive half a period after the rising edge.
+  // An assertion of rst_dbg_n abandons it.
+  task automatic reg_access(input bit we, input bit [7:0] addr, input bit [31:0] wdata, output bit [31:0] rdata);
+    int waited;
+    rdata = '0;
+    reg_aborted = 1'b0;
+    @(negedge clk_dbg);
+    reg_req = 1'b1;
+    reg_we = we;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    reg_request_time = $realtime;
+    reg_accesses++;
+    waited = 0;
+    do begin
+      @(negedge clk_dbg);
+      waited++;
+      if (dbg_in_reset) begin
+        reg_req = 1'b0;
+        reg_aborted = 1'b1;
+        return;
+      end
+      if (waited > 3000) begin
+        fail($sformatf("no reg_ack for the access to %02h", addr));
+        reg_req = 1'b0;
+        reg_aborted = 1'b1;
+        return;
+      end
+    end while (reg_ack !== 1'b1);
+    rdata = reg_rdata;
+    reg_ack_time = $realtime;
+    if (we && rdata !== 32'd0) begin
+      fail($sformatf("write to %02h returned reg_rdata %08h, not 0", addr, rdata));
+    end
+    reg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(negedge clk_dbg);
+      waited++;
+      if (dbg_in_reset) begin
+        return;
+      end
+      if (waited > 3000) begin
+        fail($sformatf("reg_ack stuck high after the access to %02h", addr));
+        return;
+      end
+    end while (reg_ack !== 1'b0);
+  endtask
+
+  task automatic reg_read(input bit [7:0] addr, output bit [31:0] data);
+    reg_access(1'b0, addr, 32'd0, data);
+  endtask
+
+  task automatic reg_write(input bit [7:0] addr, input bit [31:0] data);
+    bit [31:0] unused;
+    if (addr == REG_IRQ_EN) begin
+      irq_en_since = cycle + 1000000;
+    end
+    reg_access(1'b1, addr, data, unused);
+    if (reg_aborted) begin
+      return;
+    end
+    case (addr & 8'hFC)
+      REG_CTRL:       expect_ctrl = data & 32'h3;
+      REG_FLUSH_IDLE: expect_flush = data & 32'hFFFF;
+      REG_WATERMARK:  expect_watermark = data & 32'hFFF;
+      REG_IRQ_EN: begin
+        expect_irq_en = data[2:0];
+        irq_en_since = cycle;
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic reg_expect(input bit [7:0] addr, input bit [31:0] expected, input string what);
+    bit [31:0] data;
+    reg_read(addr, data);
+    if (!reg_aborted && data !== expected) begin
+      fail($sformatf("%s: register %02h reads %08h, expected %08h", what, addr, data, expected));
+    end
+  endtask
+
+  // Read back every writable register against the testbench's copy
+  task automatic check_registers(input string what);
+    reg_expect(REG_ID, ID_VALUE, what);
+    reg_expect(REG_CTRL, expect_ctrl, what);
+    reg_expect(REG_FLUSH_IDLE, expect_flush, what);
+    reg_expect(REG_WATERMARK, expect_watermark, what);
+    reg_expect(REG_IRQ_EN, 32'(expect_irq_en), what);
+  endtask
+
+  // Handshake rules and reset behaviour seen on the pins
+  logic     ack_before = '0;
+  logic     req_before = '0;
+  bit [31:0] rdata_held = '0;
+  always @(negedge clk_dbg) begin
+    if (dbg_in_reset && reg_ack === 1'b1 && cycle > 20) begin
+      fail("reg_ack high while rst_dbg_n is asserted");
+    end
+    if (ack_before === 1'b0 && reg_ack === 1'b1) begin
+      if (req_before !== 1'b1) begin
+        fail("reg_ack rose without a request");
+      end
+      // The front end learns of a core reset through two clk_dbg flops
+      if ($realtime - dbg_period / 2.0 >= core_reset_from + 2.0 * dbg_period
+          && $realtime - dbg_period / 2.0 <= core_reset_until) begin
+        fail($sformatf("reg_ack rose at %0.2f ns, inside the core reset from %0.2f to %0.2f ns (release plus two clk_core cycles)",
+                       $realtime - dbg_period / 2.0, core_reset_from, core_reset_until));
+      end
+      rdata_held = reg_rdata;
+    end
+    if (ack_before === 1'b1 && reg_ack === 1'b1 && reg_rdata !== rdata_held) begin
+      fail("reg_rdata changed while reg_ack was high");
+    end
+    if (ack_before === 1'b1 && reg_ack === 1'b0 && req_before === 1'b1 && !dbg_in_reset) begin
+      fail("reg_ack fell before reg_req");
+    end
+    ack_before = reg_ack;
+    req_before = reg_req;
+  end
+
+  // Trace port: lanes, words and the decoder
+  typedef struct {
+    bit [31:0]  bits;
+    bit         after_pause;
+    bit         cut;
+    realtime    start;
+  } lane_word_t;
+
+  lane_word_t lane_words [2][$];
+  realtime    lane_last [2] = '{default: 0.0};
+  bit         lane_started [2] = '{default: 0};
+  int         lane_edges [2] = '{default: 0};
+  bit [31:0]  lane_bits [2] = '{default: '0};
+  bit         lane_after_pause [2] = '{default: 0};
+  bit         lane_bad [2] = '{default: 0};
+  realtime    lane_word_start [2] = '{default: 0.0};
+  logic       lane_clock_before [2] = '{default: '0};
+  longint     lane0_edge_count = 0;
+  realtime    edge_log [$];
+  realtime    irq_high_time = 0.0;
+  int         irq_violations = 0;
+  event       word_started;
+
+  // Gaps are judged against the 10 ns edge spacing and the 15 ns pause rule
+  task automatic lane_edge(int lane, logic clock, logic [7:0] data);
+    realtime now;
+    realtime gap;
+    now = $realtime;
+    if (now < 50.0 || $isunknown(clock) || $isunknown(lane_clock_before[lane]) || clock === lane_clock_before[lane]) begin
+      lane_clock_before[lane] = clock;
+      return;
+    end
+    lane_clock_before[lane] = clock;
+    gap = now - lane_last[lane];
+    if (!lane_started[lane] || gap > 15.0) begin
+      if (lane_edges[lane] != 0) begin
+        lane_words[lane].push_back('{lane_bits[lane], lane_after_pause[lane], 1'b1, lane_word_start[lane]});
+      end
+      lane_edges[lane] = 0;
+      lane_after_pause[lane] = 1'b1;
+      lane_bad[lane] = 1'b0;
+    end else if (gap < 9.5 || gap > 10.5) begin
+      lane_bad[lane] = 1'b1;
+    end
+    lane_started[lane] = 1'b1;
+    lane_last[lane] = now;
+
+    if (lane_edges[lane] == 0) begin
+      lane_word_start[lane] = now;
+      if (clock !== 1'b1) begin
+        lane_bad[lane] = 1'b1;
+      end
+      if (lane == 0) begin
+        -> word_started;
+      end
+    end
+    if ($isunknown(data)) begin
+      lane_bad[lane] = 1'b1;
+    end
+    lane_bits[lane][8*lane_edges[lane] +: 8] = data;
+    lane_edges[lane]++;
+    if (lane_edges[lane] == 4) begin
+      lane_words[lane].push_back('{lane_bits[lane], lane_after_pause[lane], lane_bad[lane], lane_word_start[lane]});
+      lane_edges[lane] = 0;
+      lane_after_pause[lane] = 1'b0;
+      lane_bad[lane] = 1'b0;
+    end
+
+    if (lane == 0) begin
+      lane0_edge_count++;
+      if (gap <= 15.0 && irq_high_time > now - gap) begin
+        irq_violations++;
+        if (irq_violations <= 5) begin
+          fail($sformatf("irq with only DRAIN_EMPTY enabled was high at %0.2f ns while a word was on the port",
+                         irq_high_time));
+        end
+      end
+      edge_log.push_back(now);
+      if (edge_log.size() > 256) begin
+        void'(edge_log.pop_front());
+      end
+    end
+    combine_lanes();
+  endtask
+
+  // Pair the lanes' halves into 64-bit words
+  function automatic void combine_lanes();
+    while (lane_words[0].size() != 0 && lane_words[1].size() != 0) begin
+      lane_word_t low;
+      lane_word_t high;
+      bit [63:0]  w;
+      low = lane_words[0].pop_front();
+      high = lane_words[1].pop_front();
+      if (low.start - high.start > 1.0 || high.start - low.start > 1.0) begin
+        fail($sformatf("lane clocks %0.2f ns apart", low.start - high.start));
+      end
+      if (low.cut != high.cut || low.after_pause != high.after_pause) begin
+        fail("the two lanes disagree on a word's framing");
+      end
+      if (low.cut || high.cut) begin
+        if (trace_words) begin
+          $display("%t word cut short", $realtime);
+        end
+        decoder.cut();
+        continue;
+      end
+      for (int k = 0; k < 4; k++) begin
+        w[16*k +: 8] = low.bits[8*k +: 8];
+        w[16*k + 8 +: 8] = high.bits[8*k +: 8];
+      end
+      if (trace_words) begin
+        $display("%t word %016h%s", $realtime, w, low.after_pause ? " after a pause" : "");
+      end
+      decoder.word(w, low.after_pause);
+    end
+  endfunction
+
+  always @(posedge trc_clk0 or negedge trc_clk0) begin
+    lane_edge(0, trc_clk0, trc_d0);
+  end
+
+  always @(posedge trc_clk1 or negedge trc_clk1) begin
+    lane_edge(1, trc_clk1, trc_d1);
+  end
+
+  // irq while only DRAIN_EMPTY is enabled, and irq with nothing enabled
+  always @(posedge clk_core) begin
+    if (!core_in_reset && cycle - irq_en_since > 6 && cycle > 60) begin
+      if (expect_irq_en == IRQ_DRAIN_EMPTY && irq === 1'b1) begin
+        irq_high_time = $realtime;
+      end
+      if (expect_irq_en == 3'b000 && irq !== 1'b0) begin
+        fail($sformatf("irq is %b with IRQ_EN at 0", irq));
+      end
+    end
+  end
+
+  // True when the port sent without a pause across the whole interval
+  function automatic bit port_busy_throughout(realtime from, realtime upto);
+    realtime previous;
+    bit      found;
+    found = 1'b0;
+    foreach (edge_log[i]) begin
+      if (edge_log[i] <= from) begin
+        previous = edge_log[i];
+        found = 1'b1;
+      end else if (edge_log[i] <= upto + 15.0) begin
+        if (!found || edge_log[i] - previous > 15.0) begin
+          return 1'b0;
+        end
+        previous = edge_log[i];
+      end
+    end
+    return found && previous > upto && (upto - from) >= 0.0;
+  endfunction
+
+  // Resets
+
+  // Assert at a random point inside a clock period
+  task automatic random_phase(real period);
+    #(period * real'(rng.range(5, 95)) / 100.0);
+  endtask
+
+  task automatic reset_core(real cycles);
+    rst_core_n = 1'b0;
+    core_in_reset = 1'b1;
+    core_reset_from = $realtime;
+    core_reset_until = $realtime + 1.0e9;
+    board.new_epoch($realtime);
+    start_pending[0] = 1'b1;
+    start_pending[1] = 1'b1;
+    disabled[0] = 1'b0;
+    disabled[1] = 1'b0;
+    #(cycles * core_period);
+    rst_core_n = 1'b1;
+    core_in_reset = 1'b0;
+    core_reset_until = $realtime + 2.0 * core_period;
+    reset_expectations();
+    -> core_released;
+  endtask
+
+  task automatic reset_trc(real cycles);
+    rst_trc_n = 1'b0;
+    trc_in_reset = 1'b1;
+    trc_restart_countdown = 1;
+    trc_ready_edges = 0;
+    #(cycles * trc_period);
+    rst_trc_n = 1'b1;
+    trc_in_reset = 1'b0;
+  endtask
+
+  task automatic reset_dbg(real cycles);
+    rst_dbg_n = 1'b0;
+    dbg_in_reset = 1'b1;
+    #(cycles * dbg_period);
+    rst_dbg_n = 1'b1;
+    dbg_in_reset = 1'b0;
+  endtask
+
+  // Power-on: every reset at once, longer than each minimum
+  task automatic power_on();
+    rst_core_n = 1'b1;
+    rst_trc_n = 1'b1;
+    rst_dbg_n = 1'b1;
+    #1;
+    rst_core_n = 1'b0;
+    rst_trc_n = 1'b0;
+    rst_dbg_n = 1'b0;
+    core_in_reset = 1'b1;
+    dbg_in_reset = 1'b1;
+    #(real'(rng.range(200, 400)));
+    rst_trc_n = 1'b1;
+    #(real'(rng.range(1, 30)));
+    rst_core_n = 1'b1;
+    core_in_reset = 1'b0;
+    #(real'(rng.range(1, 30)));
+    rst_dbg_n = 1'b1;
+    dbg_in_reset = 1'b0;
+    reset_expectations();
+  endtask
+
+  // Helpers for the runs
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic set_steps(int step0, int step1);
+    step_fixed[0] = step0;
+    step_fixed[1] = step1;
+    step_random[0] = 1'b0;
+    step_random[1] = 1'b0;
+  endtask
+
+  task automatic random_steps();
+    step_random[0] = 1'b1;
+    step_random[1] = 1'b1;
+  endtask
+
+  function automatic bit channel_idle(int ch);
+    return plan[ch].size() == 0 && !offered[ch] && !holding[ch];
+  endfunction
+
+  // Stop offering events and wait until every offered one is taken
+  task automatic stop_traffic(int limit_cycles = 200000);
+    int waited;
+    traffic[0] = TRAFFIC_NONE;
+    traffic[1] = TRAFFIC_NONE;
+    waited = 0;
+    while (!(channel_idle(0) && channel_idle(1))) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit_cycles) begin
+        fail("offered events were never accepted");
+        plan[0].delete();
+        plan[1].delete();
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_plans(int limit_cycles = 200000);
+    int waited;
+    waited = 0;
+    while (!(channel_idle(0) && channel_idle(1))) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit_cycles) begin
+        fail($sformatf("queued events not accepted after %0d cycles", limit_cycles));
+        break;
+      end
+    end
+  endtask
+
+  // Wait until every accepted event has come out of the trace port
+  task automatic wait_decoded(int limit_us = 400);
+    realtime limit;
+    limit = $realtime + real'(limit_us) * 1000.0;
+    while (board.pending(0) != 0 || board.pending(1) != 0 || decoder.partial.size() != 0) begin
+      #100;
+      if ($realtime > limit) begin
+        fail($sformatf("events still not decoded after %0d us (ch0 %0d, ch1 %0d)",
+                       limit_us, board.pending(0), board.pending(1)));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_restart_word(int restarts_seen, int limit_us = 60);
+    realtime limit;
+    limit = $realtime + real'(limit_us) * 1000.0;
+    while (decoder.restart_words <= restarts_seen) begin
+      #50;
+      if ($realtime > limit) begin
+        fail("no restart control word after a reset");
+        return;
+      end
+    end
+  endtask
+
+  // Leave the port idle: counts frozen, flush on, every event decoded
+  task automatic settle(int limit_us = 400);
+    stop_traffic();
+    if (expect_flush == 0) begin
+      reg_write(REG_FLUSH_IDLE, 32'd32);
+    end
+    set_steps(0, 0);
+    wait_decoded(limit_us);
+    #2000;
+  endtask
+
+  // Runs
+
+  // Both channels valid every cycle until the ring is full, then drained
+  task automatic run_workload();
+    longint    start_cycle;
+    longint    fall_cycle;
+    longint    taken [2];
+    longint    edges_before;
+    realtime   fill_start;
+    realtime   fill_end;
+    real       rate;
+    real       occupancy;
+    bit [31:0] data;
+
+    reg_write(REG_IRQ_EN, 32'(IRQ_DRAIN_EMPTY));
+    wait_core(50);
+    note("workload: both channels valid every cycle until the ring is full");
+    random_steps();
+    rate_start = -1;
+    rate_taken[0] = 0;
+    rate_taken[1] = 0;
+    rate_armed = 1'b1;
+    traffic[0] = TRAFFIC_WORKLOAD;
+    traffic[1] = TRAFFIC_WORKLOAD;
+    while (rate_start < 0) begin
+      @(posedge clk_core);
+    end
+    fill_start = $realtime;
+    edges_before = lane0_edge_count;
+
+    // Count until ready first falls with both channels offering
+    while (!rate_done) begin
+      @(posedge clk_core);
+      if (cycle - rate_start > 20000) begin
+        fail("ready never fell with both channels valid every cycle");
+        rate_armed = 1'b0;
+        rate_done = 1'b1;
+        rate_end = cycle;
+      end
+    end
+    fill_end = $realtime;
+    start_cycle = rate_start;
+    fall_cycle = rate_end;
+    taken[0] = rate_taken[0];
+    taken[1] = rate_taken[1];
+    rate = real'(taken[0] < taken[1] ? taken[0] : taken[1]) / real'(fall_cycle - start_cycle);
+    occupancy = real'(lane0_edge_count - edges_before) * trc_period / (fill_end - fill_start);
+    note($sformatf("workload: ready fell after %0d cycles, ch0 %0d and ch1 %0d events accepted",
+                   fall_cycle - start_cycle, taken[0], taken[1]));
+    reg_read(REG_RING_USED, data);
+    note($sformatf("workload: RING_USED %0d after ready fell", data));
+    if (data < 32'd1900) begin
+      fail($sformatf("ready fell with the ring not full (RING_USED %0d)", data));
+    end
+    $display("FIGURE accept_rate %0.4f", rate);
+    $display("FIGURE fill_start_ns %0.1f", fill_start);
+    $display("FIGURE fill_end_ns %0.1f", fill_end);
+    $display("trace port occupancy during the fill: %0.3f", occupancy);
+    if (rate < 1.0) begin
+      fail($sformatf("accept_rate %0.4f below 1.0", rate));
+    end
+
+    // Drain the ring completely
+    stop_traffic();
+    set_steps(0, 0);
+    note("workload: draining the ring");
+    wait_decoded(200);
+    #3000;
+    if (irq !== 1'b1) begin
+      fail("irq with DRAIN_EMPTY enabled is low after the ring drained");
+    end
+    reg_read(REG_STATUS, data);
+    if (data[2] !== 1'b1) begin
+      fail($sformatf("STATUS %08h does not show drain empty after the ring drained", data));
+    end
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // Shadow table: hits, misses, forwarding distances and long deltas
+  task automatic run_dedup();
+    bit [31:0] base_addr;
+    bit [31:0] other_addr;
+    bit [63:0] value_a;
+    bit [63:0] value_b;
+
+    note("dedup: misses, then hits on every entry");
+    set_steps(1, 1);
+    for (int i = 0; i < 16; i++) begin
+      send(0, TYPE_READ, 32'h1000_0000 + 32'(i * 8), 64'h1111_0000 + 64'(i));
+      send(1, TYPE_READ, 32'h1000_0000 + 32'(i * 8), 64'h1111_0000 + 64'(i));
+    end
+    for (int i = 0; i < 16; i++) begin
+      send(0, TYPE_READ, 32'h1000_0000 + 32'(i * 8), 64'h1111_0000 + 64'(i));
+      send(1, TYPE_READ, 32'h1000_0000 + 32'(i * 8), 64'h2222_0000 + 64'(i));
+    end
+    wait_plans();
+
+    // Back to back on one index, with 0 to 3 idle cycles between reads
+    note("dedup: reads to one index at forwarding distances 1 to 4");
+    base_addr = 32'h2000_0A50;
+    other_addr = 32'h7FF0_0A57;
+    value_a = 64'hDEAD_BEEF_0000_0001;
+    value_b = 64'h0;
+    for (int gap = 0; gap < 4; gap++) begin
+      for (int ch = 0; ch < 2; ch++) begin
+        send(ch, TYPE_READ, base_addr, value_a, gap);
+        send(ch, TYPE_READ, base_addr, value_a, gap);
+        send(ch, TYPE_READ, base_addr, value_a, gap);
+        send(ch, TYPE_READ, other_addr, value_a, gap);
+        send(ch, TYPE_READ, base_addr, value_a, gap);
+        send(ch, TYPE_READ, other_addr, value_a, gap);
+        send(ch, TYPE_READ, other_addr, value_a, gap);
+        send(ch, TYPE_READ, base_addr, value_b, gap);
+        send(ch, TYPE_READ, base_addr, value_b, gap);
+        send(ch, TYPE_READ, base_addr, value_a, gap);
+        send(ch, TYPE_IRQ, base_addr, value_a, gap);
+        send(ch, TYPE_READ, base_addr, value_a, gap);
+        send(ch, TYPE_DMA, other_addr, value_b, gap);
+        send(ch, TYPE_READ, other_addr, value_a, gap);
+      end
+      wait_plans();
+    end
+
+    // Hits whose delta is 31 or less, and repeats that exceed it
+    note("dedup: repeated reads with deltas around 31");
+    for (int step = 1; step <= 4; step++) begin
+      set_steps(step, step);
+      for (int ch = 0; ch < 2; ch++) begin
+        int limit;
+        limit = 32 / step;
+        send(ch, TYPE_READ, 32'h3000_0100 + 32'(step * 8), 64'(step));
+        send(ch, TYPE_READ, 32'h3000_0100 + 32'(step * 8), 64'(step), limit - 2);
+        send(ch, TYPE_READ, 32'h3000_0100 + 32'(step * 8), 64'(step), limit - 1);
+        send(ch, TYPE_READ, 32'h3000_0100 + 32'(step * 8), 64'(step), limit);
+        send(ch, TYPE_READ, 32'h3000_0100 + 32'(step * 8), 64'(step), 0);
+        send(ch, TYPE_READ, 32'h3000_0100 + 32'(step * 8), 64'(step), limit + 5);
+      end
+      wait_plans();
+    end
+
+    // Zero and control-word values in records that start inside a word
+    note("dedup: zero and control-word patterns in records starting at units 1 to 3");
+    reg_write(REG_FLUSH_IDLE, 32'd8);
+    set_steps(0, 0);
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      for (int lead = 1; lead <= 3; lead++) begin
+        bit [31:0] addr;
+        bit [63:0] value;
+        wait_core(80);
+        for (int k = 0; k < lead; k++) begin
+          send(0, TYPE_IRQ, 32'h0000_0040 + 32'(k), 64'h0000_0000_0000_0100 + 64'(k));
+        end
+        case (pattern)
+          0: begin
+            addr = 32'd0;
+            value = 64'd0;
+          end
+          1: begin
+            addr = lead == 2 ? 32'h0003_0000 : 32'h0000_0003;
+            value = lead == 3 ? {CONTROL_TAG, CONTROL_RESTART, 48'd3}
+                  : lead == 2 ? {16'd0, CONTROL_TAG, CONTROL_RESTART, 32'd0}
+                  : {32'd0, CONTROL_TAG, CONTROL_RESTART, 16'd0};
+          end
+          default: begin
+            addr = lead == 2 ? 32'hC501_0000 : 32'h0000_0000;
+            value = {CONTROL_TAG, CONTROL_RESUME, 16'd0, 32'd0};
+          end
+        endcase
+        send(0, TYPE_READ, addr, value);
+        send(0, TYPE_READ, addr, value);
+        send(0, TYPE_READ, addr ^ 32'h0001_0000, value);
+        wait_plans();
+      end
+    end
+    settle();
+    if (board.mid_word_zero < 3 || board.mid_word_control < 3) begin
+      fail($sformatf("mid-word patterns not reached (%0d zero, %0d control)",
+                     board.mid_word_zero, board.mid_word_control));
+    end
+    if (board.long_repeats < 4) begin
+      fail($sformatf("only %0d repeated reads with a delta above 31", board.long_repeats));
+    end
+    note($sformatf("dedup: %0d zero and %0d control-pattern records inside words, %0d long-delta repeats",
+                   board.mid_word_zero, board.mid_word_control, board.long_repeats));
+  endtask
+
+  // Idle flush timing, FLUSH_IDLE of 0, and log starts by enable
+  task automatic run_flush_enable();
+    int         settings [4] = '{1, 5, 64, 200};
+    bit [31:0]  data;
+
+    set_steps(0, 0);
+    for (int i = 0; i < 4; i++) begin
+      int     pads_before;
+      longint sent_cycle;
+      real    elapsed;
+      reg_write(REG_FLUSH_IDLE, 32'(settings[i]));
+      wait_core(400);
+      pads_before = decoder.pads;
+      send(0, TYPE_IRQ, 32'h0000_0100, 64'(i));
+      wait_plans();
+      sent_cycle = last_accept_cycle[0];
+      while (decoder.pads == pads_before && cycle - sent_cycle < settings[i] + 400) begin
+        @(posedge clk_core);
+      end
+      elapsed = real'(cycle - sent_cycle);
+      note($sformatf("flush: FLUSH_IDLE %0d, padded word decoded %0.0f cycles after the event",
+                     settings[i], elapsed));
+      if (decoder.pads == pads_before) begin
+        fail($sformatf("no padded word within %0d cycles with FLUSH_IDLE %0d", settings[i] + 400, settings[i]));
+      end else if (elapsed < real'(settings[i]) || elapsed > real'(settings[i] + 80)) begin
+        fail($sformatf("padded word %0.0f cycles after the event with FLUSH_IDLE %0d", elapsed, settings[i]));
+      end
+      if (board.pending(0) != 0) begin
+        fail("the flushed record was not decoded");
+      end
+    end
+
+    // FLUSH_IDLE 0 keeps the open word
+    note("flush: FLUSH_IDLE 0 holds a partial word");
+    reg_write(REG_FLUSH_IDLE, 32'd0);
+    wait_core(100);
+    send(0, TYPE_IRQ, 32'h0000_0200, 64'h55);
+    wait_plans();
+    wait_core(3000);
+    if (board.pending(0) == 0) begin
+      fail("a partial word left the ring with FLUSH_IDLE 0");
+    end
+    reg_write(REG_FLUSH_IDLE, 32'd20);
+    wait_core(100);
+    if (board.pending(0) != 0) begin
+      fail("the partial word was not flushed within 100 cycles of FLUSH_IDLE going from 0 to 20");
+    end
+
+    // A new value applies to the count already running
+    reg_write(REG_FLUSH_IDLE, 32'd5000);
+    wait_core(100);
+    send(1, TYPE_DMA, 32'h0000_0300, 64'h66);
+    wait_plans();
+    wait_core(300);
+    if (board.pending(1) == 0) begin
+      fail("flushed after 300 cycles with FLUSH_IDLE 5000");
+    end
+    reg_write(REG_FLUSH_IDLE, 32'd100);
+    wait_core(60);
+    if (board.pending(1) != 0) begin
+      fail("a running idle count past the new FLUSH_IDLE did not flush");
+    end
+    reg_write(REG_FLUSH_IDLE, 32'd64);
+
+    // Enables in mid-traffic, with reads to one index
+    note("enable: channel enables toggled in mid-traffic, reads to one index");
+    random_steps();
+    traffic[0] = TRAFFIC_ONE_INDEX;
+    traffic[1] = TRAFFIC_ONE_INDEX;
+    wait_core(300);
+    for (int round = 0; round < 6; round++) begin
+      int        ch;
+      bit [31:0] off_value;
+      ch = round % 3;
+      off_value = ch == 2 ? 32'd0 : ch == 0 ? 32'd2 : 32'd1;
+      reg_write(REG_CTRL, off_value);
+      for (int c = 0; c < 2; c++) begin
+        if (!off_value[c]) begin
+          disabled[c] = 1'b1;
+        end
+      end
+      wait_core(round < 3 ? 100 : 400);
+      reg_read(REG_STATUS, data);
+      if ((data[1:0] & ~off_value[1:0]) != 2'b00) begin
+        fail($sformatf("STATUS %08h shows ready on a disabled channel", data));
+      end
+      for (int c = 0; c < 2; c++) begin
+        if (disabled[c]) begin
+          start_pending[c] = 1'b1;
+          disabled[c] = 1'b0;
+        end
+      end
+      reg_write(REG_CTRL, 32'd3);
+      wait_core(rng.range(20, 200));
+    end
+
+    // Toggle at once, and write 1 over 1
+    reg_write(REG_CTRL, 32'd2);
+    start_pending[0] = 1'b1;
+    reg_write(REG_CTRL, 32'd3);
+    wait_core(200);
+    reg_write(REG_CTRL, 32'd3);
+    wait_core(200);
+
+    // A long disable while the count runs fast
+    reg_write(REG_CTRL, 32'd1);
+    disabled[1] = 1'b1;
+    set_steps(4, 4);
+    wait_core(600);
+    disabled[1] = 1'b0;
+    start_pending[1] = 1'b1;
+    reg_write(REG_CTRL, 32'd3);
+    wait_core(300);
+    settle();
+  endtask
+
+  // Ring full and wrap with 112-bit records only
+  task automatic run_ring();
+    longint    fall_cycle;
+    int        syncs_before;
+    bit [31:0] data;
+
+    for (int fill = 0; fill < 2; fill++) begin
+      note($sformatf("ring: fill %0d with 112-bit records on both channels", fill));
+      set_steps(1, 4);
+      syncs_before = board.syncs[1];
+      longest_stall[0] = 0;
+      longest_stall[1] = 0;
+      traffic[0] = TRAFFIC_MISS;
+      traffic[1] = TRAFFIC_MISS;
+      fall_cycle = -1;
+      while (fall_cycle < 0) begin
+        @(posedge clk_core);
+        if (ready === 2'b00 && first_accept_cycle >= 0) begin
+          fall_cycle = cycle;
+        end
+      end
+      reg_read(REG_RING_USED, data);
+      note($sformatf("ring: full at cycle %0d, RING_USED %0d", fall_cycle, data));
+
+      // Keep both channels offering while the drain frees words
+      wait_core(fill == 0 ? 4000 : 1500);
+      note($sformatf("ring: longest stall ch0 %0d cycles, ch1 %0d cycles", longest_stall[0], longest_stall[1]));
+      stop_traffic();
+      set_steps(0, 0);
+      wait_decoded(300);
+      if (longest_stall[1] < 64) begin
+        fail($sformatf("ch1 never stalled for 64 cycles (longest %0d), so its count never ran past 256",
+                       longest_stall[1]));
+      end
+      if (board.syncs[1] == syncs_before) begin
+        fail("no sync record on ch1 after its count ran past the delta range");
+      end
+      #2000;
+    end
+    if (decoder.total_ring_words < 2 * RING_WORDS) begin
+      fail($sformatf("only %0d ring words sent, the ring did not wrap", decoder.total_ring_words));
+    end
+  endtask
+
+  // Poll IRQ_RAW, IRQ_STAT and IRQ_RAW again; judge STAT when RAW held
+  int stat_checks = 0;
+
+  task automatic poll_interrupts(output bit [2:0] raw, output bit [2:0] stat, output bit stable,
+                                 input bit [2:0] judged = 3'b111);
+    bit [31:0] raw_first;
+    bit [31:0] middle;
+    bit [31:0] raw_second;
+    logic      irq_line;
+    reg_read(REG_IRQ_RAW, raw_first);
+    reg_read(REG_IRQ_STAT, middle);
+    irq_line = irq;
+    reg_read(REG_IRQ_RAW, raw_second);
+    raw = raw_second[2:0];
+    stat = middle[2:0];
+    stable = raw_first == raw_second;
+    if (raw_first[31:3] != 0 || middle[31:3] != 0) begin
+      fail($sformatf("IRQ_RAW %08h or IRQ_STAT %08h has bits above [2:0]", raw_first, middle));
+    end
+    if (stable) begin
+      stat_checks++;
+      if ((stat & judged) != (raw & expect_irq_en & judged)) begin
+        fail($sformatf("IRQ_STAT %03b is not IRQ_RAW %03b and IRQ_EN %03b", stat, raw, expect_irq_en));
+      end
+      if ((expect_irq_en & ~judged) == 3'b000 && irq_line !== |(raw & expect_irq_en)) begin
+        fail($sformatf("irq %b with IRQ_RAW %03b and IRQ_EN %03b", irq_line, raw, expect_irq_en));
+      end
+    end
+  endtask
+
+  task automatic run_registers();
+    bit [31:0] data;
+    bit [2:0]  raw;
+    bit [2:0]  stat;
+    bit        stable;
+    int        stable_polls;
+    bit [31:0] used_before;
+    realtime   irq_fall;
+    int        words_at_empty;
+
+    note("registers: reset values, access types and unmapped addresses");
+    check_registers("after reset");
+    reg_expect(REG_ERR, 32'd0, "after reset");
+    reg_expect(REG_IRQ_STAT, 32'd0, "after reset");
+    for (int a = 1; a < 4; a++) begin
+      reg_expect(8'(a), ID_VALUE, "ID with address bits [1:0] set");
+    end
+    reg_write(REG_CTRL, 32'hFFFF_FFFC | 32'h3);
+    reg_write(REG_FLUSH_IDLE, 32'hABCD_1234);
+    reg_write(REG_WATERMARK, 32'hFFFF_F123);
+    reg_write(REG_IRQ_EN, 32'hFFFF_FFF8);
+    check_registers("writable fields");
+    reg_write(8'h19, 32'h5);
+    check_registers("write with address bits [1:0] set");
+    for (int a = 0; a < 256; a += 4) begin
+      if (a > 32'h2C) begin
+        reg_expect(8'(a), 32'd0, "unmapped address");
+        reg_write(8'(a), 32'hFFFF_FFFF);
+      end
+    end
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_RING_USED, 32'hFFFF_FFFF);
+    reg_write(REG_WR_PTR, 32'h7FF);
+    reg_write(REG_RD_PTR, 32'h7FF);
+    check_registers("after writes to unmapped and read-only addresses");
+    reg_write(REG_FLUSH_IDLE, 32'd64);
+    reg_write(REG_WATERMARK, 32'h600);
+    reg_write(REG_IRQ_EN, 32'd0);
+
+    // Sticky STEP error: W1C semantics
+    note("registers: sticky STEP error and its write-one-to-clear");
+    set_steps(1, 1);
+    for (int i = 0; i < 40; i++) begin
+      send(0, TYPE_IRQ, 32'(i), 64'(i));
+    end
+    wait_core(10);
+    inject_jump[0] = 1'b1;
+    wait_plans();
+    settle();
+    if (jumps_done[0] != 1) begin
+      fail("the count jump was not applied between two accepted events");
+    end
+    reg_expect(REG_ERR, 32'(ERR_STEP), "after a count jump of 1000");
+    reg_read(REG_IRQ_RAW, data);
+    if (data[2] !== 1'b1) begin
+      fail("IRQ_RAW.ERR clear with STEP set");
+    end
+    reg_write(REG_IRQ_EN, 32'(IRQ_ERR));
+    wait_core(6);
+    if (irq !== 1'b1) begin
+      fail("irq low with ERR enabled and STEP set");
+    end
+    reg_write(REG_ERR, 32'd0);
+    reg_expect(REG_ERR, 32'(ERR_STEP), "after writing 0 to ERR");
+    reg_write(REG_ERR, 32'(ERR_LOST));
+    reg_expect(REG_ERR, 32'(ERR_STEP), "after writing 1 to LOST only");
+    reg_write(REG_IRQ_STAT, 32'hFFFF_FFFF);
+    reg_write(REG_IRQ_RAW, 32'hFFFF_FFFF);
+    reg_expect(REG_ERR, 32'(ERR_STEP), "after writes to IRQ_STAT and IRQ_RAW");
+    reg_write(REG_ERR, 32'(ERR_STEP));
+    reg_expect(REG_ERR, 32'd0, "after writing 1 to STEP");
+    wait_core(6);
+    if (irq !== 1'b0) begin
+      fail("irq still high after ERR was cleared");
+    end
+    poll_interrupts(raw, stat, stable);
+    if (raw[2] !== 1'b0) begin
+      fail("IRQ_RAW.ERR still set after ERR was cleared");
+    end
+    reg_write(REG_IRQ_EN, 32'd0);
+
+    // Fill the ring, then judge the interrupts while it drains
+    note("registers: ring filled, interrupts polled while it drains");
+    random_steps();
+    traffic[0] = TRAFFIC_MISS;
+    traffic[1] = TRAFFIC_MISS;
+    while (ready !== 2'b00) begin
+      @(posedge clk_core);
+    end
+    stop_traffic();
+    set_steps(0, 0);
+    reg_read(REG_RING_USED, used_before);
+    note($sformatf("registers: RING_USED %0d at the start of the drain", used_before));
+
+    // Watermark below the level: W1C writes change nothing
+    reg_write(REG_WATERMARK, 32'd0);
+    reg_write(REG_IRQ_EN, 32'(IRQ_WATERMARK));
+    poll_interrupts(raw, stat, stable);
+    if (raw[0] !== 1'b1 || stat[0] !== 1'b1) begin
+      fail($sformatf("WATERMARK 0 with a full ring: IRQ_RAW %03b, IRQ_STAT %03b", raw, stat));
+    end
+    for (int i = 0; i < 5; i++) begin
+      reg_write(REG_IRQ_STAT, 32'h7);
+      reg_write(REG_IRQ_RAW, 32'h7);
+      reg_write(REG_ERR, 32'h3);
+      poll_interrupts(raw, stat, stable);
+      if (stat[0] !== 1'b1 || irq !== 1'b1) begin
+        fail($sformatf("write %0d to IRQ_STAT cleared a live level source", i + 1));
+      end
+    end
+
+    // Masking hides the interrupt, never the condition
+    reg_write(REG_IRQ_EN, 32'd0);
+    wait_core(6);
+    poll_interrupts(raw, stat, stable);
+    if (raw[0] !== 1'b1 || stat !== 3'b000 || irq !== 1'b0) begin
+      fail($sformatf("masked: IRQ_RAW %03b, IRQ_STAT %03b, irq %b", raw, stat, irq));
+    end
+    reg_write(REG_IRQ_EN, 32'(IRQ_WATERMARK));
+    wait_core(6);
+    if (irq !== 1'b1) begin
+      fail("unmasking a live watermark did not raise irq");
+    end
+
+    // Random walk over enables and watermark while the ring drains
+    stable_polls = 0;
+    for (int step = 0; step < 30; step++) begin
+      int pick;
+      pick = rng.range(0, 2);
+      reg_write(REG_IRQ_EN, 32'(rng.range(0, 7)));
+      reg_write(REG_WATERMARK, pick == 0 ? 32'd0 : pick == 1 ? 32'hFFF : 32'(rng.range(2600, 4095)));
+      poll_interrupts(raw, stat, stable);
+      if (stable) begin
+        stable_polls++;
+        if (raw[0] !== (pick == 0)) begin
+          fail($sformatf("IRQ_RAW.WATERMARK %b with WATERMARK register %0d", raw[0], expect_watermark));
+        end
+        if (raw[1] !== 1'b0 && board.pending(0) + board.pending(1) > 200) begin
+          fail("IRQ_RAW.DRAIN_EMPTY set while the ring is draining");
+        end
+      end
+    end
+    if (stable_polls < 10) begin
+      fail($sformatf("only %0d of 30 interrupt polls saw IRQ_RAW hold", stable_polls));
+    end
+
+    // Servicing ends the watermark interrupt with no write
+    reg_read(REG_RING_USED, data);
+    reg_write(REG_WATERMARK, data > 600 ? data - 500 : 32'd100);
+    reg_write(REG_IRQ_EN, 32'(IRQ_WATERMARK));
+    wait_core(6);
+    if (irq !== 1'b1) begin
+      fail("irq low with the used space above WATERMARK");
+    end
+    irq_fall = 0;
+    while (irq === 1'b1) begin
+      @(posedge clk_core);
+      if (board.pending(0) == 0 && board.pending(1) == 0) begin
+        break;
+      end
+    end
+    irq_fall = $realtime;
+    reg_read(REG_RING_USED, data);
+    if (irq !== 1'b0) begin
+      fail("the watermark interrupt did not end as the ring drained");
+    end else if (data >= expect_watermark) begin
+      fail($sformatf("irq fell with RING_USED %0d at or above WATERMARK %0d", data, expect_watermark));
+    end
+    poll_interrupts(raw, stat, stable);
+    if (stable && stat[0] !== 1'b0) begin
+      fail("IRQ_STAT.WATERMARK still set after the ring drained below the level");
+    end
+    note($sformatf("registers: watermark interrupt ended by draining at %0.1f ns", irq_fall));
+
+    // Drain empty never shows while a word is still on its way out
+    note("registers: DRAIN_EMPTY polled while the last words drain");
+    reg_write(REG_WATERMARK, 32'h600);
+    reg_write(REG_IRQ_EN, 32'(IRQ_DRAIN_EMPTY));
+    words_at_empty = -1;
+    while (board.pending(0) != 0 || board.pending(1) != 0 || words_at_empty < 0) begin
+      reg_read(REG_STATUS, data);
+      if (data[2] === 1'b1) begin
+        realtime from;
+        realtime upto;
+        from = reg_request_time;
+        upto = reg_ack_time;
+        #20;
+        if (port_busy_throughout(from, upto)) begin
+          fail($sformatf("STATUS showed drain empty while the port was sending (%0.1f to %0.1f ns)", from, upto));
+        end
+        if (words_at_empty < 0) begin
+          words_at_empty = int'(decoder.total_ring_words);
+        end
+      end
+      if ($realtime - irq_fall > 150000.0) begin
+        fail("drain empty never read back as 1");
+        break;
+      end
+    end
+    #3000;
+    if (int'(decoder.total_ring_words) != words_at_empty) begin
+      fail($sformatf("%0d ring words arrived after STATUS showed drain empty",
+                     int'(decoder.total_ring_words) - words_at_empty));
+    end
+    poll_interrupts(raw, stat, stable);
+    if (raw[1] !== 1'b1 || irq !== 1'b1) begin
+      fail($sformatf("idle and drained: IRQ_RAW %03b, irq %b", raw, irq));
+    end
+
+    // New records end the drain-empty condition
+    send(0, TYPE_IRQ, 32'h10, 64'h10);
+    wait_plans();
+    wait_core(14);
+    if (irq !== 1'b0) begin
+      fail("irq stayed high after new records reached the drain");
+    end
+    settle();
+
+    // Sticky LOST error from a trace reset with words in the ring
+    note("registers: LOST from a trace reset with words in flight");
+    reg_write(REG_IRQ_EN, 32'd0);
+    random_steps();
+    traffic[0] = TRAFFIC_MISS;
+    traffic[1] = TRAFFIC_MISS;
+    wait_core(300);
+    begin
+      int restarts_before;
+      restarts_before = decoder.restart_words;
+      random_phase(trc_period);
+      reset_trc(10);
+      wait_core(200);
+      stop_traffic();
+      wait_restart_word(restarts_before);
+    end
+    reg_expect(REG_ERR, 32'(ERR_LOST), "after a trace reset with words in the ring");
+    reg_write(REG_ERR, 32'(ERR_STEP));
+    reg_expect(REG_ERR, 32'(ERR_LOST), "after writing 1 to STEP only");
+    reg_write(REG_ERR, 32'(ERR_LOST));
+    reg_expect(REG_ERR, 32'd0, "after writing 1 to LOST");
+    settle();
+    if (stat_checks < 40) begin
+      fail($sformatf("only %0d IRQ_STAT polls could be judged", stat_checks));
+    end
+    note($sformatf("registers: %0d IRQ_STAT polls judged as IRQ_RAW and IRQ_EN", stat_checks));
+  endtask
+
+  // One reset at its minimum length in mid-traffic, then an access in
+  // the first cycle after it ends
+  task automatic reset_in_traffic(string which, int phase_mode = -1);
+    int        restarts_before;
+    longint    lost_before;
+    int        cuts_before;
+    bit [31:0] data;
+
+    restarts_before = decoder.restart_words;
+    lost_before = board.lost[0] + board.lost[1];
+    cuts_before = decoder.cuts;
+    urgent[0] = which != "dbg";
+    urgent[1] = which != "dbg";
+
+    // Start inside a given clk_trc cycle of a word on the port
+    if (phase_mode >= 0) begin
+      @(word_started);
+      #(real'(phase_mode) * trc_period + real'(rng.range(1, 99)) * trc_period / 100.0);
+    end else begin
+      random_phase(which == "dbg" ? dbg_period : which == "trc" ? trc_period : core_period);
+    end
+    if (phase_mode >= 0) begin
+      note($sformatf("resets: rst_%s_n asserted in clk_trc cycle %0d of a word", which, phase_mode));
+    end else begin
+      note($sformatf("resets: rst_%s_n asserted", which));
+    end
+
+    case (which)
+      "core": begin
+        fork
+          reset_core(10);
+          begin
+            @(core_released);
+            reg_read(REG_CTRL, data);
+            if (!reg_aborted && data !== 32'h3) begin
+              fail($sformatf("CTRL %08h in the first access after rst_core_n", data));
+            end
+          end
+          begin
+            @(core_released);
+            @(posedge clk_core);
+            if (ev_valid[0] !== 1'b1 || ev_valid[1] !== 1'b1) begin
+              fail("no event was offered in the first cycle after rst_core_n");
+            end
+            urgent[0] = 1'b0;
+            urgent[1] = 1'b0;
+          end
+        join
+        wait_restart_word(restarts_before);
+        reg_expect(REG_ERR, 32'd0, "after rst_core_n");
+        check_registers("after rst_core_n");
+      end
+      "trc": begin
+        reset_trc(10);
+        fork
+          begin
+            reg_expect(REG_ID, ID_VALUE, "first access after rst_trc_n");
+          end
+          begin
+            @(posedge clk_core);
+            if (ev_valid[0] !== 1'b1 || ev_valid[1] !== 1'b1) begin
+              fail("no event was offered in the first cycle after rst_trc_n");
+            end
+            urgent[0] = 1'b0;
+            urgent[1] = 1'b0;
+          end
+        join
+        wait_restart_word(restarts_before);
+        reg_read(REG_ERR, data);
+        if (board.lost[0] + board.lost[1] > lost_before || decoder.cuts > cuts_before) begin
+          if (data[1] !== 1'b1) begin
+            fail($sformatf("ERR %08h: LOST clear after a trace reset that lost words", data));
+          end
+        end
+        reg_write(REG_ERR, 32'h3);
+      end
+      "dbg": begin
+        bit [31:0] old_mark;
+        bit [31:0] new_mark;
+        old_mark = expect_watermark;
+        new_mark = 32'(rng.range(1, 4095));
+        fork
+          begin
+            bit [31:0] unused;
+            reg_access(1'b1, REG_WATERMARK, new_mark, unused);
+          end
+          begin
+            repeat (phase_mode < 0 ? rng.range(0, 6) : 0) @(posedge clk_dbg);
+            random_phase(dbg_period);
+            reset_dbg(4);
+          end
+        join
+        while (dbg_in_reset) begin
+          #1;
+        end
+        reg_read(REG_WATERMARK, data);
+        if (reg_aborted) begin
+          fail("the first access after rst_dbg_n was abandoned");
+        end else if (data !== old_mark && data !== new_mark) begin
+          fail($sformatf("WATERMARK %08h after a write cut by rst_dbg_n (old %08h, new %08h)",
+                         data, old_mark, new_mark));
+        end
+        expect_watermark = data;
+        if (decoder.restart_words != restarts_before) begin
+          fail("rst_dbg_n restarted the trace stream");
+        end
+      end
+      default: begin
+        fork
+          reset_core(10);
+          reset_trc(10);
+          reset_dbg(4);
+          begin
+            @(core_released);
+            @(posedge clk_core);
+            if (ev_valid[0] !== 1'b1 || ev_valid[1] !== 1'b1) begin
+              fail("no event was offered in the first cycle after the resets");
+            end
+          end
+        join
+        urgent[0] = 1'b0;
+        urgent[1] = 1'b0;
+        reg_expect(REG_ID, ID_VALUE, "first access after all resets");
+        wait_restart_word(restarts_before);
+        check_registers("after all resets");
+        reg_expect(REG_ERR, 32'd0, "after all resets");
+      end
+    endcase
+  endtask
+
+  task automatic run_resets();
+    string kinds [4] = '{"core", "trc", "dbg", "all"};
+    random_steps();
+    traffic[0] = TRAFFIC_RANDOM;
+    traffic[1] = TRAFFIC_RANDOM;
+    wait_core(500);
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < 4; k++) begin
+        traffic[0] = round == 0 ? TRAFFIC_WORKLOAD : TRAFFIC_RANDOM;
+        traffic[1] = round == 0 ? TRAFFIC_WORKLOAD : TRAFFIC_RANDOM;
+        wait_core(rng.range(300, 900));
+        reset_in_traffic(kinds[k]);
+        wait_core(rng.range(200, 600));
+      end
+    end
+
+    // Every clk_trc cycle of a word transfer, for both restarting resets
+    for (int phase = 0; phase < 4; phase++) begin
+      traffic[0] = TRAFFIC_WORKLOAD;
+      traffic[1] = TRAFFIC_RANDOM;
+      wait_core(rng.range(300, 600));
+      reset_in_traffic("trc", phase);
+      wait_core(rng.range(300, 600));
+      reset_in_traffic("core", phase);
+    end
+
+    // Each clk_dbg cycle of a register access
+    for (int phase = 0; phase < 8; phase++) begin
+      int restarts_before;
+      bit [31:0] old_mark;
+      bit [31:0] new_mark;
+      bit [31:0] data;
+      old_mark = expect_watermark;
+      new_mark = 32'(rng.range(1, 4095));
+      fork
+        begin
+          bit [31:0] unused;
+          reg_access(1'b1, REG_WATERMARK, new_mark, unused);
+        end
+        begin
+          repeat (phase + 1) @(posedge clk_dbg);
+          random_phase(dbg_period);
+          if (phase % 2 == 0) begin
+            reset_dbg(4);
+          end else begin
+            restarts_before = decoder.restart_words;
+            reset_core(10);
+          end
+        end
+      join
+      while (dbg_in_reset || core_in_reset) begin
+        #1;
+      end
+      reg_read(REG_WATERMARK, data);
+      if (data !== old_mark && data !== new_mark && !(phase % 2 == 1 && data == 32'h600)) begin
+        fail($sformatf("WATERMARK %08h after a write cut by a reset in dbg cycle %0d", data, phase));
+      end
+      expect_watermark = data;
+      if (phase % 2 == 1) begin
+        wait_restart_word(restarts_before);
+      end
+    end
+    settle();
+  endtask
+
+  // Trace resets while the ring holds many words with hit tokens
+  task automatic run_trace_restart();
+    random_steps();
+    for (int round = 0; round < 4; round++) begin
+      int restarts_before;
+      traffic[0] = TRAFFIC_ONE_INDEX;
+      traffic[1] = round % 2 == 0 ? TRAFFIC_ONE_INDEX : TRAFFIC_WORKLOAD;
+      for (int ch = 0; ch < 2; ch++) begin
+        for (int i = 0; i < 4; i++) begin
+          index_addr[ch][i] = {21'(rng.next()), 8'(rng.range(0, 255)), 3'(rng.next())};
+        end
+      end
+      wait_core(400 + 300 * round);
+      note($sformatf("restart: trace reset %0d with the ring holding words", round));
+      restarts_before = decoder.restart_words;
+      random_phase(trc_period);
+      if (round == 3) begin
+        reset_core(10);
+      end else begin
+        reset_trc(10);
+      end
+      wait_restart_word(restarts_before);
+      wait_core(1500);
+    end
+    settle();
+    if (board.lost[0] + board.lost[1] == 0) begin
+      fail("the trace resets lost no events, so the case was not reached");
+    end
+    if (board.hits[0] + board.hits[1] < 200) begin
+      fail("too few hit tokens for the restart case");
+    end
+  endtask
+
+  // Random traffic, register activity and occasional resets
+  task automatic run_random();
+    realtime stop_at;
+    int      resets_done;
+    stop_at = $realtime + 60000.0;
+    random_steps();
+    traffic[0] = TRAFFIC_RANDOM;
+    traffic[1] = TRAFFIC_RANDOM;
+    resets_done = 0;
+    while ($realtime < stop_at) begin
+      int pick;
+      bit [2:0] raw;
+      bit [2:0] stat;
+      bit stable;
+      wait_core(rng.range(50, 600));
+      pick = rng.range(0, 99);
+      if (pick < 20) begin
+        traffic[rng.range(0, 1)] = traffic_t'(rng.range(0, 4));
+      end else if (pick < 30) begin
+        step_random[rng.range(0, 1)] = rng.chance(60);
+        step_fixed[rng.range(0, 1)] = rng.range(0, 4);
+      end else if (pick < 40) begin
+        reg_write(REG_FLUSH_IDLE, rng.chance(15) ? 32'd0 : 32'(rng.range(1, 300)));
+      end else if (pick < 50) begin
+        int ch;
+        ch = rng.range(0, 1);
+        reg_write(REG_CTRL, ch == 0 ? 32'd2 : 32'd1);
+        disabled[ch] = 1'b1;
+        wait_core(rng.range(1, 300));
+        disabled[ch] = 1'b0;
+        start_pending[ch] = 1'b1;
+        reg_write(REG_CTRL, 32'd3);
+      end else if (pick < 60) begin
+        // Drain empty moves too fast under traffic to be judged from polls
+        reg_write(REG_IRQ_EN, 32'(rng.range(0, 7)));
+        reg_write(REG_WATERMARK, rng.chance(50) ? 32'd0 : 32'hFFF);
+        poll_interrupts(raw, stat, stable, 3'b101);
+      end else if (pick < 66 && resets_done < 3) begin
+        string kinds [4] = '{"core", "trc", "dbg", "all"};
+        resets_done++;
+        if (expect_flush == 0) begin
+          reg_write(REG_FLUSH_IDLE, 32'd64);
+        end
+        reset_in_traffic(kinds[rng.range(0, 3)]);
+      end else if (pick < 70) begin
+        reg_expect(REG_ID, ID_VALUE, "random poll");
+      end
+    end
+    settle();
+  endtask
+
+  // Sequence of a run
+  initial begin
+    watchdog_us = 2000.0;
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    #(watchdog_us * 1000.0);
+    $display("%t ERROR bench: watchdog expired in run %s", $realtime, test_name);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    rst_core_n = 1'b1;
+    rst_trc_n = 1'b1;
+    rst_dbg_n = 1'b1;
+    #0;
+    $display("rpl_tb: run %s, seed %0d, clk_core %0.3f ns", test_name, seed, core_period);
+    power_on();
+    wait_core(60);
+
+    case (test_name)
+      "workload":      run_workload();
+      "dedup":         run_dedup();
+      "flush_enable":  run_flush_enable();
+      "ring":          run_ring();
+      "registers":     run_registers();
+      "resets":        run_resets();
+      "restart":       run_trace_restart();
+      "random":        run_random();
+      default:         fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // Final checks
+    settle();
+    decoder.finish();
+    board.finish();
+    if (decoder.restart_words == 0) begin
+      fail("the trace port never sent a restart control word");
+    end
+    if (board.matched[0] + board.matched[1] == 0) begin
+      fail("no event was decoded");
+    end
+    $display("rpl_tb: %0d core cycles, %0d register accesses, %0d events accepted (ch0 %0d, ch1 %0d)",
+             cycle, reg_accesses, accepted[0] + accepted[1], accepted[0], accepted[1]);
+    decoder.summary();
+    board.summary();
+    if (trc_ready_worst > 0) begin
+      $display("rpl_tb: ready fell at most %0d clk_core edges after rst_trc_n asserted", trc_ready_worst);
+    end
+    if (taken_in_reset > 0) begin
+      $display("rpl_tb: %0d transfers taken while rst_core_n was asserted", taken_in_reset);
+    end
+    errors += board.errors + decoder.errors;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("rpl_tb: %0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
