@@ -365,7 +365,7 @@ that decide timing.
 The outline is a 2:1 rectangle whose core is sized for 52% utilization at
 the floorplan. The macros take 1.18 mm\ :sup:`2` (six 2P macros of 702.8 x
 137.0 um and four 1P banks of 784.5 x 191.3 um). The standard-cell area is
-taken from the first synthesis (see Sizes). The core width is set by the
+taken from the first synthesis (see Sizes below). The core width is set by the
 macro row: the west column of shadow macros (703 um), two banks side by side
 (1,569 um), the margin to the west edge (60 um), 20 um halos, and an east
 strip for the drain.
@@ -428,6 +428,33 @@ scan and test ports           south
 ============================  =========================================
 
 Signals route on Metal1 to Metal5. TopMetal2 is left to the chip.
+
+Sizes
+~~~~~
+
+The first synthesis (run R1 in runs/) gave these sizes at the slow corner.
+
+=====================================  ========  ============
+Item                                   Cells     Area (um2)
+=====================================  ========  ============
+whole block, ``DRAIN_DEPTH`` = 16      19,776    1,537,414
+macros                                 10        1,178,009
+registers                              4,336     --
+drain unit, depth 8                    1,446     38,122
+drain unit, depth 16                   2,546     69,367
+drain unit, depth 32                   4,853     131,942
+=====================================  ========  ============
+
+With scan flops the standard cells take 0.42 mm\ :sup:`2`, so 52% utilization
+gives a core of 2,491 x 1,236 um. The macro row takes 2,392 um of that
+width, which leaves an east strip of 79 um (97,600 um\ :sup:`2`).
+
+``DRAIN_DEPTH`` is 16. A depth of 32 needs 132,000 um\ :sup:`2` for the drain
+alone, more than the whole strip, so it cannot stay below 65% density. A
+depth of 8 would move the block further from the planned 32,000 cells. The
+block is therefore 62% of the planned cell count. It is not padded, because
+every cell serves the function, and the estimate was made before any
+synthesis.
 
 Power grid
 ~~~~~~~~~~
