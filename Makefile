@@ -18,8 +18,8 @@ comma := ,
 
 include tools/flow.mk
 
-.PHONY: all synth floorplan global place early equivalence floorplan-check ci-flow ci picture \
-        test-floorplan-check clean-flow FORCE
+.PHONY: all synth floorplan global place cts route final eco early equivalence floorplan-check \
+        ci-flow ci picture test-floorplan-check clock-check test-clock-check signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -85,6 +85,125 @@ $(FLOW_DIR)/3_placed.odb: $(FLOW_DIR)/placed.sha256
 
 $(FLOW_DIR)/3_placed.def: $(FLOW_DIR)/3_placed.odb
 
+# Clock trees, timing repair and the clock reports of each corner
+cts: $(FLOW_DIR)/4_cts.odb
+
+$(FLOW_DIR)/cts.sha256: $(FLOW_DIR)/3_placed.odb FORCE
+	$(call hash_inputs,$< $(FUNC_SDC) $(FLOW_SCRIPTS) flow/cts.tcl scripts/clock_check.tcl tools/flow.mk)
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.sha256
+	$(call logged,$(FLOW_DIR)/4_cts.log,clock trees,\
+	    FLOW_START=$(FLOW_DIR)/3_placed.odb FLOW_SDC=$(FUNC_SDC) FLOW_DIR=$(FLOW_DIR) $(LAYOUT) flow/cts.tcl)
+	@for corner in slow fast; do \
+	    CLOCK_CHECK_DB=$(FLOW_DIR)/4_cts.odb CLOCK_CHECK_CORNER=$$corner CLOCK_CHECK_MODE=func \
+	    CLOCK_CHECK_SDC=$(FUNC_SDC) CLOCK_CHECK_PARASITICS=placement CLOCK_CHECK_JUDGE=none \
+	    CLOCK_CHECK_REPORT=$(FLOW_DIR)/4_cts_clocks_$$corner.rpt \
+	    $(LAYOUT) scripts/clock_check.tcl > $(FLOW_DIR)/4_cts_clocks_$$corner.log 2>&1 \
+	    || { tail -30 $(FLOW_DIR)/4_cts_clocks_$$corner.log; exit 1; }; \
+	    grep -E '^(INFO|PASS|MISS) ' $(FLOW_DIR)/4_cts_clocks_$$corner.rpt; \
+	done
+
+$(FLOW_DIR)/4_cts.def: $(FLOW_DIR)/4_cts.odb
+
+# Global and detailed routing, antennas and fill
+route: $(FLOW_DIR)/6_final.odb
+
+$(FLOW_DIR)/route.sha256: $(FLOW_DIR)/4_cts.odb FORCE
+	$(call hash_inputs,$< $(FUNC_SDC) $(FLOW_SCRIPTS) flow/route.tcl tools/flow.mk)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/route.sha256
+	$(call logged,$(FLOW_DIR)/6_final.log,routing,\
+	    FLOW_START=$(FLOW_DIR)/4_cts.odb FLOW_SDC=$(FUNC_SDC) FLOW_DIR=$(FLOW_DIR) $(LAYOUT) flow/route.tcl)
+	@grep -E '^route:|GRT-901[02]|DRT-|Design area' $(FLOW_DIR)/6_final.log
+
+$(FLOW_DIR)/6_final.def: $(FLOW_DIR)/6_final.odb
+
+# Timing repair on the routed layout
+eco: $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.gds
+
+$(FLOW_DIR)/eco.sha256: $(FLOW_DIR)/6_final.odb FORCE
+	$(call hash_inputs,$< $(FUNC_SDC) $(FLOW_SCRIPTS) flow/eco.tcl tools/flow.mk)
+
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/eco.sha256
+	$(call logged,$(FLOW_DIR)/7_eco.log,routed repair,\
+	    FLOW_START=$(FLOW_DIR)/6_final.odb FLOW_SDC=$(FUNC_SDC) FLOW_DIR=$(FLOW_DIR) $(LAYOUT) flow/eco.tcl)
+	@grep -E '^eco:|Design area' $(FLOW_DIR)/7_eco.log
+
+$(FLOW_DIR)/7_eco.def: $(FLOW_DIR)/7_eco.odb
+
+# GDS of a routed stage, with the cells' and macros' own layouts
+final: $(FLOW_DIR)/6_final.gds
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+macro_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2).$(1) $(SRAM_VIEWS)/$(1)/$(2).$(1)))
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+            $(foreach macro,$(MACROS),$(call macro_view,lef,$(macro)))
+GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(call macro_view,gds,$(macro)))
+GDS_PYTHON := $(or $(PYTHON_EXE),python3)
+STREAM = $(GDS_PYTHON) scripts/def_to_gds.py --top $(TOP) --map $(PLATFORM_DIR)/sg13g2.map \
+    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS))
+
+.PRECIOUS: $(FLOW_DIR)/%_gds.sha256
+$(FLOW_DIR)/%_gds.sha256: $(FLOW_DIR)/%.def FORCE
+	$(call hash_inputs,$< scripts/def_to_gds.py $(GDS_LEFS) $(GDS_CELLS))
+
+$(FLOW_DIR)/%.gds: $(FLOW_DIR)/%_gds.sha256
+	$(call logged,$(FLOW_DIR)/$*_gds.log,GDS,$(STREAM) --def $(FLOW_DIR)/$*.def --out $@)
+	@tail -1 $(FLOW_DIR)/$*_gds.log
+
+# Clock skew, insertion delay, trace lanes and clock slew of the final layout,
+# extracted, in each mode and corner
+CLOCK_DB := $(FLOW_DIR)/7_eco.odb
+CLOCK_DIR := $(FLOW_DIR)/clocks
+SHIFT_SDC := constraints/rpl_top.shift.sdc
+clock_check = CLOCK_CHECK_DB=$(1) CLOCK_CHECK_MODE=$(2) CLOCK_CHECK_CORNER=$(3) CLOCK_CHECK_SDC="$(4)" \
+    CLOCK_CHECK_PARASITICS=$(5) CLOCK_CHECK_JUDGE=$(6) CLOCK_CHECK_REPORT=$(7) \
+    $(LAYOUT) scripts/clock_check.tcl > $(basename $(7)).log 2>&1
+
+clock-check: $(CLOCK_DB)
+	@mkdir -p $(CLOCK_DIR)
+	@status=0; \
+	for run in func:slow:skew,lanes,slew func:fast:lanes,slew shift:slow:slew shift:fast:slew; do \
+	    mode=$${run%%:*}; rest=$${run#*:}; corner=$${rest%%:*}; judge=$${rest#*:}; \
+	    sdc=$(FUNC_SDC); [ $$mode = shift ] && sdc=$(SHIFT_SDC); \
+	    echo "clock check: $$mode $$corner"; \
+	    if $(call clock_check,$(CLOCK_DB),$$mode,$$corner,$$sdc,extract,$$judge,$(CLOCK_DIR)/$${mode}_$$corner.rpt); \
+	    then :; else status=1; tail -5 $(CLOCK_DIR)/$${mode}_$$corner.log; fi; \
+	    grep -E '^(PASS|MISS|INFO) ' $(CLOCK_DIR)/$${mode}_$$corner.rpt || status=1; \
+	done; \
+	grep -h '^lane' $(CLOCK_DIR)/func_slow.rpt $(CLOCK_DIR)/func_fast.rpt > $(FLOW_DIR)/lane_skew.rpt || status=1; \
+	grep -hE '^(PASS|MISS)  lane' $(CLOCK_DIR)/func_slow.rpt $(CLOCK_DIR)/func_fast.rpt >> $(FLOW_DIR)/lane_skew.rpt || status=1; \
+	echo "clock check: lane skew report in $(FLOW_DIR)/lane_skew.rpt"; \
+	exit $$status
+
+# The clock check must fail on each bad input: a slow data port, a late
+# register clock and a clock-path slew limit that no tree meets
+CLOCK_CASES := lane_load:lanes clock_pin_delay:skew clock_slew_limit:slew
+test-clock-check: $(FLOW_DIR)/4_cts.odb
+	@mkdir -p $(FLOW_DIR)/tests
+	@status=0; \
+	for case in $(CLOCK_CASES); do \
+	    name=$${case%%:*}; check=$${case#*:}; log=$(FLOW_DIR)/tests/$$name.rpt; \
+	    if $(call clock_check,$<,func,slow,$(FUNC_SDC) tests/cases/$$name.sdc,placement,$$check,$$log); then \
+	        echo "FAIL: the clock check passed $$name"; status=1; \
+	    elif grep -q '^MISS ' $$log; then \
+	        grep '^MISS ' $$log; echo "PASS: $$name was caught"; \
+	    else \
+	        tail -5 $(FLOW_DIR)/tests/$$name.log; echo "FAIL: the clock check failed on $$name for another reason"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+# Sign-off: every stage from the netlist to the GDS, the sign-off command
+# and the project's own checks
+signoff: $(FLOW_DIR)/7_eco.gds $(FLOW_DIR)/final.png
+	@rm -f $(FLOW_DIR)/signoff.failed
+	signoff run $(SIGNOFF_CONFIG) -j 8 || touch $(FLOW_DIR)/signoff.failed
+	$(MAKE) clock-check
+	@if [ -e $(FLOW_DIR)/signoff.failed ]; then echo "signoff: the sign-off command failed"; exit 1; fi
+
 # Constraints and taps of the placed design
 early: $(EARLY_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(FLOW_DIR)/early -j 4
@@ -127,8 +246,11 @@ ci:
 	$(MAKE) ci-flow equivalence
 	$(MAKE) early EARLY_DEF=$(FLOW_DIR)/3_global.def
 
-# Layout picture
-picture: $(FLOW_DIR)/placed.png
+# Layout pictures
+picture: $(FLOW_DIR)/placed.png $(FLOW_DIR)/final.png
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/7_eco.def scripts/layout_picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 scripts/layout_picture.tcl > $(FLOW_DIR)/final_picture.log 2>&1
 
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/3_placed.def scripts/layout_picture.tcl
 	LAYOUT_DEF=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1

@@ -94,3 +94,26 @@ set synchronizer_first_stage {*first_stage*}
 
 # Routing
 set signal_layers Metal2-Metal5
+
+# Clock trees
+set clock_root_buffer sg13g2_buf_16
+set lane_clock_buffer sg13g2_buf_4
+set clock_cluster_size 8
+set clock_max_skew 3.5%
+set hold_margin 0.02
+set macro_hold_margin 0.1
+
+# Global routing capacity kept free, by layer. The packer band's west to
+# east buses need most of the horizontal tracks (Metal3 and Metal5), so
+# those layers keep little in reserve.
+set routing_adjustments {
+    Metal2 0.3
+    Metal3 0.15
+    Metal4 0.1
+    Metal5 0.1
+}
+
+# Antennas and fill
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

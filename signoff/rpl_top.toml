@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/rpl_top.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+def = "build/flow/7_eco.def"
+gds = "build/flow/7_eco.gds"
 
 [[mode]]
 name = "func"
