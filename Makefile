@@ -17,9 +17,10 @@ space := $(empty) $(empty)
 comma := ,
 
 include tools/flow.mk
+include tools/sim.mk
 
-.PHONY: all synth floorplan global place cts route final eco early equivalence floorplan-check \
-        ci-flow ci picture test-floorplan-check clock-check test-clock-check signoff clean-flow FORCE
+.PHONY: model all synth floorplan global place cts route final eco early equivalence floorplan-check \
+        ci-flow ci signoff-function early-global picture test-floorplan-check clock-check test-clock-check signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -239,11 +240,18 @@ test-floorplan-check: $(FLOW_DIR)/3_global.def
 # The flow that CI runs on every landing
 ci-flow: floorplan-check test-floorplan-check
 
-# Landing checks: sources and bench, the flow through global placement, its
+# Landing checks: sources, bench and mutants, the latency, model and X
+# checks, the flow through global placement with its floorplan rules, its
 # equivalence with the RTL and the constraints of its placed DEF
+CI_STEPS := signoff-function latency latency-bad step-bad model-test xcheck ci-flow equivalence early-global
+
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4
-	$(MAKE) ci-flow equivalence
+	scripts/run_ci.sh $(CI_STEPS)
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/function
+
+early-global:
 	$(MAKE) early EARLY_DEF=$(FLOW_DIR)/3_global.def
 
 # Layout pictures
@@ -259,3 +267,7 @@ clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
 
 FORCE:
+
+# Murphi models of the shadow table and its pipeline, outside CI
+model:
+	scripts/run_models.sh
