@@ -35,12 +35,12 @@ that fails if the fault returns.
      - serious
      - Valid bits cleared while an unlogged read still had its table write pending, so the first logged read hit an entry the replayer never saw
      - Log start at an acceptance edge, ready low until earlier events pass their table write, valid bits and forwarding select cleared together
-     - Murphi table model; bench ``dedup`` (enable 1-0-1 in mid-traffic with reads to one index)
+     - Murphi table model; bench ``flush_enable`` (enable 1-0-1 in mid-traffic with reads to one index)
    * - DR-5
      - serious
      - A reset of one drain side alone gave repeated words or an impossible FIFO occupancy, and the decoder lost its framing
      - Either reset clears both pointers and the serializer by a handshake, the stream restarts with a control word and each channel with a start sync
-     - bench ``reset_core``, ``reset_trc``, ``reset_all``
+     - bench ``resets`` (each reset alone and all together, at minimum length, at every phase of a word) and ``restart``
    * - DR-6
      - serious
      - The 16-entry FIFO's flops do not fit the east end of the packer band
@@ -50,7 +50,7 @@ that fails if the fault returns.
      - minor
      - Drain empty pulsed for a core cycle while a flushed word was still being sent
      - Formed in ``clk_core`` from the ring, the read registers and the FIFO pointers; see R2-4
-     - bench ``registers`` (drain empty polled while the last words drain)
+     - bench ``registers`` and ``workload`` (``irq`` with only drain empty enabled stays low while words leave)
    * - DR-8
      - minor
      - At peak writes the next bank is free one cycle in six, so the drain delivered 157 MB/s
@@ -70,17 +70,17 @@ that fails if the fault returns.
      - serious
      - After a ``clk_trc`` reset alone, the stream resumed mid-record and hit tokens referred to records the decoder never received
      - A drain restart discards every unread ring word, closes the open word with pads, and restarts both channels with cleared valid bits and start syncs
-     - bench ``reset_trc`` (restart with many words and hit tokens pending)
+     - bench ``restart`` (restarts with many words and hit tokens pending)
    * - R2-3
      - serious
      - One domain's reset cleared the other domain's FIFO side asynchronously while that domain was sampling it
      - Each reset reaches the other domain as a synchronized level, and the FIFO clear is a handshake, so no pointer jumps by more than one Gray step
-     - bench ``reset_trc`` and ``reset_core`` at every phase of a word transfer; crossing check of sign-off
+     - bench ``resets`` at every phase of a word transfer; crossing check of sign-off
    * - R2-4
      - minor
      - Drain empty read 1 for 20 to 40 ns while the last word waited in the FIFO
      - The FIFO read pointer moves only after a word has left the port; drain empty is formed in ``clk_core``
-     - bench ``registers``
+     - bench ``registers`` and ``workload`` (``irq`` with only drain empty enabled stays low while words leave)
 
 The first review also found these sound: the table's read at E1, write at E2
 and distance-1 forwarding; at most four complete words per cycle in four

@@ -1,0 +1,52 @@
+Runs
+====
+
+Each row is a run of the flow that decided something. Slacks are at the
+slow corner in the functional mode unless the row says otherwise. The
+record of each run is beside this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 18 10 10 10 10 8 16
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - R1
+     - 6734af9
+     - synthesis
+     - -0.79
+     - -14.5
+     - --
+     - --
+     - --
+     - 356,651
+   * - R1
+     - 42101a6
+     - detailed placement, ideal clocks
+     - +0.93 (clk_core), -0.36 (trace window)
+     - -5.62
+     - not timed
+     - --
+     - --
+     - 422,516 (synthesis, scan flops)
+   * - R2
+     - 51067f3
+     - routed, ECO, GDS, whole sign-off
+     - -0.788
+     - --
+     - -0.095
+     - 0 after reserve change
+     - 0
+     - 510,307
+
+Records:
+
+* :doc:`r1_first_synthesis_and_placement`
+* :doc:`r2_first_routed_signoff`
