@@ -52,6 +52,8 @@ package rpl_model_pkg;
     int         epoch;
     bit         after_start;
     bit         step_violation;
+    count_t     sync_limit;
+    bit         sync_limit_known;
     int         gap;
 
     function new(bit channel = 0, bit [3:0] event_type = 0, bit [31:0] addr = 0,
@@ -272,6 +274,10 @@ package rpl_model_pkg;
     bit               has_base[2];
     bit               start_seen[2];
     bit               sync_due[2];
+    rpl_event         saturated[2];
+    int               step_followers[2];
+    int               step_allowance;
+    rpl_event         awaiting_limit[2][$];
     bit [1:0]         seen_count[2][count_t];
     bit               check_counts;
     int               epoch;
@@ -297,6 +303,7 @@ package rpl_model_pkg;
       shadow[1] = new();
       quiet_after = 20;
       check_counts = 1'b1;
+      step_allowance = 2;
     endfunction
 
     function void fail(string message);
@@ -310,15 +317,27 @@ package rpl_model_pkg;
 
     // Record a count that the icount pins showed at an edge, marking those
     // seen only while the channel was disabled
-    function void saw_count(bit channel, count_t icount, bit disabled = 1'b0);
+    function void saw_count(bit channel, count_t icount, longint cycle, bit disabled = 1'b0);
       if (!seen_count[channel].exists(icount) || !disabled) begin
         seen_count[channel][icount] = disabled ? 2'd2 : 2'd1;
+      end
+
+      // Note the count of the last slot in which a saturated delta's sync may fall
+      while (awaiting_limit[channel].size() != 0
+             && cycle >= awaiting_limit[channel][0].cycle + longint'(step_allowance) + 1) begin
+        rpl_event e;
+        e = awaiting_limit[channel].pop_front();
+        e.sync_limit = icount;
+        e.sync_limit_known = 1'b1;
       end
     endfunction
 
     function void sent(rpl_event e);
       e.epoch = epoch;
       expected[e.channel].push_back(e);
+      if (e.step_violation) begin
+        awaiting_limit[e.channel].push_back(e);
+      end
       if (verbose) begin
         $display("%t %s: sent %s epoch %0d", $realtime, name, e.image(), e.epoch);
       end
@@ -354,6 +373,7 @@ package rpl_model_pkg;
         end
         has_base[ch] = 1'b0;
         sync_due[ch] = 1'b0;
+        saturated[ch] = null;
         start_seen[ch] = 1'b0;
       end
     endfunction
@@ -365,12 +385,20 @@ package rpl_model_pkg;
         $display("%t %s: decoded %s", $realtime, name, r.image());
       end
 
-      // Require the sync that follows a saturated delta
+      // Events admitted by the registered ready may come between a saturated
+      // delta and its sync, up to the allowance
       if (sync_due[ch] && r.kind != KIND_SYNC) begin
-        fail($sformatf("ch%0d: record after a saturated delta is not a sync (%s)", ch, r.image()));
+        step_followers[ch]++;
+        if (step_followers[ch] > step_allowance) begin
+          fail($sformatf("ch%0d: %0d event records after a saturated delta and still no sync, at most %0d allowed (%s)",
+                         ch, step_followers[ch], step_allowance, r.image()));
+        end
       end
 
       if (r.kind == KIND_SYNC) begin
+        if (sync_due[ch]) begin
+          check_step_sync(r);
+        end
         syncs[ch]++;
         if (check_counts && !seen_count[ch].exists(r.icount)) begin
           fail($sformatf("ch%0d: sync count %0d was never on the icount pins", ch, r.icount));
@@ -392,12 +420,30 @@ package rpl_model_pkg;
           fail($sformatf("ch%0d: sync count %0d below the previous record's %0d", ch, r.icount, base[ch]));
         end
         sync_due[ch] = 1'b0;
+        saturated[ch] = null;
         base[ch] = r.icount;
         has_base[ch] = 1'b1;
         return;
       end
 
       compare(r);
+    endfunction
+
+    // The sync after a saturated delta takes one of the next allowance + 1
+    // slots, so its count lies between the saturated event's count and the
+    // count on the pins at the last of those slots. A sync decoded before
+    // that slot has come is early enough.
+    function void check_step_sync(rpl_record r);
+      bit       ch;
+      rpl_event e;
+      ch = r.channel;
+      e = saturated[ch];
+      if (count_t'(r.icount - e.icount) >= (count_t'(1) << 47)) begin
+        fail($sformatf("ch%0d: sync at count %0d below the saturated event's count %0d", ch, r.icount, e.icount));
+      end else if (e.sync_limit_known && count_t'(r.icount - e.icount) > count_t'(e.sync_limit - e.icount)) begin
+        fail($sformatf("ch%0d: sync at count %0d after a saturated delta at count %0d, later than %0d slots (count %0d)",
+                       ch, r.icount, e.icount, step_allowance + 1, e.sync_limit));
+      end
     endfunction
 
     function void compare(rpl_record r);
@@ -438,11 +484,18 @@ package rpl_model_pkg;
         end
       end
 
+      // Counts from a saturated delta up to its sync are not replayable
       if (e.step_violation) begin
         if (r.delta != 9'(DELTA_FULL_MAX)) begin
           fail($sformatf("ch%0d: event beyond the step limit carries delta %0d, not 511", ch, r.delta));
         end
         sync_due[ch] = 1'b1;
+        saturated[ch] = e;
+        step_followers[ch] = 0;
+      end else if (sync_due[ch]) begin
+        if (r.delta > 9'd264) begin
+          fail($sformatf("ch%0d: delta %0d above 264 (%s)", ch, r.delta, e.image()));
+        end
       end else begin
         if (r.icount != e.icount) begin
           fail($sformatf("ch%0d: decoded count %0d, sent %0d (%s)", ch, r.icount, e.icount, e.image()));
@@ -474,6 +527,9 @@ package rpl_model_pkg;
     // Every event accepted must be decoded by the end
     function void finish();
       for (int ch = 0; ch < 2; ch++) begin
+        if (sync_due[ch]) begin
+          fail($sformatf("ch%0d: no sync after the saturated delta of %s", ch, saturated[ch].image()));
+        end
         if (expected[ch].size() != 0) begin
           fail($sformatf("ch%0d: %0d accepted events never decoded, first %s",
                          ch, expected[ch].size(), expected[ch][0].image()));

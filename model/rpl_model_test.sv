@@ -149,7 +149,7 @@ module rpl_model_test;
       swap_at = rng.range(100, cycles / 3 - 10);
       for (int ch = 0; ch < 2; ch++) begin
         icount[ch] = count_t'(rng.next());
-        board.saw_count(1'(ch), icount[ch]);
+        board.saw_count(1'(ch), icount[ch], -1);
       end
       restart_word();
       log_start();
@@ -182,11 +182,12 @@ module rpl_model_test;
           if (ch == 1 && cycle == cycles / 2) begin
             icount[ch] += count_t'(900);
           end
-          board.saw_count(1'(ch), icount[ch]);
+          board.saw_count(1'(ch), icount[ch], cycle);
 
           if (rng.chance(cycle % 500 < 300 ? 70 : 1)) begin
             rpl_event e;
             e = random_event(1'(ch));
+            e.cycle = cycle;
             if (encoder[ch].stale(icount[ch]) && !(ch == 1 && cycle == cycles / 2)) begin
               packer.append(encoder[ch].sync(icount[ch], 1'b0));
             end

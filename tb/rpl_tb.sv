@@ -139,6 +139,7 @@ module rpl_tb;
     board = new("scoreboard");
     decoder = new("decoder", board);
     board.verbose = $test$plusargs("trace_events");
+    void'($value$plusargs("step_allowance=%d", board.step_allowance));
   end
 
   // Clocks start at random phases to each other
@@ -219,11 +220,9 @@ module rpl_tb;
       ev_type[ch] = '0;
       ev_addr[ch] = '0;
       ev_value[ch] = '0;
-      ev_icount[ch] = '0;
       traffic[ch] = TRAFFIC_NONE;
       step_fixed[ch] = 1;
       icount[ch] = 48'h0000_0100_0000 * count_t'(ch + 1);
-      ev_icount[ch] = icount[ch];
       last_accept_cycle[ch] = -10;
       start_pending[ch] = 1'b1;
       for (int i = 0; i < 4; i++) begin
@@ -377,7 +376,6 @@ module rpl_tb;
 
     // Step the count for the next edge
     icount[ch] += count_t'(step_random[ch] ? int'(rng.range(0, ICOUNT_STEP_MAX)) : step_fixed[ch]);
-    ev_icount[ch] <= icount[ch];
 
     // Offer the next event after its gap
     if (!offered[ch]) begin
@@ -432,7 +430,7 @@ module rpl_tb;
   always @(posedge clk_core) begin
     cycle++;
     for (int ch = 0; ch < 2; ch++) begin
-      board.saw_count(1'(ch), icount[ch], disabled[ch]);
+      board.saw_count(1'(ch), icount[ch], cycle, disabled[ch]);
     end
     check_ready();
     if (rate_armed && rate_start >= 0 && ready !== 2'b11) begin
@@ -451,15 +449,16 @@ module rpl_tb;
     end
   end
 
-  // Move a count past the step limit between two accepted events
+  // Drive the counts on the falling edge, the only process that writes the
+  // pins, so that a jump decided on the ready of this cycle can join them
   always @(negedge clk_core) begin
     for (int ch = 0; ch < 2; ch++) begin
       if (inject_jump[ch] && offered[ch] && ready[ch] === 1'b1 && last_accept_cycle[ch] == cycle) begin
         icount[ch] += count_t'(1000);
-        ev_icount[ch] <= icount[ch];
         inject_jump[ch] = 1'b0;
         jumps_done[ch]++;
       end
+      ev_icount[ch] <= icount[ch];
     end
   end
 
@@ -697,6 +696,8 @@ module rpl_tb;
   realtime    edge_log [$];
   realtime    irq_high_time = 0.0;
   int         irq_violations = 0;
+  realtime    shortest_pause = 1.0e9;
+  int         short_pauses = 0;
   event       word_started;
 
   // Gaps are judged against the 10 ns edge spacing and the 15 ns pause rule
@@ -711,6 +712,20 @@ module rpl_tb;
     lane_clock_before[lane] = clock;
     gap = now - lane_last[lane];
     if (!lane_started[lane] || gap > 15.0) begin
+      // A word after a pause waits four clk_trc cycles with no lane clock
+      // edge, so its first edge comes five cycles after the last one
+      if (lane_started[lane] && clock === 1'b1) begin
+        if (gap < shortest_pause) begin
+          shortest_pause = gap;
+        end
+        if (gap < 5.0 * trc_period - 0.5) begin
+          short_pauses++;
+          if (short_pauses <= 5) begin
+            fail($sformatf("lane %0d started a word %0.2f ns after its last edge, a pause of less than four clk_trc cycles",
+                           lane, gap));
+          end
+        end
+      end
       if (lane_edges[lane] != 0) begin
         lane_words[lane].push_back('{lane_bits[lane], lane_after_pause[lane], 1'b1, lane_word_start[lane]});
       end
@@ -1220,6 +1235,38 @@ module rpl_tb;
       fail("the partial word was not flushed within 100 cycles of FLUSH_IDLE going from 0 to 20");
     end
 
+    // Drain every closed word while the open word is held
+    note("flush: FLUSH_IDLE 0 with a backlog of words ahead of the open word");
+    reg_write(REG_FLUSH_IDLE, 32'd0);
+    wait_core(20);
+    for (int i = 0; i < 41; i++) begin
+      send(0, TYPE_IRQ, 32'h0000_0400 + 32'(i), 64'h7700 + 64'(i));
+    end
+    wait_plans();
+    wait_core(1500);
+    begin
+      bit [31:0] write_pointer;
+      bit [31:0] read_pointer;
+      reg_read(REG_WR_PTR, write_pointer);
+      reg_read(REG_RD_PTR, read_pointer);
+      reg_read(REG_STATUS, data);
+      note($sformatf("flush: WR_PTR %0d, RD_PTR %0d, STATUS %08h with the open word held", write_pointer, read_pointer, data));
+      if (read_pointer != write_pointer) begin
+        fail($sformatf("RD_PTR %0d stopped short of the open word %0d with FLUSH_IDLE 0", read_pointer, write_pointer));
+      end
+      if (data[2] !== 1'b1) begin
+        fail($sformatf("STATUS %08h: drain empty clear with only an unflushed open word left", data));
+      end
+      if (board.pending(0) != 1) begin
+        fail($sformatf("%0d events undecoded with only the last record's tail in the open word", board.pending(0)));
+      end
+    end
+    reg_write(REG_FLUSH_IDLE, 32'd20);
+    wait_core(100);
+    if (board.pending(0) != 0) begin
+      fail("the record in the open word was not flushed after FLUSH_IDLE went from 0 to 20");
+    end
+
     // A new value applies to the count already running
     reg_write(REG_FLUSH_IDLE, 32'd5000);
     wait_core(100);
@@ -1233,6 +1280,22 @@ module rpl_tb;
     wait_core(60);
     if (board.pending(1) != 0) begin
       fail("a running idle count past the new FLUSH_IDLE did not flush");
+    end
+
+    // Hold an open word past the top of the idle count, which must stop there
+    note("flush: open word held 66,000 idle cycles, then FLUSH_IDLE 65,535");
+    reg_write(REG_FLUSH_IDLE, 32'd0);
+    wait_core(20);
+    send(1, TYPE_IRQ, 32'h0000_0500, 64'h77);
+    wait_plans();
+    wait_core(66000);
+    if (board.pending(1) == 0) begin
+      fail("a partial word left the ring with FLUSH_IDLE 0");
+    end
+    reg_write(REG_FLUSH_IDLE, 32'hFFFF);
+    wait_core(60);
+    if (board.pending(1) != 0) begin
+      fail("an idle count past 65,535 did not flush with FLUSH_IDLE 65,535");
     end
     reg_write(REG_FLUSH_IDLE, 32'd64);
 
@@ -1765,6 +1828,18 @@ module rpl_tb;
       reset_in_traffic("core", phase);
     end
 
+    // Resets straight from the ports in test mode
+    test_mode = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      traffic[0] = TRAFFIC_WORKLOAD;
+      traffic[1] = TRAFFIC_RANDOM;
+      wait_core(rng.range(300, 600));
+      note("resets: test_mode high");
+      reset_in_traffic(kinds[k]);
+    end
+    wait_core(rng.range(300, 600));
+    test_mode = 1'b0;
+
     // Each clk_dbg cycle of a register access
     for (int phase = 0; phase < 8; phase++) begin
       int restarts_before;
@@ -1933,6 +2008,9 @@ module rpl_tb;
              cycle, reg_accesses, accepted[0] + accepted[1], accepted[0], accepted[1]);
     decoder.summary();
     board.summary();
+    if (shortest_pause < 1.0e9) begin
+      $display("rpl_tb: shortest pause before a word %0.2f ns", shortest_pause);
+    end
     if (trc_ready_worst > 0) begin
       $display("rpl_tb: ready fell at most %0d clk_core edges after rst_trc_n asserted", trc_ready_worst);
     end
