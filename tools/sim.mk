@@ -1,7 +1,7 @@
 # Simulation commands
 
 # Run from the repository root, alone or included by the Makefile:
-#   make -f tools/sim.mk bench | latency | latency-bad | model-test | xcheck
+#   make -f tools/sim.mk bench | step-bad | latency | latency-bad | model-test | xcheck
 
 PDK_ROOT ?= /opt/pdk
 SIM_BUILD ?= build/bench
@@ -50,7 +50,7 @@ VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONA
 POPPY ?= poppy
 POPPY_FLAGS := -DFUNCTIONAL --timescale 1ns/1ps -y rtl +libext+.sv --threads 1 --build-threads $(SIM_THREADS)
 
-.PHONY: bench bench-build bench-poppy latency latency-bad model-test xcheck
+.PHONY: bench bench-build bench-poppy step-bad latency latency-bad model-test xcheck
 
 # Testbench in Verilator, every run as sign-off runs it
 BENCH_BIN := $(SIM_BUILD)/verilator/Vrpl_tb
@@ -58,6 +58,7 @@ BENCH_BIN := $(SIM_BUILD)/verilator/Vrpl_tb
 bench-build: $(BENCH_BIN)
 
 $(BENCH_BIN): $(RTL_FILES) $(BENCH_FILES)
+	@mkdir -p $(SIM_BUILD)
 	$(VERILATOR) $(VERILATOR_FLAGS) --top-module rpl_tb -Mdir $(SIM_BUILD)/verilator \
 	  $(RTL_FILES) $(KIT_MODELS) $(BENCH_FILES) > $(SIM_BUILD)/verilator.log 2>&1 \
 	  || (tail -40 $(SIM_BUILD)/verilator.log; exit 1)
@@ -75,6 +76,19 @@ bench: $(BENCH_BIN)
 	  grep -q '^BENCH PASS' $(SIM_BUILD)/runs/$$run.log && ! grep -q 'BENCH FAIL' $(SIM_BUILD)/runs/$$run.log || status=1; \
 	done; \
 	exit $$status
+
+# No event record may slip between a saturated delta and its sync here, so
+# the registers run must fail, or the check proves nothing
+step-bad: $(BENCH_BIN)
+	@mkdir -p $(SIM_BUILD)/runs
+	$(BENCH_BIN) +test=registers +step_allowance=0 +period_ns=$(PERIOD_NS) > $(SIM_BUILD)/runs/step-bad.log 2>&1 || true
+	@grep -m3 'saturated delta' $(SIM_BUILD)/runs/step-bad.log || true
+	@if grep -E '^BENCH (PASS|FAIL)' $(SIM_BUILD)/runs/step-bad.log | tail -1 | grep -q 'FAIL' \
+	    && grep -q 'saturated delta and still no sync' $(SIM_BUILD)/runs/step-bad.log; then \
+	  echo "step-bad: the allowance of zero failed as expected"; \
+	else \
+	  echo "step-bad: the allowance of zero did not fail"; exit 1; \
+	fi
 
 # One run in the four-state simulator: make -f tools/sim.mk bench-poppy RUN=test=resets,seed=1
 RUN ?= test=dedup
