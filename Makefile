@@ -249,7 +249,7 @@ ci:
 	scripts/run_ci.sh $(CI_STEPS)
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 early-global:
 	$(MAKE) early EARLY_DEF=$(FLOW_DIR)/3_global.def
