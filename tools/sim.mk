@@ -103,6 +103,7 @@ LATENCY_FILES := model/rpl_model_pkg.sv tb/rpl_latency_tb.sv
 LATENCY_BIN := $(SIM_BUILD)/latency/Vrpl_latency_tb
 
 $(LATENCY_BIN): $(RTL_FILES) $(LATENCY_FILES)
+	@mkdir -p $(SIM_BUILD)/latency
 	$(VERILATOR) $(VERILATOR_FLAGS) --top-module rpl_latency_tb -Mdir $(SIM_BUILD)/latency \
 	  $(RTL_FILES) $(KIT_MODELS) $(LATENCY_FILES) > $(SIM_BUILD)/latency.log 2>&1 \
 	  || (tail -40 $(SIM_BUILD)/latency.log; exit 1)
