@@ -25,78 +25,18 @@ set core_root [insert_buffer -net clk_core -buffer_cell $clock_root_buffer -loca
 set_dont_touch $core_root
 puts "cts: clk_core root [get_full_name $core_root] at $centre um"
 
-# Bring each lane's divider and its clock inverter into the lane, beside
-# its launch flops. Scan stitching puts the dividers at the head of chain 6,
-# which draws them toward the scan pins on the south edge. They are held
-# while the cells around them are legalized.
-set lane_cells {}
-foreach lane {0 1} {
-    set inverter [$block findInst "u_drain.u_lane${lane}.u_clock_inverter.u_cell"]
-    if {$inverter eq "NULL"} {
-        error "lane $lane has no clock inverter"
-    }
-    set divider [[lindex [lmap iterm [[[$inverter findITerm Y] getNet] getITerms] {
-        expr {[$iterm isInputSignal] ? $iterm : [continue]}
-    }] 0] getInst]
-    set x 0
-    set y 0
-    set count 0
-    foreach inst [$block getInsts] {
-        if {[regexp "^u_drain\\.u_lane${lane}\\.lane_data" [$inst getName]]} {
-            lassign [$inst getLocation] flop_x flop_y
-            incr x $flop_x
-            incr y $flop_y
-            incr count
-        }
-    }
-    set x [expr {$x / $count}]
-    set y [expr {$y / $count}]
-    set row [lindex [lsort -real -index 0 [lmap row [$block getRows] {
-        set box [$row getBBox]
-        if {$x < [$box xMin] || $x > [$box xMax] - 10 * $units} continue
-        list [expr {abs([$box yMin] - $y)}] $row
-    }]] 0 1]
-    set site [$row getSpacing]
-    set x [expr {[[$row getBBox] xMin] + ($x - [[$row getBBox] xMin]) / $site * $site}]
-    set y [[$row getBBox] yMin]
-    foreach inst [list $divider $inverter] {
-        $inst setOrient [$row getOrient]
-        $inst setLocation $x $y
-        $inst setPlacementStatus FIRM
-        set x [expr {$x + [[$inst getMaster] getWidth]}]
-    }
-    lappend lane_cells $divider $inverter
-
-    # Bring along the repeaters that repair left on the divider's output
-    set nets [list [[$divider findITerm Q] getNet]]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            set repeater [$iterm getInst]
-            if {![$iterm isInputSignal] || [$repeater isDoNotTouch]
-                || ![regexp {^sg13g2_(buf|inv)_} [[$repeater getMaster] getName]]} continue
-            $repeater setLocation $x $y
-            foreach output [$repeater getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend nets [$output getNet]
-                }
-            }
-        }
-    }
-    puts "cts: lane $lane divider [$divider getName] moved to [expr {$x / $units}] [expr {$y / $units}] um"
-}
-
-# Legalize the others around them, then let them move again
-detailed_placement
-foreach inst $lane_cells {
-    $inst setPlacementStatus PLACED
-}
+# Give the debug clock a root buffer. Its tree is small enough that the
+# builder hangs every leaf on the port, one more than the fanout limit.
+set debug_root [insert_buffer -net clk_dbg -buffer_cell $debug_clock_buffer \
+                    -buffer_name clock_debug_root -net_name clock_debug_trunk]
+set_dont_touch $debug_root
 
 # Build one branch for each trace lane beside its pins: a lane buffer that
-# drives two matched leaves, one for launch flops 0 to 3 and the divider's
-# clock inverter, one for launch flops 4 to 7. A single leaf would drive
-# nine pins, over the kit's fanout limit of eight.
+# drives three leaves, one for launch flops 0 to 3, one for 4 to 7 and one
+# for the divider's clock inverter. The divider's leaf drives one pin, so it
+# is faster than the data leaves by about the inverter's delay, which
+# centres the data on the lane clock at both corners. A single leaf would
+# drive nine pins, over the kit's fanout limit of eight.
 proc lane_pins {lane pattern} {
     set pins {}
     foreach pin [get_pins -of_objects [get_nets clk_trc]] {
@@ -119,23 +59,60 @@ proc pin_centre {pins} {
     list [expr {$x / $count / $::units}] [expr {$y / $count / $::units}]
 }
 
+# Sort the cells of some pins from south to north
+proc cells_by_height {pins} {
+    set cells [lmap pin $pins {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        list $inst [lindex [$inst getLocation] 1]
+    }]
+    lmap entry [lsort -integer -index 1 $cells] { lindex $entry 0 }
+}
+
 foreach lane {0 1} {
-    set low [lane_pins $lane {(lane_data\[[0-3]\].*/CLK|u_clock_inverter\..*/A)$}]
+    set low [lane_pins $lane {lane_data\[[0-3]\].*/CLK$}]
     set high [lane_pins $lane {lane_data\[[4-7]\].*/CLK$}]
-    if {[llength $low] != 5 || [llength $high] != 4} {
-        error "lane $lane: found [llength $low] and [llength $high] leaf pins, not 5 and 4"
+    set inverter_pin [lane_pins $lane {u_clock_inverter\..*/A$}]
+    if {[llength $low] != 4 || [llength $high] != 4 || [llength $inverter_pin] != 1} {
+        error "lane $lane: found [llength $low], [llength $high] and [llength $inverter_pin] leaf pins, not 4, 4 and 1"
     }
-    set place [pin_centre [concat $low $high]]
-    set lane_buffer [insert_buffer -load_pins [concat $low $high] -buffer_cell $lane_clock_buffer \
+    set low_flops [cells_by_height $low]
+    set high_flops [cells_by_height $high]
+    set inverter [cells_by_height $inverter_pin]
+    set lane_insts [concat $low_flops $high_flops $inverter]
+    foreach inst $lane_insts {
+        $inst setDoNotTouch 0
+    }
+    set place [pin_centre [concat $low $high $inverter_pin]]
+    set lane_buffer [insert_buffer -load_pins [concat $low $high $inverter_pin] -buffer_cell $lane_clock_buffer \
                          -location $place -buffer_name lane${lane}_clock -net_name lane${lane}_clock]
     set low_leaf [insert_buffer -load_pins $low -buffer_cell $lane_clock_buffer \
                       -location [pin_centre $low] -buffer_name lane${lane}_clock_low -net_name lane${lane}_clock_low]
     set high_leaf [insert_buffer -load_pins $high -buffer_cell $lane_clock_buffer \
                        -location [pin_centre $high] -buffer_name lane${lane}_clock_high -net_name lane${lane}_clock_high]
-    foreach buffer [list $lane_buffer $low_leaf $high_leaf] {
-        set_dont_touch $buffer
-        set output [get_pins -of_objects $buffer -filter "direction == output"]
-        set_dont_touch [get_nets -of_objects $output]
+    set divider_leaf [insert_buffer -load_pins $inverter_pin -buffer_cell $lane_clock_buffer \
+                          -location [pin_centre $inverter_pin] -buffer_name lane${lane}_clock_divider \
+                          -net_name lane${lane}_clock_divider]
+
+    # Hold the branch in the lane's pattern: the divider's leaf and then the
+    # lane buffer west of the clock inverter, each data leaf west of the
+    # flop two rows from the centre
+    set branch {}
+    foreach buffer [list $divider_leaf $lane_buffer $low_leaf $high_leaf] {
+        lappend branch [sta::sta_to_db_inst $buffer]
+    }
+    lassign $branch divider_inst lane_inst low_inst high_inst
+    set anchors [list $divider_inst $inverter $lane_inst $divider_inst \
+                     $low_inst [lindex $low_flops end-1] $high_inst [lindex $high_flops 1]]
+    foreach {inst anchor} $anchors {
+        lassign [$anchor getLocation] x y
+        $inst setOrient [$anchor getOrient]
+        $inst setLocation [expr {$x - [[$inst getMaster] getWidth]}] $y
+        $inst setPlacementStatus FIRM
+        $inst setDoNotTouch 1
+        [[$inst findITerm X] getNet] setDoNotTouch 1
+    }
+    foreach inst $lane_insts {
+        $inst setDoNotTouch 1
     }
     puts "cts: lane $lane branch [get_full_name $lane_buffer] at $place um"
 }

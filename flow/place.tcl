@@ -109,6 +109,168 @@ foreach inst [$block getInsts] {
     puts "place: [llength $registers] read registers beside [$inst getName]"
 }
 
+# Return the cell that drives a net
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "net [$net getName] has no driving cell"
+}
+
+# Hold each trace lane beside its pins: a launch flop in the row of each
+# data pin and the divider in the row of the clock pin, at the east end of
+# the row with room for its port buffer, and the divider's clock inverter
+# west of the divider. Both lanes get the same pattern of rows, so their
+# wires match. Scan stitching would otherwise draw the dividers south.
+set core [$block getCoreArea]
+set port_buffer_width [[$db findMaster $lane_port_buffer] getWidth]
+set rows_by_y {}
+foreach row [$block getRows] {
+    if {[[$row getBBox] xMax] == [$core xMax]} {
+        dict set rows_by_y [[$row getBBox] yMin] $row
+    }
+}
+foreach lane {0 1} {
+    set lane_pins {}
+    foreach bterm [$block getBTerms] {
+        if {[regexp "^trc_(d${lane}\\\[\\d\\\]|clk${lane})$" [$bterm getName]]} {
+            lappend lane_pins [list [[$bterm getBBox] yCenter] $bterm]
+        }
+    }
+    set lane_pins [lmap entry [lsort -integer -index 0 $lane_pins] { lindex $entry 1 }]
+    set clock_pin [$block findBTerm trc_clk$lane]
+    set clock_index [lsearch -exact $lane_pins $clock_pin]
+    if {[llength $lane_pins] != 9 || $clock_index < 0} {
+        error "lane $lane has [llength $lane_pins] pins, not eight data pins and a clock"
+    }
+
+    # Centre the pattern on the row that holds the clock pin
+    set clock_y [[$clock_pin getBBox] yCenter]
+    set centre_y [lindex [lsort -integer -index 1 [lmap y [dict keys $rows_by_y] {
+        list $y [expr {abs($y + [[[dict get $rows_by_y $y] getBBox] dy] / 2 - $clock_y)}]
+    }]] 0 0]
+    set row_height [[[dict get $rows_by_y $centre_y] getBBox] dy]
+
+    set index 0
+    foreach bterm $lane_pins {
+        set flop [net_driver [$bterm getNet]]
+        if {![[$flop getMaster] isSequential]} {
+            error "[$bterm getName] is not driven by a flop"
+        }
+        set y [expr {$centre_y + ($index - $clock_index) * $row_height}]
+        if {![dict exists $rows_by_y $y]} {
+            error "no row beside [$bterm getName]"
+        }
+        set row [dict get $rows_by_y $y]
+        set x [expr {[$core xMax] - $port_buffer_width - [[$flop getMaster] getWidth]}]
+        set x [expr {$x - ($x - [[$row getBBox] xMin]) % $site}]
+        set cells [list $flop $x]
+        if {$bterm eq $clock_pin} {
+            set inverter [net_driver [[$flop findITerm CLK] getNet]]
+            lappend cells $inverter [expr {$x - [[$inverter getMaster] getWidth]}]
+        }
+        foreach {inst cell_x} $cells {
+            $inst setOrient [$row getOrient]
+            $inst setLocation $cell_x $y
+            $inst setPlacementStatus FIRM
+        }
+        incr index
+    }
+    puts "place: lane $lane held in nine rows beside trc_clk$lane"
+}
+
+# Name the unit of a cell: the first level of its name, the second inside a channel or the drain
+proc unit_of {inst} {
+    set parts [split [string map {\\ ""} [$inst getName]] .]
+    if {[llength $parts] < 2} {
+        return ""
+    }
+    if {[lindex $parts 0] in {u_channel0 u_channel1 u_drain} && [llength $parts] > 2} {
+        return [join [lrange $parts 0 1] .]
+    }
+    return [lindex $parts 0]
+}
+
+# Return the units whose registers, macros or ports a cell's output reaches through logic
+proc fanout_units {inst} {
+    global fanout_memo
+    if {[info exists fanout_memo($inst)]} {
+        return $fanout_memo($inst)
+    }
+    set fanout_memo($inst) {}
+    set units {}
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        if {[llength [[$output getNet] getBTerms]]} {
+            lappend units port
+        }
+        foreach load [[$output getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            set master [[$load getInst] getMaster]
+            if {[$master isSequential] || [$master isBlock]} {
+                lappend units [unit_of [$load getInst]]
+            } else {
+                lappend units {*}[fanout_units [$load getInst]]
+            }
+        }
+    }
+    set fanout_memo($inst) [lsort -unique $units]
+}
+
+# Fence the packer, ring, encoders, drain and core reset synchronizer into
+# the packer band and the east strip. Their logic joins the fence when
+# every register that it feeds is theirs, ports aside. The rows behind the
+# banks are then left to the register block, under its pins, and to the
+# channels' spill from the west column. Nothing routes upright over a bank,
+# so a fenced cell behind one would reach the band only around its end.
+set fenced_units {u_packer u_ring u_channel0.u_encoder u_channel1.u_encoder u_drain u_drain.u_fifo
+                  u_drain.u_serializer u_drain.u_lane0 u_drain.u_lane1 u_reset_core}
+set halo [expr {round($macro_halo * $units)}]
+set lower_banks {}
+set upper_banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $bank_master} continue
+    if {[$inst getOrient] eq "R0"} {
+        lappend upper_banks [$inst getBBox]
+    } else {
+        lappend lower_banks [$inst getBBox]
+    }
+}
+set bank_boxes [concat $lower_banks $upper_banks]
+set band_x1 [expr {[tcl::mathfunc::min {*}[lmap box $bank_boxes { $box xMin }]] - $halo}]
+set band_x2 [expr {[tcl::mathfunc::max {*}[lmap box $bank_boxes { $box xMax }]] + $halo}]
+set band_y1 [tcl::mathfunc::max {*}[lmap box $lower_banks { $box yMax }]]
+set band_y2 [tcl::mathfunc::min {*}[lmap box $upper_banks { $box yMin }]]
+set fence [odb::dbRegion_create $block packer_band]
+$fence setRegionType EXCLUSIVE
+odb::dbBox_create $fence $band_x1 $band_y1 $band_x2 $band_y2
+odb::dbBox_create $fence $band_x2 [$core yMin] [$core xMax] [$core yMax]
+set fence_group [odb::dbGroup_create $fence packer_band]
+set fenced 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[$master isSequential]} {
+        set member [expr {[unit_of $inst] in $fenced_units}]
+    } else {
+        set reached [lsearch -all -inline -not -exact [fanout_units $inst] port]
+        set member [expr {[llength $reached] > 0}]
+        foreach unit $reached {
+            if {$unit ni $fenced_units} {
+                set member 0
+            }
+        }
+    }
+    if {$member} {
+        $fence_group addInst $inst
+        incr fenced
+    }
+}
+puts [format "place: %d cells fenced into the packer band, %.0f to %.0f um high, and the east strip" \
+          $fenced [expr {$band_y1 / double($units)}] [expr {$band_y2 / double($units)}]]
+
 # Spread the cells once to learn where the flops lie
 global_placement -density $place_density
 
@@ -147,15 +309,27 @@ proc location {inst} {
     list $inst $x $y
 }
 
-# Move a synchronizer's first stage away from the end of a chain
+# Tell whether a flop drives an output port
+proc drives_port {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Move a synchronizer's first stage, or a flop that drives a port, away
+# from the end of a chain. The scan output would load a lane's held net.
 proc keep_end_off_synchronizers {flops} {
     global synchronizer_first_stage
     set last [expr {[llength $flops] - 1}]
     for {set index $last} {$index >= 0} {incr index -1} {
-        if {![string match $synchronizer_first_stage [[lindex $flops $index] getName]]} break
+        set flop [lindex $flops $index]
+        if {![string match $synchronizer_first_stage [$flop getName]] && ![drives_port $flop]} break
     }
     if {$index < 0} {
-        error "scan chain holds nothing but synchronizer first stages"
+        error "scan chain holds nothing but synchronizer first stages and port flops"
     }
     if {$index != $last} {
         set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
@@ -164,7 +338,9 @@ proc keep_end_off_synchronizers {flops} {
 }
 
 # Collect each chain's flops: the domain's flops in equal strips by x, and on
-# the trace chain the falling-edge dividers at its head
+# the trace chain the lanes' launch flops and falling-edge dividers in row
+# order, entered from the flop nearest to them. Each lane's scan wires are
+# then short and alike, and no half-cycle path runs to a scan port.
 set chains {}
 foreach clock {clk_core clk_trc clk_dbg} {
     set indexes {}
@@ -190,7 +366,22 @@ foreach clock {clk_core clk_trc clk_dbg} {
         set members [lrange $rising [expr {$strip * $strip_size}] [expr {($strip + 1) * $strip_size - 1}]]
         set flops [strip_order $members]
         if {$strip == 0 && [llength $falling]} {
-            set flops [concat [lmap entry [lsort -real -index 2 $falling] { lindex $entry 0 }] $flops]
+            set lane_block [concat $falling [lmap flop $flops {
+                expr {[drives_port $flop] ? [location $flop] : [continue]}
+            }]]
+            set flops [lmap flop $flops { expr {[drives_port $flop] ? [continue] : $flop} }]
+            set block_x 0.0
+            set block_y 0.0
+            foreach entry $lane_block {
+                set block_x [expr {$block_x + [lindex $entry 1] / double([llength $lane_block])}]
+                set block_y [expr {$block_y + [lindex $entry 2] / double([llength $lane_block])}]
+            }
+            set nearest [lindex [lsort -real -index 1 [lmap flop $flops {
+                lassign [$flop getLocation] x y
+                list $flop [expr {abs($x - $block_x) + abs($y - $block_y)}]
+            }]] 0 0]
+            set at [expr {[lsearch -exact $flops $nearest] + 1}]
+            set flops [linsert $flops $at {*}[lmap entry [lsort -real -index 2 $lane_block] { lindex $entry 0 }]]
         } elseif {[llength $falling] && $count > 1} {
             error "falling-edge flops of $clock need a chain of their own"
         }
@@ -260,8 +451,21 @@ dict for {index flops} $chains {
     stitch_chain $index $flops
 }
 
+# Keep timing-driven placement from buffering the lane outputs
+foreach bterm [$block getBTerms] {
+    if {[string match trc_* [$bterm getName]]} {
+        [$bterm getNet] setDoNotTouch 1
+    }
+}
+
 # Place again with timing, now that the chains are wired
 global_placement -timing_driven -density $place_density
+
+# Drop the fence once the cells are spread. The legalizer keeps every cell
+# outside an exclusive fence that is not in its group, and buffers added by
+# repair and the clock trees never are, so it would push them out of the band.
+odb::dbGroup_destroy $fence_group
+odb::dbRegion_destroy $fence
 
 # Let repair move and size the read registers again
 foreach register $held_registers {

@@ -10,13 +10,23 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # Leave the test inputs free, as in global placement
 unset_case_analysis [get_ports {test_mode scan_en}]
 
+# Free the lane nets that placement held, so their ports get buffers
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    if {[string match trc_* [$bterm getName]]} {
+        [$bterm getNet] setDoNotTouch 0
+    }
+}
+
 # Buffer the ports and repair slew, load and fanout
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
-# Give every trace port the same buffer and keep it, so each lane's clock
-# and data leave through matched drivers
-set block [ord::get_db_block]
+# Give every trace port the same buffer at the east end of its flop's row,
+# and keep the flop, the buffer, both nets and the divider's clock
+# inverter, so each lane's clock and data leave through matched drivers
+# and wires
+set core [$block getCoreArea]
 foreach bterm [$block getBTerms] {
     if {![string match trc_* [$bterm getName]]} continue
     foreach iterm [[$bterm getNet] getITerms] {
@@ -25,9 +35,45 @@ foreach bterm [$block getBTerms] {
         if {![$driver swapMaster [[ord::get_db] findMaster $lane_port_buffer]]} {
             error "could not give [$bterm getName] its lane buffer"
         }
-        $driver setDoNotTouch 1
+        set input [[$driver findITerm A] getNet]
+        foreach load [$input getITerms] {
+            if {[$load isOutputSignal]} {
+                set flop [$load getInst]
+            }
+        }
+        lassign [$flop getLocation] flop_x flop_y
+        $driver setOrient [$flop getOrient]
+        $driver setLocation [expr {[$core xMax] - [[$driver getMaster] getWidth]}] $flop_y
+        $driver setPlacementStatus FIRM
+        set kept [list $driver $flop]
+        if {[string match trc_clk* [$bterm getName]]} {
+            foreach load [[[$flop findITerm CLK] getNet] getITerms] {
+                if {[$load isOutputSignal]} {
+                    lappend kept [$load getInst]
+                }
+            }
+        }
+        foreach inst $kept {
+            $inst setDoNotTouch 1
+        }
+        foreach net [list $input [$bterm getNet]] {
+            $net setDoNotTouch 1
+        }
     }
 }
+
+# Keep the input ports' buffers. Setup repair otherwise takes out those of
+# the reset ports to shorten their recovery paths, and every port that
+# switches must have one.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $port_buffer} {
+            [$iterm getInst] setDoNotTouch 1
+        }
+    }
+}
+
 repair_design
 detailed_placement
 

@@ -98,19 +98,22 @@ set signal_layers Metal2-Metal5
 # Clock trees
 set clock_root_buffer sg13g2_buf_16
 set lane_clock_buffer sg13g2_buf_4
+set debug_clock_buffer sg13g2_buf_4
 set clock_cluster_size 8
 set clock_max_skew 3.5%
 set hold_margin 0.02
 set macro_hold_margin 0.1
 
 # Global routing capacity kept free, by layer. The packer band's west to
-# east buses need most of the horizontal tracks (Metal3 and Metal5), so
-# those layers keep little in reserve.
+# east buses need most of the horizontal tracks, and every net between the
+# band and the rows behind the banks passes the channels between macros,
+# so each layer keeps little in reserve. The detailed router finishes clean
+# on what is left.
 set routing_adjustments {
-    Metal2 0.3
-    Metal3 0.15
-    Metal4 0.1
-    Metal5 0.1
+    Metal2 0.15
+    Metal3 0.1
+    Metal4 0.05
+    Metal5 0.05
 }
 
 # Antennas and fill
