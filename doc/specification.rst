@@ -402,7 +402,11 @@ Regions
   compare and encoder, next to the event pins.
 * The packer band runs along the middle of the die from the west column to
   the east strip. Both records are registered at its west end and broadcast
-  east. Each window word and each bank read register row sits beside its
+  east, so the encoders' output registers and the core reset synchronizer
+  sit there too. The packer, ring, encoder and drain cells are fenced into
+  the band and the east strip during global placement, because nothing can
+  route upright across a bank and a cell placed behind a bank detours round
+  it. The fence is dropped before timing repair. Each window word and each bank read register row sits beside its
   bank's pin edge.
 * The east strip holds the drain FIFO over its full height, with the
   serializer and the two trace lanes at its centre, lane 0 above lane 1
@@ -476,9 +480,14 @@ inside the skew limit. The ``clk_trc`` tree serves only the east strip, with
 at most 0.5 ns of skew and 2.7 ns of insertion delay.
 
 Each trace lane is one cluster beside its pins, with eight launch flops on
-the rising edge of ``clk_trc`` and the divider flop on the falling edge. The
-nine flops share one leaf of the ``clk_trc`` tree, each output has the same
-buffer, and the wires to the pins are matched. The SDC times each lane's
+the rising edge of ``clk_trc`` and the divider flop on the falling edge. Its
+flops, the divider's clock inverter and its port buffers sit in one row
+pattern that is the same for both lanes, and each output has the same
+buffer. A lane buffer of the ``clk_trc`` tree drives three leaves: launch
+flops 0 to 3, launch flops 4 to 7, and the divider's inverter alone. The
+lighter leaf makes up for the inverter's delay, which centres the data on
+the lane clock. A single leaf of nine pins would exceed the kit's fanout
+limit of 8. The SDC times each lane's
 data against its lane clock, generated on the output port, with an output
 delay of +4.7 ns maximum and -4.7 ns minimum on both edges. That is the
 +/-300 ps window around the lane clock edge less 5.0 ns.
