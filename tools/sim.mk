@@ -2,6 +2,7 @@
 
 # Run from the repository root, alone or included by the Makefile:
 #   make -f tools/sim.mk bench | step-bad | latency | latency-bad | model-test | xcheck
+#   make -f tools/sim.mk scan-shift | latency-gates | xcheck-gates, and their -bad checks
 
 PDK_ROOT ?= /opt/pdk
 SIM_BUILD ?= build/bench
@@ -51,6 +52,7 @@ POPPY ?= poppy
 POPPY_FLAGS := -DFUNCTIONAL --timescale 1ns/1ps -y rtl +libext+.sv --threads 1 --build-threads $(SIM_THREADS)
 
 .PHONY: bench bench-build bench-poppy step-bad latency latency-bad model-test xcheck
+.PHONY: scan-shift scan-shift-bad latency-gates latency-gates-bad xcheck-gates xcheck-gates-bad
 
 # Testbench in Verilator, every run as sign-off runs it
 BENCH_BIN := $(SIM_BUILD)/verilator/Vrpl_tb
@@ -135,3 +137,105 @@ xcheck:
 	$(POPPY) sim $(POPPY_FLAGS) --top rpl_xcheck_tb $(RTL_FILES) $(KIT_MODELS) tb/rpl_xcheck_tb.sv \
 	  +period_ns=$(PERIOD_NS) 2>&1 | tee $(SIM_BUILD)/xcheck/run.log
 	@grep -E '^XCHECK (PASS|FAIL)' $(SIM_BUILD)/xcheck/run.log | tail -1 | grep -q 'PASS'
+
+# Routed netlist with the kit's cell models, without delays, from X
+FLOW_DIR ?= build/flow
+GATES_BUILD ?= build/gates
+GATES_SOURCE ?= $(FLOW_DIR)/7_eco.v
+GATES_NETLIST := $(GATES_BUILD)/rpl_top.v
+GATES_FLAGS := -DFUNCTIONAL --timescale 1ns/1ps -nospecify --threads 1 --build-threads $(SIM_THREADS)
+
+# Copy the netlist whole, because the layout flow can rewrite it at any time
+$(GATES_NETLIST): $(GATES_SOURCE)
+	@mkdir -p $(GATES_BUILD)
+	cp $< $@.part
+	@tail -n 1 $@.part | grep -q '^endmodule' || (echo "gates: $< is incomplete"; rm -f $@.part; exit 1)
+	mv $@.part $@
+
+# Require a verdict as the last such line, and a clean exit
+# $(1): log, $(2): verdict word
+gates_verdict = grep -E '^$(2) (PASS|FAIL)' $(1) | tail -1 | grep -q 'PASS'
+
+# Scan shift through every chain, lengths from the netlist
+SCAN_LENGTHS := $(GATES_BUILD)/scan/scan_lengths.svh
+
+$(SCAN_LENGTHS): $(GATES_NETLIST) scripts/scan_chains.py
+	@mkdir -p $(GATES_BUILD)/scan
+	$(PYTHON) scripts/scan_chains.py $< --out $@.part --list $(GATES_BUILD)/scan/chains.txt
+	mv $@.part $@
+
+scan-shift: $(SCAN_LENGTHS) tb/rpl_scan_tb.sv
+	@start=$$(date +%s); \
+	$(POPPY) sim $(GATES_FLAGS) +incdir+$(GATES_BUILD)/scan --top rpl_scan_tb $(KIT_MODELS) \
+	  $(GATES_NETLIST) tb/rpl_scan_tb.sv > $(GATES_BUILD)/scan/run.log 2>&1; \
+	status=$$?; cat $(GATES_BUILD)/scan/run.log; \
+	echo "scan-shift: simulator exit $$status after $$(( $$(date +%s) - start )) s"; \
+	test $$status -eq 0 && $(call gates_verdict,$(GATES_BUILD)/scan/run.log,SCAN)
+
+# Chain 0 fed from scan_in[1] must fail both the chain listing and the
+# simulation, which keeps the lengths of the good netlist
+scan-shift-bad: $(SCAN_LENGTHS) tb/rpl_scan_tb.sv tests/cases/scan_input_rewired.sed
+	@mkdir -p $(GATES_BUILD)/scan-bad
+	sed -f tests/cases/scan_input_rewired.sed $(GATES_NETLIST) > $(GATES_BUILD)/scan-bad/rpl_top.v
+	@if $(PYTHON) scripts/scan_chains.py $(GATES_BUILD)/scan-bad/rpl_top.v > $(GATES_BUILD)/scan-bad/chains.log 2>&1; then \
+	  cat $(GATES_BUILD)/scan-bad/chains.log; echo "scan-shift-bad: the chain listing passed the rewired netlist"; exit 1; \
+	fi
+	@grep ERROR $(GATES_BUILD)/scan-bad/chains.log | head -3
+	$(POPPY) sim $(GATES_FLAGS) +incdir+$(GATES_BUILD)/scan --top rpl_scan_tb $(KIT_MODELS) \
+	  $(GATES_BUILD)/scan-bad/rpl_top.v tb/rpl_scan_tb.sv > $(GATES_BUILD)/scan-bad/run.log 2>&1 || true
+	@grep -E 'ERROR|^scan: chain' $(GATES_BUILD)/scan-bad/run.log | head -6 || true
+	@if grep -E '^SCAN (PASS|FAIL)' $(GATES_BUILD)/scan-bad/run.log | tail -1 | grep -q 'FAIL' \
+	    && grep -q 'ERROR chain 0 clock' $(GATES_BUILD)/scan-bad/run.log; then \
+	  echo "scan-shift-bad: the rewired scan input failed as expected"; \
+	else \
+	  echo "scan-shift-bad: the rewired scan input did not fail"; exit 1; \
+	fi
+
+# Latency check on the netlist, scan off
+LATENCY_GATES_FILES := rtl/rpl_pkg.sv model/rpl_model_pkg.sv tb/rpl_latency_tb.sv
+
+latency-gates: $(GATES_NETLIST) $(LATENCY_GATES_FILES)
+	@mkdir -p $(GATES_BUILD)/latency
+	@start=$$(date +%s); \
+	$(POPPY) sim $(GATES_FLAGS) -DRPL_NETLIST --top rpl_latency_tb $(KIT_MODELS) $(GATES_NETLIST) \
+	  $(LATENCY_GATES_FILES) +period_ns=$(PERIOD_NS) > $(GATES_BUILD)/latency/run.log 2>&1; \
+	status=$$?; cat $(GATES_BUILD)/latency/run.log; \
+	echo "latency-gates: simulator exit $$status after $$(( $$(date +%s) - start )) s"; \
+	test $$status -eq 0 && $(call gates_verdict,$(GATES_BUILD)/latency/run.log,LATENCY)
+
+latency-gates-bad: $(GATES_NETLIST) $(LATENCY_GATES_FILES)
+	@mkdir -p $(GATES_BUILD)/latency
+	$(POPPY) sim $(GATES_FLAGS) -DRPL_NETLIST --top rpl_latency_tb $(KIT_MODELS) $(GATES_NETLIST) \
+	  $(LATENCY_GATES_FILES) +period_ns=$(PERIOD_NS) +deadline=6 > $(GATES_BUILD)/latency/bad.log 2>&1 || true
+	@grep -m3 'ERROR' $(GATES_BUILD)/latency/bad.log || true
+	@if grep -E '^LATENCY (PASS|FAIL)' $(GATES_BUILD)/latency/bad.log | tail -1 | grep -q 'FAIL'; then \
+	  echo "latency-gates-bad: the shortened deadline failed as expected"; \
+	else \
+	  echo "latency-gates-bad: the shortened deadline did not fail"; exit 1; \
+	fi
+
+# Four-state check of the netlist after each reset
+xcheck-gates: $(GATES_NETLIST) tb/rpl_xcheck_tb.sv
+	@mkdir -p $(GATES_BUILD)/xcheck
+	@start=$$(date +%s); \
+	$(POPPY) sim $(GATES_FLAGS) --top rpl_xcheck_tb $(KIT_MODELS) $(GATES_NETLIST) tb/rpl_xcheck_tb.sv \
+	  +period_ns=$(PERIOD_NS) > $(GATES_BUILD)/xcheck/run.log 2>&1; \
+	status=$$?; cat $(GATES_BUILD)/xcheck/run.log; \
+	echo "xcheck-gates: simulator exit $$status after $$(( $$(date +%s) - start )) s"; \
+	test $$status -eq 0 && $(call gates_verdict,$(GATES_BUILD)/xcheck/run.log,XCHECK)
+
+# A core reset synchronizer without its reset leaves outputs unknown
+xcheck-gates-bad: $(GATES_NETLIST) tb/rpl_xcheck_tb.sv tests/cases/core_reset_unsynced.sed
+	@mkdir -p $(GATES_BUILD)/xcheck-bad
+	sed -f tests/cases/core_reset_unsynced.sed $(GATES_NETLIST) > $(GATES_BUILD)/xcheck-bad/rpl_top.v
+	@if cmp -s $(GATES_NETLIST) $(GATES_BUILD)/xcheck-bad/rpl_top.v; then \
+	  echo "xcheck-gates-bad: the edit matched nothing in the netlist"; exit 1; \
+	fi
+	$(POPPY) sim $(GATES_FLAGS) --top rpl_xcheck_tb $(KIT_MODELS) $(GATES_BUILD)/xcheck-bad/rpl_top.v \
+	  tb/rpl_xcheck_tb.sv +period_ns=$(PERIOD_NS) > $(GATES_BUILD)/xcheck-bad/run.log 2>&1 || true
+	@grep -m3 'ERROR' $(GATES_BUILD)/xcheck-bad/run.log || true
+	@if grep -E '^XCHECK (PASS|FAIL)' $(GATES_BUILD)/xcheck-bad/run.log | tail -1 | grep -q 'FAIL'; then \
+	  echo "xcheck-gates-bad: the unreset synchronizer failed as expected"; \
+	else \
+	  echo "xcheck-gates-bad: the unreset synchronizer did not fail"; exit 1; \
+	fi
