@@ -1,5 +1,34 @@
 // Log latency testbench
 
+// Bank macro paths, flattened to escaped names in a routed netlist
+`ifdef RPL_NETLIST
+`define RPL_BANK0 dut.\u_ring.u_bank0.u_macro
+`define RPL_BANK1 dut.\u_ring.u_bank1.u_macro
+`define RPL_BANK2 dut.\u_ring.u_bank2.u_macro
+`define RPL_BANK3 dut.\u_ring.u_bank3.u_macro
+`else
+`define RPL_BANK0 dut.u_ring.u_bank0.u_macro
+`define RPL_BANK1 dut.u_ring.u_bank1.u_macro
+`define RPL_BANK2 dut.u_ring.u_bank2.u_macro
+`define RPL_BANK3 dut.u_ring.u_bank3.u_macro
+`endif
+
+// In a netlist each bank clock comes through its own buffer tree, and
+// without delays the banks written at one edge are seen in whatever order
+// the trees settle, so the ring start could be taken from bank 1. The trees
+// are ungated, so the pins are sampled on clk_core itself instead.
+`ifdef RPL_NETLIST
+`define RPL_BANK0_CLOCK clk_core
+`define RPL_BANK1_CLOCK clk_core
+`define RPL_BANK2_CLOCK clk_core
+`define RPL_BANK3_CLOCK clk_core
+`else
+`define RPL_BANK0_CLOCK `RPL_BANK0.A_CLK
+`define RPL_BANK1_CLOCK `RPL_BANK1.A_CLK
+`define RPL_BANK2_CLOCK `RPL_BANK2.A_CLK
+`define RPL_BANK3_CLOCK `RPL_BANK3.A_CLK
+`endif
+
 module rpl_latency_tb;
 
   timeunit 1ns;
@@ -242,28 +271,28 @@ module rpl_latency_tb;
     end
   endfunction
 
-  always @(posedge dut.u_ring.u_bank0.u_macro.A_CLK) begin
-    bank_write(0, dut.u_ring.u_bank0.u_macro.A_MEN, dut.u_ring.u_bank0.u_macro.A_WEN,
-               dut.u_ring.u_bank0.u_macro.A_ADDR, dut.u_ring.u_bank0.u_macro.A_DIN,
-               dut.u_ring.u_bank0.u_macro.A_BM);
+  always @(posedge `RPL_BANK0_CLOCK) begin
+    bank_write(0, `RPL_BANK0.A_MEN, `RPL_BANK0.A_WEN,
+               `RPL_BANK0.A_ADDR, `RPL_BANK0.A_DIN,
+               `RPL_BANK0.A_BM);
   end
 
-  always @(posedge dut.u_ring.u_bank1.u_macro.A_CLK) begin
-    bank_write(1, dut.u_ring.u_bank1.u_macro.A_MEN, dut.u_ring.u_bank1.u_macro.A_WEN,
-               dut.u_ring.u_bank1.u_macro.A_ADDR, dut.u_ring.u_bank1.u_macro.A_DIN,
-               dut.u_ring.u_bank1.u_macro.A_BM);
+  always @(posedge `RPL_BANK1_CLOCK) begin
+    bank_write(1, `RPL_BANK1.A_MEN, `RPL_BANK1.A_WEN,
+               `RPL_BANK1.A_ADDR, `RPL_BANK1.A_DIN,
+               `RPL_BANK1.A_BM);
   end
 
-  always @(posedge dut.u_ring.u_bank2.u_macro.A_CLK) begin
-    bank_write(2, dut.u_ring.u_bank2.u_macro.A_MEN, dut.u_ring.u_bank2.u_macro.A_WEN,
-               dut.u_ring.u_bank2.u_macro.A_ADDR, dut.u_ring.u_bank2.u_macro.A_DIN,
-               dut.u_ring.u_bank2.u_macro.A_BM);
+  always @(posedge `RPL_BANK2_CLOCK) begin
+    bank_write(2, `RPL_BANK2.A_MEN, `RPL_BANK2.A_WEN,
+               `RPL_BANK2.A_ADDR, `RPL_BANK2.A_DIN,
+               `RPL_BANK2.A_BM);
   end
 
-  always @(posedge dut.u_ring.u_bank3.u_macro.A_CLK) begin
-    bank_write(3, dut.u_ring.u_bank3.u_macro.A_MEN, dut.u_ring.u_bank3.u_macro.A_WEN,
-               dut.u_ring.u_bank3.u_macro.A_ADDR, dut.u_ring.u_bank3.u_macro.A_DIN,
-               dut.u_ring.u_bank3.u_macro.A_BM);
+  always @(posedge `RPL_BANK3_CLOCK) begin
+    bank_write(3, `RPL_BANK3.A_MEN, `RPL_BANK3.A_WEN,
+               `RPL_BANK3.A_ADDR, `RPL_BANK3.A_DIN,
+               `RPL_BANK3.A_BM);
   end
 
   // Release a word once parsed, so the next lap of the ring counts afresh
