@@ -20,7 +20,7 @@ include tools/flow.mk
 include tools/sim.mk
 
 .PHONY: model all synth floorplan global place cts route final eco early equivalence floorplan-check \
-        ci-flow ci signoff-function early-global picture test-floorplan-check clock-check test-clock-check signoff clean-flow FORCE
+        ci-flow ci signoff-function signoff-run early-global picture test-floorplan-check clock-check test-clock-check signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -198,12 +198,16 @@ test-clock-check: $(FLOW_DIR)/4_cts.odb
 	exit $$status
 
 # Sign-off: every stage from the netlist to the GDS, the sign-off command
-# and the project's own checks
+# and the project's own checks, each run to the end
+SIGNOFF_STEPS := signoff-run clock-check test-clock-check floorplan-check test-floorplan-check \
+                 latency latency-bad latency-gates latency-gates-bad scan-shift scan-shift-bad \
+                 xcheck xcheck-gates xcheck-gates-bad
+
 signoff: $(FLOW_DIR)/7_eco.gds $(FLOW_DIR)/final.png
-	@rm -f $(FLOW_DIR)/signoff.failed
-	signoff run $(SIGNOFF_CONFIG) -j 8 || touch $(FLOW_DIR)/signoff.failed
-	$(MAKE) clock-check
-	@if [ -e $(FLOW_DIR)/signoff.failed ]; then echo "signoff: the sign-off command failed"; exit 1; fi
+	scripts/run_steps.sh $(SIGNOFF_STEPS)
+
+signoff-run: $(FLOW_DIR)/7_eco.gds
+	signoff run $(SIGNOFF_CONFIG) -j 8
 
 # Constraints and taps of the placed design
 early: $(EARLY_DEF)
@@ -246,7 +250,7 @@ ci-flow: floorplan-check test-floorplan-check
 CI_STEPS := signoff-function latency latency-bad step-bad model-test xcheck ci-flow equivalence early-global
 
 ci:
-	scripts/run_ci.sh $(CI_STEPS)
+	scripts/run_steps.sh $(CI_STEPS)
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks
+# Run make steps and count them
 
 # Run each step to the end, so one failure hides no other
 steps=("$@")
