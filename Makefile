@@ -206,8 +206,9 @@ SIGNOFF_STEPS := signoff-run clock-check test-clock-check floorplan-check test-f
 signoff: $(FLOW_DIR)/7_eco.gds $(FLOW_DIR)/final.png
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
 
+# Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv
 signoff-run: $(FLOW_DIR)/7_eco.gds
-	signoff run $(SIGNOFF_CONFIG) -j 8
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS)
 
 # Constraints and taps of the placed design
 early: $(EARLY_DEF)
