@@ -481,9 +481,11 @@ at most 0.5 ns of skew and 2.7 ns of insertion delay.
 
 Each trace lane is one cluster beside its pins, with eight launch flops on
 the rising edge of ``clk_trc`` and the divider flop on the falling edge. Its
-flops, the divider's clock inverter and its port buffers sit in one row
-pattern that is the same for both lanes, and each output has the same
-buffer. A lane buffer of the ``clk_trc`` tree drives three leaves: launch
+flops, the divider's clock inverter, its port buffers and the buffer on
+the divider's scan output sit in one row pattern that is the same for both
+lanes, and each output has the same buffer. The scan buffer keeps the scan
+wire of chain 6 off the lane clock, which would otherwise load one lane
+clock more than the other. A lane buffer of the ``clk_trc`` tree drives three leaves: launch
 flops 0 to 3, launch flops 4 to 7, and the divider's inverter alone. The
 lighter leaf makes up for the inverter's delay, which centres the data on
 the lane clock. A single leaf of nine pins would exceed the kit's fanout
@@ -511,7 +513,9 @@ Scan
 
 Scan uses eight chains, stitched by location after the first global
 placement. Chains 0 to 5 are on ``clk_core``, chain 6 on ``clk_trc`` with
-the falling-edge dividers at its head, and chain 7 on ``clk_dbg``. No chain
+the falling-edge dividers at its head, and chain 7 on ``clk_dbg``. Each
+divider captures its scan data half a cycle after the flop before it, so
+chain 6 shifts through its 89 flops in 88 clocks. No chain
 crosses a domain, and none ends on a synchronizer's first stage. Clock gates
 are the kit's ``sg13g2_slgcp_1`` behind a wrapper, with the test enable on
 ``scan_en``. ``scan_en`` is buffered as a tree.

@@ -338,9 +338,10 @@ proc keep_end_off_synchronizers {flops} {
 }
 
 # Collect each chain's flops: the domain's flops in equal strips by x, and on
-# the trace chain the lanes' launch flops and falling-edge dividers in row
-# order, entered from the flop nearest to them. Each lane's scan wires are
-# then short and alike, and no half-cycle path runs to a scan port.
+# the trace chain the falling-edge lane dividers at the head, the one nearest
+# to the scan input first, and the lanes' launch flops in row order, entered
+# from the flop nearest to them. The launch flops' scan wires are then short
+# and alike, and no falling edge sits between rising-edge flops.
 set chains {}
 foreach clock {clk_core clk_trc clk_dbg} {
     set indexes {}
@@ -366,22 +367,30 @@ foreach clock {clk_core clk_trc clk_dbg} {
         set members [lrange $rising [expr {$strip * $strip_size}] [expr {($strip + 1) * $strip_size - 1}]]
         set flops [strip_order $members]
         if {$strip == 0 && [llength $falling]} {
-            set lane_block [concat $falling [lmap flop $flops {
-                expr {[drives_port $flop] ? [location $flop] : [continue]}
-            }]]
-            set flops [lmap flop $flops { expr {[drives_port $flop] ? [continue] : $flop} }]
-            set block_x 0.0
-            set block_y 0.0
-            foreach entry $lane_block {
-                set block_x [expr {$block_x + [lindex $entry 1] / double([llength $lane_block])}]
-                set block_y [expr {$block_y + [lindex $entry 2] / double([llength $lane_block])}]
+            set lane_block [lmap flop $flops { expr {[drives_port $flop] ? [location $flop] : [continue]} }]
+            if {[llength $lane_block]} {
+                set flops [lmap flop $flops { expr {[drives_port $flop] ? [continue] : $flop} }]
+                set block_x 0.0
+                set block_y 0.0
+                foreach entry $lane_block {
+                    set block_x [expr {$block_x + [lindex $entry 1] / double([llength $lane_block])}]
+                    set block_y [expr {$block_y + [lindex $entry 2] / double([llength $lane_block])}]
+                }
+                set nearest [lindex [lsort -real -index 1 [lmap flop $flops {
+                    lassign [$flop getLocation] x y
+                    list $flop [expr {abs($x - $block_x) + abs($y - $block_y)}]
+                }]] 0 0]
+                set at [expr {[lsearch -exact $flops $nearest] + 1}]
+                set flops [linsert $flops $at {*}[lmap entry [lsort -real -index 2 $lane_block] { lindex $entry 0 }]]
             }
-            set nearest [lindex [lsort -real -index 1 [lmap flop $flops {
-                lassign [$flop getLocation] x y
-                list $flop [expr {abs($x - $block_x) + abs($y - $block_y)}]
-            }]] 0 0]
-            set at [expr {[lsearch -exact $flops $nearest] + 1}]
-            set flops [linsert $flops $at {*}[lmap entry [lsort -real -index 2 $lane_block] { lindex $entry 0 }]]
+
+            # Put the falling-edge flops first, nearest to the scan input first
+            set scan_input [[$block findBTerm "scan_in\[[lindex $indexes $strip]\]"] getBBox]
+            set head [lsort -real -index 1 [lmap entry $falling {
+                lassign $entry flop x y
+                list $flop [expr {abs($x - [$scan_input xCenter]) + abs($y - [$scan_input yCenter])}]
+            }]]
+            set flops [concat [lmap entry $head { lindex $entry 0 }] $flops]
         } elseif {[llength $falling] && $count > 1} {
             error "falling-edge flops of $clock need a chain of their own"
         }
@@ -450,6 +459,43 @@ proc stitch_chain {index flops} {
 dict for {index flops} $chains {
     stitch_chain $index $flops
 }
+
+# Buffer each divider's scan output in the row above it, west of the launch
+# flop there, the same in both lanes. The divider's net is kept from repair
+# with its port buffer, and a bare scan wire to the next flop would load each
+# lane clock differently and move it against its data.
+set scan_buffer_master [$db findMaster $lane_scan_buffer]
+foreach lane {0 1} {
+    set lane_net [[$block findBTerm trc_clk$lane] getNet]
+    set divider [net_driver $lane_net]
+    set next_scan_input ""
+    foreach iterm [$lane_net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            set next_scan_input $iterm
+        }
+    }
+    if {$next_scan_input eq ""} {
+        error "the divider of lane $lane drives no scan input"
+    }
+    set scan_net [odb::dbNet_create $block lane${lane}_scan]
+    set buffer [odb::dbInst_create $block $scan_buffer_master lane${lane}_scan_buffer]
+    $next_scan_input disconnect
+    $next_scan_input connect $scan_net
+    [$buffer findITerm A] connect $lane_net
+    [$buffer findITerm X] connect $scan_net
+
+    lassign [$divider getLocation] x y
+    set y [expr {$y + $row_height}]
+    if {![dict exists $rows_by_y $y]} {
+        error "no row above the divider of lane $lane"
+    }
+    $buffer setOrient [[dict get $rows_by_y $y] getOrient]
+    $buffer setLocation [expr {$x - [$scan_buffer_master getWidth]}] $y
+    $buffer setPlacementStatus FIRM
+    $buffer setDoNotTouch 1
+    puts "scan: lane $lane divider buffered by [$buffer getName] into [[$next_scan_input getInst] getName]"
+}
+global_connect
 
 # Keep timing-driven placement from buffering the lane outputs
 foreach bterm [$block getBTerms] {

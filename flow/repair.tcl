@@ -62,13 +62,15 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# Keep the input ports' buffers. Setup repair otherwise takes out those of
-# the reset ports to shorten their recovery paths, and every port that
-# switches must have one.
+# Keep the input ports' buffers, including any that timing-driven placement
+# put on a port, which port buffering then leaves as it is. Setup repair
+# otherwise takes out those of the reset ports to shorten their recovery
+# paths, and every port that switches must have one.
+set buffer_family [regsub {_[0-9]+$} $port_buffer {_*}]
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
     foreach iterm [[$bterm getNet] getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] eq $port_buffer} {
+        if {[string match $buffer_family [[[$iterm getInst] getMaster] getName]]} {
             [$iterm getInst] setDoNotTouch 1
         }
     }

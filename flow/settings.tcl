@@ -73,6 +73,7 @@ set macro_strap_offset 5.0
 set place_density 0.50
 set port_buffer sg13g2_buf_4
 set lane_port_buffer sg13g2_buf_8
+set lane_scan_buffer sg13g2_buf_1
 set setup_margin 0.05
 set scan_chains {
     0 clk_core

@@ -18,7 +18,9 @@ sdc = ["constraints/rpl_top.shift.sdc"]
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_pct = [0.0, 40.0]
+# Scan carries nothing in this mode, and chain 6 starts on a falling-edge
+# lane divider, which leaves its input half a cycle. 10% fits inside that.
+input_pct = [0.0, 10.0]
 
 [[timing.port]]
 name = "scan_out*"
