@@ -19,7 +19,7 @@ comma := ,
 include tools/flow.mk
 include tools/sim.mk
 
-.PHONY: model all synth floorplan global place cts route final eco early equivalence floorplan-check \
+.PHONY: topmetal2-check test-topmetal2-check model all synth floorplan global place cts route final eco early equivalence floorplan-check \
         ci-flow ci signoff-function signoff-run early-global picture test-floorplan-check clock-check test-clock-check signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -201,7 +201,7 @@ test-clock-check: $(FLOW_DIR)/4_cts.odb
 # and the project's own checks, each run to the end
 SIGNOFF_STEPS := signoff-run clock-check test-clock-check floorplan-check test-floorplan-check \
                  latency latency-bad latency-gates latency-gates-bad scan-shift scan-shift-bad \
-                 xcheck xcheck-gates xcheck-gates-bad
+                 xcheck xcheck-gates xcheck-gates-bad topmetal2-check test-topmetal2-check
 
 signoff: $(FLOW_DIR)/7_eco.gds $(FLOW_DIR)/final.png
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
@@ -276,3 +276,18 @@ FORCE:
 # Murphi models of the shadow table and its pipeline, outside CI
 model:
 	scripts/run_models.sh
+
+# TopMetal2 stays empty for the chip, which also keeps the wide-line spacing
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+topmetal2-check: $(FLOW_DIR)/7_eco.gds
+	$(KLAYOUT_PYTHON) scripts/check_topmetal2.py $<
+
+test-topmetal2-check: $(FLOW_DIR)/7_eco.gds
+	@mkdir -p $(FLOW_DIR)/tests
+	$(KLAYOUT_PYTHON) scripts/make_topmetal2_case.py $< $(FLOW_DIR)/tests/topmetal2_bad.gds
+	@if $(KLAYOUT_PYTHON) scripts/check_topmetal2.py $(FLOW_DIR)/tests/topmetal2_bad.gds; then \
+	    echo "FAIL: the check passed wide TopMetal2 lines 3 um apart"; exit 1; \
+	else \
+	    echo "PASS: the TopMetal2 lines were caught"; \
+	fi
