@@ -46,7 +46,28 @@ record of each run is beside this table.
      - 0
      - 510,307
 
+   * - R3
+     - 4f03706
+     - routed, ECO, GDS, whole sign-off (SIGNOFF PASS)
+     - +0.094
+     - 0
+     - +0.061
+     - 22 edges one track over the reserve
+     - 0
+     - 501,244
+   * - R4
+     - 3bcf405
+     - make signoff on a clean checkout (SIGNOFF PASS, own checks pass)
+     - +0.102
+     - 0
+     - +0.064
+     - 0 (145 edges over the reserve, all with free tracks)
+     - 0
+     - 503,004
+
 Records:
 
 * :doc:`r1_first_synthesis_and_placement`
 * :doc:`r2_first_routed_signoff`
+* :doc:`r3_timing_closure`
+* :doc:`r4_clean_signoff`
