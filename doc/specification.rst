@@ -463,10 +463,14 @@ synthesis.
 Power grid
 ~~~~~~~~~~
 
-The grid has Metal1 rails along the rows, Metal5 stripes that also cross the
-macros' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), and TopMetal1
-stripes that are the block's supply pins. Static IR drop must stay within 3%
-of the supply on each rail, which is the block's share of the limit.
+The grid has Metal1 rails along the rows, TopMetal1 stripes that are the
+block's supply pins, and Metal5 stripes over each macro that cross its
+Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and rise to the
+TopMetal1 stripes. Metal5 runs parallel to the rails, so core-wide Metal5
+stripes would block the rails' vias to TopMetal1, and the core rails
+connect straight to TopMetal1 instead. Nothing is drawn on TopMetal2. Static
+IR drop must stay within 3% of the supply on each rail, which is the
+block's share of the limit.
 
 Clock trees and trace lanes
 ---------------------------
