@@ -291,3 +291,36 @@ test-topmetal2-check: $(FLOW_DIR)/7_eco.gds
 	else \
 	    echo "PASS: the TopMetal2 lines were caught"; \
 	fi
+
+# Hand-off views of the routed block: abstract, netlist, constraints, GDS,
+# and a timing model and parasitics for each corner, one corner a session
+.PHONY: views test-check-views
+VIEWS_DIR := build/views
+VIEWS_CORNERS := slow typ fast
+CHECK_VIEWS = VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNERS="$(VIEWS_CORNERS)" openroad -exit -no_init -threads 4 scripts/check_views.tcl
+
+views: $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.gds
+	@mkdir -p $(VIEWS_DIR)/logs
+	@for corner in $(VIEWS_CORNERS); do \
+	    echo "views: $$corner corner, log in $(VIEWS_DIR)/logs/$$corner.log"; \
+	    VIEWS_DB=$(FLOW_DIR)/7_eco.odb VIEWS_CORNER=$$corner VIEWS_SDC=$(FUNC_SDC) VIEWS_DIR=$(VIEWS_DIR) \
+	    $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/logs/$$corner.log 2>&1 \
+	    || { tail -30 $(VIEWS_DIR)/logs/$$corner.log; exit 1; }; \
+	    grep -E '^views:|WARNING' $(VIEWS_DIR)/logs/$$corner.log; \
+	done
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
+	cp $(FLOW_DIR)/7_eco.gds $(VIEWS_DIR)/$(TOP).gds
+	$(call logged,$(VIEWS_DIR)/logs/check.log,view check,$(CHECK_VIEWS))
+	@grep -E '^(PASS|MISS|views:)' $(VIEWS_DIR)/logs/check.log
+
+# The view check must fail on an abstract that has lost a pin
+test-check-views: views
+	@mkdir -p $(VIEWS_DIR)/tests
+	sed -f tests/cases/lef_pin_removed.sed $(VIEWS_DIR)/$(TOP).lef > $(VIEWS_DIR)/tests/lef_pin_removed.lef
+	@if VIEWS_LEF=$(VIEWS_DIR)/tests/lef_pin_removed.lef $(CHECK_VIEWS) > $(VIEWS_DIR)/tests/lef_pin_removed.log 2>&1; then \
+	    echo "FAIL: the check passed an abstract without irq"; exit 1; \
+	elif grep -q '^MISS  abstract lacks 1 of .* ports: irq$$' $(VIEWS_DIR)/tests/lef_pin_removed.log; then \
+	    grep '^MISS' $(VIEWS_DIR)/tests/lef_pin_removed.log; echo "PASS: the missing pin was caught"; \
+	else \
+	    tail -20 $(VIEWS_DIR)/tests/lef_pin_removed.log; echo "FAIL: the check failed for another reason"; exit 1; \
+	fi

@@ -1,0 +1,243 @@
+# Hand-off view check
+
+source flow/settings.tcl
+set view_dir $::env(VIEWS_DIR)
+set corners $::env(VIEWS_CORNERS)
+set lef_file [expr {[info exists ::env(VIEWS_LEF)] ? $::env(VIEWS_LEF) : "$view_dir/$design.lef"}]
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set supply_layer TopMetal1
+set failures {}
+
+proc miss {text} {
+    global failures
+    lappend failures $text
+    puts "MISS  $text"
+}
+
+proc pass {text} {
+    puts "PASS  $text"
+}
+
+proc direction_word {direction} {
+    string map {INPUT input OUTPUT output INOUT bidirect} $direction
+}
+
+# Link the hand-off netlist with the functional constraints
+puts "views: netlist $view_dir/$design.v"
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+read_verilog $view_dir/$design.v
+link_design $design
+read_sdc $view_dir/$design.func.sdc
+set block [ord::get_db_block]
+
+# Sort the ports into clocks, held inputs, unconnected ones and the rest
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set name [get_full_name $source]
+        if {[get_property [get_ports $name] direction] eq "input"} {
+            lappend clock_ports $name
+        }
+    }
+}
+set ports {}
+set timed_ports {}
+set held_ports {}
+set open_ports {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    dict set ports $name [direction_word [$bterm getIoType]]
+    set port_pin [sta::get_port_pin [get_ports $name]]
+    if {[llength [[$bterm getNet] getITerms]] == 0} {
+        lappend open_ports $name
+    } elseif {[sta::pin_case_logic_value $port_pin] ne "X"} {
+        lappend held_ports $name
+    } elseif {$name ni $clock_ports} {
+        lappend timed_ports $name
+    }
+}
+puts "views: [dict size $ports] ports, clocks $clock_ports, held [lsort $held_ports], [llength $open_ports] without a load"
+
+# Compare the abstract's pins with the netlist's ports
+puts "views: abstract $lef_file"
+read_lef $lef_file
+set master [[ord::get_db] findMaster $design]
+if {$master eq "NULL"} {
+    error "$lef_file has no macro $design"
+}
+set pins {}
+foreach mterm [$master getMTerms] {
+    set layers {}
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            lappend layers [[$box getTechLayer] getName]
+        }
+    }
+    dict set pins [$mterm getName] [list [direction_word [$mterm getIoType]] [$mterm getSigType] [lsort -unique $layers]]
+}
+set lost {}
+set turned {}
+set stray_layers {}
+dict for {name direction} $ports {
+    if {![dict exists $pins $name]} {
+        lappend lost $name
+        continue
+    }
+    lassign [dict get $pins $name] pin_direction use layers
+    if {$pin_direction ne $direction} {
+        lappend turned $name
+    }
+    set off_layers [lmap layer $layers { expr {$layer in $signal_layers ? [continue] : $layer} }]
+    if {![llength $layers] || [llength $off_layers]} {
+        lappend stray_layers $name
+    }
+}
+if {[llength $lost]} {
+    miss "abstract lacks [llength $lost] of [dict size $ports] ports: [lrange $lost 0 9]"
+} else {
+    pass "abstract has all [dict size $ports] ports"
+}
+if {[llength $turned] || [llength $stray_layers]} {
+    miss "abstract pins with the wrong direction: $turned, with shapes off $signal_layers or none: $stray_layers"
+} else {
+    pass "abstract signal pins match the ports' directions and lie on [lindex $signal_layers 0] to [lindex $signal_layers end]"
+}
+
+# Find the supplies on their own layer and every signal layer blocked
+foreach {supply use} {VDD POWER VSS GROUND} {
+    if {![dict exists $pins $supply]} {
+        miss "abstract has no $supply pin"
+    } elseif {[dict get $pins $supply] ne [list bidirect $use $supply_layer]} {
+        miss "abstract $supply pin is [dict get $pins $supply], not bidirect $use on $supply_layer"
+    } else {
+        pass "abstract $supply pin on $supply_layer"
+    }
+}
+set extra [lmap name [dict keys $pins] { expr {[dict exists $ports $name] || $name in {VDD VSS} ? [continue] : $name} }]
+if {[llength $extra]} {
+    miss "abstract has pins that the netlist lacks: [lrange $extra 0 9]"
+}
+set blocked {}
+foreach box [$master getObstructions] {
+    lappend blocked [[$box getTechLayer] getName]
+}
+set open_layers [lmap layer $signal_layers { expr {$layer in $blocked ? [continue] : $layer} }]
+if {[llength $open_layers]} {
+    miss "abstract has no obstruction on $open_layers"
+} else {
+    pass "abstract blocks [lindex $signal_layers 0] to [lindex $signal_layers end]"
+}
+
+# Read each corner's extraction onto the netlist
+foreach corner $corners {
+    set spef $view_dir/${design}_$corner.spef
+    puts "views: parasitics $spef"
+    read_spef $spef
+    with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+    set bare {}
+    foreach line [split $text "\n"] {
+        set name [string trim $line]
+        if {![string match */* $name] || [catch {get_pins $name} pin]} continue
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend bare $name
+        }
+    }
+    if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+        miss "$corner parasitics: no annotation report"
+    } elseif {[llength $bare]} {
+        miss "$corner parasitics: [llength $bare] drivers with loads have no wires: [lrange $bare 0 4]"
+    } else {
+        pass "$corner parasitics cover every net with a load ($unannotated drivers without a load have none)"
+    }
+}
+
+# Check each corner's model for ports and arcs from the clocks
+foreach corner $corners {
+    set lib_file $view_dir/${design}_$corner.lib
+    puts "views: timing model $lib_file"
+    read_liberty $lib_file
+    set cell [get_lib_cells ${design}_$corner/$design]
+    set lib_ports {}
+    foreach lib_pin [get_lib_pins ${design}_$corner/$design/*] {
+        if {![$lib_pin is_bus]} {
+            dict set lib_ports [$lib_pin name] [get_property $lib_pin direction]
+        }
+    }
+    set lost {}
+    dict for {name direction} $ports {
+        if {![dict exists $lib_ports $name] || [dict get $lib_ports $name] ne $direction} {
+            lappend lost $name
+        }
+    }
+    if {[llength $lost]} {
+        miss "$corner model lacks [llength $lost] ports or has them turned: [lrange $lost 0 9]"
+    } else {
+        pass "$corner model has all [dict size $ports] ports"
+    }
+
+    # Collect the clock each port is timed against
+    set related {}
+    set arc_count 0
+    foreach arc_set [$cell timing_arc_sets] {
+        set from [$arc_set from]
+        set to [$arc_set to]
+        if {$from eq "NULL" || $to eq "NULL" || [$from name] ni $clock_ports} continue
+        dict lappend related [$to name] [$from name]
+        dict lappend related [$from name] [$to name]
+        incr arc_count
+    }
+    set untimed [lmap name [concat $clock_ports $timed_ports] { expr {[dict exists $related $name] ? [continue] : $name} }]
+    if {[llength $untimed]} {
+        miss "$corner model has no arc from a clock at [llength $untimed] ports: [lrange $untimed 0 9]"
+    } else {
+        pass "$corner model times [llength $timed_ports] ports by $arc_count arcs from [llength $clock_ports] clocks"
+    }
+
+    # Average the first entries of the delay tables and read each clock's
+    # least period, to put the corners in order
+    set channel [open $lib_file]
+    set text [read $channel]
+    close $channel
+    set delays [regexp -all -inline {cell_(?:rise|fall)\([^)]*\)\s*\{\s*values\(\s*"([-0-9.eE+]+)} $text]
+    set values [lmap {match value} $delays { set value }]
+    set speed($corner,delay) [expr {[llength $values] ? [tcl::mathop::+ {*}$values] / [llength $values] : 0.0}]
+    set periods [regexp -all -inline {related_pin : "(\w+)";\s*timing_type : minimum_period;\s*rise_constraint\(\w+\) \{\s*values\("([0-9.eE+-]+)"} $text]
+    foreach {match clock period} $periods {
+        set speed($corner,$clock) $period
+    }
+    puts [format "views: %s model, %d delay tables, mean first entry %.3f ns, least periods %s" $corner \
+              [llength $values] $speed($corner,delay) [lmap {match clock period} $periods { list $clock $period }]]
+}
+
+# Put the corners' delays in order, which a session with several corners breaks
+set order [lmap corner {slow typ fast} { expr {$corner in $corners ? $corner : [continue]} }]
+set ordered 1
+foreach slower [lrange $order 0 end-1] faster [lrange $order 1 end] {
+    foreach measure [concat delay $clock_ports] {
+        if {![info exists speed($faster,$measure)] || ![info exists speed($slower,$measure)]} {
+            miss "$faster or $slower model has no $measure figure"
+            set ordered 0
+        } elseif {$speed($faster,$measure) >= $speed($slower,$measure)} {
+            miss [format "%s model is no faster than %s in %s (%.3f against %.3f ns)" $faster $slower $measure \
+                      $speed($faster,$measure) $speed($slower,$measure)]
+            set ordered 0
+        }
+    }
+}
+if {$ordered} {
+    pass "models' delays and clock periods fall in the order [join $order {, }]"
+}
+
+# Stop on any miss
+if {[llength $failures]} {
+    puts "views: [llength $failures] checks missed"
+    exit 1
+}
+puts "views: every check passed"
