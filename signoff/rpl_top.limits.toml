@@ -116,3 +116,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_accept_rate"
 min = 1.0
+
+# Outline ceiling: the 2:1 die at 52% starting utilization with the
+# 32-entry drain FIFO (about 3.30 mm2), plus 2% for row and site rounding
+[[goal]]
+figure = "die_area_um2"
+max = 3370000
