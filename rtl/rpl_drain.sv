@@ -1,7 +1,7 @@
 // Drain FIFO and trace port
 
 module rpl_drain #(
-  parameter int DEPTH = 16
+  parameter int DEPTH = 32
 ) (
   // Core side
   input  logic        clk_core,

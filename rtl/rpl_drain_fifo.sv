@@ -1,8 +1,8 @@
 // Drain FIFO storage
 
 module rpl_drain_fifo #(
-  parameter int DEPTH = 16,
-  parameter int INDEX_WIDTH = 4
+  parameter int DEPTH = 32,
+  parameter int INDEX_WIDTH = 5
 ) (
   input  logic                   clk,
   input  logic                   test_enable,

@@ -1,7 +1,7 @@
 // Replay logger top
 
 module rpl_top #(
-  parameter int DRAIN_DEPTH = 16
+  parameter int DRAIN_DEPTH = 32
 ) (
   // Core clock domain
   input  logic         clk_core,
