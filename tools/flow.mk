@@ -1,11 +1,12 @@
 # Tool command lines for synthesis, layout and equivalence
 
 PLATFORM_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+KIT_SRAM_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 SLOW_LIBS := $(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
-             $(firstword $(wildcard $(PLATFORM_LIBS)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
-                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib)) \
-             $(firstword $(wildcard $(PLATFORM_LIBS)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
-                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib))
+             $(firstword $(wildcard $(KIT_SRAM_LIBS)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+                 $(PLATFORM_LIBS)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib)) \
+             $(firstword $(wildcard $(KIT_SRAM_LIBS)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+                 $(PLATFORM_LIBS)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib))
 
 # Versions, hashed with each stage's inputs
 TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version
@@ -13,8 +14,10 @@ TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version
 # Synthesis: gatesyn runs its Tcl script on the RTL of design.json
 SYNTHESIZE = gatesyn tools/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES)
 
-# Layout: laypnr runs each stage's OpenROAD script
-LAYOUT = laypnr -exit
+# Layout: laypnr runs each stage's OpenROAD script, and builds the clock
+# trees with its own options from a hook
+LAYOUT_HOOKS := tools/clock_tree.tcl
+LAYOUT = FLOW_CLOCK_TREE_HOOK=tools/clock_tree.tcl laypnr -exit
 
 # Equivalence: gatesyn writes the RTL as a flat reference without the scan
 # outputs, and eqcheck proves the netlist against it with scan held off
