@@ -7,7 +7,7 @@ SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
 EQ_DIR := $(FLOW_DIR)/equivalence
 EQ_INPUTS := $(EQ_DIR)/in
-FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl
+FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/drain_fifo.tcl
 SIGNOFF_CONFIG := signoff/rpl_top.toml
 EARLY_DEF ?= $(FLOW_DIR)/3_placed.def
 FLOORPLAN_CHECK = openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
@@ -90,7 +90,7 @@ $(FLOW_DIR)/3_placed.def: $(FLOW_DIR)/3_placed.odb
 cts: $(FLOW_DIR)/4_cts.odb
 
 $(FLOW_DIR)/cts.sha256: $(FLOW_DIR)/3_placed.odb FORCE
-	$(call hash_inputs,$< $(FUNC_SDC) $(FLOW_SCRIPTS) flow/cts.tcl scripts/clock_check.tcl tools/flow.mk)
+	$(call hash_inputs,$< $(FUNC_SDC) $(FLOW_SCRIPTS) flow/cts.tcl scripts/clock_check.tcl tools/flow.mk $(LAYOUT_HOOKS))
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.sha256
 	$(call logged,$(FLOW_DIR)/4_cts.log,clock trees,\
@@ -230,17 +230,25 @@ equivalence: $(FLOW_DIR)/3_global.v $(SYNTH_DIR)/$(TOP).v
 floorplan-check: $(FLOW_DIR)/3_global.def
 	FLOORPLAN_DEF=$< $(FLOORPLAN_CHECK)
 
-# The same check must fail on a macro turned the wrong way
+# The same check must fail on a macro turned the wrong way and on a drain
+# FIFO region crowded past its density limit
 test-floorplan-check: $(FLOW_DIR)/3_global.def
 	@mkdir -p $(FLOW_DIR)/tests
 	sed -f tests/cases/flipped_macro.sed $< > $(FLOW_DIR)/tests/flipped_macro.def
-	@if FLOORPLAN_DEF=$(FLOW_DIR)/tests/flipped_macro.def $(FLOORPLAN_CHECK) > $(FLOW_DIR)/tests/flipped_macro.log 2>&1; then \
-	    echo "FAIL: the check passed a flipped macro"; exit 1; \
-	elif grep -q '^MISS  macro orientation' $(FLOW_DIR)/tests/flipped_macro.log; then \
-	    grep '^MISS' $(FLOW_DIR)/tests/flipped_macro.log; echo "PASS: the flipped macro was caught"; \
-	else \
-	    tail -20 $(FLOW_DIR)/tests/flipped_macro.log; echo "FAIL: the check failed for another reason"; exit 1; \
-	fi
+	@status=0; \
+	for case in "flipped_macro:FLOORPLAN_DEF=$(FLOW_DIR)/tests/flipped_macro.def:macro orientation" \
+	            "crowded_fifo_region:FLOORPLAN_DEF=$< FLOORPLAN_CASE=tests/cases/crowded_fifo_region.tcl:drain FIFO region density"; do \
+	    name=$${case%%:*}; rest=$${case#*:}; settings=$${rest%%:*}; expected=$${rest#*:}; \
+	    log=$(FLOW_DIR)/tests/$$name.log; \
+	    if env $$settings $(FLOORPLAN_CHECK) > $$log 2>&1; then \
+	        echo "FAIL: the check passed $$name"; status=1; \
+	    elif grep -q "^MISS  $$expected" $$log; then \
+	        grep '^MISS' $$log; echo "PASS: $$name was caught"; \
+	    else \
+	        tail -20 $$log; echo "FAIL: the check failed on $$name for another reason"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
 
 # The flow that CI runs on every landing
 ci-flow: floorplan-check test-floorplan-check

@@ -365,10 +365,11 @@ that decide timing.
 The outline is a 2:1 rectangle whose core is sized for 52% utilization at
 the floorplan. The macros take 1.18 mm\ :sup:`2` (six 2P macros of 702.8 x
 137.0 um and four 1P banks of 784.5 x 191.3 um). The standard-cell area is
-taken from the first synthesis (see Sizes below). The core width is set by the
-macro row: the west column of shadow macros (703 um), two banks side by side
-(1,569 um), the margin to the west edge (60 um), 20 um halos, and an east
-strip for the drain.
+taken from synthesis with every flop counted as its scan twin (see Sizes
+below). The core width is set by the macro row: the margin to the west edge
+(60 um), the west column of shadow macros (703 um), a 40 um gap, two banks
+(1,569 um) with a 60 um routing channel between them, a 20 um halo, and an
+east strip for the drain.
 
 Macros
 ~~~~~~
@@ -401,17 +402,29 @@ Regions
 * The centre band of the west column holds both channels' capture, tag
   compare and encoder, next to the event pins.
 * The packer band runs along the middle of the die from the west column to
-  the east strip. Both records are registered at its west end and broadcast
+  the east edge. Both records are registered at its west end and broadcast
   east, so the encoders' output registers and the core reset synchronizer
-  sit there too. The packer, ring, encoder and drain cells are fenced into
-  the band and the east strip during global placement, because nothing can
-  route upright across a bank and a cell placed behind a bank detours round
-  it. The fence is dropped before timing repair. Each window word and each bank read register row sits beside its
-  bank's pin edge.
-* The east strip holds the drain FIFO over its full height, with the
-  serializer and the two trace lanes at its centre, lane 0 above lane 1
-  beside their pins.
-* The register block sits north of the banks under the register port pins.
+  sit there too. The packer, ring, encoder, serializer and lane cells are
+  fenced into the band during global placement, because nothing can route
+  upright across a bank and a cell placed behind a bank detours round it.
+  Each window word and each bank read register row sits beside its bank's
+  pin edge. The serializer and the two trace lanes sit at the band's east
+  end, lane 0 above lane 1 beside their pins.
+* The drain FIFO has a region of its own in two halves, one above and one
+  below the band. Each half is the east strip beside the banks and a block
+  420 um wide from the east edge over the east bank. The FIFO's write side
+  is the ring's word register in the band and its read side the serializer
+  at the band's east end, so both reach each half along the east strip. The
+  region holds the 32 entries, their clock gates, the write decode and the
+  read multiplexer, and is fenced during global placement.
+* A 60 um routing channel separates the banks of each row. Wires between
+  the band and the rows behind the banks pass through it instead of round
+  the east bank.
+* The register block sits north of the banks under the register port pins,
+  which are centred over the channel between banks 0 and 1.
+
+Each fence is dropped once global placement has been legalized, before
+timing repair, because repair and clock buffers belong to no fence.
 
 Pins
 ~~~~
@@ -423,8 +436,8 @@ Ports                         Edge
 ``ev1_*``                     west, lower half
 ``evN_ready``, ``irq``         west, centre
 ``clk_core``, ``rst_core_n``  north, centre
-``clk_dbg``, ``rst_dbg_n``,   north, east part
-``reg_*``
+``clk_dbg``, ``rst_dbg_n``,   north, over the channel between banks 0
+``reg_*``                     and 1
 ``clk_trc``, ``rst_trc_n``    east, centre
 ``trc_clk0``, ``trc_d0``      east, upper lane
 ``trc_clk1``, ``trc_d1``      east, lower lane
@@ -436,29 +449,38 @@ Signals route on Metal1 to Metal5. TopMetal2 is left to the chip.
 Sizes
 ~~~~~
 
-The first synthesis (run R1 in runs/) gave these sizes at the slow corner.
+The first synthesis (run R1 in runs/) gave these sizes at the slow corner,
+and synthesis at ``DRAIN_DEPTH`` = 32 (run R5) gave the last row.
 
 =====================================  ========  ============
 Item                                   Cells     Area (um2)
 =====================================  ========  ============
 whole block, ``DRAIN_DEPTH`` = 16      19,776    1,537,414
 macros                                 10        1,178,009
-registers                              4,336     --
+registers at depth 16                  4,336     --
 drain unit, depth 8                    1,446     38,122
 drain unit, depth 16                   2,546     69,367
 drain unit, depth 32                   4,853     131,942
+whole block, ``DRAIN_DEPTH`` = 32      22,413    1,602,491
 =====================================  ========  ============
 
-With scan flops the standard cells take 0.42 mm\ :sup:`2`, so 52% utilization
-gives a core of 2,491 x 1,236 um. The macro row takes 2,392 um of that
-width, which leaves an east strip of 79 um (97,600 um\ :sup:`2`).
+The drain FIFO depth is the parameter that moves size most, and its range
+is 8 to 32. Depth 32 comes nearest the planned 32,000 cells, so
+``DRAIN_DEPTH`` is 32. The block is then 22,413 cells, 70% of the estimate,
+which was made before any synthesis, with the parameter at the top of its
+range. No logic is added to reach a size.
 
-``DRAIN_DEPTH`` is 16. A depth of 32 needs 132,000 um\ :sup:`2` for the drain
-alone, more than the whole strip, so it cannot stay below 65% density. A
-depth of 8 would move the block further from the planned 32,000 cells. The
-block is therefore 62% of the planned cell count. It is not padded, because
-every cell serves the function, and the estimate was made before any
-synthesis.
+With scan flops the standard cells take 0.50 mm\ :sup:`2`, so 52%
+utilization gives a core of 2,553 x 1,266 um and a die of 2,573 x 1,286 um
+(3.31 mm\ :sup:`2`, under the 3.37 mm\ :sup:`2` ceiling). The macro row
+with its channel and halos takes 2,452 um of that width, which leaves an
+east strip of 100 um.
+
+The FIFO's cells (entries and gates as scan flops, write decode and read
+multiplexer) take 154,000 um\ :sup:`2`, more than the whole east strip. The
+two halves of its region give 290,000 um\ :sup:`2`, so the FIFO starts at
+53% density, below the 65% limit. The floorplan script stops above 60%, and
+the floorplan rules check holds the region below 65% on the placed design.
 
 Power grid
 ~~~~~~~~~~

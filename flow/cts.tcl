@@ -118,9 +118,13 @@ foreach lane {0 1} {
 }
 detailed_placement
 
-# Build the trees
+# Build the trees, by the layout tool's own hook where the flow has one
 set_cts_config -sink_clustering_size $clock_cluster_size -apply_ndr none
-clock_tree_synthesis -max_skew $clock_max_skew -no_timing
+if {[info exists ::env(FLOW_CLOCK_TREE_HOOK)]} {
+    source $::env(FLOW_CLOCK_TREE_HOOK)
+} else {
+    clock_tree_synthesis
+}
 detailed_placement
 
 # Time the tree: read the constraints again, so port budgets follow it
@@ -139,14 +143,14 @@ foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL" && [string match *CLK [[$iterm getMTerm] getName]]} {
-            lappend macro_clocks [sta::db_to_sta_pin $iterm]
+            lappend macro_clocks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
         }
     }
 }
 set_clock_uncertainty -hold [expr {0.05 + $macro_hold_margin - $hold_margin}] $macro_clocks
 
 # Repair setup, then hold
-repair_design
+repair_design -slew_margin $load_margin -cap_margin $load_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -130,7 +130,7 @@ foreach {role y orientation} $shadow_rows {
 
 # Line the packer band with the banks, 0 and 1 above facing down, 2 and 3 below facing up
 set west_bank_x [expr {$column_x + $shadow_width + 2 * $macro_halo}]
-set east_bank_x [expr {$west_bank_x + $bank_width + $bank_gap}]
+set east_bank_x [expr {$west_bank_x + $bank_width + $bank_channel}]
 set upper_bank_y [expr {$middle + $packer_band / 2.0}]
 set lower_bank_y [expr {$middle - $packer_band / 2.0 - $bank_height}]
 place_on_grid [dict get $banks 0] $west_bank_x $upper_bank_y R0
@@ -142,6 +142,30 @@ if {$east_strip < $least_east_strip} {
     error [format "east strip of %.0f um is below %.0f um" $east_strip $least_east_strip]
 }
 puts [format "floorplan: centre band %.0f um, east strip %.0f um" [expr {2 * ($tag_y - $middle)}] $east_strip]
+
+# Size the drain FIFO's region, the east strip above and below the band and
+# a block over each east bank, for its cells with scan flops
+source flow/drain_fifo.tcl
+set fifo_area 0.0
+set fifo_cells [drain_fifo_cells $block $drain_fifo_pattern]
+foreach inst $fifo_cells {
+    set master [$inst getMaster]
+    if {[dict exists $scan_twin [$master getName]]} {
+        set master [[ord::get_db] findMaster [dict get $scan_twin [$master getName]]]
+    }
+    set fifo_area [expr {$fifo_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+}
+set fifo_region 0.0
+foreach box [drain_fifo_boxes $block $bank_master $macro_halo $fifo_block_width] {
+    lassign $box x1 y1 x2 y2
+    set fifo_region [expr {$fifo_region + double($x2 - $x1) * ($y2 - $y1) / $units / $units}]
+}
+set fifo_density [expr {$fifo_area / $fifo_region}]
+puts [format "floorplan: drain FIFO %d cells, %.0f um2 in %.0f um2, density %.1f%%" \
+          [llength $fifo_cells] $fifo_area $fifo_region [expr {100.0 * $fifo_density}]]
+if {$fifo_density > $fifo_target_density} {
+    error [format "drain FIFO density %.1f%% is above %.0f%%" [expr {100.0 * $fifo_density}] [expr {100.0 * $fifo_target_density}]]
+}
 
 # Remove the rows under the macros, beside their edges without pins and the
 # one row that touches each long edge, whose rail would lie on the macro
@@ -221,9 +245,11 @@ foreach channel {0 1} {
 }
 pin_region left [expr {$middle - 15.0}] [expr {$middle + 15.0}] {ev0_ready ev1_ready irq}
 
-# Place the core clock at the north centre and the register port over the east bank
+# Place the core clock at the north centre and the register port over the
+# channel between the upper banks, through which its wires reach the band
 pin_region top [expr {$die_mid_x - 10.0}] [expr {$die_mid_x + 10.0}] {clk_core rst_core_n}
-pin_region top $east_bank_x [expr {$east_bank_x + $bank_width}] \
+set channel_x [expr {$east_bank_x - $bank_channel / 2.0}]
+pin_region top [expr {$channel_x - $register_pin_span / 2.0}] [expr {$channel_x + $register_pin_span / 2.0}] \
     [ports_matching {clk_dbg rst_dbg_n reg_*}]
 
 # Keep each trace lane's pins together with its clock in the middle

@@ -225,7 +225,7 @@ proc fanout_units {inst} {
 # banks are then left to the register block, under its pins, and to the
 # channels' spill from the west column. Nothing routes upright over a bank,
 # so a fenced cell behind one would reach the band only around its end.
-set fenced_units {u_packer u_ring u_channel0.u_encoder u_channel1.u_encoder u_drain u_drain.u_fifo
+set fenced_units {u_packer u_ring u_channel0.u_encoder u_channel1.u_encoder u_drain
                   u_drain.u_serializer u_drain.u_lane0 u_drain.u_lane1 u_reset_core}
 set halo [expr {round($macro_halo * $units)}]
 set lower_banks {}
@@ -246,12 +246,28 @@ set band_y2 [tcl::mathfunc::min {*}[lmap box $upper_banks { $box yMin }]]
 set fence [odb::dbRegion_create $block packer_band]
 $fence setRegionType EXCLUSIVE
 odb::dbBox_create $fence $band_x1 $band_y1 $band_x2 $band_y2
-odb::dbBox_create $fence $band_x2 [$core yMin] [$core xMax] [$core yMax]
+odb::dbBox_create $fence $band_x2 $band_y1 [$core xMax] $band_y2
 set fence_group [odb::dbGroup_create $fence packer_band]
+
+# Fence the drain FIFO beside and over the east banks, its entries and
+# clock gates with their write decode and read multiplexer
+source flow/drain_fifo.tcl
+set fifo_fence [odb::dbRegion_create $block drain_fifo]
+$fifo_fence setRegionType EXCLUSIVE
+foreach box [drain_fifo_boxes $block $bank_master $macro_halo $fifo_block_width] {
+    odb::dbBox_create $fifo_fence {*}$box
+}
+set fifo_group [odb::dbGroup_create $fifo_fence drain_fifo]
+set fifo_cells [drain_fifo_cells $block $drain_fifo_pattern]
+foreach inst $fifo_cells {
+    $fifo_group addInst $inst
+}
+puts "place: [llength $fifo_cells] drain FIFO cells fenced beside and over the east banks"
+
 set fenced 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} continue
+    if {[$master isBlock] || [$inst getGroup] ne "NULL"} continue
     if {[$master isSequential]} {
         set member [expr {[unit_of $inst] in $fenced_units}]
     } else {
@@ -268,7 +284,7 @@ foreach inst [$block getInsts] {
         incr fenced
     }
 }
-puts [format "place: %d cells fenced into the packer band, %.0f to %.0f um high, and the east strip" \
+puts [format "place: %d cells fenced into the packer band, %.0f to %.0f um high, to the east edge" \
           $fenced [expr {$band_y1 / double($units)}] [expr {$band_y2 / double($units)}]]
 
 # Spread the cells once to learn where the flops lie
@@ -507,11 +523,16 @@ foreach bterm [$block getBTerms] {
 # Place again with timing, now that the chains are wired
 global_placement -timing_driven -density $place_density
 
-# Drop the fence once the cells are spread. The legalizer keeps every cell
+# Legalize inside the fences, which global placement lets a few cells cross
+detailed_placement
+
+# Drop the fences once the cells are legal. The legalizer keeps every cell
 # outside an exclusive fence that is not in its group, and buffers added by
 # repair and the clock trees never are, so it would push them out of the band.
 odb::dbGroup_destroy $fence_group
 odb::dbRegion_destroy $fence
+odb::dbGroup_destroy $fifo_group
+odb::dbRegion_destroy $fifo_fence
 
 # Let repair move and size the read registers again
 foreach register $held_registers {

@@ -76,7 +76,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-repair_design
+repair_design -slew_margin $load_margin -cap_margin $load_margin
 detailed_placement
 
 # Repair setup at both corners

@@ -9,18 +9,23 @@ set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set macro_masters [list $shadow_master $bank_master]
 set thread_count 4
 
-# Take the platform's views, which sign-off reads, and the kit's where the platform has none
-proc view {platform_file kit_file} {
-    expr {[file exists $platform_file] ? $platform_file : $kit_file}
+# Take the platform's views, which sign-off reads, and the kit's where the
+# platform has none
+proc view {preferred fallback} {
+    expr {[file exists $preferred] ? $preferred : $fallback}
 }
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lefs [list $platform/lef/sg13g2_stdcell.lef]
 set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+
+# Take the kit's Liberty for the SRAMs first. The platform's copy of the
+# bank gives its read data pins a capacitance limit of 6.4e-14 in picofarad
+# units, which repair reads as zero, where the kit gives 0.064 pF.
 foreach macro $macro_masters {
     lappend cell_lefs [view $platform/lef/$macro.lef $kit/sg13g2_sram/lef/$macro.lef]
-    lappend slow_libs [view $platform/lib/${macro}_slow_1p08V_125C.lib $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib]
-    lappend fast_libs [view $platform/lib/${macro}_fast_1p32V_m55C.lib $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib]
+    lappend slow_libs [view $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib $platform/lib/${macro}_slow_1p08V_125C.lib]
+    lappend fast_libs [view $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib $platform/lib/${macro}_fast_1p32V_m55C.lib]
 }
 
 # Cells kept out of repair: clock gates, the kit's barred cells and scan flops
@@ -48,8 +53,13 @@ set shadow_roles {
 # Log banks, packer band and east strip
 set bank_pattern {bank\[?(\d)\]?}
 set packer_band 250.0
-set bank_gap 20.0
+set bank_channel 60.0
 set least_east_strip 40.0
+
+# Drain FIFO region beside and over the east banks
+set drain_fifo_pattern {u_drain.u_fifo.*}
+set fifo_block_width 420.0
+set fifo_target_density 0.60
 
 # Read registers along each macro's pin edge
 set read_register_depth 20.0
@@ -59,6 +69,7 @@ set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 set lane_pin_pitch 2.0
 set lane_spacing 40.0
+set register_pin_span 400.0
 
 # Power grid
 set rail_width 0.44
@@ -75,6 +86,11 @@ set port_buffer sg13g2_buf_4
 set lane_port_buffer sg13g2_buf_8
 set lane_scan_buffer sg13g2_buf_1
 set setup_margin 0.05
+
+# Slew and load repair aims this far (percent) under the limits, because
+# sign-off's extraction reads more load than the flow's (323 fF against the
+# 300 fF limit on flop outputs that the routed repair had left at the limit)
+set load_margin 10
 set scan_chains {
     0 clk_core
     1 clk_core
@@ -101,7 +117,6 @@ set clock_root_buffer sg13g2_buf_16
 set lane_clock_buffer sg13g2_buf_4
 set debug_clock_buffer sg13g2_buf_4
 set clock_cluster_size 8
-set clock_max_skew 3.5%
 set hold_margin 0.02
 set macro_hold_margin 0.1
 

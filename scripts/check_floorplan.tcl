@@ -21,6 +21,12 @@ set block [ord::get_db_block]
 set units [expr {double([$block getDefUnits])}]
 set failures {}
 
+# Apply a bad input's change to the design, for the check's own test
+if {[info exists ::env(FLOORPLAN_CASE)]} {
+    puts "check: applying $::env(FLOORPLAN_CASE)"
+    source $::env(FLOORPLAN_CASE)
+}
+
 proc miss {text} {
     global failures
     lappend failures $text
@@ -74,33 +80,41 @@ if {abs($utilization - $target_utilization) > $utilization_tolerance} {
     pass [format "utilization %.1f%%" $utilization]
 }
 
-# Measure the cell density of a region, over the row area that it leaves free
-proc density {x1 y1 x2 y2} {
+# Measure the cell density of a region, over the row area that it leaves
+# free. A region is a list of boxes that do not overlap.
+proc density {boxes} {
     global block units cells
     set rows 0.0
-    foreach row [$block getRows] {
-        lassign [microns [$row getBBox]] rx1 ry1 rx2 ry2
-        set width [expr {min($x2, $rx2) - max($x1, $rx1)}]
-        set height [expr {min($y2, $ry2) - max($y1, $ry1)}]
-        if {$width > 0 && $height > 0} {
-            set rows [expr {$rows + $width * $height}]
-        }
-    }
     set used 0.0
-    foreach entry $cells {
-        lassign $entry inst cx1 cy1 cx2 cy2
-        set width [expr {min($x2, $cx2) - max($x1, $cx1)}]
-        set height [expr {min($y2, $cy2) - max($y1, $cy1)}]
-        if {$width > 0 && $height > 0} {
-            set used [expr {$used + $width * $height}]
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        foreach row [$block getRows] {
+            lassign [microns [$row getBBox]] rx1 ry1 rx2 ry2
+            set width [expr {min($x2, $rx2) - max($x1, $rx1)}]
+            set height [expr {min($y2, $ry2) - max($y1, $ry1)}]
+            if {$width > 0 && $height > 0} {
+                set rows [expr {$rows + $width * $height}]
+            }
+        }
+        foreach entry $cells {
+            lassign $entry inst cx1 cy1 cx2 cy2
+            set width [expr {min($x2, $cx2) - max($x1, $cx1)}]
+            set height [expr {min($y2, $cy2) - max($y1, $cy1)}]
+            if {$width > 0 && $height > 0} {
+                set used [expr {$used + $width * $height}]
+            }
         }
     }
     expr {$rows > 0 ? 100.0 * $used / $rows : 0.0}
 }
 
 proc check_density {name x1 y1 x2 y2} {
+    check_region_density $name [list [list $x1 $y1 $x2 $y2]]
+}
+
+proc check_region_density {name boxes} {
     global density_limit
-    set value [density $x1 $y1 $x2 $y2]
+    set value [density $boxes]
     if {$value >= $density_limit} {
         miss [format "%s density %.1f%%, limit %.0f%%" $name $value $density_limit]
     } else {
@@ -173,7 +187,39 @@ if {[dict size $roles] == 10} {
     lassign [microns [[dict get $roles bank3] getBBox]] - - band_x2 band_y1
     check_density "packer band" $band_x1 $band_y1 $band_x2 $band_y2
     set strip_x [expr {$band_x2 + $halo}]
-    check_density "east strip" $strip_x $core_bottom $core_right $core_top
+    check_density "east strip beside the band" $strip_x $band_y1 $core_right $band_y2
+
+    # Check the drain FIFO's region and that its entries reach into it. Global
+    # placement is not legal yet, so a cell across the region's edge counts.
+    source flow/drain_fifo.tcl
+    set fifo_boxes [lmap box [drain_fifo_boxes $block $bank_master $halo $fifo_block_width] {
+        lmap value $box { expr {$value / $units} }
+    }]
+    check_region_density "drain FIFO region" $fifo_boxes
+    set entries 0
+    set outside 0
+    foreach entry $cells {
+        lassign $entry inst cx1 cy1 cx2 cy2
+        if {![string match $drain_fifo_pattern [plain_name $inst]]} continue
+        incr entries
+        set inside 0
+        foreach box $fifo_boxes {
+            lassign $box x1 y1 x2 y2
+            if {$cx2 > $x1 && $cx1 < $x2 && $cy2 > $y1 && $cy1 < $y2} {
+                set inside 1
+            }
+        }
+        if {!$inside} {
+            incr outside
+        }
+    }
+    if {$entries == 0} {
+        miss "no drain FIFO cells found"
+    } elseif {$outside} {
+        miss "$outside of $entries drain FIFO entries and gates lie outside its region"
+    } else {
+        pass "$entries drain FIFO entries and gates lie in its region"
+    }
 }
 
 # Check that no cell centre lies in a halo on an edge without pins

@@ -191,7 +191,7 @@ proc clock_network_pins {port_name sink_pins} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
         foreach iterm [$net getITerms] {
-            set pin [sta::db_to_sta_pin $iterm]
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
             set name [get_full_name $pin]
             if {[dict exists $seen $name]} continue
             dict set seen $name 1
@@ -199,7 +199,7 @@ proc clock_network_pins {port_name sink_pins} {
             if {![$iterm isInputSignal] || [dict exists $sink_pins $name]} continue
             foreach output [[$iterm getInst] getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend pins [sta::db_to_sta_pin $output]
+                    lappend pins [get_pins "[[$output getInst] getName]/[[$output getMTerm] getName]"]
                     lappend nets [$output getNet]
                 }
             }
