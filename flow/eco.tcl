@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 source flow/setup.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
 
 # Leave the test inputs free, as in placement
 unset_case_analysis [get_ports {test_mode scan_en}]
@@ -15,33 +16,180 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 # Keep repair off the trace port, whose window is judged one corner at a time
 set_false_path -to [get_ports {trc_d0* trc_d1*}]
 
-# Ask for more hold into the SRAM inputs
-set block [ord::get_db_block]
+# Ask for more hold into the SRAM clock pins
 set macro_clocks {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [string match *CLK [[$iterm getMTerm] getName]]} {
-            lappend macro_clocks [sta::db_to_sta_pin $iterm]
+foreach master $macro_masters {
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $master" *]] {
+        if {[string match *CLK [get_full_name $pin]] && [llength [get_nets -quiet -of_objects $pin]]} {
+            lappend macro_clocks $pin
         }
     }
 }
+if {[llength $macro_clocks] == 0} {
+    error "no SRAM clock pin found"
+}
 set_clock_uncertainty -hold [expr {0.05 + $macro_hold_margin - $hold_margin}] $macro_clocks
+puts "eco: extra hold margin on [llength $macro_clocks] SRAM clock pins"
+
+# Record each cell's master and place, and the pins of each signal net
+proc cell_state {inst} {
+    list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [cell_state $inst]]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    lsort $pins
+}
+
+proc layout_state {block} {
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [cell_state $inst]
+    }
+    set nets [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set nets [$net getName] [net_pins $net]
+    }
+    list $cells $nets
+}
+
+# Legalize new and resized cells only. Every other placed cell is locked
+# for the call, because the placer would otherwise move neighbours whose
+# routed wires then no longer reach their pins.
+proc place_new_cells {block cells_before} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+        if {[cell_state $inst] eq [dict get $cells_before $name]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Remove the wires of nets whose pins changed or moved, so the router
+# connects them again
+proc clear_changed_wires {block nets_before} {
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_pins $net]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    return $count
+}
 
 # Take the fill out so new cells find room
 remove_fillers
+lassign [layout_state $block] cells_before nets_before
+set held_cells [lmap inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} continue
+    $inst getName
+}]
 
-# Repair setup, hold, slew and load on extracted wires, routing each round
+# Time the routed layout on extracted wires
 set rules $platform/rcx_patterns.rules
-repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules] \
-    -route_args {-bottom_routing_layer Metal2 -top_routing_layer Metal5}
+set start_spef $out_dir/7_eco_start.spef
+extract_parasitics -ext_model_file $rules
+write_spef $start_spef
+read_spef $start_spef
+file delete $start_spef
+puts [format "eco: start setup slack %.3f ns, hold slack %.3f ns" [worst_slack -max] [worst_slack -min]]
+
+# Open an incremental global route with the routing stage's reserves
+dict for {layer share} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
+global_route -start_incremental
+
+# Repair slew and load, then setup, then hold
+repair_design -slew_margin $load_margin -cap_margin $load_margin
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalize the changed cells
+place_new_cells $block $cells_before
+check_placement
+lassign [layout_state $block] cells_after nets_after
+
+# Count the changes and check that held cells stayed as they were
+set added 0
+set resized 0
+set moved 0
+dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name]} {
+        incr added
+    } elseif {[lindex $state 0] ne [lindex [dict get $cells_before $name] 0]} {
+        incr resized
+    } elseif {$state ne [dict get $cells_before $name]} {
+        incr moved
+    }
+}
+set removed [llength [lmap name [dict keys $cells_before] {
+    if {[dict exists $cells_after $name]} continue
+    set name
+}]]
+puts "eco: $added cells added, $resized resized, $moved moved, $removed removed"
+foreach name $held_cells {
+    if {![dict exists $cells_after $name] || [dict get $cells_after $name] ne [dict get $cells_before $name]} {
+        error "dont_touch cell $name was changed"
+    }
+}
+puts "eco: [llength $held_cells] dont_touch cells unchanged"
+
+# Route the changed nets again
+set cleared [clear_changed_wires $block $nets_before]
+puts "eco: $cleared nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $out_dir/7_eco_route_drc.rpt \
+    -bottom_routing_layer Metal2 -top_routing_layer Metal5
+
+# Repair antennas on the rerouted nets. Each round reroutes the nets that
+# the diodes join, which can break the rule on others.
+set antennas [check_antennas]
+set round 0
+while {$antennas > 0 && $round < 3} {
+    incr round
+    puts "eco: antenna round $round, $antennas violations"
+    lassign [layout_state $block] cells_before nets_before
+    repair_antennas $antenna_cell -ratio_margin $antenna_margin
+    place_new_cells $block $cells_before
+    global_connect
+    clear_changed_wires $block $nets_before
+    detailed_route -output_drc $out_dir/7_eco_route_drc.rpt \
+        -bottom_routing_layer Metal2 -top_routing_layer Metal5
+    set antennas [check_antennas]
+}
 
 # Fill the rows again
 filler_placement $fill_cells
 global_connect
 check_placement
-detailed_route -check_only -output_drc $out_dir/7_eco_drc.rpt
+
+# Check the final layout
+drt::check_drc -output_file $out_dir/7_eco_drc.rpt
+set drc_report [open $out_dir/7_eco_drc.rpt]
+set drc_count [regexp -all -line {^\s*violation type} [read $drc_report]]
+close $drc_report
+puts "eco: $drc_count routing violations"
 set antennas [check_antennas -report_file $out_dir/7_eco_antenna.rpt]
 puts "eco: $antennas antenna violations"
 
@@ -54,6 +202,10 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 extract_parasitics -ext_model_file $rules
 write_spef $out_dir/7_eco.spef
 read_spef $out_dir/7_eco.spef
+foreach corner {slow fast} {
+    puts [format "eco: %s corner setup slack %.3f ns, hold slack %.3f ns" $corner \
+              [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
 puts [format "eco: extracted setup slack %.3f ns, total %.3f ns, hold slack %.3f ns" \
           [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 report_design_area
