@@ -150,6 +150,7 @@ foreach inst [$block getInsts] {
 set_clock_uncertainty -hold [expr {0.05 + $macro_hold_margin - $hold_margin}] $macro_clocks
 
 # Repair setup, then hold
+set_max_transition $data_slew_limit [current_design]
 repair_design -slew_margin $load_margin -cap_margin $load_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

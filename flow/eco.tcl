@@ -121,8 +121,9 @@ dict for {layer share} $routing_adjustments {
 global_route -start_incremental
 
 # Repair slew and load, then setup, then hold
+set_max_transition $data_slew_limit [current_design]
 repair_design -slew_margin $load_margin -cap_margin $load_margin
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Legalize the changed cells

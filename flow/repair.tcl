@@ -76,6 +76,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+set_max_transition $data_slew_limit [current_design]
 repair_design -slew_margin $load_margin -cap_margin $load_margin
 detailed_placement
 

@@ -91,6 +91,11 @@ set setup_margin 0.05
 # sign-off's extraction reads more load than the flow's (323 fF against the
 # 300 fF limit on flop outputs that the routed repair had left at the limit)
 set load_margin 10
+
+# Data slew that repair allows, well under the cells' 2.5 ns. A weak cell
+# that drives a long wire at a 2 ns slew moved by 0.7 ns between the flow's
+# nominal extraction and sign-off's maximum RC, so such stages get a buffer.
+set data_slew_limit 1.0
 set scan_chains {
     0 clk_core
     1 clk_core
