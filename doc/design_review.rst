@@ -4,8 +4,10 @@ Design review
 The plan was reviewed twice by reading, before design work. The first
 review found DR-1 to DR-9, whose fixes were made in the plan before the
 specification was written. The second found R2-1 to R2-4, whose fixes are
-in :doc:`specification` and :doc:`interface`. Each row names the test or run
-that fails if the fault returns.
+in :doc:`specification` and :doc:`interface`. The change to a 32-entry
+drain FIFO and its floorplan was reviewed the same way, from the
+requirements and the plan only, and gave R3-1 to R3-14. Each row names the
+test or run that fails if the fault returns.
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +83,76 @@ that fails if the fault returns.
      - Drain empty read 1 for 20 to 40 ns while the last word waited in the FIFO
      - The FIFO read pointer moves only after a word has left the port; drain empty is formed in ``clk_core``
      - bench ``registers`` and ``workload`` (``irq`` with only drain empty enabled stays low while words leave)
+   * - R3-1
+     - minor
+     - The drain section gave the depth as 16 and Sizes as 32
+     - The depth is stated once, 32, with six-bit pointers
+     - specification (Drain)
+   * - R3-2
+     - minor
+     - Depth 32 serves no function that depth 8 could not: the pointer round trip is about two words
+     - No change. The requirements set the depth within 8 to 32 from the cell count, and 32 comes nearest the planned size. Every entry buffers trace words
+     - specification (Sizes); bench FIFO wrap and full runs
+   * - R3-3
+     - serious
+     - During a long drain restart a stale count could send a plain sync ahead of the start sync
+     - No change to the design: the ring's hold blocks every slot, syncs included, until the log start. The specification now says so
+     - bench ``restart`` and ``resets`` (the first record after each restart is a start sync, checked by the model)
+   * - R3-4
+     - serious
+     - A ``rst_trc_n`` fall inside the count of an earlier release had two readings of when ready rises
+     - Each release is counted on its own; ready can rise for one cycle and fall at the fifth edge after the new fall, and that event is lost
+     - interface (Ready after a reset)
+   * - R3-5
+     - serious
+     - ``LOST`` was set on every restart in one document and only on a loss in the other; a restart just after a word left can set it with nothing lost
+     - ``LOST`` is set when a word that had not completely left was discarded. The race within two core cycles is stated, and a set ``LOST`` never hides a loss
+     - bench ``restart`` and the FIFO-full restart run
+   * - R3-6
+     - serious
+     - ``STATUS[3]`` and a ``CTRL.ENx`` write during a restart had no start or end edge
+     - Both are tied to the edges of the count
+     - interface (Ready after a reset, Requests that meet)
+   * - R3-7
+     - minor
+     - The start sync's slot and its count could be read at the fourth or the fifth edge
+     - Decided in the cycle before the fifth edge, registered at it, with the count sampled there
+     - bench ready-after-reset predictor
+   * - R3-8
+     - minor
+     - A reset released exactly at a rising edge of its clock has no defined first synchronizer edge
+     - Resets are released away from a rising edge of their own clock; the testbench releases at falling edges
+     - specification (Resets)
+   * - R3-9
+     - minor
+     - The handshake was given as two hops under 60 ns, which the edge counts do not give
+     - Derived from the edges: 55.5 ns, 74 ns with a late edge per hop, inside both minimum lengths
+     - bench ``resets`` at the minimum lengths
+   * - R3-10
+     - minor
+     - A bank was said to be free one cycle in six at peak; it is one in eight
+     - Corrected; the drain still reads ahead among four words
+     - bench ``workload``
+   * - R3-11
+     - minor
+     - The ``clk_trc`` tree was said to serve the east strip, which now holds ``clk_core`` FIFO entries
+     - Corrected: the tree serves the band's east end
+     - clock check (clk_trc skew and insertion)
+   * - R3-12
+     - minor
+     - ``clk_core`` enters over bank 0, so its tree detours through the channel, and the far FIFO corner is about 3.2 mm of clock wire away
+     - No change: the routed insertion delay is 2.07 ns at slow against 3.0 ns
+     - clock check at slow
+   * - R3-13
+     - minor
+     - The FIFO region's 290,000 um2 could not be recomputed from the plan
+     - Band height, bank positions and the region's boxes are given
+     - specification (Sizes)
+   * - R3-14
+     - minor
+     - The freeze argument used the time the log is read, not the freeze
+     - Restated against the freeze edge
+     - latency check
 
 The first review also found these sound: the table's read at E1, write at E2
 and distance-1 forwarding; at most four complete words per cycle in four

@@ -53,6 +53,48 @@ each channel transfers one event per cycle until the ring is full.
 most 4 from one edge to the next. The type codes and the record format are
 in :doc:`specification`.
 
+Ready after a reset
+~~~~~~~~~~~~~~~~~~~
+
+Both ``evN_ready`` are low from the moment ``rst_core_n`` falls, and from the
+fifth ``clk_core`` edge after ``rst_trc_n`` falls (a drain restart). After
+the resets end, logging starts again only when the trace side has left its
+clear, and ready rises at a fixed edge after that. Count edges as follows,
+where "after" means strictly later in time:
+
+1. If ``rst_core_n`` was asserted, let A be the third rising edge of
+   ``clk_core`` at which ``rst_core_n`` is high, and B the third rising
+   edge of ``clk_trc`` after A.
+2. If ``rst_trc_n`` was asserted, let T be the third rising edge of
+   ``clk_trc`` at which ``rst_trc_n`` is high.
+3. The trace side leaves its clear at the later of B and T (only those of
+   them that exist).
+4. Each ``evN_ready`` of an enabled channel rises exactly at the fifth rising
+   edge of ``clk_core`` after that, provided the ring has room. The start
+   sync is decided in the cycle before that edge and registered at it, with
+   ``evN_icount`` as sampled at that fifth edge, so the first event can move
+   at the sixth edge.
+
+``STATUS[3]`` (restart in progress) is high from the fourth ``clk_core``
+edge after ``rst_trc_n`` falls, or from the core domain's reset, to the
+fourth edge of the count above, one edge before ready rises.
+
+Each release is counted on its own. If ``rst_trc_n`` falls again before
+ready has risen, ready still rises at the edge that the earlier release
+gives, if that edge comes first, and falls again at the fifth edge after
+the new fall. At most one event can be accepted in that cycle, and it is
+lost in the restart. Ready then rises at the edge counted from the new
+release.
+
+A reset of ``clk_dbg`` alone leaves ready unchanged. The count holds for
+resets of at least their minimum length (see :doc:`specification`, Resets)
+and assumes that no edge of one clock falls at the same instant as an edge
+of the other, and that each reset is released away from a rising edge of
+its own clock. In silicon each of the four synchronizer hops in the count can
+take one more edge of its receiving clock, so ready can rise up to three
+``clk_core`` cycles and one ``clk_trc`` cycle later than the count gives,
+never earlier.
+
 Register port
 -------------
 
@@ -126,7 +168,12 @@ Bit           Set when
 ============  =========================================================
 ``STEP``      an accepted event's delta exceeded 511 (the count rose by
               more than 4 in one cycle)
-``LOST``      a drain restart discarded words (a reset of ``clk_trc``)
+``LOST``      a drain restart discarded at least one word that had not
+              completely left the port (a reset of ``clk_trc``). A restart
+              within two ``clk_core`` cycles after a word's last unit left
+              can also set it, because the read pointer and the reset
+              cross in separate synchronizers. A set ``LOST`` never hides a
+              loss.
 ============  =========================================================
 
 Writing 1 to a bit clears it and writing 0 leaves it. When an error is set at
@@ -144,7 +191,8 @@ flow                                           ready is low from the edge after 
 ``CTRL.ENx`` written 0 to 1                    a log start: ready low until the start sync
                                                has its slot
 ``CTRL.ENx`` written during a drain restart    the value is stored; the channel starts when
-                                               the restart ends, if its bit is 1
+(``STATUS[3]`` high)                           the restart ends, at the edge of the count in
+                                               Ready after a reset, if its bit is 1
 ``FLUSH_IDLE`` written while a count runs      the running count is compared with the new
                                                value from the next cycle
 ``WATERMARK`` or a pointer read while the      the value of one core cycle is returned;

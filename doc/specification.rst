@@ -170,8 +170,9 @@ E7     ring                   the open word, written with its unit mask
 
 An accepted event is in the log banks at E7 at the latest, seven cycles
 after its acceptance. The safety checker freezes the pairs eight cycles
-after a miscompare, so every event accepted up to the freeze is in the banks
-when the log is read.
+after a miscompare. An event accepted at the miscompare's edge M is in the
+banks at M + 7, before the freeze at M + 8, so the log is complete at the
+freeze.
 
 Throughput is one event per channel per core cycle. The workload run of the
 testbench measures it as ``accept_rate``.
@@ -233,12 +234,14 @@ Drain
 
 The drain reads closed words in ring order into a register row beside each
 bank's pins and moves each word to the drain FIFO in the next cycle. At peak
-writes a given bank is free only about one cycle in six, so the drain reads
+writes (14 units per cycle, so 3.5 bank writes per edge) a given bank is
+free about one cycle in eight, so the drain reads
 ahead into any bank's read register among the next four closed words and
 passes the words on in ring order.
 
-The drain FIFO holds ``DRAIN_DEPTH`` words in flops (16; 8 or 32 are
-accepted). Its write side is on ``clk_core`` and its read side on
+The drain FIFO holds ``DRAIN_DEPTH`` words in flops. The depth is 32, the
+top of the accepted range of 8 to 32, which comes nearest the planned size
+(see Sizes). Its pointers have six bits, a wrap bit over a five-bit index. Its write side is on ``clk_core`` and its read side on
 ``clk_trc``. The pointers cross in Gray code through two-flop synchronizers,
 and a FIFO entry is read as held data once the synchronized write pointer
 shows it. The read pointer moves past a word only after the word's last unit
@@ -313,8 +316,21 @@ reaches the other domain as a level through a two-flop synchronizer and
 acts there as a synchronous clear. The clear of the drain FIFO is a
 handshake: the side whose reset is asserted keeps its pointer until the
 other side is in its clear, so neither side ever samples a pointer that
-jumps by more than one Gray step. The minimum lengths cover this handshake
-(two synchronizer hops, under 60 ns) with margin.
+jumps by more than one Gray step. After a ``clk_trc`` reset the core side
+enters its clear at its third edge (25.5 ns) and the trace side sees that at
+its third edge after (30 ns), 55.5 ns in all, or 74 ns if every synchronizer
+takes one more edge. After a ``clk_core`` reset the two hops run the other
+way and take the same time. The minimum lengths (100 ns for ``rst_trc_n``
+and 85.1 ns for ``rst_core_n``) cover the late figure by 26 and 11 ns.
+
+Each reset must be released away from a rising edge of its own clock, so
+its synchronizer's first edge is defined. The testbench releases every
+reset at a falling edge.
+
+From the fall of ready in a drain restart or a reset until the log start,
+a channel makes no record at all, stale and step syncs included, because
+the ring's hold blocks every slot. The first record after the restart is
+therefore the start sync.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``evN_ready`` is low while the core domain is in reset or in a drain
@@ -476,6 +492,19 @@ utilization gives a core of 2,553 x 1,266 um and a die of 2,573 x 1,286 um
 with its channel and halos takes 2,452 um of that width, which leaves an
 east strip of 100 um.
 
+The packer band is 250 um high. In die coordinates the upper banks span
+y = 767.3 to 958.7 um and the lower banks y = 325.1 to 516.4 um, and the
+FIFO region has these boxes (the lower half mirrors the upper).
+
+===========================  ===================  ===================
+Box                          x (um)               y (um)
+===========================  ===================  ===================
+upper east strip             2,462.3 to 2,562.6   767.3 to 1,276.3
+upper block over bank 1      2,142.2 to 2,462.3   978.7 to 1,276.3
+lower east strip             2,462.3 to 2,562.6   11.3 to 516.4
+lower block under bank 3     2,142.2 to 2,462.3   11.3 to 305.1
+===========================  ===================  ===================
+
 The FIFO's cells (entries and gates as scan flops, write decode and read
 multiplexer) take 154,000 um\ :sup:`2`, more than the whole east strip. The
 two halves of its region give 290,000 um\ :sup:`2`, so the FIFO starts at
@@ -502,8 +531,10 @@ The ``clk_core`` tree is rooted near the die's centre and reaches about
 included, and must stay within 0.6 ns at the slow corner, with an insertion
 delay within 3.0 ns. The shadow macros may be clocked up to 0.3 ns early,
 which shortens the read path and the input hold, and that offset counts
-inside the skew limit. The ``clk_trc`` tree serves only the east strip, with
-at most 0.5 ns of skew and 2.7 ns of insertion delay.
+inside the skew limit. The ``clk_trc`` tree serves the serializer, the lanes and the FIFO's
+read-side synchronizers at the band's east end, with at most 0.5 ns of skew
+and 2.7 ns of insertion delay. No ``clk_trc`` flop lies in the FIFO region,
+whose entries are written on ``clk_core``.
 
 Each trace lane is one cluster beside its pins, with eight launch flops on
 the rising edge of ``clk_trc`` and the divider flop on the falling edge. Its
