@@ -19,7 +19,7 @@ comma := ,
 include tools/flow.mk
 include tools/sim.mk
 
-.PHONY: topmetal2-check test-topmetal2-check model all synth floorplan global place cts route final eco early equivalence floorplan-check \
+.PHONY: lane-skew test-lane-skew topmetal2-check test-topmetal2-check model all synth floorplan global place cts route final eco early equivalence floorplan-check \
         ci-flow ci signoff-function signoff-run early-global picture test-floorplan-check clock-check test-clock-check signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -174,10 +174,34 @@ clock-check: $(CLOCK_DB)
 	    then :; else status=1; tail -5 $(CLOCK_DIR)/$${mode}_$$corner.log; fi; \
 	    grep -E '^(PASS|MISS|INFO) ' $(CLOCK_DIR)/$${mode}_$$corner.rpt || status=1; \
 	done; \
-	grep -h '^lane' $(CLOCK_DIR)/func_slow.rpt $(CLOCK_DIR)/func_fast.rpt > $(FLOW_DIR)/lane_skew.rpt || status=1; \
-	grep -hE '^(PASS|MISS)  lane' $(CLOCK_DIR)/func_slow.rpt $(CLOCK_DIR)/func_fast.rpt >> $(FLOW_DIR)/lane_skew.rpt || status=1; \
-	echo "clock check: lane skew report in $(FLOW_DIR)/lane_skew.rpt"; \
 	exit $$status
+
+# Per-lane skew report of the final layout at the slow and fast corners,
+# ending in PASS or FAIL
+LANE_SKEW_REPORT := $(FLOW_DIR)/lane_skew.rpt
+LANE_SKEW = $(PYTHON3) scripts/lane_skew_report.py --window 0.3 --spread-limit 1.0
+PYTHON3 ?= python3
+
+lane-skew: $(CLOCK_DB)
+	@mkdir -p $(CLOCK_DIR)
+	@for corner in slow fast; do \
+	    echo "lane skew: $$corner corner"; \
+	    $(call clock_check,$(CLOCK_DB),func,$$corner,$(FUNC_SDC),extract,lanes,$(CLOCK_DIR)/lanes_$$corner.rpt) \
+	    || tail -5 $(CLOCK_DIR)/lanes_$$corner.log; \
+	done
+	$(LANE_SKEW) --out $(LANE_SKEW_REPORT) slow=$(CLOCK_DIR)/lanes_slow.rpt fast=$(CLOCK_DIR)/lanes_fast.rpt
+
+# The report must fail on a lane whose data port carries a tenfold load
+test-lane-skew: $(CLOCK_DB)
+	@mkdir -p $(FLOW_DIR)/tests
+	@$(call clock_check,$(CLOCK_DB),func,slow,$(FUNC_SDC) tests/cases/lane_load.sdc,extract,none,$(FLOW_DIR)/tests/lane_load_lanes.rpt) || true
+	@if $(LANE_SKEW) --out $(FLOW_DIR)/tests/lane_skew_bad.rpt slow=$(FLOW_DIR)/tests/lane_load_lanes.rpt > $(FLOW_DIR)/tests/lane_skew_bad.log; then \
+	    echo "FAIL: the lane skew report passed a loaded lane"; exit 1; \
+	elif tail -1 $(FLOW_DIR)/tests/lane_skew_bad.rpt | grep -qx FAIL && grep -q '^miss: slow: trc_d' $(FLOW_DIR)/tests/lane_skew_bad.rpt; then \
+	    grep '^miss' $(FLOW_DIR)/tests/lane_skew_bad.rpt | head -3; echo "PASS: the loaded lane was caught"; \
+	else \
+	    cat $(FLOW_DIR)/tests/lane_skew_bad.log; echo "FAIL: the report failed for another reason"; exit 1; \
+	fi
 
 # The clock check must fail on each bad input: a slow data port, a late
 # register clock and a clock-path slew limit that no tree meets
@@ -199,7 +223,7 @@ test-clock-check: $(FLOW_DIR)/4_cts.odb
 
 # Sign-off: every stage from the netlist to the GDS, the sign-off command
 # and the project's own checks, each run to the end
-SIGNOFF_STEPS := signoff-run clock-check test-clock-check floorplan-check test-floorplan-check \
+SIGNOFF_STEPS := signoff-run clock-check test-clock-check lane-skew test-lane-skew floorplan-check test-floorplan-check \
                  latency latency-bad latency-gates latency-gates-bad scan-shift scan-shift-bad \
                  xcheck xcheck-gates xcheck-gates-bad topmetal2-check test-topmetal2-check
 
@@ -307,8 +331,9 @@ VIEWS_DIR := build/views
 VIEWS_CORNERS := slow typ fast
 CHECK_VIEWS = VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNERS="$(VIEWS_CORNERS)" openroad -exit -no_init -threads 4 scripts/check_views.tcl
 
-views: $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.gds
+views: $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.gds lane-skew
 	@mkdir -p $(VIEWS_DIR)/logs
+	cp $(LANE_SKEW_REPORT) $(VIEWS_DIR)/
 	@for corner in $(VIEWS_CORNERS); do \
 	    echo "views: $$corner corner, log in $(VIEWS_DIR)/logs/$$corner.log"; \
 	    VIEWS_DB=$(FLOW_DIR)/7_eco.odb VIEWS_CORNER=$$corner VIEWS_SDC=$(FUNC_SDC) VIEWS_DIR=$(VIEWS_DIR) \
