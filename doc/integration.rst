@@ -1,64 +1,154 @@
 Integration notes
 =================
 
-``rpl_top`` is delivered as a hard block with a LEF abstract, a Liberty
-timing model for each corner, a netlist, SDC for each mode and the GDS. This
-page gives what the chip must provide around it.
+``rpl_top`` is delivered as a flat hard block of 2,572.6 x 1,286.3 um with
+ten SRAM macros inside. You receive the GDS, a LEF abstract, the routed
+netlist, SDC for the functional and the scan shift mode, a Liberty timing
+model and SPEF for the slow, typical and fast corners, and the per-lane skew
+report (``make views`` builds them, see the README). This page gives what
+the block assumes of the chip around it. The ports and the register map are
+in :doc:`interface`, and the block's function in :doc:`specification`.
 
 Clocks
 ------
 
-=============  ==================================================================
-Clock          What the chip provides
-=============  ==================================================================
-``clk_core``   117.5 MHz from the chip's clock pad, the lockstep pairs' clock
-``clk_trc``    100 MHz from a second clock pad, asynchronous to ``clk_core``,
-               with a duty cycle of 50 +/- 0.5% at the block's pin
-``clk_dbg``    25 MHz from the debug access port, asynchronous to both
-=============  ==================================================================
+=============  ============================  ==========================================
+Clock          Source                        Relation
+=============  ============================  ==========================================
+``clk_core``   the chip's clock pad,         asynchronous to ``clk_trc`` and
+               117.5 MHz (8.51 ns), the      ``clk_dbg``
+               lockstep pairs' clock
+``clk_trc``    a second clock pad, 100 MHz,  asynchronous to both others
+               duty cycle 50 +/- 0.5% at
+               the block's pin
+``clk_dbg``    the debug access port,        asynchronous to both others
+               25 MHz
+``trc_clk0``,  divided in the block from     outputs, center-aligned with their data
+``trc_clk1``   the falling edge of
+               ``clk_trc``, 50 MHz
+=============  ============================  ==========================================
 
-The trace window depends on the ``clk_trc`` duty cycle. The data leaves on
-the rising edges of ``clk_trc`` and the lane clocks on its falling edges, so
-the 5.0 ns offset between a data bit and its lane clock edge is the high
-time of ``clk_trc``. A duty error of 0.5% moves every lane clock edge by
-50 ps, which the lane clocks' 100 ps of uncertainty covers. A larger error
-eats directly into the +/-300 ps window.
+The trace window rests on the ``clk_trc`` duty cycle. The data leaves on the
+rising edges of ``clk_trc`` and the lane clocks on its falling edges, so the
+5.0 ns offset between a data bit and its lane clock edge is the high time of
+``clk_trc``. A duty error of 0.5% moves every lane clock edge by 50 ps,
+which the lane clocks' 100 ps of uncertainty covers. A larger error eats
+directly into the +/-300 ps window, so the chip's clock path to the
+``clk_trc`` pin must hold the duty cycle within 50 +/- 0.5%.
 
-Every clock must run while its reset is asserted, for at least the minimum
-reset lengths in :doc:`specification`.
+Every crossing between the clocks is synchronized inside the block. Declare
+the three input clocks asynchronous in the chip's constraints, as the
+block's SDC does.
+
+Resets
+------
+
+Each reset is asynchronous, active low, and synchronized inside the block.
+Every clock must run while its reset is asserted, and each reset must be
+released away from a rising edge of its own clock.
+
+================  ===============================  ==========================================
+Reset             Minimum length                   A reset of this domain alone
+================  ===============================  ==========================================
+``rst_core_n``    10 ``clk_core`` cycles (85.1 ns)  returns every register to its reset value,
+                                                   loses the words not yet sent, and restarts
+                                                   both channels and the trace port
+``rst_trc_n``     10 ``clk_trc`` cycles (100 ns)    starts a drain restart: ready falls, unsent
+                                                   words are lost, ``LOST`` is set if a word
+                                                   was lost, and both channels restart
+``rst_dbg_n``     4 ``clk_dbg`` cycles (160 ns)     returns the register port front end to idle
+================  ===============================  ==========================================
+
+The edge at which ready rises again after each reset is given in
+:doc:`interface` (Ready after a reset).
+
+Port budgets
+------------
+
+All budgets are at the block's pins, against the clock named, with the
+clock's insertion delay inside the block already counted. Inputs are
+driven by ``sg13g2_buf_4`` and outputs see 20 fF unless the table says
+otherwise.
+
+=============================  ==========  =================================
+Ports                          Clock       Budget
+=============================  ==========  =================================
+``evN_valid``, ``evN_type``,   clk_core    input delay 3.8 ns (max), 0 (min)
+``evN_addr``, ``evN_value``,
+``evN_icount``
+``evN_ready``, ``irq``         clk_core    output delay 3.4 ns (max), 0 (min)
+``reg_*``                      clk_dbg     input and output delay 20 ns
+``trc_d0``, ``trc_d1``         lane clock  +/-4.7 ns on both edges, 40 fF load
+``trc_clk0``, ``trc_clk1``     --          40 fF load
+``scan_in``, ``scan_out``      each chain  10 ns in scan shift at 25 MHz
+=============================  ==========  =================================
+
+``evN_icount`` must be valid on every cycle, not only with an event, and
+must rise by at most 4 per core cycle.
 
 Trace port
 ----------
 
-Route ``trc_clk0``, ``trc_d0``, ``trc_clk1`` and ``trc_d1`` to the pad ring
-with matched delays for each lane. The block is timed with 40 fF on each
-trace port. At the block's pins each data bit switches within +/-300 ps of
-its lane clock's edge less 5.0 ns, so the chip's own skew between a lane's
-pads adds to that window. The lane clocks stop low when the drain has no
-words, so a pad ring that needs a free-running clock must not be used for
-them.
-
-Event and register ports
-------------------------
-
-The event ports are timed with 3.8 ns of input delay, and ``evN_ready`` and
-``irq`` with 3.4 ns of output delay, all against ``clk_core``. The register
-port is timed with 20 ns against ``clk_dbg``. The other ports are timed with
-an ``sg13g2_buf_4`` driver and 20 fF of load.
-
-``evN_icount`` must be valid on every cycle, not only with an event, and must
-rise by at most 4 per core cycle.
-
-Test
-----
-
-``test_mode`` and ``scan_en`` must be 0 in functional mode. In scan shift
-both are 1 and every clock runs at 25 MHz. Chains 0 to 5 are clocked by
-``clk_core``, chain 6 by ``clk_trc`` and chain 7 by ``clk_dbg``.
+At the block's pins each data bit switches within +/-300 ps of its lane
+clock's edge less 5.0 ns, at the slow and the fast corner, with 40 fF on
+every trace port, and the two lane clocks are within 1.0 ns of each other.
+The per-lane skew report gives every bit and edge. What the chip adds
+between the block's pins and the board is outside that window: the skew
+between a lane's pads, the routing from the block to the pad ring, and the
+board's trace lengths. Route each lane's nine signals to adjacent pads with
+matched lengths. The lane clocks stop low when the drain has no words, so
+the pad ring must not need a free-running clock on them.
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 stripes. TopMetal2 is left to the
-chip. The static IR drop limit of 3% is shared between the block and the
-chip's grid, because their drops add.
+The block's supply pins are its TopMetal1 stripes (``VDD`` and ``VSS``, 5 um
+wide at a 75.6 um pitch), which run over the whole block. Metal5 carries
+the macros' grids. Connect the chip's grid to the TopMetal1 stripes from
+TopMetal2 with vias along their length.
+
+The static IR-drop limit of 3% per rail is shared between the block and the
+chip's grid, because their drops add. The block's own grid drops 0.039% with
+ideal supplies on its TopMetal1 stripes (sign-off, run R4), so the chip's
+grid may take the rest of the 3%, up to the TopMetal1 stripes.
+
+TopMetal2 is left to the chip. Where you run TopMetal2 lines wider than
+5 um side by side over the block for more than 50 um, keep them 5 um apart,
+as the kit's rule TM2.bR requires, in power straps and rings too.
+
+Pins
+----
+
+Events enter on the west edge, facing the cores. The trace port leaves on
+the east edge, facing the pad ring, lane 0 above lane 1 with each lane's
+clock in the middle of its data pins. The register port and ``clk_dbg`` are
+on the north edge over the channel between the upper banks, ``clk_core`` and
+``rst_core_n`` at the north centre, ``clk_trc`` and ``rst_trc_n`` at the east
+centre, and the test ports on the south edge. Signal pins are on Metal2 and
+Metal3.
+
+Test
+----
+
+``test_mode`` and ``scan_en`` must be 0 in the functional mode. In scan shift
+both are 1 and every clock runs at 25 MHz. In test mode each reset comes
+straight from its port.
+
+=======  ============  ==========================================
+Chain    Clock         Flops
+=======  ============  ==========================================
+0 to 5   ``clk_core``  869 each
+6        ``clk_trc``   93, the two falling-edge lane dividers first
+7        ``clk_dbg``   61
+=======  ============  ==========================================
+
+Timing models
+-------------
+
+The Liberty models are written from the routed block, one corner per
+session, for the functional mode only. They leave out the bounds that the
+SDC puts on the crossings between the clocks (exceptions with ``-through``
+or ``-to``), so a crossing appears in them as an ordinary path. At the chip
+level, keep the three input clocks asynchronous and add no timing between
+them. Scan shift timing must be taken from the netlist, the SPEF and the
+shift SDC, since no model covers it.
