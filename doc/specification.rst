@@ -244,9 +244,14 @@ top of the accepted range of 8 to 32, which comes nearest the planned size
 (see Sizes). Its pointers have six bits, a wrap bit over a five-bit index. Its write side is on ``clk_core`` and its read side on
 ``clk_trc``. The pointers cross in Gray code through two-flop synchronizers,
 and a FIFO entry is read as held data once the synchronized write pointer
-shows it. The read pointer moves past a word only after the word's last unit
-has left on the trace port, so a word in the serializer still counts as
-held.
+shows it. The serializer reads each word by its own index, but the pointer
+that it passes to the core side moves past a word only at the ``clk_trc``
+edge after the word's last unit was launched, once that unit's lane clock
+edge has passed. A word in the serializer therefore still counts as held,
+and a trace reset that cuts a word's last unit makes it count as lost. The
+FIFO takes no word from the ring once the core side has seen the trace
+side's clear, so no word is written at the edge at which the loss is
+judged.
 
 Drain empty
 ~~~~~~~~~~~

@@ -118,7 +118,8 @@ module rpl_drain #(
 
   // Accept words while not full
   assign full = write_gray == {~read_gray_sync[INDEX_WIDTH:INDEX_WIDTH-1], read_gray_sync[INDEX_WIDTH-2:0]};
-  assign word_ready = !core_clear && !full;
+  // Take no word once the trace side's clear is seen, so a word is never written at the edge that judges the loss
+  assign word_ready = !core_clear && !trace_clear_sync && !full;
   assign write = word_valid && word_ready;
   assign fifo_empty = !core_clear && write_gray == read_gray_sync;
 

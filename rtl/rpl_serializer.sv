@@ -34,6 +34,7 @@ module rpl_serializer #(
   logic                 core_clear_sync;
   logic [INDEX_WIDTH:0] read_binary;
   logic [INDEX_WIDTH:0] read_binary_next;
+  logic [INDEX_WIDTH:0] read_binary_gray;
   logic [1:0]           unit_count;
   logic                 word_control;
   logic                 control_pending;
@@ -88,7 +89,7 @@ module rpl_serializer #(
   end
 
   // Decide the next launch
-  assign word_available = read_gray != write_gray_sync;
+  assign word_available = read_binary_gray != write_gray_sync;
   assign boundary = unit_count == 2'd0;
   assign start_word = boundary && word_available && (!control_pending || idle_count == PAUSE_CYCLES);
   assign launch = !trace_clear && (!boundary || start_word);
@@ -100,14 +101,23 @@ module rpl_serializer #(
   // It keeps its value through this side's reset and is zeroed only while the core side is in its clear, so the
   // core side never acts on a pointer that jumps by more than one Gray step.
   assign read_binary_next = read_binary + 1'b1;
+  assign read_binary_gray = read_binary ^ (read_binary >> 1);
 
   always_ff @(posedge clk) begin
     if (trace_clear && core_clear_sync) begin
       read_binary <= '0;
-      read_gray <= '0;
     end else if (advance) begin
       read_binary <= read_binary_next;
-      read_gray <= read_binary_next ^ (read_binary_next >> 1);
+    end
+  end
+
+  // Release a word to the core side one edge after its last unit, once that unit's lane clock edge has passed.
+  // A reset between the launch and the lane edge cuts the word, and the held pointer then counts it as lost.
+  always_ff @(posedge clk) begin
+    if (trace_clear && core_clear_sync) begin
+      read_gray <= '0;
+    end else if (!trace_clear) begin
+      read_gray <= read_binary_gray;
     end
   end
 
