@@ -81,7 +81,8 @@
       "+test=restart",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=fifo"
     ]
   },
   "spec": "doc/specification.rst",

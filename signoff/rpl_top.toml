@@ -94,3 +94,9 @@ from = ["rst_dbg_n"]
 to = ["u_reset_dbg.first_stage", "u_reset_dbg.second_stage"]
 modes = ["func"]
 reason = "clk_dbg reset, asserted asynchronously and released through its two-flop synchronizer"
+
+# Latency check, which sees which units of an open word reach a bank
+[[extra_bench]]
+top = "rpl_latency_tb"
+files = ["model/rpl_model_pkg.sv", "tb/rpl_latency_tb.sv"]
+plusargs = ["+deadline=7"]

@@ -1,32 +1,56 @@
 // Log latency testbench
 
-// Bank macro paths, flattened to escaped names in a routed netlist
+// Bank macro paths, flattened to escaped names in a routed netlist. In a
+// netlist each bank clock comes through its own buffer tree, and without
+// delays the banks written at one edge are seen in whatever order the trees
+// settle, so the ring start could be taken from bank 1. The trees are
+// ungated, so the pins are sampled on clk_core itself instead.
 `ifdef RPL_NETLIST
 `define RPL_BANK0 dut.\u_ring.u_bank0.u_macro
 `define RPL_BANK1 dut.\u_ring.u_bank1.u_macro
 `define RPL_BANK2 dut.\u_ring.u_bank2.u_macro
 `define RPL_BANK3 dut.\u_ring.u_bank3.u_macro
 `else
-`define RPL_BANK0 dut.u_ring.u_bank0.u_macro
-`define RPL_BANK1 dut.u_ring.u_bank1.u_macro
-`define RPL_BANK2 dut.u_ring.u_bank2.u_macro
-`define RPL_BANK3 dut.u_ring.u_bank3.u_macro
-`endif
 
-// In a netlist each bank clock comes through its own buffer tree, and
-// without delays the banks written at one edge are seen in whatever order
-// the trees settle, so the ring start could be taken from bank 1. The trees
-// are ungated, so the pins are sampled on clk_core itself instead.
-`ifdef RPL_NETLIST
-`define RPL_BANK0_CLOCK clk_core
-`define RPL_BANK1_CLOCK clk_core
-`define RPL_BANK2_CLOCK clk_core
-`define RPL_BANK3_CLOCK clk_core
-`else
-`define RPL_BANK0_CLOCK `RPL_BANK0.A_CLK
-`define RPL_BANK1_CLOCK `RPL_BANK1.A_CLK
-`define RPL_BANK2_CLOCK `RPL_BANK2.A_CLK
-`define RPL_BANK3_CLOCK `RPL_BANK3.A_CLK
+// Write pins of one log bank, bound into the bank macro by its type. The
+// bind finds the banks in the RTL hierarchy and also in a flattened copy of
+// the RTL, where each bank is a single escaped name, and the bank number is
+// taken from the instance path in both.
+module rpl_bank_probe (
+  input logic        A_CLK,
+  input logic        A_MEN,
+  input logic        A_WEN,
+  input logic [8:0]  A_ADDR,
+  input logic [63:0] A_DIN,
+  input logic [63:0] A_BM
+);
+
+  int bank = -1;
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    for (int i = 0; i + 6 < path.len(); i++) begin
+      if (path.substr(i, i + 5) == "u_bank") begin
+        bank = int'(path[i + 6]) - int'("0");
+      end
+    end
+  end
+
+  always @(posedge A_CLK) begin
+    rpl_latency_tb.bank_write(bank, A_MEN, A_WEN, A_ADDR, A_DIN, A_BM);
+  end
+
+endmodule
+
+bind RM_IHPSG13_1P_512x64_c2_bm_bist rpl_bank_probe u_probe (
+  .A_CLK  (A_CLK),
+  .A_MEN  (A_MEN),
+  .A_WEN  (A_WEN),
+  .A_ADDR (A_ADDR),
+  .A_DIN  (A_DIN),
+  .A_BM   (A_BM)
+);
 `endif
 
 module rpl_latency_tb;
@@ -235,6 +259,7 @@ module rpl_latency_tb;
   int         record_need = 0;
   longint     records_parsed = 0;
   longint     masked_writes = 0;
+  longint     bank_writes [4] = '{default: 0};
 
   function automatic void bank_write(int bank, logic men, logic wen, logic [8:0] row,
                                      logic [63:0] data, logic [63:0] mask);
@@ -242,6 +267,11 @@ module rpl_latency_tb;
     if (men !== 1'b1 || wen !== 1'b1) begin
       return;
     end
+    if (bank < 0 || bank > 3) begin
+      fail($sformatf("write to a bank numbered %0d", bank));
+      return;
+    end
+    bank_writes[bank]++;
     if ($isunknown(row) || $isunknown(mask)) begin
       fail($sformatf("bank %0d written with an unknown address or mask", bank));
       return;
@@ -271,29 +301,14 @@ module rpl_latency_tb;
     end
   endfunction
 
-  always @(posedge `RPL_BANK0_CLOCK) begin
-    bank_write(0, `RPL_BANK0.A_MEN, `RPL_BANK0.A_WEN,
-               `RPL_BANK0.A_ADDR, `RPL_BANK0.A_DIN,
-               `RPL_BANK0.A_BM);
+`ifdef RPL_NETLIST
+  always @(posedge clk_core) begin
+    bank_write(0, `RPL_BANK0.A_MEN, `RPL_BANK0.A_WEN, `RPL_BANK0.A_ADDR, `RPL_BANK0.A_DIN, `RPL_BANK0.A_BM);
+    bank_write(1, `RPL_BANK1.A_MEN, `RPL_BANK1.A_WEN, `RPL_BANK1.A_ADDR, `RPL_BANK1.A_DIN, `RPL_BANK1.A_BM);
+    bank_write(2, `RPL_BANK2.A_MEN, `RPL_BANK2.A_WEN, `RPL_BANK2.A_ADDR, `RPL_BANK2.A_DIN, `RPL_BANK2.A_BM);
+    bank_write(3, `RPL_BANK3.A_MEN, `RPL_BANK3.A_WEN, `RPL_BANK3.A_ADDR, `RPL_BANK3.A_DIN, `RPL_BANK3.A_BM);
   end
-
-  always @(posedge `RPL_BANK1_CLOCK) begin
-    bank_write(1, `RPL_BANK1.A_MEN, `RPL_BANK1.A_WEN,
-               `RPL_BANK1.A_ADDR, `RPL_BANK1.A_DIN,
-               `RPL_BANK1.A_BM);
-  end
-
-  always @(posedge `RPL_BANK2_CLOCK) begin
-    bank_write(2, `RPL_BANK2.A_MEN, `RPL_BANK2.A_WEN,
-               `RPL_BANK2.A_ADDR, `RPL_BANK2.A_DIN,
-               `RPL_BANK2.A_BM);
-  end
-
-  always @(posedge `RPL_BANK3_CLOCK) begin
-    bank_write(3, `RPL_BANK3.A_MEN, `RPL_BANK3.A_WEN,
-               `RPL_BANK3.A_ADDR, `RPL_BANK3.A_DIN,
-               `RPL_BANK3.A_BM);
-  end
+`endif
 
   // Release a word once parsed, so the next lap of the ring counts afresh
   function automatic void release_word(int word);
@@ -438,6 +453,7 @@ module rpl_latency_tb;
         #(watchdog);
         $display("%t ERROR latency: watchdog expired", $realtime);
         $display("LATENCY FAIL");
+        $display("BENCH FAIL");
         $finish;
       end
     join_none
@@ -490,11 +506,19 @@ module rpl_latency_tb;
     if (records_parsed == 0 || masked_writes == 0) begin
       fail("no records or no masked writes were seen, so nothing was checked");
     end
+    for (int b = 0; b < 4; b++) begin
+      if (bank_writes[b] == 0) begin
+        fail($sformatf("no write was seen on bank %0d", b));
+      end
+    end
+    // The sign-off bench reads the last line
     if (errors == 0) begin
       $display("LATENCY PASS");
+      $display("BENCH PASS");
     end else begin
       $display("latency: %0d errors", errors);
       $display("LATENCY FAIL");
+      $display("BENCH FAIL");
     end
     $finish;
   end

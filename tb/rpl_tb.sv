@@ -17,6 +17,13 @@ module rpl_tb;
   // Two synchronizer flops, the restart decision and the ready register
   localparam int TRC_READY_EDGES = 8;
 
+  // Words held by the drain FIFO
+  localparam int DRAIN_DEPTH = 32;
+
+  // Offsets from an event to a drain restart, in clk_core cycles
+  localparam int SWEEP_FIRST = 30;
+  localparam int SWEEP_LAST = 64;
+
   typedef enum int {
     TRAFFIC_NONE,
     TRAFFIC_WORKLOAD,
@@ -109,6 +116,7 @@ module rpl_tb;
   bit             trace_words = 0;
   realtime        core_reset_from = -1.0;
   realtime        core_reset_until = -1.0;
+  realtime        dbg_reset_from = -1.0;
 
   function automatic void fail(string message);
     errors++;
@@ -152,6 +160,10 @@ module rpl_tb;
     end
   end
 
+  // The trace clock can be held low in whole periods, so its edges stay on
+  // their grid when it runs again
+  bit         trc_stopped = 0;
+
   initial begin
     clk_trc = 1'b0;
     #0.5;
@@ -159,6 +171,9 @@ module rpl_tb;
     forever begin
       #(trc_period / 2.0);
       clk_trc = ~clk_trc;
+      while (trc_stopped && !clk_trc) begin
+        #(trc_period);
+      end
     end
   end
 
@@ -213,6 +228,43 @@ module rpl_tb;
   int         trc_ready_worst = 0;
   longint     stall_start [2] = '{default: 0};
   longint     longest_stall [2] = '{default: 0};
+
+  // Ready after a reset, predicted by counting the bench's own clock edges
+  // from the times at which it drives the resets
+  localparam int      EDGE_LOG = 256;
+  localparam realtime SAME_INSTANT = 0.0005;
+  localparam int      RELEASE_EDGES = 3;
+  localparam int      TRACE_HOP_EDGES = 3;
+  localparam int      READY_EDGES = 5;
+  localparam int      RESTART_LOW_EDGES = 5;
+
+  realtime    core_edges [$];
+  realtime    trc_edges [$];
+  bit         watch_active = 0;
+  bit         watch_core = 0;
+  bit         watch_trc = 0;
+  bit         watch_test_mode = 0;
+  bit         watch_coincident = 0;
+  bit         watch_exit_known = 0;
+  realtime    watch_core_fall = 0.0;
+  realtime    watch_core_rise = -1.0;
+  realtime    watch_trc_fall = 0.0;
+  realtime    watch_trc_rise = -1.0;
+  realtime    watch_exit = 0.0;
+  realtime    watch_rise_edge = -1.0;
+  int         watch_restarts = 0;
+  bit         watch_was_high [2] = '{default: 0};
+  int         watch_edges_after_trc = 0;
+  bit         first_edge [2] = '{default: 0};
+  int         first_taken [2] = '{default: 0};
+  rpl_event   first_events [$];
+  int         first_restarts [$];
+  int         first_logged = 0;
+  int         ready_judged [3] = '{default: 0};
+  int         ready_coincident = 0;
+  int         ready_test_mode = 0;
+  int         ready_overlapped = 0;
+  int         restart_fall_edge [int];
 
   initial begin
     for (int ch = 0; ch < 2; ch++) begin
@@ -362,6 +414,11 @@ module rpl_tb;
         board.sent(e);
         start_pending[ch] = 1'b0;
       end
+      if (first_edge[ch]) begin
+        first_events.push_back(e);
+        first_restarts.push_back(watch_restarts);
+        first_taken[ch]++;
+      end
       accepted[ch]++;
       last_accept_cycle[ch] = cycle;
       last_accept_count[ch] = icount[ch];
@@ -373,6 +430,8 @@ module rpl_tb;
       end
       offered[ch] = 1'b0;
     end
+
+    first_edge[ch] = 1'b0;
 
     // Step the count for the next edge
     icount[ch] += count_t'(step_random[ch] ? int'(rng.range(0, ICOUNT_STEP_MAX)) : step_fixed[ch]);
@@ -429,10 +488,15 @@ module rpl_tb;
 
   always @(posedge clk_core) begin
     cycle++;
+    core_edges.push_back($realtime);
+    if (core_edges.size() > EDGE_LOG) begin
+      void'(core_edges.pop_front());
+    end
     for (int ch = 0; ch < 2; ch++) begin
       board.saw_count(1'(ch), icount[ch], cycle, disabled[ch]);
     end
     check_ready();
+    check_ready_after_reset();
     if (rate_armed && rate_start >= 0 && ready !== 2'b11) begin
       rate_armed = 1'b0;
       rate_done = 1'b1;
@@ -645,12 +709,252 @@ module rpl_tb;
     reg_expect(REG_IRQ_EN, 32'(expect_irq_en), what);
   endtask
 
+  // Record the rising edges of clk_trc
+  always @(posedge clk_trc) begin
+    trc_edges.push_back($realtime);
+    if (trc_edges.size() > EDGE_LOG) begin
+      void'(trc_edges.pop_front());
+    end
+  end
+
+  // Find the count-th rising edge strictly after a time, or -1
+  function automatic realtime edge_after(bit trace, realtime from, int count);
+    int seen;
+    seen = 0;
+    if (trace) begin
+      foreach (trc_edges[i]) begin
+        if (trc_edges[i] > from + SAME_INSTANT) begin
+          seen++;
+          if (seen == count) begin
+            return trc_edges[i];
+          end
+        end
+      end
+    end else begin
+      foreach (core_edges[i]) begin
+        if (core_edges[i] > from + SAME_INSTANT) begin
+          seen++;
+          if (seen == count) begin
+            return core_edges[i];
+          end
+        end
+      end
+    end
+    return -1.0;
+  endfunction
+
+  function automatic bit edge_at(bit trace, realtime at);
+    if (trace) begin
+      foreach (trc_edges[i]) begin
+        if (trc_edges[i] > at - SAME_INSTANT && trc_edges[i] < at + SAME_INSTANT) begin
+          return 1'b1;
+        end
+      end
+    end else begin
+      foreach (core_edges[i]) begin
+        if (core_edges[i] > at - SAME_INSTANT && core_edges[i] < at + SAME_INSTANT) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Note each reset as its driver asserts and releases it
+  function automatic void watch_assert(bit core, bit trace);
+    // Count each release on its own: a reset after an earlier release
+    // starts a new count, and the earlier one is not judged
+    if (watch_active && (watch_core_rise >= 0.0 || watch_trc_rise >= 0.0)) begin
+      ready_overlapped++;
+      watch_active = 1'b0;
+    end
+    if (!watch_active) begin
+      watch_active = 1'b1;
+      watch_core = 1'b0;
+      watch_trc = 1'b0;
+      watch_core_rise = -1.0;
+      watch_trc_rise = -1.0;
+      watch_test_mode = 1'b0;
+      watch_restarts = decoder.restart_words;
+      watch_was_high[0] = ready[0] === 1'b1;
+      watch_was_high[1] = ready[1] === 1'b1;
+    end
+    watch_exit_known = 1'b0;
+    watch_rise_edge = -1.0;
+    if (core) begin
+      watch_core = 1'b1;
+      watch_core_fall = $realtime;
+      watch_core_rise = -1.0;
+    end
+    if (trace) begin
+      watch_trc = 1'b1;
+      watch_trc_fall = $realtime;
+      watch_trc_rise = -1.0;
+      watch_edges_after_trc = 0;
+    end
+    if (test_mode) begin
+      watch_test_mode = 1'b1;
+    end
+  endfunction
+
+  function automatic void watch_release(bit core, bit trace);
+    if (core) begin
+      watch_core_rise = $realtime;
+    end
+    if (trace) begin
+      watch_trc_rise = $realtime;
+    end
+  endfunction
+
+  // Find where the trace side leaves its clear: B after a core reset, T
+  // after a trace reset, the later of the two after both
+  function automatic void predict_exit();
+    realtime a_edge;
+    realtime b_edge;
+    realtime t_edge;
+    bit      coincident;
+    watch_exit = 0.0;
+    coincident = 1'b0;
+    if (watch_core) begin
+      a_edge = edge_after(1'b0, watch_core_rise, RELEASE_EDGES);
+      b_edge = a_edge < 0.0 ? -1.0 : edge_after(1'b1, a_edge, TRACE_HOP_EDGES);
+      if (b_edge < 0.0) begin
+        return;
+      end
+      watch_exit = b_edge;
+      coincident |= edge_at(1'b0, watch_core_rise) | edge_at(1'b1, a_edge);
+    end
+    if (watch_trc) begin
+      t_edge = edge_after(1'b1, watch_trc_rise, RELEASE_EDGES);
+      if (t_edge < 0.0) begin
+        return;
+      end
+      if (t_edge > watch_exit) begin
+        watch_exit = t_edge;
+      end
+      coincident |= edge_at(1'b1, watch_trc_rise) | edge_at(1'b0, watch_trc_fall);
+    end
+    watch_coincident = coincident | edge_at(1'b0, watch_exit);
+    watch_exit_known = 1'b1;
+  endfunction
+
+  function automatic void check_ready_after_reset();
+    realtime now;
+    realtime previous;
+    realtime low_from;
+    bit      judged;
+    if (!watch_active) begin
+      return;
+    end
+    now = $realtime;
+    previous = core_edges.size() > 1 ? core_edges[core_edges.size() - 2] : -1.0;
+    judged = !watch_test_mode && !watch_coincident;
+
+    // Note the edge at which a drain restart took ready low
+    if (watch_trc && !watch_core) begin
+      watch_edges_after_trc++;
+      for (int ch = 0; ch < 2; ch++) begin
+        if (watch_was_high[ch] && ready[ch] !== 1'b1) begin
+          watch_was_high[ch] = 1'b0;
+          restart_fall_edge[watch_edges_after_trc - 1]++;
+        end
+      end
+    end
+
+    // Ready is held low from rst_core_n falling, and from the fifth edge
+    // after rst_trc_n falls
+    low_from = -1.0;
+    if (watch_core) begin
+      low_from = watch_core_fall;
+    end else if (watch_trc) begin
+      low_from = edge_after(1'b0, watch_trc_fall, RESTART_LOW_EDGES);
+    end
+
+    if (!watch_exit_known && (!watch_core || watch_core_rise >= 0.0) && (!watch_trc || watch_trc_rise >= 0.0)) begin
+      predict_exit();
+    end
+    if (watch_exit_known && watch_rise_edge < 0.0) begin
+      watch_rise_edge = edge_after(1'b0, watch_exit, READY_EDGES);
+    end
+
+    // The edge after the predicted one shows the risen ready
+    if (watch_rise_edge >= 0.0 && previous > watch_rise_edge - SAME_INSTANT) begin
+      for (int ch = 0; ch < 2; ch++) begin
+        if (expect_ctrl[ch] && !disabled[ch]) begin
+          if (judged && ready[ch] !== 1'b1) begin
+            fail($sformatf("ev%0d_ready is %b after the predicted rise at %0.2f ns (trace side out of its clear at %0.2f ns)",
+                           ch, ready[ch], watch_rise_edge, watch_exit));
+          end
+          first_edge[ch] = judged && ready[ch] === 1'b1;
+        end
+      end
+      if (watch_test_mode) begin
+        ready_test_mode++;
+      end else if (watch_coincident) begin
+        ready_coincident++;
+      end else begin
+        realtime last_release;
+        int      edges;
+        ready_judged[watch_core && watch_trc ? 2 : watch_core ? 0 : 1]++;
+        last_release = watch_core_rise > watch_trc_rise ? watch_core_rise : watch_trc_rise;
+        edges = 0;
+        foreach (core_edges[i]) begin
+          if (core_edges[i] > last_release && core_edges[i] < watch_rise_edge + SAME_INSTANT) begin
+            edges++;
+          end
+        end
+        note($sformatf("ready rose as predicted after %s, at clk_core edge %0d after the last release",
+                       watch_core && watch_trc ? "both resets" : watch_core ? "rst_core_n" : "rst_trc_n", edges));
+      end
+      watch_active = 1'b0;
+      return;
+    end
+
+    if (judged && low_from >= 0.0 && now > low_from + SAME_INSTANT) begin
+      for (int ch = 0; ch < 2; ch++) begin
+        if (ready[ch] !== 1'b0) begin
+          fail($sformatf("ev%0d_ready is %b before the predicted rise%s", ch, ready[ch],
+                         watch_rise_edge >= 0.0 ? $sformatf(" at %0.2f ns", watch_rise_edge) : ""));
+        end
+      end
+    end
+  endfunction
+
+  // Check that each event taken at the first ready edge is matched, not lost
+  initial begin
+    forever begin
+      #40;
+      while (first_events.size() != 0) begin
+        rpl_event e;
+        bit       waiting;
+        e = first_events[0];
+        waiting = 1'b0;
+        for (int i = 0; i < board.expected[e.channel].size(); i++) begin
+          if (board.expected[e.channel][i] == e) begin
+            waiting = 1'b1;
+          end
+        end
+        if (waiting) begin
+          break;
+        end
+        if (decoder.restart_words > first_restarts[0] + 1) begin
+          fail($sformatf("the event taken at the first ready edge after a reset was lost (%s)", e.image()));
+        end else begin
+          first_logged++;
+        end
+        void'(first_events.pop_front());
+        void'(first_restarts.pop_front());
+      end
+    end
+  end
+
   // Handshake rules and reset behaviour seen on the pins
   logic     ack_before = '0;
   logic     req_before = '0;
   bit [31:0] rdata_held = '0;
   always @(negedge clk_dbg) begin
-    if (dbg_in_reset && reg_ack === 1'b1 && cycle > 20) begin
+    // A reset asserted at this very edge has not yet reached reg_ack
+    if (dbg_in_reset && $realtime > dbg_reset_from && reg_ack === 1'b1 && cycle > 20) begin
       fail("reg_ack high while rst_dbg_n is asserted");
     end
     if (ack_before === 1'b0 && reg_ack === 1'b1) begin
@@ -856,6 +1160,7 @@ module rpl_tb;
 
   task automatic reset_core(real cycles);
     rst_core_n = 1'b0;
+    watch_assert(1'b1, 1'b0);
     core_in_reset = 1'b1;
     core_reset_from = $realtime;
     core_reset_until = $realtime + 1.0e9;
@@ -864,8 +1169,10 @@ module rpl_tb;
     start_pending[1] = 1'b1;
     disabled[0] = 1'b0;
     disabled[1] = 1'b0;
-    #(cycles * core_period);
+    #(cycles * core_period - 0.001);
+    @(negedge clk_core);
     rst_core_n = 1'b1;
+    watch_release(1'b1, 1'b0);
     core_in_reset = 1'b0;
     core_reset_until = $realtime + 2.0 * core_period;
     reset_expectations();
@@ -874,17 +1181,21 @@ module rpl_tb;
 
   task automatic reset_trc(real cycles);
     rst_trc_n = 1'b0;
+    watch_assert(1'b0, 1'b1);
     trc_in_reset = 1'b1;
     trc_restart_countdown = 1;
     trc_ready_edges = 0;
-    #(cycles * trc_period);
+    #(cycles * trc_period - 0.001);
+    @(negedge clk_trc);
     rst_trc_n = 1'b1;
+    watch_release(1'b0, 1'b1);
     trc_in_reset = 1'b0;
   endtask
 
   task automatic reset_dbg(real cycles);
     rst_dbg_n = 1'b0;
     dbg_in_reset = 1'b1;
+    dbg_reset_from = $realtime;
     #(cycles * dbg_period);
     rst_dbg_n = 1'b1;
     dbg_in_reset = 1'b0;
@@ -899,12 +1210,15 @@ module rpl_tb;
     rst_core_n = 1'b0;
     rst_trc_n = 1'b0;
     rst_dbg_n = 1'b0;
+    watch_assert(1'b1, 1'b1);
     core_in_reset = 1'b1;
     dbg_in_reset = 1'b1;
     #(real'(rng.range(200, 400)));
     rst_trc_n = 1'b1;
+    watch_release(1'b0, 1'b1);
     #(real'(rng.range(1, 30)));
     rst_core_n = 1'b1;
+    watch_release(1'b1, 1'b0);
     core_in_reset = 1'b0;
     #(real'(rng.range(1, 30)));
     rst_dbg_n = 1'b1;
@@ -1679,8 +1993,12 @@ module rpl_tb;
     longint    lost_before;
     int        cuts_before;
     bit [31:0] data;
+    int        judged_before;
+    int        taken_before;
 
     restarts_before = decoder.restart_words;
+    judged_before = ready_judged[0] + ready_judged[1] + ready_judged[2];
+    taken_before = first_taken[0] + first_taken[1];
     lost_before = board.lost[0] + board.lost[1];
     cuts_before = decoder.cuts;
     urgent[0] = which != "dbg";
@@ -1690,8 +2008,14 @@ module rpl_tb;
     if (phase_mode >= 0) begin
       @(word_started);
       #(real'(phase_mode) * trc_period + real'(rng.range(1, 99)) * trc_period / 100.0);
+    end else if (which == "dbg") begin
+      random_phase(dbg_period);
+    end else if (which == "trc") begin
+      // Assert on a falling edge, so that the release after exactly the
+      // minimum length is away from a rising edge
+      @(negedge clk_trc);
     end else begin
-      random_phase(which == "dbg" ? dbg_period : which == "trc" ? trc_period : core_period);
+      @(negedge clk_core);
     end
     if (phase_mode >= 0) begin
       note($sformatf("resets: rst_%s_n asserted in clk_trc cycle %0d of a word", which, phase_mode));
@@ -1800,6 +2124,14 @@ module rpl_tb;
         reg_expect(REG_ERR, 32'd0, "after all resets");
       end
     endcase
+
+    // Both channels offered through the reset, so each takes an event at
+    // the first edge with ready high
+    if (which != "dbg" && ready_judged[0] + ready_judged[1] + ready_judged[2] != judged_before
+        && first_taken[0] + first_taken[1] - taken_before != 2) begin
+      fail($sformatf("%0d channels took an event at the first ready edge after rst_%s_n, not 2",
+                     first_taken[0] + first_taken[1] - taken_before, which));
+    end
   endtask
 
   task automatic run_resets();
@@ -1879,6 +2211,77 @@ module rpl_tb;
     settle();
   endtask
 
+  // A drain restart against one isolated record: LOST must be set exactly
+  // when the restart lost its event. The record's second word is closed by
+  // the idle flush long after the first has left, so at some offset the
+  // restart meets that word on its way from the ring into the empty FIFO.
+  int         lost_flag_checks [2] = '{default: 0};
+  int         lost_flag_races = 0;
+
+  task automatic restart_against_record(int offset, realtime after_word_start = -1.0);
+    int        restarts_before;
+    longint    lost_before;
+    int        cuts_before;
+    longint    words_before;
+    bit        lost_now;
+    realtime   last_unit_gap;
+    bit [31:0] data;
+
+    wait_decoded();
+    #200;
+    restarts_before = decoder.restart_words;
+    lost_before = board.lost[0] + board.lost[1];
+    cuts_before = decoder.cuts;
+    words_before = decoder.total_ring_words;
+    send(0, TYPE_IRQ, 32'(rng.next()), rng.next());
+    wait_plans();
+
+    // Either a number of clk_core cycles after the acceptance, or a time
+    // after the start of the second word on the port
+    if (after_word_start < 0.0) begin
+      while (cycle < last_accept_cycle[0] + offset) begin
+        @(posedge clk_core);
+      end
+      #(0.3 * core_period);
+    end else begin
+      while (decoder.total_ring_words == words_before) begin
+        @(posedge clk_core);
+      end
+      @(word_started);
+      @(word_started);
+      #(after_word_start);
+    end
+    last_unit_gap = $realtime - (lane_last[0] > lane_last[1] ? lane_last[0] : lane_last[1]);
+    reset_trc(10);
+    wait_restart_word(restarts_before);
+    wait_decoded();
+    lost_now = board.lost[0] + board.lost[1] != lost_before || decoder.cuts != cuts_before;
+    reg_read(REG_ERR, data);
+
+    // A restart within two clk_core cycles after the last unit left may set
+    // LOST with nothing lost, because the read pointer and the reset cross
+    // in separate synchronizers
+    if (data[1] === 1'b1 && !lost_now && last_unit_gap <= 2.0 * core_period) begin
+      lost_flag_races++;
+    end else if (data[1] !== lost_now) begin
+      string when;
+      string outcome;
+      if (after_word_start < 0.0) begin
+        when = $sformatf("%0d cycles after the event", offset);
+      end else begin
+        when = $sformatf("%0.1f ns into its last word", after_word_start);
+      end
+      if (lost_now) begin
+        outcome = "lost";
+      end else begin
+        outcome = "kept";
+      end
+      fail($sformatf("ERR %08h after a drain restart %s that %s the record", data, when, outcome));
+    end
+    lost_flag_checks[lost_now]++;
+    reg_write(REG_ERR, 32'(ERR_LOST));
+  endtask
+
   // Trace resets while the ring holds many words with hit tokens
   task automatic run_trace_restart();
     random_steps();
@@ -1907,9 +2310,245 @@ module rpl_tb;
     if (board.lost[0] + board.lost[1] == 0) begin
       fail("the trace resets lost no events, so the case was not reached");
     end
+
+    // Drain restarts around the last word of a lone record
+    note("restart: drain restarts in each cycle around the last word of a lone record");
+    set_steps(0, 0);
+    reg_write(REG_FLUSH_IDLE, 32'd40);
+    for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
+      restart_against_record(offset);
+    end
+    for (int k = 0; k < 3; k++) begin
+      restart_against_record(0, 22.5 + 5.0 * real'(k));
+    end
+    note($sformatf("restart: LOST judged after %0d restarts that lost the record and %0d that did not, %0d of them just after its last unit",
+                   lost_flag_checks[1], lost_flag_checks[0], lost_flag_races));
+    if (lost_flag_checks[0] == 0 || lost_flag_checks[1] == 0) begin
+      fail("the restarts around a lone record did not both lose and keep it");
+    end
+    reg_write(REG_FLUSH_IDLE, 32'd64);
     if (board.hits[0] + board.hits[1] < 200) begin
       fail("too few hit tokens for the restart case");
     end
+  endtask
+
+  // Drain FIFO filled with the trace clock stopped
+
+  // Hold clk_trc low once the port has paused
+  task automatic stop_trace_clock();
+    while ($realtime - lane_last[0] < 4.0 * trc_period || $realtime - lane_last[1] < 4.0 * trc_period) begin
+      #(trc_period);
+    end
+    trc_stopped = 1'b1;
+    @(negedge clk_trc);
+    #(trc_period);
+  endtask
+
+  int         fifo_full_checks = 0;
+  realtime    empty_delay_min = 1.0e9;
+  realtime    empty_delay_max = 0.0;
+
+  // Fill the FIFO from the ring with full records while clk_trc is stopped.
+  // The test knows that the FIFO is full because no lane clock edge has
+  // come since the stop, so no word has left the port, and because the
+  // drain has read every closed word the ring wrote (exactly 32) or has
+  // stopped reading with closed words left. The drain stops only when the
+  // FIFO refuses words, and it then has taken the 32 words of the FIFO and
+  // the one word that waits to enter it.
+  task automatic fill_stopped(int records, bit restart);
+    bit [31:0] write_start;
+    bit [31:0] read_start;
+    bit [31:0] write_end;
+    bit [31:0] read_end;
+    bit [31:0] read_later;
+    bit [31:0] data;
+    int        words;
+    int        taken;
+    longint    edges_before;
+    longint    words_before;
+
+    words = (7 * records + 3) / 4;
+    wait_decoded();
+    reg_read(REG_WR_PTR, write_start);
+    reg_read(REG_RD_PTR, read_start);
+    if (read_start != write_start) begin
+      fail($sformatf("RD_PTR %0d short of WR_PTR %0d before the fill", read_start, write_start));
+    end
+    stop_trace_clock();
+    edges_before = lane0_edge_count;
+    words_before = decoder.total_ring_words;
+    note($sformatf("fifo: clk_trc stopped, %0d full records for %0d words from ring word %0d",
+                   records, words, write_start));
+
+    // Full records only, from both channels, with the counts held
+    for (int i = 0; i < records; i++) begin
+      send(i % 2, 4'(rng.range(1, 15)), 32'(rng.next()), rng.next());
+    end
+    wait_plans();
+    wait_core(40);
+    reg_read(REG_WR_PTR, write_end);
+    if (11'(write_end - write_start) != 11'(words)) begin
+      fail($sformatf("%0d records closed %0d ring words, expected %0d", records, 11'(write_end - write_start), words));
+    end
+
+    // The drain must stand still with the FIFO full
+    reg_read(REG_RD_PTR, read_end);
+    wait_core(120);
+    reg_read(REG_RD_PTR, read_later);
+    taken = int'(11'(read_end - write_start));
+    if (read_later != read_end) begin
+      fail($sformatf("RD_PTR moved from %0d to %0d with clk_trc stopped", read_end, read_later));
+    end
+    if (words <= DRAIN_DEPTH ? taken != words : taken != DRAIN_DEPTH + 1) begin
+      fail($sformatf("the drain took %0d of %0d words with clk_trc stopped, expected %0d",
+                     taken, words, words <= DRAIN_DEPTH ? words : DRAIN_DEPTH + 1));
+    end else if (words >= DRAIN_DEPTH) begin
+      fifo_full_checks++;
+    end
+    reg_read(REG_STATUS, data);
+    if (data[2] !== 1'b0) begin
+      fail($sformatf("STATUS %08h shows drain empty with %0d words in the FIFO", data, taken));
+    end
+    reg_read(REG_IRQ_RAW, data);
+    if (data[1] !== 1'b0) begin
+      fail($sformatf("IRQ_RAW %08h shows DRAIN_EMPTY with %0d words in the FIFO", data, taken));
+    end
+    if (irq !== 1'b0) begin
+      fail("irq with DRAIN_EMPTY enabled is high with the FIFO full");
+    end
+    if (lane0_edge_count != edges_before || decoder.total_ring_words != words_before) begin
+      fail("the port sent while clk_trc was stopped, so the FIFO was not shown full");
+    end
+    note($sformatf("fifo: drain stopped at RD_PTR %0d, WR_PTR %0d, %0d words taken", read_end, write_end, taken));
+
+    if (restart) begin
+      int     restarts_before;
+      longint lost_before;
+      restarts_before = decoder.restart_words;
+      lost_before = board.lost[0] + board.lost[1];
+
+      // The clock must run during the reset. Assert it within the first
+      // cycle, while the port can send no more than the control word.
+      trc_stopped = 1'b0;
+      @(posedge clk_trc);
+      random_phase(trc_period);
+      if (decoder.total_ring_words != words_before) begin
+        fail("a ring word left the port before rst_trc_n, so the FIFO was not full");
+      end
+      note("fifo: rst_trc_n asserted with the FIFO full");
+      reset_trc(10);
+      wait_restart_word(restarts_before);
+      wait_decoded();
+      if (board.lost[0] + board.lost[1] - lost_before != longint'(records)) begin
+        fail($sformatf("the drain restart lost %0d events, expected the %0d in the FIFO and ring",
+                       board.lost[0] + board.lost[1] - lost_before, records));
+      end
+      reg_expect(REG_ERR, 32'(ERR_LOST), "after a drain restart with the FIFO full");
+      reg_write(REG_ERR, 32'(ERR_LOST));
+      reg_expect(REG_ERR, 32'd0, "after writing 1 to LOST");
+      return;
+    end
+
+    // Drain empty stays low until the last word has left the port
+    trc_stopped = 1'b0;
+    begin
+      realtime limit;
+      limit = $realtime + 10.0 * trc_period * real'(words + 2);
+      while (decoder.total_ring_words < words_before + words) begin
+        @(posedge clk_core);
+        if (irq === 1'b1) begin
+          fail($sformatf("irq (DRAIN_EMPTY) rose with %0d of %0d words still to leave the port",
+                         words_before + words - decoder.total_ring_words, words));
+          break;
+        end
+        if ($realtime > limit) begin
+          fail($sformatf("only %0d of %0d words left the port in time", decoder.total_ring_words - words_before, words));
+          break;
+        end
+      end
+    end
+    begin
+      realtime last_edge;
+      realtime delay;
+      int      edges;
+      last_edge = lane_last[0] > lane_last[1] ? lane_last[0] : lane_last[1];
+      edges = 0;
+      while (irq !== 1'b1 && edges < 40) begin
+        @(posedge clk_core);
+        edges++;
+      end
+      delay = $realtime - last_edge;
+      if (irq !== 1'b1) begin
+        fail("irq (DRAIN_EMPTY) still low 40 clk_core cycles after the last word left the port");
+      end else begin
+        empty_delay_min = delay < empty_delay_min ? delay : empty_delay_min;
+        empty_delay_max = delay > empty_delay_max ? delay : empty_delay_max;
+      end
+    end
+    reg_read(REG_STATUS, data);
+    if (data[2] !== 1'b1) begin
+      fail($sformatf("STATUS %08h: no drain empty after the last word left", data));
+    end
+    #1000;
+    if (decoder.total_ring_words != words_before + words) begin
+      fail($sformatf("%0d ring words left the port, the ring wrote %0d", decoder.total_ring_words - words_before, words));
+    end
+  endtask
+
+  task automatic run_fifo();
+    int     records [$];
+    longint lost_before;
+    int     matched_before;
+
+    note("fifo: pointer wraps with the FIFO full, 32-entry drain FIFO");
+    set_steps(0, 0);
+    reg_write(REG_FLUSH_IDLE, 32'd8);
+    reg_write(REG_IRQ_EN, 32'(IRQ_DRAIN_EMPTY));
+    settle();
+
+    // 18 records close exactly 32 words, 19 close 34
+    records = '{18, 19};
+    for (int i = 0; i < 8; i++) begin
+      records.push_back(rng.range(19, 64));
+    end
+    foreach (records[i]) begin
+      fill_stopped(records[i], 1'b0);
+    end
+
+    // Sustained traffic keeps the FIFO full while the port runs
+    note("fifo: sustained 112-bit records with the port running");
+    random_steps();
+    traffic[0] = TRAFFIC_MISS;
+    traffic[1] = TRAFFIC_MISS;
+    wait_core(150);
+    settle();
+    set_steps(0, 0);
+    note($sformatf("fifo: %0d ring words through the FIFO since its last clear, %0d laps of its 32 entries",
+                   decoder.ring_words, decoder.ring_words / DRAIN_DEPTH));
+    if (decoder.ring_words < 8 * DRAIN_DEPTH) begin
+      fail($sformatf("only %0d ring words through the FIFO, its pointers did not wrap four times", decoder.ring_words));
+    end
+
+    // Drain restarts with the FIFO full, then new words
+    for (int i = 0; i < 2; i++) begin
+      fill_stopped(rng.range(19, 40), 1'b1);
+      lost_before = board.lost[0] + board.lost[1];
+      matched_before = board.matched[0] + board.matched[1];
+      random_steps();
+      traffic[0] = TRAFFIC_ONE_INDEX;
+      traffic[1] = TRAFFIC_WORKLOAD;
+      wait_core(300);
+      settle();
+      set_steps(0, 0);
+      if (board.lost[0] + board.lost[1] != lost_before || board.matched[0] + board.matched[1] == matched_before) begin
+        fail("the events after a drain restart were not all decoded");
+      end
+    end
+    if (fifo_full_checks != records.size() + 2) begin
+      fail($sformatf("the FIFO was shown full only %0d times", fifo_full_checks));
+    end
+    note($sformatf("fifo: FIFO shown full %0d times, drain empty rose %0.1f to %0.1f ns after the last lane clock edge",
+                   fifo_full_checks, empty_delay_min, empty_delay_max));
   endtask
 
   // Random traffic, register activity and occasional resets
@@ -1991,6 +2630,7 @@ module rpl_tb;
       "resets":        run_resets();
       "restart":       run_trace_restart();
       "random":        run_random();
+      "fifo":          run_fifo();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2013,6 +2653,19 @@ module rpl_tb;
     end
     if (trc_ready_worst > 0) begin
       $display("rpl_tb: ready fell at most %0d clk_core edges after rst_trc_n asserted", trc_ready_worst);
+    end
+    $display("rpl_tb: ready rise judged after %0d core, %0d trace and %0d joint resets; not judged: %0d for coincident clock edges, %0d in test mode, %0d cut short by another reset",
+             ready_judged[0], ready_judged[1], ready_judged[2], ready_coincident, ready_test_mode, ready_overlapped);
+    $display("rpl_tb: %0d events taken at the first ready edge after a reset, %0d of them decoded",
+             first_taken[0] + first_taken[1], first_logged);
+    foreach (restart_fall_edge[k]) begin
+      $display("rpl_tb: ready fell at clk_core edge %0d after rst_trc_n %0d times", k, restart_fall_edge[k]);
+    end
+    if (first_events.size() != 0) begin
+      fail($sformatf("%0d events taken at the first ready edge after a reset were never decoded", first_events.size()));
+    end
+    if (test_name == "resets" && (ready_judged[0] == 0 || ready_judged[1] == 0 || ready_judged[2] == 0)) begin
+      fail("the ready rise was not judged after each kind of reset");
     end
     if (taken_in_reset > 0) begin
       $display("rpl_tb: %0d transfers taken while rst_core_n was asserted", taken_in_reset);
