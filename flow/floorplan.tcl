@@ -167,9 +167,11 @@ if {$fifo_density > $fifo_target_density} {
     error [format "drain FIFO density %.1f%% is above %.0f%%" [expr {100.0 * $fifo_density}] [expr {100.0 * $fifo_target_density}]]
 }
 
-# Remove the rows under the macros, beside their edges without pins and the
-# one row that touches each long edge, whose rail would lie on the macro
-cut_rows -halo_width_x $macro_halo -halo_width_y 1.0
+# Remove the rows under the macros, beside their edges without pins and
+# within a row gap of each long edge. A bank's NWell reaches 0.23 um past
+# its outline, and a row whose NWell faces it must leave 1.8 um of PWell
+# (NW.b1), which a row 1.44 um away broke.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_row_gap
 
 # Block a halo on each edge of a macro without pins
 proc add_blockage {x1 y1 x2 y2} {

@@ -39,6 +39,7 @@ set core_margin 10.0
 # Shadow macro column
 set column_margin 60.0
 set macro_halo 20.0
+set macro_row_gap 2.5
 set compare_channel 70.0
 set least_centre_band 60.0
 
@@ -62,7 +63,7 @@ set fifo_block_width 420.0
 set fifo_target_density 0.60
 
 # Read registers along each macro's pin edge
-set read_register_depth 20.0
+set read_register_depth 24.0
 
 # Pins
 set pin_layer_horizontal Metal3
