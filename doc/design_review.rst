@@ -141,7 +141,7 @@ test or run that fails if the fault returns.
    * - R3-12
      - minor
      - ``clk_core`` enters over bank 0, so its tree detours through the channel, and the far FIFO corner is about 3.2 mm of clock wire away
-     - No change: the routed insertion delay is 2.07 ns at slow against 3.0 ns
+     - No change: the routed insertion delay is 2.33 ns at slow against 3.0 ns (run R7)
      - clock check at slow
    * - R3-13
      - minor

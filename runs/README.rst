@@ -64,6 +64,33 @@ record of each run is beside this table.
      - 0 (145 edges over the reserve, all with free tracks)
      - 0
      - 503,004
+   * - R5
+     - cd7eef2
+     - make signoff on a clean checkout at depth 32 (all but record, which held R4's figures)
+     - +0.027
+     - 0
+     - +0.050
+     - 0 after the FIFO region fix (3,261 nets over the band's east end before)
+     - 0
+     - 604,440
+   * - R6
+     - 01443a9
+     - make signoff on a clean checkout, twelve-run bench (DRC failed)
+     - +0.037
+     - 0
+     - +0.049
+     - 0
+     - 2 (NW.b1)
+     - 599,890
+   * - R7
+     - d18f8be
+     - make signoff on a clean checkout (SIGNOFF PASS, own checks pass)
+     - +0.031
+     - 0
+     - +0.052
+     - 0 (297 edges over the reserve, all with free tracks)
+     - 0
+     - 596,420
 
 Records:
 
@@ -71,3 +98,6 @@ Records:
 * :doc:`r2_first_routed_signoff`
 * :doc:`r3_timing_closure`
 * :doc:`r4_clean_signoff`
+* :doc:`r5_drain_depth_32`
+* :doc:`r6_drc_nwell`
+* :doc:`r7_clean_signoff`
