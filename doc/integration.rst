@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``rpl_top`` is delivered as a flat hard block of 2,572.6 x 1,286.3 um with
+``rpl_top`` is delivered as a flat hard block of 2,573.1 x 1,290.1 um with
 ten SRAM macros inside. You receive the GDS, a LEF abstract, the routed
 netlist, SDC for the functional and the scan shift mode, a Liberty timing
 model and SPEF for the slow, typical and fast corners, and the per-lane skew
@@ -108,9 +108,11 @@ the macros' grids. Connect the chip's grid to the TopMetal1 stripes from
 TopMetal2 with vias along their length.
 
 The static IR-drop limit of 3% per rail is shared between the block and the
-chip's grid, because their drops add. The block's own grid drops 0.039% with
-ideal supplies on its TopMetal1 stripes (sign-off, run R4), so the chip's
-grid may take the rest of the 3%, up to the TopMetal1 stripes.
+chip's grid, because their drops add. The block's own grid drops 0.047% on
+``VDD`` and 0.080% on ``VSS`` with ideal supplies on its TopMetal1 stripes
+(sign-off, run R7), so the chip's grid may take the rest of the 3%, up to
+the TopMetal1 stripes, at the block's 15.2 mW (typical corner, sustained
+workload).
 
 TopMetal2 is left to the chip. Where you run TopMetal2 lines wider than
 5 um side by side over the block for more than 50 um, keep them 5 um apart,

@@ -492,27 +492,27 @@ which was made before any synthesis, with the parameter at the top of its
 range. No logic is added to reach a size.
 
 With scan flops the standard cells take 0.50 mm\ :sup:`2`, so 52%
-utilization gives a core of 2,553 x 1,266 um and a die of 2,573 x 1,286 um
-(3.31 mm\ :sup:`2`, under the 3.37 mm\ :sup:`2` ceiling). The macro row
-with its channel and halos takes 2,452 um of that width, which leaves an
-east strip of 100 um.
+utilization gives a core of 2,553 x 1,270 um and a die of 2,573 x 1,290 um
+(3.32 mm\ :sup:`2`, under the 3.37 mm\ :sup:`2` ceiling) for the final RTL
+(run R7). The macro row with its channel and halos takes 2,452 um of that
+width, which leaves an east strip of 101 um.
 
-The packer band is 250 um high. In die coordinates the upper banks span
-y = 767.3 to 958.7 um and the lower banks y = 325.1 to 516.4 um, and the
-FIFO region has these boxes (the lower half mirrors the upper).
+The packer band is 251 um high. In die coordinates the upper banks span
+y = 771.1 to 962.5 um and the lower banks y = 328.9 to 520.2 um (run R7),
+and the FIFO region has these boxes (the lower half mirrors the upper).
 
 ===========================  ===================  ===================
 Box                          x (um)               y (um)
 ===========================  ===================  ===================
-upper east strip             2,462.3 to 2,562.6   767.3 to 1,276.3
-upper block over bank 1      2,142.2 to 2,462.3   978.7 to 1,276.3
-lower east strip             2,462.3 to 2,562.6   11.3 to 516.4
-lower block under bank 3     2,142.2 to 2,462.3   11.3 to 305.1
+upper east strip             2,462.3 to 2,562.7   771.1 to 1,277.6
+upper block over bank 1      2,142.7 to 2,462.3   982.5 to 1,277.6
+lower east strip             2,462.3 to 2,562.7   11.3 to 520.2
+lower block under bank 3     2,142.7 to 2,462.3   11.3 to 308.9
 ===========================  ===================  ===================
 
 The FIFO's cells (entries and gates as scan flops, write decode and read
 multiplexer) take 154,000 um\ :sup:`2`, more than the whole east strip. The
-two halves of its region give 290,000 um\ :sup:`2`, so the FIFO starts at
+two halves of its region give 291,000 um\ :sup:`2`, so the FIFO starts at
 53% density, below the 65% limit. The floorplan script stops above 60%, and
 the floorplan rules check holds the region below 65% on the placed design.
 
