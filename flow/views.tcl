@@ -5,10 +5,10 @@ set corner $::env(VIEWS_CORNER)
 set out_dir $::env(VIEWS_DIR)
 set ::clock_tree_built 1
 
-# Typical cell and macro views
+# Typical cell and macro views, the kit's SRAM Liberty first as in the flow
 set typ_libs [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
 foreach macro $macro_masters {
-    lappend typ_libs [view $platform/lib/${macro}_typ_1p20V_25C.lib $kit/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib]
+    lappend typ_libs [view $kit/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib $platform/lib/${macro}_typ_1p20V_25C.lib]
 }
 
 # Load one corner only. With several corners in the session, the fast model
@@ -32,9 +32,39 @@ read_sdc $model_sdc
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires
+# Scale every capacitance of a SPEF file by a factor
+proc scale_spef {source target factor} {
+    set input [open $source]
+    set output [open $target w]
+    set in_caps 0
+    while {[gets $input line] >= 0} {
+        if {[string range $line 0 6] eq "*D_NET "} {
+            set fields [split $line]
+            set line [join [lreplace $fields end end [format %.6g [expr {[lindex $fields end] * $factor}]]]]
+        } elseif {$line eq "*CAP"} {
+            set in_caps 1
+        } elseif {[string index $line 0] eq "*"} {
+            set in_caps 0
+        } elseif {$in_caps && $line ne ""} {
+            set fields [split $line]
+            set line [join [lreplace $fields end end [format %.6g [expr {[lindex $fields end] * $factor}]]]]
+        }
+        puts $output $line
+    }
+    close $input
+    close $output
+}
+
+# Extract the routed wires, then scale the capacitance to the corner. The
+# kit's rules are nominal only, and sign-off takes its slow and fast corners
+# as their capacitance times 1.12 and 0.88.
+set extraction_scale {slow 1.12 typ 1.0 fast 0.88}
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/${design}_$corner.spef
+set nominal_spef $out_dir/logs/${design}_nominal.spef
+write_spef $nominal_spef
+scale_spef $nominal_spef $out_dir/${design}_$corner.spef [dict get $extraction_scale $corner]
+file delete $nominal_spef
+puts "views: parasitics of the $corner corner, nominal capacitance times [dict get $extraction_scale $corner]"
 read_spef $out_dir/${design}_$corner.spef
 puts [format "views: %s setup slack %.3f ns, hold slack %.3f ns" $corner [worst_slack -max] [worst_slack -min]]
 
