@@ -147,6 +147,10 @@ Chain    Clock         Flops
 Timing models
 -------------
 
+Each corner's SPEF is the routed block's nominal extraction with every
+capacitance scaled to the corner (1.12 at slow, 1.0 at typical, 0.88 at
+fast), because the kit's extraction rules have one corner only.
+
 The Liberty models are written from the routed block, one corner per
 session, for the functional mode only. They leave out the bounds that the
 SDC puts on the crossings between the clocks (exceptions with ``-through``
