@@ -91,6 +91,15 @@ record of each run is beside this table.
      - 0 (297 edges over the reserve, all with free tracks)
      - 0
      - 596,420
+   * - R9
+     - bfd9f59
+     - release 1.0: make signoff, make views and the release run on a clean checkout (SIGNOFF PASS)
+     - +0.031
+     - 0
+     - +0.052
+     - 0 (297 edges over the reserve, all with free tracks)
+     - 0
+     - 596,420
 
 Records:
 
@@ -101,3 +110,4 @@ Records:
 * :doc:`r5_drain_depth_32`
 * :doc:`r6_drc_nwell`
 * :doc:`r7_clean_signoff`
+* :doc:`r9_release_1_0`
