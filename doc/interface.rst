@@ -118,8 +118,11 @@ Register map
 =======  ===============  ======  ============  ==================================================
 Offset   Name             Access  Reset         Fields
 =======  ===============  ======  ============  ==================================================
-0x00     ``ID``           RO      0x52504C01    identification and version
-0x04     ``CTRL``         RW      0x00000003    [0] ``EN0``, [1] ``EN1``: channel enables
+0x00     ``ID``           RO      0x52504C02    identification, [7:0] version (2; release
+                                                1.0 reads 0x52504C01)
+0x04     ``CTRL``         RW      0x00000003    [0] ``EN0``, [1] ``EN1``: channel enables;
+                                                [2] ``FLUSH``: write 1 to flush, reads 0
+                                                (release 1.1)
 0x08     ``STATUS``       RO      --            [0] ``ev0_ready``, [1] ``ev1_ready``,
                                                 [2] drain empty, [3] restart in progress
 0x0C     ``FLUSH_IDLE``   RW      0x00000040    [15:0] idle cycles before a partial word
@@ -135,6 +138,36 @@ Offset   Name             Access  Reset         Fields
 0x28     ``WR_PTR``       RO      --            [10:0] ring word of the open word
 0x2C     ``RD_PTR``       RO      --            [10:0] next ring word that the drain reads
 =======  ===============  ======  ============  ==================================================
+
+Software flush
+~~~~~~~~~~~~~~
+
+Release 1.1 adds ``CTRL.FLUSH``. In release 1.0 the bit is ignored, and in
+both releases it reads 0. Software uses it to push every record that it has
+logged out to the trace port without waiting for more events or for the idle
+flush, for example before it stops the trace.
+
+Count core edges from W, the ``clk_core`` edge that performs a ``CTRL``
+write with bit 2 set. The same write stores ``EN0`` and ``EN1`` as any
+``CTRL`` write does. Because ready is a register, an event can still be
+accepted at W + 1 even when the write clears the channel's enable. The
+flush covers every event accepted at or before W + 1:
+
+1. The record of an event accepted at edge E is appended to the open word at
+   E + 5, so every covered record is in the packer by W + 6.
+2. The open word is padded at the first edge P at or after W + 7 at which no
+   record is appended, if it holds any unit then. The pad fills the rest of
+   the word exactly as the idle flush does, and the word is then complete.
+   If the open word is empty in the cycle before such an edge, the flush has
+   nothing to do and ends.
+3. The padded word is written to its bank at P + 1, and the drain sends it
+   like any other complete word, so the records leave the trace port with no
+   further event and whatever ``FLUSH_IDLE`` holds, 0 included.
+
+With no event after W + 1 and both channels idle, P is exactly W + 7. A flush
+with no open word and no record in flight changes nothing. The flush never
+adds a ring word of its own: it closes the open word, which already holds a
+ring slot, so ready and the ring reserve are unchanged.
 
 Interrupts
 ~~~~~~~~~~
@@ -203,6 +236,38 @@ access open when ``rst_dbg_n`` asserts         performed at most once; whether i
                                                out of reset, then the access is performed
 ``reg_req`` still high when ``rst_core_n``      the access is performed again after the
 asserts, after its ``reg_ack``                  reset, because the core domain has lost it
+``FLUSH`` at the edge of an append             the flush is kept; the records of that edge
+                                               and of events up to W + 1 are appended, and
+                                               the pad comes at the first edge from W + 7
+                                               without an append (release 1.1)
+``FLUSH`` with ``EN0`` or ``EN1`` cleared in   events accepted up to W + 1 are covered; a
+the same or an earlier write                   disabled channel sends no sync, so with the
+                                               other channel idle the pad is at W + 7
+                                               (release 1.1)
+``FLUSH`` while the ring is full and ready is  the records in flight are appended within
+low                                            the ring reserve and padded as above; the
+                                               word leaves when the drain reaches it, and
+                                               ready returns as the ring drains (release
+                                               1.1)
+``FLUSH`` during a drain restart               the restart closes the open word and
+(``STATUS[3]`` high)                           discards every unread word as it always
+                                               does, setting ``LOST`` if one held a record;
+                                               the flush then pads whatever word is open
+                                               at its edge P, which may be none (release
+                                               1.1)
+``FLUSH`` and ``rst_core_n`` asserted before   the reset cancels the flush with the rest of
+its edge P                                     the core domain, and the ring is emptied as
+                                               for any core reset (release 1.1)
+``FLUSH`` and ``rst_trc_n`` asserted before    the drain restart discards the unread words,
+the padded word has left                       the padded word included, and sets ``LOST``
+                                               (release 1.1)
+two ``FLUSH`` writes in a row                  the second write starts its count again, so
+                                               P is counted from the later W; the first
+                                               write's records are covered because they
+                                               come earlier (release 1.1)
+``FLUSH_IDLE`` = 0 and a lone event at W + 1   the event's record is padded at W + 7 and
+after ``CTRL`` = 0x4                           leaves the port; ``DRAIN_EMPTY`` rises only
+                                               after it has left (release 1.1)
 =============================================  ===========================================
 
 Trace port

@@ -210,6 +210,19 @@ When no record has been appended for ``FLUSH_IDLE`` cycles and the open word
 holds at least one unit, the packer fills the rest of the word with pad
 units, which closes it. ``FLUSH_IDLE`` = 0 disables the flush.
 
+Software flush
+~~~~~~~~~~~~~~
+
+Release 1.1 adds a flush on request (``CTRL.FLUSH``, see :doc:`interface`).
+The register write loads a three-bit wait count in the packer with 7. The
+count steps down once a cycle to 1, and 1 arms the flush. An armed flush
+pads the open word as the idle flush does, at the first edge without an
+append, and the count returns to 0 once the open word is empty. An event
+accepted at W + 1 is appended at W + 6, so the count of 7 arms the flush in
+the cycle before W + 7, after every covered record has been appended. The
+pad takes a cycle that has no append, so it never needs ring space beyond
+the open word and leaves the reserve as it is.
+
 Ring full and ready
 ~~~~~~~~~~~~~~~~~~~
 
