@@ -192,43 +192,48 @@ lane-skew: $(CLOCK_DB)
 	$(LANE_SKEW) --out $(LANE_SKEW_REPORT) slow=$(CLOCK_DIR)/lanes_slow.rpt fast=$(CLOCK_DIR)/lanes_fast.rpt
 
 # The report must fail on a lane whose data port carries a tenfold load
+CHECK_TESTS_DIR := $(FLOW_DIR)/tests
+
 test-lane-skew: $(CLOCK_DB)
-	@mkdir -p $(FLOW_DIR)/tests
-	@$(call clock_check,$(CLOCK_DB),func,slow,$(FUNC_SDC) tests/cases/lane_load.sdc,extract,none,$(FLOW_DIR)/tests/lane_load_lanes.rpt) || true
-	@if $(LANE_SKEW) --out $(FLOW_DIR)/tests/lane_skew_bad.rpt slow=$(FLOW_DIR)/tests/lane_load_lanes.rpt > $(FLOW_DIR)/tests/lane_skew_bad.log; then \
+	@mkdir -p $(CHECK_TESTS_DIR)
+	@$(call clock_check,$(CLOCK_DB),func,slow,$(FUNC_SDC) tests/cases/lane_load.sdc,extract,none,$(CHECK_TESTS_DIR)/lane_load_lanes.rpt) || true
+	@if $(LANE_SKEW) --out $(CHECK_TESTS_DIR)/lane_skew_bad.rpt slow=$(CHECK_TESTS_DIR)/lane_load_lanes.rpt > $(CHECK_TESTS_DIR)/lane_skew_bad.log; then \
 	    echo "FAIL: the lane skew report passed a loaded lane"; exit 1; \
-	elif tail -1 $(FLOW_DIR)/tests/lane_skew_bad.rpt | grep -qx FAIL && grep -q '^miss: slow: trc_d' $(FLOW_DIR)/tests/lane_skew_bad.rpt; then \
-	    grep '^miss' $(FLOW_DIR)/tests/lane_skew_bad.rpt | head -3; echo "PASS: the loaded lane was caught"; \
+	elif tail -1 $(CHECK_TESTS_DIR)/lane_skew_bad.rpt | grep -qx FAIL && grep -q '^miss: slow: trc_d' $(CHECK_TESTS_DIR)/lane_skew_bad.rpt; then \
+	    grep '^miss' $(CHECK_TESTS_DIR)/lane_skew_bad.rpt | head -3; echo "PASS: the loaded lane was caught"; \
 	else \
-	    cat $(FLOW_DIR)/tests/lane_skew_bad.log; echo "FAIL: the report failed for another reason"; exit 1; \
+	    cat $(CHECK_TESTS_DIR)/lane_skew_bad.log; echo "FAIL: the report failed for another reason"; exit 1; \
 	fi
 
 # The clock check must fail on each bad input: a slow data port, a late
 # register clock and a clock-path slew limit that no tree meets
 CLOCK_CASES := lane_load:lanes clock_pin_delay:skew clock_slew_limit:slew
-test-clock-check: $(FLOW_DIR)/4_cts.odb
-	@mkdir -p $(FLOW_DIR)/tests
+CLOCK_TEST_DB := $(FLOW_DIR)/4_cts.odb
+CLOCK_TEST_PARASITICS := placement
+
+test-clock-check: $(CLOCK_TEST_DB)
+	@mkdir -p $(CHECK_TESTS_DIR)
 	@status=0; \
 	for case in $(CLOCK_CASES); do \
-	    name=$${case%%:*}; check=$${case#*:}; log=$(FLOW_DIR)/tests/$$name.rpt; \
-	    if $(call clock_check,$<,func,slow,$(FUNC_SDC) tests/cases/$$name.sdc,placement,$$check,$$log); then \
+	    name=$${case%%:*}; check=$${case#*:}; log=$(CHECK_TESTS_DIR)/$$name.rpt; \
+	    if $(call clock_check,$<,func,slow,$(FUNC_SDC) tests/cases/$$name.sdc,$(CLOCK_TEST_PARASITICS),$$check,$$log); then \
 	        echo "FAIL: the clock check passed $$name"; status=1; \
 	    elif grep -q '^MISS ' $$log; then \
 	        grep '^MISS ' $$log; echo "PASS: $$name was caught"; \
 	    else \
-	        tail -5 $(FLOW_DIR)/tests/$$name.log; echo "FAIL: the clock check failed on $$name for another reason"; status=1; \
+	        tail -5 $(CHECK_TESTS_DIR)/$$name.log; echo "FAIL: the clock check failed on $$name for another reason"; status=1; \
 	    fi; \
 	done; \
 	exit $$status
 
 # Sign-off: every stage from the netlist to the GDS, the sign-off command
-# and the project's own checks, each run to the end
+# and the project's own checks, each run to the end, then the same for ECO 1
 SIGNOFF_STEPS := signoff-run clock-check test-clock-check lane-skew test-lane-skew floorplan-check test-floorplan-check \
                  latency latency-bad latency-gates latency-gates-bad scan-shift scan-shift-bad \
                  xcheck xcheck-gates xcheck-gates-bad topmetal2-check test-topmetal2-check
 
 signoff: $(FLOW_DIR)/7_eco.gds $(FLOW_DIR)/final.png
-	scripts/run_steps.sh $(SIGNOFF_STEPS)
+	scripts/run_steps.sh $(SIGNOFF_STEPS) eco1-signoff
 
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv
 signoff-run: $(FLOW_DIR)/7_eco.gds
@@ -251,19 +256,22 @@ equivalence: $(FLOW_DIR)/3_global.v $(SYNTH_DIR)/$(TOP).v
 	cd $$(realpath $(EQ_DIR)) && $(CHECK_EQUIVALENCE)
 
 # Floorplan and scan targets of the placed design
-floorplan-check: $(FLOW_DIR)/3_global.def
-	FLOORPLAN_DEF=$< $(FLOORPLAN_CHECK)
+FLOORPLAN_CHECK_DEF := $(FLOW_DIR)/3_global.def
+FLOORPLAN_ROUTED := 0
+
+floorplan-check: $(FLOORPLAN_CHECK_DEF)
+	FLOORPLAN_DEF=$< FLOORPLAN_ROUTED=$(FLOORPLAN_ROUTED) $(FLOORPLAN_CHECK)
 
 # The same check must fail on a macro turned the wrong way and on a drain
 # FIFO region crowded past its density limit
-test-floorplan-check: $(FLOW_DIR)/3_global.def
-	@mkdir -p $(FLOW_DIR)/tests
-	sed -f tests/cases/flipped_macro.sed $< > $(FLOW_DIR)/tests/flipped_macro.def
+test-floorplan-check: $(FLOORPLAN_CHECK_DEF)
+	@mkdir -p $(CHECK_TESTS_DIR)
+	sed -f tests/cases/flipped_macro.sed $< > $(CHECK_TESTS_DIR)/flipped_macro.def
 	@status=0; \
-	for case in "flipped_macro:FLOORPLAN_DEF=$(FLOW_DIR)/tests/flipped_macro.def:macro orientation" \
+	for case in "flipped_macro:FLOORPLAN_DEF=$(CHECK_TESTS_DIR)/flipped_macro.def:macro orientation" \
 	            "crowded_fifo_region:FLOORPLAN_DEF=$< FLOORPLAN_CASE=tests/cases/crowded_fifo_region.tcl:drain FIFO region density"; do \
 	    name=$${case%%:*}; rest=$${case#*:}; settings=$${rest%%:*}; expected=$${rest#*:}; \
-	    log=$(FLOW_DIR)/tests/$$name.log; \
+	    log=$(CHECK_TESTS_DIR)/$$name.log; \
 	    if env $$settings $(FLOORPLAN_CHECK) > $$log 2>&1; then \
 	        echo "FAIL: the check passed $$name"; status=1; \
 	    elif grep -q "^MISS  $$expected" $$log; then \
@@ -277,10 +285,11 @@ test-floorplan-check: $(FLOW_DIR)/3_global.def
 # The flow that CI runs on every landing
 ci-flow: floorplan-check test-floorplan-check
 
-# Landing checks: sources, bench and mutants, the latency, model and X
-# checks, the flow through global placement with its floorplan rules, its
-# equivalence with the RTL and the constraints of its placed DEF
-CI_STEPS := signoff-function latency latency-bad step-bad model-test xcheck ci-flow equivalence early-global
+# Landing checks: sources, bench and mutants, the ECO's patches and bench,
+# the latency, model and X checks, the flow through global placement with
+# its floorplan rules, its equivalence with the RTL and the constraints of
+# its placed DEF
+CI_STEPS := signoff-function eco1-function latency latency-bad step-bad model-test xcheck ci-flow equivalence early-global
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -312,13 +321,15 @@ model:
 # TopMetal2 stays empty for the chip, which also keeps the wide-line spacing
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-topmetal2-check: $(FLOW_DIR)/7_eco.gds
+TOPMETAL2_GDS := $(FLOW_DIR)/7_eco.gds
+
+topmetal2-check: $(TOPMETAL2_GDS)
 	$(KLAYOUT_PYTHON) scripts/check_topmetal2.py $<
 
-test-topmetal2-check: $(FLOW_DIR)/7_eco.gds
-	@mkdir -p $(FLOW_DIR)/tests
-	$(KLAYOUT_PYTHON) scripts/make_topmetal2_case.py $< $(FLOW_DIR)/tests/topmetal2_bad.gds
-	@if $(KLAYOUT_PYTHON) scripts/check_topmetal2.py $(FLOW_DIR)/tests/topmetal2_bad.gds; then \
+test-topmetal2-check: $(TOPMETAL2_GDS)
+	@mkdir -p $(CHECK_TESTS_DIR)
+	$(KLAYOUT_PYTHON) scripts/make_topmetal2_case.py $< $(CHECK_TESTS_DIR)/topmetal2_bad.gds
+	@if $(KLAYOUT_PYTHON) scripts/check_topmetal2.py $(CHECK_TESTS_DIR)/topmetal2_bad.gds; then \
 	    echo "FAIL: the check passed wide TopMetal2 lines 3 um apart"; exit 1; \
 	else \
 	    echo "PASS: the TopMetal2 lines were caught"; \
@@ -326,23 +337,34 @@ test-topmetal2-check: $(FLOW_DIR)/7_eco.gds
 
 # Hand-off views of the routed block: abstract, netlist, constraints, GDS,
 # and a timing model and parasitics for each corner, one corner a session
-.PHONY: views test-check-views
+.PHONY: views views-1.0 views-build test-check-views
 VIEWS_DIR := build/views
 VIEWS_CORNERS := slow typ fast
+VIEWS_DB := $(FLOW_DIR)/7_eco.odb
+VIEWS_GDS := $(FLOW_DIR)/7_eco.gds
 CHECK_VIEWS = VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNERS="$(VIEWS_CORNERS)" openroad -exit -no_init -threads 4 scripts/check_views.tcl
 
-views: $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.gds lane-skew
+# Hand off the layout of ECO 1, with its own lane skew report
+views:
+	$(MAKE) --no-print-directory views-build VIEWS_DB=$(ECO1_FLOW_DIR)/8_eco1.odb \
+	    VIEWS_GDS=$(ECO1_FLOW_DIR)/8_eco1.gds $(ECO1_LAYOUT_VARS)
+
+# Build the views of release 1.0 apart from the hand-off
+views-1.0:
+	$(MAKE) --no-print-directory views-build VIEWS_DIR=build/views-1.0
+
+views-build: $(VIEWS_DB) $(VIEWS_GDS) lane-skew
 	@mkdir -p $(VIEWS_DIR)/logs
 	cp $(LANE_SKEW_REPORT) $(VIEWS_DIR)/
 	@for corner in $(VIEWS_CORNERS); do \
 	    echo "views: $$corner corner, log in $(VIEWS_DIR)/logs/$$corner.log"; \
-	    VIEWS_DB=$(FLOW_DIR)/7_eco.odb VIEWS_CORNER=$$corner VIEWS_SDC=$(FUNC_SDC) VIEWS_DIR=$(VIEWS_DIR) \
+	    VIEWS_DB=$(VIEWS_DB) VIEWS_CORNER=$$corner VIEWS_SDC=$(FUNC_SDC) VIEWS_DIR=$(VIEWS_DIR) \
 	    $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/logs/$$corner.log 2>&1 \
 	    || { tail -30 $(VIEWS_DIR)/logs/$$corner.log; exit 1; }; \
 	    grep -E '^views:|WARNING' $(VIEWS_DIR)/logs/$$corner.log; \
 	done
 	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
-	cp $(FLOW_DIR)/7_eco.gds $(VIEWS_DIR)/$(TOP).gds
+	cp $(VIEWS_GDS) $(VIEWS_DIR)/$(TOP).gds
 	$(call logged,$(VIEWS_DIR)/logs/check.log,view check,$(CHECK_VIEWS))
 	@grep -E '^(PASS|MISS|views:)' $(VIEWS_DIR)/logs/check.log
 
@@ -357,3 +379,132 @@ test-check-views: views
 	else \
 	    tail -20 $(VIEWS_DIR)/tests/lef_pin_removed.log; echo "FAIL: the check failed for another reason"; exit 1; \
 	fi
+
+# ECO 1: software flush and ID version 2, on the routed database of release 1.0
+.PHONY: eco1-src eco1-synth eco1-layout eco1-gds eco1-picture eco1-signoff eco1-signoff-run eco1-function eco1-bench-check
+ECO1_DIR := build/eco1
+ECO1_SOURCE_DIR := $(ECO1_DIR)/src
+ECO1_SYNTH_DIR := $(ECO1_DIR)/synth
+ECO1_FLOW_DIR := $(ECO1_DIR)/flow
+ECO1_NETLIST := $(ECO1_SYNTH_DIR)/$(TOP).v
+ECO1_CONFIG := signoff/rpl_top_eco1.toml
+
+# Patched copy of the RTL, model and testbench
+ECO1_PATCHES := $(wildcard eco/rtl.patch) $(wildcard eco/model.patch) $(wildcard eco/tb.patch)
+ECO1_RTL_FILES := $(addprefix $(ECO1_SOURCE_DIR)/,$(call design_field,["files"]))
+
+define ECO1_DESIGN_SCRIPT
+import json, sys
+prefix, target = sys.argv[1:]
+design = json.load(open("design.json"))
+design["files"] = [prefix + name for name in design["files"]]
+design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]
+design["model"] = prefix + design["model"]
+json.dump(design, open(target, "w"), indent=2)
+endef
+export ECO1_DESIGN_SCRIPT
+
+eco1-src: $(ECO1_DIR)/design.json
+
+$(ECO1_DIR)/src.sha256: FORCE
+	$(call hash_inputs,design.json $(sort $(shell find rtl model tb -type f)) $(ECO1_PATCHES) Makefile)
+
+$(ECO1_DIR)/design.json: $(ECO1_DIR)/src.sha256
+	rm -rf $(ECO1_SOURCE_DIR)
+	mkdir -p $(ECO1_SOURCE_DIR)
+	cp -r rtl model tb $(ECO1_SOURCE_DIR)/
+	@for patch in $(ECO1_PATCHES); do \
+	    echo "eco1: applying $$patch"; \
+	    patch -p1 -d $(ECO1_SOURCE_DIR) --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	$(PYTHON3) -c "$$ECO1_DESIGN_SCRIPT" $(ECO1_SOURCE_DIR)/ $@
+
+# Synthesis of the patched RTL with the script and constraints of release 1.0
+eco1-synth: $(ECO1_DIR)/design.json
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO1_SYNTH_DIR) RTL_FILES="$(ECO1_RTL_FILES)"
+
+# Gate-level change of the routed database
+eco1-layout: $(ECO1_FLOW_DIR)/8_eco1.odb
+
+$(ECO1_FLOW_DIR)/eco1.sha256: $(FLOW_DIR)/7_eco.odb eco1-synth FORCE
+	$(call hash_inputs,$(FLOW_DIR)/7_eco.odb $(ECO1_NETLIST) flow/eco1.tcl flow/settings.tcl flow/setup.tcl \
+	    $(FUNC_SDC) tools/flow.mk $(LAYOUT_HOOKS))
+
+$(ECO1_FLOW_DIR)/8_eco1.odb: $(ECO1_FLOW_DIR)/eco1.sha256
+	$(call logged,$(ECO1_FLOW_DIR)/8_eco1.log,ECO 1 layout,\
+	    FLOW_START=$(FLOW_DIR)/7_eco.odb FLOW_SDC=$(FUNC_SDC) FLOW_DIR=$(ECO1_FLOW_DIR) ECO_NETLIST=$(ECO1_NETLIST) \
+	    $(LAYOUT) flow/eco1.tcl)
+	@grep '^eco1:' $(ECO1_FLOW_DIR)/8_eco1.log
+
+$(ECO1_FLOW_DIR)/8_eco1.def $(ECO1_FLOW_DIR)/8_eco1.v $(ECO1_FLOW_DIR)/8_eco1.spef: $(ECO1_FLOW_DIR)/8_eco1.odb
+
+# GDS and picture of the changed layout
+eco1-gds: $(ECO1_FLOW_DIR)/8_eco1.gds
+
+eco1-picture: $(ECO1_FLOW_DIR)/final.png $(ECO1_FLOW_DIR)/eco1_cells.png
+
+$(ECO1_FLOW_DIR)/8_eco1_gds.sha256: $(ECO1_FLOW_DIR)/8_eco1.def FORCE
+	$(call hash_inputs,$< scripts/def_to_gds.py $(GDS_LEFS) $(GDS_CELLS))
+
+$(ECO1_FLOW_DIR)/8_eco1.gds: $(ECO1_FLOW_DIR)/8_eco1_gds.sha256
+	$(call logged,$(ECO1_FLOW_DIR)/8_eco1_gds.log,GDS,$(STREAM) --def $(ECO1_FLOW_DIR)/8_eco1.def --out $@)
+	@tail -1 $(ECO1_FLOW_DIR)/8_eco1_gds.log
+
+$(ECO1_FLOW_DIR)/final.png: $(ECO1_FLOW_DIR)/8_eco1.def scripts/layout_picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 scripts/layout_picture.tcl > $(ECO1_FLOW_DIR)/final_picture.log 2>&1
+
+# Where the added cells sit, marked over the macros and Metal5
+ECO1_MACRO_LEFS := $(foreach macro,$(MACROS),$(call macro_view,lef,$(macro)))
+
+$(ECO1_FLOW_DIR)/eco1_cells.png: $(ECO1_FLOW_DIR)/8_eco1.gds scripts/eco1_picture.py
+	$(KLAYOUT_PYTHON) scripts/eco1_picture.py --gds $< --def $(ECO1_FLOW_DIR)/8_eco1.def \
+	    --cells $(ECO1_FLOW_DIR)/8_eco1_cells.txt $(addprefix --lef ,$(ECO1_MACRO_LEFS)) --out $@
+
+# Sign-off of the ECO: the command and release 1.0's own checks, each on
+# the ECO's database, netlist or patched sources
+ECO1_SIGNOFF_STEPS := eco1-signoff-run $(addprefix eco1-,$(filter-out signoff-run,$(SIGNOFF_STEPS)))
+
+eco1-signoff: $(ECO1_FLOW_DIR)/8_eco1.gds $(ECO1_FLOW_DIR)/final.png $(ECO1_FLOW_DIR)/eco1_cells.png
+	scripts/run_steps.sh $(ECO1_SIGNOFF_STEPS)
+
+# Give ECO1_SIGNOFF_FLAGS=--record to renew the ECO's figures in runs/signoff.csv
+eco1-signoff-run: $(ECO1_FLOW_DIR)/8_eco1.gds
+	signoff run $(ECO1_CONFIG) -j 8 $(ECO1_SIGNOFF_FLAGS)
+
+eco1-function: $(ECO1_DIR)/design.json
+	signoff run $(ECO1_CONFIG) --only lock,design,bench -j 8 --out build/signoff/eco1-function
+
+# Own checks through their release targets, pointed at the ECO's files
+ECO1_LAYOUT_CHECKS := clock-check test-clock-check lane-skew test-lane-skew floorplan-check test-floorplan-check \
+                      topmetal2-check test-topmetal2-check
+ECO1_GATES_CHECKS := latency-gates latency-gates-bad scan-shift scan-shift-bad xcheck-gates xcheck-gates-bad
+ECO1_RTL_CHECKS := latency latency-bad xcheck
+
+ECO1_LAYOUT_VARS = CLOCK_DB=$(ECO1_FLOW_DIR)/8_eco1.odb CLOCK_DIR=$(ECO1_FLOW_DIR)/clocks \
+    LANE_SKEW_REPORT=$(ECO1_FLOW_DIR)/lane_skew.rpt CHECK_TESTS_DIR=$(ECO1_FLOW_DIR)/tests \
+    CLOCK_TEST_DB=$(ECO1_FLOW_DIR)/8_eco1.odb CLOCK_TEST_PARASITICS=extract \
+    FLOORPLAN_CHECK_DEF=$(ECO1_FLOW_DIR)/8_eco1.def FLOORPLAN_ROUTED=1 TOPMETAL2_GDS=$(ECO1_FLOW_DIR)/8_eco1.gds
+ECO1_GATES_VARS = GATES_SOURCE=$(ECO1_FLOW_DIR)/8_eco1.v GATES_BUILD=$(ECO1_DIR)/gates \
+    LATENCY_GATES_FILES="$(addprefix $(ECO1_SOURCE_DIR)/,$(LATENCY_GATES_FILES))"
+ECO1_RTL_VARS = RTL_FILES="$(ECO1_RTL_FILES)" LATENCY_FILES="$(addprefix $(ECO1_SOURCE_DIR)/,$(LATENCY_FILES))" \
+    SIM_BUILD=$(ECO1_DIR)/bench
+
+.PHONY: $(addprefix eco1-,$(ECO1_LAYOUT_CHECKS) $(ECO1_GATES_CHECKS) $(ECO1_RTL_CHECKS))
+
+$(addprefix eco1-,$(ECO1_LAYOUT_CHECKS)): eco1-%:
+	$(MAKE) --no-print-directory $* $(ECO1_LAYOUT_VARS)
+
+$(addprefix eco1-,$(ECO1_GATES_CHECKS)): eco1-%: eco1-bench-check
+	$(MAKE) --no-print-directory $* $(ECO1_GATES_VARS)
+
+$(addprefix eco1-,$(ECO1_RTL_CHECKS)): eco1-%: eco1-bench-check
+	$(MAKE) --no-print-directory $* $(ECO1_RTL_VARS)
+
+# The simulator's X and scan checks read their testbenches from tb/, not
+# from the copy. Stop when a patch changes one, because the check would
+# then pass on the testbench of release 1.0.
+eco1-bench-check: $(ECO1_DIR)/design.json
+	@for bench in tb/rpl_xcheck_tb.sv tb/rpl_scan_tb.sv; do \
+	    cmp -s $$bench $(ECO1_SOURCE_DIR)/$$bench \
+	    || { echo "eco1: the patches change $$bench, which the X and scan checks take from tb/"; exit 1; }; \
+	done

@@ -112,10 +112,20 @@ proc check_density {name x1 y1 x2 y2} {
     check_region_density $name [list [list $x1 $y1 $x2 $y2]]
 }
 
+# A routed layout carries the tree's and repair's buffers, which the
+# density rules of global placement do not count, so on a routed DEF they
+# are measured and printed but not judged.
+set routed_layout [expr {[info exists ::env(FLOORPLAN_ROUTED)] && $::env(FLOORPLAN_ROUTED)}]
+if {$routed_layout} {
+    puts "check: routed layout, the placement density rules are reported and not judged"
+}
+
 proc check_region_density {name boxes} {
-    global density_limit
+    global density_limit routed_layout
     set value [density $boxes]
-    if {$value >= $density_limit} {
+    if {$routed_layout} {
+        puts [format "INFO  %s density %.1f%%, a placement rule not judged here" $name $value]
+    } elseif {$value >= $density_limit} {
         miss [format "%s density %.1f%%, limit %.0f%%" $name $value $density_limit]
     } else {
         pass [format "%s density %.1f%%" $name $value]
@@ -215,6 +225,8 @@ if {[dict size $roles] == 10} {
     }
     if {$entries == 0} {
         miss "no drain FIFO cells found"
+    } elseif {$routed_layout} {
+        puts "INFO  $outside of $entries drain FIFO entries and gates lie outside its region, a placement rule not judged here"
     } elseif {$outside} {
         miss "$outside of $entries drain FIFO entries and gates lie outside its region"
     } else {
