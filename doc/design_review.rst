@@ -6,8 +6,11 @@ review found DR-1 to DR-9, whose fixes were made in the plan before the
 specification was written. The second found R2-1 to R2-4, whose fixes are
 in :doc:`specification` and :doc:`interface`. The change to a 32-entry
 drain FIFO and its floorplan was reviewed the same way, from the
-requirements and the plan only, and gave R3-1 to R3-14. Each row names the
-test or run that fails if the fault returns.
+requirements and the plan only, and gave R3-1 to R3-14. The software flush
+of release 1.1 (ECO 1) was reviewed by reading the change request against
+the requirements, the specification and the release 1.0 sources, and gave
+ECO1-1 to ECO1-5 (last table). Each row names the test or run that fails if
+the fault returns.
 
 .. list-table::
    :header-rows: 1
@@ -161,3 +164,47 @@ eight cycles; the +/-4.7 ns output delays as the +/-300 ps window; the macro
 clock-to-output figures with their registers beside the pins; the event,
 ready and interrupt budgets; SRAM input hold met with delay cells; and the
 falling-edge dividers at the head of chain 6.
+
+Software flush (ECO 1)
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - ECO1-1
+     - serious
+     - With ``FLUSH_IDLE`` = 0 and channel 0 sparse, ``CTRL`` = 0x4 at edge W also clears ``EN0``, but ready is a register and still admits an event at W + 1. A flush that pads only what was appended by then leaves that event's record in a new open word that nothing closes, and ``DRAIN_EMPTY`` reads 1 with the record stuck in the ring.
+     - The flush covers every event accepted up to W + 1. A three-bit count waits until W + 6, when such a record has been appended, and the pad comes at the first edge from W + 7 without an append. The specification gives that edge.
+     - bench ``flush_enable`` (a lone event at W + 1 after ``CTRL`` = 0x4 with ``FLUSH_IDLE`` = 0, which must leave the port before ``DRAIN_EMPTY`` reads 1)
+   * - ECO1-2
+     - serious
+     - The request must outlive the one-cycle write strobe, so the change adds flops, each a new ``clk_core`` sink. A frozen clock tree fails on them, and a leaf already at the cells' fanout of 8 fails the electrical check with one more pin.
+     - The clock tree stays frozen with exactly the three wait flops listed as exceptions. The ECO script puts each on the nearest ungated ``clk_core`` leaf that has fewer than 8 sinks near the packer.
+     - sign-off frozen check (clock_tree) and electrical check on the ECO configuration
+   * - ECO1-3
+     - minor, serious if it occurs
+     - The routed repair locks only unchanged cells, so a resized release 1.0 cell can be moved by legalization, and repair can remove buffers. Both break the rule that no release 1.0 cell moves or goes away. The first ECO run showed it: the repair's own legalization moved 323 release 1.0 cells by a few sites (run R10).
+     - Every release 1.0 cell and every unchanged net is dont_touch while repair runs, and every release 1.0 cell stays locked for the whole change. The script stops if any of them moved, changed size or went away.
+     - the ECO script's own comparison; sign-off frozen check (placement) and the goals cells_moved and cells_removed at 0
+   * - ECO1-4
+     - minor
+     - The runs table of sign-off figures held rows for ``rpl_top`` only, so the ECO configuration's record check could not run and its release run would fail.
+     - The ECO configuration was run once with ``--record``, which added its own rows. The ``rpl_top`` rows stay as recorded.
+     - release run of the ECO configuration (record)
+   * - ECO1-5
+     - minor
+     - The bench already has twelve runs, the most that the sign-off command takes, so new runs for the flush cases would fail the design check.
+     - The flush cases go inside the runs ``flush_enable``, ``registers``, ``resets`` and ``restart``, and flush writes are mixed into ``random`` and ``workload``.
+     - sign-off design check on the ECO configuration
+
+The ECO review also found these sound: the ring reserve, since the flush
+pads only in a cycle with no append as the idle flush at ``FLUSH_IDLE`` = 1
+does; the seven-cycle latency bound; the ``clk_dbg`` to ``clk_core`` access
+path, qualified by its request synchronizer; and the configuration name
+``rpl_top-eco1`` under the locked limits.
