@@ -155,19 +155,24 @@ flush covers every event accepted at or before W + 1:
 
 1. The record of an event accepted at edge E is appended to the open word at
    E + 5, so every covered record is in the packer by W + 6.
-2. The open word is padded at the first edge P at or after W + 7 at which no
-   record is appended, if it holds any unit then. The pad fills the rest of
-   the word exactly as the idle flush does, and the word is then complete.
-   If the open word is empty in the cycle before such an edge, the flush has
-   nothing to do and ends.
+2. From W + 7 on, the flush looks at each edge in turn. If the open word is
+   empty in the cycle before the edge, every covered record is in a complete
+   word, and the flush ends at that edge without a pad. Otherwise, if no
+   record is appended at the edge, the open word is padded there. That edge
+   is P. The pad fills the rest of the word exactly as the idle flush does,
+   and the word is then complete. A record that is appended at an edge
+   before P and after the covered ones is padded with them.
 3. The padded word is written to its bank at P + 1, and the drain sends it
    like any other complete word, so the records leave the trace port with no
    further event and whatever ``FLUSH_IDLE`` holds, 0 included.
 
-With no event after W + 1 and both channels idle, P is exactly W + 7. A flush
-with no open word and no record in flight changes nothing. The flush never
-adds a ring word of its own: it closes the open word, which already holds a
-ring slot, so ready and the ring reserve are unchanged.
+With no event after W + 1 and both channels idle, P is exactly W + 7 if the
+open word holds any unit then. A flush with no open word and no record in
+flight changes nothing, and so does a flush whose covered records have all
+been packed into complete words by W + 6, even if a later record opens a
+new word at W + 7. The flush never adds a ring word of its own: it closes
+the open word, which already holds a ring slot, so ready and the ring
+reserve are unchanged.
 
 Interrupts
 ~~~~~~~~~~
@@ -238,8 +243,8 @@ access open when ``rst_dbg_n`` asserts         performed at most once; whether i
 asserts, after its ``reg_ack``                  reset, because the core domain has lost it
 ``FLUSH`` at the edge of an append             the flush is kept; the records of that edge
                                                and of events up to W + 1 are appended, and
-                                               the pad comes at the first edge from W + 7
-                                               without an append (release 1.1)
+                                               the open word is padded at P as Software
+                                               flush gives it (release 1.1)
 ``FLUSH`` with ``EN0`` or ``EN1`` cleared in   events accepted up to W + 1 are covered; a
 the same or an earlier write                   disabled channel sends no sync, so with the
                                                other channel idle the pad is at W + 7
