@@ -266,6 +266,27 @@ module rpl_tb;
   int         ready_overlapped = 0;
   int         restart_fall_edge [int];
 
+  // Restart in progress (STATUS[3]) after each reset, from the same count.
+  // A span reads high at the clk_core edges after its rise up to its fall
+  // edge. Where the count is not judged, STATUS[3] is not judged near it.
+  typedef struct {
+    realtime core_fall;
+    realtime trc_fall;
+    realtime rise;
+    realtime fall;
+    bit      trc_counted;
+    bit      judged;
+  } hold_span_t;
+
+  localparam int      HOLD_RISE_EDGES = 4;
+  localparam int      HOLD_MARGIN_EDGES = 3;
+  localparam realtime NOT_YET = 1.0e15;
+
+  hold_span_t hold_spans [$];
+  bit         hold_open = 0;
+  logic [1:0] core_ready_log [$];
+  realtime    dbg_edges [$];
+
   initial begin
     for (int ch = 0; ch < 2; ch++) begin
       ev_valid[ch] = 1'b0;
@@ -489,9 +510,12 @@ module rpl_tb;
   always @(posedge clk_core) begin
     cycle++;
     core_edges.push_back($realtime);
+    core_ready_log.push_back(ready);
     if (core_edges.size() > EDGE_LOG) begin
       void'(core_edges.pop_front());
+      void'(core_ready_log.pop_front());
     end
+    update_hold_spans();
     for (int ch = 0; ch < 2; ch++) begin
       board.saw_count(1'(ch), icount[ch], cycle, disabled[ch]);
     end
@@ -649,6 +673,9 @@ module rpl_tb;
     end while (reg_ack !== 1'b1);
     rdata = reg_rdata;
     reg_ack_time = $realtime;
+    if (!we && addr[7:2] == REG_STATUS[7:2]) begin
+      judge_status_read(rdata, reg_request_time, reg_ack_time);
+    end
     if (we && rdata !== 32'd0) begin
       fail($sformatf("write to %02h returned reg_rdata %08h, not 0", addr, rdata));
     end
@@ -709,6 +736,14 @@ module rpl_tb;
     reg_expect(REG_IRQ_EN, 32'(expect_irq_en), what);
   endtask
 
+  // Record the rising edges of clk_dbg
+  always @(posedge clk_dbg) begin
+    dbg_edges.push_back($realtime);
+    if (dbg_edges.size() > 64) begin
+      void'(dbg_edges.pop_front());
+    end
+  end
+
   // Record the rising edges of clk_trc
   always @(posedge clk_trc) begin
     trc_edges.push_back($realtime);
@@ -767,6 +802,25 @@ module rpl_tb;
     if (watch_active && (watch_core_rise >= 0.0 || watch_trc_rise >= 0.0)) begin
       ready_overlapped++;
       watch_active = 1'b0;
+      if (hold_open) begin
+        hold_spans[$].judged = 1'b0;
+      end
+    end
+    if (!hold_open) begin
+      hold_spans.push_back('{-1.0, -1.0, NOT_YET, NOT_YET, 1'b0, 1'b1});
+      hold_open = 1'b1;
+    end
+    if (core && hold_spans[$].core_fall < 0.0) begin
+      hold_spans[$].core_fall = $realtime;
+      if ($realtime < hold_spans[$].rise) begin
+        hold_spans[$].rise = $realtime;
+      end
+    end
+    if (trace && hold_spans[$].trc_fall < 0.0) begin
+      hold_spans[$].trc_fall = $realtime;
+    end
+    if (test_mode) begin
+      hold_spans[$].judged = 1'b0;
     end
     if (!watch_active) begin
       watch_active = 1'b1;
@@ -888,6 +942,11 @@ module rpl_tb;
           first_edge[ch] = judged && ready[ch] === 1'b1;
         end
       end
+      hold_spans[$].fall = edge_after(1'b0, watch_exit, READY_EDGES - 1);
+      if (watch_test_mode || watch_coincident) begin
+        hold_spans[$].judged = 1'b0;
+      end
+      hold_open = 1'b0;
       if (watch_test_mode) begin
         ready_test_mode++;
       end else if (watch_coincident) begin
@@ -917,6 +976,149 @@ module rpl_tb;
                          watch_rise_edge >= 0.0 ? $sformatf(" at %0.2f ns", watch_rise_edge) : ""));
         end
       end
+    end
+  endfunction
+
+  // Place the rise and the fall of the open span as their edges arrive
+  function automatic void update_hold_spans();
+    realtime counted;
+    if (hold_open) begin
+      if (hold_spans[$].trc_fall >= 0.0 && !hold_spans[$].trc_counted) begin
+        counted = edge_after(1'b0, hold_spans[$].trc_fall, HOLD_RISE_EDGES);
+        if (counted >= 0.0) begin
+          hold_spans[$].trc_counted = 1'b1;
+          if (counted < hold_spans[$].rise) begin
+            hold_spans[$].rise = counted;
+          end
+          if (edge_at(1'b0, hold_spans[$].trc_fall)) begin
+            hold_spans[$].judged = 1'b0;
+          end
+        end
+      end
+      if (hold_spans[$].core_fall >= 0.0 && edge_at(1'b0, hold_spans[$].core_fall)) begin
+        hold_spans[$].judged = 1'b0;
+      end
+      if (watch_active && watch_exit_known && watch_rise_edge >= 0.0) begin
+        hold_spans[$].fall = edge_after(1'b0, watch_exit, READY_EDGES - 1);
+      end
+    end
+    while (hold_spans.size() > 1 && hold_spans[0].fall < $realtime - 5000.0) begin
+      void'(hold_spans.pop_front());
+    end
+  endfunction
+
+  // STATUS[3] as sampled at a clk_core edge: 1, 0, or -1 where not judged
+  function automatic int hold_at(realtime at);
+    realtime margin;
+    margin = real'(HOLD_MARGIN_EDGES) * core_period;
+    foreach (hold_spans[i]) begin
+      if (!hold_spans[i].judged) begin
+        if (at > hold_spans[i].rise - margin && at < hold_spans[i].fall + margin) begin
+          return -1;
+        end
+      end else if (at > hold_spans[i].rise + SAME_INSTANT && at < hold_spans[i].fall + SAME_INSTANT) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Judge a STATUS read against every clk_core edge that can have
+  // performed it. The request and the completion each cross a two-flop
+  // synchronizer and a register. The access therefore falls at or after the
+  // third clk_core edge after the clk_dbg edge that took reg_req, and before
+  // the clk_dbg edge two cycles ahead of the one that raised reg_ack. Only
+  // the edges at which ready matches STATUS[1:0] are kept.
+  localparam int REQUEST_EDGES = 3;
+  localparam int ACK_EDGES = 3;
+
+  int         status_judged [2] = '{default: 0};
+  int         status_unjudged = 0;
+  int         status_near_rise = 0;
+  int         status_near_fall = 0;
+  realtime    status_only_edge = -1.0;
+
+  function automatic void judge_status_read(bit [31:0] data, realtime requested, realtime acknowledged);
+    realtime request_edge;
+    realtime ack_edge;
+    realtime first;
+    realtime last;
+    int      candidates;
+    int      seen [2];
+    bit      unknown;
+    bit      near_rise;
+    bit      near_fall;
+    realtime only_edge;
+
+    status_only_edge = -1.0;
+    request_edge = -1.0;
+    ack_edge = -1.0;
+    foreach (dbg_edges[i]) begin
+      if (request_edge < 0.0 && dbg_edges[i] > requested + SAME_INSTANT) begin
+        request_edge = dbg_edges[i];
+      end
+      if (dbg_edges[i] < acknowledged - SAME_INSTANT) begin
+        ack_edge = dbg_edges[i];
+      end
+    end
+    first = request_edge < 0.0 ? -1.0
+          : edge_after(1'b0, request_edge - (edge_at(1'b0, request_edge) ? 2.0 * SAME_INSTANT : 0.0), REQUEST_EDGES);
+    last = ack_edge - real'(ACK_EDGES - 1) * dbg_period;
+    if (first < 0.0 || ack_edge < 0.0 || core_edges.size() == 0 || core_edges[0] > first - SAME_INSTANT) begin
+      status_unjudged++;
+      return;
+    end
+
+    candidates = 0;
+    seen[0] = 0;
+    seen[1] = 0;
+    unknown = 1'b0;
+    near_rise = 1'b0;
+    near_fall = 1'b0;
+    foreach (core_edges[i]) begin
+      if (core_edges[i] > first - SAME_INSTANT && core_edges[i] < last + SAME_INSTANT
+          && core_ready_log[i] === data[1:0]) begin
+        int level;
+        level = hold_at(core_edges[i]);
+        candidates++;
+        only_edge = core_edges[i];
+        if (level < 0) begin
+          unknown = 1'b1;
+        end else begin
+          seen[level]++;
+        end
+        foreach (hold_spans[k]) begin
+          if (hold_spans[k].judged && core_edges[i] > hold_spans[k].rise - 1.5 * core_period
+              && core_edges[i] < hold_spans[k].rise + 1.5 * core_period) begin
+            near_rise = 1'b1;
+          end
+          if (hold_spans[k].judged && core_edges[i] > hold_spans[k].fall - 1.5 * core_period
+              && core_edges[i] < hold_spans[k].fall + 1.5 * core_period) begin
+            near_fall = 1'b1;
+          end
+        end
+      end
+    end
+
+    if (candidates == 0) begin
+      fail($sformatf("STATUS %08h: ready bits %02b match ev_ready at no clk_core edge from %0.2f to %0.2f ns",
+                     data, data[1:0], first, last));
+      return;
+    end
+    if (unknown) begin
+      status_unjudged++;
+      return;
+    end
+    if (seen[data[3]] == 0) begin
+      fail($sformatf("STATUS %08h: restart in progress reads %b, but is %b at every clk_core edge from %0.2f to %0.2f ns with this ready",
+                     data, data[3], !data[3], first, last));
+      return;
+    end
+    status_judged[data[3]]++;
+    status_only_edge = candidates == 1 ? only_edge : -1.0;
+    if (seen[!data[3]] == 0) begin
+      status_near_rise += near_rise;
+      status_near_fall += near_fall;
     end
   endfunction
 
@@ -1302,6 +1504,28 @@ module rpl_tb;
         return;
       end
     end
+  endtask
+
+  // Read STATUS back to back until told to stop
+  bit         status_poll_stop = 0;
+
+  task automatic poll_status(realtime start_at = 0.0);
+    bit [31:0] data;
+    if (start_at > $realtime) begin
+      #(start_at - $realtime);
+    end
+    while (!status_poll_stop) begin
+      reg_read(REG_STATUS, data);
+    end
+  endtask
+
+  // Stop the poll a while after ready has risen again
+  task automatic end_poll_after_rise(realtime extra);
+    while (watch_active) begin
+      @(posedge clk_core);
+    end
+    #(extra);
+    status_poll_stop = 1'b1;
   endtask
 
   // Leave the port idle: counts frozen, flush on, every event decoded
@@ -2125,6 +2349,11 @@ module rpl_tb;
       end
     endcase
 
+    // Read STATUS again with the restart over
+    if (which != "dbg") begin
+      reg_read(REG_STATUS, data);
+    end
+
     // Both channels offered through the reset, so each takes an event at
     // the first edge with ready high
     if (which != "dbg" && ready_judged[0] + ready_judged[1] + ready_judged[2] != judged_before
@@ -2225,6 +2454,7 @@ module rpl_tb;
     longint    words_before;
     bit        lost_now;
     realtime   last_unit_gap;
+    realtime   poll_from;
     bit [31:0] data;
 
     wait_decoded();
@@ -2237,22 +2467,36 @@ module rpl_tb;
     wait_plans();
 
     // Either a number of clk_core cycles after the acceptance, or a time
-    // after the start of the second word on the port
+    // after the start of the second word on the port. STATUS is read from
+    // about the restart on. The first read is aimed at the rise of STATUS[3]
+    // at even offsets and at its fall at odd ones, moved a little each time.
+    poll_from = 0.0;
     if (after_word_start < 0.0) begin
-      while (cycle < last_accept_cycle[0] + offset) begin
-        @(posedge clk_core);
-      end
-      #(0.3 * core_period);
-    end else begin
-      while (decoder.total_ring_words == words_before) begin
-        @(posedge clk_core);
-      end
-      @(word_started);
-      @(word_started);
-      #(after_word_start);
+      poll_from = core_edges[$] + real'(last_accept_cycle[0] + offset - cycle) * core_period + 0.3 * core_period;
+      poll_from += offset % 2 == 0 ? -55.0 + real'((offset * 7) % 40) : 92.0 + real'((offset * 7) % 24);
     end
-    last_unit_gap = $realtime - (lane_last[0] > lane_last[1] ? lane_last[0] : lane_last[1]);
-    reset_trc(10);
+    status_poll_stop = 1'b0;
+    fork
+      poll_status(poll_from);
+      begin
+        if (after_word_start < 0.0) begin
+          while (cycle < last_accept_cycle[0] + offset) begin
+            @(posedge clk_core);
+          end
+          #(0.3 * core_period);
+        end else begin
+          while (decoder.total_ring_words == words_before) begin
+            @(posedge clk_core);
+          end
+          @(word_started);
+          @(word_started);
+          #(after_word_start);
+        end
+        last_unit_gap = $realtime - (lane_last[0] > lane_last[1] ? lane_last[0] : lane_last[1]);
+        reset_trc(10);
+        end_poll_after_rise(400.0);
+      end
+    join
     wait_restart_word(restarts_before);
     wait_decoded();
     lost_now = board.lost[0] + board.lost[1] != lost_before || decoder.cuts != cuts_before;
@@ -2282,6 +2526,96 @@ module rpl_tb;
     reg_write(REG_ERR, 32'(ERR_LOST));
   endtask
 
+  // Place STATUS reads on chosen edges of drain restarts on an idle ring.
+  // The clocks run on fixed grids, so the edges of a restart and the
+  // clk_dbg edge that starts a read at one of them are known beforehand. A
+  // read one edge after the rise or after the fall has a single edge left
+  // in its window once ready is matched. A read one edge before keeps two
+  // or three.
+  int         probe_pinned [4] = '{default: 0};
+
+  // Count clk_core or clk_trc rising edges strictly after a time
+  function automatic realtime grid_edge_after(bit trace, realtime at, int count);
+    realtime base;
+    realtime period;
+    longint  k;
+    base = trace ? trc_edges[$] : core_edges[$];
+    period = trace ? trc_period : core_period;
+    k = longint'($floor((at - base + SAME_INSTANT) / period)) + 1;
+    return base + real'(k + longint'(count) - 1) * period;
+  endfunction
+
+  function automatic bit near_core_edge(realtime at);
+    realtime next;
+    next = grid_edge_after(1'b0, at - 1.0, 1);
+    return next > at - 0.5 && next < at + 0.5;
+  endfunction
+
+  task automatic probe_restart(int kind);
+    realtime assert_at;
+    realtime read_at;
+    realtime target;
+    bit      found;
+    bit [31:0] data;
+
+    found = 1'b0;
+    for (int a = 0; a < 400 && !found; a++) begin
+      realtime release_at;
+      realtime exit_at;
+      realtime rise;
+      realtime fall;
+      assert_at = $realtime + 400.0 + 0.37 * real'(a);
+      release_at = grid_edge_after(1'b1, assert_at + 10.0 * trc_period - 0.001, 1) + trc_period / 2.0;
+      if (release_at - trc_period > assert_at + 10.0 * trc_period - 0.001 + SAME_INSTANT) begin
+        release_at -= trc_period;
+      end
+      exit_at = release_at + 2.5 * trc_period;
+      rise = grid_edge_after(1'b0, assert_at, HOLD_RISE_EDGES);
+      fall = grid_edge_after(1'b0, exit_at, READY_EDGES - 1);
+      case (kind)
+        0: target = rise + core_period;
+        1: target = fall + core_period;
+        2: target = rise - core_period;
+        default: target = fall - core_period;
+      endcase
+      if (near_core_edge(assert_at) || near_core_edge(exit_at) || near_core_edge(release_at)) begin
+        continue;
+      end
+      for (int j = 1; j < 40 && !found; j++) begin
+        realtime request_edge;
+        request_edge = dbg_edges[$] + real'(j) * dbg_period;
+        if (request_edge - dbg_period > $realtime + 1.0 && !near_core_edge(request_edge)
+            && grid_edge_after(1'b0, request_edge, REQUEST_EDGES) > target - SAME_INSTANT
+            && grid_edge_after(1'b0, request_edge, REQUEST_EDGES) < target + SAME_INSTANT) begin
+          read_at = request_edge - dbg_period;
+          found = 1'b1;
+        end
+      end
+    end
+    if (!found) begin
+      fail($sformatf("no restart timing puts a STATUS read on the chosen edge (kind %0d)", kind));
+      return;
+    end
+
+    fork
+      begin
+        #(read_at - $realtime);
+        reg_read(REG_STATUS, data);
+        if (status_only_edge > target - SAME_INSTANT && status_only_edge < target + SAME_INSTANT) begin
+          probe_pinned[kind]++;
+        end
+      end
+      begin
+        #(assert_at - $realtime);
+        reset_trc(10);
+        while (watch_active) begin
+          @(posedge clk_core);
+        end
+      end
+    join
+    #1000;
+  endtask
+
   // Trace resets while the ring holds many words with hit tokens
   task automatic run_trace_restart();
     random_steps();
@@ -2297,12 +2631,19 @@ module rpl_tb;
       wait_core(400 + 300 * round);
       note($sformatf("restart: trace reset %0d with the ring holding words", round));
       restarts_before = decoder.restart_words;
-      random_phase(trc_period);
-      if (round == 3) begin
-        reset_core(10);
-      end else begin
-        reset_trc(10);
-      end
+      status_poll_stop = 1'b0;
+      fork
+        poll_status();
+        begin
+          random_phase(trc_period);
+          if (round == 3) begin
+            reset_core(10);
+          end else begin
+            reset_trc(10);
+          end
+          end_poll_after_rise(400.0);
+        end
+      join
       wait_restart_word(restarts_before);
       wait_core(1500);
     end
@@ -2311,10 +2652,17 @@ module rpl_tb;
       fail("the trace resets lost no events, so the case was not reached");
     end
 
-    // Drain restarts around the last word of a lone record
-    note("restart: drain restarts in each cycle around the last word of a lone record");
+    // Drain restarts while the record's last units are in the open word,
+    // before and after its masked write
+    note("restart: drain restarts while the last units of a lone record are in the open word");
     set_steps(0, 0);
     reg_write(REG_FLUSH_IDLE, 32'd40);
+    for (int offset = 4; offset <= 9; offset++) begin
+      restart_against_record(offset);
+    end
+
+    // Drain restarts around the last word of a lone record
+    note("restart: drain restarts in each cycle around the last word of a lone record");
     for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
       restart_against_record(offset);
     end
@@ -2329,6 +2677,19 @@ module rpl_tb;
     reg_write(REG_FLUSH_IDLE, 32'd64);
     if (board.hits[0] + board.hits[1] < 200) begin
       fail("too few hit tokens for the restart case");
+    end
+
+    // STATUS reads on the edges next to the rise and the fall of STATUS[3]
+    note("restart: STATUS read one edge before and after each edge of STATUS[3]");
+    wait_decoded();
+    for (int k = 0; k < 24; k++) begin
+      probe_restart(k % 4);
+    end
+    reg_write(REG_ERR, 32'(ERR_LOST));
+    note($sformatf("restart: STATUS reads pinned to the edge after the rise %0d times, after the fall %0d times",
+                   probe_pinned[0], probe_pinned[1]));
+    if (probe_pinned[0] < 3 || probe_pinned[1] < 3) begin
+      fail("too few STATUS reads pinned to the edges after the rise and the fall of STATUS[3]");
     end
   endtask
 
@@ -2663,6 +3024,12 @@ module rpl_tb;
     end
     if (first_events.size() != 0) begin
       fail($sformatf("%0d events taken at the first ready edge after a reset were never decoded", first_events.size()));
+    end
+    $display("rpl_tb: STATUS[3] judged in %0d reads (%0d high, %0d low), %0d of them decided next to a rise and %0d next to a fall; %0d reads not judged",
+             status_judged[0] + status_judged[1], status_judged[1], status_judged[0], status_near_rise, status_near_fall,
+             status_unjudged);
+    if (test_name == "restart" && (status_judged[1] < 10 || status_near_rise < 3 || status_near_fall < 3)) begin
+      fail("too few STATUS reads judged during and next to the drain restarts");
     end
     if (test_name == "resets" && (ready_judged[0] == 0 || ready_judged[1] == 0 || ready_judged[2] == 0)) begin
       fail("the ready rise was not judged after each kind of reset");
