@@ -19,7 +19,7 @@ comma := ,
 include tools/flow.mk
 include tools/sim.mk
 
-.PHONY: lane-skew test-lane-skew topmetal2-check test-topmetal2-check model all synth floorplan global place cts route final eco early equivalence floorplan-check \
+.PHONY: signoff-release lane-skew test-lane-skew topmetal2-check test-topmetal2-check model all synth floorplan global place cts route final eco early equivalence floorplan-check \
         ci-flow ci signoff-function signoff-run early-global picture test-floorplan-check clock-check test-clock-check signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -232,8 +232,13 @@ SIGNOFF_STEPS := signoff-run clock-check test-clock-check lane-skew test-lane-sk
                  latency latency-bad latency-gates latency-gates-bad scan-shift scan-shift-bad \
                  xcheck xcheck-gates xcheck-gates-bad topmetal2-check test-topmetal2-check
 
+# Release 1.0's checks and ECO 1's run side by side, because the DRC deck
+# of each sign-off run keeps one core busy for most of its time
 signoff: $(FLOW_DIR)/7_eco.gds $(FLOW_DIR)/final.png
-	scripts/run_steps.sh $(SIGNOFF_STEPS) eco1-signoff
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse signoff-release eco1-signoff
+
+signoff-release:
+	scripts/run_steps.sh $(SIGNOFF_STEPS)
 
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv
 signoff-run: $(FLOW_DIR)/7_eco.gds
