@@ -268,13 +268,14 @@ floorplan-check: $(FLOORPLAN_CHECK_DEF)
 	FLOORPLAN_DEF=$< FLOORPLAN_ROUTED=$(FLOORPLAN_ROUTED) $(FLOORPLAN_CHECK)
 
 # The same check must fail on a macro turned the wrong way and on a drain
-# FIFO region crowded past its density limit
+# FIFO region crowded past its density limit. The density rule is a rule of
+# global placement, so its case is judged as one on a routed DEF too.
 test-floorplan-check: $(FLOORPLAN_CHECK_DEF)
 	@mkdir -p $(CHECK_TESTS_DIR)
 	sed -f tests/cases/flipped_macro.sed $< > $(CHECK_TESTS_DIR)/flipped_macro.def
 	@status=0; \
 	for case in "flipped_macro:FLOORPLAN_DEF=$(CHECK_TESTS_DIR)/flipped_macro.def:macro orientation" \
-	            "crowded_fifo_region:FLOORPLAN_DEF=$< FLOORPLAN_CASE=tests/cases/crowded_fifo_region.tcl:drain FIFO region density"; do \
+	            "crowded_fifo_region:FLOORPLAN_DEF=$< FLOORPLAN_ROUTED=0 FLOORPLAN_CASE=tests/cases/crowded_fifo_region.tcl:drain FIFO region density"; do \
 	    name=$${case%%:*}; rest=$${case#*:}; settings=$${rest%%:*}; expected=$${rest#*:}; \
 	    log=$(CHECK_TESTS_DIR)/$$name.log; \
 	    if env $$settings $(FLOORPLAN_CHECK) > $$log 2>&1; then \
