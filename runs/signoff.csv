@@ -16,3 +16,20 @@ rpl_top,setup_slack_ns,0.030519
 rpl_top,synth_cells,22382
 rpl_top,timed_endpoints,25189
 rpl_top,wire_length_um,3.25395e+06
+rpl_top-eco1,bench_accept_rate,1
+rpl_top-eco1,bench_cycles,11161
+rpl_top-eco1,bench_fill_end_ns,7680.8
+rpl_top-eco1,bench_fill_start_ns,1621.7
+rpl_top-eco1,cell_area_um2,596836
+rpl_top-eco1,core_area_um2,3.23241e+06
+rpl_top-eco1,die_area_um2,3.31953e+06
+rpl_top-eco1,excepted_endpoints,2250
+rpl_top-eco1,exceptions,24
+rpl_top-eco1,hold_slack_ns,0.051967
+rpl_top-eco1,max_delays_ns,8.51
+rpl_top-eco1,period_ns,8.51
+rpl_top-eco1,power_mw,15.1631
+rpl_top-eco1,setup_slack_ns,0.030519
+rpl_top-eco1,synth_cells,22225
+rpl_top-eco1,timed_endpoints,25207
+rpl_top-eco1,wire_length_um,3.25865e+06
