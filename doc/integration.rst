@@ -9,6 +9,12 @@ report (``make views`` builds them, see the README). This page gives what
 the block assumes of the chip around it. The ports and the register map are
 in :doc:`interface`, and the block's function in :doc:`specification`.
 
+Release 1.1 is a gate-level change (ECO 1) of release 1.0's routed layout,
+so its outline, pins, pin order, clock trees and port budgets are those of
+release 1.0, and everything on this page holds for both. Software tells
+them apart by the version byte of ``ID`` (1 or 2). ``make views`` builds
+the views of release 1.1, and ``make views-1.0`` those of release 1.0.
+
 Clocks
 ------
 

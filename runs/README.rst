@@ -101,6 +101,34 @@ record of each run is beside this table.
      - 0
      - 596,420
 
+   * - R10
+     - 0c0042d
+     - ECO 1 on the rebuilt release 1.0 layout, frozen, equivalence, timing and layout groups (bench not yet run)
+     - +0.031
+     - 0
+     - +0.052
+     - 0 (incremental)
+     - 0
+     - 596,840
+   * - R11
+     - 11fa24a
+     - make signoff on a clean checkout: release 1.0 and ECO 1, both SIGNOFF PASS, own checks pass but one bad-input test
+     - +0.031
+     - 0
+     - +0.052
+     - 0 (incremental)
+     - 0
+     - 596,836
+   * - R12
+     - deb12d9
+     - release 1.1: make signoff on a clean checkout and the ECO configuration's release run (SIGNOFF PASS)
+     - +0.031
+     - 0
+     - +0.052
+     - 0 (incremental)
+     - 0
+     - 596,836
+
 Records:
 
 * :doc:`r1_first_synthesis_and_placement`
@@ -111,3 +139,5 @@ Records:
 * :doc:`r6_drc_nwell`
 * :doc:`r7_clean_signoff`
 * :doc:`r9_release_1_0`
+* :doc:`r10_eco1_trial`
+* :doc:`r11_release_1_1`
