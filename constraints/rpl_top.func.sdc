@@ -1,7 +1,14 @@
 # Replay logger, functional mode
 
+# Core period, 8.51 ns for releases 1.0 and 1.1. The 133 MHz grade gives
+# 7.50 ns through CORE_PERIOD in the environment.
+set core_period 8.51
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+}
+
 # Core clock
-create_clock -name clk_core -period 8.51 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 0.2553 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
@@ -102,30 +109,37 @@ set_output_delay {*}$debug_clock -min 0.0 [get_ports {scan_out[7]}]
 # Reset ports are asserted asynchronously and released through a
 # synchronizer in their own domain. Bound them to one core period.
 set reset_ports [get_ports {rst_core_n rst_trc_n rst_dbg_n}]
-set_max_delay 8.51 -ignore_clock_latency -from $reset_ports
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 # Drop the reset ports' hold check, which the synchronizers make meaningless
 set_false_path -hold -from $reset_ports
 
-# The three clocks are asynchronous. Each crossing is bounded to one core
-# period, so held words settle before the synchronized control that reads
-# them, and loses its hold check, which has no meaning between them.
+# The three clocks are asynchronous. Each crossing that touches clk_core is
+# bounded to one core period and loses its hold check, which has no meaning
+# between them.
 
-# Drain FIFO words, Gray write pointer, clear and request levels, clk_core to clk_trc
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_trc]
+# Gray write pointer, drain FIFO words, clear and request levels, clk_core
+# to clk_trc. The Gray pointer's bits must settle within one period of the
+# sending clock, so the receiver never sees two steps at once. The held
+# words and levels need less.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_trc]
 # Drain FIFO and its control levels, no hold between asynchronous clocks
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_trc]
 
-# Gray read pointer and the trace side's clear level, clk_trc to clk_core
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk_trc] -to [get_clocks clk_core]
+# Gray read pointer and the trace side's clear level, clk_trc to clk_core.
+# Held data must settle within one period of the receiving clock.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_trc] -to [get_clocks clk_core]
 # Gray read pointer and clear level, no hold between asynchronous clocks
 set_false_path -hold -from [get_clocks clk_trc] -to [get_clocks clk_core]
 
-# Register request level and held access, clk_dbg to clk_core
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk_dbg] -to [get_clocks clk_core]
+# Register request level and held access, clk_dbg to clk_core. Held data
+# must settle within one period of the receiving clock.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_dbg] -to [get_clocks clk_core]
 # Register request and held data, no hold between asynchronous clocks
 set_false_path -hold -from [get_clocks clk_dbg] -to [get_clocks clk_core]
 
-# Register done level and read data, clk_core to clk_dbg
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_dbg]
+# Register done level and read data, clk_core to clk_dbg. Both are held
+# from the done edge, and one period of the sending clock keeps them far
+# inside the debug side's two-flop synchronizer time.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_dbg]
 # Register done level and read data, no hold between asynchronous clocks
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_dbg]

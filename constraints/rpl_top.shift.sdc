@@ -1,5 +1,12 @@
 # Replay logger, scan shift
 
+# Functional core period, which bounds the crossings here too. The 133 MHz
+# grade gives 7.50 ns through CORE_PERIOD in the environment.
+set core_period 8.51
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+}
+
 # Shift clocks, 25 MHz on every domain
 create_clock -name clk_core -period 40.0 [get_ports clk_core]
 create_clock -name clk_trc -period 40.0 [get_ports clk_trc]
@@ -69,7 +76,7 @@ set_output_delay {*}$debug_clock -min 0.0 $debug_outputs
 # Reset ports are asynchronous here too, and in test mode they reach every
 # flop. Bound them to one core period.
 set reset_ports [get_ports {rst_core_n rst_trc_n rst_dbg_n}]
-set_max_delay 8.51 -ignore_clock_latency -from $reset_ports
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 # Drop the reset ports' hold check, since the tester changes them only between shifts
 set_false_path -hold -from $reset_ports
 
@@ -77,21 +84,21 @@ set_false_path -hold -from $reset_ports
 # keep the functional bound of one core period and lose their hold check.
 
 # Drain FIFO, clk_core to clk_trc
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_trc]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_trc]
 # Drain FIFO, no hold between asynchronous clocks
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_trc]
 
 # Read pointer and clear level, clk_trc to clk_core
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk_trc] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_trc] -to [get_clocks clk_core]
 # Read pointer and clear level, no hold between asynchronous clocks
 set_false_path -hold -from [get_clocks clk_trc] -to [get_clocks clk_core]
 
 # Register request and held data, clk_dbg to clk_core
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk_dbg] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_dbg] -to [get_clocks clk_core]
 # Register request and held data, no hold between asynchronous clocks
 set_false_path -hold -from [get_clocks clk_dbg] -to [get_clocks clk_core]
 
 # Register done level and read data, clk_core to clk_dbg
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_dbg]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_dbg]
 # Register done level and read data, no hold between asynchronous clocks
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_dbg]
