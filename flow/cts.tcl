@@ -127,6 +127,46 @@ if {[info exists ::env(FLOW_CLOCK_TREE_HOOK)]} {
 }
 detailed_placement
 
+# Clock each log bank's read registers one buffer after their leaf, where
+# the settings name a buffer. At a short core period the bank's slow
+# clock-to-output leaves too little for the register's setup, so the
+# bank's clock pin must lead its read registers' clock.
+if {$bank_read_clock_buffer ne ""} {
+    set scan_masters [dict values [dict create {*}$scan_pairs]]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $bank_master} continue
+        set readers {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+            foreach load [$net getITerms] {
+                set register [$load getInst]
+                if {[$load isInputSignal] && [[$register getMaster] getName] in $scan_masters} {
+                    dict set readers [string map {\\ ""} [$register getName]] [[[$register findITerm CLK] getNet] getName]
+                }
+            }
+        }
+        set bank_name [string map {\\ ""} [$inst getName]]
+        set leaf_index 0
+        foreach leaf [lsort -unique [dict values $readers]] {
+            set pins {}
+            foreach pin [get_pins -of_objects [get_nets $leaf]] {
+                if {[get_property $pin direction] ne "input"} continue
+                if {[dict exists $readers [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]]]} {
+                    lappend pins $pin
+                }
+            }
+            set name [string map {. _} $bank_name]_read_clock_$leaf_index
+            set buffer [insert_buffer -load_pins $pins -buffer_cell $bank_read_clock_buffer -location [pin_centre $pins] \
+                            -buffer_name $name -net_name $name]
+            set_dont_touch $buffer
+            incr leaf_index
+        }
+        puts "cts: [dict size $readers] read registers of $bank_name clocked through $leaf_index delayed leaves"
+    }
+    detailed_placement
+}
+
 # Time the tree: read the constraints again, so port budgets follow it
 set ::clock_tree_built 1
 read_sdc $sdc_file

@@ -26,25 +26,42 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size a core for the target utilization inside a die of the set aspect ratio
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set margin $core_margin
-set core_height [expr {(-2.0 * ($die_aspect - 1.0) * $margin
-                        + sqrt(pow(2.0 * ($die_aspect - 1.0) * $margin, 2) + 4.0 * $die_aspect * $core_target))
-                       / (2.0 * $die_aspect)}]
-set core_width [expr {$core_target / $core_height}]
 set row_height 3.78
 set site_width 0.48
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um" \
-          $cell_area $macro_area $core_width $core_height $die_width $die_height]
 
-initialize_floorplan -site CoreSite \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+# Take the outline of a reference layout where one is given, so that a
+# grade of the block drops into the same place on the chip. Otherwise size
+# the core for the target utilization.
+set reference_file [expr {[info exists ::env(FLOORPLAN_REFERENCE)] ? $::env(FLOORPLAN_REFERENCE) : ""}]
+if {$reference_file ne ""} {
+    source $reference_file
+    lassign $reference_die die_left die_bottom die_right die_top
+    set die_width [expr {$die_right - $die_left}]
+    lassign $reference_core core_left core_bottom core_right core_top
+    set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+    puts [format "floorplan: outline of %s, core %.1f x %.1f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
+              $reference_file [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] \
+              $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+    initialize_floorplan -site CoreSite -die_area $reference_die -core_area $reference_core
+} else {
+    # Size a core for the target utilization inside a die of the set aspect ratio
+    set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
+    set margin $core_margin
+    set core_height [expr {(-2.0 * ($die_aspect - 1.0) * $margin
+                            + sqrt(pow(2.0 * ($die_aspect - 1.0) * $margin, 2) + 4.0 * $die_aspect * $core_target))
+                           / (2.0 * $die_aspect)}]
+    set core_width [expr {$core_target / $core_height}]
+    set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+    set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+    set die_width [expr {$core_width + 2 * $margin}]
+    set die_height [expr {$core_height + 2 * $margin}]
+    puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um" \
+              $cell_area $macro_area $core_width $core_height $die_width $die_height]
+
+    initialize_floorplan -site CoreSite \
+        -die_area [list 0 0 $die_width $die_height] \
+        -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+}
 
 # Align routing tracks with the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -143,6 +160,33 @@ if {$east_strip < $least_east_strip} {
 }
 puts [format "floorplan: centre band %.0f um, east strip %.0f um" [expr {2 * ($tag_y - $middle)}] $east_strip]
 
+# Put every macro on the reference layout's origin and orientation
+if {$reference_file ne ""} {
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        if {![dict exists $reference_macros $name]} {
+            error "macro [plain_name $inst] is not in the reference layout"
+        }
+        lassign [dict get $reference_macros $name] orientation x y
+        set box [$inst getBBox]
+        set before [list [$inst getOrient] [$box xMin] [$box yMin]]
+        $inst setOrient $orientation
+        $inst setOrigin [expr {round($x * $units)}] [expr {round($y * $units)}]
+        $inst setPlacementStatus FIRM
+        set box [$inst getBBox]
+        if {$before ne [list [$inst getOrient] [$box xMin] [$box yMin]]} {
+            incr moved
+        }
+        dict unset reference_macros $name
+    }
+    if {[dict size $reference_macros]} {
+        error "reference macros missing from the netlist: [dict keys $reference_macros]"
+    }
+    puts "floorplan: macros on the reference origins, $moved differ from the computed placement"
+}
+
 # Size the drain FIFO's region, the east strip above and below the band and
 # a block over each east bank, for its cells with scan flops
 source flow/drain_fifo.tcl
@@ -233,44 +277,73 @@ proc ports_matching {patterns} {
     return $names
 }
 
-# Place each channel's value field beside its value macros and the other fields beside the capture logic
-foreach channel {0 1} {
-    set sign [expr {$channel == 0 ? 1 : -1}]
-    set value_from [expr {$middle + $sign * ($value_bottom - $middle)}]
-    set value_to [expr {$middle + $sign * ($value_top - $middle)}]
-    set capture_from [expr {$middle + $sign * 20.0}]
-    set capture_to [expr {$middle + $sign * ($capture_top - $middle)}]
-    pin_region left [expr {min($value_from, $value_to)}] [expr {max($value_from, $value_to)}] \
-        [ports_matching [list "ev${channel}_value*"]]
-    pin_region left [expr {min($capture_from, $capture_to)}] [expr {max($capture_from, $capture_to)}] \
-        [ports_matching [list "ev${channel}_valid" "ev${channel}_type*" "ev${channel}_addr*" "ev${channel}_icount*"]]
+# Copy every pin's layer and shape from the reference layout
+proc place_reference_pins {block pins} {
+    global units
+    set tech [[ord::get_db] getTech]
+    set copied 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set name [$bterm getName]
+        if {![dict exists $pins $name]} {
+            error "port $name is not in the reference layout"
+        }
+        lassign [dict get $pins $name] layer x1 y1 x2 y2
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] [expr {round($x1 * $units)}] [expr {round($y1 * $units)}] \
+            [expr {round($x2 * $units)}] [expr {round($y2 * $units)}]
+        $bpin setPlacementStatus PLACED
+        dict unset pins $name
+        incr copied
+    }
+    if {[dict size $pins]} {
+        error "reference pins missing from the netlist: [dict keys $pins]"
+    }
+    puts "floorplan: $copied pins copied from the reference layout"
 }
-pin_region left [expr {$middle - 15.0}] [expr {$middle + 15.0}] {ev0_ready ev1_ready irq}
 
-# Place the core clock at the north centre and the register port over the
-# channel between the upper banks, through which its wires reach the band
-pin_region top [expr {$die_mid_x - 10.0}] [expr {$die_mid_x + 10.0}] {clk_core rst_core_n}
-set channel_x [expr {$east_bank_x - $bank_channel / 2.0}]
-pin_region top [expr {$channel_x - $register_pin_span / 2.0}] [expr {$channel_x + $register_pin_span / 2.0}] \
-    [ports_matching {clk_dbg rst_dbg_n reg_*}]
+if {$reference_file ne ""} {
+    place_reference_pins $block $reference_pins
+} else {
+    # Place each channel's value field beside its value macros and the other fields beside the capture logic
+    foreach channel {0 1} {
+        set sign [expr {$channel == 0 ? 1 : -1}]
+        set value_from [expr {$middle + $sign * ($value_bottom - $middle)}]
+        set value_to [expr {$middle + $sign * ($value_top - $middle)}]
+        set capture_from [expr {$middle + $sign * 20.0}]
+        set capture_to [expr {$middle + $sign * ($capture_top - $middle)}]
+        pin_region left [expr {min($value_from, $value_to)}] [expr {max($value_from, $value_to)}] \
+            [ports_matching [list "ev${channel}_value*"]]
+        pin_region left [expr {min($capture_from, $capture_to)}] [expr {max($capture_from, $capture_to)}] \
+            [ports_matching [list "ev${channel}_valid" "ev${channel}_type*" "ev${channel}_addr*" "ev${channel}_icount*"]]
+    }
+    pin_region left [expr {$middle - 15.0}] [expr {$middle + 15.0}] {ev0_ready ev1_ready irq}
 
-# Keep each trace lane's pins together with its clock in the middle
-set lane_width [expr {9 * $lane_pin_pitch}]
-foreach lane {0 1} {
-    set sign [expr {$lane == 0 ? 1 : -1}]
-    set centre [expr {$middle + $sign * $lane_spacing}]
-    set pins [concat [lmap bit {0 1 2 3} { set _ "trc_d${lane}\[$bit\]" }] trc_clk$lane \
-                     [lmap bit {4 5 6 7} { set _ "trc_d${lane}\[$bit\]" }]]
-    set_io_pin_constraint -pin_names $pins -group -order \
-        -region [format "right:%.2f-%.2f" [expr {$centre - $lane_width}] [expr {$centre + $lane_width}]]
+    # Place the core clock at the north centre and the register port over the
+    # channel between the upper banks, through which its wires reach the band
+    pin_region top [expr {$die_mid_x - 10.0}] [expr {$die_mid_x + 10.0}] {clk_core rst_core_n}
+    set channel_x [expr {$east_bank_x - $bank_channel / 2.0}]
+    pin_region top [expr {$channel_x - $register_pin_span / 2.0}] [expr {$channel_x + $register_pin_span / 2.0}] \
+        [ports_matching {clk_dbg rst_dbg_n reg_*}]
+
+    # Keep each trace lane's pins together with its clock in the middle
+    set lane_width [expr {9 * $lane_pin_pitch}]
+    foreach lane {0 1} {
+        set sign [expr {$lane == 0 ? 1 : -1}]
+        set centre [expr {$middle + $sign * $lane_spacing}]
+        set pins [concat [lmap bit {0 1 2 3} { set _ "trc_d${lane}\[$bit\]" }] trc_clk$lane \
+                         [lmap bit {4 5 6 7} { set _ "trc_d${lane}\[$bit\]" }]]
+        set_io_pin_constraint -pin_names $pins -group -order \
+            -region [format "right:%.2f-%.2f" [expr {$centre - $lane_width}] [expr {$centre + $lane_width}]]
+    }
+    pin_region right [expr {$middle - 10.0}] [expr {$middle + 10.0}] {clk_trc rst_trc_n}
+
+    # Place the test ports on the south edge
+    pin_region bottom [expr {$die_mid_x - 100.0}] [expr {$die_mid_x + 100.0}] \
+        [ports_matching {test_mode scan_en scan_in* scan_out*}]
+
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 }
-pin_region right [expr {$middle - 10.0}] [expr {$middle + 10.0}] {clk_trc rst_trc_n}
-
-# Place the test ports on the south edge
-pin_region bottom [expr {$die_mid_x - 100.0}] [expr {$die_mid_x + 100.0}] \
-    [ports_matching {test_mode scan_en scan_in* scan_out*}]
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 # Power grid
 source flow/pdn.tcl

@@ -126,6 +126,10 @@ set clock_cluster_size 8
 set hold_margin 0.02
 set macro_hold_margin 0.1
 
+# Buffer between each log bank's read registers and their clock leaves, or
+# none, where the clock tree alone serves the bank's read
+set bank_read_clock_buffer ""
+
 # Global routing capacity kept free, by layer. The packer band's west to
 # east buses need most of the horizontal tracks, and every net between the
 # band and the rows behind the banks passes the channels between macros,
@@ -142,3 +146,8 @@ set routing_adjustments {
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Settings of a speed grade, over those above
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+    source $::env(FLOW_GRADE_SETTINGS)
+}
