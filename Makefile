@@ -7,7 +7,10 @@ SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
 EQ_DIR := $(FLOW_DIR)/equivalence
 EQ_INPUTS := $(EQ_DIR)/in
-FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/drain_fifo.tcl
+FLOW_SCRIPTS = flow/settings.tcl flow/setup.tcl flow/drain_fifo.tcl $(FLOW_GRADE_SETTINGS)
+FLOW_GRADE_SETTINGS ?=
+FLOORPLAN_REFERENCE ?=
+export FLOW_GRADE_SETTINGS
 SIGNOFF_CONFIG := signoff/rpl_top.toml
 EARLY_DEF ?= $(FLOW_DIR)/3_placed.def
 FLOORPLAN_CHECK = openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
@@ -29,7 +32,7 @@ all: place
 # so a stage runs again on new content and never on a new date alone
 define hash_inputs
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); $(TOOL_VERSIONS); } > $@.new
+	@{ sha256sum $(1); $(TOOL_VERSIONS); echo "core period $${CORE_PERIOD:-8.51}"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -53,11 +56,12 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 
 $(FLOW_DIR)/floorplan.sha256: $(SYNTH_DIR)/$(TOP).v FORCE
-	$(call hash_inputs,$< $(FUNC_SDC) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/pdn.tcl tools/flow.mk)
+	$(call hash_inputs,$< $(FUNC_SDC) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/pdn.tcl tools/flow.mk $(FLOORPLAN_REFERENCE))
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sha256
 	$(call logged,$(FLOW_DIR)/2_floorplan.log,floorplan,\
-	    FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_SDC=$(FUNC_SDC) FLOW_DIR=$(FLOW_DIR) $(LAYOUT) flow/floorplan.tcl)
+	    FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_SDC=$(FUNC_SDC) FLOW_DIR=$(FLOW_DIR) \
+	    FLOORPLAN_REFERENCE=$(FLOORPLAN_REFERENCE) $(LAYOUT) flow/floorplan.tcl)
 	@grep '^floorplan:' $(FLOW_DIR)/2_floorplan.log
 
 # Scan, global placement and the placement checks
@@ -232,17 +236,21 @@ SIGNOFF_STEPS := signoff-run clock-check test-clock-check lane-skew test-lane-sk
                  latency latency-bad latency-gates latency-gates-bad scan-shift scan-shift-bad \
                  xcheck xcheck-gates xcheck-gates-bad topmetal2-check test-topmetal2-check
 
-# Release 1.0's checks and ECO 1's run side by side, because the DRC deck
-# of each sign-off run keeps one core busy for most of its time
+# Release 1.0's checks, ECO 1's and the grade's run side by side, because
+# the DRC deck of each sign-off run keeps one core busy for most of its
+# time. Every layout is built first, so the three halves share no target.
+SIGNOFF_JOBS ?= 8
+
 signoff: $(FLOW_DIR)/7_eco.gds $(FLOW_DIR)/final.png
-	$(MAKE) --no-print-directory -j 2 --output-sync=recurse signoff-release eco1-signoff
+	$(MAKE) --no-print-directory eco1-gds grade-gds
+	$(MAKE) --no-print-directory -j 3 --output-sync=recurse SIGNOFF_JOBS=5 signoff-release eco1-signoff grade-signoff
 
 signoff-release:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
 
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv
 signoff-run: $(FLOW_DIR)/7_eco.gds
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Constraints and taps of the placed design
 early: $(EARLY_DEF)
@@ -291,11 +299,12 @@ test-floorplan-check: $(FLOORPLAN_CHECK_DEF)
 # The flow that CI runs on every landing
 ci-flow: floorplan-check test-floorplan-check
 
-# Landing checks: sources, bench and mutants, the ECO's patches and bench,
-# the latency, model and X checks, the flow through global placement with
-# its floorplan rules, its equivalence with the RTL and the constraints of
-# its placed DEF
-CI_STEPS := signoff-function eco1-function latency latency-bad step-bad model-test xcheck ci-flow equivalence early-global
+# Landing checks: sources, bench and mutants, the ECO's and the grade's
+# sources and bench, the latency, model and X checks, and for release 1.0
+# and the grade the flow through global placement with its floorplan rules,
+# its equivalence with the RTL and the constraints of its placed DEF
+CI_STEPS := signoff-function eco1-function grade-function latency latency-bad step-bad model-test xcheck \
+            ci-flow equivalence early-global grade-ci-flow
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -343,19 +352,31 @@ test-topmetal2-check: $(TOPMETAL2_GDS)
 
 # Hand-off views of the routed block: abstract, netlist, constraints, GDS,
 # and a timing model and parasitics for each corner, one corner a session
-.PHONY: views views-1.0 views-build test-check-views
+.PHONY: views views-1.1 views-1.0 views-build test-check-views
 VIEWS_DIR := build/views
 VIEWS_CORNERS := slow typ fast
 VIEWS_DB := $(FLOW_DIR)/7_eco.odb
 VIEWS_GDS := $(FLOW_DIR)/7_eco.gds
-CHECK_VIEWS = VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNERS="$(VIEWS_CORNERS)" openroad -exit -no_init -threads 4 scripts/check_views.tcl
+VIEWS_PERIOD_LIMIT ?=
+VIEWS_REFERENCE_LEF ?=
+CHECK_VIEWS_COMMAND := openroad -exit -no_init -threads 4 scripts/check_views.tcl
+CHECK_VIEWS = VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_PERIOD_LIMIT=$(VIEWS_PERIOD_LIMIT) \
+    VIEWS_REFERENCE_LEF=$(VIEWS_REFERENCE_LEF) $(CHECK_VIEWS_COMMAND)
+GRADE_CHECK_VIEWS = VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_PERIOD_LIMIT=$(GRADE_PERIOD) \
+    VIEWS_REFERENCE_LEF=build/views-1.1/$(TOP).lef
 
-# Hand off the layout of ECO 1, with its own lane skew report
-views:
-	$(MAKE) --no-print-directory views-build VIEWS_DB=$(ECO1_FLOW_DIR)/8_eco1.odb \
+# Hand off the layout of the 133 MHz grade, with its own lane skew report.
+# Its slow model must reach the grade's period, and its abstract must equal
+# release 1.1's in size and pins.
+views: grade-gds views-1.1
+	$(GRADE_MAKE) views-build VIEWS_DB=$(GRADE_FLOW_DIR)/7_eco.odb VIEWS_GDS=$(GRADE_FLOW_DIR)/7_eco.gds \
+	    VIEWS_PERIOD_LIMIT=$(GRADE_PERIOD) VIEWS_REFERENCE_LEF=build/views-1.1/$(TOP).lef $(GRADE_LAYOUT_VARS)
+
+# Build the views of release 1.1 (ECO 1) and of release 1.0 apart from the hand-off
+views-1.1:
+	$(MAKE) --no-print-directory views-build VIEWS_DIR=build/views-1.1 VIEWS_DB=$(ECO1_FLOW_DIR)/8_eco1.odb \
 	    VIEWS_GDS=$(ECO1_FLOW_DIR)/8_eco1.gds $(ECO1_LAYOUT_VARS)
 
-# Build the views of release 1.0 apart from the hand-off
 views-1.0:
 	$(MAKE) --no-print-directory views-build VIEWS_DIR=build/views-1.0
 
@@ -369,7 +390,10 @@ views-build: $(VIEWS_DB) $(VIEWS_GDS) lane-skew
 	    || { tail -30 $(VIEWS_DIR)/logs/$$corner.log; exit 1; }; \
 	    grep -E '^views:|WARNING' $(VIEWS_DIR)/logs/$$corner.log; \
 	done
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
+	@for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+	    sed "s/^set core_period 8.51$$/set core_period $${CORE_PERIOD:-8.51}/" $$sdc > $(VIEWS_DIR)/$$(basename $$sdc); \
+	done
+	grep -H '^set core_period' $(VIEWS_DIR)/*.sdc
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/$(TOP).gds
 	$(call logged,$(VIEWS_DIR)/logs/check.log,view check,$(CHECK_VIEWS))
 	@grep -E '^(PASS|MISS|views:)' $(VIEWS_DIR)/logs/check.log
@@ -385,6 +409,21 @@ test-check-views: views
 	else \
 	    tail -20 $(VIEWS_DIR)/tests/lef_pin_removed.log; echo "FAIL: the check failed for another reason"; exit 1; \
 	fi
+	sed -f tests/cases/lef_pin_removed.sed build/views-1.1/$(TOP).lef > $(VIEWS_DIR)/tests/reference_pin_removed.lef
+	@status=0; \
+	for case in "reference_pin_removed:VIEWS_REFERENCE_LEF=$(VIEWS_DIR)/tests/reference_pin_removed.lef:abstract differs from the reference at 1 pins: irq" \
+	            "release_1_1_period:VIEWS_DIR=build/views-1.1 VIEWS_PERIOD_LIMIT=$(GRADE_PERIOD):slow model's least clk_core period [0-9.]* ns is over"; do \
+	    name=$${case%%:*}; rest=$${case#*:}; settings=$${rest%%:*}; expected=$${rest#*:}; \
+	    log=$(VIEWS_DIR)/tests/$$name.log; \
+	    if env $(GRADE_CHECK_VIEWS) $$settings $(CHECK_VIEWS_COMMAND) > $$log 2>&1; then \
+	        echo "FAIL: the check passed $$name"; status=1; \
+	    elif grep -q "^MISS  $$expected" $$log; then \
+	        grep '^MISS' $$log; echo "PASS: $$name was caught"; \
+	    else \
+	        tail -20 $$log; echo "FAIL: the check failed on $$name for another reason"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
 
 # ECO 1: software flush and ID version 2, on the routed database of release 1.0
 .PHONY: eco1-src eco1-synth eco1-layout eco1-gds eco1-picture eco1-signoff eco1-signoff-run eco1-function eco1-bench-check
@@ -475,7 +514,7 @@ eco1-signoff: $(ECO1_FLOW_DIR)/8_eco1.gds $(ECO1_FLOW_DIR)/final.png $(ECO1_FLOW
 
 # Give ECO1_SIGNOFF_FLAGS=--record to renew the ECO's figures in runs/signoff.csv
 eco1-signoff-run: $(ECO1_FLOW_DIR)/8_eco1.gds
-	signoff run $(ECO1_CONFIG) -j 8 $(ECO1_SIGNOFF_FLAGS)
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(ECO1_SIGNOFF_FLAGS)
 
 eco1-function: $(ECO1_DIR)/design.json
 	signoff run $(ECO1_CONFIG) --only lock,design,bench -j 8 --out build/signoff/eco1-function
@@ -514,3 +553,158 @@ eco1-bench-check: $(ECO1_DIR)/design.json
 	    cmp -s $$bench $(ECO1_SOURCE_DIR)/$$bench \
 	    || { echo "eco1: the patches change $$bench, which the X and scan checks take from tb/"; exit 1; }; \
 	done
+
+# Speed grade 133 MHz: release 1.1's sources and any patch of the grade's
+# own, synthesized at 7.50 ns and laid out anew on release 1.0's outline,
+# macros and pins
+.PHONY: grade-src grade-synth grade-reference grade-global grade-layout grade-gds grade-picture grade-signoff \
+        grade-signoff-run grade-function grade-ci-flow grade-early grade-equivalence grade-place
+GRADE_PERIOD := 7.50
+GRADE_DIR := build/grade
+GRADE_SOURCE_DIR := $(GRADE_DIR)/src
+GRADE_SYNTH_DIR := $(GRADE_DIR)/synth
+GRADE_FLOW_DIR := $(GRADE_DIR)/flow
+GRADE_CONFIG := signoff/rpl_top_133.toml
+GRADE_PATCHES := $(sort $(wildcard grade/*.patch))
+GRADE_RTL_FILES := $(addprefix $(GRADE_SOURCE_DIR)/,$(call design_field,["files"]))
+GRADE_REFERENCE := $(GRADE_DIR)/floorplan_reference.tcl
+GRADE_MAKE = CORE_PERIOD=$(GRADE_PERIOD) $(MAKE) --no-print-directory
+GRADE_FLOW_VARS = SYNTH_DIR=$(GRADE_SYNTH_DIR) FLOW_DIR=$(GRADE_FLOW_DIR) RTL_FILES="$(GRADE_RTL_FILES)" \
+    FLOORPLAN_REFERENCE=$(GRADE_REFERENCE) FLOW_GRADE_SETTINGS=flow/grade_133.tcl
+
+# Patched copy of release 1.1's sources, with the grade's period in its design file
+define GRADE_DESIGN_SCRIPT
+import json, sys
+source, target, prefix, period = sys.argv[1:]
+design = json.load(open(source))
+design["files"] = [prefix + name for name in json.load(open("design.json"))["files"]]
+design["bench"]["files"] = [prefix + name for name in json.load(open("design.json"))["bench"]["files"]]
+design["model"] = prefix + json.load(open("design.json"))["model"]
+design["bench"]["plusargs"] = [run + " +period_ns=" + period for run in design["bench"]["plusargs"]]
+for clock in design["clocks"]:
+    if clock["port"] == "clk_core":
+        clock["period_ns"] = clock["target_ns"] = float(period)
+json.dump(design, open(target, "w"), indent=2)
+endef
+export GRADE_DESIGN_SCRIPT
+
+grade-src: $(GRADE_DIR)/design.json
+
+$(GRADE_DIR)/src.sha256: $(ECO1_DIR)/design.json FORCE
+	$(call hash_inputs,$(ECO1_DIR)/src.sha256 $(GRADE_PATCHES) Makefile)
+
+$(GRADE_DIR)/design.json: $(GRADE_DIR)/src.sha256
+	rm -rf $(GRADE_SOURCE_DIR)
+	mkdir -p $(GRADE_SOURCE_DIR)
+	cp -r $(ECO1_SOURCE_DIR)/rtl $(ECO1_SOURCE_DIR)/model $(ECO1_SOURCE_DIR)/tb $(GRADE_SOURCE_DIR)/
+	@for patch in $(GRADE_PATCHES); do \
+	    echo "grade: applying $$patch"; \
+	    patch -p1 -d $(GRADE_SOURCE_DIR) --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	$(PYTHON3) -c "$$GRADE_DESIGN_SCRIPT" $(ECO1_DIR)/design.json $@ $(GRADE_SOURCE_DIR)/ $(GRADE_PERIOD)
+
+# Synthesis at the grade's period
+grade-synth: $(GRADE_DIR)/design.json
+	$(GRADE_MAKE) synth $(GRADE_FLOW_VARS)
+
+# Outline, macros and pins of release 1.0, read from its floorplan
+grade-reference: $(GRADE_REFERENCE)
+
+$(GRADE_DIR)/reference.sha256: $(FLOW_DIR)/2_floorplan.odb FORCE
+	$(call hash_inputs,$< flow/floorplan_reference.tcl flow/settings.tcl)
+
+$(GRADE_REFERENCE): $(GRADE_DIR)/reference.sha256
+	$(call logged,$(GRADE_DIR)/floorplan_reference.log,floorplan reference,\
+	    FLOW_START=$(FLOW_DIR)/2_floorplan.odb FLOORPLAN_REFERENCE=$@ $(LAYOUT) flow/floorplan_reference.tcl)
+	@grep '^reference:' $(GRADE_DIR)/floorplan_reference.log
+
+# Layout stages of the grade, through global placement or to the routed repair
+grade-global: grade-synth $(GRADE_REFERENCE)
+	$(GRADE_MAKE) global $(GRADE_FLOW_VARS)
+
+grade-layout: grade-synth $(GRADE_REFERENCE)
+	$(GRADE_MAKE) eco $(GRADE_FLOW_VARS)
+
+grade-gds: grade-layout
+	$(GRADE_MAKE) $(GRADE_FLOW_DIR)/7_eco.gds $(GRADE_FLOW_VARS)
+
+grade-picture: grade-layout
+	$(GRADE_MAKE) $(GRADE_FLOW_DIR)/placed.png $(GRADE_FLOW_DIR)/final.png $(GRADE_FLOW_VARS)
+
+grade-place: grade-synth $(GRADE_REFERENCE)
+	$(GRADE_MAKE) place $(GRADE_FLOW_VARS)
+
+# Sign-off of the grade: the command and release 1.0's own checks, each on
+# the grade's database, netlist or sources at its period
+GRADE_SIGNOFF_STEPS := grade-signoff-run $(addprefix grade-,$(filter-out signoff-run,$(SIGNOFF_STEPS)))
+
+grade-signoff: grade-gds grade-picture
+	scripts/run_steps.sh $(GRADE_SIGNOFF_STEPS)
+
+# Give GRADE_SIGNOFF_FLAGS=--record to renew the grade's figures in runs/signoff.csv
+grade-signoff-run: grade-gds
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_FLAGS)
+
+grade-function: $(GRADE_DIR)/design.json
+	signoff run $(GRADE_CONFIG) --only lock,design,bench -j 8 --out build/signoff/grade-function
+
+# The grade's flow through global placement with its floorplan rules, the
+# equivalence of its placed netlist and the constraints of its placed DEF
+GRADE_CI_STEPS := grade-floorplan-check grade-test-floorplan-check grade-equivalence grade-early
+
+grade-ci-flow: grade-global
+	scripts/run_steps.sh $(GRADE_CI_STEPS)
+
+grade-equivalence: grade-global
+	$(GRADE_MAKE) equivalence $(GRADE_FLOW_VARS)
+
+grade-early: grade-global
+	$(GRADE_MAKE) early $(GRADE_FLOW_VARS) SIGNOFF_CONFIG=$(GRADE_CONFIG) EARLY_DEF=$(GRADE_FLOW_DIR)/3_global.def
+
+# Own checks through their release targets, pointed at the grade's files
+GRADE_LAYOUT_CHECKS := clock-check test-clock-check lane-skew test-lane-skew floorplan-check test-floorplan-check \
+                       topmetal2-check test-topmetal2-check
+GRADE_GATES_CHECKS := latency-gates latency-gates-bad scan-shift scan-shift-bad xcheck-gates xcheck-gates-bad
+GRADE_RTL_CHECKS := latency latency-bad xcheck
+
+GRADE_LAYOUT_VARS = CLOCK_DB=$(GRADE_FLOW_DIR)/7_eco.odb CLOCK_DIR=$(GRADE_FLOW_DIR)/clocks \
+    LANE_SKEW_REPORT=$(GRADE_FLOW_DIR)/lane_skew.rpt CHECK_TESTS_DIR=$(GRADE_FLOW_DIR)/tests \
+    CLOCK_TEST_DB=$(GRADE_FLOW_DIR)/4_cts.odb FLOORPLAN_CHECK_DEF=$(GRADE_FLOW_DIR)/3_global.def \
+    TOPMETAL2_GDS=$(GRADE_FLOW_DIR)/7_eco.gds FLOW_GRADE_SETTINGS=flow/grade_133.tcl
+GRADE_GATES_VARS = GATES_SOURCE=$(GRADE_FLOW_DIR)/7_eco.v GATES_BUILD=$(GRADE_DIR)/gates PERIOD_NS=$(GRADE_PERIOD) \
+    LATENCY_GATES_FILES="$(addprefix $(GRADE_SOURCE_DIR)/,$(LATENCY_GATES_FILES))"
+GRADE_RTL_VARS = RTL_FILES="$(GRADE_RTL_FILES)" LATENCY_FILES="$(addprefix $(GRADE_SOURCE_DIR)/,$(LATENCY_FILES))" \
+    SIM_BUILD=$(GRADE_DIR)/bench PERIOD_NS=$(GRADE_PERIOD)
+
+.PHONY: grade-bench-check $(addprefix grade-,$(GRADE_LAYOUT_CHECKS) $(GRADE_GATES_CHECKS) $(GRADE_RTL_CHECKS))
+
+$(addprefix grade-,$(GRADE_LAYOUT_CHECKS)): grade-%:
+	$(GRADE_MAKE) $* $(GRADE_LAYOUT_VARS)
+
+$(addprefix grade-,$(GRADE_GATES_CHECKS)): grade-%: grade-bench-check
+	$(GRADE_MAKE) $* $(GRADE_GATES_VARS)
+
+$(addprefix grade-,$(GRADE_RTL_CHECKS)): grade-%: grade-bench-check
+	$(GRADE_MAKE) $* $(GRADE_RTL_VARS)
+
+# The X and scan checks read their testbenches from tb/, so stop when a
+# patch changes one
+grade-bench-check: $(GRADE_DIR)/design.json
+	@for bench in tb/rpl_xcheck_tb.sv tb/rpl_scan_tb.sv; do \
+	    cmp -s $$bench $(GRADE_SOURCE_DIR)/$$bench \
+	    || { echo "grade: the patches change $$bench, which the X and scan checks take from tb/"; exit 1; }; \
+	done
+
+# Worst path of each group at placement, with estimated wires, and after
+# the routed repair, with the flow's extraction
+.PHONY: paths grade-paths
+path_groups = PATHS_DB=$(1) PATHS_PARASITICS=$(2) PATHS_REPORT=$(3) PATHS_SDC=$(FUNC_SDC) \
+    $(LAYOUT) scripts/path_groups.tcl > $(basename $(3)).log 2>&1 || { tail -20 $(basename $(3)).log; exit 1; }
+
+paths: $(FLOW_DIR)/3_placed.odb $(FLOW_DIR)/7_eco.odb
+	@$(call path_groups,$(FLOW_DIR)/3_placed.odb,placement,$(FLOW_DIR)/3_placed_groups.rpt)
+	@$(call path_groups,$(FLOW_DIR)/7_eco.odb,$(FLOW_DIR)/7_eco.spef,$(FLOW_DIR)/7_eco_groups.rpt)
+	@for report in $(FLOW_DIR)/3_placed_groups.rpt $(FLOW_DIR)/7_eco_groups.rpt; do echo "== $$report"; cat $$report; done
+
+grade-paths: grade-layout
+	$(GRADE_MAKE) paths $(GRADE_FLOW_VARS)

@@ -134,6 +134,61 @@ if {[llength $open_layers]} {
     pass "abstract blocks [lindex $signal_layers 0] to [lindex $signal_layers end]"
 }
 
+# Compare the abstract's size and pin shapes with a reference abstract,
+# where one is given, so that either layout drops into the same place
+proc abstract_shapes {master} {
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set boxes {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        dict set shapes [$mterm getName] [list [$mterm getIoType] [lsort $boxes]]
+    }
+    return $shapes
+}
+
+if {[info exists ::env(VIEWS_REFERENCE_LEF)] && $::env(VIEWS_REFERENCE_LEF) ne ""} {
+    set size [list [$master getWidth] [$master getHeight]]
+    set shapes [abstract_shapes $master]
+    set channel [open $::env(VIEWS_REFERENCE_LEF)]
+    set reference_text [read $channel]
+    close $channel
+    puts "views: reference abstract $::env(VIEWS_REFERENCE_LEF)"
+    set reference_copy [file join [file dirname $lef_file] reference_abstract.lef]
+    set channel [open $reference_copy w]
+    puts $channel [string map [list "MACRO $design" "MACRO ${design}_reference" "END $design" "END ${design}_reference"] $reference_text]
+    close $channel
+    read_lef $reference_copy
+    set reference [[ord::get_db] findMaster ${design}_reference]
+    if {$reference eq "NULL"} {
+        miss "reference abstract has no macro $design"
+    } else {
+        set reference_size [list [$reference getWidth] [$reference getHeight]]
+        if {$size ne $reference_size} {
+            miss "abstract is $size, the reference $reference_size in database units"
+        } else {
+            pass "abstract has the reference's size, $size in database units"
+        }
+        set reference_shapes [abstract_shapes $reference]
+        set differing {}
+        foreach name [lsort -unique [concat [dict keys $shapes] [dict keys $reference_shapes]]] {
+            if {![dict exists $shapes $name] || ![dict exists $reference_shapes $name]
+                || [dict get $shapes $name] ne [dict get $reference_shapes $name]} {
+                lappend differing $name
+            }
+        }
+        if {[llength $differing]} {
+            miss "abstract differs from the reference at [llength $differing] pins: [lrange $differing 0 9]"
+        } else {
+            pass "abstract has the reference's [dict size $shapes] signal pins, each on its layer and shape"
+        }
+    }
+}
+
 # Read each corner's extraction onto the netlist
 foreach corner $corners {
     set spef $view_dir/${design}_$corner.spef
@@ -214,6 +269,18 @@ foreach corner $corners {
     }
     puts [format "views: %s model, %d delay tables, mean first entry %.3f ns, least periods %s" $corner \
               [llength $values] $speed($corner,delay) [lmap {match clock period} $periods { list $clock $period }]]
+}
+
+# Hold the slow model's least core period to the grade's, where one is given
+if {[info exists ::env(VIEWS_PERIOD_LIMIT)] && $::env(VIEWS_PERIOD_LIMIT) ne ""} {
+    set limit $::env(VIEWS_PERIOD_LIMIT)
+    if {![info exists speed(slow,clk_core)]} {
+        miss "slow model has no least period for clk_core to hold to $limit ns"
+    } elseif {$speed(slow,clk_core) > $limit} {
+        miss [format "slow model's least clk_core period %.3f ns is over %.3f ns" $speed(slow,clk_core) $limit]
+    } else {
+        pass [format "slow model's least clk_core period %.3f ns is within %.3f ns" $speed(slow,clk_core) $limit]
+    }
 }
 
 # Put the corners' delays in order, which a session with several corners breaks
