@@ -60,5 +60,34 @@ foreach {name filter} $groups {
     set end [get_full_name [get_property $path endpoint]]
     puts $channel [format "%-32s %9.3f  %s to %s" $name [get_property $path slack] $start $end]
 }
+
+# Compare each log bank's clock arrival with its read registers', once the
+# clock tree exists
+if {$parasitics eq "placement"} {
+    close $channel
+    puts "paths: wrote $report_file"
+    return
+}
+puts $channel ""
+puts $channel [format "%-24s %9s  %s" "bank clock, slow" "pin ns" "read registers ns, least to latest"]
+foreach bank [lsort [get_cells -filter "ref_name == $bank_master" *]] {
+    set bank_name [get_full_name $bank]
+    set bank_arrival [get_property [get_pins $bank_name/A_CLK] arrival_max_rise]
+    set arrivals {}
+    foreach data_pin [get_pins $bank_name/A_DOUT*] {
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $data_pin] -filter "direction == input"] {
+            set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $load]]/CLK]
+            if {[llength $clock_pin]} {
+                lappend arrivals [get_property $clock_pin arrival_max_rise]
+            }
+        }
+    }
+    if {![llength $arrivals]} {
+        error "$bank_name has no read register"
+    }
+    set arrivals [lsort -real $arrivals]
+    puts $channel [format "%-24s %9.3f  %d registers, %.3f to %.3f" $bank_name $bank_arrival \
+                       [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
+}
 close $channel
 puts "paths: wrote $report_file"
