@@ -29,11 +29,14 @@ include tools/sim.mk
 all: place
 
 # Write a stage's input hashes, and touch the file only when they change,
-# so a stage runs again on new content and never on a new date alone
+# so a stage runs again on new content and never on a new date alone. The
+# scratch file is the shell's own, because the sign-off halves run side by
+# side and each hashes the stages that it starts from.
 define hash_inputs
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); $(TOOL_VERSIONS); echo "core period $${CORE_PERIOD:-8.51}"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; \
+	{ sha256sum $(1); $(TOOL_VERSIONS); echo "core period $${CORE_PERIOD:-8.51}"; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # Run a step with its log, and show the end of the log if it fails

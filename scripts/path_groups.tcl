@@ -63,14 +63,12 @@ foreach {name filter} $groups {
 
 # Compare each log bank's clock arrival with its read registers', once the
 # clock tree exists
-if {$parasitics eq "placement"} {
-    close $channel
-    puts "paths: wrote $report_file"
-    return
+set banks [expr {$parasitics eq "placement" ? {} : [lsort [get_cells -filter "ref_name == $bank_master" *]]}]
+if {[llength $banks]} {
+    puts $channel ""
+    puts $channel [format "%-24s %9s  %s" "bank clock, slow" "pin ns" "read registers ns, least to latest"]
 }
-puts $channel ""
-puts $channel [format "%-24s %9s  %s" "bank clock, slow" "pin ns" "read registers ns, least to latest"]
-foreach bank [lsort [get_cells -filter "ref_name == $bank_master" *]] {
+foreach bank $banks {
     set bank_name [get_full_name $bank]
     set bank_arrival [get_property [get_pins $bank_name/A_CLK] arrival_max_rise]
     set arrivals {}
