@@ -639,7 +639,8 @@ grade-place: grade-synth $(GRADE_REFERENCE)
 
 # Sign-off of the grade: the command and release 1.0's own checks, each on
 # the grade's database, netlist or sources at its period
-GRADE_SIGNOFF_STEPS := grade-signoff-run $(addprefix grade-,$(filter-out signoff-run,$(SIGNOFF_STEPS)))
+GRADE_SIGNOFF_STEPS := grade-signoff-run $(addprefix grade-,$(filter-out signoff-run,$(SIGNOFF_STEPS))) \
+                       grade-test-bank-clock-lead
 
 grade-signoff: grade-gds grade-picture
 	scripts/run_steps.sh $(GRADE_SIGNOFF_STEPS)
@@ -689,6 +690,25 @@ $(addprefix grade-,$(GRADE_GATES_CHECKS)): grade-%: grade-bench-check
 
 $(addprefix grade-,$(GRADE_RTL_CHECKS)): grade-%: grade-bench-check
 	$(GRADE_MAKE) $* $(GRADE_RTL_VARS)
+
+# The clock tree stage must stop when a bank's clock pin leads its read
+# registers by less than the settings ask
+.PHONY: test-bank-clock-lead grade-test-bank-clock-lead
+BANK_LEAD_TEST_DIR = $(FLOW_DIR)/tests/bank_clock_lead
+
+test-bank-clock-lead: $(FLOW_DIR)/3_placed.odb
+	@mkdir -p $(BANK_LEAD_TEST_DIR)
+	@if FLOW_START=$< FLOW_SDC=$(FUNC_SDC) FLOW_DIR=$(BANK_LEAD_TEST_DIR) FLOW_GRADE_SETTINGS=tests/cases/bank_clock_lead.tcl \
+	    $(LAYOUT) flow/cts.tcl > $(BANK_LEAD_TEST_DIR)/cts.log 2>&1; then \
+	    echo "FAIL: the clock tree stage passed a lead of 0.5 ns"; exit 1; \
+	elif grep -q 'clock pin leads its read registers by [0-9.]* ns, less than 0.500 ns' $(BANK_LEAD_TEST_DIR)/cts.log; then \
+	    grep -m1 'less than 0.500 ns' $(BANK_LEAD_TEST_DIR)/cts.log; echo "PASS: the short lead was caught"; \
+	else \
+	    tail -20 $(BANK_LEAD_TEST_DIR)/cts.log; echo "FAIL: the stage failed for another reason"; exit 1; \
+	fi
+
+grade-test-bank-clock-lead: grade-layout
+	$(GRADE_MAKE) test-bank-clock-lead $(GRADE_FLOW_VARS)
 
 # The X and scan checks read their testbenches from tb/, so stop when a
 # patch changes one

@@ -131,6 +131,7 @@ detailed_placement
 # the settings name a buffer. At a short core period the bank's slow
 # clock-to-output leaves too little for the register's setup, so the
 # bank's clock pin must lead its read registers' clock.
+set bank_read_pins {}
 if {$bank_read_clock_buffer ne ""} {
     set scan_masters [dict values [dict create {*}$scan_pairs]]
     foreach inst [$block getInsts] {
@@ -160,6 +161,7 @@ if {$bank_read_clock_buffer ne ""} {
             set buffer [insert_buffer -load_pins $pins -buffer_cell $bank_read_clock_buffer -location [pin_centre $pins] \
                             -buffer_name $name -net_name $name]
             set_dont_touch $buffer
+            dict lappend bank_read_pins $bank_name {*}$pins
             incr leaf_index
         }
         puts "cts: [dict size $readers] read registers of $bank_name clocked through $leaf_index delayed leaves"
@@ -172,6 +174,21 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 unset_case_analysis [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
+
+# Stop where a bank's clock pin leads its earliest read register by less
+# than the settings ask, at the slow corner. The tree places the bank's own
+# leaf freely, so the buffer alone does not fix the lead.
+dict for {bank_name pins} $bank_read_pins {
+    set bank_arrival [get_property [get_pins $bank_name/A_CLK] arrival_max_rise]
+    set arrivals [lsort -real [lmap pin $pins { get_property $pin arrival_max_rise }]]
+    set lead [expr {[lindex $arrivals 0] - $bank_arrival}]
+    puts [format "cts: %s clock pin at %.3f ns leads its read registers by %.3f to %.3f ns" \
+              $bank_name $bank_arrival $lead [expr {[lindex $arrivals end] - $bank_arrival}]]
+    if {$lead < $bank_read_clock_lead} {
+        error [format "%s clock pin leads its read registers by %.3f ns, less than %.3f ns" \
+                   $bank_name $lead $bank_read_clock_lead]
+    }
+}
 
 # Keep repair off the trace port. With both corners in one session its
 # generated clocks mix them, so the window is judged one corner at a time.

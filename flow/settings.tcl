@@ -127,8 +127,10 @@ set hold_margin 0.02
 set macro_hold_margin 0.1
 
 # Buffer between each log bank's read registers and their clock leaves, or
-# none, where the clock tree alone serves the bank's read
+# none, where the clock tree alone serves the bank's read, and the least
+# lead of the bank's clock pin over them at the slow corner
 set bank_read_clock_buffer ""
+set bank_read_clock_lead 0.0
 
 # Global routing capacity kept free, by layer. The packer band's west to
 # east buses need most of the horizontal tracks, and every net between the
