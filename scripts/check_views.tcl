@@ -134,12 +134,12 @@ if {[llength $open_layers]} {
     pass "abstract blocks [lindex $signal_layers 0] to [lindex $signal_layers end]"
 }
 
-# Compare the abstract's size and pin shapes with a reference abstract,
-# where one is given, so that either layout drops into the same place
+# Compare the abstract's size and pin shapes, the supplies' too, with a
+# reference abstract, where one is given, so that either layout drops into
+# the same place
 proc abstract_shapes {master} {
     set shapes {}
     foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] in {POWER GROUND}} continue
         set boxes {}
         foreach mpin [$mterm getMPins] {
             foreach box [$mpin getGeometry] {
@@ -158,7 +158,8 @@ if {[info exists ::env(VIEWS_REFERENCE_LEF)] && $::env(VIEWS_REFERENCE_LEF) ne "
     set reference_text [read $channel]
     close $channel
     puts "views: reference abstract $::env(VIEWS_REFERENCE_LEF)"
-    set reference_copy [file join [file dirname $lef_file] reference_abstract.lef]
+    file mkdir $view_dir/logs
+    set reference_copy $view_dir/logs/reference_abstract.lef
     set channel [open $reference_copy w]
     puts $channel [string map [list "MACRO $design" "MACRO ${design}_reference" "END $design" "END ${design}_reference"] $reference_text]
     close $channel
@@ -184,7 +185,7 @@ if {[info exists ::env(VIEWS_REFERENCE_LEF)] && $::env(VIEWS_REFERENCE_LEF) ne "
         if {[llength $differing]} {
             miss "abstract differs from the reference at [llength $differing] pins: [lrange $differing 0 9]"
         } else {
-            pass "abstract has the reference's [dict size $shapes] signal pins, each on its layer and shape"
+            pass "abstract has the reference's [dict size $shapes] pins, supplies included, each on its layers and shapes"
         }
     }
 }
