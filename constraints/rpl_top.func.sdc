@@ -119,8 +119,8 @@ set_false_path -hold -from $reset_ports
 
 # Gray write pointer, drain FIFO words, clear and request levels, clk_core
 # to clk_trc. The Gray pointer's bits must settle within one period of the
-# sending clock, so the receiver never sees two steps at once. The held
-# words and levels need less.
+# sending clock, so that no more than one step is in flight and every
+# sample is a valid code. The held words and levels need less.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_trc]
 # Drain FIFO and its control levels, no hold between asynchronous clocks
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_trc]
