@@ -9,8 +9,10 @@ drain FIFO and its floorplan was reviewed the same way, from the
 requirements and the plan only, and gave R3-1 to R3-14. The software flush
 of release 1.1 (ECO 1) was reviewed by reading the change request against
 the requirements, the specification and the release 1.0 sources, and gave
-ECO1-1 to ECO1-5 (last table). Each row names the test or run that fails if
-the fault returns.
+ECO1-1 to ECO1-5. The 133 MHz grade (release 2.0) was reviewed by reading
+the requirements, the plan and the specification's grade section, after
+its first two layouts (runs R13 and R14), and gave G-1 to G-6 (last
+table). Each row names the test or run that fails if the fault returns.
 
 .. list-table::
    :header-rows: 1
@@ -208,3 +210,56 @@ pads only in a cycle with no append as the idle flush at ``FLUSH_IDLE`` = 1
 does; the seven-cycle latency bound; the ``clk_dbg`` to ``clk_core`` access
 path, qualified by its request synchronizer; and the configuration name
 ``rpl_top-eco1`` under the locked limits.
+
+Speed grade 133 MHz (release 2.0)
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G-1
+     - serious
+     - The buffer before the read registers delays them against their own leaf only. The bank's clock pin has a leaf of its own that the tree places freely, within the 0.18 ns spread of the tree stage. The buffer added 0.113 ns on bank 2 in R14. Had the bank's leaf come 0.03 ns after its registers' leaf, the lead would be 0.083 ns, under the 0.094 ns that bank 3's read needed, and the read would fail.
+     - The clock tree stage measures each bank's lead over its earliest read register at the slow corner with estimated wires and stops below 0.12 ns (the grade's setting). The leads were 0.157 to 0.281 ns there and 0.157 to 0.390 ns routed.
+     - ``make grade-test-bank-clock-lead`` (a setting of 0.5 ns must stop the stage); sign-off slack on the grade
+   * - G-2
+     - serious
+     - The plan let the shadow macros be clocked up to 0.3 ns early inside the 0.6 ns skew limit. The grade's read registers are already the latest sinks, at 0.470 ns of routed skew, so both offsets together reach 0.77 ns.
+     - The grade clocks the shadow macros with no offset, and the specification budgets the bank lead inside the limit (0.13 ns left).
+     - clock check on the grade (skew at most 0.6 ns, every sink)
+   * - G-3
+     - minor
+     - The bank read budget used 6.85 ns and 0.32 ns, the best ends of the figures it quotes, and showed +0.07 ns. The worst figures (6.89 ns, 0.355 ns) leave +0.007 ns with ideal clocks.
+     - The specification takes the worst figures and states the lead of about 0.1 ns that the derates on separate branches need.
+     - sign-off slack on the grade
+   * - G-4
+     - minor
+     - The specification and the interface gave ``clk_core`` at 117.5 MHz only, and the reset lengths with their margins at 8.51 ns only. At 7.50 ns, 10 core cycles are 75 ns against a late figure of 70 ns.
+     - The clock tables give the grade's period, and the reset section gives both lengths and margins at 7.50 ns (30 and 5 ns).
+     - bench ``resets`` and ``restart`` runs at 7.50 ns
+   * - G-5
+     - minor
+     - The drop-in was checked for signal pins only. The floorplan copies signal pins, and the view check compared signal pins, so a change of the TopMetal1 supply pins would pass.
+     - The view check compares the supply pins' shapes with release 1.1's abstract too.
+     - view check of release 2.0 against release 1.1's abstract (``make views``)
+   * - G-6
+     - minor
+     - The reason on the Gray write pointer's bound said that the receiver never sees two steps at once. Two writes 7.50 ns apart can both pass between two ``clk_trc`` samples, so the synchronized pointer can move by two in one trace cycle, and an assertion written from that sentence would fail.
+     - The reason now says that the bound keeps no more than one step in flight, so every sample is a valid code.
+     - sign-off crossings and constrained checks
+
+The grade's review also found these sound: the port budgets at 7.50 ns
+(3.445 ns inside the block after an event input, 3.845 ns before a ready
+or interrupt output, with +1.25 and +1.75 ns routed); every crossing bound
+of 7.50 ns in both modes against the receivers' use of the held data; the
+reset ports' bound; the outline, utilization (52.0%) and FIFO region
+density (53.1%) kept from release 1.0; the latency bound and throughput,
+which are counted in edges; insertion delay (2.542 ns); hold after the
+later read register clock (+0.029 ns at fast); the paths that start at the
+read registers; and the slow Liberty model's least period of 7.431 ns.

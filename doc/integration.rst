@@ -12,8 +12,20 @@ in :doc:`interface`, and the block's function in :doc:`specification`.
 Release 1.1 is a gate-level change (ECO 1) of release 1.0's routed layout,
 so its outline, pins, pin order, clock trees and port budgets are those of
 release 1.0, and everything on this page holds for both. Software tells
-them apart by the version byte of ``ID`` (1 or 2). ``make views`` builds
-the views of release 1.1, and ``make views-1.0`` those of release 1.0.
+them apart by the version byte of ``ID`` (1 or 2).
+
+Release 2.0 is the 133 MHz grade: release 1.1's function, laid out anew
+with ``clk_core`` at 7.50 ns. Its outline, pins and pin order are those of
+release 1.1 (the sign-off command's frozen check compares them, and the
+view check compares the two abstracts pin by pin), so the chip can take
+either grade without a change of floorplan or routing. It reads ``ID`` as
+0x52504C02, like release 1.1. Everything on this page holds for it except
+the ``clk_core`` period, given in Clocks below, and its timing models,
+which are its own. The SDC files of its views set the core period to
+7.50 ns in their first lines, where those of releases 1.0 and 1.1 keep
+8.51 ns. ``make views`` builds the views of release 2.0,
+``make views-1.1`` those of release 1.1 and ``make views-1.0`` those of
+release 1.0.
 
 Clocks
 ------
@@ -23,7 +35,9 @@ Clock          Source                        Relation
 =============  ============================  ==========================================
 ``clk_core``   the chip's clock pad,         asynchronous to ``clk_trc`` and
                117.5 MHz (8.51 ns), the      ``clk_dbg``
-               lockstep pairs' clock
+               lockstep pairs' clock;
+               133.3 MHz (7.50 ns) for
+               release 2.0
 ``clk_trc``    a second clock pad, 100 MHz,  asynchronous to both others
                duty cycle 50 +/- 0.5% at
                the block's pin
@@ -72,7 +86,10 @@ Port budgets
 ------------
 
 All budgets are at the block's pins, against the clock named, with the
-clock's insertion delay inside the block already counted. Inputs are
+clock's insertion delay inside the block already counted. They are the
+same for every release. The ``clk_core`` budgets are absolute, so at
+release 2.0's 7.50 ns the chip keeps the same 3.8 ns and 3.4 ns outside
+the block. Inputs are
 driven by ``sg13g2_buf_4`` and outputs see 20 fF unless the table says
 otherwise.
 
@@ -158,7 +175,10 @@ capacitance scaled to the corner (1.12 at slow, 1.0 at typical, 0.88 at
 fast), because the kit's extraction rules have one corner only.
 
 The Liberty models are written from the routed block, one corner per
-session, for the functional mode only. They leave out the bounds that the
+session, for the functional mode only. Each release's models are its own.
+The least ``clk_core`` period in the slow model is 7.431 ns for release
+2.0, against 7.803 ns for release 1.1, and the view check of release 2.0
+fails if it exceeds 7.50 ns (run R15). They leave out the bounds that the
 SDC puts on the crossings between the clocks (exceptions with ``-through``
 or ``-to``), so a crossing appears in them as an ordinary path. At the chip
 level, keep the three input clocks asynchronous and add no timing between

@@ -10,7 +10,7 @@ Ports
 =================  ====  =====  ==============================================
 Port               Dir   Width  Function
 =================  ====  =====  ==============================================
-``clk_core``       in    1      core clock, 117.5 MHz
+``clk_core``       in    1      core clock, 117.5 MHz (133.3 MHz in release 2.0)
 ``rst_core_n``     in    1      core domain reset, asynchronous, active low
 ``ev0_valid``      in    1      channel 0 event valid
 ``ev0_ready``      out   1      channel 0 ready (a register)

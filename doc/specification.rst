@@ -299,7 +299,10 @@ Clocks, resets and modes
 ================  ============  ===========  =========================================
 Clock             Source        Period       Sinks
 ================  ============  ===========  =========================================
-``clk_core``      port          8.51 ns      capture to the FIFO write side, ten macros
+``clk_core``      port          8.51 ns,     capture to the FIFO write side, ten macros
+                                7.50 ns in
+                                the 133 MHz
+                                grade
 ``clk_trc``       port          10 ns        FIFO read side, serializer, trace lanes
 ``tclk0/tclk1``   divided       20 ns        forwarded on ``trc_clk0``/``trc_clk1``
 ``clk_dbg``       port          40 ns        register port front end
@@ -339,7 +342,10 @@ enters its clear at its third edge (25.5 ns) and the trace side sees that at
 its third edge after (30 ns), 55.5 ns in all, or 74 ns if every synchronizer
 takes one more edge. After a ``clk_core`` reset the two hops run the other
 way and take the same time. The minimum lengths (100 ns for ``rst_trc_n``
-and 85.1 ns for ``rst_core_n``) cover the late figure by 26 and 11 ns.
+and 85.1 ns for ``rst_core_n``) cover the late figure by 26 and 11 ns. In
+the 133 MHz grade the same counts give 100 ns and 75 ns against a late
+figure of 70 ns (four core edges of 7.50 ns and four trace edges), which
+they cover by 30 and 5 ns.
 
 Each reset must be released away from a rising edge of its own clock, so
 its synchronizer's first edge is defined. The testbench releases every
@@ -549,7 +555,8 @@ The ``clk_core`` tree is rooted near the die's centre and reaches about
 included, and must stay within 0.6 ns at the slow corner, with an insertion
 delay within 3.0 ns. The shadow macros may be clocked up to 0.3 ns early,
 which shortens the read path and the input hold, and that offset counts
-inside the skew limit. The ``clk_trc`` tree serves the serializer, the lanes and the FIFO's
+inside the skew limit. The 133 MHz grade spends that room on the log
+banks instead (see Speed grade 133 MHz). The ``clk_trc`` tree serves the serializer, the lanes and the FIFO's
 read-side synchronizers at the band's east end, with at most 0.5 ns of skew
 and 2.7 ns of insertion delay. No ``clk_trc`` flop lies in the FIFO region,
 whose entries are written on ``clk_core``.
@@ -594,6 +601,66 @@ chain 6 shifts through its 89 flops in 88 clocks. No chain
 crosses a domain, and none ends on a synchronizer's first stage. Clock gates
 are the kit's ``sg13g2_slgcp_1`` behind a wrapper, with the test enable on
 ``scan_en``. ``scan_en`` is buffered as a tree.
+
+Speed grade 133 MHz
+-------------------
+
+A second grade of the block runs ``clk_core`` at 133.3 MHz (7.50 ns) with
+release 1.1's function: the same ports, registers (``ID`` 0x52504C02),
+pipeline, 7-cycle latency bound and throughput of one event per channel per
+core cycle. ``clk_trc``, the lane clocks, ``clk_dbg``, scan shift and every
+port budget stay as they are. The port budgets are absolute, so 3.44 ns of
+the 7.50 ns remain inside the block after an event input and 3.84 ns before
+a ready or interrupt output. Every bound on a crossing or reset port that
+touches ``clk_core`` becomes one core period, 7.50 ns.
+
+The grade is a new layout of release 1.1's sources synthesized at 7.50 ns,
+not a change of release 1.1's layout. It must drop into the same place on
+the chip, so it keeps release 1.0's die and core boxes, macro origins and
+orientations and pin shapes. The floorplan script reads these from release
+1.0's floorplan database instead of sizing the core from the netlist's
+area. At 7.50 ns synthesis gives 22,502 cells and 503,100 um\ :sup:`2` with
+scan flops, within 100 um\ :sup:`2` of release 1.1, so the grade starts at
+the same 52% utilization and the drain FIFO region at 53% density (run R13).
+
+Log bank read
+~~~~~~~~~~~~~
+
+The log banks set the least period. A bank's read data leaves its pins up
+to 6.56 ns after its clock at the slow corner, 6.89 ns with the 5% late
+derate. Its read register is a scan flop, whose setup at the slow corner
+is up to 0.355 ns.
+
+=============================================  ===========
+Item                                           Time (ns)
+=============================================  ===========
+period                                         7.50
+setup uncertainty (3.4%)                       -0.255
+clock to read data, slow, 5% late derate       -6.89
+read register setup, slow                      -0.355
+wire from the pin to the register              about 0
+left with ideal clocks                         +0.007
+=============================================  ===========
+
+With propagated clocks the 5% derates on the separate branches to the
+bank's clock pin and to its read registers take about 0.1 ns more, so the
+bank's clock pin must lead its read registers by about 0.1 ns at the slow
+corner. Bank 3's read failed sign-off by 0.072 ns with a lead of 0.02 ns
+and passed by 0.061 ns with a lead of 0.157 ns (runs R13 and R14).
+
+The clock tree stage of the grade gives the lead by structure. It puts one
+buffer between each leaf and the bank's read registers that it drives,
+and leaves the bank's clock pin on its own leaf. The tree places that leaf
+freely, so the stage then measures each bank's lead with estimated wires
+and stops if one is below 0.12 ns. The routed leads are 0.16 to 0.39 ns
+(run R14). The read registers stay in the rows beside each bank's pin
+edge, each next to its data pin.
+
+The lead counts inside the 0.6 ns skew limit, because the read registers
+become the latest ``clk_core`` sinks. The routed skew is 0.470 ns, which
+leaves 0.13 ns. The grade clocks the shadow macros with no offset, and
+their read keeps about 1.3 ns of slack after routing (5.66 ns of
+clock-to-output against 7.245 ns).
 
 Model checking
 --------------
