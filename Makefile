@@ -324,6 +324,11 @@ picture: $(FLOW_DIR)/placed.png $(FLOW_DIR)/final.png
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/7_eco.def scripts/layout_picture.tcl
 	LAYOUT_DEF=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 scripts/layout_picture.tcl > $(FLOW_DIR)/final_picture.log 2>&1
 
+# Small pictures of the routed layout for the README and the run records
+$(FLOW_DIR)/final_small.png $(FLOW_DIR)/final_medium.png: $(FLOW_DIR)/final_%.png: $(FLOW_DIR)/7_eco.def scripts/layout_picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_WIDTH=$(if $(filter small,$*),480,900) QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -threads 4 scripts/layout_picture.tcl > $(FLOW_DIR)/final_$*_picture.log 2>&1
+
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/3_placed.def scripts/layout_picture.tcl
 	LAYOUT_DEF=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 
@@ -632,7 +637,8 @@ grade-gds: grade-layout
 	$(GRADE_MAKE) $(GRADE_FLOW_DIR)/7_eco.gds $(GRADE_FLOW_VARS)
 
 grade-picture: grade-layout
-	$(GRADE_MAKE) $(GRADE_FLOW_DIR)/placed.png $(GRADE_FLOW_DIR)/final.png $(GRADE_FLOW_VARS)
+	$(GRADE_MAKE) $(GRADE_FLOW_DIR)/placed.png $(GRADE_FLOW_DIR)/final.png $(GRADE_FLOW_DIR)/final_small.png \
+	    $(GRADE_FLOW_DIR)/final_medium.png $(GRADE_FLOW_VARS)
 
 grade-place: grade-synth $(GRADE_REFERENCE)
 	$(GRADE_MAKE) place $(GRADE_FLOW_VARS)

@@ -10,4 +10,5 @@ foreach lef $cell_lefs {
 read_def $::env(LAYOUT_DEF)
 
 # Draw cells and macros without the power grid
-save_image -width 2000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(LAYOUT_PNG)
+set width [expr {[info exists ::env(LAYOUT_WIDTH)] ? $::env(LAYOUT_WIDTH) : 2000}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(LAYOUT_PNG)
