@@ -128,6 +128,24 @@ record of each run is beside this table.
      - 0 (incremental)
      - 0
      - 596,836
+   * - R13
+     - 69d1f1f
+     - 133 MHz grade, first layout: routed, ECO, sign-off timing groups only (bank read clocks as the tree left them)
+     - -0.072
+     - -0.87
+     - +0.017
+     - 0
+     - not run
+     - 603,432 (flow)
+   * - R14
+     - 69d1f1f
+     - 133 MHz grade: bank read registers clocked one buffer later; sign-off slack and clocks
+     - +0.023
+     - 0
+     - +0.029
+     - 0
+     - not run
+     - 604,237 (flow)
 
 Records:
 
@@ -141,3 +159,5 @@ Records:
 * :doc:`r9_release_1_0`
 * :doc:`r10_eco1_trial`
 * :doc:`r11_release_1_1`
+* :doc:`r13_grade_first_layout`
+* :doc:`r14_bank_read_clock`

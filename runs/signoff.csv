@@ -16,6 +16,23 @@ rpl_top,setup_slack_ns,0.030519
 rpl_top,synth_cells,22382
 rpl_top,timed_endpoints,25189
 rpl_top,wire_length_um,3.25395e+06
+rpl_top-133,bench_accept_rate,1
+rpl_top-133,bench_cycles,12435
+rpl_top-133,bench_fill_end_ns,6799.2
+rpl_top-133,bench_fill_start_ns,1489.2
+rpl_top-133,cell_area_um2,604237
+rpl_top-133,core_area_um2,3.23241e+06
+rpl_top-133,die_area_um2,3.31953e+06
+rpl_top-133,excepted_endpoints,2250
+rpl_top-133,exceptions,24
+rpl_top-133,hold_slack_ns,0.028842
+rpl_top-133,max_delays_ns,7.5
+rpl_top-133,period_ns,7.5
+rpl_top-133,power_mw,16.677
+rpl_top-133,setup_slack_ns,0.0226
+rpl_top-133,synth_cells,22492
+rpl_top-133,timed_endpoints,25207
+rpl_top-133,wire_length_um,3.344e+06
 rpl_top-eco1,bench_accept_rate,1
 rpl_top-eco1,bench_cycles,11161
 rpl_top-eco1,bench_fill_end_ns,7680.8
