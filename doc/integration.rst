@@ -67,17 +67,17 @@ Each reset is asynchronous, active low, and synchronized inside the block.
 Every clock must run while its reset is asserted, and each reset must be
 released away from a rising edge of its own clock.
 
-================  ===============================  ==========================================
-Reset             Minimum length                   A reset of this domain alone
-================  ===============================  ==========================================
+================  ================================  ==========================================
+Reset             Minimum length                    A reset of this domain alone
+================  ================================  ==========================================
 ``rst_core_n``    10 ``clk_core`` cycles (85.1 ns)  returns every register to its reset value,
-                                                   loses the words not yet sent, and restarts
-                                                   both channels and the trace port
+                                                    loses the words not yet sent, and restarts
+                                                    both channels and the trace port
 ``rst_trc_n``     10 ``clk_trc`` cycles (100 ns)    starts a drain restart: ready falls, unsent
-                                                   words are lost, ``LOST`` is set if a word
-                                                   was lost, and both channels restart
+                                                    words are lost, ``LOST`` is set if a word
+                                                    was lost, and both channels restart
 ``rst_dbg_n``     4 ``clk_dbg`` cycles (160 ns)     returns the register port front end to idle
-================  ===============================  ==========================================
+================  ================================  ==========================================
 
 The edge at which ready rises again after each reset is given in
 :doc:`interface` (Ready after a reset).
@@ -178,7 +178,7 @@ The Liberty models are written from the routed block, one corner per
 session, for the functional mode only. Each release's models are its own.
 The least ``clk_core`` period in the slow model is 7.431 ns for release
 2.0, against 7.803 ns for release 1.1, and the view check of release 2.0
-fails if it exceeds 7.50 ns (run R15). They leave out the bounds that the
+fails if it exceeds 7.50 ns (run R16). They leave out the bounds that the
 SDC puts on the crossings between the clocks (exceptions with ``-through``
 or ``-to``), so a crossing appears in them as an ordinary path. At the chip
 level, keep the three input clocks asynchronous and add no timing between

@@ -81,14 +81,14 @@ about the arrival of its read registers. With the same query that
 ``scripts/path_groups.tcl`` now holds (flow's extraction, slow, no
 derate):
 
-==========  ===============  =========================
-Bank        Clock pin (ns)   Read registers (ns)
-==========  ===============  =========================
-0           2.099            2.252 to 2.335
-1           2.189            2.252 to 2.277
-2           2.189            2.334 to 2.404
-3           2.304            2.324 to 2.393
-==========  ===============  =========================
+====  ==============  ===================
+Bank  Clock pin (ns)  Read registers (ns)
+====  ==============  ===================
+0     2.099           2.252 to 2.335
+1     2.189           2.252 to 2.277
+2     2.189           2.334 to 2.404
+3     2.304           2.324 to 2.393
+====  ==============  ===================
 
 Bank 3's pin led its registers by 0.02 ns only, and the derates on the two
 separate branches of the tree took the rest. Banks 0 to 2, whose pins led

@@ -18,25 +18,25 @@ placement is the same as in R13.
    eco: slow corner setup slack 0.092 ns, hold slack 0.203 ns
    eco: fast corner setup slack 2.534 ns, hold slack 0.061 ns
 
-==========  ========================  ========================
-Bank        R13 pin, registers (ns)   R14 pin, registers (ns)
-==========  ========================  ========================
-0           2.099, 2.252 to 2.335     2.120, 2.457 to 2.510
-1           2.189, 2.252 to 2.277     2.187, 2.407 to 2.437
-2           2.189, 2.334 to 2.404     2.215, 2.473 to 2.531
-3           2.304, 2.324 to 2.393     2.320, 2.477 to 2.542
-==========  ========================  ========================
+====  =======================  =======================
+Bank  R13 pin, registers (ns)  R14 pin, registers (ns)
+====  =======================  =======================
+0     2.099, 2.252 to 2.335    2.120, 2.457 to 2.510
+1     2.189, 2.252 to 2.277    2.187, 2.407 to 2.437
+2     2.189, 2.334 to 2.404    2.215, 2.473 to 2.531
+3     2.304, 2.324 to 2.393    2.320, 2.477 to 2.542
+====  =======================  =======================
 
-=============================================  ===========  ===========
-Figure                                         R13          R14
-=============================================  ===========  ===========
-bank read slack, flow's extraction (ns)        -0.042       +0.092
-bank read slack, sign-off slow (ns)            -0.072       +0.061
-worst setup slack, sign-off (ns)               -0.072       +0.023
-hold slack, sign-off fast (ns)                 +0.017       +0.029
-clk_core skew, insertion, tree stage (ns)      0.179, 2.348  0.318, 2.488
-clk_core skew, insertion, routed (ns)          --           0.470, 2.542
-=============================================  ===========  ===========
+=========================================  ============  ============
+Figure                                     R13           R14
+=========================================  ============  ============
+bank read slack, flow's extraction (ns)    -0.042        +0.092
+bank read slack, sign-off slow (ns)        -0.072        +0.061
+worst setup slack, sign-off (ns)           -0.072        +0.023
+hold slack, sign-off fast (ns)             +0.017        +0.029
+clk_core skew, insertion, tree stage (ns)  0.179, 2.348  0.318, 2.488
+clk_core skew, insertion, routed (ns)      --            0.470, 2.542
+=========================================  ============  ============
 
 The sign-off figures come from ``signoff run signoff/rpl_top_133.toml
 --only slack,clocks`` on the R14 database. Its worst setup path is now the

@@ -46,23 +46,23 @@ The grade
    PASS  clk_core slow insertion delay 2.542 ns, limit 3.0
    PASS: the short lead was caught
 
-=============================================  ===============  ===============
-Figure                                         Release 1.1      Release 2.0
-=============================================  ===============  ===============
-``clk_core`` period (ns)                       8.51             7.50
-setup slack, sign-off (ns)                     +0.031           +0.023
-hold slack, sign-off (ns)                      +0.052           +0.029
-bank read slack, sign-off slow (ns)            --               +0.061
-clk_core skew, insertion at slow (ns)          0.469, 2.327     0.470, 2.542
-clock pin slew at typical (ps)                 67               114
-synthesis cells (sign-off's count)             22,225           22,492
-cell area (um2)                                596,836          604,237
-utilization at global placement               52.9%            52.9%
-drain FIFO region density                      52.9%            53.3%
-power (mW)                                     15.16            16.68
-IR drop VDD, VSS                               0.047%, 0.080%   0.040%, 0.033%
-mutants, all and control (own bench)           29/30, 18/20     29/30, 18/20
-=============================================  ===============  ===============
+=====================================  ==============  ==============
+Figure                                 Release 1.1     Release 2.0
+=====================================  ==============  ==============
+``clk_core`` period (ns)               8.51            7.50
+setup slack, sign-off (ns)             +0.031          +0.023
+hold slack, sign-off (ns)              +0.052          +0.029
+bank read slack, sign-off slow (ns)    --              +0.061
+clk_core skew, insertion at slow (ns)  0.469, 2.327    0.470, 2.542
+clock pin slew at typical (ps)         67              114
+synthesis cells (sign-off's count)     22,225          22,492
+cell area (um2)                        596,836         604,237
+utilization at global placement        52.9%           52.9%
+drain FIFO region density              52.9%           53.3%
+power (mW)                             15.16           16.68
+IR drop VDD, VSS                       0.047%, 0.080%  0.040%, 0.033%
+mutants, all and control (own bench)   29/30, 18/20    29/30, 18/20
+=====================================  ==============  ==============
 
 The thinnest setup margin is the trace output ``trc_d1[7]`` at +0.023 ns,
 the lane bit that is also thinnest in releases 1.0 and 1.1. Its window is
@@ -82,6 +82,17 @@ pass. The mutants that the bench misses are release 1.1's three: 13 and
 by the latency check, which raises the control figure from 90% to 95% in
 the whole run but does not count at a release.
 
-Not run in R16: ``signoff run signoff/rpl_top_133.toml --release``, which
-needed the recorded figures, and ``make views``. Both ran afterwards in
-the same checkout, see the README.
+Afterwards, in the same checkout with the recorded figures (those of
+commit d04bb24), ``signoff run signoff/rpl_top_133.toml --release`` gave
+SIGNOFF PASS with 31 checks, record 19 of 19 and goals 3 of 3, and ``make
+test-check-views`` passed: the view check with release 2.0's slow model
+at 7.431 ns and its abstract equal to release 1.1's in size and all 420
+pins, and its three bad inputs caught.
+
+::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rpl_top-133: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  slow model's least clk_core period 7.431 ns is within 7.500 ns
+   MISS  slow model's least clk_core period 7.803 ns is over 7.500 ns
+   PASS: release_1_1_period was caught
