@@ -118,11 +118,13 @@ Register map
 =======  ===============  ======  ============  ==================================================
 Offset   Name             Access  Reset         Fields
 =======  ===============  ======  ============  ==================================================
-0x00     ``ID``           RO      0x52504C02    identification, [7:0] version (2; release
-                                                1.0 reads 0x52504C01)
+0x00     ``ID``           RO      0x52504C03    identification, [7:0] version (3; releases
+                                                1.1 to 2.1 read 0x52504C02, release 1.0
+                                                0x52504C01)
 0x04     ``CTRL``         RW      0x00000003    [0] ``EN0``, [1] ``EN1``: channel enables;
                                                 [2] ``FLUSH``: write 1 to flush, reads 0
-                                                (release 1.1)
+                                                (release 1.1); [3] ``DEDUP_OFF``: no
+                                                hit tokens (release 2.2)
 0x08     ``STATUS``       RO      --            [0] ``ev0_ready``, [1] ``ev1_ready``,
                                                 [2] drain empty, [3] restart in progress
 0x0C     ``FLUSH_IDLE``   RW      0x00000040    [15:0] idle cycles before a partial word
@@ -173,6 +175,30 @@ been packed into complete words by W + 6, even if a later record opens a
 new word at W + 7. The flush never adds a ring word of its own: it closes
 the open word, which already holds a ring slot, so ready and the ring
 reserve are unchanged.
+
+Read dedup off
+~~~~~~~~~~~~~~
+
+Release 2.2 adds ``CTRL.DEDUP_OFF``. While it is 1, both channels log every
+bus read as a full record with its value, and no hit token is sent. You can
+use it when a trace must carry every value, for example while a decoder
+that keeps no mirror of the shadow tables reads the port. The shadow tables
+are written with every bus read as before, so a decoder that keeps a mirror
+stays equal to them and needs no change, and repeated reads hit again as
+soon as the bit is cleared. In releases 1.0 to 2.1 the bit is ignored and
+reads 0.
+
+The bit is stored by every ``CTRL`` write, reads back as written, and is
+cleared by a core reset. A drain restart (``rst_trc_n``) and a debug reset
+(``rst_dbg_n``) keep it.
+
+Count core edges from W, the ``clk_core`` edge that performs a ``CTRL``
+write. The hit of a bus read accepted at edge E is decided at E + 3 (see
+the pipeline in the specification) with the value of ``DEDUP_OFF`` in force
+in the cycle before that edge. A bus read accepted at W - 2 or later
+therefore follows the written value, and one accepted at W - 3 or earlier
+follows the previous value. A write that leaves the bit unchanged has no
+effect on the records.
 
 Interrupts
 ~~~~~~~~~~

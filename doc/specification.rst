@@ -662,6 +662,163 @@ leaves 0.13 ns. The grade clocks the shadow macros with no offset, and
 their read keeps about 1.3 ns of slack after routing (5.66 ns of
 clock-to-output against 7.245 ns).
 
+Spare cells (release 2.1)
+-------------------------
+
+Release 2.1 is the 133 MHz grade laid out again with a reserve of spare
+cells in its base layers, so that a late fix can be made in the metal masks
+alone. Its function, sources, netlist, period, outline, macros and pins are
+release 2.0's (``ID`` 0x52504C02, 7.50 ns). The spares are placed after
+global placement and before timing repair, so repair, the clock trees and
+routing see them as part of the design.
+
+Cluster
+~~~~~~~
+
+The spares come in clusters. Each cluster holds the cells that a small
+functional fix needs: a register, a select, a few gates of each polarity
+and a buffer for a long net.
+
+===================  =====  ==========================================
+Cell                 Count  Connection
+===================  =====  ==========================================
+``sg13g2_dfrbp_1``   2      clock from an ungated leaf of the local
+                            domain, reset from that domain's
+                            synchronized reset, D tied low, Q open
+``sg13g2_mux2_1``    1      inputs tied, output open
+``sg13g2_nand2_1``   2      inputs tied, output open
+``sg13g2_nor2_1``    2      inputs tied, output open
+``sg13g2_inv_1``     2      input tied, output open
+``sg13g2_a21oi_1``   1      inputs tied, output open
+``sg13g2_o21ai_1``   1      inputs tied, output open
+``sg13g2_xor2_1``    1      inputs tied, output open
+``sg13g2_and2_1``    1      inputs tied, output open
+``sg13g2_buf_4``     1      input tied, output open
+``sg13g2_tielo``     2      ties of the cluster's own inputs
+``sg13g2_tiehi``     2      ties of the cluster's own inputs
+``sg13g2_antennanp`` 2      unconnected, for antenna repair of new wires
+===================  =====  ==========================================
+
+The fourteen logic cells take 58.1 um of row, 220 um\ :sup:`2`, and the
+whole cluster 68.6 um of row, 259 um\ :sup:`2`. The cluster's 26 tied
+inputs are shared by four tie cells, because the kit's fanout limit of 8
+would be broken by one tie-low and one tie-high cell (13 loads each). The
+flops' D pins and the inputs of the multiplexer, inverters, NOR and XOR
+gates and buffer are tied low (14 pins on two cells), those of the NAND,
+AND, AOI and OAI gates high (12 pins on two cells), so no input floats and
+each output rests at a fixed level.
+
+The combinational spares, the ties and the diodes are kept from repair
+(dont_touch), so repair neither removes nor sizes them. The spare flops are
+not, because the clock tree builder stops on a fixed sink. They are live
+sinks of the tree, clocked from an ungated leaf of the clock of the logic
+around them and reset by that domain's synchronized reset. A metal fix then
+rewires only their D and Q pins and never touches a clock or reset net.
+They are plain flops, so they are on no scan chain.
+
+Grid and count
+~~~~~~~~~~~~~~
+
+No standard cell may lie farther than 250 um (Manhattan, cell centre to the
+centre of a cluster) from a cluster. The clusters are placed on a square
+grid over the core with a pitch of at most 230 um, one at the centre of
+each grid square that holds rows. A square grid of pitch p leaves its
+farthest point, a square's corner, p from the nearest centre, so 230 um
+leaves 20 um for the move of a cluster into rows and for legalization. A
+grid point inside a macro or its halo moves to the nearest row. Then every
+row is sampled every 10 um, and wherever a sample is farther than 230 um
+from every cluster a cluster is added there. The script finds the rows and
+macros by query and names no place.
+
+The core is 2,553 x 1,266 um. Its rows cover 1.93 mm\ :sup:`2`, one
+cluster for every 55,000 um\ :sup:`2` at a 230 um pitch, so about 35
+clusters, 490 logic cells and 700 cells with ties and diodes. That is 2% of
+the 27,000 placed cells (the logic cells alone) and 1.7% of the cell area
+(9,100 um\ :sup:`2` of 531,000). The grid is denser in the west column and
+along the ends of the bank rows. There the macros cover most of a grid
+square, and the rows left between them (the west margin, the channels
+between the shadow macros and the centre band) are more than 115 um from
+the square's centre, so the moved and added clusters sit closer together
+than the pitch. Utilization rises by about one point. The floorplan check
+judges the logic without the spares and reports both figures.
+
+The project's spare check reads the final layout, reports the spares by
+type and region, and fails where a standard cell is farther than 250 um
+from every cluster. Its bad input removes the cluster nearest the core's
+south-west corner.
+
+Clock-path slew
+~~~~~~~~~~~~~~~
+
+Release 2.1's constraints limit the slew of every clock path to 0.20 ns
+(``set_max_transition -clock_path``) in both modes. Sign-off judges the
+clock pins against 150 ps at the typical corner, and the tree's slews at the
+slow corner are about 1.5 times those at typical (175 ps against 114 ps at
+the bank read registers of release 2.0), so 200 ps at the slow corner is at
+least as tight. The limit binds every corner. Sign-off's electrical check
+holds every clock net to it, and the project's clock check reads the slew
+at every pin of each clock network (buffers, gates, inverters and clock
+pins) at the slow, typical and fast corners in both modes on the final
+layout.
+
+Two parts of release 2.0's tree need a change for it:
+
+* Each clock port is driven by the SDC's ``sg13g2_buf_4`` through its whole
+  net. The ``clk_core`` port is on the north edge, 650 um or more from the
+  tree's root at the die's centre, so its edge reaches the root at about
+  0.2 to 0.38 ns at the slow corner with sign-off's wires. Each clock input
+  therefore gets its first buffer (``sg13g2_buf_16``) beside its port, and
+  the tree starts behind it. The buffer counts in the insertion delay.
+* The log banks' read registers sit behind one ``sg13g2_buf_2`` each
+  (175 ps at slow). A stronger single buffer would shorten the bank clock
+  lead that the 7.50 ns read needs (about 0.03 ns less with
+  ``sg13g2_buf_4``). The lead is built from two stages instead: an
+  ``sg13g2_buf_2`` that drives only the second stage, and an
+  ``sg13g2_buf_4`` that drives the eight read registers of the leaf. The
+  clock tree stage still stops where a bank's clock pin leads its read
+  registers by less than 0.12 ns. The extra stage adds to the skew between
+  the read registers and the rest of the tree, which is rechecked against
+  0.6 ns.
+
+The tree builder aims at the constraints' clock-path limit on its own.
+
+ECO 2 (release 2.2)
+-------------------
+
+Release 2.2 adds ``CTRL.DEDUP_OFF`` (see the interface description) and
+version 3 of ``ID`` to release 2.1 by a change of the metal layers alone.
+Every bus read still writes its tag and value into the shadow table, and
+only the registered hit (``e3_hit``, at E3) decides a hit token, so forcing
+no hit keeps a replayer's mirror equal to the table. The record of a forced
+miss is a full bus-read record, which an all-miss stream already produces,
+so the packer's worst case does not change.
+
+In release 2.1's netlist the change needs:
+
+* one spare flop for the bit, with a spare ``sg13g2_mux2_1`` as its
+  write enable, in the register block;
+* the bit's read-back term in ``CTRL`` bit 3 and the new ``ID`` bit 0 term
+  in the read data;
+* one gate per channel between the hit compare and ``e3_hit``;
+* spare buffers on the net from the register block to both channels.
+
+No cell is added, removed, moved or resized, fill included, and the clock
+and reset trees are not touched. The spare flop is already a sink of the
+``clk_core`` tree. Every net keeps a fanout of 8 or less, so a new load goes
+on a driver with a free place or behind a spare buffer.
+
+The base layers and Metal5, Via4, TopVia1 and TopMetal1 stay as they are,
+so the fix lies on Metal1 to Metal4 and their vias. The router moves
+neighbouring wires when it reroutes on a routed database, and it refuses a
+lower top layer there, so the changed nets are routed in a scratch session
+read from the DEF, with every other net made special, on Metal2 to Metal4
+alone. Their wiring is then spliced into the routed layout. The net from
+the register block north of bank 0 to both channels in the west column is
+about 1.2 mm long and must pass the channel between the banks and the
+centre band, so its path is found before its buffers are chosen among the
+spares along it. Antennas on the new wires are repaired by a layer change
+or with the spare diodes.
+
 Model checking
 --------------
 
