@@ -3,6 +3,9 @@
 TOP := rpl_top
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/rpl_top.func.sdc
+SHIFT_SDC := constraints/rpl_top.shift.sdc
+MODE_EXTRA_SDC ?=
+LAYOUT_SDC = $(strip $(FUNC_SDC) $(MODE_EXTRA_SDC))
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
 EQ_DIR := $(FLOW_DIR)/equivalence
@@ -59,11 +62,11 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 
 $(FLOW_DIR)/floorplan.sha256: $(SYNTH_DIR)/$(TOP).v FORCE
-	$(call hash_inputs,$< $(FUNC_SDC) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/pdn.tcl tools/flow.mk $(FLOORPLAN_REFERENCE))
+	$(call hash_inputs,$< $(LAYOUT_SDC) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/pdn.tcl tools/flow.mk $(FLOORPLAN_REFERENCE))
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sha256
 	$(call logged,$(FLOW_DIR)/2_floorplan.log,floorplan,\
-	    FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_SDC=$(FUNC_SDC) FLOW_DIR=$(FLOW_DIR) \
+	    FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_SDC="$(LAYOUT_SDC)" FLOW_DIR=$(FLOW_DIR) \
 	    FLOORPLAN_REFERENCE=$(FLOORPLAN_REFERENCE) $(LAYOUT) flow/floorplan.tcl)
 	@grep '^floorplan:' $(FLOW_DIR)/2_floorplan.log
 
@@ -71,24 +74,39 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sha256
 global: $(FLOW_DIR)/3_global.odb
 
 $(FLOW_DIR)/global.sha256: $(FLOW_DIR)/2_floorplan.odb FORCE
-	$(call hash_inputs,$< $(FUNC_SDC) $(FLOW_SCRIPTS) flow/place.tcl flow/checks.tcl tools/flow.mk)
+	$(call hash_inputs,$< $(LAYOUT_SDC) $(FLOW_SCRIPTS) flow/place.tcl flow/checks.tcl tools/flow.mk)
 
 $(FLOW_DIR)/3_global.odb: $(FLOW_DIR)/global.sha256
 	$(call logged,$(FLOW_DIR)/3_global.log,global placement,\
-	    FLOW_START=$(FLOW_DIR)/2_floorplan.odb FLOW_SDC=$(FUNC_SDC) FLOW_DIR=$(FLOW_DIR) $(LAYOUT) flow/place.tcl)
+	    FLOW_START=$(FLOW_DIR)/2_floorplan.odb FLOW_SDC="$(LAYOUT_SDC)" FLOW_DIR=$(FLOW_DIR) $(LAYOUT) flow/place.tcl)
 	@grep -E '^(scan|checks):' $(FLOW_DIR)/3_global.log
 
 $(FLOW_DIR)/3_global.def $(FLOW_DIR)/3_global.v: $(FLOW_DIR)/3_global.odb
 
+# Spare cell clusters among the placed cells, where a release has them
+spares: $(FLOW_DIR)/3_spares.odb
+
+$(FLOW_DIR)/spares.sha256: $(FLOW_DIR)/3_global.odb FORCE
+	$(call hash_inputs,$< $(LAYOUT_SDC) $(FLOW_SCRIPTS) flow/spares.tcl tools/flow.mk)
+
+$(FLOW_DIR)/3_spares.odb: $(FLOW_DIR)/spares.sha256
+	$(call logged,$(FLOW_DIR)/3_spares.log,spare cells,\
+	    FLOW_START=$(FLOW_DIR)/3_global.odb FLOW_SDC="$(LAYOUT_SDC)" FLOW_DIR=$(FLOW_DIR) $(LAYOUT) flow/spares.tcl)
+	@grep -E '^spares: [0-9]+ (clusters|sg13g2)' $(FLOW_DIR)/3_spares.log
+
+$(FLOW_DIR)/3_spares.def $(FLOW_DIR)/3_spares.v: $(FLOW_DIR)/3_spares.odb
+
 # Repair and detailed placement
 place: $(FLOW_DIR)/3_placed.odb
 
-$(FLOW_DIR)/placed.sha256: $(FLOW_DIR)/3_global.odb FORCE
-	$(call hash_inputs,$< $(FUNC_SDC) $(FLOW_SCRIPTS) flow/repair.tcl tools/flow.mk)
+PLACE_START ?= $(FLOW_DIR)/3_global.odb
+
+$(FLOW_DIR)/placed.sha256: $(PLACE_START) FORCE
+	$(call hash_inputs,$< $(LAYOUT_SDC) $(FLOW_SCRIPTS) flow/repair.tcl tools/flow.mk)
 
 $(FLOW_DIR)/3_placed.odb: $(FLOW_DIR)/placed.sha256
 	$(call logged,$(FLOW_DIR)/3_placed.log,repair and detailed placement,\
-	    FLOW_START=$(FLOW_DIR)/3_global.odb FLOW_SDC=$(FUNC_SDC) FLOW_DIR=$(FLOW_DIR) $(LAYOUT) flow/repair.tcl)
+	    FLOW_START=$(PLACE_START) FLOW_SDC="$(LAYOUT_SDC)" FLOW_DIR=$(FLOW_DIR) $(LAYOUT) flow/repair.tcl)
 	@cat $(FLOW_DIR)/3_placed_slack.rpt
 
 $(FLOW_DIR)/3_placed.def: $(FLOW_DIR)/3_placed.odb
@@ -97,14 +115,14 @@ $(FLOW_DIR)/3_placed.def: $(FLOW_DIR)/3_placed.odb
 cts: $(FLOW_DIR)/4_cts.odb
 
 $(FLOW_DIR)/cts.sha256: $(FLOW_DIR)/3_placed.odb FORCE
-	$(call hash_inputs,$< $(FUNC_SDC) $(FLOW_SCRIPTS) flow/cts.tcl scripts/clock_check.tcl tools/flow.mk $(LAYOUT_HOOKS))
+	$(call hash_inputs,$< $(LAYOUT_SDC) $(FLOW_SCRIPTS) flow/cts.tcl scripts/clock_check.tcl tools/flow.mk $(LAYOUT_HOOKS))
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.sha256
 	$(call logged,$(FLOW_DIR)/4_cts.log,clock trees,\
-	    FLOW_START=$(FLOW_DIR)/3_placed.odb FLOW_SDC=$(FUNC_SDC) FLOW_DIR=$(FLOW_DIR) $(LAYOUT) flow/cts.tcl)
+	    FLOW_START=$(FLOW_DIR)/3_placed.odb FLOW_SDC="$(LAYOUT_SDC)" FLOW_DIR=$(FLOW_DIR) $(LAYOUT) flow/cts.tcl)
 	@for corner in slow fast; do \
 	    CLOCK_CHECK_DB=$(FLOW_DIR)/4_cts.odb CLOCK_CHECK_CORNER=$$corner CLOCK_CHECK_MODE=func \
-	    CLOCK_CHECK_SDC=$(FUNC_SDC) CLOCK_CHECK_PARASITICS=placement CLOCK_CHECK_JUDGE=none \
+	    CLOCK_CHECK_SDC="$(LAYOUT_SDC)" CLOCK_CHECK_PARASITICS=placement CLOCK_CHECK_JUDGE=none \
 	    CLOCK_CHECK_REPORT=$(FLOW_DIR)/4_cts_clocks_$$corner.rpt \
 	    $(LAYOUT) scripts/clock_check.tcl > $(FLOW_DIR)/4_cts_clocks_$$corner.log 2>&1 \
 	    || { tail -30 $(FLOW_DIR)/4_cts_clocks_$$corner.log; exit 1; }; \
@@ -117,11 +135,11 @@ $(FLOW_DIR)/4_cts.def: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/6_final.odb
 
 $(FLOW_DIR)/route.sha256: $(FLOW_DIR)/4_cts.odb FORCE
-	$(call hash_inputs,$< $(FUNC_SDC) $(FLOW_SCRIPTS) flow/route.tcl tools/flow.mk)
+	$(call hash_inputs,$< $(LAYOUT_SDC) $(FLOW_SCRIPTS) flow/route.tcl tools/flow.mk)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/route.sha256
 	$(call logged,$(FLOW_DIR)/6_final.log,routing,\
-	    FLOW_START=$(FLOW_DIR)/4_cts.odb FLOW_SDC=$(FUNC_SDC) FLOW_DIR=$(FLOW_DIR) $(LAYOUT) flow/route.tcl)
+	    FLOW_START=$(FLOW_DIR)/4_cts.odb FLOW_SDC="$(LAYOUT_SDC)" FLOW_DIR=$(FLOW_DIR) $(LAYOUT) flow/route.tcl)
 	@grep -E '^route:|GRT-901[02]|DRT-|Design area' $(FLOW_DIR)/6_final.log
 
 $(FLOW_DIR)/6_final.def: $(FLOW_DIR)/6_final.odb
@@ -130,11 +148,11 @@ $(FLOW_DIR)/6_final.def: $(FLOW_DIR)/6_final.odb
 eco: $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.gds
 
 $(FLOW_DIR)/eco.sha256: $(FLOW_DIR)/6_final.odb FORCE
-	$(call hash_inputs,$< $(FUNC_SDC) $(FLOW_SCRIPTS) flow/eco.tcl tools/flow.mk)
+	$(call hash_inputs,$< $(LAYOUT_SDC) $(FLOW_SCRIPTS) flow/eco.tcl tools/flow.mk)
 
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/eco.sha256
 	$(call logged,$(FLOW_DIR)/7_eco.log,routed repair,\
-	    FLOW_START=$(FLOW_DIR)/6_final.odb FLOW_SDC=$(FUNC_SDC) FLOW_DIR=$(FLOW_DIR) $(LAYOUT) flow/eco.tcl)
+	    FLOW_START=$(FLOW_DIR)/6_final.odb FLOW_SDC="$(LAYOUT_SDC)" FLOW_DIR=$(FLOW_DIR) $(LAYOUT) flow/eco.tcl)
 	@grep -E '^eco:|Design area' $(FLOW_DIR)/7_eco.log
 
 $(FLOW_DIR)/7_eco.def: $(FLOW_DIR)/7_eco.odb
@@ -165,17 +183,18 @@ $(FLOW_DIR)/%.gds: $(FLOW_DIR)/%_gds.sha256
 # extracted, in each mode and corner
 CLOCK_DB := $(FLOW_DIR)/7_eco.odb
 CLOCK_DIR := $(FLOW_DIR)/clocks
-SHIFT_SDC := constraints/rpl_top.shift.sdc
 clock_check = CLOCK_CHECK_DB=$(1) CLOCK_CHECK_MODE=$(2) CLOCK_CHECK_CORNER=$(3) CLOCK_CHECK_SDC="$(4)" \
     CLOCK_CHECK_PARASITICS=$(5) CLOCK_CHECK_JUDGE=$(6) CLOCK_CHECK_REPORT=$(7) \
     $(LAYOUT) scripts/clock_check.tcl > $(basename $(7)).log 2>&1
 
+CLOCK_RUNS ?= func:slow:skew,lanes,slew func:fast:lanes,slew shift:slow:slew shift:fast:slew
+
 clock-check: $(CLOCK_DB)
 	@mkdir -p $(CLOCK_DIR)
 	@status=0; \
-	for run in func:slow:skew,lanes,slew func:fast:lanes,slew shift:slow:slew shift:fast:slew; do \
+	for run in $(CLOCK_RUNS); do \
 	    mode=$${run%%:*}; rest=$${run#*:}; corner=$${rest%%:*}; judge=$${rest#*:}; \
-	    sdc=$(FUNC_SDC); [ $$mode = shift ] && sdc=$(SHIFT_SDC); \
+	    sdc="$(LAYOUT_SDC)"; [ $$mode = shift ] && sdc="$(strip $(SHIFT_SDC) $(MODE_EXTRA_SDC))"; \
 	    echo "clock check: $$mode $$corner"; \
 	    if $(call clock_check,$(CLOCK_DB),$$mode,$$corner,$$sdc,extract,$$judge,$(CLOCK_DIR)/$${mode}_$$corner.rpt); \
 	    then :; else status=1; tail -5 $(CLOCK_DIR)/$${mode}_$$corner.log; fi; \
@@ -193,7 +212,7 @@ lane-skew: $(CLOCK_DB)
 	@mkdir -p $(CLOCK_DIR)
 	@for corner in slow fast; do \
 	    echo "lane skew: $$corner corner"; \
-	    $(call clock_check,$(CLOCK_DB),func,$$corner,$(FUNC_SDC),extract,lanes,$(CLOCK_DIR)/lanes_$$corner.rpt) \
+	    $(call clock_check,$(CLOCK_DB),func,$$corner,$(LAYOUT_SDC),extract,lanes,$(CLOCK_DIR)/lanes_$$corner.rpt) \
 	    || tail -5 $(CLOCK_DIR)/lanes_$$corner.log; \
 	done
 	$(LANE_SKEW) --out $(LANE_SKEW_REPORT) slow=$(CLOCK_DIR)/lanes_slow.rpt fast=$(CLOCK_DIR)/lanes_fast.rpt
@@ -203,7 +222,7 @@ CHECK_TESTS_DIR := $(FLOW_DIR)/tests
 
 test-lane-skew: $(CLOCK_DB)
 	@mkdir -p $(CHECK_TESTS_DIR)
-	@$(call clock_check,$(CLOCK_DB),func,slow,$(FUNC_SDC) tests/cases/lane_load.sdc,extract,none,$(CHECK_TESTS_DIR)/lane_load_lanes.rpt) || true
+	@$(call clock_check,$(CLOCK_DB),func,slow,$(LAYOUT_SDC) tests/cases/lane_load.sdc,extract,none,$(CHECK_TESTS_DIR)/lane_load_lanes.rpt) || true
 	@if $(LANE_SKEW) --out $(CHECK_TESTS_DIR)/lane_skew_bad.rpt slow=$(CHECK_TESTS_DIR)/lane_load_lanes.rpt > $(CHECK_TESTS_DIR)/lane_skew_bad.log; then \
 	    echo "FAIL: the lane skew report passed a loaded lane"; exit 1; \
 	elif tail -1 $(CHECK_TESTS_DIR)/lane_skew_bad.rpt | grep -qx FAIL && grep -q '^miss: slow: trc_d' $(CHECK_TESTS_DIR)/lane_skew_bad.rpt; then \
@@ -223,7 +242,7 @@ test-clock-check: $(CLOCK_TEST_DB)
 	@status=0; \
 	for case in $(CLOCK_CASES); do \
 	    name=$${case%%:*}; check=$${case#*:}; log=$(CHECK_TESTS_DIR)/$$name.rpt; \
-	    if $(call clock_check,$<,func,slow,$(FUNC_SDC) tests/cases/$$name.sdc,$(CLOCK_TEST_PARASITICS),$$check,$$log); then \
+	    if $(call clock_check,$<,func,slow,$(LAYOUT_SDC) tests/cases/$$name.sdc,$(CLOCK_TEST_PARASITICS),$$check,$$log); then \
 	        echo "FAIL: the clock check passed $$name"; status=1; \
 	    elif grep -q '^MISS ' $$log; then \
 	        grep '^MISS ' $$log; echo "PASS: $$name was caught"; \
@@ -262,11 +281,13 @@ early: $(EARLY_DEF)
 # Equivalence of the last netlist of the CI flow with the RTL. The checker
 # refuses paths through the build link, so it runs in the real folder.
 export EQUIVALENCE_JOB
-equivalence: $(FLOW_DIR)/3_global.v $(SYNTH_DIR)/$(TOP).v
+EQ_NETLIST ?= $(FLOW_DIR)/3_global.v
+
+equivalence: $(EQ_NETLIST) $(SYNTH_DIR)/$(TOP).v
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_INPUTS)
 	$(call logged,$(EQ_DIR)/reference.log,reference,$(WRITE_REFERENCE))
-	$(STRIP_SCAN_OUTPUTS) $(FLOW_DIR)/3_global.v > $(EQ_INPUTS)/netlist.v
+	$(STRIP_SCAN_OUTPUTS) $(EQ_NETLIST) > $(EQ_INPUTS)/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_INPUTS)/stages
 	printf '%s\n' "$$EQUIVALENCE_JOB" > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && $(CHECK_EQUIVALENCE)
@@ -398,7 +419,7 @@ views-build: $(VIEWS_DB) $(VIEWS_GDS) lane-skew
 	    || { tail -30 $(VIEWS_DIR)/logs/$$corner.log; exit 1; }; \
 	    grep -E '^views:|WARNING' $(VIEWS_DIR)/logs/$$corner.log; \
 	done
-	@for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+	@for sdc in $(FUNC_SDC) $(SHIFT_SDC) $(MODE_EXTRA_SDC); do \
 	    sed "s/^set core_period 8.51$$/set core_period $${CORE_PERIOD:-8.51}/" $$sdc > $(VIEWS_DIR)/$$(basename $$sdc); \
 	done
 	grep -H '^set core_period' $(VIEWS_DIR)/*.sdc
@@ -704,7 +725,8 @@ BANK_LEAD_TEST_DIR = $(FLOW_DIR)/tests/bank_clock_lead
 
 test-bank-clock-lead: $(FLOW_DIR)/3_placed.odb
 	@mkdir -p $(BANK_LEAD_TEST_DIR)
-	@if FLOW_START=$< FLOW_SDC=$(FUNC_SDC) FLOW_DIR=$(BANK_LEAD_TEST_DIR) FLOW_GRADE_SETTINGS=tests/cases/bank_clock_lead.tcl \
+	@if FLOW_START=$< FLOW_SDC="$(LAYOUT_SDC)" FLOW_DIR=$(BANK_LEAD_TEST_DIR) \
+	    FLOW_GRADE_SETTINGS="$(FLOW_GRADE_SETTINGS) tests/cases/bank_clock_lead.tcl" \
 	    $(LAYOUT) flow/cts.tcl > $(BANK_LEAD_TEST_DIR)/cts.log 2>&1; then \
 	    echo "FAIL: the clock tree stage passed a lead of 0.5 ns"; exit 1; \
 	elif grep -q 'clock pin leads its read registers by [0-9.]* ns, less than 0.500 ns' $(BANK_LEAD_TEST_DIR)/cts.log; then \
@@ -737,3 +759,119 @@ paths: $(FLOW_DIR)/3_placed.odb $(FLOW_DIR)/7_eco.odb
 
 grade-paths: grade-layout
 	$(GRADE_MAKE) paths $(GRADE_FLOW_VARS)
+
+# Spare cell coverage of a layout: every cell within reach of a cluster
+.PHONY: spare-check test-spare-check
+SPARE_CHECK_DEF ?= $(FLOW_DIR)/7_eco.def
+SPARE_CHECK = openroad -exit -no_init -threads 4 scripts/check_spares.tcl
+
+spare-check: $(SPARE_CHECK_DEF)
+	SPARE_CHECK_DEF=$< $(SPARE_CHECK)
+
+# The same check must fail with the cluster at the core's south-west corner removed
+test-spare-check: $(SPARE_CHECK_DEF)
+	@mkdir -p $(CHECK_TESTS_DIR)
+	@if SPARE_CHECK_DEF=$< SPARE_CHECK_CASE=tests/cases/spare_cluster_removed.tcl $(SPARE_CHECK) \
+	    > $(CHECK_TESTS_DIR)/spare_cluster_removed.log 2>&1; then \
+	    echo "FAIL: the spare check passed a layout without its south-west cluster"; exit 1; \
+	elif grep -q '^MISS  [0-9]* cells farther than 250 um' $(CHECK_TESTS_DIR)/spare_cluster_removed.log; then \
+	    grep -E '^(case|MISS)' $(CHECK_TESTS_DIR)/spare_cluster_removed.log; echo "PASS: the missing cluster was caught"; \
+	else \
+	    tail -20 $(CHECK_TESTS_DIR)/spare_cluster_removed.log; echo "FAIL: the check failed for another reason"; exit 1; \
+	fi
+
+# Release 2.1: the 133 MHz grade laid out again from its netlist, with
+# spare cell clusters and a clock-path slew limit
+.PHONY: spare-global spare-spares spare-place spare-layout spare-gds spare-picture spare-signoff spare-signoff-run \
+        spare-function spare-ci-flow spare-equivalence spare-early spare-paths
+SPARE_DIR := build/spare
+SPARE_FLOW_DIR := $(SPARE_DIR)/flow
+SPARE_CONFIG := signoff/rpl_top_133_base.toml
+SPARE_SLEW_SDC := constraints/rpl_top.clock_slew.sdc
+SPARE_FLOW_VARS = SYNTH_DIR=$(GRADE_SYNTH_DIR) FLOW_DIR=$(SPARE_FLOW_DIR) RTL_FILES="$(GRADE_RTL_FILES)" \
+    FLOORPLAN_REFERENCE=$(GRADE_REFERENCE) FLOW_GRADE_SETTINGS="flow/grade_133.tcl flow/spare_133.tcl" \
+    MODE_EXTRA_SDC=$(SPARE_SLEW_SDC) PLACE_START=$(SPARE_FLOW_DIR)/3_spares.odb
+
+spare-global: grade-synth $(GRADE_REFERENCE)
+	$(GRADE_MAKE) global $(SPARE_FLOW_VARS)
+
+spare-spares: grade-synth $(GRADE_REFERENCE)
+	$(GRADE_MAKE) spares $(SPARE_FLOW_VARS)
+
+spare-place: grade-synth $(GRADE_REFERENCE)
+	$(GRADE_MAKE) place $(SPARE_FLOW_VARS)
+
+spare-layout: grade-synth $(GRADE_REFERENCE)
+	$(GRADE_MAKE) eco $(SPARE_FLOW_VARS)
+
+spare-gds: spare-layout
+	$(GRADE_MAKE) $(SPARE_FLOW_DIR)/7_eco.gds $(SPARE_FLOW_VARS)
+
+spare-picture: spare-layout
+	$(GRADE_MAKE) $(SPARE_FLOW_DIR)/placed.png $(SPARE_FLOW_DIR)/final.png $(SPARE_FLOW_DIR)/final_small.png \
+	    $(SPARE_FLOW_DIR)/final_medium.png $(SPARE_FLOW_VARS)
+
+spare-paths: spare-layout
+	$(GRADE_MAKE) paths $(SPARE_FLOW_VARS)
+
+# Sign-off of release 2.1: the command, the grade's own checks on its
+# layout, and the spare coverage check
+SPARE_SIGNOFF_STEPS := spare-signoff-run $(addprefix spare-,$(filter-out signoff-run,$(SIGNOFF_STEPS))) \
+                       spare-test-bank-clock-lead spare-spare-check spare-test-spare-check
+
+spare-signoff: spare-gds spare-picture
+	scripts/run_steps.sh $(SPARE_SIGNOFF_STEPS)
+
+# Give SPARE_SIGNOFF_FLAGS=--record to renew release 2.1's figures in runs/signoff.csv
+spare-signoff-run: spare-gds
+	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) $(SPARE_SIGNOFF_FLAGS)
+
+spare-function: $(GRADE_DIR)/design.json
+	signoff run $(SPARE_CONFIG) --only lock,design,bench -j 8 --out build/signoff/spare-function
+
+# Release 2.1's flow through global placement and the spares, with the
+# floorplan rules, the spare coverage, the equivalence of the netlist with
+# its spares and the constraints of its placed DEF
+SPARE_CI_STEPS := spare-floorplan-check spare-test-floorplan-check spare-ci-spare-check spare-ci-test-spare-check \
+                  spare-equivalence spare-early
+
+spare-ci-flow: spare-spares
+	scripts/run_steps.sh $(SPARE_CI_STEPS)
+
+spare-equivalence: spare-spares
+	$(GRADE_MAKE) equivalence $(SPARE_FLOW_VARS) EQ_NETLIST=$(SPARE_FLOW_DIR)/3_spares.v
+
+spare-early: spare-spares
+	$(GRADE_MAKE) early $(SPARE_FLOW_VARS) SIGNOFF_CONFIG=$(SPARE_CONFIG) EARLY_DEF=$(SPARE_FLOW_DIR)/3_spares.def
+
+.PHONY: spare-ci-spare-check spare-ci-test-spare-check
+spare-ci-spare-check spare-ci-test-spare-check: spare-ci-%: spare-spares
+	$(GRADE_MAKE) $* $(SPARE_FLOW_VARS) SPARE_CHECK_DEF=$(SPARE_FLOW_DIR)/3_spares.def CHECK_TESTS_DIR=$(SPARE_FLOW_DIR)/tests
+
+# Own checks through their release targets, pointed at release 2.1's files.
+# The clock check reads the slew at the typical corner too.
+SPARE_LAYOUT_CHECKS := $(GRADE_LAYOUT_CHECKS) spare-check test-spare-check
+SPARE_LAYOUT_VARS = CLOCK_DB=$(SPARE_FLOW_DIR)/7_eco.odb CLOCK_DIR=$(SPARE_FLOW_DIR)/clocks \
+    LANE_SKEW_REPORT=$(SPARE_FLOW_DIR)/lane_skew.rpt CHECK_TESTS_DIR=$(SPARE_FLOW_DIR)/tests \
+    CLOCK_TEST_DB=$(SPARE_FLOW_DIR)/4_cts.odb FLOORPLAN_CHECK_DEF=$(SPARE_FLOW_DIR)/3_spares.def \
+    TOPMETAL2_GDS=$(SPARE_FLOW_DIR)/7_eco.gds FLOW_GRADE_SETTINGS="flow/grade_133.tcl flow/spare_133.tcl" \
+    MODE_EXTRA_SDC=$(SPARE_SLEW_SDC) SPARE_CHECK_DEF=$(SPARE_FLOW_DIR)/7_eco.def \
+    CLOCK_RUNS="func:slow:skew,lanes,slew func:typ:slew func:fast:lanes,slew shift:slow:slew shift:typ:slew shift:fast:slew"
+SPARE_GATES_VARS = GATES_SOURCE=$(SPARE_FLOW_DIR)/7_eco.v GATES_BUILD=$(SPARE_DIR)/gates PERIOD_NS=$(GRADE_PERIOD) \
+    LATENCY_GATES_FILES="$(addprefix $(GRADE_SOURCE_DIR)/,$(LATENCY_GATES_FILES))"
+SPARE_RTL_VARS = RTL_FILES="$(GRADE_RTL_FILES)" LATENCY_FILES="$(addprefix $(GRADE_SOURCE_DIR)/,$(LATENCY_FILES))" \
+    SIM_BUILD=$(SPARE_DIR)/bench PERIOD_NS=$(GRADE_PERIOD)
+
+.PHONY: $(addprefix spare-,$(SPARE_LAYOUT_CHECKS) $(GRADE_GATES_CHECKS) $(GRADE_RTL_CHECKS)) spare-test-bank-clock-lead
+
+$(addprefix spare-,$(SPARE_LAYOUT_CHECKS)): spare-%:
+	$(GRADE_MAKE) $* $(SPARE_LAYOUT_VARS)
+
+$(addprefix spare-,$(GRADE_GATES_CHECKS)): spare-%: grade-bench-check
+	$(GRADE_MAKE) $* $(SPARE_GATES_VARS)
+
+$(addprefix spare-,$(GRADE_RTL_CHECKS)): spare-%: grade-bench-check
+	$(GRADE_MAKE) $* $(SPARE_RTL_VARS)
+
+spare-test-bank-clock-lead: spare-layout
+	$(GRADE_MAKE) test-bank-clock-lead $(SPARE_FLOW_VARS)

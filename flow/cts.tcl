@@ -15,19 +15,37 @@ set units [expr {double([$block getDefUnits])}]
 unset_case_analysis [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 
+# Buffer each clock input beside its port, where the settings name a cell.
+# The port's driver then sees a short wire, and the tree starts behind the
+# buffer, whose output net keeps the clock's name.
+set clock_nets {clk_core clk_core clk_trc clk_trc clk_dbg clk_dbg}
+if {$clock_port_buffer ne ""} {
+    set core [$block getCoreArea]
+    foreach port {clk_core clk_trc clk_dbg} {
+        set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+        set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax]) / $units}]
+        set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax]) / $units}]
+        set buffer [insert_buffer -net $port -buffer_cell $clock_port_buffer -location [list $x $y] \
+                        -buffer_name ${port}_port_buffer -net_name ${port}_port]
+        set_dont_touch $buffer
+        dict set clock_nets $port [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] getName]
+        puts "cts: $port buffered beside its port at $x $y um"
+    }
+}
+
 # Root the core tree at the die's centre, so the banks at both ends and the
 # shadow column see about the same trunk
 set die [$block getDieArea]
 set centre [list [expr {([$die xMin] + [$die xMax]) / 2.0 / $units}] \
                  [expr {([$die yMin] + [$die yMax]) / 2.0 / $units}]]
-set core_root [insert_buffer -net clk_core -buffer_cell $clock_root_buffer -location $centre \
+set core_root [insert_buffer -net [dict get $clock_nets clk_core] -buffer_cell $clock_root_buffer -location $centre \
                    -buffer_name clock_core_root -net_name clock_core_trunk]
 set_dont_touch $core_root
 puts "cts: clk_core root [get_full_name $core_root] at $centre um"
 
 # Give the debug clock a root buffer. Its tree is small enough that the
 # builder hangs every leaf on the port, one more than the fanout limit.
-set debug_root [insert_buffer -net clk_dbg -buffer_cell $debug_clock_buffer \
+set debug_root [insert_buffer -net [dict get $clock_nets clk_dbg] -buffer_cell $debug_clock_buffer \
                     -buffer_name clock_debug_root -net_name clock_debug_trunk]
 set_dont_touch $debug_root
 
@@ -38,8 +56,9 @@ set_dont_touch $debug_root
 # centres the data on the lane clock at both corners. A single leaf would
 # drive nine pins, over the kit's fanout limit of eight.
 proc lane_pins {lane pattern} {
+    global clock_nets
     set pins {}
-    foreach pin [get_pins -of_objects [get_nets clk_trc]] {
+    foreach pin [get_pins -of_objects [get_nets [dict get $clock_nets clk_trc]]] {
         if {[regexp "^u_drain\\.u_lane${lane}\\.$pattern" [string map {\\ ""} [get_full_name $pin]]]} {
             lappend pins $pin
         }
@@ -127,9 +146,9 @@ if {[info exists ::env(FLOW_CLOCK_TREE_HOOK)]} {
 }
 detailed_placement
 
-# Clock each log bank's read registers one buffer after their leaf, where
-# the settings name a buffer. At a short core period the bank's slow
-# clock-to-output leaves too little for the register's setup, so the
+# Clock each log bank's read registers one or more buffers after their
+# leaf, where the settings name them. At a short core period the bank's
+# slow clock-to-output leaves too little for the register's setup, so the
 # bank's clock pin must lead its read registers' clock.
 set bank_read_pins {}
 if {$bank_read_clock_buffer ne ""} {
@@ -158,9 +177,14 @@ if {$bank_read_clock_buffer ne ""} {
                 }
             }
             set name [string map {. _} $bank_name]_read_clock_$leaf_index
-            set buffer [insert_buffer -load_pins $pins -buffer_cell $bank_read_clock_buffer -location [pin_centre $pins] \
-                            -buffer_name $name -net_name $name]
-            set_dont_touch $buffer
+            set stage 0
+            foreach master $bank_read_clock_buffer {
+                set stage_name [expr {$stage == [llength $bank_read_clock_buffer] - 1 ? $name : "${name}_stage$stage"}]
+                set buffer [insert_buffer -load_pins $pins -buffer_cell $master -location [pin_centre $pins] \
+                                -buffer_name $stage_name -net_name $stage_name]
+                set_dont_touch $buffer
+                incr stage
+            }
             dict lappend bank_read_pins $bank_name {*}$pins
             incr leaf_index
         }
@@ -171,7 +195,9 @@ if {$bank_read_clock_buffer ne ""} {
 
 # Time the tree: read the constraints again, so port budgets follow it
 set ::clock_tree_built 1
-read_sdc $sdc_file
+foreach sdc $sdc_file {
+    read_sdc $sdc
+}
 unset_case_analysis [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 

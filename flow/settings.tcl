@@ -18,6 +18,7 @@ set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lefs [list $platform/lef/sg13g2_stdcell.lef]
 set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set typ_libs [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
 
 # Take the kit's Liberty for the SRAMs first. The platform's copy of the
 # bank gives its read data pins a capacitance limit of 6.4e-14 in picofarad
@@ -26,6 +27,7 @@ foreach macro $macro_masters {
     lappend cell_lefs [view $platform/lef/$macro.lef $kit/sg13g2_sram/lef/$macro.lef]
     lappend slow_libs [view $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib $platform/lib/${macro}_slow_1p08V_125C.lib]
     lappend fast_libs [view $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib $platform/lib/${macro}_fast_1p32V_m55C.lib]
+    lappend typ_libs [view $kit/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib $platform/lib/${macro}_typ_1p20V_25C.lib]
 }
 
 # Cells kept out of repair: clock gates, the kit's barred cells and scan flops
@@ -119,6 +121,7 @@ set synchronizer_first_stage {*first_stage*}
 set signal_layers Metal2-Metal5
 
 # Clock trees
+set clock_port_buffer ""
 set clock_root_buffer sg13g2_buf_16
 set lane_clock_buffer sg13g2_buf_4
 set debug_clock_buffer sg13g2_buf_4
@@ -126,9 +129,10 @@ set clock_cluster_size 8
 set hold_margin 0.02
 set macro_hold_margin 0.1
 
-# Buffer between each log bank's read registers and their clock leaves, or
-# none, where the clock tree alone serves the bank's read, and the least
-# lead of the bank's clock pin over them at the slow corner
+# Buffers between each log bank's read registers and their clock leaves,
+# from the leaf to the registers, or none, where the clock tree alone
+# serves the bank's read, and the least lead of the bank's clock pin over
+# them at the slow corner
 set bank_read_clock_buffer ""
 set bank_read_clock_lead 0.0
 
@@ -149,7 +153,12 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# Settings of a speed grade, over those above
-if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
-    source $::env(FLOW_GRADE_SETTINGS)
+# Spare cell clusters after global placement, none unless a release asks
+set spare_pitch ""
+
+# Settings of a speed grade and release, over those above, in order
+if {[info exists ::env(FLOW_GRADE_SETTINGS)]} {
+    foreach grade_settings $::env(FLOW_GRADE_SETTINGS) {
+        source $grade_settings
+    }
 }

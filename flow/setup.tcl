@@ -24,9 +24,11 @@ if {[info exists start_db]} {
 }
 
 # Read the constraints and stop at any name that matches nothing
-tee -variable sdc_log [list read_sdc $sdc_file]
-if {[regexp -line {^.*(not found|matches nothing|no such).*$} $sdc_log line]} {
-    error "constraints name something that is not in the design: $line"
+foreach sdc $sdc_file {
+    tee -variable sdc_log [list read_sdc $sdc]
+    if {[regexp -line {^.*(not found|matches nothing|no such).*$} $sdc_log line]} {
+        error "constraints name something that is not in the design: $line"
+    }
 }
 
 # Wire parasitics

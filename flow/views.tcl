@@ -5,12 +5,6 @@ set corner $::env(VIEWS_CORNER)
 set out_dir $::env(VIEWS_DIR)
 set ::clock_tree_built 1
 
-# Typical cell and macro views, the kit's SRAM Liberty first as in the flow
-set typ_libs [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
-foreach macro $macro_masters {
-    lappend typ_libs [view $kit/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib $platform/lib/${macro}_typ_1p20V_25C.lib]
-}
-
 # Load one corner only. With several corners in the session, the fast model
 # takes the slow corner's clock periods.
 set_thread_count $thread_count

@@ -55,16 +55,23 @@ set core_height [expr {$core_top - $core_bottom}]
 set core_width [expr {$core_right - $core_left}]
 
 # Sort the instances into macros and cells
+# Sort the instances into macros, cells and spare cells. The rules judge
+# the logic, so the spares count only in the second utilization figure.
 set macros {}
 set cells {}
 set cell_area 0.0
 set macro_area 0.0
+set spare_count 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / $units / $units}]
     if {[$master isBlock]} {
         lappend macros $inst
         set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] eq "CORE" && [string match spare_* [$inst getName]]} {
+        incr spare_count
+        set spare_area [expr {$spare_area + $area}]
     } elseif {[$master getType] eq "CORE"} {
         lappend cells [list $inst {*}[microns [$inst getBBox]]]
         set cell_area [expr {$cell_area + $area}]
@@ -78,6 +85,11 @@ if {abs($utilization - $target_utilization) > $utilization_tolerance} {
     miss [format "utilization %.1f%%, target %.0f%% within %.0f points" $utilization $target_utilization $utilization_tolerance]
 } else {
     pass [format "utilization %.1f%%" $utilization]
+}
+if {$spare_count} {
+    puts [format "INFO  utilization %.1f%% with %d spare cells of %.0f um2" \
+              [expr {100.0 * ($cell_area + $macro_area + $spare_area) / ($core_width * $core_height)}] \
+              $spare_count $spare_area]
 }
 
 # Measure the cell density of a region, over the row area that it leaves

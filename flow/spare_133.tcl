@@ -1,0 +1,52 @@
+# Settings of the 133 MHz grade with spare cells
+
+# Spare clusters on a square grid. A square's corner lies one pitch from
+# the nearest centre, so 230 um leaves 20 um of the 250 um reach for the
+# move into rows and legalization. Rows farther than the reach from every
+# cluster get one of their own.
+set spare_pitch 230.0
+set spare_reach 230.0
+set spare_sample_step 10.0
+set spare_run_width 24.0
+
+# Cells of a cluster, and the level that ties each one's inputs. Flops keep
+# their clock and reset live.
+set spare_cluster {
+    flop_0     sg13g2_dfrbp_1   low
+    flop_1     sg13g2_dfrbp_1   low
+    mux        sg13g2_mux2_1    low
+    nand_0     sg13g2_nand2_1   high
+    nand_1     sg13g2_nand2_1   high
+    nor_0      sg13g2_nor2_1    low
+    nor_1      sg13g2_nor2_1    low
+    inverter_0 sg13g2_inv_1     low
+    inverter_1 sg13g2_inv_1     low
+    aoi        sg13g2_a21oi_1   high
+    oai        sg13g2_o21ai_1   high
+    xor        sg13g2_xor2_1    low
+    and        sg13g2_and2_1    high
+    buffer     sg13g2_buf_4     low
+    diode_0    sg13g2_antennanp none
+    diode_1    sg13g2_antennanp none
+}
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_tie_fanout 7
+
+# Clock the spare flops like most of the registers nearest to them, and
+# reset them from that clock's synchronizer
+set spare_domain_sample 16
+set spare_resets {
+    clk_core u_reset_core
+    clk_trc  u_reset_trc
+    clk_dbg  u_reset_dbg
+}
+
+# Buffer each clock input beside its port. The port's net to the core root
+# at the die's centre is over 600 um long behind the input driver.
+set clock_port_buffer sg13g2_buf_16
+
+# Build the bank clock lead from two stages: a light first stage and a
+# stronger one that drives the read registers, so their clock edge stays
+# within the clock-path slew limit
+set bank_read_clock_buffer {sg13g2_buf_2 sg13g2_buf_4}
