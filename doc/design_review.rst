@@ -11,8 +11,14 @@ of release 1.1 (ECO 1) was reviewed by reading the change request against
 the requirements, the specification and the release 1.0 sources, and gave
 ECO1-1 to ECO1-5. The 133 MHz grade (release 2.0) was reviewed by reading
 the requirements, the plan and the specification's grade section, after
-its first two layouts (runs R13 and R14), and gave G-1 to G-6 (last
-table). Each row names the test or run that fails if the fault returns.
+its first two layouts (runs R13 and R14), and gave G-1 to G-6. The spare
+cells of release 2.1 and ECO 2 of release 2.2 were reviewed twice by
+reading, before the first layout of release 2.1. The first review read the
+change request against the requirements, the plan and the project as
+released, and gave SPARE-1 to SPARE-5, whose fixes are in the plan. The
+second read the requirements and the specification's sections on the
+spares and ECO 2, and gave SPARE-6 to SPARE-11 (last table). Each row names
+the test or run that fails if the fault returns.
 
 .. list-table::
    :header-rows: 1
@@ -263,3 +269,82 @@ density (53.1%) kept from release 1.0; the latency bound and throughput,
 which are counted in edges; insertion delay (2.542 ns); hold after the
 later read register clock (+0.029 ns at fast); the paths that start at the
 read registers; and the slow Liberty model's least period of 7.431 ns.
+
+Spare cells and ECO 2 (releases 2.1 and 2.2)
+--------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SPARE-1
+     - serious
+     - Every spare cell was to be dont_touch, the flops with their clock tied low. The tree builder stops on a dont_touch flop, so release 2.1's clock tree stage would stop and no routed layout would exist.
+     - Only the combinational spares, ties and diodes are dont_touch. The spare flops are live sinks, clocked from an ungated leaf of the clock of the registers around them, reset by that domain's synchronized reset, D tied low.
+     - release 2.1's layout reaching the routed stage; the clock check, which counts the spare flops among the sinks
+   * - SPARE-2
+     - serious
+     - The clock-path limit was to be 150 ps or less at the slow corner. The ``clk_core`` port on the north edge reaches the root at the die's centre over 645 to 1,330 um of wire behind the SDC's ``sg13g2_buf_4`` driver, about 207 to 380 ps at slow. The bank read registers behind their ``sg13g2_buf_2`` reach about 175 ps at slow, and a stronger buffer would shorten the bank clock lead (``sg13g2_buf_4`` costs about 0.03 ns of the 0.157 ns lead).
+     - The limit is 0.20 ns at every corner, with its reason in the SDC and the specification. Each clock input gets its first buffer beside its port, counted in insertion delay. The bank lead keeps at least 0.12 ns at the tree stage with its last edge inside the limit (see SPARE-7), and the skew is judged again.
+     - sign-off's electrical check at every corner; the clock check's slew at every clock network pin at slow, typical and fast in both modes, with its bad input (a 0.02 ns limit); ``make spare-test-bank-clock-lead``
+   * - SPARE-3
+     - serious
+     - ECO 2 was to hang its flop's clock on the nearest ``clk_core`` leaf. Leaves carry eight sinks and the fanout limit of 8 binds clock nets, so a ninth sink fails the electrical check. The load also adds about 29 ps of slew and 25 ps of delay to the leaf's other sinks against 0.13 ns of skew margin, and the nearest leaf may be gated.
+     - The spare flops are sinks of the tree in release 2.1, so ECO 2 rewires only D and Q and keeps the clock tree with no exception. A new load goes on a driver with a free place or behind a spare buffer.
+     - ``rpl_top-133-eco2`` frozen clock_tree; sign-off's fanout check
+   * - SPARE-4
+     - serious
+     - Routed as ECO 1 was (incremental global route, then detailed route), ECO 2 would move neighbouring wires and clock trunks (ECO 1 rerouted 61 nets, 12 of them untouched by its script), a long net would take Metal5 over the macros, and lowering the top layer on a routed database stops at the old guides.
+     - The changed nets are routed in a scratch session read from the DEF, with every held net made special, on Metal2 to Metal4 only, and their wiring is spliced back. The long net's path through the channels is found before the spares are chosen.
+     - ``rpl_top-133-eco2`` frozen layers and base_layers; goal ``nets_rerouted`` at most 50
+   * - SPARE-5
+     - serious
+     - The bench was locked and no DEDUP_OFF test was named. The locked bench writes ``CTRL`` bit 3 only in its all-ones write, followed by random addresses, so no run has the bit set while a repeated read could hit. A patch without the gate in one channel, or gating one edge early, passes every run.
+     - The bench patch of ECO 2 streams repeated reads on both channels and sets and clears the bit at random phases, mid-traffic and across resets, and checks every record against the stated edge, the read-back and the reset value. A sign-off fault entry removes the gate in one channel.
+     - bench run ``dedup_off`` on the ECO 2 sources; the fault entry of ``rpl_top-133-eco2``
+   * - SPARE-6
+     - serious
+     - The first grid rule (one cluster per 230 um square) gave 72 grid clusters and 4 added, 76 in all, against the 35 that the plan stated, because every square held rows. The count, cell area, clock sinks and drain FIFO region density were understated.
+     - The clusters sit on every other grid point (a checkerboard), whose 230 um discs tile the plane, so the rule needs about half the points. The specification derives the count from the rule (about 57 with the added clusters) and the run records give the stage's count.
+     - the spare stage's log and the spare check's report by type and region
+   * - SPARE-7
+     - serious
+     - The plan built the bank lead from two stages (``sg13g2_buf_2`` into ``sg13g2_buf_4``). Sign-off's timing of release 2.0 shows at most 182 ps at every clock pin with the single ``sg13g2_buf_2``, within 0.20 ns, and the two stages take 0.368 ns against 0.247 ns, so the read registers, already the latest sinks, would come 0.12 ns later and the skew would reach about 0.59 ns of 0.6 ns.
+     - Release 2.1 keeps the single ``sg13g2_buf_2``. The clock check judges the read registers' slew against 0.20 ns, and the tree stage still stops below a lead of 0.12 ns.
+     - the clock check's skew and slew lines on release 2.1; the tree stage's lead lines; sign-off's bank read slack
+   * - SPARE-8
+     - serious
+     - The plan put ECO 2's long net through the centre band at about 1.2 mm. In release 2.0's placement channel 0's ``e3_hit`` lies north of bank 0 and channel 1's south of bank 2, and the ``CTRL`` logic near x = 1,620 um, so the net runs about 2.1 mm and never passes the centre band.
+     - The ECO script finds the endpoints by query on release 2.1's database, finds the net's path before it chooses spares along it, and logs each choice with its distance.
+     - ECO 2's log; sign-off setup and hold on both ``e3_hit`` registers and the new flop
+   * - SPARE-9
+     - serious
+     - The majority rule for a cluster's clock gives ``clk_dbg`` to four clusters beside the register block (for example 9 ``clk_dbg`` registers to 7 ``clk_core`` among the 16 nearest). A ``DEDUP_OFF`` flop taken from one of them would reach both ``e3_hit`` registers from ``clk_dbg`` with no synchronizer.
+     - The ECO script stops unless the flop that it takes is on the ``clk_core`` tree. The spare check reports, for each clock, the register farthest from a spare flop of that clock.
+     - ECO 2's flop check; sign-off crossings on ``rpl_top-133-eco2``; the spare check's report
+   * - SPARE-10
+     - serious
+     - A gate on the encoder's token instead of ahead of ``e3_hit`` gives the same function one edge early (W - 3), and a read-back term ORed in after the gating of write responses makes a ``CTRL`` write return 1. Neither was covered by a named test.
+     - The ECO 2 bench run checks reads accepted at every offset from W - 4 to W + 1 for a set and a clear, the first repeat after a clear, ``CTRL`` = 0xF reading back 0xB with the write returning 0, ``ID``, each reset, a ``FLUSH`` write that also stores the bit, and the decoder's mirror. Sign-off's equivalence holds the metal change to the patched RTL.
+     - bench run ``dedup_off`` on the RTL and the routed netlist; sign-off equivalence on ``rpl_top-133-eco2``
+   * - SPARE-11
+     - minor
+     - The specification gave 13 loads on each tie cell of a cluster with one tie of each level, where its own split is 14 low and 12 high.
+     - The text gives 14 and 12, shared by two tie cells of each level (7 and 6 loads).
+     - sign-off's fanout check
+
+The second review also found these sound: the cluster's widths and areas
+and its 26 tied pins; the coverage of every region by the first grid
+rule (every row within 211 um of a cluster before legalization, the west
+margin, the channels and the strips included); the slew limit's
+derivation (slow to typical ratio 1.59, so 200 ps at slow is about 126 ps
+at typical); the lane clock outputs and the clock pins behind gates
+(at most 182 ps at slow); the edge rule against the pipeline (a bus read
+accepted at E has its hit registered at E + 3); the decoder's mirror under
+forced misses; and the free fanout on the ``CTRL`` write enable and
+select nets that ECO 2 can use.

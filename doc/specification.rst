@@ -702,7 +702,7 @@ Cell                 Count  Connection
 The fourteen logic cells take 58.1 um of row, 220 um\ :sup:`2`, and the
 whole cluster 68.6 um of row, 259 um\ :sup:`2`. The cluster's 26 tied
 inputs are shared by four tie cells, because the kit's fanout limit of 8
-would be broken by one tie-low and one tie-high cell (13 loads each). The
+would be broken by one tie-low and one tie-high cell (14 and 12 loads). The
 flops' D pins and the inputs of the multiplexer, inverters, NOR and XOR
 gates and buffer are tied low (14 pins on two cells), those of the NAND,
 AND, AOI and OAI gates high (12 pins on two cells), so no input floats and
@@ -720,32 +720,38 @@ Grid and count
 ~~~~~~~~~~~~~~
 
 No standard cell may lie farther than 250 um (Manhattan, cell centre to the
-centre of a cluster) from a cluster. The clusters are placed on a square
-grid over the core with a pitch of at most 230 um, one at the centre of
-each grid square that holds rows. A square grid of pitch p leaves its
-farthest point, a square's corner, p from the nearest centre, so 230 um
-leaves 20 um for the move of a cluster into rows and for legalization. A
-grid point inside a macro or its halo moves to the nearest row. Then every
-row is sampled every 10 um, and wherever a sample is farther than 230 um
-from every cluster a cluster is added there. The script finds the rows and
+centre of a cluster) from a cluster. The clusters are placed on every other
+point of a square grid with a pitch of 230 um, the points that the dark
+squares of a checkerboard share at their corners. The Manhattan discs of
+one pitch around these points tile the plane, so no point lies farther than
+230 um from one, and 20 um of the reach is left for legalization. A grid
+point beyond the core or inside a macro or its halo moves to the nearest
+row. Every row is then sampled every 10 um along its middle, and wherever a
+sample is farther than 230 um from every cluster, a cluster is added at the
+nearest row point, worst sample first. The script finds the rows and
 macros by query and names no place.
 
-The core is 2,553 x 1,266 um. Its rows cover 1.93 mm\ :sup:`2`, one
-cluster for every 55,000 um\ :sup:`2` at a 230 um pitch, so about 35
-clusters, 490 logic cells and 700 cells with ties and diodes. That is 2% of
-the 27,000 placed cells (the logic cells alone) and 1.7% of the cell area
-(9,100 um\ :sup:`2` of 531,000). The grid is denser in the west column and
-along the ends of the bank rows. There the macros cover most of a grid
-square, and the rows left between them (the west margin, the channels
-between the shadow macros and the centre band) are more than 115 um from
-the square's centre, so the moved and added clusters sit closer together
-than the pitch. Utilization rises by about one point. The floorplan check
-judges the logic without the spares and reports both figures.
+The core is 2,553 x 1,266 um and its rows cover 1.93 mm\ :sup:`2`. A disc
+of 230 um covers 0.106 mm\ :sup:`2`, so a core without macros would need
+about 31 clusters inside and 12 more along its edges. The macros cut the
+rows into strips: the west margin, the channels between the shadow macros,
+the centre band, the packer band, the 20 um channel between the banks, the
+rows north and south of the banks and the east strip. A grid point inside a
+macro moves up to 100 um, which opens gaps that the added clusters close.
+The rule gives 45 grid points and about 12 added clusters, 57 in all: 800
+logic cells and 1,140 cells with ties and diodes, 2.4% of the 33,000 routed
+cells (3.0% with ties and diodes). They take 14,800 um\ :sup:`2`, 2.4% of
+the routed cell area, and add 0.5 points of utilization. The added clusters
+make the grid denser in the west column, along the ends of the bank rows
+and along the core's edges, where a moved point or the edge leaves rows
+out of reach. The floorplan check judges the logic without the spares and
+reports both figures. The stage's log gives the exact count (run records).
 
 The project's spare check reads the final layout, reports the spares by
-type and region, and fails where a standard cell is farther than 250 um
-from every cluster. Its bad input removes the cluster nearest the core's
-south-west corner.
+type and region and, for each clock domain, the register farthest from a
+spare flop of its domain, and fails where a standard cell is farther than
+250 um from every cluster. Its bad input removes the cluster nearest the
+core's south-west corner.
 
 Clock-path slew
 ~~~~~~~~~~~~~~~
@@ -769,16 +775,16 @@ Two parts of release 2.0's tree need a change for it:
   0.2 to 0.38 ns at the slow corner with sign-off's wires. Each clock input
   therefore gets its first buffer (``sg13g2_buf_16``) beside its port, and
   the tree starts behind it. The buffer counts in the insertion delay.
-* The log banks' read registers sit behind one ``sg13g2_buf_2`` each
-  (175 ps at slow). A stronger single buffer would shorten the bank clock
-  lead that the 7.50 ns read needs (about 0.03 ns less with
-  ``sg13g2_buf_4``). The lead is built from two stages instead: an
-  ``sg13g2_buf_2`` that drives only the second stage, and an
-  ``sg13g2_buf_4`` that drives the eight read registers of the leaf. The
-  clock tree stage still stops where a bank's clock pin leads its read
-  registers by less than 0.12 ns. The extra stage adds to the skew between
-  the read registers and the rest of the tree, which is rechecked against
-  0.6 ns.
+* The log banks' read registers sit behind one ``sg13g2_buf_2`` each,
+  which reach 182 ps at the slow corner in sign-off's timing of release
+  2.0 (114 ps at typical). That is within the limit, so the buffer stays.
+  A stronger single buffer (``sg13g2_buf_4``, about 103 ps) would shorten
+  the bank clock lead by about 0.03 ns and leave the bank read about
+  +0.03 ns. Two stages (``sg13g2_buf_2`` into ``sg13g2_buf_4``) would
+  delay the read registers, already the latest ``clk_core`` sinks, by
+  about 0.12 ns and take the skew to about 0.59 ns of 0.6 ns. The clock
+  tree stage still stops where a bank's clock pin leads its read registers
+  by less than 0.12 ns, and the clock check judges their slew.
 
 The tree builder aims at the constraints' clock-path limit on its own.
 
@@ -803,8 +809,10 @@ In release 2.1's netlist the change needs:
 * spare buffers on the net from the register block to both channels.
 
 No cell is added, removed, moved or resized, fill included, and the clock
-and reset trees are not touched. The spare flop is already a sink of the
-``clk_core`` tree. Every net keeps a fanout of 8 or less, so a new load goes
+and reset trees are not touched. The spare flop must already be a sink of the
+``clk_core`` tree. Spare flops near the register block can be on
+``clk_dbg``, whose registers are many there, so the ECO script stops
+unless the flop that it takes is clocked from ``clk_core``. Every net keeps a fanout of 8 or less, so a new load goes
 on a driver with a free place or behind a spare buffer.
 
 The base layers and Metal5, Via4, TopVia1 and TopMetal1 stay as they are,
@@ -813,11 +821,14 @@ neighbouring wires when it reroutes on a routed database, and it refuses a
 lower top layer there, so the changed nets are routed in a scratch session
 read from the DEF, with every other net made special, on Metal2 to Metal4
 alone. Their wiring is then spliced into the routed layout. The net from
-the register block north of bank 0 to both channels in the west column is
-about 1.2 mm long and must pass the channel between the banks and the
-centre band, so its path is found before its buffers are chosen among the
-spares along it. Antennas on the new wires are repaired by a layer change
-or with the spare diodes.
+the register block to both channels' ``e3_hit`` registers runs about 2 mm
+in release 2.0's placement (one branch north of bank 0, the other down the
+channel between the banks, across the packer band and west under bank 2),
+and release 2.1 is placed anew. So the ECO script finds the endpoints by
+query on release 2.1's database, finds the net's path through the
+channels before it chooses the buffers among the spares along it, and logs
+each choice with its distance. Antennas on the new wires are repaired by a
+layer change or with the spare diodes.
 
 Model checking
 --------------
