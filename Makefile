@@ -875,3 +875,62 @@ $(addprefix spare-,$(GRADE_RTL_CHECKS)): spare-%: grade-bench-check
 
 spare-test-bank-clock-lead: spare-layout
 	$(GRADE_MAKE) test-bank-clock-lead $(SPARE_FLOW_VARS)
+
+# Release 2.2: ECO 2 (CTRL.DEDUP_OFF and ID version 3) by metal alone on
+# release 2.1's routed database, with the eco2/ patches after eco/
+.PHONY: eco2-src eco2-synth eco2-function eco2-bench-check
+ECO2_DIR := build/eco2
+ECO2_SOURCE_DIR := $(ECO2_DIR)/src
+ECO2_SYNTH_DIR := $(ECO2_DIR)/synth
+ECO2_FLOW_DIR := $(ECO2_DIR)/flow
+ECO2_NETLIST := $(ECO2_SYNTH_DIR)/$(TOP).v
+ECO2_CONFIG := signoff/rpl_top_133_eco2.toml
+ECO2_PATCHES := $(wildcard eco2/rtl.patch) $(wildcard eco2/model.patch) $(wildcard eco2/tb.patch)
+ECO2_RTL_FILES := $(addprefix $(ECO2_SOURCE_DIR)/,$(call design_field,["files"]))
+ECO2_BENCH_RUNS := +test=dedup_off +seed=1|+test=dedup_off +seed=2
+
+# Patched copy of release 2.1's sources, with the grade's period and the
+# bench runs of the patch in its design file
+define ECO2_DESIGN_SCRIPT
+import json, sys
+source, target, old_prefix, new_prefix, runs, period = sys.argv[1:]
+design = json.load(open(source))
+design["files"] = [name.replace(old_prefix, new_prefix, 1) for name in design["files"]]
+design["bench"]["files"] = [name.replace(old_prefix, new_prefix, 1) for name in design["bench"]["files"]]
+design["model"] = design["model"].replace(old_prefix, new_prefix, 1)
+design["bench"]["plusargs"] += [run + " +period_ns=" + period for run in runs.split("|")]
+json.dump(design, open(target, "w"), indent=2)
+endef
+export ECO2_DESIGN_SCRIPT
+
+eco2-src: $(ECO2_DIR)/design.json
+
+$(ECO2_DIR)/src.sha256: $(GRADE_DIR)/design.json FORCE
+	$(call hash_inputs,$(GRADE_DIR)/src.sha256 $(ECO2_PATCHES) Makefile)
+
+$(ECO2_DIR)/design.json: $(ECO2_DIR)/src.sha256
+	rm -rf $(ECO2_SOURCE_DIR)
+	mkdir -p $(ECO2_SOURCE_DIR)
+	cp -r $(GRADE_SOURCE_DIR)/rtl $(GRADE_SOURCE_DIR)/model $(GRADE_SOURCE_DIR)/tb $(ECO2_SOURCE_DIR)/
+	@for patch in $(ECO2_PATCHES); do \
+	    echo "eco2: applying $$patch"; \
+	    patch -p1 -d $(ECO2_SOURCE_DIR) --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	$(PYTHON3) -c "$$ECO2_DESIGN_SCRIPT" $(GRADE_DIR)/design.json $@ $(GRADE_SOURCE_DIR)/ $(ECO2_SOURCE_DIR)/ \
+	    "$(ECO2_BENCH_RUNS)" $(GRADE_PERIOD)
+
+# Synthesis of the patched RTL at the grade's period, the netlist that the
+# metal change must equal
+eco2-synth: $(ECO2_DIR)/design.json
+	$(GRADE_MAKE) synth SYNTH_DIR=$(ECO2_SYNTH_DIR) RTL_FILES="$(ECO2_RTL_FILES)"
+
+eco2-function: $(ECO2_DIR)/design.json
+	signoff run $(ECO2_CONFIG) --only lock,design,bench -j 8 --out build/signoff/eco2-function
+
+# The X and scan checks read their testbenches from tb/, so stop when a
+# patch changes one
+eco2-bench-check: $(ECO2_DIR)/design.json
+	@for bench in tb/rpl_xcheck_tb.sv tb/rpl_scan_tb.sv; do \
+	    cmp -s $$bench $(ECO2_SOURCE_DIR)/$$bench \
+	    || { echo "eco2: the patches change $$bench, which the X and scan checks take from tb/"; exit 1; }; \
+	done

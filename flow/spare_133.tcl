@@ -1,9 +1,10 @@
 # Settings of the 133 MHz grade with spare cells
 
-# Spare clusters on a square grid. A square's corner lies one pitch from
-# the nearest centre, so 230 um leaves 20 um of the 250 um reach for the
-# move into rows and legalization. Rows farther than the reach from every
-# cluster get one of their own.
+# Spare clusters on every other point of a square grid. No point of the
+# plane lies farther than one pitch (Manhattan) from such a point, so 230 um
+# leaves 20 um of the 250 um reach for legalization. Rows farther than the
+# reach from every cluster, where a point moved out of a macro, get one of
+# their own.
 set spare_pitch 230.0
 set spare_reach 230.0
 set spare_sample_step 10.0
@@ -45,8 +46,3 @@ set spare_resets {
 # Buffer each clock input beside its port. The port's net to the core root
 # at the die's centre is over 600 um long behind the input driver.
 set clock_port_buffer sg13g2_buf_16
-
-# Build the bank clock lead from two stages: a light first stage and a
-# stronger one that drives the read registers, so their clock edge stays
-# within the clock-path slew limit
-set bank_read_clock_buffer {sg13g2_buf_2 sg13g2_buf_4}

@@ -43,24 +43,26 @@ proc nearest_row_point {x y} {
     return $best
 }
 
-# Put a cluster at the centre of each grid square that holds rows
+# Put a cluster at every other point of a square grid, as on the dark
+# squares of a checkerboard. Each point then reaches one pitch in
+# Manhattan distance, and together they cover the plane. A point beyond
+# the core or in a macro moves to the nearest row.
 set columns [expr {int(ceil(($core_x2 - $core_x1) / $spare_pitch))}]
 set lines [expr {int(ceil(($core_y2 - $core_y1) / $spare_pitch))}]
-set step_x [expr {($core_x2 - $core_x1) / $columns}]
-set step_y [expr {($core_y2 - $core_y1) / $lines}]
 set sites {}
-for {set line 0} {$line < $lines} {incr line} {
-    for {set column 0} {$column < $columns} {incr column} {
-        set square_x1 [expr {$core_x1 + $column * $step_x}]
-        set square_y1 [expr {$core_y1 + $line * $step_y}]
-        lassign [nearest_row_point [expr {$square_x1 + $step_x / 2}] [expr {$square_y1 + $step_y / 2}]] x y
-        if {$x >= $square_x1 && $x <= $square_x1 + $step_x && $y >= $square_y1 && $y <= $square_y1 + $step_y} {
-            lappend sites [list $x $y]
-        }
+for {set line -1} {$line <= $lines + 1} {incr line} {
+    for {set column -1} {$column <= $columns + 1} {incr column} {
+        if {($line + $column) % 2} continue
+        set x [expr {$core_x1 + $spare_pitch / 2 + $column * $spare_pitch}]
+        set y [expr {$core_y1 + $line * $spare_pitch}]
+        set outside [expr {max($core_x1 - $x, 0, $x - $core_x2) + max($core_y1 - $y, 0, $y - $core_y2)}]
+        if {$outside >= $spare_pitch} continue
+        lassign [nearest_row_point [expr {min(max($x, $core_x1), $core_x2)}] \
+                     [expr {min(max($y, $core_y1), $core_y2)}]] x y
+        lappend sites [list $x $y]
     }
 }
-puts [format "spares: grid of %d x %d squares at %.1f x %.1f um, %d with rows" $columns $lines $step_x $step_y \
-          [llength $sites]]
+puts [format "spares: %d grid points at a pitch of %.0f um reach the core" [llength $sites] $spare_pitch]
 
 # Sample every row along its middle, and add a cluster where a sample is
 # farther than the reach from every cluster, worst first

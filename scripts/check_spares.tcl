@@ -144,6 +144,66 @@ dict for {name count} $regions {
     puts "INFO  $count clusters in the $name"
 }
 
+# Trace a flop's clock back to its port, through buffers, inverters and gates
+proc clock_port {inst} {
+    set iterm [$inst findITerm CLK]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return none
+        }
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return none
+        }
+        set iterm [$driver findITerm CLK]
+        if {$iterm eq "NULL"} {
+            set iterm [$driver findITerm A]
+        }
+        if {$iterm eq "NULL"} {
+            return none
+        }
+    }
+    return none
+}
+
+# Report, for each clock, the register farthest from a spare flop of that clock
+set spare_flops {}
+set domain_registers {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [$inst findITerm CLK] eq "NULL"} continue
+    set port [clock_port $inst]
+    if {[string match spare_* [$inst getName]]} {
+        dict lappend spare_flops $port [centre $inst]
+    } else {
+        dict lappend domain_registers $port [centre $inst]
+    }
+}
+dict for {port points} $domain_registers {
+    set flops [expr {[dict exists $spare_flops $port] ? [dict get $spare_flops $port] : {}}]
+    set farthest 0.0
+    foreach point $points {
+        lassign $point x y
+        set nearest 1e9
+        foreach flop $flops {
+            lassign $flop fx fy
+            set nearest [expr {min($nearest, abs($fx - $x) + abs($fy - $y))}]
+        }
+        set farthest [expr {max($farthest, $nearest)}]
+    }
+    puts [format "INFO  %s: %d registers, %d spare flops, farthest register %s from a spare flop of its clock" \
+              $port [llength $points] [llength $flops] \
+              [expr {[llength $flops] ? [format "%.1f um" $farthest] : "with none"}]]
+}
+
 # Find the farthest cell from its nearest cluster
 set far 0
 set worst {0.0 none}
