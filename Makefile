@@ -258,14 +258,15 @@ SIGNOFF_STEPS := signoff-run clock-check test-clock-check lane-skew test-lane-sk
                  latency latency-bad latency-gates latency-gates-bad scan-shift scan-shift-bad \
                  xcheck xcheck-gates xcheck-gates-bad topmetal2-check test-topmetal2-check
 
-# Release 1.0's checks, ECO 1's and the grade's run side by side, because
+# The checks of releases 1.0, 1.1, 2.0 and 2.1 run side by side, because
 # the DRC deck of each sign-off run keeps one core busy for most of its
-# time. Every layout is built first, so the three halves share no target.
+# time. Every layout is built first, so the parts share no target.
 SIGNOFF_JOBS ?= 8
 
 signoff: $(FLOW_DIR)/7_eco.gds $(FLOW_DIR)/final.png
-	$(MAKE) --no-print-directory eco1-gds grade-gds
-	$(MAKE) --no-print-directory -j 3 --output-sync=recurse SIGNOFF_JOBS=5 signoff-release eco1-signoff grade-signoff
+	$(MAKE) --no-print-directory eco1-gds grade-gds spare-gds
+	$(MAKE) --no-print-directory -j 4 --output-sync=recurse SIGNOFF_JOBS=4 signoff-release eco1-signoff grade-signoff \
+	    spare-signoff
 
 signoff-release:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
@@ -324,11 +325,12 @@ test-floorplan-check: $(FLOORPLAN_CHECK_DEF)
 ci-flow: floorplan-check test-floorplan-check
 
 # Landing checks: sources, bench and mutants, the ECO's and the grade's
-# sources and bench, the latency, model and X checks, and for release 1.0
-# and the grade the flow through global placement with its floorplan rules,
-# its equivalence with the RTL and the constraints of its placed DEF
+# sources and bench, the latency, model and X checks, and for releases 1.0,
+# 2.0 and 2.1 the flow through global placement (and 2.1's spares) with its
+# floorplan rules, its equivalence with the RTL and the constraints of its
+# placed DEF, and for release 2.1 the spare coverage
 CI_STEPS := signoff-function eco1-function grade-function latency latency-bad step-bad model-test xcheck \
-            ci-flow equivalence early-global grade-ci-flow
+            ci-flow equivalence early-global grade-ci-flow spare-ci-flow
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -768,12 +770,12 @@ SPARE_CHECK = openroad -exit -no_init -threads 4 scripts/check_spares.tcl
 spare-check: $(SPARE_CHECK_DEF)
 	SPARE_CHECK_DEF=$< $(SPARE_CHECK)
 
-# The same check must fail with the cluster at the core's south-west corner removed
+# The same check must fail with the cluster that most cells rely on alone removed
 test-spare-check: $(SPARE_CHECK_DEF)
 	@mkdir -p $(CHECK_TESTS_DIR)
 	@if SPARE_CHECK_DEF=$< SPARE_CHECK_CASE=tests/cases/spare_cluster_removed.tcl $(SPARE_CHECK) \
 	    > $(CHECK_TESTS_DIR)/spare_cluster_removed.log 2>&1; then \
-	    echo "FAIL: the spare check passed a layout without its south-west cluster"; exit 1; \
+	    echo "FAIL: the spare check passed a layout without the cluster that most cells rely on"; exit 1; \
 	elif grep -q '^MISS  [0-9]* cells farther than 250 um' $(CHECK_TESTS_DIR)/spare_cluster_removed.log; then \
 	    grep -E '^(case|MISS)' $(CHECK_TESTS_DIR)/spare_cluster_removed.log; echo "PASS: the missing cluster was caught"; \
 	else \

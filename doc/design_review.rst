@@ -315,7 +315,7 @@ Spare cells and ECO 2 (releases 2.1 and 2.2)
    * - SPARE-7
      - serious
      - The plan built the bank lead from two stages (``sg13g2_buf_2`` into ``sg13g2_buf_4``). Sign-off's timing of release 2.0 shows at most 182 ps at every clock pin with the single ``sg13g2_buf_2``, within 0.20 ns, and the two stages take 0.368 ns against 0.247 ns, so the read registers, already the latest sinks, would come 0.12 ns later and the skew would reach about 0.59 ns of 0.6 ns.
-     - Release 2.1 keeps the single ``sg13g2_buf_2``. The clock check judges the read registers' slew against 0.20 ns, and the tree stage still stops below a lead of 0.12 ns.
+     - Release 2.1 first kept the single ``sg13g2_buf_2``. Its first layout (run R17) then stopped at the tree stage: the tree built to the slew limit hung banks 0 and 2 on one leaf, and their leads were 0.062 to 0.097 ns. The two stages came back, and the skew is judged with them (0.369 ns at the tree stage in R18).
      - the clock check's skew and slew lines on release 2.1; the tree stage's lead lines; sign-off's bank read slack
    * - SPARE-8
      - serious

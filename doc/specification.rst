@@ -750,8 +750,8 @@ reports both figures. The stage's log gives the exact count (run records).
 The project's spare check reads the final layout, reports the spares by
 type and region and, for each clock domain, the register farthest from a
 spare flop of its domain, and fails where a standard cell is farther than
-250 um from every cluster. Its bad input removes the cluster nearest the
-core's south-west corner.
+250 um from every cluster. Its bad input removes the cluster that the
+most cells have as their only cluster within reach.
 
 Clock-path slew
 ~~~~~~~~~~~~~~~
@@ -777,14 +777,18 @@ Two parts of release 2.0's tree need a change for it:
   the tree starts behind it. The buffer counts in the insertion delay.
 * The log banks' read registers sit behind one ``sg13g2_buf_2`` each,
   which reach 182 ps at the slow corner in sign-off's timing of release
-  2.0 (114 ps at typical). That is within the limit, so the buffer stays.
-  A stronger single buffer (``sg13g2_buf_4``, about 103 ps) would shorten
-  the bank clock lead by about 0.03 ns and leave the bank read about
-  +0.03 ns. Two stages (``sg13g2_buf_2`` into ``sg13g2_buf_4``) would
-  delay the read registers, already the latest ``clk_core`` sinks, by
-  about 0.12 ns and take the skew to about 0.59 ns of 0.6 ns. The clock
-  tree stage still stops where a bank's clock pin leads its read registers
-  by less than 0.12 ns, and the clock check judges their slew.
+  2.0 (114 ps at typical), within the limit. But the tree built to the
+  limit differs from release 2.0's. In release 2.1's first layout it hung
+  banks 0 and 2 on one leaf fed from south of bank 2, and their clock pins
+  led the read registers by only 0.062 to 0.097 ns at the tree stage (run
+  R17). A stronger single buffer would shorten the lead further. The lead
+  is therefore built from two stages: an ``sg13g2_buf_2`` that drives only
+  the second stage, and an ``sg13g2_buf_4`` that drives the eight read
+  registers of the leaf, about 0.12 ns more than the single buffer with a
+  sharper edge. The read registers, already the latest ``clk_core`` sinks,
+  come that much later, so the skew is judged again against 0.6 ns. The
+  clock tree stage still stops where a bank's clock pin leads its read
+  registers by less than 0.12 ns.
 
 The tree builder aims at the constraints' clock-path limit on its own.
 

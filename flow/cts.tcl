@@ -18,7 +18,8 @@ estimate_parasitics -placement
 # Buffer each clock input beside its port, where the settings name a cell.
 # The port's driver then sees a short wire, and the tree starts behind the
 # buffer, whose output net keeps the clock's name.
-set clock_nets {clk_core clk_core clk_trc clk_trc clk_dbg clk_dbg}
+set clock_input_nets {clk_core clk_core clk_trc clk_trc clk_dbg clk_dbg}
+set port_buffers {}
 if {$clock_port_buffer ne ""} {
     set core [$block getCoreArea]
     foreach port {clk_core clk_trc clk_dbg} {
@@ -27,8 +28,8 @@ if {$clock_port_buffer ne ""} {
         set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax]) / $units}]
         set buffer [insert_buffer -net $port -buffer_cell $clock_port_buffer -location [list $x $y] \
                         -buffer_name ${port}_port_buffer -net_name ${port}_port]
-        set_dont_touch $buffer
-        dict set clock_nets $port [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] getName]
+        lappend port_buffers $buffer
+        dict set clock_input_nets $port [[[[sta::sta_to_db_inst $buffer] findITerm X] getNet] getName]
         puts "cts: $port buffered beside its port at $x $y um"
     }
 }
@@ -38,16 +39,21 @@ if {$clock_port_buffer ne ""} {
 set die [$block getDieArea]
 set centre [list [expr {([$die xMin] + [$die xMax]) / 2.0 / $units}] \
                  [expr {([$die yMin] + [$die yMax]) / 2.0 / $units}]]
-set core_root [insert_buffer -net [dict get $clock_nets clk_core] -buffer_cell $clock_root_buffer -location $centre \
+set core_root [insert_buffer -net [dict get $clock_input_nets clk_core] -buffer_cell $clock_root_buffer -location $centre \
                    -buffer_name clock_core_root -net_name clock_core_trunk]
 set_dont_touch $core_root
 puts "cts: clk_core root [get_full_name $core_root] at $centre um"
 
 # Give the debug clock a root buffer. Its tree is small enough that the
 # builder hangs every leaf on the port, one more than the fanout limit.
-set debug_root [insert_buffer -net [dict get $clock_nets clk_dbg] -buffer_cell $debug_clock_buffer \
+set debug_root [insert_buffer -net [dict get $clock_input_nets clk_dbg] -buffer_cell $debug_clock_buffer \
                     -buffer_name clock_debug_root -net_name clock_debug_trunk]
 set_dont_touch $debug_root
+
+# Keep the port buffers from repair, once the roots hang behind them
+foreach buffer $port_buffers {
+    set_dont_touch $buffer
+}
 
 # Build one branch for each trace lane beside its pins: a lane buffer that
 # drives three leaves, one for launch flops 0 to 3, one for 4 to 7 and one
@@ -56,9 +62,9 @@ set_dont_touch $debug_root
 # centres the data on the lane clock at both corners. A single leaf would
 # drive nine pins, over the kit's fanout limit of eight.
 proc lane_pins {lane pattern} {
-    global clock_nets
+    global clock_input_nets
     set pins {}
-    foreach pin [get_pins -of_objects [get_nets [dict get $clock_nets clk_trc]]] {
+    foreach pin [get_pins -of_objects [get_nets [dict get $clock_input_nets clk_trc]]] {
         if {[regexp "^u_drain\\.u_lane${lane}\\.$pattern" [string map {\\ ""} [get_full_name $pin]]]} {
             lappend pins $pin
         }

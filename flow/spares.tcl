@@ -14,18 +14,56 @@ if {$spare_pitch eq ""} {
     error "the settings ask for no spare cells"
 }
 
-# Collect the rows, in microns
+# Collect the parts of the rows that no placement blockage covers, in microns
+set blockages {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blockages [list [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}] \
+                           [expr {[$box xMax] / $units}] [expr {[$box yMax] / $units}]]
+}
+
+# Keep clear of the cells held in place (the trace lanes) and of the east
+# end of their rows, which the lanes' port buffers take in repair. The
+# legalizer is kept out of those ends by blockages of the stage's own.
+set lane_ends {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend blockages [list [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}] \
+                           [expr {[[$block getCoreArea] xMax] / $units}] [expr {[$box yMax] / $units}]]
+    lappend lane_ends [odb::dbBlockage_create $block [$box xMax] [$box yMin] [[$block getCoreArea] xMax] [$box yMax]]
+}
+
 set rows {}
 foreach row [$block getRows] {
     set box [$row getBBox]
-    lappend rows [list [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}] \
-                      [expr {[$box xMax] / $units}] [expr {[$box yMax] / $units}] $row]
+    set y1 [expr {[$box yMin] / $units}]
+    set y2 [expr {[$box yMax] / $units}]
+    set pieces [list [list [expr {[$box xMin] / $units}] [expr {[$box xMax] / $units}]]]
+    foreach blocked $blockages {
+        lassign $blocked bx1 by1 bx2 by2
+        if {$by2 <= $y1 || $by1 >= $y2} continue
+        set cut {}
+        foreach piece $pieces {
+            lassign $piece x1 x2
+            if {$bx1 > $x1} {
+                lappend cut [list $x1 [expr {min($x2, $bx1)}]]
+            }
+            if {$bx2 < $x2} {
+                lappend cut [list [expr {max($x1, $bx2)}] $x2]
+            }
+        }
+        set pieces [lmap piece $cut { expr {[lindex $piece 1] > [lindex $piece 0] ? $piece : [continue]} }]
+    }
+    foreach piece $pieces {
+        lappend rows [list [lindex $piece 0] $y1 [lindex $piece 1] $y2 $row]
+    }
 }
 set core [$block getCoreArea]
 lassign [list [expr {[$core xMin] / $units}] [expr {[$core yMin] / $units}] \
              [expr {[$core xMax] / $units}] [expr {[$core yMax] / $units}]] core_x1 core_y1 core_x2 core_y2
-puts [format "spares: %d rows in a core of %.1f x %.1f um" [llength $rows] [expr {$core_x2 - $core_x1}] \
-          [expr {$core_y2 - $core_y1}]]
+puts [format "spares: %d free row pieces, %d blockages and held cells, in a core of %.1f x %.1f um" \
+          [llength $rows] [llength $blockages] [expr {$core_x2 - $core_x1}] [expr {$core_y2 - $core_y1}]]
 
 # Return the point of the rows nearest to a point, with its distance
 proc nearest_row_point {x y} {
@@ -279,9 +317,18 @@ foreach site $sites {
 }
 global_connect
 
-# Legalize the clusters among the placed cells
+# Legalize the clusters among the placed cells, then hold the fixed spares
+# there, so that later legalization and repair move none of them
 detailed_placement
+foreach blockage $lane_ends {
+    odb::dbBlockage_destroy $blockage
+}
 check_placement
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst isDoNotTouch]} {
+        $inst setPlacementStatus FIRM
+    }
+}
 
 # Report the spares and the utilization with and without them
 set spare_area 0.0

@@ -30,16 +30,17 @@ proc miss {text} {
 proc centre {inst} {
     global units
     set box [$inst getBBox]
-    list [expr {[$box xCenter] / $units}] [expr {[$box yCenter] / $units}]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
 }
 
-# Group the spares into clusters by name, and collect the other cells
+# Group the spares into clusters by name, and collect the other cells,
+# fill aside
 set clusters {}
 set types {}
 set cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] ne "CORE"} continue
+    if {![string match CORE* [$master getType]] || [$master getType] eq "CORE_SPACER"} continue
     if {[regexp {^spare_(\d+)_} [$inst getName] -> cluster]} {
         dict lappend clusters $cluster $inst
         dict incr types [$master getName]
@@ -116,7 +117,7 @@ proc region {x y} {
         if {[llength $below] && [llength $above] && [tcl::mathfunc::min {*}$above] - [tcl::mathfunc::max {*}$below] > 100.0} {
             return "centre band"
         }
-        return "between shadow macros"
+        return "channels between shadow macros"
     }
     if {$y >= $band_y1 && $y <= $band_y2} {
         return "packer band"
@@ -125,15 +126,15 @@ proc region {x y} {
         return "east strip"
     }
     if {$y > $banks_y2} {
-        return "north of the banks"
+        return "rows north of the banks"
     }
     if {$y < $banks_y1} {
-        return "south of the banks"
+        return "rows south of the banks"
     }
     if {$x > $banks_x1} {
         return "channel between banks"
     }
-    return "west of the banks"
+    return "rows west of the banks"
 }
 
 set regions {}
@@ -179,7 +180,7 @@ proc clock_port {inst} {
 set spare_flops {}
 set domain_registers {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isSequential] || [$inst findITerm CLK] eq "NULL"} continue
+    if {[$inst findITerm CLK] eq "NULL"} continue
     set port [clock_port $inst]
     if {[string match spare_* [$inst getName]]} {
         dict lappend spare_flops $port [centre $inst]
