@@ -293,7 +293,7 @@ foreach site $sites {
             set tie_inst [spare_cell ${prefix}tie_${level}_$index $master $x \
                               [expr {$site_y + $row_offset * $row_height}]]
             set x [expr {$x + [[$tie_inst getMaster] getWidth] / $units}]
-            set tie_net [odb::dbNet_create $block ${prefix}tie_${level}_$index]
+            set tie_net [odb::dbNet_create $block ${prefix}${level}_$index]
             [$tie_inst findITerm $output] connect $tie_net
             foreach iterm [lrange $pins [expr {$index * $spare_tie_fanout}] [expr {($index + 1) * $spare_tie_fanout - 1}]] {
                 $iterm connect $tie_net
