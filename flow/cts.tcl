@@ -145,6 +145,9 @@ detailed_placement
 
 # Build the trees, by the layout tool's own hook where the flow has one
 set_cts_config -sink_clustering_size $clock_cluster_size -apply_ndr none
+if {$clock_tree_buffers ne ""} {
+    set_cts_config -buf_list $clock_tree_buffers
+}
 if {[info exists ::env(FLOW_CLOCK_TREE_HOOK)]} {
     source $::env(FLOW_CLOCK_TREE_HOOK)
 } else {
@@ -152,9 +155,9 @@ if {[info exists ::env(FLOW_CLOCK_TREE_HOOK)]} {
 }
 detailed_placement
 
-# Clock each log bank's read registers one or more buffers after their
-# leaf, where the settings name them. At a short core period the bank's
-# slow clock-to-output leaves too little for the register's setup, so the
+# Clock each log bank's read registers one buffer after their leaf, where
+# the settings name a buffer. At a short core period the bank's slow
+# clock-to-output leaves too little for the register's setup, so the
 # bank's clock pin must lead its read registers' clock.
 set bank_read_pins {}
 if {$bank_read_clock_buffer ne ""} {
@@ -183,14 +186,9 @@ if {$bank_read_clock_buffer ne ""} {
                 }
             }
             set name [string map {. _} $bank_name]_read_clock_$leaf_index
-            set stage 0
-            foreach master $bank_read_clock_buffer {
-                set stage_name [expr {$stage == [llength $bank_read_clock_buffer] - 1 ? $name : "${name}_stage$stage"}]
-                set buffer [insert_buffer -load_pins $pins -buffer_cell $master -location [pin_centre $pins] \
-                                -buffer_name $stage_name -net_name $stage_name]
-                set_dont_touch $buffer
-                incr stage
-            }
+            set buffer [insert_buffer -load_pins $pins -buffer_cell $bank_read_clock_buffer -location [pin_centre $pins] \
+                            -buffer_name $name -net_name $name]
+            set_dont_touch $buffer
             dict lappend bank_read_pins $bank_name {*}$pins
             incr leaf_index
         }

@@ -122,6 +122,7 @@ set signal_layers Metal2-Metal5
 
 # Clock trees
 set clock_port_buffer ""
+set clock_tree_buffers ""
 set clock_root_buffer sg13g2_buf_16
 set lane_clock_buffer sg13g2_buf_4
 set debug_clock_buffer sg13g2_buf_4
@@ -129,10 +130,9 @@ set clock_cluster_size 8
 set hold_margin 0.02
 set macro_hold_margin 0.1
 
-# Buffers between each log bank's read registers and their clock leaves,
-# from the leaf to the registers, or none, where the clock tree alone
-# serves the bank's read, and the least lead of the bank's clock pin over
-# them at the slow corner
+# Buffer between each log bank's read registers and their clock leaves, or
+# none, where the clock tree alone serves the bank's read, and the least
+# lead of the bank's clock pin over them at the slow corner
 set bank_read_clock_buffer ""
 set bank_read_clock_lead 0.0
 

@@ -47,9 +47,8 @@ set spare_resets {
 # at the die's centre is over 600 um long behind the input driver.
 set clock_port_buffer sg13g2_buf_16
 
-# Build the bank clock lead from two stages, a light one and one that
-# drives the eight read registers. The tree built to the slew limit hung
-# banks 0 and 2 on one leaf fed from south of bank 2, and with the single
-# sg13g2_buf_2 of the grade their clock pins led the read registers by
-# only 0.062 to 0.097 ns at the tree stage.
-set bank_read_clock_buffer {sg13g2_buf_2 sg13g2_buf_4}
+# Build the trees from sg13g2_buf_4 and stronger. The builder drove the
+# branches behind clock gates with sg13g2_buf_1 and sg13g2_buf_2, whose
+# edges reached 0.226 ns once routed. The grade's single sg13g2_buf_2
+# ahead of each group of bank read registers stays.
+set clock_tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
