@@ -889,18 +889,17 @@ ECO2_NETLIST := $(ECO2_SYNTH_DIR)/$(TOP).v
 ECO2_CONFIG := signoff/rpl_top_133_eco2.toml
 ECO2_PATCHES := $(wildcard eco2/rtl.patch) $(wildcard eco2/model.patch) $(wildcard eco2/tb.patch)
 ECO2_RTL_FILES := $(addprefix $(ECO2_SOURCE_DIR)/,$(call design_field,["files"]))
-ECO2_BENCH_RUNS := +test=dedup_off +seed=1|+test=dedup_off +seed=2
-
-# Patched copy of release 2.1's sources, with the grade's period and the
-# bench runs of the patch in its design file
+# Patched copy of release 2.1's sources, with the grade's period in its
+# design file. The bench patch puts its DEDUP_OFF cases into the dedup
+# run, because the design file already holds the most runs that sign-off
+# takes (12).
 define ECO2_DESIGN_SCRIPT
 import json, sys
-source, target, old_prefix, new_prefix, runs, period = sys.argv[1:]
+source, target, old_prefix, new_prefix = sys.argv[1:]
 design = json.load(open(source))
 design["files"] = [name.replace(old_prefix, new_prefix, 1) for name in design["files"]]
 design["bench"]["files"] = [name.replace(old_prefix, new_prefix, 1) for name in design["bench"]["files"]]
 design["model"] = design["model"].replace(old_prefix, new_prefix, 1)
-design["bench"]["plusargs"] += [run + " +period_ns=" + period for run in runs.split("|")]
 json.dump(design, open(target, "w"), indent=2)
 endef
 export ECO2_DESIGN_SCRIPT
@@ -918,8 +917,7 @@ $(ECO2_DIR)/design.json: $(ECO2_DIR)/src.sha256
 	    echo "eco2: applying $$patch"; \
 	    patch -p1 -d $(ECO2_SOURCE_DIR) --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
-	$(PYTHON3) -c "$$ECO2_DESIGN_SCRIPT" $(GRADE_DIR)/design.json $@ $(GRADE_SOURCE_DIR)/ $(ECO2_SOURCE_DIR)/ \
-	    "$(ECO2_BENCH_RUNS)" $(GRADE_PERIOD)
+	$(PYTHON3) -c "$$ECO2_DESIGN_SCRIPT" $(GRADE_DIR)/design.json $@ $(GRADE_SOURCE_DIR)/ $(ECO2_SOURCE_DIR)/
 
 # Synthesis of the patched RTL at the grade's period, the netlist that the
 # metal change must equal
@@ -936,3 +934,49 @@ eco2-bench-check: $(ECO2_DIR)/design.json
 	    cmp -s $$bench $(ECO2_SOURCE_DIR)/$$bench \
 	    || { echo "eco2: the patches change $$bench, which the X and scan checks take from tb/"; exit 1; }; \
 	done
+
+# Metal change of release 2.1's routed layout: the netlist edit on the
+# spares, the changed nets routed alone in a session where every other
+# net is held, and their wires spliced back and checked
+.PHONY: eco2-layout eco2-gds
+ECO2_LAYOUT_VARS = FLOW_SDC="$(FUNC_SDC) $(SPARE_SLEW_SDC)" FLOW_DIR=$(ECO2_FLOW_DIR) \
+    FLOW_GRADE_SETTINGS="flow/grade_133.tcl flow/spare_133.tcl" CORE_PERIOD=$(GRADE_PERIOD)
+
+eco2-layout: $(ECO2_FLOW_DIR)/8_eco2.odb
+
+$(ECO2_FLOW_DIR)/eco2.sha256: $(SPARE_FLOW_DIR)/7_eco.odb eco2-synth FORCE
+	$(call hash_inputs,$(SPARE_FLOW_DIR)/7_eco.odb $(ECO2_NETLIST) flow/eco2.tcl flow/eco2_route.tcl flow/eco2_finish.tcl \
+	    flow/settings.tcl flow/setup.tcl flow/grade_133.tcl flow/spare_133.tcl $(FUNC_SDC) $(SPARE_SLEW_SDC) tools/flow.mk)
+
+$(ECO2_FLOW_DIR)/8_eco2.odb: $(ECO2_FLOW_DIR)/eco2.sha256
+	$(call logged,$(ECO2_FLOW_DIR)/8_eco2_edit.log,ECO 2 netlist edit,\
+	    FLOW_START=$(SPARE_FLOW_DIR)/7_eco.odb ECO_NETLIST=$(ECO2_NETLIST) $(ECO2_LAYOUT_VARS) $(LAYOUT) flow/eco2.tcl)
+	@grep '^eco2:' $(ECO2_FLOW_DIR)/8_eco2_edit.log
+	$(call logged,$(ECO2_FLOW_DIR)/8_eco2_route.log,ECO 2 routing of the changed nets,\
+	    $(ECO2_LAYOUT_VARS) $(LAYOUT) flow/eco2_route.tcl)
+	@grep '^eco2:' $(ECO2_FLOW_DIR)/8_eco2_route.log
+	$(call logged,$(ECO2_FLOW_DIR)/8_eco2.log,ECO 2 splice and checks,\
+	    $(ECO2_LAYOUT_VARS) $(LAYOUT) flow/eco2_finish.tcl)
+	@grep '^eco2:' $(ECO2_FLOW_DIR)/8_eco2.log
+
+$(ECO2_FLOW_DIR)/8_eco2.def $(ECO2_FLOW_DIR)/8_eco2.v $(ECO2_FLOW_DIR)/8_eco2.spef: $(ECO2_FLOW_DIR)/8_eco2.odb
+
+eco2-gds: $(ECO2_FLOW_DIR)/8_eco2.gds
+
+$(ECO2_FLOW_DIR)/8_eco2_gds.sha256: $(ECO2_FLOW_DIR)/8_eco2.def FORCE
+	$(call hash_inputs,$< scripts/def_to_gds.py $(GDS_LEFS) $(GDS_CELLS))
+
+$(ECO2_FLOW_DIR)/8_eco2.gds: $(ECO2_FLOW_DIR)/8_eco2_gds.sha256
+	$(call logged,$(ECO2_FLOW_DIR)/8_eco2_gds.log,GDS,$(STREAM) --def $(ECO2_FLOW_DIR)/8_eco2.def --out $@)
+	@tail -1 $(ECO2_FLOW_DIR)/8_eco2_gds.log
+
+# Where the spare cells of release 2.1 sit, marked over the macros and Metal5
+.PHONY: spare-cells-picture
+spare-cells-picture: $(SPARE_FLOW_DIR)/spare_cells.png
+
+$(SPARE_FLOW_DIR)/spare_cells.txt: $(SPARE_FLOW_DIR)/7_eco.def
+	grep -oE '^ *- spare_[0-9]+_[a-z_0-9]+ ' $< | sed 's/^ *- //; s/ $$//' > $@
+
+$(SPARE_FLOW_DIR)/spare_cells.png: $(SPARE_FLOW_DIR)/7_eco.gds $(SPARE_FLOW_DIR)/spare_cells.txt scripts/eco1_picture.py
+	$(KLAYOUT_PYTHON) scripts/eco1_picture.py --gds $< --def $(SPARE_FLOW_DIR)/7_eco.def \
+	    --cells $(SPARE_FLOW_DIR)/spare_cells.txt --marker 6 $(addprefix --lef ,$(ECO1_MACRO_LEFS)) --out $@

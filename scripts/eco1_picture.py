@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""ECO cell picture"""
+"""Marked cell picture"""
 
 import argparse
 import re
@@ -8,7 +8,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 
-# Read the cells that the change added from the DEF
+# Read the marked cells from the DEF
 def added_cells(def_path, names):
     wanted = set(names)
     places = []
@@ -59,7 +59,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--cells", required=True, help="file with one added cell name a line")
+    parser.add_argument("--cells", required=True, help="file with one cell name a line")
     parser.add_argument("--out", required=True)
     parser.add_argument("--marker", type=float, default=12.0, help="marker size in um")
     parser.add_argument("--lef", action="append", default=[], help="LEF with macro sizes")
@@ -67,11 +67,11 @@ def main():
 
     names = [line.strip().replace("\\", "") for line in open(args.cells) if line.strip()]
     places = added_cells(args.def_path, names)
-    print(f"picture: {len(places)} of {len(names)} added cells found in the DEF")
+    print(f"picture: {len(places)} of {len(names)} marked cells found in the DEF")
     if len(places) != len(names):
-        raise SystemExit("picture: some added cells are missing from the DEF")
+        raise SystemExit("picture: some marked cells are missing from the DEF")
 
-    # Mark each added cell with a box on a layer of its own
+    # Mark each cell with a box on a layer of its own
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
