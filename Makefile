@@ -383,7 +383,7 @@ test-topmetal2-check: $(TOPMETAL2_GDS)
 
 # Hand-off views of the routed block: abstract, netlist, constraints, GDS,
 # and a timing model and parasitics for each corner, one corner a session
-.PHONY: views views-1.1 views-1.0 views-build test-check-views
+.PHONY: views views-2.0 views-1.1 views-1.0 views-build test-check-views
 VIEWS_DIR := build/views
 VIEWS_CORNERS := slow typ fast
 VIEWS_DB := $(FLOW_DIR)/7_eco.odb
@@ -394,16 +394,21 @@ CHECK_VIEWS_COMMAND := openroad -exit -no_init -threads 4 scripts/check_views.tc
 CHECK_VIEWS = VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_PERIOD_LIMIT=$(VIEWS_PERIOD_LIMIT) \
     VIEWS_REFERENCE_LEF=$(VIEWS_REFERENCE_LEF) $(CHECK_VIEWS_COMMAND)
 GRADE_CHECK_VIEWS = VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_PERIOD_LIMIT=$(GRADE_PERIOD) \
-    VIEWS_REFERENCE_LEF=build/views-1.1/$(TOP).lef
+    VIEWS_REFERENCE_LEF=build/views-2.0/$(TOP).lef
 
-# Hand off the layout of the 133 MHz grade, with its own lane skew report.
-# Its slow model must reach the grade's period, and its abstract must equal
-# release 1.1's in size and pins.
-views: grade-gds views-1.1
-	$(GRADE_MAKE) views-build VIEWS_DB=$(GRADE_FLOW_DIR)/7_eco.odb VIEWS_GDS=$(GRADE_FLOW_DIR)/7_eco.gds \
-	    VIEWS_PERIOD_LIMIT=$(GRADE_PERIOD) VIEWS_REFERENCE_LEF=build/views-1.1/$(TOP).lef $(GRADE_LAYOUT_VARS)
+# Hand off the layout of release 2.1, with its own lane skew report. Its
+# slow model must reach the grade's period, and its abstract must equal
+# release 2.0's in size and pins.
+views: spare-gds views-2.0
+	$(GRADE_MAKE) views-build VIEWS_DB=$(SPARE_FLOW_DIR)/7_eco.odb VIEWS_GDS=$(SPARE_FLOW_DIR)/7_eco.gds \
+	    VIEWS_PERIOD_LIMIT=$(GRADE_PERIOD) VIEWS_REFERENCE_LEF=build/views-2.0/$(TOP).lef $(SPARE_LAYOUT_VARS)
 
-# Build the views of release 1.1 (ECO 1) and of release 1.0 apart from the hand-off
+# Build the views of releases 2.0, 1.1 (ECO 1) and 1.0 apart from the hand-off
+views-2.0: grade-gds views-1.1
+	$(GRADE_MAKE) views-build VIEWS_DIR=build/views-2.0 VIEWS_DB=$(GRADE_FLOW_DIR)/7_eco.odb \
+	    VIEWS_GDS=$(GRADE_FLOW_DIR)/7_eco.gds VIEWS_PERIOD_LIMIT=$(GRADE_PERIOD) \
+	    VIEWS_REFERENCE_LEF=build/views-1.1/$(TOP).lef $(GRADE_LAYOUT_VARS)
+
 views-1.1:
 	$(MAKE) --no-print-directory views-build VIEWS_DIR=build/views-1.1 VIEWS_DB=$(ECO1_FLOW_DIR)/8_eco1.odb \
 	    VIEWS_GDS=$(ECO1_FLOW_DIR)/8_eco1.gds $(ECO1_LAYOUT_VARS)
@@ -440,7 +445,7 @@ test-check-views: views
 	else \
 	    tail -20 $(VIEWS_DIR)/tests/lef_pin_removed.log; echo "FAIL: the check failed for another reason"; exit 1; \
 	fi
-	sed -f tests/cases/lef_pin_removed.sed build/views-1.1/$(TOP).lef > $(VIEWS_DIR)/tests/reference_pin_removed.lef
+	sed -f tests/cases/lef_pin_removed.sed build/views-2.0/$(TOP).lef > $(VIEWS_DIR)/tests/reference_pin_removed.lef
 	@status=0; \
 	for case in "reference_pin_removed:VIEWS_REFERENCE_LEF=$(VIEWS_DIR)/tests/reference_pin_removed.lef:abstract differs from the reference at 1 pins: irq" \
 	            "release_1_1_period:VIEWS_DIR=build/views-1.1 VIEWS_PERIOD_LIMIT=$(GRADE_PERIOD):slow model's least clk_core period [0-9.]* ns is over"; do \
@@ -975,8 +980,62 @@ $(ECO2_FLOW_DIR)/8_eco2.gds: $(ECO2_FLOW_DIR)/8_eco2_gds.sha256
 spare-cells-picture: $(SPARE_FLOW_DIR)/spare_cells.png
 
 $(SPARE_FLOW_DIR)/spare_cells.txt: $(SPARE_FLOW_DIR)/7_eco.def
-	grep -oE '^ *- spare_[0-9]+_[a-z_0-9]+ ' $< | sed 's/^ *- //; s/ $$//' > $@
+	grep -oE '^ *- spare_[0-9]+_[a-z_0-9]+ sg13g2_' $< | sed 's/^ *- //; s/ sg13g2_$$//' > $@
 
 $(SPARE_FLOW_DIR)/spare_cells.png: $(SPARE_FLOW_DIR)/7_eco.gds $(SPARE_FLOW_DIR)/spare_cells.txt scripts/eco1_picture.py
 	$(KLAYOUT_PYTHON) scripts/eco1_picture.py --gds $< --def $(SPARE_FLOW_DIR)/7_eco.def \
 	    --cells $(SPARE_FLOW_DIR)/spare_cells.txt --marker 6 $(addprefix --lef ,$(ECO1_MACRO_LEFS)) --out $@
+
+# Where the spares that ECO 2 uses sit, marked over the macros and Metal5
+.PHONY: eco2-picture
+ECO2_PICTURES := $(ECO2_FLOW_DIR)/final.png $(ECO2_FLOW_DIR)/eco2_cells.png
+
+eco2-picture: $(ECO2_PICTURES)
+
+$(ECO2_FLOW_DIR)/final.png: $(ECO2_FLOW_DIR)/8_eco2.def scripts/layout_picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 scripts/layout_picture.tcl > $(ECO2_FLOW_DIR)/final_picture.log 2>&1
+
+$(ECO2_FLOW_DIR)/eco2_cells.txt: $(ECO2_FLOW_DIR)/8_eco2.odb
+	grep -oE 'spare_[0-9]+_[a-z_0-9]+' $(ECO2_FLOW_DIR)/8_eco2_edit.log | grep -vE '_(low|high)_[0-9]+$$' | sort -u > $@
+
+$(ECO2_FLOW_DIR)/eco2_cells.png: $(ECO2_FLOW_DIR)/8_eco2.gds $(ECO2_FLOW_DIR)/eco2_cells.txt scripts/eco1_picture.py
+	$(KLAYOUT_PYTHON) scripts/eco1_picture.py --gds $< --def $(ECO2_FLOW_DIR)/8_eco2.def \
+	    --cells $(ECO2_FLOW_DIR)/eco2_cells.txt $(addprefix --lef ,$(ECO1_MACRO_LEFS)) --out $@
+
+# Sign-off of release 2.2: the command and release 2.1's own checks, each on
+# ECO 2's database, netlist or patched sources. The tree stage's lead test
+# belongs to release 2.1, whose tree ECO 2 keeps.
+.PHONY: eco2-signoff eco2-signoff-run
+ECO2_SIGNOFF_STEPS := eco2-signoff-run $(addprefix eco2-,$(filter-out signoff-run,$(SIGNOFF_STEPS))) \
+                      eco2-spare-check eco2-test-spare-check
+
+eco2-signoff: eco2-gds eco2-picture
+	scripts/run_steps.sh $(ECO2_SIGNOFF_STEPS)
+
+# Give ECO2_SIGNOFF_FLAGS=--record to renew release 2.2's figures in runs/signoff.csv
+eco2-signoff-run: eco2-gds
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(ECO2_SIGNOFF_FLAGS)
+
+ECO2_LAYOUT_CHECKS := $(SPARE_LAYOUT_CHECKS)
+ECO2_LAYOUT_VARS = CLOCK_DB=$(ECO2_FLOW_DIR)/8_eco2.odb CLOCK_DIR=$(ECO2_FLOW_DIR)/clocks \
+    LANE_SKEW_REPORT=$(ECO2_FLOW_DIR)/lane_skew.rpt CHECK_TESTS_DIR=$(ECO2_FLOW_DIR)/tests \
+    CLOCK_TEST_DB=$(ECO2_FLOW_DIR)/8_eco2.odb CLOCK_TEST_PARASITICS=extract \
+    FLOORPLAN_CHECK_DEF=$(ECO2_FLOW_DIR)/8_eco2.def FLOORPLAN_ROUTED=1 TOPMETAL2_GDS=$(ECO2_FLOW_DIR)/8_eco2.gds \
+    FLOW_GRADE_SETTINGS="flow/grade_133.tcl flow/spare_133.tcl" MODE_EXTRA_SDC=$(SPARE_SLEW_SDC) \
+    SPARE_CHECK_DEF=$(ECO2_FLOW_DIR)/8_eco2.def \
+    CLOCK_RUNS="func:slow:skew,lanes,slew func:typ:slew func:fast:lanes,slew shift:slow:slew shift:typ:slew shift:fast:slew"
+ECO2_GATES_VARS = GATES_SOURCE=$(ECO2_FLOW_DIR)/8_eco2.v GATES_BUILD=$(ECO2_DIR)/gates PERIOD_NS=$(GRADE_PERIOD) \
+    LATENCY_GATES_FILES="$(addprefix $(ECO2_SOURCE_DIR)/,$(LATENCY_GATES_FILES))"
+ECO2_RTL_VARS = RTL_FILES="$(ECO2_RTL_FILES)" LATENCY_FILES="$(addprefix $(ECO2_SOURCE_DIR)/,$(LATENCY_FILES))" \
+    SIM_BUILD=$(ECO2_DIR)/bench PERIOD_NS=$(GRADE_PERIOD)
+
+.PHONY: $(addprefix eco2-,$(ECO2_LAYOUT_CHECKS) $(GRADE_GATES_CHECKS) $(GRADE_RTL_CHECKS))
+
+$(addprefix eco2-,$(ECO2_LAYOUT_CHECKS)): eco2-%:
+	$(GRADE_MAKE) $* $(ECO2_LAYOUT_VARS)
+
+$(addprefix eco2-,$(GRADE_GATES_CHECKS)): eco2-%: eco2-bench-check
+	$(GRADE_MAKE) $* $(ECO2_GATES_VARS)
+
+$(addprefix eco2-,$(GRADE_RTL_CHECKS)): eco2-%: eco2-bench-check
+	$(GRADE_MAKE) $* $(ECO2_RTL_VARS)

@@ -306,7 +306,7 @@ Spare cells and ECO 2 (releases 2.1 and 2.2)
      - serious
      - The bench was locked and no DEDUP_OFF test was named. The locked bench writes ``CTRL`` bit 3 only in its all-ones write, followed by random addresses, so no run has the bit set while a repeated read could hit. A patch without the gate in one channel, or gating one edge early, passes every run.
      - The bench patch of ECO 2 streams repeated reads on both channels and sets and clears the bit at random phases, mid-traffic and across resets, and checks every record against the stated edge, the read-back and the reset value. A sign-off fault entry removes the gate in one channel.
-     - bench run ``dedup_off`` on the ECO 2 sources; the fault entry of ``rpl_top-133-eco2``
+     - the DEDUP_OFF cases at the start of the bench run ``dedup`` on the ECO 2 sources; the fault entry of ``rpl_top-133-eco2``
    * - SPARE-6
      - serious
      - The first grid rule (one cluster per 230 um square) gave 72 grid clusters and 4 added, 76 in all, against the 35 that the plan stated, because every square held rows. The count, cell area, clock sinks and drain FIFO region density were understated.
@@ -315,7 +315,7 @@ Spare cells and ECO 2 (releases 2.1 and 2.2)
    * - SPARE-7
      - serious
      - The plan built the bank lead from two stages (``sg13g2_buf_2`` into ``sg13g2_buf_4``). Sign-off's timing of release 2.0 shows at most 182 ps at every clock pin with the single ``sg13g2_buf_2``, within 0.20 ns, and the two stages take 0.368 ns against 0.247 ns, so the read registers, already the latest sinks, would come 0.12 ns later and the skew would reach about 0.59 ns of 0.6 ns.
-     - Release 2.1 first kept the single ``sg13g2_buf_2``. Its first layout (run R17) then stopped at the tree stage: the tree built to the slew limit hung banks 0 and 2 on one leaf, and their leads were 0.062 to 0.097 ns. The two stages came back, and the skew is judged with them (0.369 ns at the tree stage in R18).
+     - Release 2.1 keeps the single ``sg13g2_buf_2``. Its first layout (run R17) stopped at the tree stage with it, because the tree hung banks 0 and 2 on one leaf (leads 0.062 to 0.097 ns). Two stages then routed with 0.615 ns of skew (run R18), as this row foresaw. With the trees built from ``sg13g2_buf_4`` and up, the single buffer gives leads of 0.145 ns and more at the tree stage (run R19).
      - the clock check's skew and slew lines on release 2.1; the tree stage's lead lines; sign-off's bank read slack
    * - SPARE-8
      - serious
@@ -330,8 +330,8 @@ Spare cells and ECO 2 (releases 2.1 and 2.2)
    * - SPARE-10
      - serious
      - A gate on the encoder's token instead of ahead of ``e3_hit`` gives the same function one edge early (W - 3), and a read-back term ORed in after the gating of write responses makes a ``CTRL`` write return 1. Neither was covered by a named test.
-     - The ECO 2 bench run checks reads accepted at every offset from W - 4 to W + 1 for a set and a clear, the first repeat after a clear, ``CTRL`` = 0xF reading back 0xB with the write returning 0, ``ID``, each reset, a ``FLUSH`` write that also stores the bit, and the decoder's mirror. Sign-off's equivalence holds the metal change to the patched RTL.
-     - bench run ``dedup_off`` on the RTL and the routed netlist; sign-off equivalence on ``rpl_top-133-eco2``
+     - The DEDUP_OFF cases of the ECO 2 bench check reads accepted at every offset from W - 4 to W + 1 for a set and a clear, the first repeat after a clear, ``CTRL`` = 0xF reading back 0xB with the write returning 0, ``ID``, each reset, a ``FLUSH`` write that also stores the bit, and the decoder's mirror. Sign-off's equivalence holds the metal change to the patched RTL.
+     - the DEDUP_OFF cases of the bench run ``dedup`` on the RTL and, in gate simulation, on the routed netlist; sign-off equivalence on ``rpl_top-133-eco2``
    * - SPARE-11
      - minor
      - The specification gave 13 loads on each tie cell of a cluster with one tie of each level, where its own split is 14 low and 12 high.

@@ -738,10 +738,11 @@ rows into strips: the west margin, the channels between the shadow macros,
 the centre band, the packer band, the 20 um channel between the banks, the
 rows north and south of the banks and the east strip. A grid point inside a
 macro moves up to 100 um, which opens gaps that the added clusters close.
-The rule gives 45 grid points and about 12 added clusters, 57 in all: 800
-logic cells and 1,140 cells with ties and diodes, 2.4% of the 33,000 routed
-cells (3.0% with ties and diodes). They take 14,800 um\ :sup:`2`, 2.4% of
-the routed cell area, and add 0.5 points of utilization. The added clusters
+The rule gives 45 grid points and 11 added clusters, 56 in all: 784 logic
+cells and 1,120 cells with ties and diodes, 2.3% of the 34,564 placed cells
+of the routed layout (3.2% with ties and diodes). They take 14,530
+um\ :sup:`2`, 2.3% of the routed cell area, and take utilization at
+placement from 52.9% to 53.3% (run R19). The added clusters
 make the grid denser in the west column, along the ends of the bank rows
 and along the core's edges, where a moved point or the edge leaves rows
 out of reach. The floorplan check judges the logic without the spares and
@@ -767,7 +768,7 @@ at every pin of each clock network (buffers, gates, inverters and clock
 pins) at the slow, typical and fast corners in both modes on the final
 layout.
 
-Two parts of release 2.0's tree need a change for it:
+Two parts of release 2.0's tree come close to the limit:
 
 * Each clock port is driven by the SDC's ``sg13g2_buf_4`` through its whole
   net. The ``clk_core`` port is on the north edge, 650 um or more from the
@@ -777,20 +778,19 @@ Two parts of release 2.0's tree need a change for it:
   the tree starts behind it. The buffer counts in the insertion delay.
 * The log banks' read registers sit behind one ``sg13g2_buf_2`` each,
   which reach 182 ps at the slow corner in sign-off's timing of release
-  2.0 (114 ps at typical), within the limit. But the tree built to the
-  limit differs from release 2.0's. In release 2.1's first layout it hung
-  banks 0 and 2 on one leaf fed from south of bank 2, and their clock pins
-  led the read registers by only 0.062 to 0.097 ns at the tree stage (run
-  R17). A stronger single buffer would shorten the lead further. The lead
-  is therefore built from two stages: an ``sg13g2_buf_2`` that drives only
-  the second stage, and an ``sg13g2_buf_4`` that drives the eight read
-  registers of the leaf, about 0.12 ns more than the single buffer with a
-  sharper edge. The read registers, already the latest ``clk_core`` sinks,
-  come that much later, so the skew is judged again against 0.6 ns. The
-  clock tree stage still stops where a bank's clock pin leads its read
-  registers by less than 0.12 ns.
+  2.0 (114 ps at typical), within the limit. A stronger single buffer
+  (``sg13g2_buf_4``) would shorten the bank clock lead by about 0.03 ns,
+  and two stages (``sg13g2_buf_2`` into ``sg13g2_buf_4``) delay the read
+  registers, already the latest ``clk_core`` sinks, by about 0.12 ns, which
+  took the routed skew to 0.615 ns in run R18. The single
+  ``sg13g2_buf_2`` therefore stays, and the clock tree stage still stops
+  where a bank's clock pin leads its read registers by less than 0.12 ns.
 
-The tree builder aims at the constraints' clock-path limit on its own.
+The tree builder aims at the constraints' clock-path limit on its own, but
+with its own choice of cells it drove the branches behind clock gates
+with ``sg13g2_buf_1`` and ``sg13g2_buf_2``, whose edges reached 0.226 ns
+once routed (run R18). Release 2.1's trees are built from
+``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` only.
 
 ECO 2 (release 2.2)
 -------------------

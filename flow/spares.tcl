@@ -335,7 +335,7 @@ set spare_area 0.0
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] ne "CORE"} continue
+    if {![string match CORE* [$master getType]] || [$master getType] eq "CORE_SPACER"} continue
     set area [expr {[$master getWidth] * [$master getHeight] / $units / $units}]
     set cell_area [expr {$cell_area + $area}]
     if {[string match spare_* [$inst getName]]} {

@@ -91,6 +91,15 @@ record of each run is beside this table.
      - 0 (297 edges over the reserve, all with free tracks)
      - 0
      - 596,420
+   * - R8
+     - not recorded (before da4336f)
+     - release 1.0 candidate: make signoff --record and the release run on a clean checkout (SIGNOFF PASS); R9 repeated both after the hand-off parasitics changed, and no figure of R8 is used
+     - +0.031
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 596,420
    * - R9
      - bfd9f59
      - release 1.0: make signoff, make views and the release run on a clean checkout (SIGNOFF PASS)
@@ -146,6 +155,51 @@ record of each run is beside this table.
      - 0
      - not run
      - 604,237 (flow)
+   * - R15
+     - not recorded (after 700fa5f)
+     - make signoff on a clean checkout, stopped during the sign-off step before any verdict; R16 ran it again on a1e4a0c, and no figure of R15 is used
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - R16
+     - a1e4a0c
+     - release 2.0: make signoff on a clean checkout (SIGNOFF PASS for rpl_top, rpl_top-eco1 and rpl_top-133, own checks pass), then the grade's release run
+     - +0.023
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 604,237
+   * - R17
+     - 9f6a84a
+     - release 2.1, first layouts: spare stage, repair and tree stage, each stopped before a routed layout (blocked rows, lane row ends, bank clock lead 0.062 ns)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - R18
+     - 535577a
+     - release 2.1 with a two-stage bank lead: routed, make spare-signoff (sign-off passed but for the record; the clock check failed on skew 0.615 ns and slew 0.226 ns)
+     - +0.076
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 617,990
+   * - R19
+     - 938bc88
+     - release 2.1: trees from sg13g2_buf_4 up, make spare-signoff --record (SIGNOFF PASS, own checks pass)
+     - +0.072
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 621,704
 
 Records:
 
@@ -161,3 +215,7 @@ Records:
 * :doc:`r11_release_1_1`
 * :doc:`r13_grade_first_layout`
 * :doc:`r14_bank_read_clock`
+* :doc:`r16_release_2_0`
+* :doc:`r17_spare_first_layout`
+* :doc:`r18_spare_two_stage_lead`
+* :doc:`r19_release_2_1`

@@ -33,6 +33,23 @@ rpl_top-133,setup_slack_ns,0.0226
 rpl_top-133,synth_cells,22492
 rpl_top-133,timed_endpoints,25207
 rpl_top-133,wire_length_um,3.344e+06
+rpl_top-133-base,bench_accept_rate,1
+rpl_top-133-base,bench_cycles,12435
+rpl_top-133-base,bench_fill_end_ns,6799.2
+rpl_top-133-base,bench_fill_start_ns,1489.2
+rpl_top-133-base,cell_area_um2,621704
+rpl_top-133-base,core_area_um2,3.23241e+06
+rpl_top-133-base,die_area_um2,3.31953e+06
+rpl_top-133-base,excepted_endpoints,2474
+rpl_top-133-base,exceptions,24
+rpl_top-133-base,hold_slack_ns,0.047695
+rpl_top-133-base,max_delays_ns,7.5
+rpl_top-133-base,period_ns,7.5
+rpl_top-133-base,power_mw,17.8819
+rpl_top-133-base,setup_slack_ns,0.071555
+rpl_top-133-base,synth_cells,22492
+rpl_top-133-base,timed_endpoints,25431
+rpl_top-133-base,wire_length_um,3.39581e+06
 rpl_top-eco1,bench_accept_rate,1
 rpl_top-eco1,bench_cycles,11161
 rpl_top-eco1,bench_fill_end_ns,7680.8

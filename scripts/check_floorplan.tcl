@@ -69,7 +69,7 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         lappend macros $inst
         set macro_area [expr {$macro_area + $area}]
-    } elseif {[$master getType] eq "CORE" && [string match spare_* [$inst getName]]} {
+    } elseif {[string match CORE* [$master getType]] && [string match spare_* [$inst getName]]} {
         incr spare_count
         set spare_area [expr {$spare_area + $area}]
     } elseif {[$master getType] eq "CORE"} {
