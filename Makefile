@@ -258,15 +258,15 @@ SIGNOFF_STEPS := signoff-run clock-check test-clock-check lane-skew test-lane-sk
                  latency latency-bad latency-gates latency-gates-bad scan-shift scan-shift-bad \
                  xcheck xcheck-gates xcheck-gates-bad topmetal2-check test-topmetal2-check
 
-# The checks of releases 1.0, 1.1, 2.0 and 2.1 run side by side, because
+# The checks of releases 1.0, 1.1, 2.0, 2.1 and 2.2 run side by side, because
 # the DRC deck of each sign-off run keeps one core busy for most of its
 # time. Every layout is built first, so the parts share no target.
 SIGNOFF_JOBS ?= 8
 
 signoff: $(FLOW_DIR)/7_eco.gds $(FLOW_DIR)/final.png
-	$(MAKE) --no-print-directory eco1-gds grade-gds spare-gds
-	$(MAKE) --no-print-directory -j 4 --output-sync=recurse SIGNOFF_JOBS=4 signoff-release eco1-signoff grade-signoff \
-	    spare-signoff
+	$(MAKE) --no-print-directory eco1-gds grade-gds spare-gds eco2-gds
+	$(MAKE) --no-print-directory -j 5 --output-sync=recurse SIGNOFF_JOBS=3 signoff-release eco1-signoff grade-signoff \
+	    spare-signoff eco2-signoff
 
 signoff-release:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
@@ -324,13 +324,13 @@ test-floorplan-check: $(FLOORPLAN_CHECK_DEF)
 # The flow that CI runs on every landing
 ci-flow: floorplan-check test-floorplan-check
 
-# Landing checks: sources, bench and mutants, the ECO's and the grade's
-# sources and bench, the latency, model and X checks, and for releases 1.0,
+# Landing checks: sources, bench and mutants, the sources and bench of
+# ECO 1, the grade and ECO 2, the latency, model and X checks, and for releases 1.0,
 # 2.0 and 2.1 the flow through global placement (and 2.1's spares) with its
 # floorplan rules, its equivalence with the RTL and the constraints of its
 # placed DEF, and for release 2.1 the spare coverage
 CI_STEPS := signoff-function eco1-function grade-function latency latency-bad step-bad model-test xcheck \
-            ci-flow equivalence early-global grade-ci-flow spare-ci-flow
+            eco2-function ci-flow equivalence early-global grade-ci-flow spare-ci-flow
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -383,34 +383,41 @@ test-topmetal2-check: $(TOPMETAL2_GDS)
 
 # Hand-off views of the routed block: abstract, netlist, constraints, GDS,
 # and a timing model and parasitics for each corner, one corner a session
-.PHONY: views views-2.0 views-1.1 views-1.0 views-build test-check-views
+.PHONY: views views-2.1 views-2.0 views-1.1 views-1.0 views-build test-check-views
 VIEWS_DIR := build/views
 VIEWS_CORNERS := slow typ fast
 VIEWS_DB := $(FLOW_DIR)/7_eco.odb
 VIEWS_GDS := $(FLOW_DIR)/7_eco.gds
 VIEWS_PERIOD_LIMIT ?=
 VIEWS_REFERENCE_LEF ?=
+VIEWS_RELEASE ?= 1.0
 CHECK_VIEWS_COMMAND := openroad -exit -no_init -threads 4 scripts/check_views.tcl
 CHECK_VIEWS = VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_PERIOD_LIMIT=$(VIEWS_PERIOD_LIMIT) \
     VIEWS_REFERENCE_LEF=$(VIEWS_REFERENCE_LEF) $(CHECK_VIEWS_COMMAND)
 GRADE_CHECK_VIEWS = VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_PERIOD_LIMIT=$(GRADE_PERIOD) \
     VIEWS_REFERENCE_LEF=build/views-2.0/$(TOP).lef
 
-# Hand off the layout of release 2.1, with its own lane skew report. Its
+# Hand off the layout of release 2.2, with its own lane skew report. Its
 # slow model must reach the grade's period, and its abstract must equal
 # release 2.0's in size and pins.
-views: spare-gds views-2.0
-	$(GRADE_MAKE) views-build VIEWS_DB=$(SPARE_FLOW_DIR)/7_eco.odb VIEWS_GDS=$(SPARE_FLOW_DIR)/7_eco.gds \
-	    VIEWS_PERIOD_LIMIT=$(GRADE_PERIOD) VIEWS_REFERENCE_LEF=build/views-2.0/$(TOP).lef $(SPARE_LAYOUT_VARS)
+views: eco2-gds views-2.0
+	$(GRADE_MAKE) views-build VIEWS_RELEASE="2.2, the current hand-off" VIEWS_DB=$(ECO2_FLOW_DIR)/8_eco2.odb \
+	    VIEWS_GDS=$(ECO2_FLOW_DIR)/8_eco2.gds \
+	    VIEWS_PERIOD_LIMIT=$(GRADE_PERIOD) VIEWS_REFERENCE_LEF=build/views-2.0/$(TOP).lef $(ECO2_CHECK_VARS)
 
-# Build the views of releases 2.0, 1.1 (ECO 1) and 1.0 apart from the hand-off
+# Build the views of releases 2.1, 2.0, 1.1 (ECO 1) and 1.0 apart from the hand-off
+views-2.1: spare-gds views-2.0
+	$(GRADE_MAKE) views-build VIEWS_DIR=build/views-2.1 VIEWS_RELEASE=2.1 VIEWS_DB=$(SPARE_FLOW_DIR)/7_eco.odb \
+	    VIEWS_GDS=$(SPARE_FLOW_DIR)/7_eco.gds VIEWS_PERIOD_LIMIT=$(GRADE_PERIOD) \
+	    VIEWS_REFERENCE_LEF=build/views-2.0/$(TOP).lef $(SPARE_LAYOUT_VARS)
+
 views-2.0: grade-gds views-1.1
-	$(GRADE_MAKE) views-build VIEWS_DIR=build/views-2.0 VIEWS_DB=$(GRADE_FLOW_DIR)/7_eco.odb \
+	$(GRADE_MAKE) views-build VIEWS_DIR=build/views-2.0 VIEWS_RELEASE=2.0 VIEWS_DB=$(GRADE_FLOW_DIR)/7_eco.odb \
 	    VIEWS_GDS=$(GRADE_FLOW_DIR)/7_eco.gds VIEWS_PERIOD_LIMIT=$(GRADE_PERIOD) \
 	    VIEWS_REFERENCE_LEF=build/views-1.1/$(TOP).lef $(GRADE_LAYOUT_VARS)
 
 views-1.1:
-	$(MAKE) --no-print-directory views-build VIEWS_DIR=build/views-1.1 VIEWS_DB=$(ECO1_FLOW_DIR)/8_eco1.odb \
+	$(MAKE) --no-print-directory views-build VIEWS_DIR=build/views-1.1 VIEWS_RELEASE=1.1 VIEWS_DB=$(ECO1_FLOW_DIR)/8_eco1.odb \
 	    VIEWS_GDS=$(ECO1_FLOW_DIR)/8_eco1.gds $(ECO1_LAYOUT_VARS)
 
 views-1.0:
@@ -431,6 +438,7 @@ views-build: $(VIEWS_DB) $(VIEWS_GDS) lane-skew
 	done
 	grep -H '^set core_period' $(VIEWS_DIR)/*.sdc
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/$(TOP).gds
+	echo "$(TOP) views of release $(VIEWS_RELEASE), from $(VIEWS_DB)" > $(VIEWS_DIR)/release.txt
 	$(call logged,$(VIEWS_DIR)/logs/check.log,view check,$(CHECK_VIEWS))
 	@grep -E '^(PASS|MISS|views:)' $(VIEWS_DIR)/logs/check.log
 

@@ -23,9 +23,50 @@ either grade without a change of floorplan or routing. It reads ``ID`` as
 the ``clk_core`` period, given in Clocks below, and its timing models,
 which are its own. The SDC files of its views set the core period to
 7.50 ns in their first lines, where those of releases 1.0 and 1.1 keep
-8.51 ns. ``make views`` builds the views of release 2.0,
-``make views-1.1`` those of release 1.1 and ``make views-1.0`` those of
-release 1.0.
+8.51 ns.
+
+Release 2.1 is the grade laid out again with spare cells and a clock-path
+slew limit of 0.20 ns, and release 2.2 is ECO 2 (``CTRL.DEDUP_OFF`` and
+``ID`` version 3) made on release 2.1's layout by metal alone. Both keep
+release 1.1's outline, pins and pin order and the grade's clocks and port
+budgets, so everything said of release 2.0 holds for them, with timing
+models of their own. Their views add ``rpl_top.clock_slew.sdc``, which holds the
+slew limit for both modes. ``make views`` builds the views of release 2.2,
+``make views-2.1``, ``make views-2.0``, ``make views-1.1`` and
+``make views-1.0`` those of the earlier releases.
+
+Spare cells and metal-only fixes
+--------------------------------
+
+From release 2.1 the base layers hold 56 clusters of spare cells, each
+with two ``sg13g2_dfrbp_1`` flops, a multiplexer, two NAND2, two NOR2, two
+inverters, an AOI21, an OAI21, an XOR2, an AND2 and an ``sg13g2_buf_4``,
+with two tie-low and two tie-high cells and two antenna diodes. Every
+standard cell lies within 250 um of a cluster. The combinational spares
+have their inputs tied and their outputs open. The spare flops are clocked
+from an ungated leaf of the tree of the registers around them and reset by
+that domain's synchronized reset, with D tied low, and they are on no scan
+chain.
+
+A fix by metal alone rewires spare pins and the nets that they join on
+Metal1 to Metal4 and their vias. It adds, removes, moves and resizes no
+cell, leaves the clock and reset trees as they are, and keeps Metal5,
+Via4, TopVia1 and TopMetal1, so the masks of the base layers and from
+Via4 up are reused. The changed nets are routed in a session of their own
+in which every other net is held, and their wiring is spliced back
+(``flow/eco2.tcl`` and the two scripts that follow it). A net that is
+already routed on Metal5 cannot gain or lose a pin that way, so a fix takes
+a copy of its signal, or a spare copy of the gate that drives it.
+
+ECO 2 changes only Metal1 to Metal4 and their vias. It uses 12 spares: a
+``clk_core`` spare flop for ``DEDUP_OFF`` with a multiplexer as its write
+enable, an AOI21 and inverters for its read-back in ``CTRL`` bit 3, an
+inverter and a NAND2 for ``ID`` bit 0, an AND2 that copies the ``CTRL``
+address decode, an AND2 ahead of each channel's registered hit, and two
+buffers on the long net to the channels. The flop that holds ``DEDUP_OFF``
+is a spare flop, so it is on no scan chain: scan does not load or observe
+the bit, and a scan test leaves it as the last functional clock left it.
+The scan shift check still passes through every chain of release 2.2.
 
 Clocks
 ------
@@ -37,7 +78,7 @@ Clock          Source                        Relation
                117.5 MHz (8.51 ns), the      ``clk_dbg``
                lockstep pairs' clock;
                133.3 MHz (7.50 ns) for
-               release 2.0
+               releases 2.0 to 2.2
 ``clk_trc``    a second clock pad, 100 MHz,  asynchronous to both others
                duty cycle 50 +/- 0.5% at
                the block's pin
@@ -177,8 +218,9 @@ fast), because the kit's extraction rules have one corner only.
 The Liberty models are written from the routed block, one corner per
 session, for the functional mode only. Each release's models are its own.
 The least ``clk_core`` period in the slow model is 7.431 ns for release
-2.0, against 7.803 ns for release 1.1, and the view check of release 2.0
-fails if it exceeds 7.50 ns (run R16). They leave out the bounds that the
+2.0 (run R16) and 7.334 ns for release 2.1 (after run R19), against
+7.803 ns for release 1.1, and the view check of each release of the grade
+fails if it exceeds 7.50 ns. They leave out the bounds that the
 SDC puts on the crossings between the clocks (exceptions with ``-through``
 or ``-to``), so a crossing appears in them as an ordinary path. At the chip
 level, keep the three input clocks asynchronous and add no timing between

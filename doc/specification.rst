@@ -813,11 +813,19 @@ In release 2.1's netlist the change needs:
 * spare buffers on the net from the register block to both channels.
 
 No cell is added, removed, moved or resized, fill included, and the clock
-and reset trees are not touched. The spare flop must already be a sink of the
-``clk_core`` tree. Spare flops near the register block can be on
+and reset trees are not touched. The spare flop must already be a sink of
+the ``clk_core`` tree. Spare flops near the register block can be on
 ``clk_dbg``, whose registers are many there, so the ECO script stops
-unless the flop that it takes is clocked from ``clk_core``. Every net keeps a fanout of 8 or less, so a new load goes
-on a driver with a free place or behind a spare buffer.
+unless the flop that it takes is clocked from ``clk_core``. Every net keeps
+a fanout of 8 or less, so a new load goes on a driver with a free place,
+behind a spare buffer that also takes one of the driver's loads, or on a
+spare copy of the gate that drives the signal.
+
+A net routed on Metal5 cannot gain a load without a change of Metal5. In
+release 2.1 the only ``CTRL`` address decode in true polarity is such a
+net, so a spare ``sg13g2_and2_1`` copies the AND2 that drives it, on the
+same two inputs, and the read-back takes the copy. Release 2.2 uses 12
+spares in all (run R20).
 
 The base layers and Metal5, Via4, TopVia1 and TopMetal1 stay as they are,
 so the fix lies on Metal1 to Metal4 and their vias. The router moves

@@ -200,6 +200,15 @@ record of each run is beside this table.
      - 0
      - 0
      - 621,704
+   * - R20
+     - b3302ab
+     - release 2.2: ECO 2 by metal alone on R19's layout, make eco2-signoff --record (SIGNOFF PASS, own checks pass)
+     - +0.072
+     - 0
+     - +0.048
+     - 0 (31 nets rerouted)
+     - 0
+     - 621,704
 
 Records:
 
@@ -219,3 +228,4 @@ Records:
 * :doc:`r17_spare_first_layout`
 * :doc:`r18_spare_two_stage_lead`
 * :doc:`r19_release_2_1`
+* :doc:`r20_release_2_2`

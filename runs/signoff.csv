@@ -50,6 +50,23 @@ rpl_top-133-base,setup_slack_ns,0.071555
 rpl_top-133-base,synth_cells,22492
 rpl_top-133-base,timed_endpoints,25431
 rpl_top-133-base,wire_length_um,3.39581e+06
+rpl_top-133-eco2,bench_accept_rate,1
+rpl_top-133-eco2,bench_cycles,12435
+rpl_top-133-eco2,bench_fill_end_ns,6799.2
+rpl_top-133-eco2,bench_fill_start_ns,1489.2
+rpl_top-133-eco2,cell_area_um2,621704
+rpl_top-133-eco2,core_area_um2,3.23241e+06
+rpl_top-133-eco2,die_area_um2,3.31953e+06
+rpl_top-133-eco2,excepted_endpoints,2478
+rpl_top-133-eco2,exceptions,24
+rpl_top-133-eco2,hold_slack_ns,0.047695
+rpl_top-133-eco2,max_delays_ns,7.5
+rpl_top-133-eco2,period_ns,7.5
+rpl_top-133-eco2,power_mw,17.8838
+rpl_top-133-eco2,setup_slack_ns,0.071555
+rpl_top-133-eco2,synth_cells,22343
+rpl_top-133-eco2,timed_endpoints,25433
+rpl_top-133-eco2,wire_length_um,3.4009e+06
 rpl_top-eco1,bench_accept_rate,1
 rpl_top-eco1,bench_cycles,11161
 rpl_top-eco1,bench_fill_end_ns,7680.8
