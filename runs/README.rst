@@ -209,6 +209,15 @@ record of each run is beside this table.
      - 0 (31 nets rerouted)
      - 0
      - 621,704
+   * - R21
+     - 139ea0a
+     - every release: make signoff on a clean checkout (SIGNOFF PASS for all five configurations, own checks pass, equal DEFs), the release runs of releases 2.1 and 2.2, and the views
+     - +0.072 (2.1, 2.2)
+     - 0
+     - +0.048 (2.1, 2.2)
+     - 0
+     - 0
+     - 621,704 (2.1, 2.2)
 
 Records:
 
@@ -229,3 +238,4 @@ Records:
 * :doc:`r18_spare_two_stage_lead`
 * :doc:`r19_release_2_1`
 * :doc:`r20_release_2_2`
+* :doc:`r21_releases_2_1_and_2_2`
