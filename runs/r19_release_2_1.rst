@@ -99,7 +99,7 @@ worst setup, slow (ns)                            +0.072 (``trc_d1[7]``)
 log bank read, slow (ns)                          +0.139 (bank 3)
 worst hold, fast (ns)                             +0.048
 lanes, slow (ns)                                  see ``r19_lane_skew.rpt``
-lane clocks apart, slow (ns)                      0.004
+lane clocks apart, slow and fast (ns)             0.013, 0.004
 IR drop, VDD and VSS                              0.048%, 0.039%
 power, workload at typical (mW)                   17.88
 mutants, all and control                          29 of 30, 19 of 20
