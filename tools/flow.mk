@@ -2,17 +2,15 @@
 
 PLATFORM_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 KIT_SRAM_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-SLOW_LIBS := $(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
-             $(firstword $(wildcard $(KIT_SRAM_LIBS)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
-                 $(PLATFORM_LIBS)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib)) \
-             $(firstword $(wildcard $(KIT_SRAM_LIBS)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
-                 $(PLATFORM_LIBS)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib))
+SLOW_LIBS = $(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach macro,$(MACROS),$(firstword $(wildcard $(KIT_SRAM_LIBS)/$(macro)_slow_1p08V_125C.lib \
+        $(PLATFORM_LIBS)/$(macro)_slow_1p08V_125C.lib)))
 
 # Versions, hashed with each stage's inputs
 TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version
 
 # Synthesis: gatesyn runs its Tcl script on the RTL of design.json
-SYNTHESIZE = gatesyn tools/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES)
+SYNTHESIZE = SYNTH_TOP=$(TOP) SYNTH_MACROS="$(MACROS)" gatesyn tools/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES)
 
 # Layout: laypnr runs each stage's OpenROAD script, and builds the clock
 # trees with its own options from a hook

@@ -12,9 +12,14 @@ PYTHON ?= python3
 
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-KIT_MODELS := \
-  $(SRAM_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
-  $(SRAM_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+TOP ?= rpl_top
+SHADOW_MASTER ?= RM_IHPSG13_2P_256x32_c2_bm_bist
+BANK_MASTER ?= RM_IHPSG13_1P_512x64_c2_bm_bist
+SCAN_BENCH ?= tb/rpl_scan_tb.sv
+XCHECK_BENCH ?= tb/rpl_xcheck_tb.sv
+KIT_MODELS = \
+  $(SRAM_DIR)/$(SHADOW_MASTER).v \
+  $(SRAM_DIR)/$(BANK_MASTER).v \
   $(SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(CELL_DIR)/sg13g2_udp.v \
@@ -45,11 +50,12 @@ comma := ,
 plusargs = $(addprefix +,$(subst $(comma), ,$(1)))
 
 VERILATOR ?= verilator
-VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-  --timescale 1ns/1ps -y rtl -j $(SIM_THREADS) --build-jobs $(SIM_THREADS)
+RTL_DIR ?= rtl
+VERILATOR_FLAGS = --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+  --timescale 1ns/1ps -y $(RTL_DIR) -j $(SIM_THREADS) --build-jobs $(SIM_THREADS)
 
 POPPY ?= poppy
-POPPY_FLAGS := -DFUNCTIONAL --timescale 1ns/1ps -y rtl +libext+.sv --threads 1 --build-threads $(SIM_THREADS)
+POPPY_FLAGS = -DFUNCTIONAL --timescale 1ns/1ps -y $(RTL_DIR) +libext+.sv --threads 1 --build-threads $(SIM_THREADS)
 
 .PHONY: bench bench-build bench-poppy step-bad latency latency-bad model-test xcheck
 .PHONY: scan-shift scan-shift-bad latency-gates latency-gates-bad xcheck-gates xcheck-gates-bad
@@ -125,7 +131,7 @@ latency-bad: $(LATENCY_BIN)
 	fi
 
 # Reference model self-test
-MODEL_FILES := rtl/rpl_pkg.sv model/rpl_model_pkg.sv model/rpl_model_test.sv
+MODEL_FILES ?= rtl/rpl_pkg.sv model/rpl_model_pkg.sv model/rpl_model_test.sv
 model-test:
 	@mkdir -p $(SIM_BUILD)/model
 	$(POPPY) sim $(POPPY_FLAGS) --top rpl_model_test $(MODEL_FILES) 2>&1 | tee $(SIM_BUILD)/model/run.log
@@ -134,7 +140,7 @@ model-test:
 # Four-state check that no control output is unknown after each reset
 xcheck:
 	@mkdir -p $(SIM_BUILD)/xcheck
-	$(POPPY) sim $(POPPY_FLAGS) --top rpl_xcheck_tb $(RTL_FILES) $(KIT_MODELS) tb/rpl_xcheck_tb.sv \
+	$(POPPY) sim $(POPPY_FLAGS) --top rpl_xcheck_tb $(RTL_FILES) $(KIT_MODELS) $(XCHECK_BENCH) \
 	  +period_ns=$(PERIOD_NS) 2>&1 | tee $(SIM_BUILD)/xcheck/run.log
 	@grep -E '^XCHECK (PASS|FAIL)' $(SIM_BUILD)/xcheck/run.log | tail -1 | grep -q 'PASS'
 
@@ -142,7 +148,7 @@ xcheck:
 FLOW_DIR ?= build/flow
 GATES_BUILD ?= build/gates
 GATES_SOURCE ?= $(FLOW_DIR)/7_eco.v
-GATES_NETLIST := $(GATES_BUILD)/rpl_top.v
+GATES_NETLIST = $(GATES_BUILD)/$(TOP).v
 GATES_FLAGS := -DFUNCTIONAL --timescale 1ns/1ps -nospecify --threads 1 --build-threads $(SIM_THREADS)
 
 # Copy the netlist whole, because the layout flow can rewrite it at any time
@@ -164,25 +170,25 @@ $(SCAN_LENGTHS): $(GATES_NETLIST) scripts/scan_chains.py
 	$(PYTHON) scripts/scan_chains.py $< --out $@.part --list $(GATES_BUILD)/scan/chains.txt
 	mv $@.part $@
 
-scan-shift: $(SCAN_LENGTHS) tb/rpl_scan_tb.sv
+scan-shift: $(SCAN_LENGTHS) $(SCAN_BENCH)
 	@start=$$(date +%s); \
 	$(POPPY) sim $(GATES_FLAGS) +incdir+$(GATES_BUILD)/scan --top rpl_scan_tb $(KIT_MODELS) \
-	  $(GATES_NETLIST) tb/rpl_scan_tb.sv > $(GATES_BUILD)/scan/run.log 2>&1; \
+	  $(GATES_NETLIST) $(SCAN_BENCH) > $(GATES_BUILD)/scan/run.log 2>&1; \
 	status=$$?; cat $(GATES_BUILD)/scan/run.log; \
 	echo "scan-shift: simulator exit $$status after $$(( $$(date +%s) - start )) s"; \
 	test $$status -eq 0 && $(call gates_verdict,$(GATES_BUILD)/scan/run.log,SCAN)
 
 # Chain 0 fed from scan_in[1] must fail both the chain listing and the
 # simulation, which keeps the lengths of the good netlist
-scan-shift-bad: $(SCAN_LENGTHS) tb/rpl_scan_tb.sv tests/cases/scan_input_rewired.sed
+scan-shift-bad: $(SCAN_LENGTHS) $(SCAN_BENCH) tests/cases/scan_input_rewired.sed
 	@mkdir -p $(GATES_BUILD)/scan-bad
-	sed -f tests/cases/scan_input_rewired.sed $(GATES_NETLIST) > $(GATES_BUILD)/scan-bad/rpl_top.v
-	@if $(PYTHON) scripts/scan_chains.py $(GATES_BUILD)/scan-bad/rpl_top.v > $(GATES_BUILD)/scan-bad/chains.log 2>&1; then \
+	sed -f tests/cases/scan_input_rewired.sed $(GATES_NETLIST) > $(GATES_BUILD)/scan-bad/$(TOP).v
+	@if $(PYTHON) scripts/scan_chains.py $(GATES_BUILD)/scan-bad/$(TOP).v > $(GATES_BUILD)/scan-bad/chains.log 2>&1; then \
 	  cat $(GATES_BUILD)/scan-bad/chains.log; echo "scan-shift-bad: the chain listing passed the rewired netlist"; exit 1; \
 	fi
 	@grep ERROR $(GATES_BUILD)/scan-bad/chains.log | head -3
 	$(POPPY) sim $(GATES_FLAGS) +incdir+$(GATES_BUILD)/scan --top rpl_scan_tb $(KIT_MODELS) \
-	  $(GATES_BUILD)/scan-bad/rpl_top.v tb/rpl_scan_tb.sv > $(GATES_BUILD)/scan-bad/run.log 2>&1 || true
+	  $(GATES_BUILD)/scan-bad/$(TOP).v $(SCAN_BENCH) > $(GATES_BUILD)/scan-bad/run.log 2>&1 || true
 	@grep -E 'ERROR|^scan: chain' $(GATES_BUILD)/scan-bad/run.log | head -6 || true
 	@if grep -E '^SCAN (PASS|FAIL)' $(GATES_BUILD)/scan-bad/run.log | tail -1 | grep -q 'FAIL' \
 	    && grep -q 'ERROR chain 0 clock' $(GATES_BUILD)/scan-bad/run.log; then \
@@ -215,24 +221,24 @@ latency-gates-bad: $(GATES_NETLIST) $(LATENCY_GATES_FILES)
 	fi
 
 # Four-state check of the netlist after each reset
-xcheck-gates: $(GATES_NETLIST) tb/rpl_xcheck_tb.sv
+xcheck-gates: $(GATES_NETLIST) $(XCHECK_BENCH)
 	@mkdir -p $(GATES_BUILD)/xcheck
 	@start=$$(date +%s); \
-	$(POPPY) sim $(GATES_FLAGS) --top rpl_xcheck_tb $(KIT_MODELS) $(GATES_NETLIST) tb/rpl_xcheck_tb.sv \
+	$(POPPY) sim $(GATES_FLAGS) --top rpl_xcheck_tb $(KIT_MODELS) $(GATES_NETLIST) $(XCHECK_BENCH) \
 	  +period_ns=$(PERIOD_NS) > $(GATES_BUILD)/xcheck/run.log 2>&1; \
 	status=$$?; cat $(GATES_BUILD)/xcheck/run.log; \
 	echo "xcheck-gates: simulator exit $$status after $$(( $$(date +%s) - start )) s"; \
 	test $$status -eq 0 && $(call gates_verdict,$(GATES_BUILD)/xcheck/run.log,XCHECK)
 
 # A core reset synchronizer without its reset leaves outputs unknown
-xcheck-gates-bad: $(GATES_NETLIST) tb/rpl_xcheck_tb.sv tests/cases/core_reset_unsynced.sed
+xcheck-gates-bad: $(GATES_NETLIST) $(XCHECK_BENCH) tests/cases/core_reset_unsynced.sed
 	@mkdir -p $(GATES_BUILD)/xcheck-bad
-	sed -f tests/cases/core_reset_unsynced.sed $(GATES_NETLIST) > $(GATES_BUILD)/xcheck-bad/rpl_top.v
-	@if cmp -s $(GATES_NETLIST) $(GATES_BUILD)/xcheck-bad/rpl_top.v; then \
+	sed -f tests/cases/core_reset_unsynced.sed $(GATES_NETLIST) > $(GATES_BUILD)/xcheck-bad/$(TOP).v
+	@if cmp -s $(GATES_NETLIST) $(GATES_BUILD)/xcheck-bad/$(TOP).v; then \
 	  echo "xcheck-gates-bad: the edit matched nothing in the netlist"; exit 1; \
 	fi
-	$(POPPY) sim $(GATES_FLAGS) --top rpl_xcheck_tb $(KIT_MODELS) $(GATES_BUILD)/xcheck-bad/rpl_top.v \
-	  tb/rpl_xcheck_tb.sv +period_ns=$(PERIOD_NS) > $(GATES_BUILD)/xcheck-bad/run.log 2>&1 || true
+	$(POPPY) sim $(GATES_FLAGS) --top rpl_xcheck_tb $(KIT_MODELS) $(GATES_BUILD)/xcheck-bad/$(TOP).v \
+	  $(XCHECK_BENCH) +period_ns=$(PERIOD_NS) > $(GATES_BUILD)/xcheck-bad/run.log 2>&1 || true
 	@grep -m3 'ERROR' $(GATES_BUILD)/xcheck-bad/run.log || true
 	@if grep -E '^XCHECK (PASS|FAIL)' $(GATES_BUILD)/xcheck-bad/run.log | tail -1 | grep -q 'FAIL'; then \
 	  echo "xcheck-gates-bad: the unreset synchronizer failed as expected"; \

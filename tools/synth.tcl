@@ -1,10 +1,11 @@
-# Synthesis of rpl_top
+# Synthesis of the replay logger
 
 lassign $argv out_dir sdc_file
 set rtl_files [lrange $argv 2 end]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set macros {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+set top $::env(SYNTH_TOP)
+set macros $::env(SYNTH_MACROS)
 
 set_thread_count 4
 
@@ -38,7 +39,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Read the design and its functional constraints
-read_rtl -top rpl_top {*}$rtl_files
+read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Build against the slow corner
@@ -48,6 +49,6 @@ synthesize -stages $out_dir/stages
 # Write the netlist and the reports
 report_results > $out_dir/results.rpt
 report_checks -path_count 20 > $out_dir/paths.rpt
-write_netlist $out_dir/rpl_top.v
-write_cell_counts -netlist $out_dir/rpl_top.v -top rpl_top $out_dir/cell_counts.rpt
+write_netlist $out_dir/$top.v
+write_cell_counts -netlist $out_dir/$top.v -top $top $out_dir/cell_counts.rpt
 write_register_record $out_dir/registers.rpt
