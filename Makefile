@@ -1,6 +1,8 @@
 # Replay logger build
 
 TOP := rpl_top
+SHADOW_MASTER := RM_IHPSG13_2P_256x32_c2_bm_bist
+BANK_MASTER := RM_IHPSG13_1P_512x64_c2_bm_bist
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/rpl_top.func.sdc
 SHIFT_SDC := constraints/rpl_top.shift.sdc
@@ -162,7 +164,7 @@ final: $(FLOW_DIR)/6_final.gds
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+MACROS = $(SHADOW_MASTER) $(BANK_MASTER)
 macro_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2).$(1) $(SRAM_VIEWS)/$(1)/$(2).$(1)))
 GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
             $(foreach macro,$(MACROS),$(call macro_view,lef,$(macro)))
@@ -1047,3 +1049,46 @@ $(addprefix eco2-,$(GRADE_GATES_CHECKS)): eco2-%: eco2-bench-check
 
 $(addprefix eco2-,$(GRADE_RTL_CHECKS)): eco2-%: eco2-bench-check
 	$(GRADE_MAKE) $* $(ECO2_RTL_VARS)
+
+# Derivative rpl32_top: release 2.2's sources with a 32 KiB ring of four
+# 1024x64 log banks, laid out anew at the mission's period as release 3.0
+.PHONY: rpl32-src rpl32-function rpl32-bench-check
+RPL32_TOP := rpl32_top
+RPL32_BANK_MASTER := RM_IHPSG13_1P_1024x64_c2_bm_bist
+RPL32_BANK_WRAPPER := rpl_sram_1p_1024x64
+RPL32_DIR ?= build/rpl32
+RPL32_SOURCE_DIR = $(RPL32_DIR)/src
+RPL32_SYNTH_DIR = $(RPL32_DIR)/synth
+RPL32_FLOW_DIR = $(RPL32_DIR)/flow
+RPL32_CONFIG := signoff/rpl32_top.toml
+RPL32_PATCHES := $(wildcard ring32/rtl.patch) $(wildcard ring32/model.patch) $(wildcard ring32/tb.patch)
+
+# Patched copy of release 2.2's sources. The patches rename the top and
+# the bank wrapper, so the design file lists them under their new names.
+define RPL32_DESIGN_SCRIPT
+import json, sys
+target, prefix, top, wrapper = sys.argv[1:]
+renames = {"rtl/rpl_top.sv": "rtl/" + top + ".sv", "rtl/rpl_sram_1p_512x64.sv": "rtl/" + wrapper + ".sv"}
+design = json.load(open("design.json"))
+design["top"] = top
+design["files"] = [prefix + renames.get(name, name) for name in design["files"]]
+design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]
+design["model"] = prefix + design["model"]
+json.dump(design, open(target, "w"), indent=2)
+endef
+export RPL32_DESIGN_SCRIPT
+
+rpl32-src: $(RPL32_DIR)/design.json
+
+$(RPL32_DIR)/src.sha256: $(ECO2_DIR)/design.json FORCE
+	$(call hash_inputs,$(ECO2_DIR)/src.sha256 $(RPL32_PATCHES) Makefile)
+
+$(RPL32_DIR)/design.json: $(RPL32_DIR)/src.sha256
+	rm -rf $(RPL32_SOURCE_DIR)
+	mkdir -p $(RPL32_SOURCE_DIR)
+	cp -r $(ECO2_SOURCE_DIR)/rtl $(ECO2_SOURCE_DIR)/model $(ECO2_SOURCE_DIR)/tb $(RPL32_SOURCE_DIR)/
+	@for patch in $(RPL32_PATCHES); do \
+	    echo "rpl32: applying $$patch"; \
+	    patch -p1 -d $(RPL32_SOURCE_DIR) --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	$(PYTHON3) -c "$$RPL32_DESIGN_SCRIPT" $@ $(RPL32_SOURCE_DIR)/ $(RPL32_TOP) $(RPL32_BANK_WRAPPER)
