@@ -17,8 +17,11 @@ reading, before the first layout of release 2.1. The first review read the
 change request against the requirements, the plan and the project as
 released, and gave SPARE-1 to SPARE-5, whose fixes are in the plan. The
 second read the requirements and the specification's sections on the
-spares and ECO 2, and gave SPARE-6 to SPARE-11 (last table). Each row names
-the test or run that fails if the fault returns.
+spares and ECO 2, and gave SPARE-6 to SPARE-11. The derivative ``rpl32_top``
+(release 3.0) was reviewed once by reading, before its first layout,
+against the requirements, the plan, the project as released and the kit's
+SRAM views, and gave DER-1 to DER-3 (last table). Each row names the test
+or run that fails if the fault returns.
 
 .. list-table::
    :header-rows: 1
@@ -348,3 +351,48 @@ at typical); the lane clock outputs and the clock pins behind gates
 accepted at E has its hit registered at E + 3); the decoder's mirror under
 forced misses; and the free fanout on the ``CTRL`` write enable and
 select nets that ECO 2 can use.
+
+Derivative rpl32_top (release 3.0)
+----------------------------------
+
+The review hunted faults in the plan for ``rpl32_top`` (release 2.2's
+function with four 1024x64 log banks at 117.5 MHz, laid out anew under its
+own top module name) against the budgets and at the limits. Its figures
+come from the slow Liberty tables and the released scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DER-1
+     - serious
+     - The plan renamed the top and changed only the ring-size tests. Every bench instantiates ``rpl_top dut``, and the latency bench probes the 512x64 master with a 9-bit row, so on ``rpl32_top`` it sees no bank write on the RTL (every event misses its deadline) and on the netlist folds rows 512 to 1,023 onto 0 to 511. The latency check, a hand-off condition, cannot pass. The top name and bank master were also typed into the synthesis script and the flow settings.
+     - The derivative's bench patch covers all four benches, which instantiate ``rpl32_top``, and the latency bench probes the 1024x64 master with a 10-bit row. The latency check's bad input runs on the derivative too. The top name and bank master are settings of the derivative (``flow/rpl32.tcl``) and make variables, and its sign-off configuration lists the 1024x64 macro.
+     - the ``rpl32_top`` bench and its latency extra bench; ``make rpl32-latency-bad`` and ``rpl32-latency-gates-bad``
+   * - DER-2
+     - minor
+     - The plan's bank read budget took the 1024x64 table's best corner (7.27 ns) and gave about 0.4 ns with ideal clocks. At the layout's loads and slews the slow clock-to-output is up to 7.41 ns, 7.79 ns with the 5% derate, which with the read register's 0.355 ns setup leaves 0.11 ns, and the derates on the separate clock branches take about 0.1 ns of that.
+     - The specification's budget uses the worst figures. The read registers stay one ``sg13g2_buf_2`` after their leaf, and the tree stage stops on a lead under 0.12 ns, on every layout of the derivative.
+     - sign-off setup at slow on ``rpl32_top``; the tree stage's lead lines and ``make rpl32-test-bank-clock-lead``
+   * - DER-3
+     - minor
+     - The floorplan script puts ``clk_core`` and ``rst_core_n`` at the die's centre and the register port over the channel between banks 0 and 1 (1,427 to 1,827 um from the west edge). On the derivative's die of about 2,897 um the centre lies near 1,448 um, inside that span, so the pins collide or change order.
+     - The specification states the north edge's order and the gap from the core clock pins to the register port, and the floorplan script places them by that gap (``core_clock_pin_gap``). The floorplan rules check holds the order and the gap on every release, with a bad input that moves ``clk_core`` into the register port.
+     - the floorplan rules check on ``rpl32_top`` and its bad input ``core_clock_in_register_port``
+
+The review also found these sound: the macros' 1.633 mm\ :sup:`2` from the
+LEF; the 2:1 die of about 2,897 x 1,449 um (4.20 mm\ :sup:`2`) within the
+4,275,000 um\ :sup:`2` ceiling; an east strip of about 425 um that takes the
+drain FIFO region at about 31% density; 253 um of core above and below the
+bank rows; 418 signal pins on their edges; the 1024x64 bank's pin places,
+input setup and hold and clock capacitance, equal to the 512x64's apart
+from ``A_ADDR[9]``; a routed ``clk_core`` trunk of about 1,070 um round
+bank 0 through the channel; a ring reserve of 29 words, ``WATERMARK``
+0xC00 and the register widths; and a ring fill of about 1,430 cycles in the
+bench's workload. It did not check the bench's run time with the larger
+ring, the routed skew on the larger die, or hold at the fast corner.
