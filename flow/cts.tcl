@@ -220,6 +220,34 @@ dict for {bank_name pins} $bank_read_pins {
     }
 }
 
+# Stop where the core clock's insertion delay at the slow corner, at any
+# register or macro clock pin, exceeds the settings' limit. Routing adds to
+# it, so the limit lies under the target.
+if {$clock_insertion_limit ne ""} {
+    set sinks [all_registers -clock clk_core -clock_pins]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach name {A_CLK B_CLK} {
+            if {[$inst findITerm $name] ne "NULL"} {
+                lappend sinks [get_pins "[$inst getName]/$name"]
+            }
+        }
+    }
+    set latest 0.0
+    set latest_pin ""
+    foreach pin $sinks {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival > $latest} {
+            set latest $arrival
+            set latest_pin [get_full_name $pin]
+        }
+    }
+    puts [format "cts: clk_core insertion at most %.3f ns, at %s, of %d sinks" $latest $latest_pin [llength $sinks]]
+    if {$latest > $clock_insertion_limit} {
+        error [format "clk_core insertion of %.3f ns at %s is over %.3f ns" $latest $latest_pin $clock_insertion_limit]
+    }
+}
+
 # Keep repair off the trace port. With both corners in one session its
 # generated clocks mix them, so the window is judged one corner at a time.
 set_false_path -to [get_ports {trc_d0* trc_d1*}]

@@ -56,8 +56,8 @@ proc drain_fifo_cells {block pattern} {
 }
 
 # Return the FIFO region's boxes in database units: above the band, the east
-# strip beside the upper banks and a block of the given width over the east
-# bank, and the mirror image below the band
+# strip beside the upper banks and, where the strip is narrower than the
+# given width, a block over the east bank, and the mirror image below the band
 proc drain_fifo_boxes {block bank_master halo block_width} {
     set units [$block getDefUnits]
     set core [$block getCoreArea]
@@ -78,9 +78,17 @@ proc drain_fifo_boxes {block bank_master halo block_width} {
     set bank_top [expr {[tcl::mathfunc::max {*}[lmap box $upper { $box yMax }]] + $halo}]
     set band_bottom [tcl::mathfunc::max {*}[lmap box $lower { $box yMax }]]
     set bank_bottom [expr {[tcl::mathfunc::min {*}[lmap box $lower { $box yMin }]] - $halo}]
-    list \
-        [list $strip_x $band_top [$core xMax] [$core yMax]] \
-        [list $block_x $bank_top $strip_x [$core yMax]] \
-        [list $strip_x [$core yMin] [$core xMax] $band_bottom] \
-        [list $block_x [$core yMin] $strip_x $bank_bottom]
+
+    # Add a block over each east bank where the strip is narrower than the region
+    set boxes {}
+    foreach {strip block} [list [list $strip_x $band_top [$core xMax] [$core yMax]] \
+                               [list $block_x $bank_top $strip_x [$core yMax]] \
+                               [list $strip_x [$core yMin] [$core xMax] $band_bottom] \
+                               [list $block_x [$core yMin] $strip_x $bank_bottom]] {
+        lappend boxes $strip
+        if {$block_x < $strip_x} {
+            lappend boxes $block
+        }
+    }
+    return $boxes
 }

@@ -319,11 +319,18 @@ if {$reference_file ne ""} {
     }
     pin_region left [expr {$middle - 15.0}] [expr {$middle + 15.0}] {ev0_ready ev1_ready irq}
 
-    # Place the core clock at the north centre and the register port over the
-    # channel between the upper banks, through which its wires reach the band
-    pin_region top [expr {$die_mid_x - 10.0}] [expr {$die_mid_x + 10.0}] {clk_core rst_core_n}
+    # Place the register port over the channel between the upper banks,
+    # through which its wires reach the band, and the core clock at the north
+    # centre or the set gap west of the register port. On a die wide enough
+    # that its centre falls over that channel, the gap keeps the two apart.
     set channel_x [expr {$east_bank_x - $bank_channel / 2.0}]
-    pin_region top [expr {$channel_x - $register_pin_span / 2.0}] [expr {$channel_x + $register_pin_span / 2.0}] \
+    set register_west [expr {$channel_x - $register_pin_span / 2.0}]
+    set core_clock_x $die_mid_x
+    if {$core_clock_pin_gap ne ""} {
+        set core_clock_x [expr {$register_west - $core_clock_pin_gap - 10.0}]
+    }
+    pin_region top [expr {$core_clock_x - 10.0}] [expr {$core_clock_x + 10.0}] {clk_core rst_core_n}
+    pin_region top $register_west [expr {$channel_x + $register_pin_span / 2.0}] \
         [ports_matching {clk_dbg rst_dbg_n reg_*}]
 
     # Keep each trace lane's pins together with its clock in the middle

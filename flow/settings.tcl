@@ -6,7 +6,6 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set shadow_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
-set macro_masters [list $shadow_master $bank_master]
 set thread_count 4
 
 # Take the platform's views, which sign-off reads, and the kit's where the
@@ -19,16 +18,6 @@ set cell_lefs [list $platform/lef/sg13g2_stdcell.lef]
 set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 set typ_libs [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
-
-# Take the kit's Liberty for the SRAMs first. The platform's copy of the
-# bank gives its read data pins a capacitance limit of 6.4e-14 in picofarad
-# units, which repair reads as zero, where the kit gives 0.064 pF.
-foreach macro $macro_masters {
-    lappend cell_lefs [view $platform/lef/$macro.lef $kit/sg13g2_sram/lef/$macro.lef]
-    lappend slow_libs [view $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib $platform/lib/${macro}_slow_1p08V_125C.lib]
-    lappend fast_libs [view $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib $platform/lib/${macro}_fast_1p32V_m55C.lib]
-    lappend typ_libs [view $kit/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib $platform/lib/${macro}_typ_1p20V_25C.lib]
-}
 
 # Cells kept out of repair: clock gates, the kit's barred cells and scan flops
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdf*}
@@ -73,6 +62,10 @@ set pin_layer_vertical Metal2
 set lane_pin_pitch 2.0
 set lane_spacing 40.0
 set register_pin_span 400.0
+
+# Distance from the core clock pins to the register port's pins west of
+# them, or none to centre the core clock pins on the north edge
+set core_clock_pin_gap ""
 
 # Power grid
 set rail_width 0.44
@@ -130,6 +123,10 @@ set clock_cluster_size 8
 set hold_margin 0.02
 set macro_hold_margin 0.1
 
+# Greatest clk_core insertion delay that the tree stage accepts, at the
+# slow corner with estimated wires, or none
+set clock_insertion_limit ""
+
 # Buffer between each log bank's read registers and their clock leaves, or
 # none, where the clock tree alone serves the bank's read, and the least
 # lead of the bank's clock pin over them at the slow corner
@@ -153,12 +150,25 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# Spare cell clusters after global placement, none unless a release asks
+# Spare cell clusters after global placement, none unless a release asks,
+# and the reach from each register to a spare flop of its own clock, by clock
 set spare_pitch ""
+set spare_domain_reach {}
 
 # Settings of a speed grade and release, over those above, in order
 if {[info exists ::env(FLOW_GRADE_SETTINGS)]} {
     foreach grade_settings $::env(FLOW_GRADE_SETTINGS) {
         source $grade_settings
     }
+}
+
+# Take the kit's Liberty for the macros first. The platform's copy of the
+# bank gives its read data pins a capacitance limit of 6.4e-14 in picofarad
+# units, which repair reads as zero, where the kit gives 0.064 pF.
+set macro_masters [list $shadow_master $bank_master]
+foreach macro $macro_masters {
+    lappend cell_lefs [view $platform/lef/$macro.lef $kit/sg13g2_sram/lef/$macro.lef]
+    lappend slow_libs [view $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib $platform/lib/${macro}_slow_1p08V_125C.lib]
+    lappend fast_libs [view $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib $platform/lib/${macro}_fast_1p32V_m55C.lib]
+    lappend typ_libs [view $kit/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib $platform/lib/${macro}_typ_1p20V_25C.lib]
 }

@@ -218,35 +218,97 @@ proc spare_cell {name master x y} {
     return $inst
 }
 
+# Take the clock of most registers around each cluster for its flops
+set flop_clocks {}
+foreach site $sites {
+    set votes {}
+    foreach entry [nearest_registers {*}$site $spare_domain_sample] {
+        dict incr votes [lindex $entry 1]
+    }
+    set clock [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
+    lappend flop_clocks [list $clock $clock]
+}
+
+# Where a clock has a set reach, give the second flop of the cluster
+# nearest to its farthest register to that clock, until every register of
+# the clock is within the reach or has a flop of it in its nearest cluster
+proc nearest_site {x y clock} {
+    global sites flop_clocks
+    set best ""
+    set best_distance 1e9
+    set index 0
+    foreach site $sites clocks $flop_clocks {
+        lassign $site site_x site_y
+        set distance [expr {abs($site_x - $x) + abs($site_y - $y)}]
+        if {($clock eq "" || $clock in $clocks) && $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    list $best $best_distance
+}
+
+dict for {clock reach} $spare_domain_reach {
+    set points {}
+    foreach entry $registers {
+        lassign $entry inst register_clock
+        if {$register_clock ne $clock} continue
+        lassign [$inst getLocation] x y
+        lappend points [list [expr {$x / $units}] [expr {$y / $units}]]
+    }
+    set moved 0
+    set settled {}
+    while 1 {
+        set worst {0.0 0.0 0.0}
+        foreach point $points {
+            if {[dict exists $settled $point]} continue
+            lassign [nearest_site {*}$point $clock] - distance
+            if {$distance > [lindex $worst 0]} {
+                set worst [list $distance {*}$point]
+            }
+        }
+        lassign $worst distance worst_x worst_y
+        if {$distance <= $reach} break
+        set best [lindex [nearest_site $worst_x $worst_y ""] 0]
+        if {$clock in [lindex $flop_clocks $best]} {
+            dict set settled [list $worst_x $worst_y] 1
+        } else {
+            lset flop_clocks $best 1 $clock
+            incr moved
+        }
+    }
+    set farthest 0.0
+    foreach point $points {
+        set farthest [expr {max($farthest, [lindex [nearest_site {*}$point $clock] 1])}]
+    }
+    puts [format "spares: %d clusters give their second flop to %s, whose registers are at most %.1f um from one" \
+              $moved $clock $farthest]
+}
+
 # Build each cluster: its cells in short runs over neighbouring rows,
 # inputs on the cluster's own ties, flops on the local clock and reset
 set row_height [expr {[[[lindex $rows 0 4] getBBox] dy] / $units}]
 set counts {}
 set cluster 0
-foreach site $sites {
+foreach site $sites clocks $flop_clocks {
     lassign $site site_x site_y
 
-    # Take the clock of most registers around the cluster
-    set votes {}
-    set near [nearest_registers $site_x $site_y $spare_domain_sample]
-    foreach entry $near {
-        dict incr votes [lindex $entry 1]
-    }
-    set clock [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
-
-    # Take the reset net of the nearest register of that clock on its reset
-    set reset_net ""
-    foreach entry [nearest_registers $site_x $site_y [llength $registers]] {
-        lassign $entry inst register_clock
-        if {$register_clock ne $clock} continue
-        set net [[$inst findITerm RESET_B] getNet]
-        if {$net ne "NULL" && $net in [dict get $domain_resets $clock]} {
-            set reset_net $net
-            break
+    # Take the reset net of the nearest register of each flop's clock on its reset
+    set reset_nets {}
+    foreach clock [lsort -unique $clocks] {
+        foreach entry [nearest_registers $site_x $site_y [llength $registers]] {
+            lassign $entry inst register_clock
+            if {$register_clock ne $clock} continue
+            set net [[$inst findITerm RESET_B] getNet]
+            if {$net ne "NULL" && $net in [dict get $domain_resets $clock]} {
+                dict set reset_nets $clock $net
+                break
+            }
         }
-    }
-    if {$reset_net eq ""} {
-        error "cluster $cluster: no $clock register on its synchronized reset"
+        if {![dict exists $reset_nets $clock]} {
+            error "cluster $cluster: no $clock register on its synchronized reset"
+        }
     }
 
     # Lay the cells out in runs of about a third of the cluster, row by row
@@ -277,10 +339,11 @@ foreach site $sites {
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal] || [$iterm getSigType] in {POWER GROUND}} continue
             set pin [[$iterm getMTerm] getName]
+            set flop_clock [lindex $clocks [expr {[$inst getName] eq "${prefix}flop_1"}]]
             if {$pin eq "CLK"} {
-                $iterm connect [$block findNet $clock]
+                $iterm connect [$block findNet $flop_clock]
             } elseif {$pin eq "RESET_B"} {
-                $iterm connect $reset_net
+                $iterm connect [dict get $reset_nets $flop_clock]
             } else {
                 dict lappend ties $tie $iterm
             }
@@ -311,8 +374,8 @@ foreach site $sites {
             $inst setDoNotTouch 1
         }
     }
-    puts [format "spares: cluster %d at %.1f %.1f um, %s flops, reset on %s" $cluster $site_x $site_y $clock \
-              [$reset_net getName]]
+    puts [format "spares: cluster %d at %.1f %.1f um, %s flops, reset on %s" $cluster $site_x $site_y \
+              [join [lsort -unique $clocks] " and "] [join [lmap net [dict values $reset_nets] { $net getName }] " and "]]
     incr cluster
 }
 global_connect

@@ -10,6 +10,7 @@ set halo 20.0
 set chain_count 8
 set top_signal_limit Metal5
 set reserved_layer TopMetal2
+set core_clock_least_gap 100.0
 
 # Read the views and the design
 read_lef $tech_lef
@@ -302,9 +303,9 @@ set pin_rules {
     ev1_*       west  lower
     clk_core    north centre
     rst_core_n  north centre
-    clk_dbg     north east
-    rst_dbg_n   north east
-    reg_*       north east
+    clk_dbg     north channel
+    rst_dbg_n   north channel
+    reg_*       north channel
     clk_trc     east  centre
     rst_trc_n   east  centre
     trc_clk0    east  upper
@@ -314,7 +315,14 @@ set pin_rules {
     test_mode   south any
     scan_*      south any
 }
+set channel_x ""
+if {[dict exists $roles bank0] && [dict exists $roles bank1]} {
+    set channel_x [expr {([lindex [microns [[dict get $roles bank0] getBBox]] 2]
+                          + [lindex [microns [[dict get $roles bank1] getBBox]] 0]) / 2.0}]
+}
 set misplaced {}
+set core_clock_east ""
+set register_west ""
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -338,16 +346,33 @@ foreach bterm [$block getBTerms] {
         lower  { set good [expr {$along < 0}] }
         east   { set good [expr {$along > 0}] }
         centre { set good [expr {abs($along) < 0.1 * $span}] }
+        channel {
+            set good [expr {$channel_x ne "" && abs($x - $channel_x) <= $register_pin_span / 2.0 + 1.0}]
+            set register_west [expr {$register_west eq "" ? $x : min($register_west, $x)}]
+        }
         default { set good 1 }
     }
     if {$edge ne $side || !$good} {
         lappend misplaced "$name ($edge)"
+    }
+    if {$name in {clk_core rst_core_n}} {
+        set core_clock_east [expr {$core_clock_east eq "" ? $x : max($core_clock_east, $x)}]
     }
 }
 if {[llength $misplaced]} {
     miss "[llength $misplaced] ports off their side: [lrange $misplaced 0 7]"
 } else {
     pass "every port on its side"
+}
+
+# Check the north edge's order: the core clock pins, then the register port
+if {$core_clock_east eq "" || $register_west eq ""} {
+    miss "no core clock or register port pins on the north edge"
+} elseif {$register_west - $core_clock_east < $core_clock_least_gap} {
+    miss [format "core clock pins %.1f um west of the register port, less than %.0f um" \
+              [expr {$register_west - $core_clock_east}] $core_clock_least_gap]
+} else {
+    pass [format "core clock pins %.1f um west of the register port" [expr {$register_west - $core_clock_east}]]
 }
 
 # Trace the scan chains from scan_in through SCD and Q to scan_out, across

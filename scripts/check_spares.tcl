@@ -200,9 +200,16 @@ dict for {port points} $domain_registers {
         }
         set farthest [expr {max($farthest, $nearest)}]
     }
-    puts [format "INFO  %s: %d registers, %d spare flops, farthest register %s from a spare flop of its clock" \
-              $port [llength $points] [llength $flops] \
-              [expr {[llength $flops] ? [format "%.1f um" $farthest] : "with none"}]]
+    set text [format "%s: %d registers, %d spare flops, farthest register %s from a spare flop of its clock" \
+                  $port [llength $points] [llength $flops] \
+                  [expr {[llength $flops] ? [format "%.1f um" $farthest] : "with none"}]]
+    if {![dict exists $spare_domain_reach $port]} {
+        puts "INFO  $text"
+    } elseif {![llength $flops] || $farthest > $reach} {
+        miss [format "%s, over %.0f um" $text $reach]
+    } else {
+        puts "PASS  $text"
+    }
 }
 
 # Find the farthest cell from its nearest cluster

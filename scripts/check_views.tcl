@@ -151,22 +151,74 @@ proc abstract_shapes {master} {
     return $shapes
 }
 
+# Name the side of the abstract's edge that each pin touches
+proc pin_sides {master} {
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set sides {}
+    foreach mterm [$master getMTerms] {
+        set side none
+        foreach mpin [$mterm getMPins] {
+            set box [$mpin getBBox]
+            if {[$box xMin] <= 0} { set side west }
+            if {[$box xMax] >= $width} { set side east }
+            if {[$box yMin] <= 0} { set side south }
+            if {[$box yMax] >= $height} { set side north }
+        }
+        dict set sides [$mterm getName] $side
+    }
+    return $sides
+}
+
+# The reference is either a layout of the same block, whose size and pin
+# shapes must be equal, or another product of the family, whose pins must
+# be equal in name and side, with the abstract the size of the routed die
+set reference_design [expr {[info exists ::env(VIEWS_REFERENCE_DESIGN)] && $::env(VIEWS_REFERENCE_DESIGN) ne ""
+                            ? $::env(VIEWS_REFERENCE_DESIGN) : $design}]
+set reference_match [expr {[info exists ::env(VIEWS_REFERENCE_MATCH)] && $::env(VIEWS_REFERENCE_MATCH) ne ""
+                           ? $::env(VIEWS_REFERENCE_MATCH) : "shapes"}]
 if {[info exists ::env(VIEWS_REFERENCE_LEF)] && $::env(VIEWS_REFERENCE_LEF) ne ""} {
     set size [list [$master getWidth] [$master getHeight]]
     set shapes [abstract_shapes $master]
     set channel [open $::env(VIEWS_REFERENCE_LEF)]
     set reference_text [read $channel]
     close $channel
-    puts "views: reference abstract $::env(VIEWS_REFERENCE_LEF)"
+    puts "views: reference abstract $::env(VIEWS_REFERENCE_LEF), matched by $reference_match"
     file mkdir $view_dir/logs
     set reference_copy $view_dir/logs/reference_abstract.lef
     set channel [open $reference_copy w]
-    puts $channel [string map [list "MACRO $design" "MACRO ${design}_reference" "END $design" "END ${design}_reference"] $reference_text]
+    puts $channel [string map [list "MACRO $reference_design" "MACRO ${design}_reference" \
+                                    "END $reference_design" "END ${design}_reference"] $reference_text]
     close $channel
     read_lef $reference_copy
     set reference [[ord::get_db] findMaster ${design}_reference]
     if {$reference eq "NULL"} {
-        miss "reference abstract has no macro $design"
+        miss "reference abstract has no macro $reference_design"
+    } elseif {$reference_match eq "sides"} {
+        set channel [open $::env(VIEWS_ROUTED_DEF)]
+        set def_text [read $channel]
+        close $channel
+        if {![regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $def_text -> x1 y1 x2 y2]} {
+            miss "no die area in $::env(VIEWS_ROUTED_DEF)"
+        } elseif {$size ne [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]} {
+            miss "abstract is $size, the routed die [expr {$x2 - $x1}] [expr {$y2 - $y1}] in database units"
+        } else {
+            pass "abstract has the routed die's size, $size in database units"
+        }
+        set sides [pin_sides $master]
+        set reference_sides [pin_sides $reference]
+        set differing {}
+        foreach name [lsort -unique [concat [dict keys $sides] [dict keys $reference_sides]]] {
+            if {![dict exists $sides $name] || ![dict exists $reference_sides $name]
+                || [dict get $sides $name] ne [dict get $reference_sides $name]} {
+                lappend differing $name
+            }
+        }
+        if {[llength $differing]} {
+            miss "abstract differs from the reference at [llength $differing] pins: [lrange $differing 0 9]"
+        } else {
+            pass "abstract has the reference's [dict size $sides] pins, supplies included, each on its side"
+        }
     } else {
         set reference_size [list [$reference getWidth] [$reference getHeight]]
         if {$size ne $reference_size} {

@@ -15,10 +15,11 @@ def main():
     parser.add_argument("--window", type=float, required=True)
     parser.add_argument("--spread-limit", type=float, required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--design", default="rpl_top")
     parser.add_argument("corner_reports", nargs="+", help="CORNER=REPORT of the clock check")
     args = parser.parse_args()
 
-    lines = ["Per-lane skew report of rpl_top",
+    lines = ["Per-lane skew report of " + args.design,
              "",
              "Each line gives a data bit's switching time at its port against its lane",
              "clock's edge less the 5.0 ns quarter period, latest (late) and earliest",

@@ -1,6 +1,7 @@
 # Crowded drain FIFO region
 
-# Move every channel flop into the FIFO's block over the upper east bank
+# Move every channel flop into the region's second box: the block over the
+# upper east bank, or the lower strip where the region has no blocks
 source flow/drain_fifo.tcl
 lassign [lindex [drain_fifo_boxes $block $bank_master $halo $fifo_block_width] 1] x1 y1 x2 y2
 set columns [expr {($x2 - $x1) / 4800 - 2}]
