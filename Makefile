@@ -207,7 +207,7 @@ clock-check: $(CLOCK_DB)
 # Per-lane skew report of the final layout at the slow and fast corners,
 # ending in PASS or FAIL
 LANE_SKEW_REPORT := $(FLOW_DIR)/lane_skew.rpt
-LANE_SKEW = $(PYTHON3) scripts/lane_skew_report.py --window 0.3 --spread-limit 1.0
+LANE_SKEW = $(PYTHON3) scripts/lane_skew_report.py --design $(TOP) --window 0.3 --spread-limit 1.0
 PYTHON3 ?= python3
 
 lane-skew: $(CLOCK_DB)
@@ -260,15 +260,16 @@ SIGNOFF_STEPS := signoff-run clock-check test-clock-check lane-skew test-lane-sk
                  latency latency-bad latency-gates latency-gates-bad scan-shift scan-shift-bad \
                  xcheck xcheck-gates xcheck-gates-bad topmetal2-check test-topmetal2-check
 
-# The checks of releases 1.0, 1.1, 2.0, 2.1 and 2.2 run side by side, because
-# the DRC deck of each sign-off run keeps one core busy for most of its
-# time. Every layout is built first, so the parts share no target.
+# The checks of releases 1.0 to 2.2 and 3.0 run side by side, five at a
+# time, because the DRC deck of each sign-off run keeps one core busy for
+# most of its time and five runs take most of the memory. Every layout is
+# built first, so the parts share no target.
 SIGNOFF_JOBS ?= 8
 
 signoff: $(FLOW_DIR)/7_eco.gds $(FLOW_DIR)/final.png
-	$(MAKE) --no-print-directory eco1-gds grade-gds spare-gds eco2-gds
-	$(MAKE) --no-print-directory -j 5 --output-sync=recurse SIGNOFF_JOBS=3 signoff-release eco1-signoff grade-signoff \
-	    spare-signoff eco2-signoff
+	$(MAKE) --no-print-directory eco1-gds grade-gds spare-gds eco2-gds rpl32-gds
+	$(MAKE) --no-print-directory -j 5 --output-sync=recurse SIGNOFF_JOBS=3 rpl32-signoff signoff-release eco1-signoff \
+	    grade-signoff spare-signoff eco2-signoff
 
 signoff-release:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
@@ -302,15 +303,17 @@ FLOORPLAN_ROUTED := 0
 floorplan-check: $(FLOORPLAN_CHECK_DEF)
 	FLOORPLAN_DEF=$< FLOORPLAN_ROUTED=$(FLOORPLAN_ROUTED) $(FLOORPLAN_CHECK)
 
-# The same check must fail on a macro turned the wrong way and on a drain
-# FIFO region crowded past its density limit. The density rule is a rule of
+# The same check must fail on a macro turned the wrong way, on a drain
+# FIFO region crowded past its density limit and on a core clock pin
+# among the register port's pins. The density rule is a rule of
 # global placement, so its case is judged as one on a routed DEF too.
 test-floorplan-check: $(FLOORPLAN_CHECK_DEF)
 	@mkdir -p $(CHECK_TESTS_DIR)
 	sed -f tests/cases/flipped_macro.sed $< > $(CHECK_TESTS_DIR)/flipped_macro.def
 	@status=0; \
 	for case in "flipped_macro:FLOORPLAN_DEF=$(CHECK_TESTS_DIR)/flipped_macro.def:macro orientation" \
-	            "crowded_fifo_region:FLOORPLAN_DEF=$< FLOORPLAN_ROUTED=0 FLOORPLAN_CASE=tests/cases/crowded_fifo_region.tcl:drain FIFO region density"; do \
+	            "crowded_fifo_region:FLOORPLAN_DEF=$< FLOORPLAN_ROUTED=0 FLOORPLAN_CASE=tests/cases/crowded_fifo_region.tcl:drain FIFO region density" \
+	            "core_clock_in_register_port:FLOORPLAN_DEF=$< FLOORPLAN_CASE=tests/cases/core_clock_in_register_port.tcl:core clock pins"; do \
 	    name=$${case%%:*}; rest=$${case#*:}; settings=$${rest%%:*}; expected=$${rest#*:}; \
 	    log=$(CHECK_TESTS_DIR)/$$name.log; \
 	    if env $$settings $(FLOORPLAN_CHECK) > $$log 2>&1; then \
@@ -394,8 +397,11 @@ VIEWS_PERIOD_LIMIT ?=
 VIEWS_REFERENCE_LEF ?=
 VIEWS_RELEASE ?= 1.0
 CHECK_VIEWS_COMMAND := openroad -exit -no_init -threads 4 scripts/check_views.tcl
+VIEWS_REFERENCE_DESIGN ?=
+VIEWS_REFERENCE_MATCH ?= shapes
 CHECK_VIEWS = VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_PERIOD_LIMIT=$(VIEWS_PERIOD_LIMIT) \
-    VIEWS_REFERENCE_LEF=$(VIEWS_REFERENCE_LEF) $(CHECK_VIEWS_COMMAND)
+    VIEWS_REFERENCE_LEF=$(VIEWS_REFERENCE_LEF) VIEWS_REFERENCE_DESIGN=$(VIEWS_REFERENCE_DESIGN) \
+    VIEWS_REFERENCE_MATCH=$(VIEWS_REFERENCE_MATCH) VIEWS_ROUTED_DEF=$(basename $(VIEWS_DB)).def $(CHECK_VIEWS_COMMAND)
 GRADE_CHECK_VIEWS = VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_PERIOD_LIMIT=$(GRADE_PERIOD) \
     VIEWS_REFERENCE_LEF=build/views-2.0/$(TOP).lef
 
@@ -755,6 +761,23 @@ test-bank-clock-lead: $(FLOW_DIR)/3_placed.odb
 grade-test-bank-clock-lead: grade-layout
 	$(GRADE_MAKE) test-bank-clock-lead $(GRADE_FLOW_VARS)
 
+# The clock tree stage must stop when the core clock's insertion delay is
+# over the settings' limit
+.PHONY: test-clock-insertion-limit
+INSERTION_TEST_DIR = $(FLOW_DIR)/tests/clock_insertion_limit
+
+test-clock-insertion-limit: $(FLOW_DIR)/3_placed.odb
+	@mkdir -p $(INSERTION_TEST_DIR)
+	@if FLOW_START=$< FLOW_SDC="$(LAYOUT_SDC)" FLOW_DIR=$(INSERTION_TEST_DIR) \
+	    FLOW_GRADE_SETTINGS="$(FLOW_GRADE_SETTINGS) tests/cases/clock_insertion_limit.tcl" \
+	    $(LAYOUT) flow/cts.tcl > $(INSERTION_TEST_DIR)/cts.log 2>&1; then \
+	    echo "FAIL: the clock tree stage passed an insertion limit of 1.0 ns"; exit 1; \
+	elif grep -q 'clk_core insertion of [0-9.]* ns at .* is over 1.000 ns' $(INSERTION_TEST_DIR)/cts.log; then \
+	    grep -m1 'is over 1.000 ns' $(INSERTION_TEST_DIR)/cts.log; echo "PASS: the long insertion was caught"; \
+	else \
+	    tail -20 $(INSERTION_TEST_DIR)/cts.log; echo "FAIL: the stage failed for another reason"; exit 1; \
+	fi
+
 # The X and scan checks read their testbenches from tb/, so stop when a
 # patch changes one
 grade-bench-check: $(GRADE_DIR)/design.json
@@ -795,6 +818,20 @@ test-spare-check: $(SPARE_CHECK_DEF)
 	    grep -E '^(case|MISS)' $(CHECK_TESTS_DIR)/spare_cluster_removed.log; echo "PASS: the missing cluster was caught"; \
 	else \
 	    tail -20 $(CHECK_TESTS_DIR)/spare_cluster_removed.log; echo "FAIL: the check failed for another reason"; exit 1; \
+	fi
+
+# Where the settings give a clock's spare flops a reach, the check must
+# fail with the spare flops above the packer band removed
+.PHONY: test-spare-domain-check
+test-spare-domain-check: $(SPARE_CHECK_DEF)
+	@mkdir -p $(CHECK_TESTS_DIR)
+	@if SPARE_CHECK_DEF=$< SPARE_CHECK_CASE=tests/cases/spare_core_flops_removed.tcl $(SPARE_CHECK) \
+	    > $(CHECK_TESTS_DIR)/spare_core_flops_removed.log 2>&1; then \
+	    echo "FAIL: the spare check passed a layout without spare flops above the band"; exit 1; \
+	elif grep -q '^MISS  clk_core: .* over 250 um' $(CHECK_TESTS_DIR)/spare_core_flops_removed.log; then \
+	    grep -E '^(case|MISS)' $(CHECK_TESTS_DIR)/spare_core_flops_removed.log; echo "PASS: the far clk_core registers were caught"; \
+	else \
+	    tail -20 $(CHECK_TESTS_DIR)/spare_core_flops_removed.log; echo "FAIL: the check failed for another reason"; exit 1; \
 	fi
 
 # Release 2.1: the 133 MHz grade laid out again from its netlist, with
@@ -1092,3 +1129,156 @@ $(RPL32_DIR)/design.json: $(RPL32_DIR)/src.sha256
 	    patch -p1 -d $(RPL32_SOURCE_DIR) --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	$(PYTHON3) -c "$$RPL32_DESIGN_SCRIPT" $@ $(RPL32_SOURCE_DIR)/ $(RPL32_TOP) $(RPL32_BANK_WRAPPER)
+
+RPL32_RTL_FILES = $(addprefix $(RPL32_SOURCE_DIR)/,$(subst rtl/rpl_top.sv,rtl/$(RPL32_TOP).sv,\
+    $(subst rtl/rpl_sram_1p_512x64.sv,rtl/$(RPL32_BANK_WRAPPER).sv,$(call design_field,["files"]))))
+RPL32_SETTINGS := flow/grade_133.tcl flow/spare_133.tcl flow/rpl32.tcl
+RPL32_MAKE = $(MAKE) --no-print-directory TOP=$(RPL32_TOP) BANK_MASTER=$(RPL32_BANK_MASTER)
+RPL32_FLOW_VARS = SYNTH_DIR=$(RPL32_SYNTH_DIR) FLOW_DIR=$(RPL32_FLOW_DIR) RTL_FILES="$(RPL32_RTL_FILES)" \
+    FLOW_GRADE_SETTINGS="$(RPL32_SETTINGS)" MODE_EXTRA_SDC=$(SPARE_SLEW_SDC) PLACE_START=$(RPL32_FLOW_DIR)/3_spares.odb
+
+rpl32-function: $(RPL32_DIR)/design.json
+	signoff run $(RPL32_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/rpl32-function
+
+# The X and scan checks of the derivative read its patched benches
+rpl32-bench-check: $(RPL32_DIR)/design.json
+	@for bench in rpl_xcheck_tb rpl_scan_tb; do \
+	    grep -q '^ *$(RPL32_TOP) dut' $(RPL32_SOURCE_DIR)/tb/$$bench.sv \
+	    || { echo "rpl32: $$bench does not instantiate $(RPL32_TOP)"; exit 1; }; \
+	done
+
+# Synthesis and the layout stages, from the floorplan to the routed repair
+.PHONY: rpl32-synth rpl32-floorplan rpl32-global rpl32-spares rpl32-place rpl32-cts rpl32-route rpl32-layout rpl32-gds \
+        rpl32-picture rpl32-paths
+rpl32-synth: $(RPL32_DIR)/design.json
+	$(RPL32_MAKE) synth $(RPL32_FLOW_VARS)
+
+rpl32-floorplan: rpl32-synth
+	$(RPL32_MAKE) floorplan $(RPL32_FLOW_VARS)
+
+rpl32-global: rpl32-synth
+	$(RPL32_MAKE) global $(RPL32_FLOW_VARS)
+
+rpl32-spares: rpl32-synth
+	$(RPL32_MAKE) spares $(RPL32_FLOW_VARS)
+
+rpl32-place: rpl32-synth
+	$(RPL32_MAKE) place $(RPL32_FLOW_VARS)
+
+rpl32-cts: rpl32-synth
+	$(RPL32_MAKE) cts $(RPL32_FLOW_VARS)
+
+rpl32-route: rpl32-synth
+	$(RPL32_MAKE) route $(RPL32_FLOW_VARS)
+
+rpl32-layout: rpl32-synth
+	$(RPL32_MAKE) eco $(RPL32_FLOW_VARS)
+
+rpl32-gds: rpl32-layout
+	$(RPL32_MAKE) $(RPL32_FLOW_DIR)/7_eco.gds $(RPL32_FLOW_VARS)
+
+rpl32-picture: rpl32-layout
+	$(RPL32_MAKE) $(RPL32_FLOW_DIR)/placed.png $(RPL32_FLOW_DIR)/final.png $(RPL32_FLOW_DIR)/final_small.png \
+	    $(RPL32_FLOW_DIR)/final_medium.png $(RPL32_FLOW_VARS)
+
+rpl32-paths: rpl32-layout
+	$(RPL32_MAKE) paths $(RPL32_FLOW_VARS)
+
+# Sign-off of release 3.0: the command and release 2.1's own checks on the
+# derivative's layout, netlist and sources, with the tree stage's insertion
+# stop and the spare flops' reach by clock
+.PHONY: rpl32-signoff rpl32-signoff-run rpl32-test-bank-clock-lead rpl32-test-clock-insertion-limit \
+        rpl32-test-spare-domain-check
+RPL32_SIGNOFF_STEPS := rpl32-signoff-run $(addprefix rpl32-,$(filter-out signoff-run,$(SIGNOFF_STEPS))) \
+                       rpl32-test-bank-clock-lead rpl32-test-clock-insertion-limit rpl32-spare-check \
+                       rpl32-test-spare-check rpl32-test-spare-domain-check
+
+rpl32-signoff: rpl32-gds rpl32-picture
+	scripts/run_steps.sh $(RPL32_SIGNOFF_STEPS)
+
+# Give RPL32_SIGNOFF_FLAGS=--record to renew release 3.0's figures in runs/signoff.csv
+rpl32-signoff-run: rpl32-gds
+	signoff run $(RPL32_CONFIG) -j $(SIGNOFF_JOBS) $(RPL32_SIGNOFF_FLAGS)
+
+RPL32_LAYOUT_CHECKS := $(SPARE_LAYOUT_CHECKS)
+RPL32_LAYOUT_VARS = CLOCK_DB=$(RPL32_FLOW_DIR)/7_eco.odb CLOCK_DIR=$(RPL32_FLOW_DIR)/clocks \
+    LANE_SKEW_REPORT=$(RPL32_FLOW_DIR)/lane_skew.rpt CHECK_TESTS_DIR=$(RPL32_FLOW_DIR)/tests \
+    CLOCK_TEST_DB=$(RPL32_FLOW_DIR)/4_cts.odb FLOORPLAN_CHECK_DEF=$(RPL32_FLOW_DIR)/3_spares.def \
+    TOPMETAL2_GDS=$(RPL32_FLOW_DIR)/7_eco.gds FLOW_GRADE_SETTINGS="$(RPL32_SETTINGS)" \
+    MODE_EXTRA_SDC=$(SPARE_SLEW_SDC) SPARE_CHECK_DEF=$(RPL32_FLOW_DIR)/7_eco.def \
+    CLOCK_RUNS="func:slow:skew,lanes,slew func:typ:slew func:fast:lanes,slew shift:slow:slew shift:typ:slew shift:fast:slew"
+RPL32_GATES_VARS = GATES_SOURCE=$(RPL32_FLOW_DIR)/7_eco.v GATES_BUILD=$(RPL32_DIR)/gates \
+    LATENCY_GATES_FILES="$(addprefix $(RPL32_SOURCE_DIR)/,$(LATENCY_GATES_FILES))" \
+    SCAN_BENCH=$(RPL32_SOURCE_DIR)/tb/rpl_scan_tb.sv XCHECK_BENCH=$(RPL32_SOURCE_DIR)/tb/rpl_xcheck_tb.sv
+RPL32_RTL_VARS = RTL_FILES="$(RPL32_RTL_FILES)" LATENCY_FILES="$(addprefix $(RPL32_SOURCE_DIR)/,$(LATENCY_FILES))" \
+    SIM_BUILD=$(RPL32_DIR)/bench XCHECK_BENCH=$(RPL32_SOURCE_DIR)/tb/rpl_xcheck_tb.sv RTL_DIR=$(RPL32_SOURCE_DIR)/rtl
+
+.PHONY: $(addprefix rpl32-,$(RPL32_LAYOUT_CHECKS) $(GRADE_GATES_CHECKS) $(GRADE_RTL_CHECKS))
+
+$(addprefix rpl32-,$(RPL32_LAYOUT_CHECKS)): rpl32-%:
+	$(RPL32_MAKE) $* $(RPL32_LAYOUT_VARS)
+
+$(addprefix rpl32-,$(GRADE_GATES_CHECKS)): rpl32-%: rpl32-bench-check
+	$(RPL32_MAKE) $* $(RPL32_GATES_VARS)
+
+$(addprefix rpl32-,$(GRADE_RTL_CHECKS)): rpl32-%: rpl32-bench-check
+	$(RPL32_MAKE) $* $(RPL32_RTL_VARS)
+
+rpl32-test-bank-clock-lead: rpl32-layout
+	$(RPL32_MAKE) test-bank-clock-lead $(RPL32_FLOW_VARS)
+
+rpl32-test-clock-insertion-limit: rpl32-layout
+	$(RPL32_MAKE) test-clock-insertion-limit $(RPL32_FLOW_VARS)
+
+rpl32-test-spare-domain-check: rpl32-layout
+	$(RPL32_MAKE) test-spare-domain-check $(RPL32_LAYOUT_VARS)
+
+# Flow of release 3.0 through global placement and the spares, with the
+# floorplan rules, the spare coverage by cluster and by clock, the
+# equivalence of the netlist with its spares and the constraints of its
+# placed DEF
+.PHONY: rpl32-ci-flow rpl32-equivalence rpl32-early rpl32-ci-spare-check rpl32-ci-test-spare-check \
+        rpl32-ci-test-spare-domain-check
+RPL32_CI_STEPS := rpl32-floorplan-check rpl32-test-floorplan-check rpl32-ci-spare-check rpl32-ci-test-spare-check \
+                  rpl32-ci-test-spare-domain-check rpl32-equivalence rpl32-early
+
+rpl32-ci-flow: rpl32-spares
+	scripts/run_steps.sh $(RPL32_CI_STEPS)
+
+rpl32-equivalence: rpl32-spares
+	$(RPL32_MAKE) equivalence $(RPL32_FLOW_VARS) EQ_NETLIST=$(RPL32_FLOW_DIR)/3_spares.v
+
+rpl32-early: rpl32-spares
+	$(RPL32_MAKE) early $(RPL32_FLOW_VARS) SIGNOFF_CONFIG=$(RPL32_CONFIG) EARLY_DEF=$(RPL32_FLOW_DIR)/3_spares.def
+
+rpl32-ci-spare-check rpl32-ci-test-spare-check rpl32-ci-test-spare-domain-check: rpl32-ci-%: rpl32-spares
+	$(RPL32_MAKE) $* $(RPL32_LAYOUT_VARS) SPARE_CHECK_DEF=$(RPL32_FLOW_DIR)/3_spares.def \
+	    CHECK_TESTS_DIR=$(RPL32_FLOW_DIR)/ci-tests
+
+# Hand-off views of release 3.0 with its own lane skew report. Its slow
+# model must reach the mission's period, its abstract must have the routed
+# die's size, and its pins must equal release 2.2's in name and side.
+.PHONY: views-3.0 test-check-views-3.0
+RPL32_VIEWS_VARS = VIEWS_DIR=build/views-3.0 VIEWS_RELEASE=3.0 VIEWS_DB=$(RPL32_FLOW_DIR)/7_eco.odb \
+    VIEWS_GDS=$(RPL32_FLOW_DIR)/7_eco.gds VIEWS_PERIOD_LIMIT=8.51 VIEWS_REFERENCE_LEF=build/views/rpl_top.lef \
+    VIEWS_REFERENCE_DESIGN=rpl_top VIEWS_REFERENCE_MATCH=sides
+
+views-3.0: rpl32-gds views
+	$(RPL32_MAKE) views-build $(RPL32_VIEWS_VARS) $(RPL32_LAYOUT_VARS)
+
+# The view check must fail when release 2.2's abstract, its reference, has lost a pin
+test-check-views-3.0: views-3.0
+	@mkdir -p build/views-3.0/tests
+	sed -f tests/cases/lef_pin_removed.sed build/views/rpl_top.lef > build/views-3.0/tests/reference_pin_removed.lef
+	@if $(RPL32_MAKE) --no-print-directory check-views-only $(RPL32_VIEWS_VARS) \
+	    VIEWS_REFERENCE_LEF=build/views-3.0/tests/reference_pin_removed.lef > build/views-3.0/tests/reference_pin_removed.log 2>&1; then \
+	    echo "FAIL: the check passed a reference without irq"; exit 1; \
+	elif grep -q '^MISS  abstract differs from the reference at 1 pins: irq' build/views-3.0/tests/reference_pin_removed.log; then \
+	    grep '^MISS' build/views-3.0/tests/reference_pin_removed.log; echo "PASS: the missing pin was caught"; \
+	else \
+	    tail -20 build/views-3.0/tests/reference_pin_removed.log; echo "FAIL: the check failed for another reason"; exit 1; \
+	fi
+
+.PHONY: check-views-only
+check-views-only:
+	$(CHECK_VIEWS)
