@@ -1101,13 +1101,15 @@ RPL32_CONFIG := signoff/rpl32_top.toml
 RPL32_PATCHES := $(wildcard ring32/rtl.patch) $(wildcard ring32/model.patch) $(wildcard ring32/tb.patch)
 
 # Patched copy of release 2.2's sources. The patches rename the top and
-# the bank wrapper, so the design file lists them under their new names.
+# the bank wrapper, so the design file lists them and the bank master
+# under their new names.
 define RPL32_DESIGN_SCRIPT
 import json, sys
-target, prefix, top, wrapper = sys.argv[1:]
+target, prefix, top, wrapper, old_bank, new_bank = sys.argv[1:]
 renames = {"rtl/rpl_top.sv": "rtl/" + top + ".sv", "rtl/rpl_sram_1p_512x64.sv": "rtl/" + wrapper + ".sv"}
 design = json.load(open("design.json"))
 design["top"] = top
+design["macros"] = [new_bank if name == old_bank else name for name in design["macros"]]
 design["files"] = [prefix + renames.get(name, name) for name in design["files"]]
 design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]
 design["model"] = prefix + design["model"]
@@ -1128,7 +1130,8 @@ $(RPL32_DIR)/design.json: $(RPL32_DIR)/src.sha256
 	    echo "rpl32: applying $$patch"; \
 	    patch -p1 -d $(RPL32_SOURCE_DIR) --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
-	$(PYTHON3) -c "$$RPL32_DESIGN_SCRIPT" $@ $(RPL32_SOURCE_DIR)/ $(RPL32_TOP) $(RPL32_BANK_WRAPPER)
+	$(PYTHON3) -c "$$RPL32_DESIGN_SCRIPT" $@ $(RPL32_SOURCE_DIR)/ $(RPL32_TOP) $(RPL32_BANK_WRAPPER) $(BANK_MASTER) \
+	    $(RPL32_BANK_MASTER)
 
 RPL32_RTL_FILES = $(addprefix $(RPL32_SOURCE_DIR)/,$(subst rtl/rpl_top.sv,rtl/$(RPL32_TOP).sv,\
     $(subst rtl/rpl_sram_1p_512x64.sv,rtl/$(RPL32_BANK_WRAPPER).sv,$(call design_field,["files"]))))
