@@ -143,6 +143,12 @@ foreach lane {0 1} {
 }
 detailed_placement
 
+# Aim the trees' edges under the clock-path slew limit, where the settings
+# ask. The constraints are read again once the trees stand.
+if {$clock_tree_slew_aim ne ""} {
+    set_max_transition $clock_tree_slew_aim -clock_path [all_clocks]
+}
+
 # Build the trees, by the layout tool's own hook where the flow has one
 set_cts_config -sink_clustering_size $clock_cluster_size -apply_ndr none
 if {$clock_tree_buffers ne ""} {

@@ -25,3 +25,8 @@ set spare_domain_reach {clk_core 230.0}
 # clk_core sink came at 2.93 ns with estimated wires, against about 2.2 ns
 # without them.
 set clock_tree_buffers {sg13g2_buf_8 sg13g2_buf_16}
+
+# Aim the trees at 0.12 ns edges. At the 0.20 ns limit the routed edge
+# behind a clock gate, whose first tree buffer sat 80 um away, reached
+# 0.229 ns at the slow corner.
+set clock_tree_slew_aim 0.12

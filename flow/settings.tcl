@@ -117,6 +117,9 @@ set signal_layers Metal2-Metal5
 set clock_port_buffer ""
 set clock_tree_buffers ""
 set clock_root_buffer sg13g2_buf_16
+
+# Clock-path slew that the tree builder aims at, or the constraints' limit
+set clock_tree_slew_aim ""
 set lane_clock_buffer sg13g2_buf_4
 set debug_clock_buffer sg13g2_buf_4
 set clock_cluster_size 8
