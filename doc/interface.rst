@@ -2,7 +2,9 @@ Replay logger interface
 =======================
 
 This is what you see of ``rpl_top`` at its ports and registers. The
-behaviour behind them is in :doc:`specification`.
+behaviour behind them is in :doc:`specification`. The derivative
+``rpl32_top`` (release 3.0) has the same ports and register map with a
+ring twice as large, and its differences are listed under rpl32_top below.
 
 Ports
 -----
@@ -140,6 +142,30 @@ Offset   Name             Access  Reset         Fields
 0x28     ``WR_PTR``       RO      --            [10:0] ring word of the open word
 0x2C     ``RD_PTR``       RO      --            [10:0] next ring word that the drain reads
 =======  ===============  ======  ============  ==================================================
+
+rpl32_top
+~~~~~~~~~
+
+``rpl32_top`` holds 4,096 ring words (32 KiB) in place of 2,048, and has
+release 2.2's function. Its ports, register addresses, access types and
+every other field are ``rpl_top``'s. These fields differ:
+
+=======  ===============  ======  ============  ==================================================
+Offset   Name             Access  Reset         Fields
+=======  ===============  ======  ============  ==================================================
+0x00     ``ID``           RO      0x52504C13    [3:0] version (3), [7:4] ring size code (1)
+0x10     ``WATERMARK``    RW      0x00000C00    [12:0] ring words at which ``WATERMARK`` is
+                                                raised
+0x24     ``RING_USED``    RO      --            [12:0] used ring words, open word included
+0x28     ``WR_PTR``       RO      --            [11:0] ring word of the open word
+0x2C     ``RD_PTR``       RO      --            [11:0] next ring word that the drain reads
+=======  ===============  ======  ============  ==================================================
+
+Both blocks read 'RPL' in ``ID[31:8]``. ``ID[7:4]`` gives the ring size as
+2,048 << ``ID[7:4]`` words, and reads 0 in every ``rpl_top`` release, so
+software can size its buffers from ``ID`` alone. The watermark resets to
+three quarters of the ring in both. The trace format and the decoder do
+not depend on the ring size.
 
 Software flush
 ~~~~~~~~~~~~~~

@@ -842,6 +842,181 @@ channels before it chooses the buffers among the spares along it, and logs
 each choice with its distance. Antennas on the new wires are repaired by a
 layer change or with the spare diodes.
 
+Derivative rpl32_top (release 3.0)
+----------------------------------
+
+``rpl32_top`` is the replay logger with a 32 KiB ring. Its four log banks
+are ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` macros, so the ring holds 4,096
+words and the cores can run a burst twice as long before the ring fills
+and ready deasserts. Every other part is release 2.2's: the two channels,
+the six shadow macros, ``DRAIN_DEPTH`` = 32, ``CTRL.FLUSH`` and
+``CTRL.DEDUP_OFF``, the ports, clocks, modes and every target of the
+mission at ``clk_core`` = 117.5 MHz (8.51 ns). The 133 MHz grade is not
+offered, because the 1024x64 bank's clock-to-output is 0.85 ns longer than
+the 512x64's (see Log bank read at 8.51 ns). The block is laid out anew from
+its RTL as release 3.0, under its own top module name, so that its GDS
+cell, abstract and Liberty cell never clash with ``rpl_top``'s in a chip
+database.
+
+Sources and registers
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's sources are release 2.2's with one more set of patches
+(``ring32/``) applied to a copy. The package sets ``RING_WORDS`` to 4,096
+and ``BANK_ROWS`` to 1,024, and the widths that follow from them grow by
+one bit. A wrapper of the 1024x64 macro has the 512x64 wrapper's interface
+with a 10-bit address. Register addresses do not change.
+
+===============  ========================  ==========================
+Field            ``rpl_top``               ``rpl32_top``
+===============  ========================  ==========================
+``WATERMARK``    [11:0], reset 0x600       [12:0], reset 0xC00
+``RING_USED``    [11:0]                    [12:0]
+``WR_PTR``       [10:0]                    [11:0]
+``RD_PTR``       [10:0]                    [11:0]
+``ID``           0x52504C03 (release 2.2)  0x52504C13
+===============  ========================  ==========================
+
+``ID`` keeps 'RPL' in [31:8] and the function version in [3:0]. Bits
+[7:4] give the ring size as 2,048 << ``ID[7:4]`` words, which is 0 in every
+``rpl_top`` release, so software can tell the ring from the ``ID`` alone.
+The watermark resets to three quarters of the ring, as in ``rpl_top``. The
+ring reserve for records in flight stays 29 words, because it follows from
+the pipeline and not from the ring size.
+
+Sizes and outline
+~~~~~~~~~~~~~~~~~
+
+The derivative's first synthesis gave 22,402 cells, 5,381 of them
+registers, and 503,494 um\ :sup:`2` of standard cells with every flop
+counted as its scan twin (run R22). The ten macros take 1,633,384
+um\ :sup:`2`. At 52% utilization in a 2:1 die with 10 um margins this
+gives a core of 2,877.1 x 1,428.8 um and a die of 2,897.1 x 1,448.8 um
+(4.197 mm\ :sup:`2`, under the 4.275 mm\ :sup:`2` ceiling). The spare
+clusters are added after global placement, so they do not count in this
+sizing. The floorplan check reports utilization with and without them.
+
+The macro row keeps ``rpl_top``'s arrangement: the shadow macros in the
+west column, the banks in two rows with their pin edges facing the packer
+band and a 60 um channel between the banks of each row. It takes 2,452 um
+of the core's width, so the east strip is 425 um wide. The packer band is
+253 um high. In die coordinates the upper banks span y = 850.5 to 1,187.0
+um and the lower banks y = 260.8 to 597.3 um, which leaves 253 um of core
+above the upper banks and 249 um below the lower ones. The register block
+sits north of the upper banks, under the register port.
+
+The east strip is wide enough to hold the drain FIFO region alone, so the
+region has no block over the east banks. Its two boxes are the east strip
+above the band's south edge and the strip below the band's north edge
+(x = 2,462.3 to 2,887.2 um). The FIFO's cells take 153,908 um\ :sup:`2` of
+its 497,305 um\ :sup:`2`, a density of 30.9%.
+
+Pins
+~~~~
+
+Every port keeps its edge and order. Events enter on the west edge beside
+each channel's macros, the trace port leaves on the east edge with lane 0
+above lane 1 and each lane clock in the middle of its data pins,
+``clk_trc`` and ``rst_trc_n`` sit at the east centre and the test ports on
+the south edge. On the north edge the register port (``clk_dbg``,
+``rst_dbg_n`` and ``reg_*``) lies over the channel between banks 0 and 1,
+from x = 1,427.3 to 1,827.3 um. The die's centre, at x = 1,448.6 um, falls
+inside that span, so the core clock pins cannot sit at the centre as in
+``rpl_top``. The north edge's order from west to east is ``clk_core`` and
+``rst_core_n``, then the register port. The core clock pins lie in a 20 um
+span that ends 120 um west of the register port, so at least 100 um lies
+between the easternmost core clock pin and the westernmost register port
+pin. The floorplan rules check holds that gap on every release.
+
+Log bank read at 8.51 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1024x64 bank's read data leaves its pins up to 7.41 ns after its clock
+at the slow corner at the layout's loads and slews, 7.79 ns with the 5%
+late derate.
+
+=============================================  ===========
+Item                                           Time (ns)
+=============================================  ===========
+period                                         8.51
+setup uncertainty (3%)                         -0.255
+clock to read data, slow, 5% late derate       -7.79
+read register setup, slow                      -0.355
+wire from the pin to the register              about 0
+left with ideal clocks                         +0.11
+=============================================  ===========
+
+The derates on the separate branches to the bank's clock pin and to its
+read registers take about 0.1 ns of that, so the derivative keeps the
+grade's structure on every layout. The read registers are clocked one
+``sg13g2_buf_2`` after their leaf, and the clock tree stage stops where a
+bank's clock pin leads its read registers by less than 0.12 ns with
+estimated wires. Release 2.1 read its banks with 0.139 ns of slack at 7.50
+ns with that lead, which corresponds to about 0.24 ns here.
+
+Clock insertion budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ``clk_core`` port sits 150 um west of the die's centre on the north
+edge, and the tree's root at the die's centre lies in the packer band
+below bank 0. The trunk from the port's buffer to the root runs round
+bank 0 and down the channel between the upper banks, about 1,100 um
+against about 1,000 um in release 2.1, and the tree reaches about 12%
+farther. The budget below takes release 2.1's stages from its routed
+layout at the slow corner with the 5% derate (run R19) and adds the
+longer trunk and reach.
+
+==========================================  =============  ===========
+Stage                                       Release 2.1    Budget
+==========================================  =============  ===========
+clock input and port buffer                 0.151          0.16
+trunk to the root, with its one buffer      0.382          0.45
+root and tree levels to the last leaf       1.632          1.80
+leaf                                        0.278          0.28
+read register buffer (bank lead)            0.217          0.22
+latest sink                                 2.66           2.91
+==========================================  =============  ===========
+
+The 3.0 ns target leaves 0.09 ns over the budget. The clock tree stage
+measures the latest ``clk_core`` sink, every register and macro clock pin,
+with estimated wires at the slow corner, and stops above 2.85 ns. Skew
+must stay within 0.6 ns with every sink counted, the spare flops and macro
+clock pins included. ``clk_trc`` keeps its 0.5 ns skew and 2.7 ns insertion
+limits.
+
+The first tree, built from ``sg13g2_buf_4`` and stronger as in release
+2.1, stopped at 2.931 ns (run R22). The builder had repeated the trunk and
+the long branches with ``sg13g2_buf_4``, and its first buffer behind the
+root sat 1,200 um west at the centre of the shadow column's sinks, so the
+banks' clock pins came at 2.65 to 2.74 ns. The derivative therefore builds
+its trees from ``sg13g2_buf_8`` and ``sg13g2_buf_16``, which brought the
+latest sink to 2.28 ns. With these larger buffers the routed edge at the
+first buffer behind a clock gate reached 0.229 ns at slow, so the builder
+aims at 0.12 ns edges. The tree stage then gives 2.63 ns and the routed
+layout 2.68 ns, with 0.45 ns of skew (run R22).
+
+Production practice
+~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps release 2.1's practice. Spare clusters sit on the
+230 um checkerboard over every standard-cell region, with the spare
+coverage check. The clock paths keep the 0.20 ns slew limit, with an
+``sg13g2_buf_16`` beside each clock port and trees of ``sg13g2_buf_8``
+and stronger (see Clock insertion budget), and the clock check reads the
+slew at every clock-tree pin at slow, typical and fast in both modes. Scan chains run through every
+flop but the spare flops, the ``DEDUP_OFF`` flop included, with the scan
+shift check.
+
+The spare flops are clocked like most registers around their cluster, so
+clusters near the register block can be on ``clk_dbg`` alone (release 2.1
+has a ``clk_core`` register 354 um from the nearest ``clk_core`` spare
+flop). In the derivative every ``clk_core`` register must lie within
+250 um of a ``clk_core`` spare flop. The spare stage gives the second flop
+of a cluster to ``clk_core`` where a ``clk_core`` register is farther than
+230 um from such a flop, and the spare check fails on a ``clk_core``
+register beyond 250 um. Its bad input removes every spare flop above the
+packer band.
+
 Model checking
 --------------
 
