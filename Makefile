@@ -330,12 +330,14 @@ test-floorplan-check: $(FLOORPLAN_CHECK_DEF)
 ci-flow: floorplan-check test-floorplan-check
 
 # Landing checks: sources, bench and mutants, the sources and bench of
-# ECO 1, the grade and ECO 2, the latency, model and X checks, and for releases 1.0,
-# 2.0 and 2.1 the flow through global placement (and 2.1's spares) with its
+# ECO 1, the grade and ECO 2, the latency, model and X checks, for releases
+# 1.0 and 2.1 the flow through global placement (and 2.1's spares) with its
 # floorplan rules, its equivalence with the RTL and the constraints of its
-# placed DEF, and for release 2.1 the spare coverage
+# placed DEF, and for release 2.1 the spare coverage. Release 3.0 adds its
+# sources, bench and mutants and its flow through the spares. The grade's
+# flow (release 2.0) runs in make signoff alone, to keep CI near 20 minutes.
 CI_STEPS := signoff-function eco1-function grade-function latency latency-bad step-bad model-test xcheck \
-            eco2-function ci-flow equivalence early-global grade-ci-flow spare-ci-flow
+            eco2-function ci-flow equivalence early-global spare-ci-flow rpl32-function rpl32-ci-flow
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
