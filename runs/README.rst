@@ -219,6 +219,25 @@ record of each run is beside this table.
      - 0
      - 621,704 (2.1, 2.2)
 
+   * - R22
+     - c931252 to 73ce12b
+     - release 3.0's first layouts: the tree stage stopped at 2.931 ns of insertion with sg13g2_buf_4 trees; trees of sg13g2_buf_8 and up routed clean but failed the clock check's slew (0.229 ns); two gate fixes and three slew aims routed, 0.12 ns kept
+     - +0.147 (flow, kept layout)
+     - 0
+     - +0.065 (flow)
+     - 0
+     - 0
+     - --
+   * - R23
+     - 837f8db
+     - release 3.0: make rpl32-signoff --record (SIGNOFF PASS, own checks pass)
+     - +0.077
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 635,757
+
 Records:
 
 * :doc:`r1_first_synthesis_and_placement`
@@ -239,3 +258,5 @@ Records:
 * :doc:`r19_release_2_1`
 * :doc:`r20_release_2_2`
 * :doc:`r21_releases_2_1_and_2_2`
+* :doc:`r22_rpl32_first_layouts`
+* :doc:`r23_release_3_0`

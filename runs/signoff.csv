@@ -1,4 +1,21 @@
 name,figure,value
+rpl32_top,bench_accept_rate,1
+rpl32_top,bench_cycles,21540
+rpl32_top,bench_fill_end_ns,13773.9
+rpl32_top,bench_fill_start_ns,1621.7
+rpl32_top,cell_area_um2,635757
+rpl32_top,core_area_um2,4.09938e+06
+rpl32_top,die_area_um2,4.19746e+06
+rpl32_top,excepted_endpoints,2530
+rpl32_top,exceptions,24
+rpl32_top,hold_slack_ns,0.05942
+rpl32_top,max_delays_ns,8.51
+rpl32_top,period_ns,8.51
+rpl32_top,power_mw,19.1075
+rpl32_top,setup_slack_ns,0.076596
+rpl32_top,synth_cells,22392
+rpl32_top,timed_endpoints,25527
+rpl32_top,wire_length_um,3.37635e+06
 rpl_top,bench_accept_rate,1
 rpl_top,bench_cycles,11053
 rpl_top,bench_fill_end_ns,7680.8
