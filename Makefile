@@ -359,6 +359,10 @@ $(FLOW_DIR)/final_small.png $(FLOW_DIR)/final_medium.png: $(FLOW_DIR)/final_%.pn
 	LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_WIDTH=$(if $(filter small,$*),480,900) QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -threads 4 scripts/layout_picture.tcl > $(FLOW_DIR)/final_$*_picture.log 2>&1
 
+$(FLOW_DIR)/floorplan.png: $(FLOW_DIR)/2_floorplan.def scripts/layout_picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_WIDTH=900 QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 \
+	    scripts/layout_picture.tcl > $(FLOW_DIR)/floorplan_picture.log 2>&1
+
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/3_placed.def scripts/layout_picture.tcl
 	LAYOUT_DEF=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 
@@ -444,7 +448,8 @@ views-build: $(VIEWS_DB) $(VIEWS_GDS) lane-skew
 	    grep -E '^views:|WARNING' $(VIEWS_DIR)/logs/$$corner.log; \
 	done
 	@for sdc in $(FUNC_SDC) $(SHIFT_SDC) $(MODE_EXTRA_SDC); do \
-	    sed "s/^set core_period 8.51$$/set core_period $${CORE_PERIOD:-8.51}/" $$sdc > $(VIEWS_DIR)/$$(basename $$sdc); \
+	    sed "s/^set core_period 8.51$$/set core_period $${CORE_PERIOD:-8.51}/" $$sdc \
+	        > $(VIEWS_DIR)/$$(basename $$sdc | sed 's/^rpl_top\./$(TOP)./'); \
 	done
 	grep -H '^set core_period' $(VIEWS_DIR)/*.sdc
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/$(TOP).gds
@@ -1183,8 +1188,8 @@ rpl32-gds: rpl32-layout
 	$(RPL32_MAKE) $(RPL32_FLOW_DIR)/7_eco.gds $(RPL32_FLOW_VARS)
 
 rpl32-picture: rpl32-layout
-	$(RPL32_MAKE) $(RPL32_FLOW_DIR)/placed.png $(RPL32_FLOW_DIR)/final.png $(RPL32_FLOW_DIR)/final_small.png \
-	    $(RPL32_FLOW_DIR)/final_medium.png $(RPL32_FLOW_VARS)
+	$(RPL32_MAKE) $(RPL32_FLOW_DIR)/floorplan.png $(RPL32_FLOW_DIR)/placed.png $(RPL32_FLOW_DIR)/final.png \
+	    $(RPL32_FLOW_DIR)/final_small.png $(RPL32_FLOW_DIR)/final_medium.png $(RPL32_FLOW_VARS)
 
 rpl32-paths: rpl32-layout
 	$(RPL32_MAKE) paths $(RPL32_FLOW_VARS)
@@ -1266,7 +1271,7 @@ rpl32-ci-spare-check rpl32-ci-test-spare-check rpl32-ci-test-spare-domain-check:
 .PHONY: views-3.0 test-check-views-3.0
 RPL32_VIEWS_VARS = VIEWS_DIR=build/views-3.0 VIEWS_RELEASE=3.0 VIEWS_DB=$(RPL32_FLOW_DIR)/7_eco.odb \
     VIEWS_GDS=$(RPL32_FLOW_DIR)/7_eco.gds VIEWS_PERIOD_LIMIT=8.51 VIEWS_REFERENCE_LEF=build/views/rpl_top.lef \
-    VIEWS_REFERENCE_DESIGN=rpl_top VIEWS_REFERENCE_MATCH=sides
+    VIEWS_REFERENCE_DESIGN=rpl_top VIEWS_REFERENCE_MATCH=sides FLOW_GRADE_SETTINGS="$(RPL32_SETTINGS)"
 
 views-3.0: rpl32-gds views
 	$(RPL32_MAKE) views-build $(RPL32_VIEWS_VARS) $(RPL32_LAYOUT_VARS)
