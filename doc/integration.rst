@@ -35,6 +35,13 @@ slew limit for both modes. ``make views`` builds the views of release 2.2,
 ``make views-2.1``, ``make views-2.0``, ``make views-1.1`` and
 ``make views-1.0`` those of the earlier releases.
 
+``rpl32_top`` (release 3.0) is a second product of the family: release
+2.2's function with a 32 KiB ring, at the 117.5 MHz core clock, in a
+larger block of its own. Its ports, clocks, resets, port budgets, trace
+port and test modes are ``rpl_top``'s, so everything on this page holds
+for it except its outline, the place of its core clock pins, its power
+figures and its views, which rpl32_top below gives.
+
 Spare cells and metal-only fixes
 --------------------------------
 
@@ -78,7 +85,8 @@ Clock          Source                        Relation
                117.5 MHz (8.51 ns), the      ``clk_dbg``
                lockstep pairs' clock;
                133.3 MHz (7.50 ns) for
-               releases 2.0 to 2.2
+               releases 2.0 to 2.2 of
+               ``rpl_top``
 ``clk_trc``    a second clock pad, 100 MHz,  asynchronous to both others
                duty cycle 50 +/- 0.5% at
                the block's pin
@@ -172,11 +180,19 @@ the macros' grids. Connect the chip's grid to the TopMetal1 stripes from
 TopMetal2 with vias along their length.
 
 The static IR-drop limit of 3% per rail is shared between the block and the
-chip's grid, because their drops add. The block's own grid drops 0.047% on
-``VDD`` and 0.080% on ``VSS`` with ideal supplies on its TopMetal1 stripes
-(sign-off, run R7), so the chip's grid may take the rest of the 3%, up to
-the TopMetal1 stripes, at the block's 15.2 mW (typical corner, sustained
-workload).
+chip's grid, because their drops add. The block's own grid drops, with
+ideal supplies on its TopMetal1 stripes, are these (sign-off, typical
+corner, sustained workload), and the chip's grid may take the rest of the
+3%, up to the TopMetal1 stripes.
+
+===================================  ==========  ==========  ==========  ======
+Product and release                  Power       ``VDD``     ``VSS``     Run
+===================================  ==========  ==========  ==========  ======
+``rpl_top`` release 2.2 (and 2.1)    17.88 mW    0.048%      0.039%      R20
+``rpl32_top`` release 3.0            19.11 mW    0.080%      0.043%      R23
+===================================  ==========  ==========  ==========  ======
+
+Release 1.0 drew 15.2 mW with 0.047% and 0.080% (run R7).
 
 TopMetal2 is left to the chip. Where you run TopMetal2 lines wider than
 5 um side by side over the block for more than 50 um, keep them 5 um apart,
@@ -207,6 +223,32 @@ Chain    Clock         Flops
 6        ``clk_trc``   93, the two falling-edge lane dividers first
 7        ``clk_dbg``   61
 =======  ============  ==========================================
+
+rpl32_top
+---------
+
+``rpl32_top`` is a flat hard block of 2,897.1 x 1,448.8 um (4.197
+mm\ :sup:`2`) with the same ten-macro arrangement, its log banks being
+1024x64 macros. Its views are ``rpl32_top.gds``, ``rpl32_top.lef``,
+``rpl32_top.v``, the SDC files of both modes and ``rpl32_top.clock_slew.sdc``
+(core period 8.51 ns), Liberty and SPEF for the slow, typical and fast
+corners and its own per-lane skew report, which ``make views-3.0`` builds
+into ``build/views-3.0/``. Its GDS cell, abstract and Liberty cell are
+named ``rpl32_top``, so they never clash with ``rpl_top``'s.
+
+Every pin has the name, direction, layer and edge of ``rpl_top``'s, and
+each edge keeps its order, at the new edge lengths. On the north edge the
+register port lies over the channel between the upper banks, from x =
+1,427 to 1,827 um, and ``clk_core`` and ``rst_core_n`` lie 120 um or more
+west of it, near x = 1,297 um, not at the edge's centre. The view check
+compares the abstract's pins with release 2.2's by name and edge.
+
+Its clocks, resets, port budgets, trace port, supply pins and test modes
+are ``rpl_top``'s at 117.5 MHz. Its scan chains 0 to 5 hold 872 flops
+each but chain 5, which holds 867, chain 6 holds 93 and chain 7 61, and
+the ``DEDUP_OFF`` flop is on chain 2, so scan loads and observes it. The
+slow model's least ``clk_core`` period is 8.388 ns (after run R23),
+against the 8.51 ns target.
 
 Timing models
 -------------
