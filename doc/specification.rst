@@ -907,8 +907,8 @@ sits north of the upper banks, under the register port.
 
 The east strip is wide enough to hold the drain FIFO region alone, so the
 region has no block over the east banks. Its two boxes are the east strip
-above the band's south edge and the strip below the band's north edge
-(x = 2,462.3 to 2,887.2 um). The FIFO's cells take 153,908 um\ :sup:`2` of
+(x = 2,462.3 to 2,886.7 um) from the band's north edge up to the core's
+top edge and from the band's south edge down to the core's bottom edge. The FIFO's cells take 153,908 um\ :sup:`2` of
 its 497,305 um\ :sup:`2`, a density of 30.9%.
 
 Pins
@@ -920,7 +920,7 @@ above lane 1 and each lane clock in the middle of its data pins,
 ``clk_trc`` and ``rst_trc_n`` sit at the east centre and the test ports on
 the south edge. On the north edge the register port (``clk_dbg``,
 ``rst_dbg_n`` and ``reg_*``) lies over the channel between banks 0 and 1,
-from x = 1,427.3 to 1,827.3 um. The die's centre, at x = 1,448.6 um, falls
+from x = 1,427.9 to 1,827.9 um. The die's centre, at x = 1,448.6 um, falls
 inside that span, so the core clock pins cannot sit at the centre as in
 ``rpl_top``. The north edge's order from west to east is ``clk_core`` and
 ``rst_core_n``, then the register port. The core clock pins lie in a 20 um
@@ -952,12 +952,13 @@ grade's structure on every layout. The read registers are clocked one
 ``sg13g2_buf_2`` after their leaf, and the clock tree stage stops where a
 bank's clock pin leads its read registers by less than 0.12 ns with
 estimated wires. Release 2.1 read its banks with 0.139 ns of slack at 7.50
-ns with that lead, which corresponds to about 0.24 ns here.
+ns with that lead. Release 3.0 reads them with 0.105 ns at sign-off, with
+routed leads of 0.15 to 0.38 ns (run R23).
 
 Clock insertion budget
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The ``clk_core`` port sits 150 um west of the die's centre on the north
+The ``clk_core`` port sits 160 um west of the die's centre on the north
 edge, and the tree's root at the die's centre lies in the packer band
 below bank 0. The trunk from the port's buffer to the root runs round
 bank 0 and down the channel between the upper banks, about 1,100 um
