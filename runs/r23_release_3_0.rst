@@ -97,6 +97,26 @@ coverage, mutants                       100% lines and branches; 29 of 30, 19 of
 bench                                   12 runs, accept rate 1.0
 ======================================  =======================================
 
+Bench run times
+---------------
+
+The simulator's wall time of each run of sign-off's bench check, at
+8.51 ns, from the runs' logs:
+
+===================  ========  ===================  ========
+Run                  Time (s)  Run                  Time (s)
+===================  ========  ===================  ========
+workload             0.191     resets, seed 2       0.227
+dedup                0.462     restart              0.397
+flush_enable         0.982     random, seed 1       0.238
+ring                 0.435     random, seed 2       0.220
+registers            0.283     random, seed 3       0.268
+resets, seed 1       0.282     fifo                 0.239
+===================  ========  ===================  ========
+
+The twelve runs take 4.22 s together, against sign-off's 40 s, and the
+latency bench 0.30 s more (in the coverage check, which runs it).
+
 Own checks
 ----------
 
