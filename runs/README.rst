@@ -237,6 +237,15 @@ record of each run is beside this table.
      - 0
      - 0
      - 635,757
+   * - R24
+     - 93fc6bc
+     - every release: make signoff on a clean checkout (SIGNOFF PASS for all six configurations, own checks pass, equal DEFs), the release run of release 3.0, and the views
+     - +0.077 (3.0)
+     - 0
+     - +0.059 (3.0)
+     - 0
+     - 0
+     - 635,757 (3.0)
 
 Records:
 
@@ -260,3 +269,4 @@ Records:
 * :doc:`r21_releases_2_1_and_2_2`
 * :doc:`r22_rpl32_first_layouts`
 * :doc:`r23_release_3_0`
+* :doc:`r24_six_configurations`
