@@ -20,8 +20,10 @@ second read the requirements and the specification's sections on the
 spares and ECO 2, and gave SPARE-6 to SPARE-11. The derivative ``rpl32_top``
 (release 3.0) was reviewed once by reading, before its first layout,
 against the requirements, the plan, the project as released and the kit's
-SRAM views, and gave DER-1 to DER-3 (last table). Each row names the test
-or run that fails if the fault returns.
+SRAM views, and gave DER-1 to DER-3. The power recovery of release 3.1 was
+reviewed once by reading, before its first layout, and gave POW-1 to POW-6
+and SPEC32-1 to SPEC32-4 (last table). Each row names the test or run that
+fails if the fault returns.
 
 .. list-table::
    :header-rows: 1
@@ -396,3 +398,78 @@ bank 0 through the channel; a ring reserve of 29 words, ``WATERMARK``
 0xC00 and the register widths; and a ring fill of about 1,430 cycles in the
 bench's workload. It did not check the bench's run time with the larger
 ring, the routed skew on the larger die, or hold at the fast corner.
+
+Power recovery of rpl32_top (release 3.1)
+-----------------------------------------
+
+The plan for release 3.1 of ``rpl32_top`` (release 3.0's function, outline
+and pins at 16.2 mW or less on sign-off's workload) was reviewed once by
+reading, before its first layout, against the requirements, the plan, the
+derivative's sections of :doc:`specification` and :doc:`interface`, which
+had no review of their own, release 3.0's RTL and the kit's Liberty files.
+It gave POW-1 to POW-6 on the power plan and SPEC32-1 to SPEC32-4 on the
+derivative's specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - POW-1
+     - serious
+     - An enable built from a unit's valid or access misses registers that change with no record. A ready register gated by acceptance is never clocked once ready is 0, so after a full ring it never rises again. Gated by ``ev_valid`` it rises a cycle late. The idle flush counter only counts in cycles with no record, so the last open word is never padded. Sync, pad and log-start records, masked writes and sticky errors break the same way.
+     - A gate's enable is the OR of every condition under which any register behind it changes in release 3.0. Each new gate has an assertion in the lockstep simulation that release 3.0's registers behind it hold while the enable is low. The lockstep simulation adds directed phases: full ring and restart, idle past the flush time and past the delta range, a log start, and each reset alone.
+     - the lockstep simulation with its directed phases and gate assertions
+   * - POW-2
+     - serious
+     - The rule that selects registers holding their value most cycles also selects every synchronizer. A ``clk_trc`` write pointer synchronizer gated by FIFO not empty keeps the FIFO empty for good, so the trace port never starts. A request synchronizer gated by the register block's access never acknowledges the first write. A gated drain-empty level raises its interrupt only at the next access.
+     - Every synchronizer stage stays on an ungated leaf, as listed in the specification's crossing table. The clock check fails on a synchronizer or spare flop behind a gate and has a bad input for it. About 40 flops, at most 0.14 mW.
+     - the clock check's rule on synchronizers and spare flops behind a gate, and its bad input; the bench's drain and register runs
+   * - POW-3
+     - serious
+     - Release 3.1 keeps the top name ``rpl32_top`` and patches module bodies. Compiling releases 3.0 and 3.1 side by side therefore defines each patched module twice. Elaboration fails, or a simulator that keeps the last definition compares 3.1 with itself and always passes. This is the only cycle-exact check, because the locked benches measure the accept rate only until ready first falls.
+     - Make builds a renamed copy of release 3.0's modules (or compiles the two into separate libraries) for the lockstep simulation. The simulation must first fail on a planted one-cycle difference.
+     - the lockstep simulation's bad inputs (a one-cycle-late enable and a gated synchronizer)
+   * - POW-4
+     - minor
+     - The plan costed a second gate level at about 0.25 ns. At slow, ``sg13g2_slgcp_1`` driving a ``buf_8`` and its wire takes about 0.22 ns and the ``buf_8`` about 0.21 ns, so 0.42 ns in all. That takes release 3.0's 2.682 ns to 3.10 ns, over the 3.0 ns target.
+     - No gate in series with another. A coarse gate is budgeted at about 0.42 ns and needs two tree levels removed above it.
+     - the tree stage's 2.85 ns stop and the clock check's insertion
+   * - POW-5
+     - minor
+     - The plan costed a toggle on a disabled 1024x64 data pin at 0.23 pJ, which is the rising figure. The falling figure is about 0.10 pJ, so the average is 0.165 pJ and the savings from holding macro inputs were about 40% too high.
+     - The plan uses 0.165 pJ a toggle.
+     - the measured power table before and after
+   * - POW-6
+     - minor
+     - Release 3.0 already contains two of the plan's levers, so nothing can be saved on them. The shadow macros are enabled only for bus reads: port A's ``A_MEN`` and ``A_REN`` are ``port_read`` (an accepted bus read), and port B's ``B_MEN`` and ``B_WEN`` are ``e1_read``. The enable of every existing gate is already exactly the load condition of the registers behind it: ``accept``, ``port_record``, ``e1_read``, ``e1_valid``, ``e2_valid``, ``e3_valid``, ``unit_load``, ``read_busy``, ``take``, and each FIFO entry's write with its index. A power table that credits "shadow macros enabled only for a bus read" or "narrowed gate enables" with a saving credits a change that does not exist, and the 2.9 mW must come from the other measures.
+     - Drop both levers from the plan, or book them at zero. The shadow macros' toggling inputs (``A_ADDR`` follows every accepted event, and ``B_ADDR`` and ``B_DIN`` follow ``e1_address`` and ``e1_value`` at every record, sync records included) are counted under holding macro inputs still.
+     - the measured power table before and after
+   * - SPEC32-1
+     - minor
+     - The insertion budget gives release 2.1's latest ``clk_core`` sink as 2.66 ns, the sum of its five stages, taken from run R19's routed layout at slow with the derate. The clock check on that same layout measured 2.743 ns (port buffer and bank lead included), and the plan quotes that figure as well, so 0.083 ns of the measured insertion belongs to no row. The latest sinks are the read registers, which sit behind their bank's ``sg13g2_slgcp_1`` (``u_ring.g_read[b].u_gate``), but no row names that gate. With the missing 0.083 ns carried over, the budget is about 2.99 ns, which leaves about 0.01 ns under the 3.0 ns target rather than the stated 0.09 ns. The total (2.91 ns as stated) also lies above the 2.85 ns stop. The table does not say that it is a routed figure set against an estimate at the stop (in R22 the routed insertion was 0.05 ns above the stage's figure). Release 3.1 is to decide coarse gates, at 0.42 ns each, on the room that this budget shows.
+     - Take the stages from R19's path to its latest sink so that they add up to 2.743 ns, and give the clock gate its own row. Restate the budget and the margin. State the allowance from the estimated insertion at the 2.85 ns stop to the routed insertion against the 3.0 ns target.
+     - the clock check's insertion on the routed ``rpl32_top`` at slow against 3.0 ns; the tree stage's 2.85 ns stop
+   * - SPEC32-2
+     - serious
+     - POW-2's fix puts the list of synchronizer stages in the specification's crossing table, but release 3.0's specification has no crossing table. In Drain and Resets, its text names the FIFO's Gray pointer synchronizers, the reset synchronizers, and, in general words, the reset levels between domains. Release 3.0's RTL has 40 synchronizer flops in these groups: the write Gray pointer into ``clk_trc`` (6 bits, 12 flops), the read Gray pointer into ``clk_core`` (12), the trace clear into ``clk_core`` (2), the core request and core clear into ``clk_trc`` (4), the register request into ``clk_core`` (``u_registers.u_request_sync``, 2), the register done into ``clk_dbg`` (``u_registers.u_port.u_done_sync``, 2, reset to 1), and three reset synchronizers (6). The specification names the register port's request and done stages nowhere. It also does not say that the 30 flops of the drain's synchronizers have no reset. A gate plan or a clock check that takes its list from the text misses ``u_request_sync``. Gated by the register block's access (``request_sync && !done``), that synchronizer never sees ``reg_req`` rise, so the first register access is never acknowledged.
+     - Add a crossing table to the specification. It gives each synchronizer by instance, with its source and destination clock, its stages and its reset, and the total of 40 flops. The clock check finds synchronizers through their wrappers (``rpl_sync2``, ``rpl_reset_sync``) in the netlist, and it fails when their number of stages differs from the table's.
+     - the clock check's rule on synchronizers behind a gate, with the crossing table's count, and its bad input; sign-off's crossing check; the bench's ``registers`` run
+   * - SPEC32-3
+     - minor
+     - The interface's register map gives ``ID[7:0]`` as the version (3 in release 2.2). The ``rpl32_top`` subsection gives ``[3:0]`` as the version and ``[7:4]`` as the ring size code, and calls every other field ``rpl_top``'s. Release 3.0 reads 0x52504C13, so a bench check or a driver written from the main table reads version 19, and a check of ``ID[7:0]`` against 3 fails on ``rpl32_top`` although its function is release 2.2's.
+     - The main table gives ``[3:0]`` as the version and ``[7:4]`` as the ring size code (0) for every ``rpl_top`` release, so that one definition serves both tops.
+     - the bench's ``registers`` run, which reads ``ID`` whole on each top
+   * - SPEC32-4
+     - minor
+     - Sizes and outline says that the FIFO boxes run to the core's top and bottom edges, and that 253 um of core lies above the upper banks and 249 um below the lower ones. With 10 um margins the core spans y = 10.0 to 1,438.8 um. That gives 251.8 and 250.8 um, and boxes of 424.4 x (588.3 + 587.3) um, or 498,925 um\ :sup:`2` rather than the stated 497,305 um\ :sup:`2`. The stated area matches rows from about y = 11.3 to 1,436.4 um (377 rows of 3.78 um), which leave about 249.4 um above and 249.5 um below. None of these readings gives 253 um, and the region's area cannot be recomputed from the section, which R3-13 asked for.
+     - State the y extent of the row area, and derive both margins and the box area from it.
+     - the floorplan rules check's region area and density on ``rpl32_top``
+
+The review also found these sound: the package and the register file against the derivative's tables. The reserve is 3 + 8 x 2 x 7 = 115 units, or 29 words. The used count (open word less read pointer, modulo 4,096, plus 1, in 13 bits) reaches at most 4,096. Write and read rows wrap from 1,023 to 0 at the 12-bit pointer wrap. ``WATERMARK`` [12:0] resets to 0xC00 (3,072 of 4,096) and is written from the port's 16 data bits. ``RING_USED`` is [12:0], ``WR_PTR`` and ``RD_PTR`` are [11:0], and ``ID`` is 0x52504C13. From the kit's Liberty, the 1024x64's slow clock-to-output is up to 7.414 ns against 6.556 ns for the 512x64, so 0.86 ns longer. At fast it is 2.64 ns against 2.32 ns, so hold at the read registers gains. The bank read's 0.11 ns with ideal clocks also holds. The core, die and 52% follow from 503,494 plus 1,633,384 um\ :sup:`2`. The east strip is 424.4 um at 30.9% density. The register port span is centred over the channel (x = 1,597.5 to 1,657.5 um). ``clk_core`` at 160 um west of the die's centre lies inside the 20 um span that ends 120 um west of the register port. The 100 um gap also holds on ``rpl_top``, whose core clock pins sit at the die's centre (x = 1,286.5 um), about 140 um west of a 400 um register group centred on its channel. The trunk figure errs on the safe side: with the root at the die's centre, the route round bank 0 and down the channel is about 1,240 um on the derivative against about 1,330 um on ``rpl_top``, so the budget's longer trunk overstates it. In the power plan, the 40 synchronizer flops and 0.14 mW, one word every 4.7 core cycles at 200 MB/s, 12.2 us of fill and the 93% drain share all hold. So do test enables on ``scan_en`` and the absence of gates in series in release 3.0. These registers of release 3.0 change with no valid record: ``ev_ready``, ``start_pending``, ``resync_pending``, ``step_error``, ``icount_sampled`` and ``distance_far`` (every edge), the E1 stage and count base on syncs, the valid bits and forwarding select at a log start, ``idle_cycles``, ``flush_wait``, ``open_word`` and ``open_fill`` on pads, ``open_in_bank`` and the bank writes for masked writes and pads, the ring's ``room``, ``ring_used``, ``watermark_level``, ``ring_drained`` and ``lost`` as the drain reads, the restart state and ``log_hold``, and ``error``, ``irq``, ``done`` and ``done_data``. The OR rule and the gate assertions of POW-1 cover all of them, and the lockstep simulation's idle phase past the delta range catches a gated ``icount_sampled``. The largest ungated ``clk_core`` group, the 512 shadow valid bits (about 1.8 mW of clock pins at 3.5 uW each), is absent from the plan's list, but the plan's selection rule picks it up.
+
+It did not check figures from the routed databases and run records other than R19's insertion (leads, skew, slews, spare distances, the power breakdown), so whether the 16.2 mW goal can be reached is still open. The standard-cell Liberty figures (0.355 ns setup, and 0.22 and 0.21 ns for a gate and a ``buf_8``) were not recomputed. The routed trunk's real path, the benches, the lockstep simulation and the integration notes were not checked either.
