@@ -161,6 +161,24 @@ if {[info exists ::env(FLOW_CLOCK_TREE_HOOK)]} {
 }
 detailed_placement
 
+# Drive each log bank's clock pin from a stronger leaf, where the settings
+# name one. Small leaves delay the bank's clock as much as its read
+# registers', and the bank's clock pin must keep its lead over them.
+if {$bank_clock_leaf_buffer ne ""} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $bank_master} continue
+        foreach iterm [[[$inst findITerm A_CLK] getNet] getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set leaf [$iterm getInst]
+            if {[[$leaf getMaster] getName] ne $bank_clock_leaf_buffer} {
+                replace_cell [get_cells [$leaf getName]] $bank_clock_leaf_buffer
+            }
+            puts "cts: [$inst getName] clocked by [$leaf getName], $bank_clock_leaf_buffer"
+        }
+    }
+    detailed_placement
+}
+
 # Clock each log bank's read registers one buffer after their leaf, where
 # the settings name a buffer. At a short core period the bank's slow
 # clock-to-output leaves too little for the register's setup, so the
@@ -191,12 +209,27 @@ if {$bank_read_clock_buffer ne ""} {
                     lappend pins $pin
                 }
             }
-            set name [string map {. _} $bank_name]_read_clock_$leaf_index
-            set buffer [insert_buffer -load_pins $pins -buffer_cell $bank_read_clock_buffer -location [pin_centre $pins] \
-                            -buffer_name $name -net_name $name]
-            set_dont_touch $buffer
-            dict lappend bank_read_pins $bank_name {*}$pins
-            incr leaf_index
+
+            # Split a leaf's read registers from west to east where the
+            # settings limit the load of one buffer
+            set groups [list $pins]
+            if {$bank_read_clock_group > 0 && [llength $pins] > $bank_read_clock_group} {
+                set ordered [lmap entry [lsort -real -index 1 [lmap pin $pins { list $pin [lindex [pin_centre [list $pin]] 0] }]] {
+                    lindex $entry 0
+                }]
+                set groups {}
+                for {set first 0} {$first < [llength $ordered]} {incr first $bank_read_clock_group} {
+                    lappend groups [lrange $ordered $first [expr {$first + $bank_read_clock_group - 1}]]
+                }
+            }
+            foreach group $groups {
+                set name [string map {. _} $bank_name]_read_clock_$leaf_index
+                set buffer [insert_buffer -load_pins $group -buffer_cell $bank_read_clock_buffer \
+                                -location [pin_centre $group] -buffer_name $name -net_name $name]
+                set_dont_touch $buffer
+                dict lappend bank_read_pins $bank_name {*}$group
+                incr leaf_index
+            }
         }
         puts "cts: [dict size $readers] read registers of $bank_name clocked through $leaf_index delayed leaves"
     }

@@ -123,6 +123,9 @@ set clock_tree_slew_aim ""
 set lane_clock_buffer sg13g2_buf_4
 set debug_clock_buffer sg13g2_buf_4
 set clock_cluster_size 8
+
+# Cell that drives each sink cluster, or the tree builder's own choice
+set clock_leaf_buffer ""
 set hold_margin 0.02
 set macro_hold_margin 0.1
 
@@ -135,6 +138,12 @@ set clock_insertion_limit ""
 # lead of the bank's clock pin over them at the slow corner
 set bank_read_clock_buffer ""
 set bank_read_clock_lead 0.0
+
+# Most read registers behind one such buffer, or all of a leaf's
+set bank_read_clock_group 0
+
+# Cell that drives each log bank's clock pin, or the tree's own leaf
+set bank_clock_leaf_buffer ""
 
 # Global routing capacity kept free, by layer. The packer band's west to
 # east buses need most of the horizontal tracks, and every net between the
