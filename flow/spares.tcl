@@ -231,7 +231,10 @@ foreach site $sites {
 
 # Where a clock has a set reach, give the second flop of the cluster
 # nearest to its farthest register to that clock, until every register of
-# the clock is within the reach or has a flop of it in its nearest cluster
+# the clock is within the reach or has a flop of it in its nearest cluster.
+# Clocks take their flops in the settings' order, and a second flop that
+# one clock has taken is never handed on to the next, so that no clock
+# loses the reach it was given.
 proc nearest_site {x y clock} {
     global sites flop_clocks
     set best ""
@@ -240,7 +243,7 @@ proc nearest_site {x y clock} {
     foreach site $sites clocks $flop_clocks {
         lassign $site site_x site_y
         set distance [expr {abs($site_x - $x) + abs($site_y - $y)}]
-        if {($clock eq "" || $clock in $clocks) && $distance < $best_distance} {
+        if {$clock in $clocks && $distance < $best_distance} {
             set best $index
             set best_distance $distance
         }
@@ -248,6 +251,28 @@ proc nearest_site {x y clock} {
     }
     list $best $best_distance
 }
+
+# Return the nearest cluster that already has a flop of the clock or whose
+# second flop no other clock has taken
+proc free_site {x y clock} {
+    global sites flop_clocks taken
+    set ranked {}
+    set index 0
+    foreach site $sites {
+        lassign $site site_x site_y
+        lappend ranked [list $index [expr {abs($site_x - $x) + abs($site_y - $y)}]]
+        incr index
+    }
+    foreach entry [lsort -real -index 1 $ranked] {
+        set index [lindex $entry 0]
+        if {$clock in [lindex $flop_clocks $index] || ![dict exists $taken $index]} {
+            return $index
+        }
+    }
+    return ""
+}
+
+set taken {}
 
 dict for {clock reach} $spare_domain_reach {
     set points {}
@@ -270,11 +295,12 @@ dict for {clock reach} $spare_domain_reach {
         }
         lassign $worst distance worst_x worst_y
         if {$distance <= $reach} break
-        set best [lindex [nearest_site $worst_x $worst_y ""] 0]
-        if {$clock in [lindex $flop_clocks $best]} {
+        set best [free_site $worst_x $worst_y $clock]
+        if {$best eq "" || $clock in [lindex $flop_clocks $best]} {
             dict set settled [list $worst_x $worst_y] 1
         } else {
             lset flop_clocks $best 1 $clock
+            dict set taken $best $clock
             incr moved
         }
     }

@@ -15,6 +15,37 @@ set block [ord::get_db_block]
 set units [expr {double([$block getDefUnits])}]
 set failures {}
 
+# Trace a flop's clock back to its port, through buffers, inverters and gates
+proc clock_port {inst} {
+    set iterm [$inst findITerm CLK]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return none
+        }
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return none
+        }
+        set iterm [$driver findITerm CLK]
+        if {$iterm eq "NULL"} {
+            set iterm [$driver findITerm A]
+        }
+        if {$iterm eq "NULL"} {
+            return none
+        }
+    }
+    return none
+}
+
 # Apply a bad input's change to the design, for the check's own test
 if {[info exists ::env(SPARE_CHECK_CASE)] && $::env(SPARE_CHECK_CASE) ne ""} {
     puts "check: applying $::env(SPARE_CHECK_CASE)"
@@ -145,37 +176,6 @@ dict for {name count} $regions {
     puts "INFO  $count clusters in the $name"
 }
 
-# Trace a flop's clock back to its port, through buffers, inverters and gates
-proc clock_port {inst} {
-    set iterm [$inst findITerm CLK]
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            return none
-        }
-        if {[llength [$net getBTerms]]} {
-            return [[lindex [$net getBTerms] 0] getName]
-        }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver [$candidate getInst]
-            }
-        }
-        if {$driver eq ""} {
-            return none
-        }
-        set iterm [$driver findITerm CLK]
-        if {$iterm eq "NULL"} {
-            set iterm [$driver findITerm A]
-        }
-        if {$iterm eq "NULL"} {
-            return none
-        }
-    }
-    return none
-}
-
 # Report, for each clock, the register farthest from a spare flop of that clock
 set spare_flops {}
 set domain_registers {}
@@ -187,6 +187,14 @@ foreach inst [$block getInsts] {
     } else {
         dict lappend domain_registers $port [centre $inst]
     }
+}
+foreach clock [dict keys $spare_domain_reach] {
+    if {![dict exists $domain_registers $clock]} {
+        miss "$clock: no register traced to its port, so its reach cannot be judged"
+    }
+}
+if {[dict size $spare_domain_reach] && [dict exists $domain_registers none]} {
+    miss "[llength [dict get $domain_registers none]] registers whose clock is not traced to a port"
 }
 dict for {port points} $domain_registers {
     set flops [expr {[dict exists $spare_flops $port] ? [dict get $spare_flops $port] : {}}]
