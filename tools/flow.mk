@@ -48,3 +48,27 @@ log_file: eqcheck.log
 endef
 
 CHECK_EQUIVALENCE = eqcheck --config job.yaml
+
+# ===========================================================================
+# Power activity
+# ===========================================================================
+
+# Workload bench on a release's routed netlist, with the kit's cell and SRAM
+# models and no delays. The simulator writes the SAIF of the design's nets
+# from a start time in ps to the end of the run. Start times are ticks of the
+# bench's 1 ps precision, because the simulator takes no unit.
+# $(1): output folder, $(2): release folder (flow/7_eco.v, src/), $(3): start in ps
+POWER_SIM_THREADS ?= 4
+POWER_PERIOD_NS ?= 8.51
+POWER_SIM_MODELS = $(SRAM_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(SRAM_DIR)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+    $(SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(CELL_DIR)/sg13g2_udp.v $(CELL_DIR)/sg13g2_stdcell.v
+
+power_activity = mkdir -p $(1) && echo "power: workload on $(2)/flow/7_eco.v, activity from $(3) ps" && \
+    poppy sim -DFUNCTIONAL --timescale 1ns/1ps -nospecify --threads $(POWER_SIM_THREADS) \
+    --build-threads $(POWER_SIM_THREADS) --top rpl_tb $(POWER_SIM_MODELS) $(2)/flow/7_eco.v \
+    $(2)/src/rtl/rpl_pkg.sv $(2)/src/model/rpl_model_pkg.sv $(2)/src/tb/rpl_tb.sv \
+    --activity $(1)/activity.saif --activity-scope rpl_tb.dut --activity-from $(3) \
+    +test=workload +period_ns=$(POWER_PERIOD_NS) > $(1)/run.log 2>&1 \
+    && tail -n 1 $(1)/run.log | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $(1)/run.log \
+    || { tail -n 20 $(1)/run.log; echo "power: the workload failed, see $(1)/run.log"; exit 1; }
