@@ -189,13 +189,25 @@ if {$bank_read_clock_buffer ne ""} {
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $bank_master} continue
         set readers {}
+        set nets {}
         foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+
+        # Follow the read data through any buffer or inverter that repair
+        # put ahead of a read register
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
             foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
                 set register [$load getInst]
-                if {[$load isInputSignal] && [[$register getMaster] getName] in $scan_masters} {
+                set master [[$register getMaster] getName]
+                if {$master in $scan_masters} {
                     dict set readers [string map {\\ ""} [$register getName]] [[[$register findITerm CLK] getNet] getName]
+                } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+                    lappend nets [[$register findITerm [expr {[string match sg13g2_buf_* $master] ? "X" : "Y"}]] getNet]
                 }
             }
         }
