@@ -260,16 +260,16 @@ SIGNOFF_STEPS := signoff-run clock-check test-clock-check lane-skew test-lane-sk
                  latency latency-bad latency-gates latency-gates-bad scan-shift scan-shift-bad \
                  xcheck xcheck-gates xcheck-gates-bad topmetal2-check test-topmetal2-check
 
-# The checks of releases 1.0 to 2.2 and 3.0 run side by side, five at a
+# The checks of releases 1.0 to 2.2, 3.0 and 3.1 run side by side, five at a
 # time, because the DRC deck of each sign-off run keeps one core busy for
 # most of its time and five runs take most of the memory. Every layout is
 # built first, so the parts share no target.
 SIGNOFF_JOBS ?= 8
 
 signoff: $(FLOW_DIR)/7_eco.gds $(FLOW_DIR)/final.png
-	$(MAKE) --no-print-directory eco1-gds grade-gds spare-gds eco2-gds rpl32-gds
-	$(MAKE) --no-print-directory -j 5 --output-sync=recurse SIGNOFF_JOBS=3 rpl32-signoff signoff-release eco1-signoff \
-	    grade-signoff spare-signoff eco2-signoff
+	$(MAKE) --no-print-directory eco1-gds grade-gds spare-gds eco2-gds rpl32-gds lp-gds
+	$(MAKE) --no-print-directory -j 5 --output-sync=recurse SIGNOFF_JOBS=3 lp-signoff rpl32-signoff signoff-release \
+	    eco1-signoff grade-signoff spare-signoff eco2-signoff
 
 signoff-release:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
@@ -841,6 +841,69 @@ test-spare-domain-check: $(SPARE_CHECK_DEF)
 	    tail -20 $(CHECK_TESTS_DIR)/spare_core_flops_removed.log; echo "FAIL: the check failed for another reason"; exit 1; \
 	fi
 
+# Where the settings give clk_dbg's spare flops a reach, the check must
+# fail with every clk_dbg spare flop removed
+.PHONY: test-spare-debug-check
+test-spare-debug-check: $(SPARE_CHECK_DEF)
+	@mkdir -p $(CHECK_TESTS_DIR)
+	@if SPARE_CHECK_DEF=$< SPARE_CHECK_CASE=tests/cases/spare_debug_flops_removed.tcl $(SPARE_CHECK) \
+	    > $(CHECK_TESTS_DIR)/spare_debug_flops_removed.log 2>&1; then \
+	    echo "FAIL: the spare check passed a layout without clk_dbg spare flops"; exit 1; \
+	elif grep -q '^MISS  clk_dbg: .* over 250 um' $(CHECK_TESTS_DIR)/spare_debug_flops_removed.log; then \
+	    grep -E '^(case|MISS)' $(CHECK_TESTS_DIR)/spare_debug_flops_removed.log; echo "PASS: the clk_dbg registers without a spare flop were caught"; \
+	else \
+	    tail -20 $(CHECK_TESTS_DIR)/spare_debug_flops_removed.log; echo "FAIL: the check failed for another reason"; exit 1; \
+	fi
+
+# Bank clock lead of the routed layout at the slow corner: every read
+# register of every bank on a delayed leaf, and led by its bank's clock pin
+# by the settings' lead
+.PHONY: bank-lead-check test-bank-lead-check
+BANK_LEAD_DB ?= $(FLOW_DIR)/7_eco.odb
+BANK_LEAD_SPEF ?= $(basename $(BANK_LEAD_DB)).spef
+bank_lead_check = BANK_LEAD_DB=$(BANK_LEAD_DB) BANK_LEAD_SPEF=$(BANK_LEAD_SPEF) BANK_LEAD_SDC="$(LAYOUT_SDC)" \
+    BANK_LEAD_CASE=$(1) $(LAYOUT) scripts/check_bank_lead.tcl > $(2) 2>&1
+
+bank-lead-check: $(BANK_LEAD_DB)
+	@mkdir -p $(CLOCK_DIR)
+	@$(call bank_lead_check,,$(CLOCK_DIR)/bank_lead.log); status=$$?; \
+	grep -E '^(PASS|MISS) ' $(CLOCK_DIR)/bank_lead.log; \
+	[ $$status -eq 0 ] || { tail -5 $(CLOCK_DIR)/bank_lead.log; exit 1; }
+
+# The same check must fail with one read register moved onto the leaf
+# ahead of its bank's delay buffer
+test-bank-lead-check: $(BANK_LEAD_DB)
+	@mkdir -p $(CHECK_TESTS_DIR)
+	@if $(call bank_lead_check,tests/cases/bank_read_clock_undelayed.tcl,$(CHECK_TESTS_DIR)/bank_read_clock_undelayed.log); then \
+	    echo "FAIL: the bank lead check passed a read register on an undelayed leaf"; exit 1; \
+	elif grep -q '^MISS  u_ring.g_read.*not from a delayed leaf' $(CHECK_TESTS_DIR)/bank_read_clock_undelayed.log; then \
+	    grep -E '^(case|MISS)' $(CHECK_TESTS_DIR)/bank_read_clock_undelayed.log; echo "PASS: the undelayed read register was caught"; \
+	else \
+	    tail -20 $(CHECK_TESTS_DIR)/bank_read_clock_undelayed.log; echo "FAIL: the check failed for another reason"; exit 1; \
+	fi
+
+# Synchronizer stages and spare flops of the final layout, each clocked
+# from its port with no clock gate on the way
+.PHONY: ungated-check test-ungated-check
+ungated_check = UNGATED_CHECK_DB=$(CLOCK_DB) UNGATED_CHECK_CASE=$(1) $(LAYOUT) scripts/check_ungated_clocks.tcl > $(2) 2>&1
+
+ungated-check: $(CLOCK_DB)
+	@mkdir -p $(CLOCK_DIR)
+	@$(call ungated_check,,$(CLOCK_DIR)/ungated.log); status=$$?; \
+	grep -E '^(PASS|MISS) ' $(CLOCK_DIR)/ungated.log; \
+	[ $$status -eq 0 ] || { tail -5 $(CLOCK_DIR)/ungated.log; exit 1; }
+
+# The same check must fail with one synchronizer stage moved behind a clock gate
+test-ungated-check: $(CLOCK_DB)
+	@mkdir -p $(CHECK_TESTS_DIR)
+	@if $(call ungated_check,tests/cases/synchronizer_on_gated_clock.tcl,$(CHECK_TESTS_DIR)/synchronizer_on_gated_clock.log); then \
+	    echo "FAIL: the ungated clock check passed a synchronizer behind a clock gate"; exit 1; \
+	elif grep -q '^MISS  u_drain.g_read_sync.0..u_sync.first_stage.* through clock gate' $(CHECK_TESTS_DIR)/synchronizer_on_gated_clock.log; then \
+	    grep -E '^(case|MISS)' $(CHECK_TESTS_DIR)/synchronizer_on_gated_clock.log; echo "PASS: the gated synchronizer was caught"; \
+	else \
+	    tail -20 $(CHECK_TESTS_DIR)/synchronizer_on_gated_clock.log; echo "FAIL: the check failed for another reason"; exit 1; \
+	fi
+
 # Release 2.1: the 133 MHz grade laid out again from its netlist, with
 # spare cell clusters and a clock-path slew limit
 .PHONY: spare-global spare-spares spare-place spare-layout spare-gds spare-picture spare-signoff spare-signoff-run \
@@ -1292,3 +1355,261 @@ test-check-views-3.0: views-3.0
 .PHONY: check-views-only
 check-views-only:
 	$(CHECK_VIEWS)
+
+# Release 3.1 of rpl32_top: release 3.0's sources with the clock gates of
+# the power recovery, laid out anew at the mission's period
+.PHONY: lp-src lp-function
+LP_DIR ?= build/rpl32lp
+LP_SOURCE_DIR = $(LP_DIR)/src
+LP_SYNTH_DIR = $(LP_DIR)/synth
+LP_FLOW_DIR = $(LP_DIR)/flow
+LP_CONFIG := signoff/rpl32_top_lp.toml
+LP_PATCHES := $(wildcard lowpower/rtl.patch)
+
+lp-src: $(LP_DIR)/design.json
+
+$(LP_DIR)/src.sha256: $(RPL32_DIR)/design.json FORCE
+	$(call hash_inputs,$(RPL32_DIR)/src.sha256 $(LP_PATCHES) Makefile)
+
+# Copy release 3.0's patched tree, apply the power recovery's patches and
+# point the design file at the copy
+$(LP_DIR)/design.json: $(LP_DIR)/src.sha256
+	rm -rf $(LP_SOURCE_DIR)
+	mkdir -p $(LP_SOURCE_DIR)
+	cp -r $(RPL32_SOURCE_DIR)/rtl $(RPL32_SOURCE_DIR)/model $(RPL32_SOURCE_DIR)/tb $(LP_SOURCE_DIR)/
+	@for patch in $(LP_PATCHES); do \
+	    echo "lp: applying $$patch"; \
+	    patch -p1 -d $(LP_SOURCE_DIR) --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	sed 's#"$(RPL32_SOURCE_DIR)/#"$(LP_SOURCE_DIR)/#g' $(RPL32_DIR)/design.json > $@
+
+LP_RTL_FILES = $(subst $(RPL32_SOURCE_DIR)/,$(LP_SOURCE_DIR)/,$(RPL32_RTL_FILES))
+LP_SETTINGS := $(RPL32_SETTINGS) flow/rpl32_lp.tcl
+LP_REFERENCE = $(LP_DIR)/floorplan_reference.tcl
+LP_FLOW_VARS = SYNTH_DIR=$(LP_SYNTH_DIR) FLOW_DIR=$(LP_FLOW_DIR) RTL_FILES="$(LP_RTL_FILES)" \
+    FLOW_GRADE_SETTINGS="$(LP_SETTINGS)" MODE_EXTRA_SDC=$(SPARE_SLEW_SDC) PLACE_START=$(LP_FLOW_DIR)/3_spares.odb \
+    FLOORPLAN_REFERENCE=$(LP_REFERENCE)
+
+lp-function: $(LP_DIR)/design.json
+	signoff run $(LP_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/lp-function
+
+# Outline, macros and pins of release 3.0, read from its floorplan, so
+# that release 3.1 takes its place in a chip
+.PHONY: lp-reference
+lp-reference: $(LP_REFERENCE)
+
+$(LP_DIR)/reference.sha256: rpl32-floorplan FORCE
+	$(call hash_inputs,$(RPL32_FLOW_DIR)/2_floorplan.odb flow/floorplan_reference.tcl flow/settings.tcl)
+
+$(LP_REFERENCE): $(LP_DIR)/reference.sha256
+	$(call logged,$(LP_DIR)/floorplan_reference.log,floorplan reference,\
+	    FLOW_START=$(RPL32_FLOW_DIR)/2_floorplan.odb FLOORPLAN_REFERENCE=$@ $(LAYOUT) flow/floorplan_reference.tcl)
+	@grep '^reference:' $(LP_DIR)/floorplan_reference.log
+
+# Synthesis and the layout stages of release 3.1
+.PHONY: lp-synth lp-floorplan lp-global lp-spares lp-place lp-cts lp-route lp-layout lp-gds lp-picture lp-paths
+lp-synth: $(LP_DIR)/design.json
+	$(RPL32_MAKE) synth $(LP_FLOW_VARS)
+
+lp-floorplan: lp-synth lp-reference
+	$(RPL32_MAKE) floorplan $(LP_FLOW_VARS)
+
+lp-global: lp-synth lp-reference
+	$(RPL32_MAKE) global $(LP_FLOW_VARS)
+
+lp-spares: lp-synth lp-reference
+	$(RPL32_MAKE) spares $(LP_FLOW_VARS)
+
+lp-place: lp-synth lp-reference
+	$(RPL32_MAKE) place $(LP_FLOW_VARS)
+
+lp-cts: lp-synth lp-reference
+	$(RPL32_MAKE) cts $(LP_FLOW_VARS)
+
+lp-route: lp-synth lp-reference
+	$(RPL32_MAKE) route $(LP_FLOW_VARS)
+
+lp-layout: lp-synth lp-reference
+	$(RPL32_MAKE) eco $(LP_FLOW_VARS)
+
+lp-gds: lp-layout
+	$(RPL32_MAKE) $(LP_FLOW_DIR)/7_eco.gds $(LP_FLOW_VARS)
+
+lp-picture: lp-layout
+	$(RPL32_MAKE) $(LP_FLOW_DIR)/floorplan.png $(LP_FLOW_DIR)/placed.png $(LP_FLOW_DIR)/final.png \
+	    $(LP_FLOW_DIR)/final_small.png $(LP_FLOW_DIR)/final_medium.png $(LP_FLOW_VARS)
+
+lp-paths: lp-layout
+	$(RPL32_MAKE) paths $(LP_FLOW_VARS)
+
+# Sign-off of release 3.1: the command and release 3.0's own checks on its
+# layout, netlist and sources
+.PHONY: lp-signoff lp-signoff-run lp-test-bank-clock-lead lp-test-clock-insertion-limit lp-test-spare-domain-check
+LP_LAYOUT_CHECKS := $(RPL32_LAYOUT_CHECKS) test-spare-debug-check bank-lead-check test-bank-lead-check \
+                    ungated-check test-ungated-check
+LP_SIGNOFF_STEPS := lp-signoff-run power-table-3.1 power-table-bad $(addprefix lp-,$(filter-out signoff-run,$(SIGNOFF_STEPS))) \
+                    lp-test-bank-clock-lead lp-test-clock-insertion-limit lp-test-spare-domain-check \
+                    $(addprefix lp-,$(filter-out $(SIGNOFF_STEPS),$(LP_LAYOUT_CHECKS)))
+
+lp-signoff: lp-gds lp-picture
+	scripts/run_steps.sh $(LP_SIGNOFF_STEPS)
+
+# Give LP_SIGNOFF_FLAGS=--record to renew release 3.1's figures in runs/signoff.csv
+lp-signoff-run: lp-gds
+	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) $(LP_SIGNOFF_FLAGS)
+
+LP_LAYOUT_VARS = CLOCK_DB=$(LP_FLOW_DIR)/7_eco.odb CLOCK_DIR=$(LP_FLOW_DIR)/clocks \
+    LANE_SKEW_REPORT=$(LP_FLOW_DIR)/lane_skew.rpt CHECK_TESTS_DIR=$(LP_FLOW_DIR)/tests \
+    CLOCK_TEST_DB=$(LP_FLOW_DIR)/4_cts.odb FLOORPLAN_CHECK_DEF=$(LP_FLOW_DIR)/3_spares.def \
+    TOPMETAL2_GDS=$(LP_FLOW_DIR)/7_eco.gds FLOW_GRADE_SETTINGS="$(LP_SETTINGS)" \
+    MODE_EXTRA_SDC=$(SPARE_SLEW_SDC) SPARE_CHECK_DEF=$(LP_FLOW_DIR)/7_eco.def BANK_LEAD_DB=$(LP_FLOW_DIR)/7_eco.odb \
+    CLOCK_RUNS="func:slow:skew,lanes,slew func:typ:slew func:fast:lanes,slew shift:slow:slew shift:typ:slew shift:fast:slew"
+LP_GATES_VARS = GATES_SOURCE=$(LP_FLOW_DIR)/7_eco.v GATES_BUILD=$(LP_DIR)/gates \
+    LATENCY_GATES_FILES="$(addprefix $(LP_SOURCE_DIR)/,$(LATENCY_GATES_FILES))" \
+    SCAN_BENCH=$(LP_SOURCE_DIR)/tb/rpl_scan_tb.sv XCHECK_BENCH=$(LP_SOURCE_DIR)/tb/rpl_xcheck_tb.sv
+LP_RTL_VARS = RTL_FILES="$(LP_RTL_FILES)" LATENCY_FILES="$(addprefix $(LP_SOURCE_DIR)/,$(LATENCY_FILES))" \
+    SIM_BUILD=$(LP_DIR)/bench XCHECK_BENCH=$(LP_SOURCE_DIR)/tb/rpl_xcheck_tb.sv RTL_DIR=$(LP_SOURCE_DIR)/rtl
+
+.PHONY: $(addprefix lp-,$(LP_LAYOUT_CHECKS) $(GRADE_GATES_CHECKS) $(GRADE_RTL_CHECKS))
+
+$(addprefix lp-,$(LP_LAYOUT_CHECKS)): lp-%:
+	$(RPL32_MAKE) $* $(LP_LAYOUT_VARS)
+
+$(addprefix lp-,$(GRADE_GATES_CHECKS)): lp-%: lp-src
+	$(RPL32_MAKE) $* $(LP_GATES_VARS)
+
+$(addprefix lp-,$(GRADE_RTL_CHECKS)): lp-%: lp-src
+	$(RPL32_MAKE) $* $(LP_RTL_VARS)
+
+lp-test-bank-clock-lead: lp-layout
+	$(RPL32_MAKE) test-bank-clock-lead $(LP_FLOW_VARS)
+
+lp-test-clock-insertion-limit: lp-layout
+	$(RPL32_MAKE) test-clock-insertion-limit $(LP_FLOW_VARS)
+
+lp-test-spare-domain-check: lp-layout
+	$(RPL32_MAKE) test-spare-domain-check $(LP_LAYOUT_VARS)
+
+# Flow of release 3.1 through global placement and the spares, with the
+# floorplan rules, the spare coverage by cluster and by clock, the
+# equivalence of the netlist with its spares and the constraints of its
+# placed DEF
+.PHONY: lp-ci-flow lp-equivalence lp-early lp-ci-spare-check lp-ci-test-spare-check lp-ci-test-spare-domain-check \
+        lp-ci-test-spare-debug-check
+LP_CI_STEPS := lp-floorplan-check lp-test-floorplan-check lp-ci-spare-check lp-ci-test-spare-check \
+               lp-ci-test-spare-domain-check lp-ci-test-spare-debug-check lp-equivalence lp-early
+
+lp-ci-flow: lp-spares
+	scripts/run_steps.sh $(LP_CI_STEPS)
+
+lp-equivalence: lp-spares
+	$(RPL32_MAKE) equivalence $(LP_FLOW_VARS) EQ_NETLIST=$(LP_FLOW_DIR)/3_spares.v
+
+lp-early: lp-spares
+	$(RPL32_MAKE) early $(LP_FLOW_VARS) SIGNOFF_CONFIG=$(LP_CONFIG) EARLY_DEF=$(LP_FLOW_DIR)/3_spares.def
+
+lp-ci-spare-check lp-ci-test-spare-check lp-ci-test-spare-domain-check lp-ci-test-spare-debug-check: lp-ci-%: lp-spares
+	$(RPL32_MAKE) $* $(LP_LAYOUT_VARS) SPARE_CHECK_DEF=$(LP_FLOW_DIR)/3_spares.def \
+	    CHECK_TESTS_DIR=$(LP_FLOW_DIR)/ci-tests
+
+# Hand-off views of release 3.1 with its own lane skew report. Its slow
+# model must reach the mission's period, and its abstract must equal
+# release 3.0's in size and in every pin's shape and place.
+.PHONY: views-3.1 test-check-views-3.1
+LP_VIEWS_VARS = VIEWS_DIR=build/views-3.1 VIEWS_RELEASE="3.1, the current hand-off of rpl32_top" \
+    VIEWS_DB=$(LP_FLOW_DIR)/7_eco.odb VIEWS_GDS=$(LP_FLOW_DIR)/7_eco.gds VIEWS_PERIOD_LIMIT=8.51 \
+    VIEWS_REFERENCE_LEF=build/views-3.0/$(RPL32_TOP).lef VIEWS_REFERENCE_DESIGN=$(RPL32_TOP) \
+    VIEWS_REFERENCE_MATCH=shapes FLOW_GRADE_SETTINGS="$(LP_SETTINGS)"
+
+views-3.1: lp-gds views-3.0
+	$(RPL32_MAKE) views-build $(LP_VIEWS_VARS) $(LP_LAYOUT_VARS)
+
+# The view check must fail when release 3.0's abstract, its reference, has lost a pin
+test-check-views-3.1: views-3.1
+	@mkdir -p build/views-3.1/tests
+	sed -f tests/cases/lef_pin_removed.sed build/views-3.0/$(RPL32_TOP).lef > build/views-3.1/tests/reference_pin_removed.lef
+	@if $(RPL32_MAKE) --no-print-directory check-views-only $(LP_VIEWS_VARS) \
+	    VIEWS_REFERENCE_LEF=build/views-3.1/tests/reference_pin_removed.lef > build/views-3.1/tests/reference_pin_removed.log 2>&1; then \
+	    echo "FAIL: the check passed a reference without irq"; exit 1; \
+	elif grep -q '^MISS  abstract differs from the reference at 1 pins: irq' build/views-3.1/tests/reference_pin_removed.log; then \
+	    grep '^MISS' build/views-3.1/tests/reference_pin_removed.log; echo "PASS: the missing pin was caught"; \
+	else \
+	    tail -20 build/views-3.1/tests/reference_pin_removed.log; echo "FAIL: the check failed for another reason"; exit 1; \
+	fi
+
+# Power tables of a release: sign-off's per-instance power over the whole
+# workload, and the simulator's activity over the ring fill and the drain
+# that follows, on the release's routed netlist, typical libraries and SPEF
+.PHONY: power-table-3.0 power-table-3.1
+POWER_MACROS = $(SHADOW_MASTER) $(RPL32_BANK_MASTER)
+POWER_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $(foreach macro,$(POWER_MACROS),$(call macro_view,lef,$(macro)))
+POWER_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(foreach macro,$(POWER_MACROS),$(SRAM_VIEWS)/lib/$(macro)_typ_1p20V_25C.lib)
+POWER_ANALYSIS = openroad -no_splash -no_init -threads 4 -exit scripts/power_instances.tcl
+POWER_FIGURE = $(PYTHON3) scripts/power_saif.py figure
+
+power-table-3.0: POWER_RELEASE = $(RPL32_DIR)
+power-table-3.0: POWER_SIGNOFF = build/signoff/rpl32_top
+power-table-3.1: POWER_RELEASE = $(LP_DIR)
+power-table-3.1: POWER_SIGNOFF = build/signoff/rpl32_top_lp
+
+power-table-3.0 power-table-3.1:
+	@for file in $(POWER_RELEASE)/flow/7_eco.def $(POWER_RELEASE)/flow/7_eco.v $(POWER_RELEASE)/flow/7_eco.spef \
+	    $(POWER_SIGNOFF)/power/instances.tsv $(POWER_SIGNOFF)/report.json; do \
+	    test -f $$file || { echo "power: $$file is missing"; exit 1; }; \
+	done
+	$(call power_activity,$(POWER_RELEASE)/power/whole,$(POWER_RELEASE),0)
+	start=$$($(POWER_FIGURE) $(POWER_RELEASE)/power/whole/run.log fill_start_ns --ps) && \
+	    $(call power_activity,$(POWER_RELEASE)/power/from_fill,$(POWER_RELEASE),$$start)
+	start=$$($(POWER_FIGURE) $(POWER_RELEASE)/power/whole/run.log fill_end_ns --ps) && \
+	    $(call power_activity,$(POWER_RELEASE)/power/drain,$(POWER_RELEASE),$$start)
+	@mkdir -p $(POWER_RELEASE)/power/fill
+	$(PYTHON3) scripts/power_saif.py window $(POWER_RELEASE)/power/from_fill/activity.saif \
+	    $(POWER_RELEASE)/power/drain/activity.saif $(POWER_RELEASE)/power/fill/activity.saif
+	@for window in whole fill drain; do \
+	    echo "power: per-instance power of the $$window window"; \
+	    POWER_NETLIST=$(POWER_RELEASE)/flow/7_eco.v POWER_TOP=$(RPL32_TOP) POWER_LEFS="$(POWER_LEFS)" \
+	    POWER_LIBS="$(POWER_LIBS)" POWER_SDC=constraints/rpl_top.func.sdc POWER_SPEF=$(POWER_RELEASE)/flow/7_eco.spef \
+	    POWER_ACTIVITY=$(POWER_RELEASE)/power/$$window/activity.saif POWER_SCOPE=rpl_tb/dut \
+	    POWER_TABLE=$(POWER_RELEASE)/power/$$window/instances.tsv \
+	    $(POWER_ANALYSIS) > $(POWER_RELEASE)/power/$$window/power.log 2>&1 \
+	    || { tail -n 20 $(POWER_RELEASE)/power/$$window/power.log; exit 1; }; \
+	    grep '^power:' $(POWER_RELEASE)/power/$$window/power.log; \
+	done
+	fill_start=$$($(POWER_FIGURE) $(POWER_RELEASE)/power/whole/run.log fill_start_ns) && \
+	fill_end=$$($(POWER_FIGURE) $(POWER_RELEASE)/power/whole/run.log fill_end_ns) && \
+	workload_end=$$($(PYTHON3) scripts/power_saif.py duration $(POWER_RELEASE)/power/whole/activity.saif) && \
+	signoff_total=$$($(POWER_FIGURE) $(POWER_SIGNOFF)/report.json power_mw) && \
+	$(PYTHON3) scripts/power_table.py --def $(POWER_RELEASE)/flow/7_eco.def $(addprefix --lef ,$(POWER_LEFS)) \
+	    --clock clk_core --clock clk_trc --clock clk_dbg \
+	    $(addprefix --liberty ,$(filter-out %/sg13g2_stdcell_typ_1p20V_25C.lib,$(POWER_LIBS))) \
+	    --window whole $(POWER_SIGNOFF)/power/instances.tsv 0 $$workload_end \
+	    --window simulated $(POWER_RELEASE)/power/whole/instances.tsv 0 $$workload_end \
+	    --window fill $(POWER_RELEASE)/power/fill/instances.tsv $$fill_start $$fill_end \
+	    --window drain $(POWER_RELEASE)/power/drain/instances.tsv $$fill_end $$workload_end \
+	    $(foreach window,simulated:whole fill:fill drain:drain,--macro-pins $(firstword $(subst :, ,$(window))) \
+	        $(POWER_RELEASE)/power/$(lastword $(subst :, ,$(window)))/instances.tsv.macro_pins) \
+	    --reference simulated $$signoff_total --title "Power of $(RPL32_TOP), $(POWER_RELEASE)" \
+	    --out $(POWER_RELEASE)/power/table.rst
+
+# Bad inputs of the power tables: a missing table, a line cut short and a
+# repeated line, each of which must stop the script with its own message
+.PHONY: power-table-bad
+POWER_BAD_DIR = $(LP_DIR)/power/bad
+POWER_BAD_SOURCE = build/signoff/rpl32_top_lp/power/instances.tsv
+
+power-table-bad:
+	@mkdir -p $(POWER_BAD_DIR)
+	sed '5s/\t[^\t]*$$//' $(POWER_BAD_SOURCE) > $(POWER_BAD_DIR)/cut.tsv
+	awk '{ print } /sg13g2_slgcp_1/ && !repeated++ { print }' $(POWER_BAD_SOURCE) > $(POWER_BAD_DIR)/repeated.tsv
+	@for case in "missing.tsv:No such file" "cut.tsv:cannot read" "repeated.tsv:rows add up to"; do \
+	    table=$(POWER_BAD_DIR)/$${case%%:*}; log=$$table.log; \
+	    if $(PYTHON3) scripts/power_table.py --def $(LP_FLOW_DIR)/7_eco.def $(addprefix --lef ,$(POWER_LEFS)) \
+	        --clock clk_core --clock clk_trc --clock clk_dbg --window bad $$table 0 1 \
+	        --out $(POWER_BAD_DIR)/table.rst > $$log 2>&1; then \
+	        echo "power-table-bad: $$table passed"; exit 1; \
+	    fi; \
+	    grep -q "$${case#*:}" $$log || { cat $$log; echo "power-table-bad: $$table failed for another reason"; exit 1; }; \
+	    echo "power-table-bad: $$table failed as expected: $$(grep ERROR $$log)"; \
+	done
