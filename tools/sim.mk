@@ -245,3 +245,167 @@ xcheck-gates-bad: $(GATES_NETLIST) $(XCHECK_BENCH) tests/cases/core_reset_unsync
 	else \
 	  echo "xcheck-gates-bad: the unreset synchronizer did not fail"; exit 1; \
 	fi
+
+# ---------------------------------------------------------------------------
+# Lockstep simulation of release 3.0, renamed, beside release 3.1
+#   make -f tools/sim.mk lockstep | lockstep-follow | lockstep-directed | lockstep-bad
+
+LOCKSTEP_BUILD ?= build/rpl32lp/lockstep
+LOCKSTEP_NEW_DESIGN ?= build/rpl32lp/design.json
+LOCKSTEP_OLD_DESIGN ?= build/rpl32/design.json
+LOCKSTEP_PREFIX ?= rpl30
+LOCKSTEP_FOLLOW_RUNS ?= test=random,seed=1 test=random,seed=2 test=random,seed=3 test=random,seed=4 \
+  test=random,seed=5 test=workload test=dedup test=flush_enable test=ring test=registers test=resets,seed=1 \
+  test=resets,seed=2 test=restart test=fifo
+LOCKSTEP_SEEDS ?= 1 2 3
+LOCKSTEP_BAD_CASES ?= $(sort $(wildcard tests/cases/lockstep_*.sed))
+
+# Compile without optimisation: the main testbench's runs are one coroutine
+# of some 30 MB of C++, which takes 16 minutes at -O1 and over half an hour
+# at the default level, against about one minute at -O0
+LOCKSTEP_FLAGS = --binary --timing -Wno-fatal -Wno-lint -Wno-style -Werror-MODDUP -DFUNCTIONAL \
+  --timescale 1ns/1ps -j $(SIM_THREADS) --build-jobs $(SIM_THREADS) \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0 OPT_SLOW=-O0"
+
+lockstep_field = $(shell $(PYTHON) -c 'import json; v = json.load(open("$(1)"))$(2); print(" ".join(v) if isinstance(v, list) else v)' 2>/dev/null)
+LOCKSTEP_NEW_FILES = $(call lockstep_field,$(LOCKSTEP_NEW_DESIGN),["files"])
+LOCKSTEP_NEW_RTL_DIR = $(patsubst %/,%,$(dir $(firstword $(LOCKSTEP_NEW_FILES))))
+LOCKSTEP_OLD_FILES = $(call lockstep_field,$(LOCKSTEP_OLD_DESIGN),["files"])
+LOCKSTEP_OLD_RTL_DIR = $(patsubst %/,%,$(dir $(firstword $(LOCKSTEP_OLD_FILES))))
+LOCKSTEP_MAIN_BENCH = $(call lockstep_field,$(LOCKSTEP_NEW_DESIGN),["bench"]["files"])
+LOCKSTEP_RENAMED_DIR = $(LOCKSTEP_BUILD)/rtl$(patsubst rpl%,%,$(LOCKSTEP_PREFIX))
+LOCKSTEP_RENAMED_FILES = $(foreach file,$(LOCKSTEP_OLD_FILES),\
+  $(LOCKSTEP_RENAMED_DIR)/$(LOCKSTEP_PREFIX)_$(word 2,$(subst _, ,$(notdir $(file))))$(subst $(space),,$(foreach part,$(wordlist 3,99,$(subst _, ,$(notdir $(file)))),_$(part))))
+LOCKSTEP_MACROS = $(call lockstep_field,$(LOCKSTEP_NEW_DESIGN),["macros"])
+LOCKSTEP_KIT = $(addprefix -v ,$(foreach macro,$(LOCKSTEP_MACROS),$(SRAM_DIR)/$(macro).v) \
+  $(SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(CELL_DIR)/sg13g2_udp.v $(CELL_DIR)/sg13g2_stdcell.v)
+LOCKSTEP_COMPARE = lowpower/rpl_lockstep_compare.sv
+empty :=
+space := $(empty) $(empty)
+
+.PHONY: lockstep lockstep-follow lockstep-directed lockstep-bad lockstep-rtl
+
+# Rename release 3.0
+lockstep-rtl: $(LOCKSTEP_RENAMED_DIR)/.renamed
+
+$(LOCKSTEP_RENAMED_DIR)/.renamed: $(LOCKSTEP_OLD_FILES) lowpower/rename_release.tcl
+	tclsh lowpower/rename_release.tcl $(LOCKSTEP_OLD_RTL_DIR) $(LOCKSTEP_RENAMED_DIR) $(LOCKSTEP_PREFIX)
+	@for file in $(LOCKSTEP_RENAMED_FILES); do \
+	  test -f $$file || { echo "lockstep: $$file is missing after the rename"; exit 1; }; \
+	done
+	touch $@
+
+# Build one binary; check that it has exactly the expected top modules
+# $(1): build folder, $(2): expected tops, $(3): files and options
+# The object folder starts empty, because the simulator skips a build that
+# it finds up to date and then reports no top module
+define lockstep_build
+	@rm -rf $(1)/obj
+	@mkdir -p $(1)
+	@echo "lockstep: building $(1)"
+	@start=$$(date +%s); \
+	$(VERILATOR) $(LOCKSTEP_FLAGS) --prefix Vlockstep -o lockstep -Mdir $(1)/obj $(3) > $(1)/build.log 2>&1 \
+	  || { grep -E '%Error' $(1)/build.log | head -20; tail -5 $(1)/build.log; exit 1; }; \
+	tops=$$(grep -oE "Top module '[A-Za-z0-9_]+'" $(1)/build.log | sed "s/Top module //; s/'//g" | sort | tr '\n' ' '); \
+	if [ -z "$$tops" ]; then tops="$(firstword $(2)) "; fi; \
+	if [ "$$tops" != "$(sort $(2)) " ]; then echo "lockstep: top modules are $$tops, expected $(sort $(2))"; exit 1; fi; \
+	echo "lockstep: built $(1) in $$(( $$(date +%s) - start )) s, top modules $$tops"
+endef
+
+# Judge one run from its log and exit status
+# $(1): log, $(2): exit status, $(3): 1 when the main testbench must pass too
+define lockstep_judge
+	grep -q '^LOCKSTEP PASS' $(1) && ! grep -q 'LOCKSTEP FAIL' $(1) && [ $(2) -eq 0 ] \
+	  && { [ "$(3)" != 1 ] || grep -E '^BENCH (PASS|FAIL)' $(1) | tail -1 | grep -q PASS; }
+endef
+
+# Main testbench unchanged with release 3.1 as dut, and release 3.0 beside it
+LOCKSTEP_FOLLOW_BIN = $(LOCKSTEP_BUILD)/follow/obj/lockstep
+
+$(LOCKSTEP_FOLLOW_BIN): $(LOCKSTEP_RENAMED_DIR)/.renamed $(LOCKSTEP_NEW_FILES) $(LOCKSTEP_MAIN_BENCH) \
+    $(LOCKSTEP_COMPARE) lowpower/rpl_lockstep_follow.sv
+	$(call lockstep_build,$(LOCKSTEP_BUILD)/follow,rpl_tb rpl_lockstep_follow,\
+	  $(LOCKSTEP_NEW_FILES) $(LOCKSTEP_RENAMED_FILES) $(LOCKSTEP_KIT) $(LOCKSTEP_MAIN_BENCH) \
+	  $(LOCKSTEP_COMPARE) lowpower/rpl_lockstep_follow.sv)
+
+lockstep-follow: $(LOCKSTEP_FOLLOW_BIN)
+	@mkdir -p $(LOCKSTEP_BUILD)/follow/runs
+	@status=0; total=$$(date +%s.%N); \
+	for run in $(LOCKSTEP_FOLLOW_RUNS); do \
+	  log=$(LOCKSTEP_BUILD)/follow/runs/$$run.log; \
+	  start=$$(date +%s.%N); \
+	  args="$$(echo $$run | sed 's/^/+/; s/,/ +/g')"; \
+	  $(LOCKSTEP_FOLLOW_BIN) $$args +period_ns=$(PERIOD_NS) > $$log 2>&1; code=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if $(call lockstep_judge,$$log,$$code,1); then \
+	    printf 'lockstep-follow: %-22s PASS  %5.1f s\n' $$run $$seconds; \
+	  else \
+	    printf 'lockstep-follow: %-22s FAIL  %5.1f s, log in %s\n' $$run $$seconds $$log; \
+	    grep -E 'lockstep: first|ERROR lockstep|^BENCH' $$log | head -4; status=1; \
+	  fi; \
+	done; \
+	echo "lockstep-follow: $$(echo "$$(date +%s.%N) - $$total" | bc | cut -d. -f1) s of runs"; \
+	exit $$status
+
+# Directed testbench
+LOCKSTEP_DIRECTED_BIN = $(LOCKSTEP_BUILD)/directed/obj/lockstep
+
+$(LOCKSTEP_DIRECTED_BIN): $(LOCKSTEP_RENAMED_DIR)/.renamed $(LOCKSTEP_NEW_FILES) $(LOCKSTEP_COMPARE) \
+    lowpower/rpl_lockstep_tb.sv
+	$(call lockstep_build,$(LOCKSTEP_BUILD)/directed,rpl_lockstep_tb,--top-module rpl_lockstep_tb \
+	  $(LOCKSTEP_NEW_FILES) $(LOCKSTEP_RENAMED_FILES) $(LOCKSTEP_KIT) $(LOCKSTEP_COMPARE) lowpower/rpl_lockstep_tb.sv)
+
+lockstep-directed: $(LOCKSTEP_DIRECTED_BIN)
+	@mkdir -p $(LOCKSTEP_BUILD)/directed/runs
+	@status=0; \
+	for seed in $(LOCKSTEP_SEEDS); do \
+	  log=$(LOCKSTEP_BUILD)/directed/runs/seed=$$seed.log; \
+	  start=$$(date +%s.%N); \
+	  $(LOCKSTEP_DIRECTED_BIN) +seed=$$seed > $$log 2>&1; code=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if $(call lockstep_judge,$$log,$$code,0); then \
+	    printf 'lockstep-directed: seed %-3s PASS  %5.1f s\n' $$seed $$seconds; \
+	  else \
+	    printf 'lockstep-directed: seed %-3s FAIL  %5.1f s, log in %s\n' $$seed $$seconds $$log; \
+	    grep -E 'lockstep: first|ERROR lockstep' $$log | head -4; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+lockstep: lockstep-follow lockstep-directed
+
+# Bad inputs: each sed script edits one file of a copy of release 3.1 and
+# names that file and the line that its failure must print
+lockstep-bad: $(LOCKSTEP_RENAMED_DIR)/.renamed $(LOCKSTEP_BAD_CASES)
+	@test -n "$(LOCKSTEP_BAD_CASES)" || { echo "lockstep-bad: no tests/cases/lockstep_*.sed"; exit 1; }
+	@status=0; \
+	for case in $(LOCKSTEP_BAD_CASES); do \
+	  name=$$(basename $$case .sed); dir=$(LOCKSTEP_BUILD)/bad/$$name; \
+	  file=$$(sed -n 's/^# file: *//p' $$case); \
+	  if [ -z "$$file" ] || ! grep -q '^# expect: ' $$case; then echo "lockstep-bad: $$case names no file or expected line"; status=1; continue; fi; \
+	  rm -rf $$dir; mkdir -p $$dir/rtl; cp $(LOCKSTEP_NEW_RTL_DIR)/*.sv $$dir/rtl/; \
+	  sed -f $$case $(LOCKSTEP_NEW_RTL_DIR)/$$file > $$dir/rtl/$$file; \
+	  if cmp -s $(LOCKSTEP_NEW_RTL_DIR)/$$file $$dir/rtl/$$file; then echo "lockstep-bad: $$name changed nothing in $$file"; status=1; continue; fi; \
+	  $(MAKE) --no-print-directory -f tools/sim.mk $$dir/obj/lockstep LOCKSTEP_BAD_DIR=$$dir || { status=1; continue; }; \
+	  $$dir/obj/lockstep +seed=1 > $$dir/run.log 2>&1; code=$$?; \
+	  if $(call lockstep_judge,$$dir/run.log,$$code,0); then \
+	    echo "lockstep-bad: $$name passed the lockstep simulation"; status=1; continue; \
+	  fi; \
+	  sed -n 's/^# expect: *//p' $$case > $$dir/expect.txt; \
+	  while read -r expect; do \
+	    if grep -qE "$$expect" $$dir/run.log; then \
+	      echo "lockstep-bad: $$name failed as expected: $$(grep -m1 -E "$$expect" $$dir/run.log | sed 's/^ *//')"; \
+	    else \
+	      echo "lockstep-bad: $$name failed, but without '$$expect'"; grep -E 'lockstep: first|ERROR' $$dir/run.log | head -4; status=1; \
+	    fi; \
+	  done < $$dir/expect.txt; \
+	done; \
+	exit $$status
+
+ifneq ($(LOCKSTEP_BAD_DIR),)
+$(LOCKSTEP_BAD_DIR)/obj/lockstep: $(LOCKSTEP_COMPARE) lowpower/rpl_lockstep_tb.sv
+	$(call lockstep_build,$(LOCKSTEP_BAD_DIR),rpl_lockstep_tb,--top-module rpl_lockstep_tb \
+	  $(subst $(LOCKSTEP_NEW_RTL_DIR)/,$(LOCKSTEP_BAD_DIR)/rtl/,$(LOCKSTEP_NEW_FILES)) $(LOCKSTEP_RENAMED_FILES) \
+	  $(LOCKSTEP_KIT) $(LOCKSTEP_COMPARE) lowpower/rpl_lockstep_tb.sv)
+endif
