@@ -333,11 +333,14 @@ ci-flow: floorplan-check test-floorplan-check
 # ECO 1, the grade and ECO 2, the latency, model and X checks, for releases
 # 1.0 and 2.1 the flow through global placement (and 2.1's spares) with its
 # floorplan rules, its equivalence with the RTL and the constraints of its
-# placed DEF, and for release 2.1 the spare coverage. Release 3.0 adds its
-# sources, bench and mutants and its flow through the spares. The grade's
-# flow (release 2.0) runs in make signoff alone, to keep CI near 20 minutes.
+# placed DEF, and for release 2.1 the spare coverage. Release 3.1 adds its
+# sources, bench and mutants, the lockstep simulation against release 3.0
+# and its flow through the spares. The flows of releases 2.0 and 3.0, and
+# release 3.0's bench and mutants, run in make signoff alone, to keep CI
+# near 20 minutes.
 CI_STEPS := signoff-function eco1-function grade-function latency latency-bad step-bad model-test xcheck \
-            eco2-function ci-flow equivalence early-global spare-ci-flow rpl32-function rpl32-ci-flow
+            eco2-function ci-flow equivalence early-global spare-ci-flow lp-function lp-lockstep lp-test-lockstep \
+            lp-ci-flow
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -1442,12 +1445,26 @@ lp-picture: lp-layout
 lp-paths: lp-layout
 	$(RPL32_MAKE) paths $(LP_FLOW_VARS)
 
+# Lockstep simulation of release 3.0 beside release 3.1, on the locked
+# bench's runs and on a directed bench of its own
+.PHONY: lp-lockstep lp-test-lockstep
+LP_LOCKSTEP_VARS = LOCKSTEP_BUILD=$(LP_DIR)/lockstep LOCKSTEP_NEW_DESIGN=$(LP_DIR)/design.json \
+    LOCKSTEP_OLD_DESIGN=$(RPL32_DIR)/design.json
+
+lp-lockstep: $(LP_DIR)/design.json $(RPL32_DIR)/design.json
+	$(MAKE) --no-print-directory -f tools/sim.mk lockstep $(LP_LOCKSTEP_VARS)
+
+# Each planted difference must fail the lockstep simulation with its own line
+lp-test-lockstep: $(LP_DIR)/design.json $(RPL32_DIR)/design.json
+	$(MAKE) --no-print-directory -f tools/sim.mk lockstep-bad $(LP_LOCKSTEP_VARS)
+
 # Sign-off of release 3.1: the command and release 3.0's own checks on its
 # layout, netlist and sources
 .PHONY: lp-signoff lp-signoff-run lp-test-bank-clock-lead lp-test-clock-insertion-limit lp-test-spare-domain-check
 LP_LAYOUT_CHECKS := $(RPL32_LAYOUT_CHECKS) test-spare-debug-check bank-lead-check test-bank-lead-check \
                     ungated-check test-ungated-check
-LP_SIGNOFF_STEPS := lp-signoff-run power-table-3.1 power-table-bad $(addprefix lp-,$(filter-out signoff-run,$(SIGNOFF_STEPS))) \
+LP_SIGNOFF_STEPS := lp-signoff-run power-table-3.1 power-table-bad lp-lockstep lp-test-lockstep \
+                    $(addprefix lp-,$(filter-out signoff-run,$(SIGNOFF_STEPS))) \
                     lp-test-bank-clock-lead lp-test-clock-insertion-limit lp-test-spare-domain-check \
                     $(addprefix lp-,$(filter-out $(SIGNOFF_STEPS),$(LP_LAYOUT_CHECKS)))
 

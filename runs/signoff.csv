@@ -16,6 +16,23 @@ rpl32_top,setup_slack_ns,0.076596
 rpl32_top,synth_cells,22392
 rpl32_top,timed_endpoints,25527
 rpl32_top,wire_length_um,3.37635e+06
+rpl32_top_lp,bench_accept_rate,1
+rpl32_top_lp,bench_cycles,21540
+rpl32_top_lp,bench_fill_end_ns,13773.9
+rpl32_top_lp,bench_fill_start_ns,1621.7
+rpl32_top_lp,cell_area_um2,633434
+rpl32_top_lp,core_area_um2,4.09938e+06
+rpl32_top_lp,die_area_um2,4.19746e+06
+rpl32_top_lp,excepted_endpoints,2542
+rpl32_top_lp,exceptions,24
+rpl32_top_lp,hold_slack_ns,0.062016
+rpl32_top_lp,max_delays_ns,8.51
+rpl32_top_lp,period_ns,8.51
+rpl32_top_lp,power_mw,15.3637
+rpl32_top_lp,setup_slack_ns,0.100056
+rpl32_top_lp,synth_cells,22415
+rpl32_top_lp,timed_endpoints,25535
+rpl32_top_lp,wire_length_um,3.44924e+06
 rpl_top,bench_accept_rate,1
 rpl_top,bench_cycles,11053
 rpl_top,bench_fill_end_ns,7680.8
