@@ -120,9 +120,9 @@ Register map
 =======  ===============  ======  ============  ==================================================
 Offset   Name             Access  Reset         Fields
 =======  ===============  ======  ============  ==================================================
-0x00     ``ID``           RO      0x52504C03    identification, [7:0] version (3; releases
+0x00     ``ID``           RO      0x52504C03    identification, [3:0] version (3; releases
                                                 1.1 to 2.1 read 0x52504C02, release 1.0
-                                                0x52504C01)
+                                                0x52504C01), [7:4] ring size code (0)
 0x04     ``CTRL``         RW      0x00000003    [0] ``EN0``, [1] ``EN1``: channel enables;
                                                 [2] ``FLUSH``: write 1 to flush, reads 0
                                                 (release 1.1); [3] ``DEDUP_OFF``: no

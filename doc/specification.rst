@@ -679,25 +679,25 @@ The spares come in clusters. Each cluster holds the cells that a small
 functional fix needs: a register, a select, a few gates of each polarity
 and a buffer for a long net.
 
-===================  =====  ==========================================
-Cell                 Count  Connection
-===================  =====  ==========================================
-``sg13g2_dfrbp_1``   2      clock from an ungated leaf of the local
-                            domain, reset from that domain's
-                            synchronized reset, D tied low, Q open
-``sg13g2_mux2_1``    1      inputs tied, output open
-``sg13g2_nand2_1``   2      inputs tied, output open
-``sg13g2_nor2_1``    2      inputs tied, output open
-``sg13g2_inv_1``     2      input tied, output open
-``sg13g2_a21oi_1``   1      inputs tied, output open
-``sg13g2_o21ai_1``   1      inputs tied, output open
-``sg13g2_xor2_1``    1      inputs tied, output open
-``sg13g2_and2_1``    1      inputs tied, output open
-``sg13g2_buf_4``     1      input tied, output open
-``sg13g2_tielo``     2      ties of the cluster's own inputs
-``sg13g2_tiehi``     2      ties of the cluster's own inputs
-``sg13g2_antennanp`` 2      unconnected, for antenna repair of new wires
-===================  =====  ==========================================
+=====================  =====  ==========================================
+Cell                   Count  Connection
+=====================  =====  ==========================================
+``sg13g2_dfrbp_1``     2      clock from an ungated leaf of the local
+                              domain, reset from that domain's
+                              synchronized reset, D tied low, Q open
+``sg13g2_mux2_1``      1      inputs tied, output open
+``sg13g2_nand2_1``     2      inputs tied, output open
+``sg13g2_nor2_1``      2      inputs tied, output open
+``sg13g2_inv_1``       2      input tied, output open
+``sg13g2_a21oi_1``     1      inputs tied, output open
+``sg13g2_o21ai_1``     1      inputs tied, output open
+``sg13g2_xor2_1``      1      inputs tied, output open
+``sg13g2_and2_1``      1      inputs tied, output open
+``sg13g2_buf_4``       1      input tied, output open
+``sg13g2_tielo``       2      ties of the cluster's own inputs
+``sg13g2_tiehi``       2      ties of the cluster's own inputs
+``sg13g2_antennanp``   2      unconnected, for antenna repair of new wires
+=====================  =====  ==========================================
 
 The fourteen logic cells take 58.1 um of row, 220 um\ :sup:`2`, and the
 whole cluster 68.6 um of row, 259 um\ :sup:`2`. The cluster's 26 tied
@@ -901,15 +901,19 @@ west column, the banks in two rows with their pin edges facing the packer
 band and a 60 um channel between the banks of each row. It takes 2,452 um
 of the core's width, so the east strip is 425 um wide. The packer band is
 253 um high. In die coordinates the upper banks span y = 850.5 to 1,187.0
-um and the lower banks y = 260.8 to 597.3 um, which leaves 253 um of core
-above the upper banks and 249 um below the lower ones. The register block
-sits north of the upper banks, under the register port.
+um and the lower banks y = 260.8 to 597.3 um. The standard-cell rows span
+y = 11.3 to 1,436.4 um, so 249.4 um of rows lie above the upper banks and
+249.5 um below the lower ones. The register block sits north of the upper
+banks, under the register port.
 
 The east strip is wide enough to hold the drain FIFO region alone, so the
 region has no block over the east banks. Its two boxes are the east strip
-(x = 2,462.3 to 2,886.7 um) from the band's north edge up to the core's
-top edge and from the band's south edge down to the core's bottom edge. The FIFO's cells take 153,908 um\ :sup:`2` of
-its 497,305 um\ :sup:`2`, a density of 30.9%.
+(x = 2,462.3 to 2,886.7 um, 424.4 um) from the band's north edge (y =
+850.5 um) to the top of the rows and from the band's south edge (y = 597.3
+um) to the bottom of the rows, 585.9 and 586.0 um high, or 497,300
+um\ :sup:`2` in all. The floorplan check measures the density over the
+row area that the region leaves free, 496,180 um\ :sup:`2`, in which the
+FIFO's cells take about 31%.
 
 Pins
 ~~~~
@@ -963,23 +967,26 @@ edge, and the tree's root at the die's centre lies in the packer band
 below bank 0. The trunk from the port's buffer to the root runs round
 bank 0 and down the channel between the upper banks, about 1,100 um
 against about 1,000 um in release 2.1, and the tree reaches about 12%
-farther. The budget below takes release 2.1's stages from its routed
-layout at the slow corner with the 5% derate (run R19) and adds the
-longer trunk and reach.
+farther. The budget below takes release 2.1's stages on the clock path to
+its latest sink, a bank read register behind its bank's read gate, from
+its routed layout at the slow corner (run R19, 2.743 ns in the clock
+check), and adds the longer trunk and reach.
 
 ==========================================  =============  ===========
-Stage                                       Release 2.1    Budget
+Stage (ns)                                  Release 2.1    Budget
 ==========================================  =============  ===========
-clock input and port buffer                 0.151          0.16
-trunk to the root, with its one buffer      0.382          0.45
-root and tree levels to the last leaf       1.632          1.80
-leaf                                        0.278          0.28
-read register buffer (bank lead)            0.217          0.22
-latest sink                                 2.66           2.91
+clock input and port buffer                 0.164          0.17
+trunk to the root, and the root             0.388          0.45
+tree levels down to the read gate           1.100          1.25
+read gate (``sg13g2_slgcp_1``)              0.157          0.16
+tree levels below the gate                  0.559          0.56
+leaf                                        0.175          0.18
+read register buffer (bank lead)            0.200          0.20
+latest sink                                 2.743          2.97
 ==========================================  =============  ===========
 
-The 3.0 ns target leaves 0.09 ns over the budget. The clock tree stage
-measures the latest ``clk_core`` sink, every register and macro clock pin,
+The 3.0 ns target leaves 0.03 ns over the budget, which is a routed
+figure. The clock tree stage measures the latest ``clk_core`` sink, every register and macro clock pin,
 with estimated wires at the slow corner, and stops above 2.85 ns. Skew
 must stay within 0.6 ns with every sink counted, the spare flops and macro
 clock pins included. ``clk_trc`` keeps its 0.5 ns skew and 2.7 ns insertion
@@ -1017,6 +1024,214 @@ of a cluster to ``clk_core`` where a ``clk_core`` register is farther than
 230 um from such a flop, and the spare check fails on a ``clk_core``
 register beyond 250 um. Its bad input removes every spare flop above the
 packer band.
+
+Power recovery (release 3.1)
+----------------------------
+
+Release 3.1 of ``rpl32_top`` is release 3.0's function, ports, registers,
+``ID`` (0x52504C13), clocks, modes, macros, outline and pin places, with
+at most 16.2 mW on sign-off's workload at the typical corner in the
+functional mode, against release 3.0's 19.11 mW (run R23). It is a drop-in
+replacement for release 3.0: the same top module name, abstract and
+Liberty arcs. Its sources are release 3.0's with one more patch set
+(``lowpower/``) applied to a copy, and its layout is new from that RTL.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The workload fills the ring with both channels valid on every cycle for
+12.2 us, then stops the traffic and drains the ring over the trace port
+for the remaining 93% of its 186.7 us. Release 3.0 draws 110.8 mW in the
+fill and 16.2 mW in the drain (run R25), and release 3.1 109.1 and 12.3
+mW (run R27). The table sums sign-off's per-instance power of each run,
+and the windows come from the simulator's activity on the routed netlist
+(``make power-table-3.0`` and ``power-table-3.1``). Most of the drain's power is
+clock: the ``clk_core`` tree above the gates toggles on every edge, and so
+does every ungated register, at about 5 uW each. The two largest ungated
+groups are the shadow tables' valid bits, 256 per channel, which change
+only at a bus read or a log start.
+
+============================================  ========  ========  ==========
+Part (whole workload)                         3.0 (mW)  3.1 (mW)  Saved (mW)
+============================================  ========  ========  ==========
+clock tree above the gates                    6.123     5.245     0.878
+gated branches (gates, trees, registers)      3.447     3.572     -0.125
+ungated registers of the channels             3.259     0.688     2.571
+ungated registers of the register block       0.423     0.092     0.331
+other ungated registers (spares, drain, ...)  2.094     2.098     -0.004
+macros                                        0.959     0.959     0
+combinational logic                           2.802     2.709     0.093
+total                                         19.108    15.364    3.744
+fill window (12.2 us)                         110.836   109.055   1.781
+drain window (172.9 us)                       16.227    12.266    3.961
+============================================  ========  ========  ==========
+
+Sign-off's power tool weights each SRAM access by the product of its
+enable pins' duties, so its macro figure is a fraction of the access
+energy. The macros hold little of the figure that is judged, and release
+3.1 leaves them alone.
+
+Measures
+~~~~~~~~
+
+=====================================================  =============  ==================
+Measure                                                Expected (mW)  Measured (mW)
+=====================================================  =============  ==================
+Gate each channel's valid bits (512 registers)         3.3            2.45
+Gate the register block's read data and configuration  0.4            0.33
+Drive the sink clusters with sg13g2_buf_4              0.5            0.88, with the
+                                                                      valid bits' leaves
+total                                                  4.2            3.74
+=====================================================  =============  ==================
+
+The expected figures are run R25's: 0.4 uW for a gated idle register
+against 5 uW ungated, and 16 uW for a cluster driver above the gates. The
+channels' ungated registers fell by 2.57 mW, of which the gated branches
+took back 0.12 mW. The tree above the gates fell by 0.88 mW for the valid
+bits' cluster drivers and the smaller leaves together, less than the 1.5
+mW expected, because the smaller leaves need more cells (1,818 tree cells
+against 1,374).
+
+Every new gate is the ``rpl_clock_gate`` wrapper of ``sg13g2_slgcp_1``
+with its test enable on ``scan_en``, so scan shift clocks every register.
+No gate stands in series with another, because a second gate level with
+its buffer costs about 0.42 ns at slow. A gate's enable is the OR of
+every condition under which a register behind it changes in release 3.0.
+
+=====================================  ====================================  ===============================
+Gate                                   Enable                                Registers behind it
+=====================================  ====================================  ===============================
+``u_channel*.u_dedup.u_valid_gate``    ``table_clear | e1_read | ~rst_n``    ``valid_bits`` (256 a channel)
+``u_registers.u_done_gate``            ``access | ~rst_core_n``              ``done_data`` (32)
+``u_registers.u_config_gate``          ``write_strobe | ~rst_core_n``        ``enable``, ``dedup_off``,
+                                                                             ``flush_idle``, ``watermark``,
+                                                                             ``irq_enable`` (35)
+=====================================  ====================================  ===============================
+
+Left out, with the reason:
+
+* ``icount_sampled`` samples the instruction count at every edge and is
+  read by the stale check between records, so it changes with no record.
+* The spare flops and every synchronizer stage stay on ungated leaves
+  (see Crossings).
+* The shadow macros are already enabled only for a bus read, and every
+  gate of release 3.0 already has its registers' load condition as its
+  enable, so neither can be narrowed.
+* ``bank_row``, ``idle_cycles`` and the ring pointers follow the packer or
+  the drain on many cycles, for at most 0.4 mW together.
+
+Gate enables
+~~~~~~~~~~~~
+
+An enable is timed against the gate's clock pin, which lies a few tree
+levels above the registers, so its clock comes early: 1.5 to 2.1 ns at
+slow, against up to 2.73 ns at the registers. The event ports' input
+delay follows the registers' clock latency, so an enable that is derived
+from ``ev*_valid`` has the least room. Release 3.0 already had one, the
+port gate of each channel, and release 3.1 adds none. Its budget at slow,
+for channel 1 of run R27:
+
+===============================================  ===========
+Item (slow)                                      Time (ns)
+===============================================  ===========
+register clock latency that the input follows    2.406
+event input delay                                3.800
+input buffer and AND with ready                  0.550
+enable at the gate                               6.756
+gate clock, next cycle                           9.875
+setup uncertainty                                -0.255
+gate setup (``sg13g2_slgcp_1``)                  -0.230
+slack                                            +2.634
+===============================================  ===========
+
+Channel 0's port gate has 2.115 ns. The new gates' enables come from
+registers of their own unit and from the synchronized reset, whose net
+spans the die. ``u_channel1.u_dedup.u_valid_gate`` has the least slack of
+them, 1.225 ns, on the reset's path. ``scripts/gate_enable_slack.tcl``
+reports every gate.
+
+Each new gate's enable also holds the reset. The registers behind the
+gate load their reset values from the clock in reset as they did on the
+free clock, because a two-state simulator starts with the synchronized
+reset already low and gives the registers no falling edge (run R26).
+
+Crossings
+~~~~~~~~~
+
+Every crossing between clocks passes a two-flop synchronizer, and every
+stage stays on an ungated leaf in every release. A gated synchronizer
+never sees the other side change: a write pointer synchronizer gated by
+FIFO not empty would keep the FIFO empty for good. The check of ungated
+clocks fails on any stage or spare flop behind a clock gate, and on a
+count of stages other than 40.
+
+===========================================  ==================  ============  =====  =======================
+Synchronizer                                 From                To            Flops  Reset
+===========================================  ==================  ============  =====  =======================
+``u_drain.u_serializer.g_write_sync[0..5]``  write Gray pointer  ``clk_trc``   12     none
+``u_drain.g_read_sync[0..5]``                read Gray pointer   ``clk_core``  12     none
+``u_drain.u_clear_sync``                     trace clear         ``clk_core``  2      none
+``u_drain.u_serializer.u_clear_sync``        core clear          ``clk_trc``   2      none
+``u_drain.u_serializer.u_request_sync``      core request        ``clk_trc``   2      none
+``u_registers.u_request_sync``               register request    ``clk_core``  2      ``rst_core_n``, to 0
+``u_registers.u_port.u_done_sync``           done                ``clk_dbg``   2      ``rst_dbg_n``, to 1
+``u_reset_core``, ``_trc``, ``_dbg``         reset ports         own clock     6      asserted asynchronously
+===========================================  ==================  ============  =====  =======================
+
+Clock trees
+~~~~~~~~~~~
+
+Release 3.0's leaves were ``sg13g2_buf_8``, and the sink cluster drivers
+above the gates toggle on every edge, so release 3.1 drives the sink
+clusters with ``sg13g2_buf_4`` (``clock_leaf_buffer``). The rest of the
+tree stays ``sg13g2_buf_8`` and ``sg13g2_buf_16`` with the 0.12 ns slew
+aim. Small leaves delay a bank's clock pin as much as its read registers,
+which took the lead under 0.12 ns in a trial on release 3.0's placement
+(run R26), so each bank's clock pin keeps a ``sg13g2_buf_8`` leaf
+(``bank_clock_leaf_buffer``). At most four read registers hang on one
+delayed ``sg13g2_buf_2`` (``bank_read_clock_group``), which took release
+3.0's slowest edge at slow from 0.188 ns, behind eight, to 0.125 ns.
+
+The insertion budget follows the path to the latest sink, a bank read
+register, which lies behind its bank's read gate. The stages add up to
+the clock check's routed insertion at slow on each release (runs R19,
+R23 and R27, read by ``scripts/clock_path_stages.tcl``). The new
+gates stand beside the read gates, never in series with them.
+
+==========================================  ===========  ===========  ===========  ========
+Stage (ns)                                  Release 2.1  Release 3.0  Release 3.1  Budget
+==========================================  ===========  ===========  ===========  ========
+clock input and port buffer                 0.164        0.163        0.167        0.17
+trunk to the root, and the root             0.388        0.318        0.326        0.45
+tree levels down to the read gate           1.100        1.104        1.366
+read gate (``sg13g2_slgcp_1``)              0.157        0.183        0.185
+tree levels below the gate                  0.559        0.589        0.337
+leaf                                        0.175        0.117        0.178
+root to the register's leaf, in all         1.991        1.993        2.066        2.15
+read register buffer (bank lead)            0.200        0.208        0.170        0.20
+latest sink                                 2.743        2.682        2.729        2.97
+==========================================  ===========  ===========  ===========  ========
+
+The tree places the read gates at its own depth, so the levels above and
+below a gate trade against each other and are budgeted together. The
+budget leaves 0.03 ns under the 3.0 ns target. The tree stage measures
+with estimated wires and stops above 2.85 ns. Routing added 0.055 ns on
+release 3.0 and 0.034 ns on release 3.1. Skew stays within 0.6 ns with
+every sink, 0.480 ns on release 3.1.
+
+Layout
+~~~~~~
+
+The floorplan takes release 3.0's die, core, macro places and every pin's
+layer and shape from release 3.0's floorplan, so the abstract and the
+views' pin list are release 3.0's. The power table gives no reason to move
+a macro. The power grid is release 3.0's. Every register must lie within
+250 um of a spare flop of its own clock, for ``clk_core``, ``clk_trc`` and
+``clk_dbg`` alike. The spare stage gives the second flop of the nearest
+free cluster to each clock in turn, and no clock takes a flop that another
+has taken. The spare check fails on a register beyond 250 um of every
+spare flop of its clock, and its bad input removes the ``clk_dbg`` spare
+flops.
 
 Model checking
 --------------
