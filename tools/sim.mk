@@ -51,8 +51,11 @@ plusargs = $(addprefix +,$(subst $(comma), ,$(1)))
 
 VERILATOR ?= verilator
 RTL_DIR ?= rtl
+# Compile without optimization. The main bench's runs are one large
+# coroutine, which takes minutes to optimize and runs for seconds.
 VERILATOR_FLAGS = --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-  --timescale 1ns/1ps -y $(RTL_DIR) -j $(SIM_THREADS) --build-jobs $(SIM_THREADS)
+  --timescale 1ns/1ps -y $(RTL_DIR) -j $(SIM_THREADS) --build-jobs $(SIM_THREADS) \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0 OPT_SLOW=-O0"
 
 POPPY ?= poppy
 POPPY_FLAGS = -DFUNCTIONAL --timescale 1ns/1ps -y $(RTL_DIR) +libext+.sv --threads 1 --build-threads $(SIM_THREADS)
