@@ -330,17 +330,16 @@ test-floorplan-check: $(FLOORPLAN_CHECK_DEF)
 ci-flow: floorplan-check test-floorplan-check
 
 # Landing checks: sources, bench and mutants, the sources and bench of
-# ECO 1, the grade and ECO 2, the latency, model and X checks, for releases
+# ECO 2 (release 2.2), the latency, model and X checks, for releases
 # 1.0 and 2.1 the flow through global placement (and 2.1's spares) with its
 # floorplan rules, its equivalence with the RTL and the constraints of its
 # placed DEF, and for release 2.1 the spare coverage. Release 3.1 adds its
 # sources, bench and mutants, the lockstep simulation against release 3.0
 # and its flow through the spares. The flows of releases 2.0 and 3.0, and
-# release 3.0's bench and mutants, run in make signoff alone, to keep CI
-# near 20 minutes.
-CI_STEPS := signoff-function eco1-function grade-function latency latency-bad step-bad model-test xcheck \
-            eco2-function ci-flow equivalence early-global spare-ci-flow lp-function lp-lockstep lp-test-lockstep \
-            lp-ci-flow
+# the bench and mutants of releases 1.1, 2.0 and 3.0, run in make signoff
+# alone, to keep CI near 20 minutes.
+CI_STEPS := signoff-function latency latency-bad step-bad model-test xcheck eco2-function ci-flow equivalence \
+            early-global spare-ci-flow lp-function lp-lockstep lp-test-lockstep lp-ci-flow
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
