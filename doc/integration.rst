@@ -35,9 +35,9 @@ slew limit for both modes. ``make views`` builds the views of release 2.2,
 ``make views-2.1``, ``make views-2.0``, ``make views-1.1`` and
 ``make views-1.0`` those of the earlier releases.
 
-``rpl32_top`` (release 3.0) is a second product of the family: release
-2.2's function with a 32 KiB ring, at the 117.5 MHz core clock, in a
-larger block of its own. Its ports, clocks, resets, port budgets, trace
+``rpl32_top`` (release 3.0, and release 3.1 in its place) is a second
+product of the family: release 2.2's function with a 32 KiB ring, at the
+117.5 MHz core clock, in a larger block of its own. Its ports, clocks, resets, port budgets, trace
 port and test modes are ``rpl_top``'s, so everything on this page holds
 for it except its outline, the place of its core clock pins, its power
 figures and its views, which rpl32_top below gives.
@@ -190,6 +190,7 @@ Product and release                  Power       ``VDD``     ``VSS``     Run
 ===================================  ==========  ==========  ==========  ======
 ``rpl_top`` release 2.2 (and 2.1)    17.88 mW    0.048%      0.039%      R20
 ``rpl32_top`` release 3.0            19.11 mW    0.080%      0.043%      R23
+``rpl32_top`` release 3.1            15.36 mW    0.084%      0.049%      R27
 ===================================  ==========  ==========  ==========  ======
 
 Release 1.0 drew 15.2 mW with 0.047% and 0.080% (run R7).
@@ -249,6 +250,15 @@ each but chain 5, which holds 867, chain 6 holds 93 and chain 7 61, and
 the ``DEDUP_OFF`` flop is on chain 2, so scan loads and observes it. The
 slow model's least ``clk_core`` period is 8.388 ns (after run R23),
 against the 8.51 ns target.
+
+Release 3.1 replaces release 3.0 with the same views under the same
+names, which ``make views-3.1`` builds into ``build/views-3.1/``. Its
+abstract has release 3.0's size and every pin's layer and shape, supplies
+included, and the view check compares the two. Its chains hold the same
+counts of flops, and its slow model's least ``clk_core`` period is 8.375
+ns (run R28). It draws 15.36 mW on the sustained workload where release
+3.0 draws 19.11 mW (see Power). Its timing models are its own, so time
+the chip again with them.
 
 Timing models
 -------------

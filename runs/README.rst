@@ -246,6 +246,42 @@ record of each run is beside this table.
      - 0
      - 0
      - 635,757 (3.0)
+   * - R25
+     - b364ecb
+     - release 3.0's power measured on its routed layout, by part, unit, domain, gating and tree level, over the whole workload, the fill and the drain
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - R26
+     - 68aec09 to e030f3f
+     - release 3.1's first layout: 15.353 mW; tree trials on release 3.0's placement; the bench failed on the gates' reset, fixed by an enable held in reset
+     - +0.040
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 638,880
+   * - R27
+     - e030f3f
+     - release 3.1: layout and sign-off with --record at 15.364 mW (every check passed but the fault entry, which the interim configuration's absolute folder broke), own checks pass
+     - +0.100
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 633,434
+   * - R28
+     - 7b14882
+     - every release: make signoff on a clean checkout (SIGNOFF PASS for all seven configurations, own checks pass, equal DEFs), the release run and views of release 3.1, and CI on e49ac3f in 22 min 30 s
+     - +0.100 (3.1)
+     - 0
+     - +0.062 (3.1)
+     - 0
+     - 0
+     - 633,434 (3.1)
 
 Records:
 
@@ -270,3 +306,7 @@ Records:
 * :doc:`r22_rpl32_first_layouts`
 * :doc:`r23_release_3_0`
 * :doc:`r24_six_configurations`
+* :doc:`r25_power_measurement`
+* :doc:`r26_lp_first_layout`
+* :doc:`r27_release_3_1`
+* :doc:`r28_seven_configurations`

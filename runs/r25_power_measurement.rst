@@ -47,25 +47,25 @@ ungated registers, u_packer            96       0.486        2.5
 ungated registers, u_registers        132       0.423        2.2
 ungated registers, u_ring              54       0.257        1.3
 macros                                 10       0.959        5.0
-combinational logic                 24,697      2.802       14.7
+combinational logic                24,697      2.802       14.7
 =================================  ======  ==========  =========
 
 An ungated ``clk_core`` scan flop costs about 5 uW at 117.5 MHz and a
 gated one that stays idle 0.3 to 0.7 uW. The largest ungated groups:
 
-=======================================  =====  ==========
-Register group                           Count  Total (mW)
-=======================================  =====  ==========
+=========================================  =====  ==========
+Register group                             Count  Total (mW)
+=========================================  =====  ==========
 ``u_channel1.u_dedup.valid_bits[*]``       256       1.285
 ``u_channel0.u_dedup.valid_bits[*]``       256       1.285
 spare flops                                126       0.763
-``u_channel*.u_capture.icount_sampled``     96       0.489
+``u_channel*.u_capture.icount_sampled``    96       0.489
 ``u_packer.bank_row[*]``                    40       0.203
 ``u_registers.done_data[*]``                32       0.154
 ``u_drain.u_serializer.sent_count[*]``      32       0.129
 ``u_registers.flush_idle[*]``               16       0.081
 ``u_registers.watermark[*]``                13       0.066
-=======================================  =====  ==========
+=========================================  =====  ==========
 
 The ``clk_core`` tree has 17 levels. Levels 15 and 16, mostly sink
 cluster drivers (``sg13g2_buf_8``), hold 917 buffers and 3.684 mW. 191
