@@ -37,6 +37,26 @@ fill and 12.266 mW in the drain, as in R27. Its lockstep simulation passed
 its fourteen bench runs and three directed seeds in 202 s and its four
 planted faults failed in 35 s.
 
+Release run and views
+---------------------
+
+On the same checkout, ``signoff run signoff/rpl32_top_lp.toml --release``
+gave SIGNOFF PASS with nothing open (31 checks, record 19 of 19, the fault
+entry caught) in 1,019 s. At a release of over 10,000 cells the command
+leaves the kit's extra DRC rules out (590 rules ran), and the full run
+above ran all 862. Neither checks density, as in earlier releases.
+
+``make views-3.1 test-check-views-3.1`` built every release's views in
+339 s and passed::
+
+   PASS  abstract has the reference's size, 2897120 1448840 in database units
+   PASS  abstract has the reference's 420 pins, supplies included, each on its layers and shapes
+   PASS  slow model's least clk_core period 8.375 ns is within 8.510 ns
+   MISS  abstract differs from the reference at 1 pins: irq
+   PASS: the missing pin was caught
+
+The reference is release 3.0's abstract from the same run.
+
 CI
 --
 
