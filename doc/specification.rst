@@ -1189,8 +1189,9 @@ aim. Small leaves delay a bank's clock pin as much as its read registers,
 which took the lead under 0.12 ns in a trial on release 3.0's placement
 (run R26), so each bank's clock pin keeps a ``sg13g2_buf_8`` leaf
 (``bank_clock_leaf_buffer``). At most four read registers hang on one
-delayed ``sg13g2_buf_2`` (``bank_read_clock_group``), which took release
-3.0's slowest edge at slow from 0.188 ns, behind eight, to 0.125 ns.
+delayed ``sg13g2_buf_2`` (``bank_read_clock_group``). Release 3.0's
+slowest edge at slow, 0.188 ns at a read register behind eight, is gone,
+and release 3.1's slowest edge anywhere in its trees is 0.125 ns.
 
 The insertion budget follows the path to the latest sink, a bank read
 register, which lies behind its bank's read gate. The stages add up to
