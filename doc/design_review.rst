@@ -22,8 +22,9 @@ spares and ECO 2, and gave SPARE-6 to SPARE-11. The derivative ``rpl32_top``
 against the requirements, the plan, the project as released and the kit's
 SRAM views, and gave DER-1 to DER-3. The power recovery of release 3.1 was
 reviewed once by reading, before its first layout, and gave POW-1 to POW-6
-and SPEC32-1 to SPEC32-4 (last table). Each row names the test or run that
-fails if the fault returns.
+and SPEC32-1 to SPEC32-4. The area recovery of release 4.0 was reviewed
+once by reading, before its first layout, and gave AREA-1 to AREA-10 (last
+table). Each row names the test or run that fails if the fault returns.
 
 .. list-table::
    :header-rows: 1
@@ -473,3 +474,84 @@ derivative's specification.
 The review also found these sound: the package and the register file against the derivative's tables. The reserve is 3 + 8 x 2 x 7 = 115 units, or 29 words. The used count (open word less read pointer, modulo 4,096, plus 1, in 13 bits) reaches at most 4,096. Write and read rows wrap from 1,023 to 0 at the 12-bit pointer wrap. ``WATERMARK`` [12:0] resets to 0xC00 (3,072 of 4,096) and is written from the port's 16 data bits. ``RING_USED`` is [12:0], ``WR_PTR`` and ``RD_PTR`` are [11:0], and ``ID`` is 0x52504C13. From the kit's Liberty, the 1024x64's slow clock-to-output is up to 7.414 ns against 6.556 ns for the 512x64, so 0.86 ns longer. At fast it is 2.64 ns against 2.32 ns, so hold at the read registers gains. The bank read's 0.11 ns with ideal clocks also holds. The core, die and 52% follow from 503,494 plus 1,633,384 um\ :sup:`2`. The east strip is 424.4 um at 30.9% density. The register port span is centred over the channel (x = 1,597.5 to 1,657.5 um). ``clk_core`` at 160 um west of the die's centre lies inside the 20 um span that ends 120 um west of the register port. The 100 um gap also holds on ``rpl_top``, whose core clock pins sit at the die's centre (x = 1,286.5 um), about 140 um west of a 400 um register group centred on its channel. The trunk figure errs on the safe side: with the root at the die's centre, the route round bank 0 and down the channel is about 1,240 um on the derivative against about 1,330 um on ``rpl_top``, so the budget's longer trunk overstates it. In the power plan, the 40 synchronizer flops and 0.14 mW, one word every 4.7 core cycles at 200 MB/s, 12.2 us of fill and the 93% drain share all hold. So do test enables on ``scan_en`` and the absence of gates in series in release 3.0. These registers of release 3.0 change with no valid record: ``ev_ready``, ``start_pending``, ``resync_pending``, ``step_error``, ``icount_sampled`` and ``distance_far`` (every edge), the E1 stage and count base on syncs, the valid bits and forwarding select at a log start, ``idle_cycles``, ``flush_wait``, ``open_word`` and ``open_fill`` on pads, ``open_in_bank`` and the bank writes for masked writes and pads, the ring's ``room``, ``ring_used``, ``watermark_level``, ``ring_drained`` and ``lost`` as the drain reads, the restart state and ``log_hold``, and ``error``, ``irq``, ``done`` and ``done_data``. The OR rule and the gate assertions of POW-1 cover all of them, and the lockstep simulation's idle phase past the delta range catches a gated ``icount_sampled``. The largest ungated ``clk_core`` group, the 512 shadow valid bits (about 1.8 mW of clock pins at 3.5 uW each), is absent from the plan's list, but the plan's selection rule picks it up.
 
 It did not check figures from the routed databases and run records other than R19's insertion (leads, skew, slews, spare distances, the power breakdown), so whether the 16.2 mW goal can be reached is still open. The standard-cell Liberty figures (0.355 ns setup, and 0.22 and 0.21 ns for a gate and a ``buf_8``) were not recomputed. The routed trunk's real path, the benches, the lockstep simulation and the integration notes were not checked either.
+
+Area recovery of rpl32_top (release 4.0)
+----------------------------------------
+
+The plan for release 4.0 (release 3.1's function in a 2:1 outline of at
+most 3.40 mm\ :sup:`2` at 65% starting utilization) was reviewed once by
+reading, before its first layout, against the requirements, release 3.1's
+sections of :doc:`specification`, its run records, the floorplan scripts
+and the macros' LEF. AREA-1 to AREA-5 concern the plan. For AREA-6 to
+AREA-10, the scripts and own checks that release 4.0 inherits were read for
+values typed in for releases 1.0 to 3.1. ``flow/floorplan.tcl``,
+``flow/drain_fifo.tcl``, ``flow/pdn.tcl``, ``flow/settings.tcl``, the
+release settings files, ``scripts/check_floorplan.tcl``, the root and lane
+branches of ``flow/cts.tcl``, the release 3.1 block of the Makefile and
+the release 3.1 sign-off configuration were read in full. The other flow
+scripts and own checks were searched for numeric settings and coordinates
+and read where one was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - AREA-1
+     - serious
+     - Every release so far was floorplanned at the mission's 52% starting utilization, and the floorplan check holds 52% with a 4 point tolerance in its own code. A 2:1 die of 3.40 mm\ :sup:`2` has a core of about 3.32 mm\ :sup:`2`, so 2.136 mm\ :sup:`2` of macros and cells is at least 64.3% of it, and the check reports a miss on release 4.0 in CI.
+     - Release 4.0's floorplan target is 65%, denser than the mission's 52% as the 133 MHz grade's period is shorter than 8.51 ns. It takes routing room away and relaxes nothing. The specification and the README's targets table state it with its reason, and 52% still holds for every earlier release. The check reads each release's target and tolerance from that release's settings.
+     - the floorplan check on every release, and its bad input of release 4.0 judged at 52%
+   * - AREA-2
+     - serious
+     - Release 4.0 keeps the top module ``rpl32_top``, and every view is named after the top. Release 3.1 (2,897.1 x 1,448.8 um) and release 4.0 (about 2,593.8 x 1,297.6 um, pins moved) would hand off two GDS cells, abstracts and Liberty cells under one name. A library that holds both keeps one, and a 3.1 cell in a 4.0 slot overhangs by 303 x 151 um, which shows only at chip sign-off.
+     - Release 4.0's views (GDS top cell, LEF macro, Liberty cell, netlist module, SDC and SPEF) are named ``rpl32_top_compact`` where they are written, so the RTL and the locked benches keep ``rpl32_top``. The views check reads back the name and size, compares the renamed GDS geometry for geometry with the signed-off one, the LEF with the routed DEF, and the netlist by equivalence. The README and the integration notes list three products.
+     - the views check of release 4.0 and its bad inputs
+   * - AREA-3
+     - minor
+     - The plan cited release 1.0 as closing its drain in a 101 um strip, but release 1.0's FIFO region also had a 319.6 x 295.1 um block over each east bank. Release 4.0's east-strip boxes hold about 0.125 mm\ :sup:`2` of rows for 0.154 mm\ :sup:`2` of FIFO cells, and with release 3.0's block width of 0 (``fifo_block_width`` in the derivative's settings, which release 3.1 inherits) the floorplan stops at 123% density. The rows above the upper banks are about 158 um once the 20 um halo is taken off, not 178 um.
+     - The specification derives the FIFO boxes with a block over each east bank, about 416 um wide at the floorplan's 60% ceiling and clear of the register block, and states 158 um of rows. Release 4.0's settings give the block width.
+     - the floorplan's FIFO density stop, the floorplan check's FIFO region density, placement
+   * - AREA-4
+     - minor
+     - The plan expected the smaller die to shorten the trunks. The tree stage roots ``clk_core`` at the die's centre, which moves about 152 um west while the channel between banks 0 and 1 stays, so the trunk from the north pins down the channel and back to the root grows from about 1,224 um to about 1,300 um, and the insertion budget's trunk row would go unchecked.
+     - Derive the budget's trunk row again for the new die, or move the root to the channel's south mouth and check skew again. The tree stage still stops above 2.85 ns.
+     - the clock check's insertion, and the tree stage's stop
+   * - AREA-5
+     - minor
+     - The plan made the core 2:1 (a die of 2,584 x 1,302 um, 1.985:1), but the floorplan script makes the die 2:1: a core of about 2,573.8 x 1,277.6 um and a die of about 2,593.8 x 1,297.6 um (3,365,808 um\ :sup:`2`), with an east strip of about 122 um.
+     - Take the plan's figures from the script's own sizing.
+     - the floorplan check of the outline, sign-off's die area
+   * - AREA-6
+     - minor
+     - The floorplan check types the macro halo (20 um) in its own code. The floorplan takes it from the flow's ``macro_halo``. A release that changes the halo would be checked against halos that the floorplan did not block.
+     - The check reads the halo from the release's settings.
+     - the floorplan check's halo rule on every release
+   * - AREA-7
+     - serious
+     - Release 3.1's flow variables take the floorplan reference (release 3.0's die, core, macro places and pins). A release 4.0 block that reused them would be built in release 3.0's outline, 4.197 mm\ :sup:`2`, and every stage after the floorplan would still pass.
+     - Release 4.0's flow variables name no floorplan reference, and the floorplan sizes the core for the release's own utilization. The CI flow's floorplan check and the early check judge the outline.
+     - the floorplan check's utilization and sign-off's die area in the early check
+   * - AREA-8
+     - serious
+     - Release 3.1's views check compares the abstract shape for shape with release 3.0's LEF, its reference. Inherited, it fails on release 4.0 for the right reason (pins moved) but judges nothing useful, and a fix that dropped the comparison would leave the abstract unchecked against the routed layout.
+     - Release 4.0 has no reference abstract. Its views check compares the LEF with release 4.0's own routed DEF (size and every pin) and the names of AREA-2.
+     - the views check of release 4.0 and its bad inputs
+   * - AREA-9
+     - minor
+     - A sign-off configuration copied from release 3.1's names release 3.1's DEF, GDS and synthesized netlist. Under the name ``rpl32_top_compact`` it would sign off release 3.1's layout, with every figure in range except the die area.
+     - Release 4.0's configuration names its own build folder for the DEF and GDS. Its sources and synthesized netlist are release 3.1's, named as such, because release 4.0 is built from them unchanged.
+     - sign-off's die area against the 3.40 mm\ :sup:`2` limit
+   * - AREA-10
+     - minor
+     - The insertion budget in the specification takes release 3.0's trunk of about 1,100 um round bank 0 with the root at the die's centre. On release 4.0 the clock pins lie about at the die's centre, over bank 0, so the trunk runs east about 330 um to the channel, down it, and back about 330 um to the root.
+     - State the trunk of release 4.0 from its routed layout in the budget table beside releases 2.1 to 3.1 (same fix as AREA-4).
+     - the clock check's insertion on release 4.0
+
+The review also found these sound: the macros' 1,633,385 um\ :sup:`2` and release 3.0's core of 4.111 mm\ :sup:`2`. The die is 1.0% under the 3.40 mm\ :sup:`2` ceiling at 65%. The west column binds the height (about 1,082 um with its gaps and halos), which leaves a centre band of about 196 um against release 1.0's 184 um. Four banks in one column are 1,346 um tall, and banks turned upright in facing pairs need about 2,735 um of width. Metal1 and Metal3 obstruct both macros whole and Metal2 and Metal4 leave no free column over their height, so the 40 um gap (83 tracks a layer), the 60 um channel (125) and the east strip (254) are the only upright paths. The west edge holds 301 pins, the north 81, the east 20 and the south 18. With ``core_clock_pin_gap`` at 120 um the north edge's clock pins lie about 130 um west of the register port, and near the die's centre. The packer window, the bank read, the shadow loop, the event inputs and the lanes keep release 3.1's geometry. The spare pitch (230 um), the spare reach (250 um), the 40 synchronizer stages, the bank lead (0.12 ns) and the clock limits come from the specification and hold for release 4.0 unchanged.
+
+It did not check global route capacity against real net counts, the register block's area, skew with FIFO sinks over the banks, hold and slew on real wires, spare placement, the integration notes or the Liberty figures. These are measured on release 3.1's routed database and on release 4.0's layouts in the run records.
