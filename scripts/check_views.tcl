@@ -3,7 +3,8 @@
 source flow/settings.tcl
 set view_dir $::env(VIEWS_DIR)
 set corners $::env(VIEWS_CORNERS)
-set lef_file [expr {[info exists ::env(VIEWS_LEF)] ? $::env(VIEWS_LEF) : "$view_dir/$design.lef"}]
+set view_name [expr {[info exists ::env(VIEWS_NAME)] && $::env(VIEWS_NAME) ne "" ? $::env(VIEWS_NAME) : $design}]
+set lef_file [expr {[info exists ::env(VIEWS_LEF)] ? $::env(VIEWS_LEF) : "$view_dir/$view_name.lef"}]
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set supply_layer TopMetal1
 set failures {}
@@ -22,8 +23,61 @@ proc direction_word {direction} {
     string map {INPUT input OUTPUT output INOUT bidirect} $direction
 }
 
+# Collect the names that lines of a view give, from its first lines where a
+# line count is given
+proc names_in {file pattern {line_count 0}} {
+    set channel [open $file]
+    if {$line_count} {
+        set lines {}
+        while {[llength $lines] < $line_count && [gets $channel line] >= 0} {
+            lappend lines $line
+        }
+        set text [join $lines "\n"]
+    } else {
+        set text [read $channel]
+    }
+    close $channel
+    lsort -unique [lmap {match name} [regexp -all -line -inline $pattern $text] { set name }]
+}
+
+# Read back the hand-off name from every view
+puts "views: hand-off name $view_name"
+set named_views [list netlist module $view_dir/$view_name.v {^\s*module\s+([^\s(;]+)} 0 \
+                     abstract macro $lef_file {^\s*MACRO\s+(\S+)} 0]
+foreach corner $corners {
+    lappend named_views "$corner model" cell $view_dir/${view_name}_$corner.lib {^\s*cell\s*\(\s*"?([^"\s)]+)"?\s*\)} 0 \
+        "$corner parasitics" design $view_dir/${view_name}_$corner.spef {^\*DESIGN\s+"([^"]*)"} 50
+}
+set constraint_files [lsort [glob -nocomplain $view_dir/$view_name.*.sdc]]
+if {![llength $constraint_files]} {
+    miss "no constraints named $view_name.*.sdc in $view_dir"
+}
+foreach sdc $constraint_files {
+    lappend named_views "constraints [file tail $sdc]" current_design $sdc {^\s*current_design\s+(\S+)} 0
+}
+foreach {view kind file pattern line_count} $named_views {
+    if {![file exists $file]} {
+        miss "$view: no file $file"
+        continue
+    }
+    set names [names_in $file $pattern $line_count]
+    if {$kind eq "current_design" && ![llength $names]} {
+        pass "$view sets no current design"
+    } elseif {$names ne [list $view_name]} {
+        miss "$view names $kind [expr {[llength $names] ? $names : {none}}], not $view_name"
+    } else {
+        pass "$view names $kind $view_name"
+    }
+}
+
+# Stop where a view lacks the name, because the checks below find each view by it
+if {[llength $failures]} {
+    puts "views: [llength $failures] checks missed"
+    exit 1
+}
+
 # Link the hand-off netlist with the functional constraints
-puts "views: netlist $view_dir/$design.v"
+puts "views: netlist $view_dir/$view_name.v"
 read_lef $tech_lef
 foreach lef $cell_lefs {
     read_lef $lef
@@ -31,9 +85,9 @@ foreach lef $cell_lefs {
 foreach lib $slow_libs {
     read_liberty $lib
 }
-read_verilog $view_dir/$design.v
-link_design $design
-read_sdc $view_dir/$design.func.sdc
+read_verilog $view_dir/$view_name.v
+link_design $view_name
+read_sdc $view_dir/$view_name.func.sdc
 set block [ord::get_db_block]
 
 # Sort the ports into clocks, held inputs, unconnected ones and the rest
@@ -67,9 +121,9 @@ puts "views: [dict size $ports] ports, clocks $clock_ports, held [lsort $held_po
 # Compare the abstract's pins with the netlist's ports
 puts "views: abstract $lef_file"
 read_lef $lef_file
-set master [[ord::get_db] findMaster $design]
+set master [[ord::get_db] findMaster $view_name]
 if {$master eq "NULL"} {
-    error "$lef_file has no macro $design"
+    error "$lef_file has no macro $view_name"
 }
 set pins {}
 foreach mterm [$master getMTerms] {
@@ -170,6 +224,100 @@ proc pin_sides {master} {
     return $sides
 }
 
+# Place a box of a DEF pin by the pin's origin and orientation
+proc place_box {box x y orientation} {
+    lassign $box layer x1 y1 x2 y2
+    set corners {}
+    foreach {u v} [list $x1 $y1 $x2 $y2] {
+        lappend corners {*}[dict get [dict create N [list $u $v] S [list [expr {-$u}] [expr {-$v}]] \
+                                         W [list [expr {-$v}] $u] E [list $v [expr {-$u}]] \
+                                         FN [list [expr {-$u}] $v] FS [list $u [expr {-$v}]] \
+                                         FW [list $v $u] FE [list [expr {-$v}] [expr {-$u}]]] $orientation]
+    }
+    lassign $corners u1 v1 u2 v2
+    list $layer [expr {min($u1, $u2) + $x}] [expr {min($v1, $v2) + $y}] [expr {max($u1, $u2) + $x}] [expr {max($v1, $v2) + $y}]
+}
+
+# Read the units, the die size and every pin's shapes from a DEF, from the
+# die's corner and no further than the pins. A pin whose shapes can't be
+# read gets none, so it differs from any abstract.
+proc routed_pins {def_file} {
+    set units ""
+    set die ""
+    set pins {}
+    set in_pins 0
+    set statement ""
+    set channel [open $def_file]
+    while {[gets $channel line] >= 0} {
+        set line [string trim $line]
+        if {!$in_pins} {
+            regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units
+            if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> die_x1 die_y1 die_x2 die_y2]} {
+                set die [list [expr {$die_x2 - $die_x1}] [expr {$die_y2 - $die_y1}]]
+            }
+            set in_pins [expr {$die ne "" && [regexp {^PINS \d+ ;} $line]}]
+            continue
+        }
+        if {[string match "END PINS*" $line]} break
+        append statement " " $line
+        if {[string index $line end] ne ";"} continue
+        if {![regexp {^\s*-\s+(\S+)} $statement -> name]} {
+            error "unreadable pin in $def_file: [string range $statement 0 80]"
+        }
+        set boxes {}
+        foreach port [split [regsub -all {\+ PORT} $statement "\x01"] "\x01"] {
+            set shapes [regexp -all -inline {\+ LAYER (\S+)(?: MASK \d+)?(?: (?:SPACING|DESIGNRULEWIDTH) \d+)? \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $port]
+            if {![llength $shapes]} continue
+            if {[string match "*POLYGON*" $port]
+                || ![regexp {\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)} $port -> x y orientation]} {
+                set boxes {}
+                break
+            }
+            foreach {match layer x1 y1 x2 y2} $shapes {
+                lappend boxes [place_box [list $layer $x1 $y1 $x2 $y2] [expr {$x - $die_x1}] [expr {$y - $die_y1}] $orientation]
+            }
+        }
+        dict set pins $name [lsort $boxes]
+        set statement ""
+    }
+    close $channel
+    list $units $die $pins
+}
+
+# Hold the abstract's size and every pin shape, the supplies' too, to the
+# routed DEF
+set routed_def [expr {[info exists ::env(VIEWS_ROUTED_DEF)] ? $::env(VIEWS_ROUTED_DEF) : ""}]
+if {$routed_def eq "" || ![file exists $routed_def]} {
+    miss "no routed DEF to compare the abstract with: '$routed_def'"
+} else {
+    puts "views: routed DEF $routed_def"
+    lassign [routed_pins $routed_def] units die routed
+    set size [list [$master getWidth] [$master getHeight]]
+    set database_units [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    if {$units ne $database_units} {
+        miss "routed DEF has '$units' units a micron, the abstract $database_units"
+    } elseif {$die eq ""} {
+        miss "no die area in $routed_def"
+    } elseif {$size ne $die} {
+        miss "abstract is $size, the routed die $die in database units"
+    } else {
+        pass "abstract has the routed die's size, $size in database units"
+    }
+    set shapes [dict map {name pin} [abstract_shapes $master] { lindex $pin 1 }]
+    set differing {}
+    foreach name [lsort -unique [concat [dict keys $shapes] [dict keys $routed]]] {
+        if {![dict exists $shapes $name] || ![dict exists $routed $name]
+            || ![llength [dict get $routed $name]] || [dict get $shapes $name] ne [dict get $routed $name]} {
+            lappend differing $name
+        }
+    }
+    if {[llength $differing]} {
+        miss "abstract differs from the routed DEF at [llength $differing] pins: [lrange $differing 0 9]"
+    } else {
+        pass "abstract has the routed DEF's [dict size $routed] pins, supplies included, each on its layers and shapes"
+    }
+}
+
 # The reference is either a layout of the same block, whose size and pin
 # shapes must be equal, or another product of the family, whose pins must
 # be equal in name and side, with the abstract the size of the routed die
@@ -187,24 +335,14 @@ if {[info exists ::env(VIEWS_REFERENCE_LEF)] && $::env(VIEWS_REFERENCE_LEF) ne "
     file mkdir $view_dir/logs
     set reference_copy $view_dir/logs/reference_abstract.lef
     set channel [open $reference_copy w]
-    puts $channel [string map [list "MACRO $reference_design" "MACRO ${design}_reference" \
-                                    "END $reference_design" "END ${design}_reference"] $reference_text]
+    puts $channel [string map [list "MACRO $reference_design" "MACRO ${view_name}_reference" \
+                                    "END $reference_design" "END ${view_name}_reference"] $reference_text]
     close $channel
     read_lef $reference_copy
-    set reference [[ord::get_db] findMaster ${design}_reference]
+    set reference [[ord::get_db] findMaster ${view_name}_reference]
     if {$reference eq "NULL"} {
         miss "reference abstract has no macro $reference_design"
     } elseif {$reference_match eq "sides"} {
-        set channel [open $::env(VIEWS_ROUTED_DEF)]
-        set def_text [read $channel]
-        close $channel
-        if {![regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $def_text -> x1 y1 x2 y2]} {
-            miss "no die area in $::env(VIEWS_ROUTED_DEF)"
-        } elseif {$size ne [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]} {
-            miss "abstract is $size, the routed die [expr {$x2 - $x1}] [expr {$y2 - $y1}] in database units"
-        } else {
-            pass "abstract has the routed die's size, $size in database units"
-        }
         set sides [pin_sides $master]
         set reference_sides [pin_sides $reference]
         set differing {}
@@ -244,7 +382,7 @@ if {[info exists ::env(VIEWS_REFERENCE_LEF)] && $::env(VIEWS_REFERENCE_LEF) ne "
 
 # Read each corner's extraction onto the netlist
 foreach corner $corners {
-    set spef $view_dir/${design}_$corner.spef
+    set spef $view_dir/${view_name}_$corner.spef
     puts "views: parasitics $spef"
     read_spef $spef
     with_output_to_variable text {report_parasitic_annotation -report_unannotated}
@@ -268,12 +406,12 @@ foreach corner $corners {
 
 # Check each corner's model for ports and arcs from the clocks
 foreach corner $corners {
-    set lib_file $view_dir/${design}_$corner.lib
+    set lib_file $view_dir/${view_name}_$corner.lib
     puts "views: timing model $lib_file"
     read_liberty $lib_file
-    set cell [get_lib_cells ${design}_$corner/$design]
+    set cell [get_lib_cells ${view_name}_$corner/$view_name]
     set lib_ports {}
-    foreach lib_pin [get_lib_pins ${design}_$corner/$design/*] {
+    foreach lib_pin [get_lib_pins ${view_name}_$corner/$view_name/*] {
         if {![$lib_pin is_bus]} {
             dict set lib_ports [$lib_pin name] [get_property $lib_pin direction]
         }
