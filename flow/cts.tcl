@@ -35,10 +35,26 @@ if {$clock_port_buffer ne ""} {
 }
 
 # Root the core tree at the die's centre, so the banks at both ends and the
-# shadow column see about the same trunk
+# shadow column see about the same trunk, or where the settings ask, at the
+# south mouth of the channel between banks 0 and 1, which the trunk from
+# the north pins passes anyway
 set die [$block getDieArea]
 set centre [list [expr {([$die xMin] + [$die xMax]) / 2.0 / $units}] \
                  [expr {([$die yMin] + [$die yMax]) / 2.0 / $units}]]
+if {$clock_root_place eq "channel"} {
+    set upper_banks {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $bank_master && [regexp $bank_pattern [$inst getName] -> bank]
+            && $bank in {0 1}} {
+            dict set upper_banks $bank [$inst getBBox]
+        }
+    }
+    if {[dict size $upper_banks] != 2} {
+        error "banks 0 and 1 not found for the clock root"
+    }
+    set centre [list [expr {([[dict get $upper_banks 0] xMax] + [[dict get $upper_banks 1] xMin]) / 2.0 / $units}] \
+                     [expr {[[dict get $upper_banks 0] yMin] / $units - $read_register_depth}]]
+}
 set core_root [insert_buffer -net [dict get $clock_input_nets clk_core] -buffer_cell $clock_root_buffer -location $centre \
                    -buffer_name clock_core_root -net_name clock_core_trunk]
 set_dont_touch $core_root

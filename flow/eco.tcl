@@ -120,6 +120,28 @@ dict for {layer share} $routing_adjustments {
 }
 global_route -start_incremental
 
+# Buffer a clock gate's output where its edge at the slow corner comes
+# closer to the clock-path slew limit than the settings allow. The gates
+# are _1 cells, and a gate that drives two leaves apart sets the slowest
+# edge in its tree.
+if {$clock_gate_slew_limit ne ""} {
+    set buffered 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni {sg13g2_slgcp_1 sg13g2_lgcp_1}} continue
+        set pin [get_pins "[$inst getName]/GCLK"]
+        set slew [get_property $pin slew_max_rise]
+        if {$slew <= $clock_gate_slew_limit} continue
+        lassign [$inst getLocation] x y
+        set units [expr {double([$block getDefUnits])}]
+        set name clock_gate_drive_$buffered
+        insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -buffer_cell $clock_gate_buffer \
+            -location [list [expr {$x / $units}] [expr {$y / $units}]] -buffer_name $name -net_name $name
+        puts [format "eco: %s edge %.3f ns, %s behind it" [$inst getName] $slew $clock_gate_buffer]
+        incr buffered
+    }
+    puts "eco: $buffered clock gates buffered"
+}
+
 # Repair slew and load, then setup, then hold
 set_max_transition $data_slew_limit [current_design]
 repair_design -slew_margin $load_margin -cap_margin $load_margin

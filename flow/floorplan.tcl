@@ -146,7 +146,8 @@ foreach {role y orientation} $shadow_rows {
 }
 
 # Line the packer band with the banks, 0 and 1 above facing down, 2 and 3 below facing up
-set west_bank_x [expr {$column_x + $shadow_width + 2 * $macro_halo}]
+set column_gap [expr {$column_bank_gap eq "" ? 2 * $macro_halo : $column_bank_gap}]
+set west_bank_x [expr {$column_x + $shadow_width + $column_gap}]
 set east_bank_x [expr {$west_bank_x + $bank_width + $bank_channel}]
 set upper_bank_y [expr {$middle + $packer_band / 2.0}]
 set lower_bank_y [expr {$middle - $packer_band / 2.0 - $bank_height}]

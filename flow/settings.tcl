@@ -22,8 +22,10 @@ set typ_libs [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
 # Cells kept out of repair: clock gates, the kit's barred cells and scan flops
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdf*}
 
-# Floorplan outline
+# Floorplan outline, and the floorplan check's tolerance in points around
+# the target utilization
 set core_utilization 0.52
+set utilization_tolerance 4.0
 set die_aspect 2.0
 set core_margin 10.0
 
@@ -47,6 +49,10 @@ set bank_pattern {bank\[?(\d)\]?}
 set packer_band 250.0
 set bank_channel 60.0
 set least_east_strip 40.0
+
+# Gap between the shadow column and the west banks, or none for both
+# macros' halos
+set column_bank_gap ""
 
 # Drain FIFO region beside and over the east banks
 set drain_fifo_pattern {u_drain.u_fifo.*}
@@ -118,6 +124,10 @@ set clock_port_buffer ""
 set clock_tree_buffers ""
 set clock_root_buffer sg13g2_buf_16
 
+# Place of the clk_core root: the die's centre, or the south mouth of the
+# channel between banks 0 and 1
+set clock_root_place centre
+
 # Clock-path slew that the tree builder aims at, or the constraints' limit
 set clock_tree_slew_aim ""
 set lane_clock_buffer sg13g2_buf_4
@@ -144,6 +154,11 @@ set bank_read_clock_group 0
 
 # Cell that drives each log bank's clock pin, or the tree's own leaf
 set bank_clock_leaf_buffer ""
+
+# Clock gate output slew at slow on the routed layout above which the ECO
+# stage puts a buffer behind the gate, or none, and that buffer
+set clock_gate_slew_limit ""
+set clock_gate_buffer sg13g2_buf_4
 
 # Global routing capacity kept free, by layer. The packer band's west to
 # east buses need most of the horizontal tracks, and every net between the

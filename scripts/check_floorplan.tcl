@@ -2,11 +2,11 @@
 
 source flow/settings.tcl
 
-# Targets of the specification
-set target_utilization 52.0
-set utilization_tolerance 4.0
+# Targets of the specification, and the release's own utilization target
+# and halo from its settings
+set target_utilization [expr {100.0 * $core_utilization}]
 set density_limit 65.0
-set halo 20.0
+set halo $macro_halo
 set chain_count 8
 set top_signal_limit Metal5
 set reserved_layer TopMetal2
@@ -85,7 +85,7 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core
 if {abs($utilization - $target_utilization) > $utilization_tolerance} {
     miss [format "utilization %.1f%%, target %.0f%% within %.0f points" $utilization $target_utilization $utilization_tolerance]
 } else {
-    pass [format "utilization %.1f%%" $utilization]
+    pass [format "utilization %.1f%%, target %.0f%% within %.0f points" $utilization $target_utilization $utilization_tolerance]
 }
 if {$spare_count} {
     puts [format "INFO  utilization %.1f%% with %d spare cells of %.0f um2" \
