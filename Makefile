@@ -260,16 +260,16 @@ SIGNOFF_STEPS := signoff-run clock-check test-clock-check lane-skew test-lane-sk
                  latency latency-bad latency-gates latency-gates-bad scan-shift scan-shift-bad \
                  xcheck xcheck-gates xcheck-gates-bad topmetal2-check test-topmetal2-check
 
-# The checks of releases 1.0 to 2.2, 3.0 and 3.1 run side by side, five at a
+# The checks of releases 1.0 to 2.2 and 3.0 to 4.0 run side by side, five at a
 # time, because the DRC deck of each sign-off run keeps one core busy for
 # most of its time and five runs take most of the memory. Every layout is
 # built first, so the parts share no target.
 SIGNOFF_JOBS ?= 8
 
 signoff: $(FLOW_DIR)/7_eco.gds $(FLOW_DIR)/final.png
-	$(MAKE) --no-print-directory eco1-gds grade-gds spare-gds eco2-gds rpl32-gds lp-gds
-	$(MAKE) --no-print-directory -j 5 --output-sync=recurse SIGNOFF_JOBS=3 lp-signoff rpl32-signoff signoff-release \
-	    eco1-signoff grade-signoff spare-signoff eco2-signoff
+	$(MAKE) --no-print-directory eco1-gds grade-gds spare-gds eco2-gds rpl32-gds lp-gds cp-gds
+	$(MAKE) --no-print-directory -j 5 --output-sync=recurse SIGNOFF_JOBS=3 cp-signoff lp-signoff rpl32-signoff \
+	    signoff-release eco1-signoff grade-signoff spare-signoff eco2-signoff
 
 signoff-release:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
@@ -330,16 +330,16 @@ test-floorplan-check: $(FLOORPLAN_CHECK_DEF)
 ci-flow: floorplan-check test-floorplan-check
 
 # Landing checks: sources, bench and mutants, the sources and bench of
-# ECO 2 (release 2.2), the latency, model and X checks, for releases
-# 1.0 and 2.1 the flow through global placement (and 2.1's spares) with its
-# floorplan rules, its equivalence with the RTL and the constraints of its
-# placed DEF, and for release 2.1 the spare coverage. Release 3.1 adds its
-# sources, bench and mutants, the lockstep simulation against release 3.0
-# and its flow through the spares. The flows of releases 2.0 and 3.0, and
-# the bench and mutants of releases 1.1, 2.0 and 3.0, run in make signoff
-# alone, to keep CI near 20 minutes.
+# ECO 2 (release 2.2), the latency, model and X checks, and release 1.0's
+# flow through global placement with its floorplan rules, its equivalence
+# with the RTL and the constraints of its placed DEF. Release 3.1 adds its
+# sources, bench and mutants and the lockstep simulation against release
+# 3.0, and release 4.0 its flow through the spares with the floorplan rules,
+# the spare coverage, equivalence and the early check. The flows of
+# releases 2.0 to 3.1, and the bench and mutants of releases 1.1, 2.0 and
+# 3.0, run in make signoff alone, to keep CI near 20 minutes.
 CI_STEPS := signoff-function latency latency-bad step-bad model-test xcheck eco2-function ci-flow equivalence \
-            early-global spare-ci-flow lp-function lp-lockstep lp-test-lockstep lp-ci-flow
+            early-global lp-function lp-lockstep lp-test-lockstep cp-ci-flow
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -404,10 +404,11 @@ VIEWS_GDS := $(FLOW_DIR)/7_eco.gds
 VIEWS_PERIOD_LIMIT ?=
 VIEWS_REFERENCE_LEF ?=
 VIEWS_RELEASE ?= 1.0
+VIEWS_NAME ?= $(TOP)
 CHECK_VIEWS_COMMAND := openroad -exit -no_init -threads 4 scripts/check_views.tcl
 VIEWS_REFERENCE_DESIGN ?=
 VIEWS_REFERENCE_MATCH ?= shapes
-CHECK_VIEWS = VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_PERIOD_LIMIT=$(VIEWS_PERIOD_LIMIT) \
+CHECK_VIEWS = VIEWS_DIR=$(VIEWS_DIR) VIEWS_NAME=$(VIEWS_NAME) VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_PERIOD_LIMIT=$(VIEWS_PERIOD_LIMIT) \
     VIEWS_REFERENCE_LEF=$(VIEWS_REFERENCE_LEF) VIEWS_REFERENCE_DESIGN=$(VIEWS_REFERENCE_DESIGN) \
     VIEWS_REFERENCE_MATCH=$(VIEWS_REFERENCE_MATCH) VIEWS_ROUTED_DEF=$(basename $(VIEWS_DB)).def $(CHECK_VIEWS_COMMAND)
 GRADE_CHECK_VIEWS = VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_PERIOD_LIMIT=$(GRADE_PERIOD) \
@@ -444,20 +445,22 @@ views-build: $(VIEWS_DB) $(VIEWS_GDS) lane-skew
 	cp $(LANE_SKEW_REPORT) $(VIEWS_DIR)/
 	@for corner in $(VIEWS_CORNERS); do \
 	    echo "views: $$corner corner, log in $(VIEWS_DIR)/logs/$$corner.log"; \
-	    VIEWS_DB=$(VIEWS_DB) VIEWS_CORNER=$$corner VIEWS_SDC=$(FUNC_SDC) VIEWS_DIR=$(VIEWS_DIR) \
+	    VIEWS_DB=$(VIEWS_DB) VIEWS_CORNER=$$corner VIEWS_SDC=$(FUNC_SDC) VIEWS_DIR=$(VIEWS_DIR) VIEWS_NAME=$(VIEWS_NAME) \
 	    $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/logs/$$corner.log 2>&1 \
 	    || { tail -30 $(VIEWS_DIR)/logs/$$corner.log; exit 1; }; \
 	    grep -E '^views:|WARNING' $(VIEWS_DIR)/logs/$$corner.log; \
 	done
 	@for sdc in $(FUNC_SDC) $(SHIFT_SDC) $(MODE_EXTRA_SDC); do \
-	    sed "s/^set core_period 8.51$$/set core_period $${CORE_PERIOD:-8.51}/" $$sdc \
-	        > $(VIEWS_DIR)/$$(basename $$sdc | sed 's/^rpl_top\./$(TOP)./'); \
+	    sed -e "s/^set core_period 8.51$$/set core_period $${CORE_PERIOD:-8.51}/" \
+	        -e "s/^current_design $(TOP)$$/current_design $(VIEWS_NAME)/" $$sdc \
+	        > $(VIEWS_DIR)/$$(basename $$sdc | sed 's/^rpl_top\./$(VIEWS_NAME)./'); \
 	done
 	grep -H '^set core_period' $(VIEWS_DIR)/*.sdc
-	cp $(VIEWS_GDS) $(VIEWS_DIR)/$(TOP).gds
-	echo "$(TOP) views of release $(VIEWS_RELEASE), from $(VIEWS_DB)" > $(VIEWS_DIR)/release.txt
+	$(if $(filter-out $(TOP),$(VIEWS_NAME)),$(RENAME_GDS),cp) $(VIEWS_GDS) $(VIEWS_DIR)/$(VIEWS_NAME).gds
+	echo "$(VIEWS_NAME) views of release $(VIEWS_RELEASE), from $(VIEWS_DB)" > $(VIEWS_DIR)/release.txt
 	$(call logged,$(VIEWS_DIR)/logs/check.log,view check,$(CHECK_VIEWS))
 	@grep -E '^(PASS|MISS|views:)' $(VIEWS_DIR)/logs/check.log
+	$(if $(filter-out $(TOP),$(VIEWS_NAME)),@$(MAKE) --no-print-directory check-views-renamed)
 
 # The view check must fail on an abstract that has lost a pin
 test-check-views: views
@@ -943,7 +946,7 @@ spare-paths: spare-layout
 # Sign-off of release 2.1: the command, the grade's own checks on its
 # layout, and the spare coverage check
 SPARE_SIGNOFF_STEPS := spare-signoff-run $(addprefix spare-,$(filter-out signoff-run,$(SIGNOFF_STEPS))) \
-                       spare-test-bank-clock-lead spare-spare-check spare-test-spare-check
+                       spare-test-bank-clock-lead spare-spare-check spare-test-spare-check spare-ci-flow
 
 spare-signoff: spare-gds spare-picture
 	scripts/run_steps.sh $(SPARE_SIGNOFF_STEPS)
@@ -1462,7 +1465,7 @@ lp-test-lockstep: $(LP_DIR)/design.json $(RPL32_DIR)/design.json
 .PHONY: lp-signoff lp-signoff-run lp-test-bank-clock-lead lp-test-clock-insertion-limit lp-test-spare-domain-check
 LP_LAYOUT_CHECKS := $(RPL32_LAYOUT_CHECKS) test-spare-debug-check bank-lead-check test-bank-lead-check \
                     ungated-check test-ungated-check
-LP_SIGNOFF_STEPS := lp-signoff-run power-table-3.1 power-table-bad lp-lockstep lp-test-lockstep \
+LP_SIGNOFF_STEPS := lp-signoff-run power-table-3.1 power-table-bad lp-lockstep lp-test-lockstep lp-ci-flow \
                     $(addprefix lp-,$(filter-out signoff-run,$(SIGNOFF_STEPS))) \
                     lp-test-bank-clock-lead lp-test-clock-insertion-limit lp-test-spare-domain-check \
                     $(addprefix lp-,$(filter-out $(SIGNOFF_STEPS),$(LP_LAYOUT_CHECKS)))
@@ -1553,10 +1556,182 @@ test-check-views-3.1: views-3.1
 	    tail -20 build/views-3.1/tests/reference_pin_removed.log; echo "FAIL: the check failed for another reason"; exit 1; \
 	fi
 
+# Release 4.0 of rpl32_top: release 3.1's sources and netlist in a 2:1
+# outline at 65% starting utilization, laid out anew with its own pins
+CP_DIR ?= build/rpl32c
+CP_FLOW_DIR = $(CP_DIR)/flow
+CP_CONFIG := signoff/rpl32_top_compact.toml
+CP_SETTINGS := $(LP_SETTINGS) flow/rpl32_compact.tcl
+CP_FLOW_VARS = SYNTH_DIR=$(LP_SYNTH_DIR) FLOW_DIR=$(CP_FLOW_DIR) RTL_FILES="$(LP_RTL_FILES)" \
+    FLOW_GRADE_SETTINGS="$(CP_SETTINGS)" MODE_EXTRA_SDC=$(SPARE_SLEW_SDC) PLACE_START=$(CP_FLOW_DIR)/3_spares.odb
+
+# Synthesis and the layout stages of release 4.0
+.PHONY: cp-synth cp-floorplan cp-global cp-spares cp-place cp-cts cp-route cp-layout cp-gds cp-picture cp-paths
+cp-synth: lp-synth
+
+cp-floorplan: cp-synth
+	$(RPL32_MAKE) floorplan $(CP_FLOW_VARS)
+
+cp-global: cp-synth
+	$(RPL32_MAKE) global $(CP_FLOW_VARS)
+
+cp-spares: cp-synth
+	$(RPL32_MAKE) spares $(CP_FLOW_VARS)
+
+cp-place: cp-synth
+	$(RPL32_MAKE) place $(CP_FLOW_VARS)
+
+cp-cts: cp-synth
+	$(RPL32_MAKE) cts $(CP_FLOW_VARS)
+
+cp-route: cp-synth
+	$(RPL32_MAKE) route $(CP_FLOW_VARS)
+
+cp-layout: cp-synth
+	$(RPL32_MAKE) eco $(CP_FLOW_VARS)
+
+cp-gds: cp-layout
+	$(RPL32_MAKE) $(CP_FLOW_DIR)/7_eco.gds $(CP_FLOW_VARS)
+
+cp-picture: cp-layout
+	$(RPL32_MAKE) $(CP_FLOW_DIR)/floorplan.png $(CP_FLOW_DIR)/placed.png $(CP_FLOW_DIR)/final.png \
+	    $(CP_FLOW_DIR)/final_small.png $(CP_FLOW_DIR)/final_medium.png $(CP_FLOW_VARS)
+
+cp-paths: cp-layout
+	$(RPL32_MAKE) paths $(CP_FLOW_VARS)
+
+# Routing demand through the gap, the channel and the east strip of release
+# 3.1's routed layout, from which release 4.0's floorplan is derived
+.PHONY: floorplan-demand-3.1 route-probe
+DEMAND_COMMAND := openroad -exit -no_init -threads 4 scripts/floorplan_demand.tcl
+
+floorplan-demand-3.1: lp-layout
+	@mkdir -p $(LP_DIR)/demand
+	FLOW_GRADE_SETTINGS="$(LP_SETTINGS)" DEMAND_DEF=$(LP_FLOW_DIR)/7_eco.def \
+	    DEMAND_REPORT=$(LP_DIR)/demand/demand.rpt $(DEMAND_COMMAND) > $(LP_DIR)/demand/demand.log 2>&1 \
+	    || { tail -20 $(LP_DIR)/demand/demand.log; exit 1; }
+	@grep '^demand:' $(LP_DIR)/demand/demand.log
+
+# Global route and congestion map of a placed stage, read from the DEF beside
+# its database. The map comes from OpenROAD's own global router, because the
+# flow's layout tool draws no picture.
+PROBE_DB ?= $(FLOW_DIR)/3_placed.odb
+PROBE_DIR ?= $(dir $(PROBE_DB))probe
+PROBE_PNG ?= $(PROBE_DIR)/congestion.png
+ROUTE_PROBE_COMMAND := openroad -exit -no_init -threads 4 scripts/route_probe.tcl
+
+route-probe:
+	@mkdir -p $(PROBE_DIR)
+	QT_QPA_PLATFORM=offscreen PROBE_DB=$(basename $(PROBE_DB)).def PROBE_DIR=$(PROBE_DIR) PROBE_PNG=$(PROBE_PNG) \
+	    FLOW_SDC="$(LAYOUT_SDC)" FLOW_GRADE_SETTINGS="$(FLOW_GRADE_SETTINGS)" $(ROUTE_PROBE_COMMAND) \
+	    > $(PROBE_DIR)/probe.log 2>&1 || { tail -20 $(PROBE_DIR)/probe.log; exit 1; }
+	@grep '^probe:' $(PROBE_DIR)/probe.log
+
+# Sign-off of release 4.0: the command and release 3.1's own checks on its
+# layout, netlist and sources, with the floorplan check judged at 52% as
+# its bad input of the utilization target
+.PHONY: cp-signoff cp-signoff-run cp-test-bank-clock-lead cp-test-clock-insertion-limit cp-test-spare-domain-check \
+        cp-test-utilization-target
+CP_SIGNOFF_STEPS := cp-signoff-run power-table-4.0 \
+                    $(addprefix cp-,$(filter-out signoff-run,$(SIGNOFF_STEPS))) cp-test-utilization-target \
+                    cp-test-bank-clock-lead cp-test-clock-insertion-limit cp-test-spare-domain-check \
+                    $(addprefix cp-,$(filter-out $(SIGNOFF_STEPS),$(LP_LAYOUT_CHECKS)))
+
+cp-signoff: cp-gds cp-picture
+	scripts/run_steps.sh $(CP_SIGNOFF_STEPS)
+
+# Give CP_SIGNOFF_FLAGS=--record to renew release 4.0's figures in runs/signoff.csv
+cp-signoff-run: cp-gds
+	signoff run $(CP_CONFIG) -j $(SIGNOFF_JOBS) $(CP_SIGNOFF_FLAGS)
+
+CP_LAYOUT_VARS = CLOCK_DB=$(CP_FLOW_DIR)/7_eco.odb CLOCK_DIR=$(CP_FLOW_DIR)/clocks \
+    LANE_SKEW_REPORT=$(CP_FLOW_DIR)/lane_skew.rpt CHECK_TESTS_DIR=$(CP_FLOW_DIR)/tests \
+    CLOCK_TEST_DB=$(CP_FLOW_DIR)/4_cts.odb FLOORPLAN_CHECK_DEF=$(CP_FLOW_DIR)/3_spares.def \
+    TOPMETAL2_GDS=$(CP_FLOW_DIR)/7_eco.gds FLOW_GRADE_SETTINGS="$(CP_SETTINGS)" \
+    MODE_EXTRA_SDC=$(SPARE_SLEW_SDC) SPARE_CHECK_DEF=$(CP_FLOW_DIR)/7_eco.def BANK_LEAD_DB=$(CP_FLOW_DIR)/7_eco.odb \
+    CLOCK_RUNS="func:slow:skew,lanes,slew func:typ:slew func:fast:lanes,slew shift:slow:slew shift:typ:slew shift:fast:slew"
+CP_GATES_VARS = GATES_SOURCE=$(CP_FLOW_DIR)/7_eco.v GATES_BUILD=$(CP_DIR)/gates \
+    LATENCY_GATES_FILES="$(addprefix $(LP_SOURCE_DIR)/,$(LATENCY_GATES_FILES))" \
+    SCAN_BENCH=$(LP_SOURCE_DIR)/tb/rpl_scan_tb.sv XCHECK_BENCH=$(LP_SOURCE_DIR)/tb/rpl_xcheck_tb.sv
+CP_RTL_VARS = RTL_FILES="$(LP_RTL_FILES)" LATENCY_FILES="$(addprefix $(LP_SOURCE_DIR)/,$(LATENCY_FILES))" \
+    SIM_BUILD=$(CP_DIR)/bench XCHECK_BENCH=$(LP_SOURCE_DIR)/tb/rpl_xcheck_tb.sv RTL_DIR=$(LP_SOURCE_DIR)/rtl
+
+.PHONY: $(addprefix cp-,$(LP_LAYOUT_CHECKS) $(GRADE_GATES_CHECKS) $(GRADE_RTL_CHECKS))
+
+$(addprefix cp-,$(LP_LAYOUT_CHECKS)): cp-%:
+	$(RPL32_MAKE) $* $(CP_LAYOUT_VARS)
+
+$(addprefix cp-,$(GRADE_GATES_CHECKS)): cp-%: lp-src
+	$(RPL32_MAKE) $* $(CP_GATES_VARS)
+
+$(addprefix cp-,$(GRADE_RTL_CHECKS)): cp-%: lp-src
+	$(RPL32_MAKE) $* $(CP_RTL_VARS)
+
+cp-test-bank-clock-lead: cp-layout
+	$(RPL32_MAKE) test-bank-clock-lead $(CP_FLOW_VARS)
+
+cp-test-clock-insertion-limit: cp-layout
+	$(RPL32_MAKE) test-clock-insertion-limit $(CP_FLOW_VARS)
+
+cp-test-spare-domain-check: cp-layout
+	$(RPL32_MAKE) test-spare-domain-check $(CP_LAYOUT_VARS)
+
+# The floorplan check must fail on release 4.0 judged by release 3.1's
+# settings, which hold the mission's 52%
+cp-test-utilization-target: cp-spares
+	@mkdir -p $(CP_FLOW_DIR)/tests
+	@if FLOW_GRADE_SETTINGS="$(LP_SETTINGS)" FLOORPLAN_DEF=$(CP_FLOW_DIR)/3_spares.def FLOORPLAN_ROUTED=0 \
+	    $(FLOORPLAN_CHECK) > $(CP_FLOW_DIR)/tests/utilization_target.log 2>&1; then \
+	    echo "FAIL: the check passed release 4.0 at the mission's 52%"; exit 1; \
+	elif grep -q '^MISS  utilization [0-9.]*%, target 52% within 4 points' $(CP_FLOW_DIR)/tests/utilization_target.log; then \
+	    grep '^MISS' $(CP_FLOW_DIR)/tests/utilization_target.log; echo "PASS: the utilization target was caught"; \
+	else \
+	    tail -20 $(CP_FLOW_DIR)/tests/utilization_target.log; echo "FAIL: the check failed for another reason"; exit 1; \
+	fi
+
+# Flow of release 4.0 through global placement and the spares, with the
+# floorplan rules and their utilization case, the spare coverage by cluster
+# and by clock, the equivalence of the netlist with its spares and the
+# constraints of its placed DEF
+.PHONY: cp-ci-flow cp-equivalence cp-early cp-ci-spare-check cp-ci-test-spare-check cp-ci-test-spare-domain-check \
+        cp-ci-test-spare-debug-check
+CP_CI_STEPS := cp-floorplan-check cp-test-floorplan-check cp-test-utilization-target cp-ci-spare-check \
+               cp-ci-test-spare-check cp-ci-test-spare-domain-check cp-ci-test-spare-debug-check cp-equivalence cp-early
+
+cp-ci-flow: cp-spares
+	scripts/run_steps.sh $(CP_CI_STEPS)
+
+cp-equivalence: cp-spares
+	$(RPL32_MAKE) equivalence $(CP_FLOW_VARS) EQ_NETLIST=$(CP_FLOW_DIR)/3_spares.v
+
+cp-early: cp-spares
+	$(RPL32_MAKE) early $(CP_FLOW_VARS) SIGNOFF_CONFIG=$(CP_CONFIG) EARLY_DEF=$(CP_FLOW_DIR)/3_spares.def
+
+cp-ci-spare-check cp-ci-test-spare-check cp-ci-test-spare-domain-check cp-ci-test-spare-debug-check: cp-ci-%: cp-spares
+	$(RPL32_MAKE) $* $(CP_LAYOUT_VARS) SPARE_CHECK_DEF=$(CP_FLOW_DIR)/3_spares.def \
+	    CHECK_TESTS_DIR=$(CP_FLOW_DIR)/ci-tests
+
+# Hand-off views of release 4.0 under the name rpl32_top_compact, with its
+# own lane skew report. Its slow model must reach the mission's period, its
+# abstract must have the routed die's size and every routed pin, and each
+# port must keep release 3.1's side of the block.
+.PHONY: views-4.0 test-check-views-4.0
+CP_VIEWS_VARS = VIEWS_DIR=build/views-4.0 VIEWS_NAME=rpl32_top_compact \
+    VIEWS_RELEASE="4.0, the hand-off of rpl32_top_compact" VIEWS_DB=$(CP_FLOW_DIR)/7_eco.odb \
+    VIEWS_GDS=$(CP_FLOW_DIR)/7_eco.gds VIEWS_PERIOD_LIMIT=8.51 VIEWS_REFERENCE_LEF=build/views-3.1/$(RPL32_TOP).lef \
+    VIEWS_REFERENCE_DESIGN=$(RPL32_TOP) VIEWS_REFERENCE_MATCH=sides FLOW_GRADE_SETTINGS="$(CP_SETTINGS)"
+
+views-4.0: cp-gds views-3.1
+	$(RPL32_MAKE) views-build $(CP_VIEWS_VARS) $(CP_LAYOUT_VARS)
+
+# Each comparison of the renamed views must fail on its bad input
+test-check-views-4.0: views-4.0
+	$(RPL32_MAKE) test-check-views-renamed $(CP_VIEWS_VARS) $(CP_LAYOUT_VARS)
+
 # Power tables of a release: sign-off's per-instance power over the whole
 # workload, and the simulator's activity over the ring fill and the drain
 # that follows, on the release's routed netlist, typical libraries and SPEF
-.PHONY: power-table-3.0 power-table-3.1
+.PHONY: power-table-3.0 power-table-3.1 power-table-4.0
 POWER_MACROS = $(SHADOW_MASTER) $(RPL32_BANK_MASTER)
 POWER_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
     $(foreach macro,$(POWER_MACROS),$(call macro_view,lef,$(macro)))
@@ -1569,8 +1744,11 @@ power-table-3.0: POWER_RELEASE = $(RPL32_DIR)
 power-table-3.0: POWER_SIGNOFF = build/signoff/rpl32_top
 power-table-3.1: POWER_RELEASE = $(LP_DIR)
 power-table-3.1: POWER_SIGNOFF = build/signoff/rpl32_top_lp
+power-table-4.0: POWER_RELEASE = $(CP_DIR)
+power-table-4.0: POWER_SIGNOFF = build/signoff/rpl32_top_compact
+power-table-4.0: POWER_SOURCE_DIR = $(LP_SOURCE_DIR)
 
-power-table-3.0 power-table-3.1:
+power-table-3.0 power-table-3.1 power-table-4.0:
 	@for file in $(POWER_RELEASE)/flow/7_eco.def $(POWER_RELEASE)/flow/7_eco.v $(POWER_RELEASE)/flow/7_eco.spef \
 	    $(POWER_SIGNOFF)/power/instances.tsv $(POWER_SIGNOFF)/report.json; do \
 	    test -f $$file || { echo "power: $$file is missing"; exit 1; }; \
@@ -1629,3 +1807,62 @@ power-table-bad:
 	    grep -q "$${case#*:}" $$log || { cat $$log; echo "power-table-bad: $$table failed for another reason"; exit 1; }; \
 	    echo "power-table-bad: $$table failed as expected: $$(grep ERROR $$log)"; \
 	done
+
+# Hand-off views under a name of their own (VIEWS_NAME other than TOP): the
+# GDS with its top cell renamed and compared shape for shape with the
+# signed-off GDS, and the netlist proved equal to the signed-off netlist
+.PHONY: check-views-renamed check-views-gds check-views-equivalence test-check-views-renamed
+RENAME_GDS = $(KLAYOUT_PYTHON) scripts/rename_gds.py --top $(TOP) --name $(VIEWS_NAME)
+COMPARE_GDS = $(KLAYOUT_PYTHON) scripts/compare_gds.py --name $(VIEWS_NAME) --reference-name $(TOP)
+VIEWS_SIGNED_GDS = $(VIEWS_GDS)
+VIEWS_SIGNED_NETLIST = $(basename $(VIEWS_DB)).v
+VIEWS_CHECK_GDS = $(VIEWS_DIR)/$(VIEWS_NAME).gds
+VIEWS_CHECK_NETLIST = $(VIEWS_DIR)/$(VIEWS_NAME).v
+VIEWS_EQ_DIR = $(VIEWS_DIR)/equivalence
+export VIEWS_EQUIVALENCE_JOB
+
+check-views-renamed: check-views-gds check-views-equivalence
+
+check-views-gds:
+	$(call logged,$(VIEWS_DIR)/logs/compare_gds.log,GDS comparison,$(COMPARE_GDS) $(VIEWS_CHECK_GDS) $(VIEWS_SIGNED_GDS))
+	@grep -E '^(PASS|MISS)' $(VIEWS_DIR)/logs/compare_gds.log
+
+# The checker refuses paths through the build link, so it runs in the real folder
+check-views-equivalence:
+	rm -rf $(VIEWS_EQ_DIR)
+	mkdir -p $(VIEWS_EQ_DIR)/in
+	cp $(VIEWS_SIGNED_NETLIST) $(VIEWS_EQ_DIR)/in/signed_off.v
+	cp $(VIEWS_CHECK_NETLIST) $(VIEWS_EQ_DIR)/in/views.v
+	printf '%s\n' "$$VIEWS_EQUIVALENCE_JOB" > $(VIEWS_EQ_DIR)/job.yaml
+	@echo "netlist equivalence: log in $(VIEWS_EQ_DIR)/eqcheck.log"
+	@cd $$(realpath $(VIEWS_EQ_DIR)) && $(CHECK_VIEWS_EQUIVALENCE)
+
+# Run a check on a bad input, and pass only when it fails with the expected line
+define expect_miss
+	@if $(2) > $(VIEWS_DIR)/tests/$(1).log 2>&1; then \
+	    echo "FAIL: the check passed $(1)"; exit 1; \
+	elif grep -q '^MISS  $(3)' $(VIEWS_DIR)/tests/$(1).log; then \
+	    grep '^MISS' $(VIEWS_DIR)/tests/$(1).log; echo "PASS: $(1) was caught"; \
+	else \
+	    tail -20 $(VIEWS_DIR)/tests/$(1).log; echo "FAIL: the check failed on $(1) for another reason"; exit 1; \
+	fi
+endef
+
+# Each comparison of the renamed views must fail on its bad input: an
+# abstract still under the top's name, an abstract whose irq pin moved to
+# the die's corner, the signed-off GDS under the top's name, a GDS with one
+# Metal2 shape of the top cell moved 1 um, and a netlist with one NAND
+# turned into a NOR
+test-check-views-renamed:
+	@mkdir -p $(VIEWS_DIR)/tests
+	sed 's/\<$(VIEWS_NAME)\>/$(TOP)/' $(VIEWS_DIR)/$(VIEWS_NAME).lef > $(VIEWS_DIR)/tests/lef_old_name.lef
+	$(call expect_miss,lef_old_name,VIEWS_LEF=$(VIEWS_DIR)/tests/lef_old_name.lef $(CHECK_VIEWS),abstract names macro $(TOP)$(comma) not $(VIEWS_NAME))
+	sed '/^  PIN irq$$/,/^  END irq$$/s/RECT .*/RECT  0 0 0.72 0.2 ;/' $(VIEWS_DIR)/$(VIEWS_NAME).lef > $(VIEWS_DIR)/tests/lef_pin_moved.lef
+	$(call expect_miss,lef_pin_moved,VIEWS_LEF=$(VIEWS_DIR)/tests/lef_pin_moved.lef $(CHECK_VIEWS),abstract differs from the routed DEF at 1 pins: irq$$)
+	$(call expect_miss,gds_old_name,$(COMPARE_GDS) $(VIEWS_SIGNED_GDS) $(VIEWS_SIGNED_GDS),.* has top cells $(TOP)$(comma) not $(VIEWS_NAME) alone)
+	$(KLAYOUT_PYTHON) scripts/make_gds_case.py $(VIEWS_CHECK_GDS) $(VIEWS_DIR)/tests/gds_shape_moved.gds --layer 10/0 --shift 1.0
+	$(call expect_miss,gds_shape_moved,$(COMPARE_GDS) $(VIEWS_DIR)/tests/gds_shape_moved.gds $(VIEWS_SIGNED_GDS),GDS differs from the signed-off GDS in 2 objects on 1 layers: 10/0$$)
+	sed '0,/^\( *\)sg13g2_nand2_1 /s//\1sg13g2_nor2_1 /' $(VIEWS_CHECK_NETLIST) > $(VIEWS_DIR)/tests/netlist_gate_changed.v
+	! cmp -s $(VIEWS_CHECK_NETLIST) $(VIEWS_DIR)/tests/netlist_gate_changed.v
+	$(call expect_miss,netlist_gate_changed,$(MAKE) --no-print-directory check-views-equivalence \
+	    VIEWS_CHECK_NETLIST=$(VIEWS_DIR)/tests/netlist_gate_changed.v VIEWS_EQ_DIR=$(VIEWS_DIR)/tests/equivalence,netlist $(VIEWS_NAME) differs from the signed-off netlist)
