@@ -148,6 +148,28 @@ repair_design -slew_margin $load_margin -cap_margin $load_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
+# Recover cell area from paths with slack, where the settings ask, keeping
+# the setup margin in hand, then repair hold again for any cell that a
+# smaller size made faster
+proc standard_cell_area {block} {
+    set units [expr {double([$block getDefUnits])}]
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            set area [expr {$area + [$master getWidth] * [$master getHeight] / $units / $units}]
+        }
+    }
+    return $area
+}
+
+if {$area_recovery ne ""} {
+    set area_before [standard_cell_area $block]
+    repair_timing -recover_power $area_recovery -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    puts [format "eco: area recovery from %.0f to %.0f um2 of standard cells" $area_before [standard_cell_area $block]]
+}
+
 # Legalize the changed cells
 place_new_cells $block $cells_before
 check_placement

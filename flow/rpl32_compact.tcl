@@ -35,3 +35,7 @@ set clock_tree_slew_aim 0.15
 # wires. At the 0.15 ns aim one packer unit's gate, driving two leaves
 # 100 um apart, reached 0.181 ns.
 set clock_gate_slew_limit 0.16
+
+# Give the slack of the routed layout, beyond the setup margin, back to
+# cell area in the routed repair
+set area_recovery 100

@@ -160,6 +160,10 @@ set bank_clock_leaf_buffer ""
 set clock_gate_slew_limit ""
 set clock_gate_buffer sg13g2_buf_4
 
+# Share of the paths with slack that the routed repair gives up for cell
+# area, in percent, or none
+set area_recovery ""
+
 # Global routing capacity kept free, by layer. The packer band's west to
 # east buses need most of the horizontal tracks, and every net between the
 # band and the rows behind the banks passes the channels between macros,
