@@ -39,3 +39,11 @@ set clock_gate_slew_limit 0.16
 # Give the slack of the routed layout, beyond the setup margin, back to
 # cell area in the routed repair
 set area_recovery 100
+
+# Give clk_core the second flop of every cluster whose first flop has
+# another clock. The tree stage moved a drain FIFO entry's clock gate, whose
+# registers lie above and below the band, 253 um to the strip beside the
+# band, where the clusters had clk_trc flops alone, 269.7 um from the
+# nearest clk_core spare flop. clk_core holds 97% of the registers, and the
+# other clocks keep their reach with the first flops.
+set spare_second_flop_clock clk_core

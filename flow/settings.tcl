@@ -186,6 +186,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set spare_pitch ""
 set spare_domain_reach {}
 
+# Clock that takes the second flop of every cluster whose first flop has
+# another clock, or none
+set spare_second_flop_clock ""
+
 # Settings of a speed grade and release, over those above, in order
 if {[info exists ::env(FLOW_GRADE_SETTINGS)]} {
     foreach grade_settings $::env(FLOW_GRADE_SETTINGS) {

@@ -274,6 +274,22 @@ proc free_site {x y clock} {
 
 set taken {}
 
+# Give the second flop of every cluster whose first flop has another clock
+# to the clock that the settings name, where they name one
+if {$spare_second_flop_clock ne ""} {
+    set moved 0
+    set index 0
+    foreach clocks $flop_clocks {
+        if {[lindex $clocks 0] ne $spare_second_flop_clock} {
+            lset flop_clocks $index 1 $spare_second_flop_clock
+            dict set taken $index $spare_second_flop_clock
+            incr moved
+        }
+        incr index
+    }
+    puts "spares: $moved clusters give their second flop to $spare_second_flop_clock"
+}
+
 dict for {clock reach} $spare_domain_reach {
     set points {}
     foreach entry $registers {
