@@ -142,6 +142,55 @@ if {$clock_gate_slew_limit ne ""} {
     puts "eco: $buffered clock gates buffered"
 }
 
+# Give each trace port flop's loads other than its port buffer a buffer of
+# their own beside the flop, where the settings name one, data and lane
+# clocks alike so the lanes keep their balance. The trace port is kept out
+# of repair, so a far load on the flop's output would otherwise slow the
+# port's launch unseen.
+if {$lane_load_buffer ne ""} {
+    set isolated 0
+    foreach bterm [$block getBTerms] {
+        if {![string match trc_d* [$bterm getName]] && ![string match trc_clk* [$bterm getName]]} continue
+        set port_buffer ""
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set port_buffer [$iterm getInst]
+            }
+        }
+        if {$port_buffer eq ""} {
+            error "no driver of [$bterm getName]"
+        }
+        set launch_net [[$port_buffer findITerm A] getNet]
+        set flop ""
+        set loads {}
+        foreach iterm [$launch_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set flop [$iterm getInst]
+            } elseif {[$iterm getInst] ne $port_buffer} {
+                lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+        if {$flop eq "" || ![llength $loads]} continue
+        set units [expr {double([$block getDefUnits])}]
+        lassign [$flop getLocation] x y
+        set name lane_load_$isolated
+        set held {}
+        foreach object [concat [list $launch_net] [lmap iterm [$launch_net getITerms] { $iterm getInst }]] {
+            if {[$object isDoNotTouch]} {
+                lappend held $object
+                $object setDoNotTouch 0
+            }
+        }
+        insert_buffer -load_pins $loads -buffer_cell $lane_load_buffer \
+            -location [list [expr {$x / $units}] [expr {$y / $units}]] -buffer_name $name -net_name $name
+        foreach object $held {
+            $object setDoNotTouch 1
+        }
+        incr isolated
+    }
+    puts "eco: $isolated trace port flops given a buffer for their other loads"
+}
+
 # Repair slew and load, then setup, then hold
 set_max_transition $data_slew_limit [current_design]
 repair_design -slew_margin $load_margin -cap_margin $load_margin

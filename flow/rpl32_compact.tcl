@@ -47,3 +47,10 @@ set area_recovery 100
 # nearest clk_core spare flop. clk_core holds 97% of the registers, and the
 # other clocks keep their reach with the first flops.
 set spare_second_flop_clock clk_core
+
+# Buffer each trace port flop's loads other than its port buffer, lane
+# clocks included. Lane 1's bit 7 drove an inverter 140 um away, and its
+# launch missed the output budget by 0.068 ns at slow. With the data flops
+# alone buffered, lane 0's data came 0.020 ns early for the output hold,
+# because its clock flop kept a load 57 um away.
+set lane_load_buffer sg13g2_buf_2

@@ -87,6 +87,10 @@ set place_density 0.50
 set port_buffer sg13g2_buf_4
 set lane_port_buffer sg13g2_buf_8
 set lane_scan_buffer sg13g2_buf_1
+
+# Buffer that the routed repair puts behind each trace port flop, data and
+# lane clock, for its loads other than the port buffer, or none
+set lane_load_buffer ""
 set setup_margin 0.05
 
 # Slew and load repair aims this far (percent) under the limits, because
