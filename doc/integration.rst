@@ -42,6 +42,11 @@ port and test modes are ``rpl_top``'s, so everything on this page holds
 for it except its outline, the place of its core clock pins, its power
 figures and its views, which rpl32_top below gives.
 
+``rpl32_top_compact`` (release 4.0) is the third product: release 3.1's
+function in a smaller block with pins of its own, described in
+rpl32_top_compact below. Everything said of ``rpl32_top`` holds for it
+except its outline, pin places, power figures and views.
+
 Spare cells and metal-only fixes
 --------------------------------
 
@@ -191,6 +196,7 @@ Product and release                  Power       ``VDD``     ``VSS``     Run
 ``rpl_top`` release 2.2 (and 2.1)    17.88 mW    0.048%      0.039%      R20
 ``rpl32_top`` release 3.0            19.11 mW    0.080%      0.043%      R23
 ``rpl32_top`` release 3.1            15.36 mW    0.084%      0.049%      R27
+``rpl32_top_compact`` release 4.0    13.27 mW    0.036%      0.069%      R31
 ===================================  ==========  ==========  ==========  ======
 
 Release 1.0 drew 15.2 mW with 0.047% and 0.080% (run R7).
@@ -278,3 +284,49 @@ or ``-to``), so a crossing appears in them as an ordinary path. At the chip
 level, keep the three input clocks asynchronous and add no timing between
 them. Scan shift timing must be taken from the netlist, the SPEF and the
 shift SDC, since no model covers it.
+
+rpl32_top_compact
+-----------------
+
+``rpl32_top_compact`` (release 4.0) is release 3.1's function, registers,
+``ID`` (0x52504C13), clocks, resets, port budgets, trace port and test
+modes in a flat hard block of 2,594.2 x 1,297.6 um (3.366 mm\ :sup:`2`),
+303 x 151 um smaller than ``rpl32_top``, with the same ten macros in the
+same arrangement. It is not a drop-in replacement for ``rpl32_top``: its
+pins keep their names, directions, layers, edges and order, but sit at
+new places along the shorter edges. Its views are ``rpl32_top_compact.gds``
+(top cell ``rpl32_top_compact``), ``rpl32_top_compact.lef``,
+``rpl32_top_compact.v`` (module ``rpl32_top_compact``), the SDC files of
+both modes and ``rpl32_top_compact.clock_slew.sdc`` (core period 8.51 ns),
+Liberty (cell ``rpl32_top_compact``) and SPEF for the slow, typical and
+fast corners, and its per-lane skew report, which ``make views-4.0``
+builds into ``build/views-4.0/``. A library can hold ``rpl32_top`` and
+``rpl32_top_compact`` side by side, and neither fits the other's slot by
+name. The views check reads the name back from every view, compares the
+abstract with the routed layout in size and in every pin, the GDS with the
+signed-off GDS shape for shape, and the netlist with the signed-off
+netlist by equivalence.
+
+===========  ============================================================
+Edge         Pins (die coordinates)
+===========  ============================================================
+west         ``ev0_*`` from y = 662.3 to 1,121.0 um, ``ev1_*`` from 169.3 to
+             661.5 um, ``ev0_ready``, ``ev1_ready`` and ``irq`` at 661.5 to
+             663.2 um
+north        ``clk_core`` at x = 1,317.6 um, ``rst_core_n`` at 1,336.8 um,
+             the register port with ``clk_dbg`` and ``rst_dbg_n`` from 1,457.8
+             to 1,857.1 um
+east         lane 0 from y = 692.6 to 699.3 um with ``trc_clk0`` at 695.9 um,
+             ``clk_trc`` at 658.1 um, ``rst_trc_n`` at 638.8 um, lane 1 from
+             619.5 to 626.2 um with ``trc_clk1`` at 622.9 um
+south        ``test_mode``, ``scan_en``, ``scan_in*`` and ``scan_out*`` from
+             x = 1,197.6 to 1,396.3 um
+===========  ============================================================
+
+Its supply pins are the TopMetal1 straps of ``rpl32_top``'s grid (5 um at
+a 75.6 um pitch), 40 of ``VDD`` and 38 of ``VSS`` on the smaller die, and
+it draws 13.27 mW on the sustained workload (see Power). Its scan chains
+hold the same counts of flops as ``rpl32_top``'s. Its slow model's least
+``clk_core`` period is PERIOD40 ns (run R31). Its timing models are its
+own, so time the chip with them.
+

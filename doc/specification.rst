@@ -1234,6 +1234,199 @@ has taken. The spare check fails on a register beyond 250 um of every
 spare flop of its clock, and its bad input removes the ``clk_dbg`` spare
 flops.
 
+Area recovery (release 4.0)
+---------------------------
+
+Release 4.0 is release 3.1's function, RTL, ports, registers, ``ID``
+(0x52504C13), clocks, modes, macros and clock gates in a smaller block of
+its own, ``rpl32_top_compact``. Its die is at most 3.40 mm\ :sup:`2` in a
+2:1 outline, its power at most 16.2 mW on sign-off's workload, and every
+other target of ``rpl32_top`` holds at 8.51 ns. It is built from release
+3.1's sources and synthesized netlist unchanged, laid out anew with
+``flow/rpl32_compact.tcl`` over release 3.1's settings. Its pins move with
+the smaller edges, so it is not a drop-in replacement for release 3.1, and
+its hand-off views carry the name ``rpl32_top_compact`` (see Views below).
+
+Outline
+~~~~~~~
+
+The floorplan target is 65% starting utilization, denser than the
+mission's 52%. A 2:1 die of 3.40 mm\ :sup:`2` has a core of about 3.32
+mm\ :sup:`2`, in which the 2.137 mm\ :sup:`2` of macros and cells is
+64.3%, so no lower target fits the ceiling. The target takes routing room
+away and relaxes no other limit, as the 133 MHz grade's shorter period
+does. The mission's 52% still holds for every other release.
+
+The floorplan script sizes the die, not the core, to 2:1. With 503,420
+um\ :sup:`2` of standard cells (every flop counted as its scan twin) and
+1,633,384 um\ :sup:`2` of macros at 65%, and 10 um margins, the core is
+2,574.2 x 1,277.6 um and the die 2,594.2 x 1,297.6 um (3,366,370
+um\ :sup:`2`, 1.0% under the ceiling). Global placement adds port
+buffers and ties, and the floorplan check reads 66.1% after placement and
+66.5% with the spare clusters, so release 4.0's settings hold the target
+within 2 points, where the other releases keep 4.
+
+Macro row and passages
+~~~~~~~~~~~~~~~~~~~~~~
+
+The macros keep release 3.0's arrangement: the shadow macros in the west
+column, two bank rows with their pin edges facing the packer band, so that
+the data flows from west to east and every pin edge faces the logic that
+uses it. Four banks in one column would be 1,346 um tall, more than the
+die, and banks turned upright in facing pairs need about 2,735 um of
+width. The west column binds the height: 1,082 um with its gaps and halos
+leaves a centre band of 192 um.
+
+Nothing routes upright across a macro (Metal1 and Metal3 are obstructed
+over it, and Metal2 and Metal4 have no free column), so every vertical
+wire between the band and the rows above and below the banks goes
+through the gap between the column and the west banks, the channel
+between the banks of each row, or the east strip. Release 3.1's routed
+layout (run R29) set their widths. Its 40 um gap carried up to 147 nets
+with Metal4 full, and its 60 um channel at most 85. Release 4.0 widens
+the gap to 80 um and narrows the channel to 40 um, which leaves the east
+strip 102 um:
+
+==================================  ==========  ==========  ===========
+Passage (x in um)                   Width (um)  Tracks a    Nets at
+                                                layer       release 4.0
+==================================  ==========  ==========  ===========
+gap, 773.0 to 853.4                 80.4        167         140 and 266
+channel, 1,637.9 to 1,678.0         40.2        83          149 and 112
+east strip, 2,462.5 to the edge     131.7       274         291 and 331
+==================================  ==========  ==========  ===========
+
+The net counts are those of release 4.0's routed layout at a cut through
+each bank row (upper and lower), from ``scripts/floorplan_demand.tcl`` on
+release 4.0's DEF (run R31). The gap's Metal4 is 60% and 83% used, the
+channel's 92% and 88%, and the strip's 63% and 71%. Most of the channel's
+nets are the reset trees of the rows beyond the banks. The widths include
+the 20 um halos, and the strip's includes the 10 um margin. With the 40 um gap
+the lower banks' corner stood beside the mouth of compare channel 1, and
+the routed repair left shorts there (run R30).
+
+In the y direction the lower banks span y = 185.2 to 521.7 um and the
+upper banks y = 774.9 to 1,111.4 um, with the 253.2 um packer band between
+them. Release 3.1's band held its 205,464 um\ :sup:`2` of cells at 51.3%,
+so the band keeps its height. With the 20 um halos on the banks' outer
+edges, 153.8 um of rows lie above the upper banks and below the lower ones
+(y = 1,131.4 to 1,285.2 um and 11.3 to 165.2 um). The register block sits
+in the rows above bank 0, under the register port.
+
+Drain FIFO region
+~~~~~~~~~~~~~~~~~
+
+The drain FIFO's 4,551 cells take 153,888 um\ :sup:`2` with scan flops,
+and the floorplan stops above 60% density in their region. The east strip
+beside the banks, from each band edge to the row ends, holds about 0.105
+mm\ :sup:`2` of rows, so each half of the region adds a block over its east
+bank: x = 1,984.2 to 2,482.5 um, from the bank's halo to the core's edge
+(``fifo_block_width`` 600 um from the core's east edge, strip included).
+The four boxes take 256,879 um\ :sup:`2`, in which the FIFO is 59.9% at
+the floorplan. The blocks start 127 um east of the register port's east
+end (x = 1,857.1 um), so they stay clear of the register block.
+
+Pins
+~~~~
+
+Every port keeps its edge and order, at the new edge lengths:
+
+==========  =====  ===============================================================
+Edge        Pins   Place
+==========  =====  ===============================================================
+west        301    ``ev0_*`` from y = 662.3 to 1,121.0 um beside channel 0's
+                   macros, ``ev1_*`` from 169.3 to 661.5 um, ``ev0_ready``,
+                   ``ev1_ready`` and ``irq`` at 661.5 to 663.2 um
+north       79     ``clk_core`` at x = 1,317.6 um and ``rst_core_n`` at 1,336.8
+                   um, then ``clk_dbg``, ``rst_dbg_n`` and ``reg_*`` from 1,457.8
+                   to 1,857.1 um over the channel between banks 0 and 1
+east        20     lane 0 from y = 692.6 to 699.3 um with ``trc_clk0`` at 695.9
+                   um, lane 1 from 619.5 to 626.2 um with ``trc_clk1`` at 622.9
+                   um, ``clk_trc`` at 658.1 um and ``rst_trc_n`` at 638.8 um
+south       18     test ports from x = 1,197.6 to 1,396.3 um
+==========  =====  ===============================================================
+
+The core clock pins lie 121 um west of the register port. Signal pins are
+on Metal2 and Metal3. The supply pins are the grid's TopMetal1 straps.
+
+Power grid
+~~~~~~~~~~
+
+The grid is release 3.0's, laid on the new die: Metal1 rails, TopMetal1
+straps 5 um wide at a 75.6 um pitch from 20 um, which are the block's
+supply pins (40 shapes of ``VDD`` and 38 of ``VSS``), and Metal5 straps 2
+um wide at a 20 um pitch over every macro, joined to the macros' Metal4
+pins and to TopMetal1. TopMetal2 stays empty. Sign-off's static drop is
+0.036% on ``VDD`` and 0.069% on ``VSS`` at 13.27 mW, with ideal
+supplies on the TopMetal1 straps (run R31).
+
+Clock trees
+~~~~~~~~~~~
+
+The ``clk_core`` pins lie over bank 0, so the trunk runs east over the
+bank to the channel between banks 0 and 1 and down it in any case. Release
+4.0 roots the tree at the channel's south mouth (x = 1,657.9 um, y =
+750.9 um, in the band), which saves the 360 um back west that a root at
+the die's centre would add, and its trunk is about 880 um against about
+1,224 um on release 3.0. The tree aims at 0.15 ns edges. At release 3.1's
+0.12 ns aim the builder repeated every branch between the band, the gap,
+the channel and the rows over the banks and balanced the tree at 3.04 to
+3.07 ns, over the tree stage's 2.85 ns stop (run R30). The routed repair
+puts a ``sg13g2_buf_4`` behind any clock gate whose routed edge at slow is
+over 0.16 ns. On run R30's layout two packer units' gates, each driving
+two leaves about 100 um apart, needed one (0.181 and 0.163 ns). On the
+signed-off layout none does, and the slowest clock edge at slow is 0.154
+ns.
+
+The insertion budget keeps its stages. Release 4.0's column comes from
+the clock check's routed insertion at slow, read by
+``scripts/clock_path_stages.tcl`` on the path to the latest sink, a read
+register of bank 0 (run R31). Its trunk has no repeater: the port's
+``sg13g2_buf_16`` drives the 874 um to the root.
+
+==========================================  ===========  ===========  ========
+Stage (ns)                                  Release 3.1  Release 4.0  Budget
+==========================================  ===========  ===========  ========
+port buffer, trunk and root                 0.493        0.369        0.62
+root to the register's leaf, in all         2.066        1.866        2.15
+read register buffer (bank lead)            0.170        0.163        0.20
+latest sink                                 2.729        2.398        2.97
+==========================================  ===========  ===========  ========
+
+Skew stays within 0.6 ns with every sink (0.428 ns), and the tree stage
+still stops above 2.85 ns (2.40 ns at the stage on release 4.0).
+
+Layout
+~~~~~~
+
+Release 4.0 keeps release 3.1's production practice: spare clusters on
+the 230 um grid with every register within 250 um of a spare flop of its
+own clock for ``clk_core``, ``clk_trc`` and ``clk_dbg``. The tree builder
+moves a clock gate toward its registers, and it moved one drain FIFO
+entry's gate, whose registers lie above and below the band, 253 um into
+the strip beside the band, 269.7 um from every ``clk_core`` spare flop
+(run R31). Release 4.0 therefore gives ``clk_core`` the second flop of
+every cluster whose first flop has another clock, so that every cluster
+holds a ``clk_core`` flop, and the other clocks keep their first flops.
+It keeps scan through
+every flop but the spares with chains stitched by placement, the
+synchronizers and spare flops on ungated leaves, and the bank lead on the
+routed database for every read register. The routed repair gives the
+slack beyond the setup margin back to cell area (``repair_timing
+-recover_power``), and repairs hold again after it.
+
+The trace port is kept out of the flow's repair, because its generated
+clocks mix the corners in one session, so each lane's window rests on the
+lane branch alone. On release 4.0's smaller strip one of lane 1's data
+flops drove, besides its port buffer, an inverter 140 um away, and its
+launch missed the output budget by 0.068 ns at slow (run R31). The routed
+repair therefore puts a ``sg13g2_buf_2`` beside each of the 18 trace port
+flops, data and lane clocks alike, for every load but the port buffer, so
+that each flop drives its port buffer and one buffer, and the lanes keep
+their balance. With the data flops alone buffered, lane 0's data came
+0.020 ns early for the output hold, because its clock flop kept a load 57
+um away.
+
 Model checking
 --------------
 

@@ -282,6 +282,33 @@ record of each run is beside this table.
      - 0
      - 0
      - 633,434 (3.1)
+   * - R29
+     - 9c32f1e
+     - routing demand of release 3.1's gap, channel and east strip on its routed DEF: the 40 um gap's Metal4 full (up to 147 nets), the 60 um channel at most 85 nets
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - R30
+     - 1a1e203 and earlier
+     - release 4.0's first layouts: tree stage stopped at 3.070 ns (0.12 ns aim), then shorts at compare channel 1's mouth in the routed repair with the 40 and 60 um gaps; the 80 um gap and 40 um channel routed clean; one clock gate edge at 0.181 ns
+     - +0.028
+     - 0
+     - +0.027
+     - 0 with the 80 um gap
+     - 0 with the 80 um gap
+     - 626,110
+   * - R31
+     - caea3f4 to 91fbc2a
+     - release 4.0: sign-off with --record and own checks; the spare check failed on a clock gate that the tree moved, then the trace output budget on a far load; both fixed in the flow
+     - +0.037
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 621,733
 
 Records:
 
@@ -310,3 +337,6 @@ Records:
 * :doc:`r26_lp_first_layout`
 * :doc:`r27_release_3_1`
 * :doc:`r28_seven_configurations`
+* :doc:`r29_floorplan_demand`
+* :doc:`r30_compact_first_layouts`
+* :doc:`r31_release_4_0`

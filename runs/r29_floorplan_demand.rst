@@ -16,16 +16,16 @@ connect.
 Passages
 --------
 
-================================  =========  ==================  ==================  ======
-Passage (release 3.1)             Width (um)  Metal2 wires/tracks  Metal4 wires/tracks  Nets
-================================  =========  ==================  ==================  ======
-gap, upper bank row               40.6       55 / 84 (65%)       79 / 84 (94%)       134
-gap, lower bank row               40.6       62 / 84 (74%)       85 / 84 (101%)      147
-channel, upper bank row           59.8       28 / 124 (23%)      59 / 124 (48%)      85
-channel, lower bank row           59.8       5 / 124 (4%)        22 / 124 (18%)      27
-east strip, upper bank row        454.8      149 / 947 (16%)     288 / 947 (30%)     416
-east strip, lower bank row        454.8      152 / 947 (16%)     299 / 947 (32%)     435
-================================  =========  ==================  ==================  ======
+==========================  ==========  ===================  ===================  ====
+Passage (release 3.1)       Width (um)  Metal2 wires/tracks  Metal4 wires/tracks  Nets
+==========================  ==========  ===================  ===================  ====
+gap, upper bank row         40.6        55 / 84 (65%)        79 / 84 (94%)        134
+gap, lower bank row         40.6        62 / 84 (74%)        85 / 84 (101%)       147
+channel, upper bank row     59.8        28 / 124 (23%)       59 / 124 (48%)       85
+channel, lower bank row     59.8        5 / 124 (4%)         22 / 124 (18%)       27
+east strip, upper bank row  454.8       149 / 947 (16%)      288 / 947 (30%)      416
+east strip, lower bank row  454.8       152 / 947 (16%)      299 / 947 (32%)      435
+==========================  ==========  ===================  ===================  ====
 
 The gap is the tight passage. Its Metal4 is full on both sides of the
 band, and almost all of its nets are the channels' own logic (the capture
@@ -40,16 +40,16 @@ and the strip is measured to the die's edge.
 Regions
 -------
 
-==========================================  ===========  ==================  =======
-Region (release 3.1)                        Cells (um2)  Rows (um2)          Density
-==========================================  ===========  ==================  =======
-packer band                                 205,464      400,344             51.3%
-rows above the upper banks                  37,697       400,270             9.4%
-rows below the lower banks                  32,436       400,271             8.1%
-east strip beside and above the upper banks 84,526       253,538             33.3%
-east strip beside the band                  23,071       112,375             20.5%
-east strip beside and below the lower banks 89,073       253,555             35.1%
-==========================================  ===========  ==================  =======
+===========================================  ===========  ==========  =======
+Region (release 3.1)                         Cells (um2)  Rows (um2)  Density
+===========================================  ===========  ==========  =======
+packer band                                  205,464      400,344     51.3%
+rows above the upper banks                   37,697       400,270     9.4%
+rows below the lower banks                   32,436       400,271     8.1%
+east strip beside and above the upper banks  84,526       253,538     33.3%
+east strip beside the band                   23,071       112,375     20.5%
+east strip beside and below the lower banks  89,073       253,555     35.1%
+===========================================  ===========  ==========  =======
 
 The band holds 205,464 um\ :sup:`2` of cells at 51.3% in its 253 um, so
 release 4.0 keeps the band's height: at 200 um it would be at 65%, the

@@ -103,8 +103,10 @@ Clock gate edge
 ---------------
 
 The layout with the 80 um gap routed clean, with +0.210 ns of setup at
-slow and +0.063 ns of hold at fast after the routed repair, and the whole
-sign-off run passed its checks up to DRC. The clock check's slowest edge
+slow and +0.063 ns of hold at fast after the routed repair, and its whole
+sign-off run passed every check but the record, which needs ``--record``
+(13.44 mW, setup +0.028 ns on the ``trc_d1[7]`` output budget, hold +0.027
+ns, DRC 0 of 862 rules, LVS clean). The clock check's slowest edge
 at slow was 0.181 ns, at the two leaves behind ``u_packer.g_unit[4]``'s
 gate, 19 ps under the 0.20 ns limit against the 20 ps that the plan keeps.
 The gate is a ``sg13g2_slgcp_1`` that drives two ``sg13g2_buf_4`` leaves
