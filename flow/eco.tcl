@@ -198,7 +198,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Recover cell area from paths with slack, where the settings ask, keeping
-# the setup margin in hand, then repair hold again for any cell that a
+# the settings' margin in hand, then repair hold again for any cell that a
 # smaller size made faster
 proc standard_cell_area {block} {
     set units [expr {double([$block getDefUnits])}]
@@ -214,7 +214,7 @@ proc standard_cell_area {block} {
 
 if {$area_recovery ne ""} {
     set area_before [standard_cell_area $block]
-    repair_timing -recover_power $area_recovery -setup_margin $setup_margin
+    repair_timing -recover_power $area_recovery -setup_margin $area_recovery_margin
     repair_timing -hold -hold_margin $hold_margin
     puts [format "eco: area recovery from %.0f to %.0f um2 of standard cells" $area_before [standard_cell_area $block]]
 }

@@ -36,9 +36,13 @@ set clock_tree_slew_aim 0.15
 # 100 um apart, reached 0.181 ns.
 set clock_gate_slew_limit 0.16
 
-# Give the slack of the routed layout, beyond the setup margin, back to
-# cell area in the routed repair
+# Give the slack of the routed layout beyond 0.3 ns back to cell area in
+# the routed repair. Down to the 0.05 ns setup margin, it left a capture
+# path of channel 0 at -0.121 ns in the views' slow session, whose
+# extraction reads the routed wires slower than the flow's, and the slow
+# model's least clk_core period at 8.631 ns.
 set area_recovery 100
+set area_recovery_margin 0.3
 
 # Give clk_core the second flop of every cluster whose first flop has
 # another clock. The tree stage moved a drain FIFO entry's clock gate, whose

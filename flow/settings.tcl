@@ -165,8 +165,9 @@ set clock_gate_slew_limit ""
 set clock_gate_buffer sg13g2_buf_4
 
 # Share of the paths with slack that the routed repair gives up for cell
-# area, in percent, or none
+# area, in percent, or none, and the setup slack that it keeps in hand
 set area_recovery ""
+set area_recovery_margin 0.3
 
 # Global routing capacity kept free, by layer. The packer band's west to
 # east buses need most of the horizontal tracks, and every net between the
