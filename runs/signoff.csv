@@ -20,19 +20,19 @@ rpl32_top_compact,bench_accept_rate,1
 rpl32_top_compact,bench_cycles,21540
 rpl32_top_compact,bench_fill_end_ns,13773.9
 rpl32_top_compact,bench_fill_start_ns,1621.7
-rpl32_top_compact,cell_area_um2,621733
+rpl32_top_compact,cell_area_um2,621788
 rpl32_top_compact,core_area_um2,3.27861e+06
 rpl32_top_compact,die_area_um2,3.36639e+06
 rpl32_top_compact,excepted_endpoints,2490
 rpl32_top_compact,exceptions,24
-rpl32_top_compact,hold_slack_ns,0.05551
+rpl32_top_compact,hold_slack_ns,0.054028
 rpl32_top_compact,max_delays_ns,8.51
 rpl32_top_compact,period_ns,8.51
-rpl32_top_compact,power_mw,13.2667
-rpl32_top_compact,setup_slack_ns,0.036507
+rpl32_top_compact,power_mw,13.2748
+rpl32_top_compact,setup_slack_ns,0.077793
 rpl32_top_compact,synth_cells,22415
 rpl32_top_compact,timed_endpoints,25483
-rpl32_top_compact,wire_length_um,3.50635e+06
+rpl32_top_compact,wire_length_um,3.50574e+06
 rpl32_top_lp,bench_accept_rate,1
 rpl32_top_lp,bench_cycles,21540
 rpl32_top_lp,bench_fill_end_ns,13773.9
