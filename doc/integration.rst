@@ -196,7 +196,7 @@ Product and release                  Power       ``VDD``     ``VSS``     Run
 ``rpl_top`` release 2.2 (and 2.1)    17.88 mW    0.048%      0.039%      R20
 ``rpl32_top`` release 3.0            19.11 mW    0.080%      0.043%      R23
 ``rpl32_top`` release 3.1            15.36 mW    0.084%      0.049%      R27
-``rpl32_top_compact`` release 4.0    13.27 mW    0.036%      0.069%      R31
+``rpl32_top_compact`` release 4.0    13.28 mW    0.037%      0.069%      R31
 ===================================  ==========  ==========  ==========  ======
 
 Release 1.0 drew 15.2 mW with 0.047% and 0.080% (run R7).
@@ -325,8 +325,8 @@ south        ``test_mode``, ``scan_en``, ``scan_in*`` and ``scan_out*`` from
 
 Its supply pins are the TopMetal1 straps of ``rpl32_top``'s grid (5 um at
 a 75.6 um pitch), 40 of ``VDD`` and 38 of ``VSS`` on the smaller die, and
-it draws 13.27 mW on the sustained workload (see Power). Its scan chains
+it draws 13.28 mW on the sustained workload (see Power). Its scan chains
 hold the same counts of flops as ``rpl32_top``'s. Its slow model's least
-``clk_core`` period is PERIOD40 ns (run R31). Its timing models are its
+``clk_core`` period is 8.438 ns (run R31). Its timing models are its
 own, so time the chip with them.
 

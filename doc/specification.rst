@@ -1245,7 +1245,8 @@ other target of ``rpl32_top`` holds at 8.51 ns. It is built from release
 3.1's sources and synthesized netlist unchanged, laid out anew with
 ``flow/rpl32_compact.tcl`` over release 3.1's settings. Its pins move with
 the smaller edges, so it is not a drop-in replacement for release 3.1, and
-its hand-off views carry the name ``rpl32_top_compact`` (see Views below).
+its hand-off views carry the name ``rpl32_top_compact`` (see
+:doc:`integration`).
 
 Outline
 ~~~~~~~
@@ -1357,7 +1358,7 @@ straps 5 um wide at a 75.6 um pitch from 20 um, which are the block's
 supply pins (40 shapes of ``VDD`` and 38 of ``VSS``), and Metal5 straps 2
 um wide at a 20 um pitch over every macro, joined to the macros' Metal4
 pins and to TopMetal1. TopMetal2 stays empty. Sign-off's static drop is
-0.036% on ``VDD`` and 0.069% on ``VSS`` at 13.27 mW, with ideal
+0.037% on ``VDD`` and 0.069% on ``VSS`` at 13.28 mW, with ideal
 supplies on the TopMetal1 straps (run R31).
 
 Clock trees
@@ -1375,7 +1376,7 @@ the channel and the rows over the banks and balanced the tree at 3.04 to
 puts a ``sg13g2_buf_4`` behind any clock gate whose routed edge at slow is
 over 0.16 ns. On run R30's layout two packer units' gates, each driving
 two leaves about 100 um apart, needed one (0.181 and 0.163 ns). On the
-signed-off layout none does, and the slowest clock edge at slow is 0.154
+signed-off layout none does, and the slowest clock edge at slow is 0.156
 ns.
 
 The insertion budget keeps its stages. Release 4.0's column comes from
@@ -1388,12 +1389,12 @@ register of bank 0 (run R31). Its trunk has no repeater: the port's
 Stage (ns)                                  Release 3.1  Release 4.0  Budget
 ==========================================  ===========  ===========  ========
 port buffer, trunk and root                 0.493        0.369        0.62
-root to the register's leaf, in all         2.066        1.866        2.15
+root to the register's leaf, in all         2.066        1.864        2.15
 read register buffer (bank lead)            0.170        0.163        0.20
-latest sink                                 2.729        2.398        2.97
+latest sink                                 2.729        2.396        2.97
 ==========================================  ===========  ===========  ========
 
-Skew stays within 0.6 ns with every sink (0.428 ns), and the tree stage
+Skew stays within 0.6 ns with every sink (0.426 ns), and the tree stage
 still stops above 2.85 ns (2.40 ns at the stage on release 4.0).
 
 Layout
@@ -1412,8 +1413,12 @@ It keeps scan through
 every flop but the spares with chains stitched by placement, the
 synchronizers and spare flops on ungated leaves, and the bank lead on the
 routed database for every read register. The routed repair gives the
-slack beyond the setup margin back to cell area (``repair_timing
--recover_power``), and repairs hold again after it.
+slack beyond 0.3 ns back to cell area (``repair_timing -recover_power``),
+and repairs hold again after it. The views' slow session reads the routed
+wires slower than the flow's extraction does, so a recovery down to the
+flow's 0.05 ns setup margin left a path of channel 0's capture at -0.121
+ns there and the slow model's least ``clk_core`` period at 8.631 ns (run
+R31). With 0.3 ns in hand the period is 8.438 ns.
 
 The trace port is kept out of the flow's repair, because its generated
 clocks mix the corners in one session, so each lane's window rests on the

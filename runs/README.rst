@@ -301,14 +301,14 @@ record of each run is beside this table.
      - 0 with the 80 um gap
      - 626,110
    * - R31
-     - caea3f4 to 91fbc2a
-     - release 4.0: sign-off with --record and own checks; the spare check failed on a clock gate that the tree moved, then the trace output budget on a far load; both fixed in the flow
-     - +0.037
+     - caea3f4 to 4a6b7e4
+     - release 4.0: sign-off with --record, own checks and views; the spare check failed on a clock gate that the tree moved, the trace output budget on a far load, and the slow model's period after the area recovery; each fixed in the flow
+     - +0.078
      - 0
-     - +0.056
+     - +0.054
      - 0
      - 0
-     - 621,733
+     - 621,788
 
 Records:
 

@@ -4,7 +4,7 @@ R31: release 4.0
 Release 4.0 (``rpl32_top_compact``) was laid out with the 80 um gap, the
 40 um channel, the clock root at the channel's south mouth and the
 0.15 ns slew aim of run R30, and signed off with ``make cp-signoff
-CP_SIGNOFF_FLAGS=--record``. Three faults showed on the way, each in a
+CP_SIGNOFF_FLAGS=--record``. Four faults showed on the way, each in a
 check that passed on release 3.1, and each was mended in the flow, not by
 hand.
 
@@ -60,6 +60,27 @@ hold (-0.020 ns), because lane 0's clock flop still drove the lane logic
 trace port flop drives its port buffer and one buffer, and sign-off gave
 setup +0.037 ns and hold +0.056 ns.
 
+Slow model's least period
+-------------------------
+
+``make views-4.0`` on the layout of commit 91fbc2a failed::
+
+   views: slow setup slack -0.121 ns, hold slack 0.134 ns
+   MISS  slow model's least clk_core period 8.631 ns is over 8.510 ns
+
+The path was channel 0's capture (``icount_sampled[9]`` to
+``base_high_next[37]``), which sign-off timed at +0.037 ns and the flow
+at about +0.1 ns. The area recovery had resized its cells down to the
+flow's 0.05 ns margin, and the views' slow session, with the flow's
+extraction scaled by 1.12, reads such wire-heavy paths up to 0.2 ns slower.
+The recovery now keeps 0.3 ns in hand (``area_recovery_margin``, commit
+78234e3). It still gives 2,269 um\ :sup:`2` back (624,057 to 621,788
+um\ :sup:`2`), against 2,324 um\ :sup:`2` down to 0.05 ns, because most of
+the recovered area lies on paths with far more slack. The views' slow
+session then reads +0.072 ns, and the slow model's least ``clk_core``
+period is 8.438 ns. Sign-off with ``--record`` on this layout (commit
+4a6b7e4 records it) gave the figures below.
+
 Figures
 -------
 
@@ -69,25 +90,24 @@ Item (slow unless named)                   Release 3.1 (R27)       Release 4.0 (
 die                                        2,897.1 x 1,448.8 um    2,594.2 x 1,297.6 um
 die area                                   4.197 mm2               3.366 mm2
 utilization at placement, with spares      52.9%, 53.3%            66.1%, 66.5%
-standard-cell area, routed                 633,434 um2             621,733 um2
-power, typical, sign-off's workload        15.364 mW               13.267 mW
-setup, sign-off                            +0.100 ns               +0.037 ns
-hold, sign-off                             +0.062 ns               +0.056 ns
-clk_core skew, insertion                   0.480, 2.729 ns         0.428, 2.398 ns
+standard-cell area, routed                 633,434 um2             621,788 um2
+power, typical, sign-off's workload        15.364 mW               13.275 mW
+setup, sign-off                            +0.100 ns               +0.078 ns (trc_d1[4])
+log bank read, sign-off                    +0.122 ns               +0.198 ns
+hold, sign-off                             +0.062 ns               +0.054 ns
+clk_core skew, insertion                   0.480, 2.729 ns         0.426, 2.396 ns
 clk_core insertion at the tree stage       2.695 ns                2.402 ns
-clk_trc skew, insertion                    0.021, 0.576 ns         0.023, 0.595 ns
-slowest clock edge (typical, fast)         0.125 (0.083, 0.056)    0.154 (0.101, 0.087)
-lane windows                               -0.035 to +0.030 ns     +0.015 to +0.051 ns
-lane clock spread (fast)                   0.004 (0.001) ns        0.012 (0.005) ns
-bank leads, routed                         0.144 to 0.290 ns       0.237 to 0.357 ns
+clk_trc skew, insertion                    0.021, 0.576 ns         0.024, 0.596 ns
+slowest clock edge (typical, fast)         0.125 (0.083, 0.056)    0.156 (0.102, 0.085)
+lane windows                               -0.035 to +0.030 ns     +0.016 to +0.051 ns
+lane clock spread (fast)                   0.004 (0.001) ns        0.011 (0.004) ns
+bank leads, routed                         0.144 to 0.290 ns       0.226 to 0.349 ns
 spare reach, clk_core, clk_trc, clk_dbg    227.9, 217.2, 228.3 um  227.8, 240.9, 166.1 um
-IR drop, VDD and VSS                       0.084%, 0.049%          0.036%, 0.069%
-least clk_core period, slow model          8.375 ns                8.407 ns (R30's layout)
+IR drop, VDD and VSS                       0.084%, 0.049%          0.037%, 0.069%
+least clk_core period, slow model          8.375 ns                8.438 ns
 =========================================  ======================  ======================
 
-The slow model's period is from ``make views-4.0`` on run R30's layout
-with the gap and channel of this run (commit 1a1e203); the views of this
-layout are built again in run R32. Sign-off's other checks passed: DRC 0
+Sign-off's other checks passed: DRC 0
 markers of 862 rules, LVS clean, lines 100% and branches 98.5%, mutants
 29 of 30 and 19 of 20, the bench's 17 runs, latency 7.00 and accept rate
 1.0. The project's 28 own checks passed, among them the floorplan rules
@@ -98,22 +118,23 @@ leaves, and all 256 read registers on delayed leaves.
 Power
 -----
 
-``make power-table-4.0`` gave 13.258 mW for the simulated whole workload
-against sign-off's 13.267 mW (-0.06%):
+``make power-table-4.0`` gave 13.267 mW for the simulated whole workload
+against sign-off's 13.275 mW (-0.06%). The parts add up to 13.274 mW by
+rounding:
 
 =================================  ============  ============
 Part                               3.1 (mW)      4.0 (mW)
 =================================  ============  ============
-clock tree above gates             5.245         3.663
-gated branches                     3.572         3.498
+clock tree above gates             5.245         3.667
+gated branches                     3.572         3.497
 ungated registers, u_channel0/1    0.688         0.686
 ungated registers, u_registers     0.092         0.092
 other ungated registers            2.098         1.942
 macros                             0.959         0.960
-combinational logic                2.709         2.426
-total                              15.364        13.267
-fill window                        109.055       104.408
-drain window                       12.266        10.341
+combinational logic                2.709         2.430
+total                              15.364        13.275
+fill window                        109.055       104.421
+drain window                       12.266        10.349
 =================================  ============  ============
 
 The tree above the gates has 1,524 tree cells against release 3.1's
