@@ -309,6 +309,15 @@ record of each run is beside this table.
      - 0
      - 0
      - 621,788
+   * - R32
+     - 4a6b7e4
+     - every release: make signoff on a clean checkout (SIGNOFF PASS for all eight configurations, own checks pass, equal DEFs), the release run of release 4.0 on a second clean checkout, and CI on 9c32f1e and 28e9756
+     - +0.078 (4.0)
+     - 0
+     - +0.054 (4.0)
+     - 0
+     - 0
+     - 621,788 (4.0)
 
 Records:
 
@@ -340,3 +349,4 @@ Records:
 * :doc:`r29_floorplan_demand`
 * :doc:`r30_compact_first_layouts`
 * :doc:`r31_release_4_0`
+* :doc:`r32_eight_configurations`
