@@ -10,7 +10,7 @@ SLOW_LIBS = $(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
 TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version
 
 # Synthesis: gatesyn runs its Tcl script on the RTL of design.json
-SYNTHESIZE = SYNTH_TOP=$(TOP) SYNTH_MACROS="$(MACROS)" gatesyn tools/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES)
+SYNTHESIZE = SYNTH_TOP=$(TOP) SYNTH_MACROS="$(MACROS)" SYNTH_EXTRA_SDC="$(SYNTH_EXTRA_SDC)" gatesyn tools/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES)
 
 # Layout: laypnr runs each stage's OpenROAD script, and builds the clock
 # trees with its own options from a hook

@@ -42,6 +42,13 @@ set_design_rules -same_polarity
 read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Read a release's own exceptions, such as the 133 MHz grade's two-cycle bank read
+if {[info exists ::env(SYNTH_EXTRA_SDC)]} {
+    foreach extra_sdc $::env(SYNTH_EXTRA_SDC) {
+        read_sdc -read_dir /opt/signoff $extra_sdc
+    }
+}
+
 # Build against the slow corner
 file mkdir $out_dir/stages
 synthesize -stages $out_dir/stages
