@@ -23,8 +23,11 @@ against the requirements, the plan, the project as released and the kit's
 SRAM views, and gave DER-1 to DER-3. The power recovery of release 3.1 was
 reviewed once by reading, before its first layout, and gave POW-1 to POW-6
 and SPEC32-1 to SPEC32-4. The area recovery of release 4.0 was reviewed
-once by reading, before its first layout, and gave AREA-1 to AREA-10 (last
-table). Each row names the test or run that fails if the fault returns.
+once by reading, before its first layout, and gave AREA-1 to AREA-10. The
+133 MHz grade of ``rpl32_top_compact`` (release 5.0) was reviewed once by
+reading, before its RTL patch and its first layout, and gave GRADE32-1 to
+GRADE32-14 (last table). Each row names the test or run that fails if the
+fault returns.
 
 .. list-table::
    :header-rows: 1
@@ -555,3 +558,100 @@ and read where one was found.
 The review also found these sound: the macros' 1,633,385 um\ :sup:`2` and release 3.0's core of 4.111 mm\ :sup:`2`. The die is 1.0% under the 3.40 mm\ :sup:`2` ceiling at 65%. The west column binds the height (about 1,082 um with its gaps and halos), which leaves a centre band of about 196 um against release 1.0's 184 um. Four banks in one column are 1,346 um tall, and banks turned upright in facing pairs need about 2,735 um of width. Metal1 and Metal3 obstruct both macros whole and Metal2 and Metal4 leave no free column over their height, so the 40 um gap (83 tracks a layer), the 60 um channel (125) and the east strip (254) are the only upright paths. The west edge holds 301 pins, the north 81, the east 20 and the south 18. With ``core_clock_pin_gap`` at 120 um the north edge's clock pins lie about 130 um west of the register port, and near the die's centre. The packer window, the bank read, the shadow loop, the event inputs and the lanes keep release 3.1's geometry. The spare pitch (230 um), the spare reach (250 um), the 40 synchronizer stages, the bank lead (0.12 ns) and the clock limits come from the specification and hold for release 4.0 unchanged.
 
 It did not check global route capacity against real net counts, the register block's area, skew with FIFO sinks over the banks, hold and slew on real wires, spare placement, the integration notes or the Liberty figures. These are measured on release 3.1's routed database and on release 4.0's layouts in the run records.
+
+133 MHz grade of rpl32_top_compact (release 5.0)
+------------------------------------------------
+
+The plan for release 5.0 (release 4.0's function, outline and pins at
+``clk_core`` 7.50 ns, with a two-cycle log bank read) was reviewed once by
+reading, before its RTL patch and its first layout, against the
+requirements, the plan, release 4.0's RTL, constraints, settings and run
+records, and the kit's SRAM datasheet, behavioural model and Liberty
+files. GRADE32-1 to GRADE32-7 concern the plan. For GRADE32-8 and later,
+the flow scripts, constraints, views and own checks that release 5.0
+inherits were read for values typed in for 8.51 ns or for a one-cycle bank
+read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - GRADE32-1
+     - serious
+     - The drain reads bank 2 at edge N during a steady fill, and the packer, which writes up to 3.5 banks an edge, writes bank 2 at N+1, 7.50 ns later. The read takes up to 7.35 ns at the datasheet's worst case and 7.79 ns with the late derate. The kit states no cycle time (its Liberty has only a 0.4 ns pulse width) and the behavioural model changes the read data at the edge with no delay, so no bench, equivalence check or timing check sees a read cut short.
+     - A bank is never accessed, read or write, at the edge after it was read, so every read has 15 ns. The ring reads a bank only where the packer's next bank writes, one stage before its write registers, hold no write to that bank. The packer never waits for the drain. The README lists the missing cycle time as a limit of the kit.
+     - the formal proof and the RTL assertion of no access at the edge after a read, and their bad input that lets the packer write there
+   * - GRADE32-2
+     - serious
+     - A patch that keeps release 4.0's read gate enable loads the read register at N+1, while the multicycle exception times the read at N+2. Timing passes, the benches and the zero-delay models see valid data at N+1, equivalence holds, and at the slow corner the register samples the data about 0.9 ns before it is valid. The first property alone passes on such a patch.
+     - A second property: a read register's gate enable is asserted only at the second edge after its bank's read, with ``scan_en`` at 0. It is proved, asserted in the RTL, and seen to fail on a patch that opens the gate one edge early.
+     - the formal proof and the RTL assertion of the capture edge, and their bad input with release 4.0's enable
+   * - GRADE32-3
+     - minor
+     - The constraints keep 0.2553 ns of ``clk_core`` setup uncertainty at every period, so a budget at 7.50 ns built from the limit's 0.225 ns is 30 ps optimistic.
+     - The budgets use 7.245 ns for register paths, 3.445 and 3.845 ns inside the block for the ready and event ports, and 1.01 ns for the slack that release 4.0's paths lose. The limit's 0.225 ns is a floor.
+     - sign-off slack at 7.50 ns
+   * - GRADE32-4
+     - minor
+     - At 200 MB/s and 133.3 MHz the drain needs one ring word every 5.33 core cycles, not every 4.7.
+     - Corrected in the specification.
+     - none needed
+   * - GRADE32-5
+     - minor
+     - The mission's 52% starting utilization is a target of the mission, and the floorplan check would fail the grade at about 66%.
+     - The grade keeps release 4.0's own 65% target within 2 points, with its outline.
+     - the floorplan check of release 5.0 and its bad input at 52%
+   * - GRADE32-6
+     - minor
+     - The grade was said to keep release 4.0's clock gates, but the patch moves every read gate's enable one edge later.
+     - Stated in the specification.
+     - the capture-edge proof
+   * - GRADE32-7
+     - minor
+     - Scaling all power by 8.51/7.50 gives 15.1 mW, but the drain window follows ``clk_trc``. ``rpl_top`` rose 9.6% from 8.51 to 7.50 ns (15.218 to 16.677 mW).
+     - About 14.6 mW is expected, about 1.6 mW under the 16.2 mW goal.
+     - sign-off power and the power table of release 5.0
+   * - GRADE32-8
+     - serious
+     - Synthesis reads the functional constraints alone. At 7.50 ns it sees the one-cycle bank read about 0.8 ns short, and may relax the whole of ``clk_core`` for it.
+     - Synthesis also reads the grade's exception file, which earlier releases never name.
+     - the synthesis report of release 5.0, whose worst path is not the bank read
+   * - GRADE32-9
+     - serious
+     - The views' timing model is written from the functional constraints alone, so its least period holds the one-cycle read (8.325 ns with release 4.0's routed layout at 7.50 ns). Release 4.0's views check holds the model to 8.51 ns, which passes 8.325 ns and passes 8.201 ns with the exception.
+     - The views read the grade's exception, their constraints carry it, and the check holds the slow model to 7.50 ns.
+     - the views check of release 5.0, and its bad input of release 4.0's views judged at 7.50 ns
+   * - GRADE32-10
+     - serious
+     - Release 4.0's settings put a buffer between each bank's read registers and their leaf (64 or more buffers) and stop the tree stage below a 0.12 ns lead. The routed lead check and its two bad inputs stop on a grade without that buffer, and a lead check kept alive would judge a read that has two periods.
+     - The grade clocks the read registers from their own leaves with no lead. The lead checks of the tree stage and the routed layout are not run on release 5.0. The bank read is timed by sign-off under the exception, whose reach sign-off records. The bank keeps its sg13g2_buf_8 leaf, which eases hold into the bank's inputs.
+     - sign-off setup and hold on the bank read and the bank inputs, and the exceptions record
+   * - GRADE32-11
+     - serious
+     - The constraints take ``clk_core``'s period from CORE_PERIOD in the environment and fall back to 8.51 ns. A step of release 5.0 run without it (the views, the power table, a check) times the grade at 8.51 ns and passes silently.
+     - Every release 5.0 target sets CORE_PERIOD to 7.50, and the grade's settings stop any flow script that runs without it.
+     - the grade's settings, sourced by every flow script and check
+   * - GRADE32-12
+     - minor
+     - The simulator's checks default to 8.51 ns, and the latency bench of sign-off runs at its own default of 8.51 ns, so the grade's clock ratio to ``clk_trc`` (a word every 5.33 core cycles) would never be simulated.
+     - The grade's latency, X and scan checks run at 7.50 ns, and the grade's sign-off configuration gives the latency bench +period_ns=7.50.
+     - the latency and X checks of release 5.0 at 7.50 ns
+   * - GRADE32-13
+     - minor
+     - The power table simulates its activity at 8.51 ns, while sign-off's total is at 7.50 ns. About 6.4 of release 4.0's 13.3 mW toggle 1.135 times as often, so the table comes out about 6.5% low and stops at its 3% tolerance.
+     - The power table of release 5.0 runs the workload and reads the constraints at 7.50 ns.
+     - the power table of release 5.0 against sign-off's total
+   * - GRADE32-14
+     - minor
+     - The worst-path report reads the functional constraints alone and would list the bank read about 0.8 ns short.
+     - The report reads the layout's constraints, exceptions included.
+     - the worst-path reports in the run records
+
+The review also found these sound: 7.79 + 0.355 ns against 7.245 ns, 0.55 to 0.67 ns short with release 4.0's leads, and +6.675 ns for the bank read with the exception on release 4.0's routed layout at 7.50 ns, with 2.373 ns of hold at fast at the read edge. The 1024x64's input setup and hold equal the 512x64's, with which release 2.0 closed the packer's writes at 7.50 ns. The wrapper drives read enable low on a write, so a write never changes the read data in the model. A read issued as the ring's hold rises lands at least two edges before the discard. The core reset's minimum length holds at 7.50 ns. The locked limits differ from release 4.0's only in period, uncertainty and crossing bound. The constraints' 0.2553 ns of setup uncertainty is 3.4% of 7.50 ns, stricter than the limit's 0.225 ns. These inherited settings hold at 7.50 ns because none of them follows the period: the tree stage's stop at 2.85 ns of insertion, the skew and insertion limits, the 0.15 ns slew aim, the 0.16 ns gate buffer threshold and the 0.20 ns clock-path slew limit, the 0.3 ns kept by area recovery (the gap between the flow's and the views' extraction), the setup, hold and macro hold margins, the 65% target within 2 points, and the crossing and reset bounds of one core period.
+
+It did not check whether the model writer leaves a multicycle path out of its least period, crossing slack on the compact floorplan at 7.50 ns, or the lockstep comparison, which release 5.0 does not run.
