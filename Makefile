@@ -26,6 +26,7 @@ comma := ,
 
 include tools/flow.mk
 include tools/sim.mk
+include formal/proof.mk
 
 .PHONY: signoff-release lane-skew test-lane-skew topmetal2-check test-topmetal2-check model all synth floorplan global place cts route final eco early equivalence floorplan-check \
         ci-flow ci signoff-function signoff-run early-global picture test-floorplan-check clock-check test-clock-check signoff clean-flow FORCE
@@ -54,7 +55,7 @@ endef
 synth: $(SYNTH_DIR)/$(TOP).v
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call hash_inputs,design.json $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk)
+	$(call hash_inputs,design.json $(RTL_FILES) $(FUNC_SDC) $(SYNTH_EXTRA_SDC) tools/synth.tcl tools/flow.mk)
 
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
 	$(call logged,$(SYNTH_DIR)/synth.log,synthesis,$(SYNTHESIZE))
@@ -445,7 +446,7 @@ views-build: $(VIEWS_DB) $(VIEWS_GDS) lane-skew
 	cp $(LANE_SKEW_REPORT) $(VIEWS_DIR)/
 	@for corner in $(VIEWS_CORNERS); do \
 	    echo "views: $$corner corner, log in $(VIEWS_DIR)/logs/$$corner.log"; \
-	    VIEWS_DB=$(VIEWS_DB) VIEWS_CORNER=$$corner VIEWS_SDC=$(FUNC_SDC) VIEWS_DIR=$(VIEWS_DIR) VIEWS_NAME=$(VIEWS_NAME) \
+	    VIEWS_DB=$(VIEWS_DB) VIEWS_CORNER=$$corner VIEWS_SDC="$(FUNC_SDC) $(VIEWS_EXTRA_SDC)" VIEWS_DIR=$(VIEWS_DIR) VIEWS_NAME=$(VIEWS_NAME) \
 	    $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/logs/$$corner.log 2>&1 \
 	    || { tail -30 $(VIEWS_DIR)/logs/$$corner.log; exit 1; }; \
 	    grep -E '^views:|WARNING' $(VIEWS_DIR)/logs/$$corner.log; \
@@ -801,7 +802,7 @@ grade-bench-check: $(GRADE_DIR)/design.json
 # Worst path of each group at placement, with estimated wires, and after
 # the routed repair, with the flow's extraction
 .PHONY: paths grade-paths
-path_groups = PATHS_DB=$(1) PATHS_PARASITICS=$(2) PATHS_REPORT=$(3) PATHS_SDC=$(FUNC_SDC) \
+path_groups = PATHS_DB=$(1) PATHS_PARASITICS=$(2) PATHS_REPORT=$(3) PATHS_SDC="$(LAYOUT_SDC)" \
     $(LAYOUT) scripts/path_groups.tcl > $(basename $(3)).log 2>&1 || { tail -20 $(basename $(3)).log; exit 1; }
 
 paths: $(FLOW_DIR)/3_placed.odb $(FLOW_DIR)/7_eco.odb
@@ -1728,10 +1729,277 @@ views-4.0: cp-gds views-3.1
 test-check-views-4.0: views-4.0
 	$(RPL32_MAKE) test-check-views-renamed $(CP_VIEWS_VARS) $(CP_LAYOUT_VARS)
 
+# Release 5.0, the 133 MHz grade of rpl32_top_compact: release 3.1's
+# sources with the two-cycle bank read, at clk_core 7.50 ns
+G32_DIR ?= build/grade32
+G32_SOURCE_DIR = $(G32_DIR)/src
+G32_SYNTH_DIR = $(G32_DIR)/synth
+G32_FLOW_DIR = $(G32_DIR)/flow
+G32_CONFIG := signoff/rpl32_top_compact_133.toml
+G32_PERIOD := 7.50
+G32_PATCHES := $(wildcard grade32/rtl.patch)
+G32_RTL_FILES = $(subst $(LP_SOURCE_DIR)/,$(G32_SOURCE_DIR)/,$(LP_RTL_FILES))
+
+.PHONY: grade32-src
+grade32-src: $(G32_DIR)/design.json
+
+$(G32_DIR)/src.sha256: $(LP_DIR)/design.json FORCE
+	$(call hash_inputs,$(LP_DIR)/src.sha256 $(G32_PATCHES) Makefile)
+
+# Copy release 3.1's patched tree, apply the grade's patch and give the
+# design file the grade's period and sources
+define G32_DESIGN_SCRIPT
+import json, sys
+source, target, old_prefix, new_prefix, period = sys.argv[1:]
+text = open(source).read().replace('"' + old_prefix, '"' + new_prefix)
+design = json.loads(text)
+design["bench"]["plusargs"] = [run + " +period_ns=" + period for run in design["bench"]["plusargs"]]
+for clock in design["clocks"]:
+    if clock["port"] == "clk_core":
+        clock["period_ns"] = clock["target_ns"] = float(period)
+json.dump(design, open(target, "w"), indent=2)
+endef
+export G32_DESIGN_SCRIPT
+
+$(G32_DIR)/design.json: $(G32_DIR)/src.sha256
+	rm -rf $(G32_SOURCE_DIR)
+	mkdir -p $(G32_SOURCE_DIR)
+	cp -r $(LP_SOURCE_DIR)/rtl $(LP_SOURCE_DIR)/model $(LP_SOURCE_DIR)/tb $(G32_SOURCE_DIR)/
+	@for patch in $(G32_PATCHES); do \
+	    echo "grade32: applying $$patch"; \
+	    patch -p1 -d $(G32_SOURCE_DIR) --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	$(PYTHON3) -c "$$G32_DESIGN_SCRIPT" $(LP_DIR)/design.json $@ $(LP_SOURCE_DIR)/ $(G32_SOURCE_DIR)/ $(G32_PERIOD)
+
+# Settings, constraints and outline of release 5.0. The bank read's
+# multicycle exception joins the functional constraints of synthesis and
+# layout, and the outline, macros and pins come from release 4.0's routed
+# layout.
+G32_SETTINGS := $(CP_SETTINGS) flow/rpl32_compact_133.tcl
+G32_BANK_READ_SDC := constraints/rpl_top.bank_read.sdc
+G32_REFERENCE = $(G32_DIR)/floorplan_reference.tcl
+G32_REFERENCE_STAGE ?= layout
+G32_REFERENCE_DB = $(if $(filter floorplan,$(G32_REFERENCE_STAGE)),$(CP_FLOW_DIR)/2_floorplan.odb,$(CP_FLOW_DIR)/7_eco.odb)
+G32_MAKE = CORE_PERIOD=$(G32_PERIOD) $(RPL32_MAKE)
+G32_FLOW_VARS = SYNTH_DIR=$(G32_SYNTH_DIR) FLOW_DIR=$(G32_FLOW_DIR) RTL_FILES="$(G32_RTL_FILES)" \
+    FLOW_GRADE_SETTINGS="$(G32_SETTINGS)" MODE_EXTRA_SDC="$(SPARE_SLEW_SDC) $(G32_BANK_READ_SDC)" \
+    SYNTH_EXTRA_SDC=$(G32_BANK_READ_SDC) PLACE_START=$(G32_FLOW_DIR)/3_spares.odb FLOORPLAN_REFERENCE=$(G32_REFERENCE)
+
+# Outline, macros and pins of release 4.0, read from its routed layout, or
+# from its floorplan where the CI flow stops before routing
+.PHONY: grade32-reference grade32-reference-source
+grade32-reference: $(G32_REFERENCE)
+
+grade32-reference-source:
+	$(MAKE) --no-print-directory cp-$(G32_REFERENCE_STAGE)
+
+$(G32_DIR)/reference.sha256: grade32-reference-source FORCE
+	$(call hash_inputs,$(G32_REFERENCE_DB) flow/floorplan_reference.tcl flow/settings.tcl)
+
+$(G32_REFERENCE): $(G32_DIR)/reference.sha256
+	$(call logged,$(G32_DIR)/floorplan_reference.log,floorplan reference,\
+	    FLOW_START=$(G32_REFERENCE_DB) FLOORPLAN_REFERENCE=$@ $(LAYOUT) flow/floorplan_reference.tcl)
+	@grep '^reference:' $(G32_DIR)/floorplan_reference.log
+
+# Synthesis at 7.50 ns and the layout stages of release 5.0
+.PHONY: grade32-synth grade32-floorplan grade32-global grade32-spares grade32-place grade32-cts grade32-route \
+        grade32-layout grade32-gds grade32-picture grade32-paths grade32-probe
+grade32-synth: $(G32_DIR)/design.json
+	$(G32_MAKE) synth $(G32_FLOW_VARS)
+
+grade32-floorplan: grade32-synth grade32-reference
+	$(G32_MAKE) floorplan $(G32_FLOW_VARS)
+
+grade32-global: grade32-synth grade32-reference
+	$(G32_MAKE) global $(G32_FLOW_VARS)
+
+grade32-spares: grade32-synth grade32-reference
+	$(G32_MAKE) spares $(G32_FLOW_VARS)
+
+grade32-place: grade32-synth grade32-reference
+	$(G32_MAKE) place $(G32_FLOW_VARS)
+
+grade32-cts: grade32-synth grade32-reference
+	$(G32_MAKE) cts $(G32_FLOW_VARS)
+
+grade32-route: grade32-synth grade32-reference
+	$(G32_MAKE) route $(G32_FLOW_VARS)
+
+grade32-layout: grade32-synth grade32-reference
+	$(G32_MAKE) eco $(G32_FLOW_VARS)
+
+grade32-gds: grade32-layout
+	$(G32_MAKE) $(G32_FLOW_DIR)/7_eco.gds $(G32_FLOW_VARS)
+
+grade32-picture: grade32-layout
+	$(G32_MAKE) $(G32_FLOW_DIR)/floorplan.png $(G32_FLOW_DIR)/placed.png $(G32_FLOW_DIR)/final.png \
+	    $(G32_FLOW_DIR)/final_small.png $(G32_FLOW_DIR)/final_medium.png $(G32_FLOW_VARS)
+
+grade32-paths: grade32-layout
+	$(G32_MAKE) paths $(G32_FLOW_VARS)
+
+# Congestion map of the placed stage
+grade32-probe: grade32-place
+	$(G32_MAKE) route-probe $(G32_FLOW_VARS) PROBE_DB=$(G32_FLOW_DIR)/3_placed.odb
+
+# Sign-off of release 5.0: the command, the proofs of the bank read, and
+# release 4.0's own checks on its layout, netlist and sources at 7.50 ns.
+# The grade sets no bank clock lead, so the lead checks of the tree stage
+# and the routed layout have nothing to judge and are not run.
+.PHONY: grade32-signoff grade32-signoff-run grade32-function grade32-test-clock-insertion-limit \
+        grade32-test-spare-domain-check grade32-test-utilization-target grade32-reference-equal \
+        grade32-test-reference-equal
+G32_LAYOUT_CHECKS := $(filter-out bank-lead-check test-bank-lead-check,$(LP_LAYOUT_CHECKS))
+G32_SIGNOFF_STEPS := grade32-signoff-run power-table-5.0 grade32-proof grade32-proof-bad \
+                     grade32-reference-equal grade32-test-reference-equal \
+                     $(addprefix grade32-,$(filter-out signoff-run,$(SIGNOFF_STEPS))) grade32-test-utilization-target \
+                     grade32-test-clock-insertion-limit grade32-test-spare-domain-check \
+                     $(addprefix grade32-,$(filter-out $(SIGNOFF_STEPS),$(G32_LAYOUT_CHECKS)))
+
+grade32-signoff: grade32-gds grade32-picture
+	scripts/run_steps.sh $(G32_SIGNOFF_STEPS)
+
+# Give G32_SIGNOFF_FLAGS=--record to renew release 5.0's figures in runs/signoff.csv.
+# The constraints take the grade's period from the environment.
+grade32-signoff-run grade32-function: export CORE_PERIOD = $(G32_PERIOD)
+
+grade32-signoff-run: grade32-gds
+	signoff run $(G32_CONFIG) -j $(SIGNOFF_JOBS) $(G32_SIGNOFF_FLAGS)
+
+# The locked benches on the grade's RTL at 7.50 ns
+grade32-function: $(G32_DIR)/design.json
+	signoff run $(G32_CONFIG) --only lock,design,bench -j 8 --out build/signoff/grade32-function
+
+G32_LAYOUT_VARS = CLOCK_DB=$(G32_FLOW_DIR)/7_eco.odb CLOCK_DIR=$(G32_FLOW_DIR)/clocks \
+    LANE_SKEW_REPORT=$(G32_FLOW_DIR)/lane_skew.rpt CHECK_TESTS_DIR=$(G32_FLOW_DIR)/tests \
+    CLOCK_TEST_DB=$(G32_FLOW_DIR)/4_cts.odb FLOORPLAN_CHECK_DEF=$(G32_FLOW_DIR)/3_spares.def \
+    TOPMETAL2_GDS=$(G32_FLOW_DIR)/7_eco.gds FLOW_GRADE_SETTINGS="$(G32_SETTINGS)" \
+    MODE_EXTRA_SDC="$(SPARE_SLEW_SDC) $(G32_BANK_READ_SDC)" SPARE_CHECK_DEF=$(G32_FLOW_DIR)/7_eco.def \
+    CLOCK_RUNS="func:slow:skew,lanes,slew func:typ:slew func:fast:lanes,slew shift:slow:slew shift:typ:slew shift:fast:slew"
+G32_GATES_VARS = GATES_SOURCE=$(G32_FLOW_DIR)/7_eco.v GATES_BUILD=$(G32_DIR)/gates PERIOD_NS=$(G32_PERIOD) \
+    LATENCY_GATES_FILES="$(addprefix $(G32_SOURCE_DIR)/,$(LATENCY_GATES_FILES))" \
+    SCAN_BENCH=$(G32_SOURCE_DIR)/tb/rpl_scan_tb.sv XCHECK_BENCH=$(G32_SOURCE_DIR)/tb/rpl_xcheck_tb.sv
+G32_RTL_VARS = RTL_FILES="$(G32_RTL_FILES)" LATENCY_FILES="$(addprefix $(G32_SOURCE_DIR)/,$(LATENCY_FILES))" \
+    SIM_BUILD=$(G32_DIR)/bench XCHECK_BENCH=$(G32_SOURCE_DIR)/tb/rpl_xcheck_tb.sv RTL_DIR=$(G32_SOURCE_DIR)/rtl \
+    PERIOD_NS=$(G32_PERIOD)
+
+.PHONY: $(addprefix grade32-,$(G32_LAYOUT_CHECKS) $(GRADE_GATES_CHECKS) $(GRADE_RTL_CHECKS))
+
+$(addprefix grade32-,$(G32_LAYOUT_CHECKS)): grade32-%:
+	$(G32_MAKE) $* $(G32_LAYOUT_VARS)
+
+$(addprefix grade32-,$(GRADE_GATES_CHECKS)): grade32-%: grade32-src
+	$(G32_MAKE) $* $(G32_GATES_VARS)
+
+$(addprefix grade32-,$(GRADE_RTL_CHECKS)): grade32-%: grade32-src
+	$(G32_MAKE) $* $(G32_RTL_VARS)
+
+grade32-test-clock-insertion-limit: grade32-layout
+	$(G32_MAKE) test-clock-insertion-limit $(G32_FLOW_VARS)
+
+grade32-test-spare-domain-check: grade32-layout
+	$(G32_MAKE) test-spare-domain-check $(G32_LAYOUT_VARS)
+
+# The floorplan check must fail on release 5.0 judged by release 3.1's
+# settings, which hold the mission's 52%
+grade32-test-utilization-target: grade32-spares
+	@mkdir -p $(G32_FLOW_DIR)/tests
+	@if FLOW_GRADE_SETTINGS="$(LP_SETTINGS)" FLOORPLAN_DEF=$(G32_FLOW_DIR)/3_spares.def FLOORPLAN_ROUTED=0 \
+	    $(FLOORPLAN_CHECK) > $(G32_FLOW_DIR)/tests/utilization_target.log 2>&1; then \
+	    echo "FAIL: the check passed release 5.0 at the mission's 52%"; exit 1; \
+	elif grep -q '^MISS  utilization [0-9.]*%, target 52% within 4 points' $(G32_FLOW_DIR)/tests/utilization_target.log; then \
+	    grep '^MISS' $(G32_FLOW_DIR)/tests/utilization_target.log; echo "PASS: the utilization target was caught"; \
+	else \
+	    tail -20 $(G32_FLOW_DIR)/tests/utilization_target.log; echo "FAIL: the check failed for another reason"; exit 1; \
+	fi
+
+# The outline read from release 4.0's floorplan, which the CI flow takes,
+# must equal the one read from its routed layout
+G32_FLOORPLAN_REFERENCE = $(G32_DIR)/reference_check/floorplan_stage.tcl
+G32_COMPARE_REFERENCES = diff <(grep -v '^\#' $(1)) <(grep -v '^\#' $(2))
+
+grade32-reference-equal: grade32-reference
+	@mkdir -p $(G32_DIR)/reference_check
+	$(MAKE) --no-print-directory cp-floorplan
+	$(call logged,$(G32_DIR)/reference_check/floorplan_stage.log,floorplan reference,\
+	    FLOW_START=$(CP_FLOW_DIR)/2_floorplan.odb FLOORPLAN_REFERENCE=$(G32_FLOORPLAN_REFERENCE) \
+	    $(LAYOUT) flow/floorplan_reference.tcl)
+	@if bash -c '$(call G32_COMPARE_REFERENCES,$(G32_REFERENCE),$(G32_FLOORPLAN_REFERENCE))' \
+	    > $(G32_DIR)/reference_check/diff.log; then \
+	    echo "PASS: release 4.0's floorplan and routed layout give the same outline, macros and pins"; \
+	else \
+	    head -20 $(G32_DIR)/reference_check/diff.log; echo "MISS: the floorplan and routed references differ"; exit 1; \
+	fi
+
+# The same comparison must fail with one pin of the routed reference moved 1 um
+grade32-test-reference-equal: grade32-reference-equal
+	sed '0,/^    irq /s/^\(    irq {[A-Za-z0-9]* \)\([0-9.]*\)/echo "\1$$(echo "\2 + 1" | bc)"/e' $(G32_REFERENCE) \
+	    > $(G32_DIR)/reference_check/pin_moved.tcl
+	@if bash -c '$(call G32_COMPARE_REFERENCES,$(G32_DIR)/reference_check/pin_moved.tcl,$(G32_FLOORPLAN_REFERENCE))' \
+	    > $(G32_DIR)/reference_check/pin_moved.log; then \
+	    echo "FAIL: the comparison passed a moved irq pin"; exit 1; \
+	elif grep -q 'irq' $(G32_DIR)/reference_check/pin_moved.log; then \
+	    grep 'irq' $(G32_DIR)/reference_check/pin_moved.log; echo "PASS: the moved pin was caught"; \
+	else \
+	    cat $(G32_DIR)/reference_check/pin_moved.log; echo "FAIL: the comparison failed for another reason"; exit 1; \
+	fi
+
+# Flow of release 5.0 through global placement and the spares, from release
+# 4.0's floorplan, with the floorplan rules and their utilization case, the
+# spare coverage by cluster and by clock, the equivalence of the netlist
+# with its spares and the constraints of its placed DEF
+.PHONY: grade32-ci-flow grade32-equivalence grade32-early grade32-ci-spare-check grade32-ci-test-spare-check \
+        grade32-ci-test-spare-domain-check grade32-ci-test-spare-debug-check
+G32_CI_STEPS := grade32-floorplan-check grade32-test-floorplan-check grade32-test-utilization-target \
+                grade32-ci-spare-check grade32-ci-test-spare-check grade32-ci-test-spare-domain-check \
+                grade32-ci-test-spare-debug-check grade32-equivalence grade32-early
+
+grade32-ci-flow:
+	$(MAKE) --no-print-directory grade32-spares G32_REFERENCE_STAGE=$(G32_REFERENCE_STAGE)
+	G32_REFERENCE_STAGE=$(G32_REFERENCE_STAGE) scripts/run_steps.sh $(G32_CI_STEPS)
+
+grade32-equivalence: grade32-spares
+	$(G32_MAKE) equivalence $(G32_FLOW_VARS) EQ_NETLIST=$(G32_FLOW_DIR)/3_spares.v
+
+grade32-early: grade32-spares
+	$(G32_MAKE) early $(G32_FLOW_VARS) SIGNOFF_CONFIG=$(G32_CONFIG) EARLY_DEF=$(G32_FLOW_DIR)/3_spares.def
+
+grade32-ci-spare-check grade32-ci-test-spare-check grade32-ci-test-spare-domain-check \
+grade32-ci-test-spare-debug-check: grade32-ci-%: grade32-spares
+	$(G32_MAKE) $* $(G32_LAYOUT_VARS) SPARE_CHECK_DEF=$(G32_FLOW_DIR)/3_spares.def \
+	    CHECK_TESTS_DIR=$(G32_FLOW_DIR)/ci-tests
+
+# Hand-off views of release 5.0 under release 4.0's name, rpl32_top_compact.
+# Its slow model must reach 7.50 ns with the bank read's exception, and its
+# abstract must equal release 4.0's in size and in every pin's shape.
+.PHONY: views-5.0 test-check-views-5.0
+G32_VIEWS_VARS = VIEWS_DIR=build/views-5.0 VIEWS_NAME=rpl32_top_compact \
+    VIEWS_RELEASE="5.0, the 133 MHz grade of rpl32_top_compact" VIEWS_DB=$(G32_FLOW_DIR)/7_eco.odb \
+    VIEWS_GDS=$(G32_FLOW_DIR)/7_eco.gds VIEWS_PERIOD_LIMIT=$(G32_PERIOD) VIEWS_EXTRA_SDC=$(G32_BANK_READ_SDC) \
+    VIEWS_REFERENCE_LEF=build/views-4.0/rpl32_top_compact.lef VIEWS_REFERENCE_DESIGN=rpl32_top_compact \
+    VIEWS_REFERENCE_MATCH=shapes FLOW_GRADE_SETTINGS="$(G32_SETTINGS)"
+
+views-5.0: grade32-gds views-4.0
+	$(G32_MAKE) views-build $(G32_VIEWS_VARS) $(G32_LAYOUT_VARS)
+
+# Each comparison of the renamed views must fail on its bad input, and the
+# period limit must fail on release 4.0's views, which reach 8.51 ns only
+test-check-views-5.0: views-5.0
+	$(G32_MAKE) test-check-views-renamed $(G32_VIEWS_VARS) $(G32_LAYOUT_VARS)
+	@mkdir -p build/views-5.0/tests
+	@if $(RPL32_MAKE) --no-print-directory check-views-only $(CP_VIEWS_VARS) $(CP_LAYOUT_VARS) \
+	    VIEWS_PERIOD_LIMIT=$(G32_PERIOD) > build/views-5.0/tests/release_4_0_period.log 2>&1; then \
+	    echo "FAIL: the check passed release 4.0's views at $(G32_PERIOD) ns"; exit 1; \
+	elif grep -q "^MISS  slow model's least clk_core period [0-9.]* ns is over 7.500 ns" build/views-5.0/tests/release_4_0_period.log; then \
+	    grep '^MISS' build/views-5.0/tests/release_4_0_period.log; echo "PASS: release 4.0's period was caught"; \
+	else \
+	    tail -20 build/views-5.0/tests/release_4_0_period.log; echo "FAIL: the check failed for another reason"; exit 1; \
+	fi
+
 # Power tables of a release: sign-off's per-instance power over the whole
 # workload, and the simulator's activity over the ring fill and the drain
 # that follows, on the release's routed netlist, typical libraries and SPEF
-.PHONY: power-table-3.0 power-table-3.1 power-table-4.0
+.PHONY: power-table-3.0 power-table-3.1 power-table-4.0 power-table-5.0
 POWER_MACROS = $(SHADOW_MASTER) $(RPL32_BANK_MASTER)
 POWER_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
     $(foreach macro,$(POWER_MACROS),$(call macro_view,lef,$(macro)))
@@ -1747,8 +2015,13 @@ power-table-3.1: POWER_SIGNOFF = build/signoff/rpl32_top_lp
 power-table-4.0: POWER_RELEASE = $(CP_DIR)
 power-table-4.0: POWER_SIGNOFF = build/signoff/rpl32_top_compact
 power-table-4.0: POWER_SOURCE_DIR = $(LP_SOURCE_DIR)
+power-table-5.0: POWER_RELEASE = $(G32_DIR)
+power-table-5.0: POWER_SIGNOFF = build/signoff/rpl32_top_compact_133
+power-table-5.0: POWER_SOURCE_DIR = $(G32_SOURCE_DIR)
+power-table-5.0: POWER_PERIOD_NS = $(G32_PERIOD)
+power-table-5.0: export CORE_PERIOD = $(G32_PERIOD)
 
-power-table-3.0 power-table-3.1 power-table-4.0:
+power-table-3.0 power-table-3.1 power-table-4.0 power-table-5.0:
 	@for file in $(POWER_RELEASE)/flow/7_eco.def $(POWER_RELEASE)/flow/7_eco.v $(POWER_RELEASE)/flow/7_eco.spef \
 	    $(POWER_SIGNOFF)/power/instances.tsv $(POWER_SIGNOFF)/report.json; do \
 	    test -f $$file || { echo "power: $$file is missing"; exit 1; }; \

@@ -17,9 +17,12 @@ read_db $::env(VIEWS_DB)
 # Drop the input drivers from the constraints. The model would count the
 # driving cell into every arc, and the chip adds its own drivers.
 set model_sdc $out_dir/logs/$design.func.model.sdc
-set channel [open $::env(VIEWS_SDC)]
-set lines [lsearch -all -inline -not -regexp [split [read $channel] "\n"] {^\s*set_driving_cell\s}]
-close $channel
+set lines {}
+foreach sdc $::env(VIEWS_SDC) {
+    set channel [open $sdc]
+    lappend lines {*}[lsearch -all -inline -not -regexp [split [read $channel] "\n"] {^\s*set_driving_cell\s}]
+    close $channel
+}
 set channel [open $model_sdc w]
 puts $channel [join $lines "\n"]
 close $channel

@@ -1,0 +1,122 @@
+name = "rpl32_top_compact_133"
+include = "signoff/rpl32_top_compact_133.limits.toml"
+design = "build/grade32/design.json"
+
+# Release 5.0: release 3.1's sources with the two-cycle bank read,
+# synthesized at 7.50 ns and laid out on release 4.0's outline, macros and pins
+[files]
+synth = "build/grade32/synth/rpl32_top.v"
+def = "build/grade32/flow/7_eco.def"
+gds = "build/grade32/flow/7_eco.gds"
+
+# Both modes take the clock-path slew limit of release 2.1
+[[mode]]
+name = "func"
+sdc = ["constraints/rpl_top.func.sdc", "constraints/rpl_top.clock_slew.sdc", "constraints/rpl_top.bank_read.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rpl_top.shift.sdc", "constraints/rpl_top.clock_slew.sdc"]
+
+# Scan ports in the functional mode, against the clock of their chain
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+# Scan carries nothing in this mode, and chain 6 starts on a falling-edge
+# lane divider, which leaves its input half a cycle. 10% fits inside that.
+input_pct = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0.0, 40.0]
+
+# Register port bits that no register reads
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register map selects a register by reg_addr[7:2], and no writable field is wider than 16 bits, so reg_wdata[31:16] is never stored"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into eight chains after the floorplan, and scan_out is tied low in the RTL"
+
+# Two-flop synchronizers: Gray pointers of the drain FIFO, its clear and
+# request levels, and the register port's request and done levels
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_drain.write_gray", "u_drain.u_serializer.read_gray", "u_drain.core_clear", "u_drain.core_request",
+        "u_drain.u_serializer.trace_clear", "u_registers.u_port.request", "u_registers.done"]
+reason = "each level or Gray-coded pointer bit enters its own two-flop synchronizer in the receiving domain"
+
+# Drain FIFO words, read only behind the synchronized write pointer
+[[crossing]]
+scheme = "qualified"
+from = ["u_drain.u_fifo.g_entry[*].entry"]
+to = ["u_drain.u_lane0.lane_data", "u_drain.u_lane1.lane_data"]
+reason = "a FIFO word is read on clk_trc only after the Gray write pointer that covers it has passed its synchronizer"
+
+# Register port access, held by the debug side while its request is open
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_port.access_data", "u_registers.u_port.access_address", "u_registers.u_port.access_write"]
+reason = "address, write flag and data stay fixed from the request until the synchronized done level returns"
+
+# Register read data, held by the core side while its done level is high
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.done_data"]
+to = ["u_registers.u_port.reg_rdata"]
+reason = "read data is taken on clk_dbg only after the synchronized done level, and the core side holds it until the request drops"
+
+# Reset ports into their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_core.first_stage", "u_reset_core.second_stage"]
+modes = ["func"]
+reason = "clk_core reset, asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_trc_n"]
+to = ["u_reset_trc.first_stage", "u_reset_trc.second_stage"]
+modes = ["func"]
+reason = "clk_trc reset, asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_dbg_n"]
+to = ["u_reset_dbg.first_stage", "u_reset_dbg.second_stage"]
+modes = ["func"]
+reason = "clk_dbg reset, asserted asynchronously and released through its two-flop synchronizer"
+
+# Latency check, which sees which units of an open word reach a bank
+[[extra_bench]]
+top = "rpl_latency_tb"
+files = ["build/grade32/src/model/rpl_model_pkg.sv", "build/grade32/src/tb/rpl_latency_tb.sv"]
+plusargs = ["+deadline=7", "+period_ns=7.50"]
+
+# The bench must catch DEDUP_OFF ignored by channel 1
+[[fault]]
+patch = "tests/faults/eco2_gate_one_channel.patch"
+build = "make grade32-src"
+fails = "bench"
+
+[frozen]
+start = "build/rpl32c/flow/7_eco.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 133 MHz grade is a new layout of release 4.0's function in its slot, and the chip must take either grade without a change"
+
+# The grade is only a grade at 7.50 ns or less
+[[goal]]
+figure = "period_clk_core_ns"
+max = 7.5
