@@ -261,16 +261,16 @@ SIGNOFF_STEPS := signoff-run clock-check test-clock-check lane-skew test-lane-sk
                  latency latency-bad latency-gates latency-gates-bad scan-shift scan-shift-bad \
                  xcheck xcheck-gates xcheck-gates-bad topmetal2-check test-topmetal2-check
 
-# The checks of releases 1.0 to 2.2 and 3.0 to 4.0 run side by side, five at a
+# The checks of releases 1.0 to 2.2 and 3.0 to 5.0 run side by side, five at a
 # time, because the DRC deck of each sign-off run keeps one core busy for
 # most of its time and five runs take most of the memory. Every layout is
 # built first, so the parts share no target.
 SIGNOFF_JOBS ?= 8
 
 signoff: $(FLOW_DIR)/7_eco.gds $(FLOW_DIR)/final.png
-	$(MAKE) --no-print-directory eco1-gds grade-gds spare-gds eco2-gds rpl32-gds lp-gds cp-gds
-	$(MAKE) --no-print-directory -j 5 --output-sync=recurse SIGNOFF_JOBS=3 cp-signoff lp-signoff rpl32-signoff \
-	    signoff-release eco1-signoff grade-signoff spare-signoff eco2-signoff
+	$(MAKE) --no-print-directory eco1-gds grade-gds spare-gds eco2-gds rpl32-gds lp-gds cp-gds grade32-gds
+	$(MAKE) --no-print-directory -j 5 --output-sync=recurse SIGNOFF_JOBS=3 grade32-signoff cp-signoff lp-signoff \
+	    rpl32-signoff signoff-release eco1-signoff grade-signoff spare-signoff eco2-signoff
 
 signoff-release:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
@@ -340,7 +340,12 @@ ci-flow: floorplan-check test-floorplan-check
 # releases 2.0 to 3.1, and the bench and mutants of releases 1.1, 2.0 and
 # 3.0, run in make signoff alone, to keep CI near 20 minutes.
 CI_STEPS := signoff-function latency latency-bad step-bad model-test xcheck eco2-function ci-flow equivalence \
-            early-global lp-function lp-lockstep lp-test-lockstep cp-ci-flow
+            early-global lp-function lp-lockstep lp-test-lockstep grade32-function grade32-proof grade32-proof-bad \
+            grade32-ci-flow
+
+# The CI flow of release 5.0 reads release 4.0's outline from its floorplan,
+# which make signoff shows equal to the one of its routed layout
+ci: export G32_REFERENCE_STAGE = floorplan
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -1633,7 +1638,7 @@ route-probe:
 # its bad input of the utilization target
 .PHONY: cp-signoff cp-signoff-run cp-test-bank-clock-lead cp-test-clock-insertion-limit cp-test-spare-domain-check \
         cp-test-utilization-target
-CP_SIGNOFF_STEPS := cp-signoff-run power-table-4.0 \
+CP_SIGNOFF_STEPS := cp-signoff-run power-table-4.0 cp-ci-flow \
                     $(addprefix cp-,$(filter-out signoff-run,$(SIGNOFF_STEPS))) cp-test-utilization-target \
                     cp-test-bank-clock-lead cp-test-clock-insertion-limit cp-test-spare-domain-check \
                     $(addprefix cp-,$(filter-out $(SIGNOFF_STEPS),$(LP_LAYOUT_CHECKS)))
@@ -1851,7 +1856,7 @@ grade32-probe: grade32-place
         grade32-test-reference-equal
 G32_LAYOUT_CHECKS := $(filter-out bank-lead-check test-bank-lead-check,$(LP_LAYOUT_CHECKS))
 G32_SIGNOFF_STEPS := grade32-signoff-run power-table-5.0 grade32-proof grade32-proof-bad \
-                     grade32-reference-equal grade32-test-reference-equal \
+                     grade32-reference-equal grade32-test-reference-equal views-5.0 test-check-views-5.0 \
                      $(addprefix grade32-,$(filter-out signoff-run,$(SIGNOFF_STEPS))) grade32-test-utilization-target \
                      grade32-test-clock-insertion-limit grade32-test-spare-domain-check \
                      $(addprefix grade32-,$(filter-out $(SIGNOFF_STEPS),$(G32_LAYOUT_CHECKS)))
