@@ -33,6 +33,24 @@ rpl32_top_compact,setup_slack_ns,0.077793
 rpl32_top_compact,synth_cells,22415
 rpl32_top_compact,timed_endpoints,25483
 rpl32_top_compact,wire_length_um,3.50574e+06
+rpl32_top_compact_133,bench_accept_rate,1
+rpl32_top_compact_133,bench_cycles,24131
+rpl32_top_compact_133,bench_fill_end_ns,11441.8
+rpl32_top_compact_133,bench_fill_start_ns,1489.2
+rpl32_top_compact_133,cell_area_um2,627409
+rpl32_top_compact_133,core_area_um2,3.27861e+06
+rpl32_top_compact_133,die_area_um2,3.36639e+06
+rpl32_top_compact_133,excepted_endpoints,3010
+rpl32_top_compact_133,exceptions,26
+rpl32_top_compact_133,hold_slack_ns,0.066245
+rpl32_top_compact_133,max_delays_ns,7.5
+rpl32_top_compact_133,multicycles,3
+rpl32_top_compact_133,period_ns,7.5
+rpl32_top_compact_133,power_mw,14.3231
+rpl32_top_compact_133,setup_slack_ns,0.077625
+rpl32_top_compact_133,synth_cells,22552
+rpl32_top_compact_133,timed_endpoints,25507
+rpl32_top_compact_133,wire_length_um,3.49872e+06
 rpl32_top_lp,bench_accept_rate,1
 rpl32_top_lp,bench_cycles,21540
 rpl32_top_lp,bench_fill_end_ns,13773.9
