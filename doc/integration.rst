@@ -47,6 +47,9 @@ function in a smaller block with pins of its own, described in
 rpl32_top_compact below. Everything said of ``rpl32_top`` holds for it
 except its outline, pin places, power figures and views.
 
+Release 5.0 is the 133 MHz grade of ``rpl32_top_compact``, in its slot
+and under its name, described in rpl32_top_compact at 133 MHz below.
+
 Spare cells and metal-only fixes
 --------------------------------
 
@@ -197,6 +200,7 @@ Product and release                  Power       ``VDD``     ``VSS``     Run
 ``rpl32_top`` release 3.0            19.11 mW    0.080%      0.043%      R23
 ``rpl32_top`` release 3.1            15.36 mW    0.084%      0.049%      R27
 ``rpl32_top_compact`` release 4.0    13.28 mW    0.037%      0.069%      R31
+``rpl32_top_compact`` release 5.0    14.32 mW    0.062%      0.104%      R34
 ===================================  ==========  ==========  ==========  ======
 
 Release 1.0 drew 15.2 mW with 0.047% and 0.080% (run R7).
@@ -330,3 +334,36 @@ hold the same counts of flops as ``rpl32_top``'s. Its slow model's least
 ``clk_core`` period is 8.438 ns (run R31). Its timing models are its
 own, so time the chip with them.
 
+rpl32_top_compact at 133 MHz
+----------------------------
+
+Release 5.0 is the 133 MHz grade of ``rpl32_top_compact``: release 4.0's
+function, registers, ``ID`` (0x52504C13), clocks other than ``clk_core``,
+resets, port budgets, trace port, test modes, outline and pins, with
+``clk_core`` at 7.50 ns. It is a drop-in for release 4.0's slot. Its
+outline, pins and pin order are release 4.0's (the sign-off command's
+frozen check compares them with release 4.0's routed layout, and the view
+check compares the two abstracts pin by pin), and its views carry the same
+name, ``rpl32_top_compact``, so a chip holds one grade or the other, never
+both. ``make views-5.0`` builds them into ``build/views-5.0/``.
+
+Both grades read ``ID`` as 0x52504C13, so software cannot tell them apart.
+The views can: ``release.txt`` names release 5.0 and the 133 MHz grade,
+the SDC files of both modes set the core period to 7.50 ns in their first
+lines where release 4.0's keep 8.51 ns, and release 5.0's views add
+``rpl32_top_compact.bank_read.sdc``. That file holds the two-cycle log
+bank read inside the block (a multicycle path from each bank's clock pin
+to its read registers). It changes nothing at the block's ports, but read
+it with the other two files whenever you time the block from its netlist
+and SPEF, or the bank reads show about 0.8 ns short. The Liberty models
+already leave those paths out: the slow model's least ``clk_core`` period
+is 7.423 ns (run R34). Time the chip with the grade's own models and a
+``clk_core`` of 7.50 ns or more.
+
+A chip whose lockstep pairs run at 117.5 MHz takes release 4.0, and one
+that runs them at 133.3 MHz takes release 5.0. Release 5.0 was laid out
+and judged at 7.50 ns alone. Its trace port carries a burst's records later than
+release 4.0's, because the drain reads no bank while the packer writes it
+at every edge (see :doc:`specification`), and it is not signed off while
+two runs of the locked bench miss on that (see the README's status). It
+draws 14.32 mW on the sustained workload at 7.50 ns (see Power).

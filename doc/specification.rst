@@ -1432,6 +1432,135 @@ their balance. With the data flops alone buffered, lane 0's data came
 0.020 ns early for the output hold, because its clock flop kept a load 57
 um away.
 
+133 MHz grade of rpl32_top_compact (release 5.0)
+------------------------------------------------
+
+Release 5.0 is a speed grade of ``rpl32_top_compact``: release 4.0's
+function, ports, registers, ``ID`` (0x52504C13), clocks other than
+``clk_core``, modes, macros, outline, macro places and pins, with
+``clk_core`` at 7.50 ns (133.3 MHz). Its crossing and reset bounds follow
+the period to 7.50 ns, and the constraints keep 0.2553 ns of ``clk_core``
+setup uncertainty, so 7.245 ns remain for a register path and 3.445 and
+3.845 ns inside the block for the ready and event ports. It is built from
+release 3.1's sources with one further patch, ``grade32/rtl.patch``,
+synthesized at 7.50 ns and laid out with ``flow/rpl32_compact_133.tcl``
+over release 4.0's settings. The floorplan reads release 4.0's die and
+core boxes, macro origins and orientations and pin shapes from its routed
+layout, so the grade drops into release 4.0's slot, and its views carry
+the name ``rpl32_top_compact`` (see :doc:`integration`). Its starting
+utilization target stays release 4.0's 65% within 2 points.
+
+Log bank read
+~~~~~~~~~~~~~
+
+The 1024x64 bank's read data leaves its pins up to 7.41 ns after its
+clock at the slow corner, 7.79 ns with the 5% late derate, and the read
+register needs up to 0.355 ns of setup. Against 7.245 ns that is about
+0.9 ns short with ideal clocks, and 0.55 to 0.67 ns short with release
+4.0's bank clock leads, so no tree or placement can close a one-cycle
+read. The kit gives the macro a one-cycle access (7.35 ns at its
+worst-case corner) and no cycle time: its Liberty has a 0.4 ns minimum
+pulse width and no minimum period, and its behavioural model changes the
+read data at the clock edge with no delay. Nothing in the kit says that
+the macro may start another access while a read is still in progress.
+
+The grade therefore reads each bank in two cycles and leaves it idle
+between them:
+
+=======  ==========================================================
+Edge     Bank b
+=======  ==========================================================
+N        read (enable without write enable)
+N+1      no access, read or write
+N+2      the read register loads; the bank may be read or written
+=======  ==========================================================
+
+Every read has 15 ns to itself, twice the worst-case access time, and
+the read data holds until the capture because the macro changes it only
+at an enabled read (the wrapper drives read enable low on a write).
+Writes still follow writes at every edge, and the packer never waits for
+the drain. The ring reads bank b at edge N only where the packer's next
+writes (``write_ahead``, the packer's ``write_next`` one stage before its
+bank write registers) show no write to b at N+1. A second read stage,
+``read_capture``, is the read gate's enable, one edge later than release
+4.0's, and ``read_full`` is set from it. A bank with a read in either
+stage or a full read register is not read again. A discard clears both
+stages, and ``ring_drained`` and ``lost`` count the second stage as a
+read in flight. The write path and the 7-cycle latency are unchanged.
+
+Static timing gives the read two cycles with a multicycle path of 2 for
+setup and 1 for hold from each bank's ``A_CLK`` through ``A_DOUT`` to
+its 64 read registers, and nowhere else
+(``constraints/rpl_top.bank_read.sdc``, which only release 5.0 names).
+Synthesis, every layout stage, the views and sign-off read it. Two
+properties make the exception sound. Each is stated in the RTL patch as
+an assertion that the locked benches run, and proved formally on the
+patched packer and ring (``make grade32-proof``, sby with abc pdr, with
+``scan_en`` at 0 and the core reset free to assert at any cycle after the
+first edge):
+
+* P1: a read of bank b at edge N is followed by no access to b at N+1.
+* P2: the enable of bank b's read gate (``g_read[b].u_gate``) is asserted
+  at edge E only if b was read at edge E-2.
+
+``make grade32-proof-bad`` applies each bad input to a copy of the
+grade's sources, and the proof must fail on its own property:
+``tests/faults/grade32_read_then_write.patch`` lets the packer write a
+bank at the edge after a read (P1), and
+``tests/faults/grade32_capture_early.patch`` gives the read gate release
+4.0's enable (P2). The benches and the zero-delay models cannot see the
+second, because the model's read data is already valid one edge after
+the read.
+
+Drain rate
+~~~~~~~~~~
+
+At 200 MB/s and 133.3 MHz the trace port takes one ring word every 5.33
+core cycles. While both channels send full records at every edge the
+packer writes three or four banks at every edge, so no bank is free at
+two edges in a row and the drain reads nothing. The drain FIFO then
+empties at the port's rate, and the ring holds the backlog until the
+bursts end. No event is lost, but the trace port carries a burst's
+records later than release 4.0 does. Two of the locked bench's runs see
+this (run R34). In ``flush_enable`` one of channel 1's events is still on
+its way 680 core cycles after a FLUSH write, where the bench judges the
+open word, and in ``random`` with seed 1 the run's course changes so that
+its one FLUSH write is cut by a reset and none is judged. Both pass with
+the bank idle rule taken out, which P1 shows to be unsafe, so the misses
+follow from the rule and stay listed (see the README's status).
+
+Clock trees and layout
+~~~~~~~~~~~~~~~~~~~~~~
+
+The read registers no longer need a lead. They hang on their own leaves
+with no delay buffer, and the tree stage has no lead to stop on. Each
+bank keeps its ``sg13g2_buf_8`` leaf, which clocks it early and eases hold
+into its inputs. The latest ``clk_core`` sink is now a packer unit
+register behind its clock gate. The insertion budget loses the read
+register buffer row (run R34, slow, read by
+``scripts/clock_path_stages.tcl``):
+
+==========================================  ===========  ===========  ========
+Stage (ns)                                  Release 4.0  Release 5.0  Budget
+==========================================  ===========  ===========  ========
+port buffer, trunk and root                 0.369        0.375        0.62
+root to the register's leaf, in all         1.864        1.826        2.15
+read register buffer (bank lead)            0.163        none         0.20
+latest sink                                 2.396        2.201        2.97
+==========================================  ===========  ===========  ========
+
+Skew is 0.331 ns with every sink, and the tree stage still stops above
+2.85 ns. At 7.50 ns synthesis gives 22,562 cells against release 3.1's
+22,425, and the drain FIFO's cells grow to 154,806 um\ :sup:`2`, 60.2% of
+release 4.0's region, over the floorplan's 60% ceiling. The grade widens
+the FIFO's block over each east bank from 600 to 620 um (58.9%). Placed
+utilization is 66.2% with the spares. Release 4.0's production practice
+carries over unchanged: spare clusters with every register within 250 um
+of a spare flop of its own clock, scan through every flop but the spares,
+the 0.20 ns clock-path slew limit, synchronizers and spare flops on
+ungated leaves, the trace port flops' load buffers, and area recovery
+with 0.3 ns kept in hand.
+
 Model checking
 --------------
 

@@ -318,6 +318,24 @@ record of each run is beside this table.
      - 0
      - 0
      - 621,788 (4.0)
+   * - R33
+     - aad75ad to 36f704e
+     - release 5.0: trial synthesis and placement at 7.50 ns on release 4.0's routed outline, before clock trees; the FIFO region stopped the floorplan at 60.2%, and a 620 um block fixed it
+     - +1.338 (clk_core, ideal clocks)
+     - -5.72 (lane clocks ideal)
+     - not timed
+     - 0
+     - --
+     - 627,409 (after routing)
+   * - R34
+     - 36f704e to e9c27f0
+     - release 5.0: routed, sign-off with --record (SIGNOFF OPEN), own checks, views and power table; two locked bench runs fail from the bank idle rule and are listed
+     - +0.078
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 627,409
 
 Records:
 
@@ -350,3 +368,5 @@ Records:
 * :doc:`r30_compact_first_layouts`
 * :doc:`r31_release_4_0`
 * :doc:`r32_eight_configurations`
+* :doc:`r33_grade32_trial`
+* :doc:`r34_release_5_0`
