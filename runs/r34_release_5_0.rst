@@ -48,10 +48,16 @@ functional constraints alone (``flow/views.tcl`` into a scratch folder),
 the slow model's least ``clk_core`` period was 8.724 ns, and the views'
 slow session read -1.224 ns on the bank read.
 
-The read registers hang on their own leaves, so the latest sink is a
-packer unit register behind its gate (2.201 ns), and the bank clock pins
-come 0.03 to 0.08 ns before their read registers with no lead asked.
-Hold into the banks' inputs passes with their ``sg13g2_buf_8`` leaves.
+The grade asks for no bank clock lead. With two periods the read has
+6.3 ns in hand, and a lead made by delaying the read registers' clocks
+would add 64 or more buffers and take time from the word's next stage
+towards the drain. Each bank keeps release 4.0's ``sg13g2_buf_8`` leaf,
+which clocks it a little early: the writes into the banks keep +0.764 ns
+at slow (the packer's bank enable, their worst path), and hold into the
+banks' inputs is met within the design's worst hold of +0.066 ns at
+fast. The read registers hang on their own leaves, so the latest sink is
+a packer unit register behind its gate (2.201 ns), and the bank clock
+pins come 0.03 to 0.08 ns before their read registers with no lead asked.
 
 Power
 -----
@@ -110,6 +116,17 @@ write, so none was judged. Two probes found the cause:
   the README as a weakness of releases 3.0 to 4.0 seen only at a clock
   ratio that they do not run at.
 
+In the workload run the drain made 8 bank reads in the fill's 1,327
+cycles, against 298 in 1,417 for release 3.1's sources at 7.50 ns, and
+the trace port's use during the fill fell from 1.008 to 0.092. The ring
+therefore fills sooner and ready falls about 90 cycles earlier, while
+the accept rate, measured until ready falls, stays 1.0. The
+``flush_enable`` case was already close at this clock: release 3.1's
+unpatched sources fail it in the same way at 7.40 and 7.45 ns and pass
+at 7.50 ns. Across 21 ``random`` runs at 7.40 to 7.60 ns, resets cut 4
+of 53 FLUSH judgements on release 5.0 against 1 of 50 on release 3.1's
+sources.
+
 The rule is the grade's safety rule (GRADE32-1), and any other RTL change
 needs its reason from a timing report, so the two runs stay in as listed
 misses, and the coverage, mutant and gate-level checks that need every
@@ -119,5 +136,10 @@ through a burst would need the packer's written words forwarded to the
 drain, or more read-ahead than the ring's four read registers, which is
 a change for a later release.
 
-Not checked: coverage and mutants on the patched RTL, which the sign-off
-command measures over passing runs only.
+Coverage and mutants on the patched RTL are not signed off, because the
+sign-off command measures them over passing runs only. A probe ran the
+same command (``--only lock,design,bench,coverage,mutants``) on a copy of
+the design file without the two failing runs: over the other 15 runs it
+gave 100% of lines (485 of 485) and 97.98% of branches (194 of 198), and
+caught 29 of 30 mutants and 19 of 20 control mutants. The probe's
+configuration was not kept, and it does not stand in for the sign-off.
