@@ -1865,15 +1865,16 @@ grade32-signoff: grade32-gds grade32-picture
 	scripts/run_steps.sh $(G32_SIGNOFF_STEPS)
 
 # Give G32_SIGNOFF_FLAGS=--record to renew release 5.0's figures in runs/signoff.csv.
-# The constraints take the grade's period from the environment.
-grade32-signoff-run grade32-function: export CORE_PERIOD = $(G32_PERIOD)
-
+# The constraints take the grade's period from the environment, which is
+# set for the command alone: exported for the target, it would reach the
+# prerequisites and rebuild release 4.0's layout at 7.50 ns.
 grade32-signoff-run: grade32-gds
-	signoff run $(G32_CONFIG) -j $(SIGNOFF_JOBS) $(G32_SIGNOFF_FLAGS)
+	CORE_PERIOD=$(G32_PERIOD) signoff run $(G32_CONFIG) -j $(SIGNOFF_JOBS) $(G32_SIGNOFF_FLAGS)
 
 # The locked benches on the grade's RTL at 7.50 ns
 grade32-function: $(G32_DIR)/design.json
-	signoff run $(G32_CONFIG) --only lock,design,bench -j 8 --out build/signoff/grade32-function
+	CORE_PERIOD=$(G32_PERIOD) signoff run $(G32_CONFIG) --only lock,design,bench -j 8 \
+	    --out build/signoff/grade32-function
 
 G32_LAYOUT_VARS = CLOCK_DB=$(G32_FLOW_DIR)/7_eco.odb CLOCK_DIR=$(G32_FLOW_DIR)/clocks \
     LANE_SKEW_REPORT=$(G32_FLOW_DIR)/lane_skew.rpt CHECK_TESTS_DIR=$(G32_FLOW_DIR)/tests \
