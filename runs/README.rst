@@ -336,6 +336,24 @@ record of each run is beside this table.
      - 0
      - 0
      - 627,409
+   * - R35
+     - e9c27f0
+     - every release: make signoff on a clean checkout (equal DEFs; releases 1.0 to 4.0 SIGNOFF PASS, 5.0 SIGNOFF OPEN on its pending items); release 4.0's power table failed because the grade's period reached release 4.0's stages
+     - +0.078 (4.0 and 5.0)
+     - 0
+     - +0.054 (4.0), +0.066 (5.0)
+     - 0
+     - 0
+     - 621,788 (4.0), 627,409 (5.0)
+   * - R36
+     - 04f439a
+     - releases 4.0 and 5.0: sign-off and own checks again on a clean checkout after the fix, same DEFs
+     - +0.078
+     - 0
+     - +0.054 (4.0), +0.066 (5.0)
+     - 0
+     - 0
+     - 621,788 (4.0), 627,409 (5.0)
 
 Records:
 
@@ -370,3 +388,4 @@ Records:
 * :doc:`r32_eight_configurations`
 * :doc:`r33_grade32_trial`
 * :doc:`r34_release_5_0`
+* :doc:`r35_nine_configurations`
