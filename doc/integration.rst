@@ -224,8 +224,10 @@ Test
 ----
 
 ``test_mode`` and ``scan_en`` must be 0 in the functional mode. In scan shift
-both are 1 and every clock runs at 25 MHz. In test mode each reset comes
-straight from its port.
+both are 1 and every clock runs at 25 MHz. With ``test_mode`` = 1 and
+``scan_en`` = 0 the block works as in the functional mode, except that each
+reset acts straight from its port, so the edge counts of :doc:`interface`
+(Ready after a reset) do not apply.
 
 =======  ============  ==========================================
 Chain    Clock         Flops
@@ -362,8 +364,14 @@ is 7.423 ns (run R34). Time the chip with the grade's own models and a
 
 A chip whose lockstep pairs run at 117.5 MHz takes release 4.0, and one
 that runs them at 133.3 MHz takes release 5.0. Release 5.0 was laid out
-and judged at 7.50 ns alone. Its trace port carries a burst's records later than
-release 4.0's, because the drain reads no bank while the packer writes it
-at every edge (see :doc:`specification`), and it is not signed off while
-two runs of the locked bench miss on that (see the README's status). It
-draws 14.32 mW on the sustained workload at 7.50 ns (see Power).
+and judged at 7.50 ns alone. Its trace port carries a burst's records
+later than release 4.0's. The drain reads nothing while the packer writes
+every bank at every other edge or more often, that is at two or more ring
+words in each cycle. Full records on one channel and hit tokens on the
+other (8 units a cycle) already carry no ring word out of the port in a
+700-cycle burst, and full records at 80% valid on both channels, with
+random gaps, carry between a third and three fifths of the 200 MB/s during
+200- and 700-cycle bursts (see :doc:`specification`, Drain rate). The
+grade is not signed off while two runs of the locked bench miss on that
+(see the README's status). It draws 14.32 mW on the sustained workload at
+7.50 ns (see Power).

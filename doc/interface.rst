@@ -84,9 +84,9 @@ fourth edge of the count above, one edge before ready rises.
 Each release is counted on its own. If ``rst_trc_n`` falls again before
 ready has risen, ready still rises at the edge that the earlier release
 gives, if that edge comes first, and falls again at the fifth edge after
-the new fall. At most one event can be accepted in that cycle, and it is
-lost in the restart. Ready then rises at the edge counted from the new
-release.
+the new fall. Ready can then be high for up to four cycles, and the events
+accepted in them are lost in the restart. Ready then rises at the edge
+counted from the new release.
 
 A reset of ``clk_dbg`` alone leaves ready unchanged. The count holds for
 resets of at least their minimum length (see :doc:`specification`, Resets)
@@ -112,7 +112,8 @@ A four-phase handshake on ``clk_dbg``:
 
 ``reg_addr[7:2]`` selects the register and ``reg_addr[1:0]`` is ignored. A
 read of an address that is not in the map returns 0, and a write there
-changes nothing.
+changes nothing. Bits outside the fields of a register read 0, and writes
+to them are ignored.
 
 Register map
 ------------
@@ -284,15 +285,23 @@ flow                                           ready is low from the edge after 
 (``STATUS[3]`` high)                           the restart ends, at the edge of the count in
                                                Ready after a reset, if its bit is 1
 ``FLUSH_IDLE`` written while a count runs      the running count is compared with the new
-                                               value from the next cycle
+                                               value from the next cycle, and a count
+                                               already at or above the new value pads the
+                                               open word at the next edge without an
+                                               append
 ``WATERMARK`` or a pointer read while the      the value of one core cycle is returned;
 ring moves                                     which one is free
 access open when ``rst_dbg_n`` asserts         performed at most once; whether it is
                                                performed is free
 ``reg_req`` while the core domain is in reset  ``reg_ack`` waits until the core domain is
                                                out of reset, then the access is performed
-``reg_req`` still high when ``rst_core_n``      the access is performed again after the
-asserts, after its ``reg_ack``                  reset, because the core domain has lost it
+``reg_req`` still high when ``rst_core_n``     the access is performed again after the
+asserts, after its ``reg_ack``                 reset if ``reg_req`` is still high when the
+                                               core domain is out of reset. An access
+                                               whose ``reg_req`` falls during the reset
+                                               was completed before it, and the reset
+                                               clears it like any earlier write. A read
+                                               keeps the value it was acknowledged with.
 ``FLUSH`` at the edge of an append             the flush is kept; the records of that edge
                                                and of events up to W + 1 are appended, and
                                                the open word is padded at P as Software
@@ -358,7 +367,9 @@ no data.
 
 The first word after each pause, and the first word after a reset of either
 ``clk_core`` or ``clk_trc``, is a control word. Every other word is the next
-ring word.
+ring word. After ``rst_core_n`` falls, the port can still send words of the
+log before the reset until the trace side enters its clear, three
+``clk_trc`` edges later, and the word then on the port may be cut.
 
 ===========  ===========================================================
 Bits         Control word field
@@ -366,7 +377,8 @@ Bits         Control word field
 [63:56]      0xC5
 [55:48]      kind: 0x01 resume, 0x02 restart
 [47:32]      zero
-[31:0]       ring words sent since the last restart, modulo 2\ :sup:`32`
+[31:0]       ring words sent since the last restart word, modulo
+             2\ :sup:`32`, so 0 in a restart word
 ===========  ===========================================================
 
 After a resume word the decoder goes on with its record state. After a

@@ -56,18 +56,22 @@ its last record reaches 256. The capture then holds ``evN_ready`` low and
 sends a sync record in the next slot that carries no event and for which the
 ring has room. The stale test is registered, so it lags the count by one
 cycle, and ready lags it by one more. An event accepted before ready falls
-is itself a record and renews the base. Under the step limit, the delta of an
-accepted event therefore never exceeds 255 + 3 x 4 = 267, inside the 9-bit
-field of a full record.
+is itself a record and renews the base, so no sync follows, although ready
+may already have fallen for a cycle or two. Under the step limit, the delta
+of an accepted event therefore never exceeds 255 + 3 x 4 = 267, inside the
+9-bit field of a full record.
 
 At the full step rate of 4 per cycle, an idle channel sends one 64-bit sync
 about every 66 cycles, which costs the ring one bit per cycle and channel.
 
 Beyond the step limit, an accepted event can have a delta above 511. Its
 record then carries 511, the sticky error ``STEP`` is set, and ready falls
-so that a sync follows within three slots (events already admitted by the
-registered ready are logged first). The replayed counts from that record up
-to the sync are wrong.
+so that a sync follows in the first slot for which the ring has room,
+within three slots when it has room (events already admitted by the
+registered ready are logged first). Ready stays low until that sync. The
+replayed counts from that record up to the sync are wrong. A channel that
+is disabled before that sync sends none, and its next record is the start
+sync of its next log start.
 
 Log start
 ~~~~~~~~~
@@ -81,8 +85,9 @@ restart of the drain (see Resets). For the channel concerned:
 2. The channel's valid bits and its forwarding select are cleared together,
    in one cycle.
 3. The first record is a sync record with its start flag set. It takes a
-   slot in which ready is still low, and ready rises at the next edge when
-   the ring has room.
+   slot in which ready is still low, and ready rises at the edge at which
+   the start sync is registered, when the ring has room, so the first event
+   can move at the edge after it, as after a reset.
 
 A replayer clears its mirror of the channel's shadow table when it reads a
 sync record with the start flag.
@@ -208,7 +213,9 @@ Idle flush
 
 When no record has been appended for ``FLUSH_IDLE`` cycles and the open word
 holds at least one unit, the packer fills the rest of the word with pad
-units, which closes it. ``FLUSH_IDLE`` = 0 disables the flush.
+units, which closes it. The pad is made at the ``FLUSH_IDLE``-th edge after
+the last append, unless a record is appended at that edge. ``FLUSH_IDLE`` = 0
+disables the flush.
 
 Software flush
 ~~~~~~~~~~~~~~
@@ -288,7 +295,8 @@ of each data bit. The framing rules are given in :doc:`interface`.
 
 While words are available, both lane clocks run without a break. When the
 FIFO has no word at a word boundary, both lane clocks stop low, and they stay
-stopped for at least four ``clk_trc`` cycles. The first word after every
+stopped for at least four ``clk_trc`` cycles, so at least 50 ns lie between
+a word's last lane clock edge and the next edge. The first word after every
 pause, and after every reset, is a control word. Data can therefore never
 imitate idle time or a control word: idle time has no lane clock edges, and
 a control word is recognised by its position, never by its value.
@@ -316,7 +324,10 @@ In ``test_mode`` each reset comes straight from its port.
 Resets
 ~~~~~~
 
-Every clock must run while its reset is asserted.
+Every clock must run while its reset is asserted. Outside its reset a
+clock may stop low and start again, ``clk_trc`` only while the port is in a
+pause and ``clk_dbg`` only while no register access is open, and the block
+goes on where it stopped.
 
 =================  ==================  ==============================================
 Reset              Minimum length      What it clears
@@ -394,6 +405,9 @@ The block has two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0.
 In ``shift``, both are 1 and every clock runs at 25 MHz. Scan uses eight
 chains, of which chains 0 to 5 are on ``clk_core``, chain 6 on ``clk_trc``
 with the falling-edge dividers at its head, and chain 7 on ``clk_dbg``.
+With ``test_mode`` = 1 and ``scan_en`` = 0 the block works as in ``func``,
+except that each reset acts straight from its port, so the edge counts of
+:doc:`interface` (Ready after a reset) do not apply.
 
 Floorplan
 ---------
@@ -1516,16 +1530,21 @@ Drain rate
 ~~~~~~~~~~
 
 At 200 MB/s and 133.3 MHz the trace port takes one ring word every 5.33
-core cycles. While both channels send full records at every edge the
-packer writes three or four banks at every edge, so no bank is free at
-two edges in a row and the drain reads nothing. The drain FIFO then
-empties at the port's rate, and the ring holds the backlog until the
-bursts end. No event is lost, but the trace port carries a burst's
-records later than release 4.0 does. Two of the locked bench's runs see
-this (run R34). In ``flush_enable`` one of channel 1's events is still on
-its way 680 core cycles after a FLUSH write, where the bench judges the
-open word, and in ``random`` with seed 1 the run's course changes so that
-its one FLUSH write is cut by a reset and none is judged. Both pass with
+core cycles. While the packer writes every bank at every other edge or
+more often, that is at two or more ring words in each cycle, no bank is
+free at two edges in a row and the drain reads nothing. The drain FIFO
+then empties at the port's rate, and the ring holds the backlog until the
+bursts end. Full records on both channels do this, and so do full records
+on one channel with hit tokens on the other (8 units a cycle), which carry
+no ring word out of the port in a 700-cycle burst. Full records at 80%
+valid on both channels, with random gaps, carry between a third and three
+fifths of the 200 MB/s during 200- and 700-cycle bursts. No event is
+lost, but the trace port carries a burst's records later than release 4.0
+does. Two of the locked bench's runs see this (run R34). In
+``flush_enable`` one of channel 1's events is still on its way 680 core
+cycles after a FLUSH write, where the bench judges the open word, and in
+``random`` with seed 1 the run's course changes so that its one FLUSH
+write is cut by a reset and none is judged. Both pass with
 the bank idle rule taken out, which P1 shows to be unsafe, so the misses
 follow from the rule and stay listed (see the README's status).
 
