@@ -1,0 +1,631 @@
+// Trace reset across a word's last lane clock edge
+
+`ifndef RPL_TOP
+`define RPL_TOP rpl_top
+`endif
+
+module rpl_trace_reset_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam bit [7:0] REG_FLUSH_IDLE = 8'h0C;
+
+  localparam real TRC_PERIOD = 10.0;
+  localparam real DBG_PERIOD = 40.0;
+
+  // Interface, Trace port: data switches within 0.3 ns of its lane clock edge less 5.0 ns
+  localparam real HOLD_WINDOW = 4.7;
+  localparam real PAUSE_GAP = 15.0;
+  localparam real LANE_SKEW = 1.0;
+
+  // Specification, Resets: rst_trc_n lasts at least 10 clk_trc cycles
+  localparam int TRC_RESET_CYCLES = 10;
+
+  // Fall times from the expected fourth edge
+  // The grid sits 90 ps off the clk_trc edges, because a fall at the very instant of an edge is decided by event
+  // order in the simulator.
+  localparam real SWEEP_FIRST = -5.09;
+  localparam real SWEEP_STEP = 0.2;
+  localparam int SWEEP_POINTS = 52;
+
+  localparam int WAIT_LIMIT_NS = 10000;
+
+  // Event under test, a full record from an empty open word
+  localparam bit [3:0] EVENT_TYPE = 4'd2;
+  localparam bit [31:0] EVENT_ADDR = 32'h4A73_1C58;
+  localparam bit [63:0] EVENT_VALUE = 64'h9E27_5D10_C3A4_31CB;
+  localparam int EVENT_DELTA = 37;
+  localparam bit [47:0] ICOUNT_BASE [2] = '{48'h0012_3456_7400, 48'h0056_789A_BC00};
+
+  // Control word fields
+  localparam bit [7:0] CONTROL_TAG = 8'hC5;
+  localparam bit [7:0] CONTROL_RESUME = 8'h01;
+  localparam bit [7:0] CONTROL_RESTART = 8'h02;
+
+  real          core_period = 8.51;
+
+  // Ports
+  logic         clk_core = '0;
+  logic         clk_trc = '0;
+  logic         clk_dbg = '0;
+  logic         rst_core_n = '0;
+  logic         rst_trc_n = '0;
+  logic         rst_dbg_n = '0;
+  logic         ev_valid [2] = '{default: '0};
+  logic [3:0]   ev_type [2] = '{default: '0};
+  logic [31:0]  ev_addr [2] = '{default: '0};
+  logic [63:0]  ev_value [2] = '{default: '0};
+  logic [47:0]  ev_icount [2] = '{default: '0};
+  logic         reg_req = '0;
+  logic         reg_we = '0;
+  logic [7:0]   reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  wire          reg_ack;
+  wire  [31:0]  reg_rdata;
+  wire          ev0_ready;
+  wire          ev1_ready;
+  wire          irq;
+  wire          trc_clk0;
+  wire  [7:0]   trc_d0;
+  wire          trc_clk1;
+  wire  [7:0]   trc_d1;
+  wire  [7:0]   scan_out;
+
+  `RPL_TOP dut (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .ev0_valid  (ev_valid[0]),
+    .ev0_ready  (ev0_ready),
+    .ev0_type   (ev_type[0]),
+    .ev0_addr   (ev_addr[0]),
+    .ev0_value  (ev_value[0]),
+    .ev0_icount (ev_icount[0]),
+    .ev1_valid  (ev_valid[1]),
+    .ev1_ready  (ev1_ready),
+    .ev1_type   (ev_type[1]),
+    .ev1_addr   (ev_addr[1]),
+    .ev1_value  (ev_value[1]),
+    .ev1_icount (ev_icount[1]),
+    .irq        (irq),
+    .clk_dbg    (clk_dbg),
+    .rst_dbg_n  (rst_dbg_n),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .clk_trc    (clk_trc),
+    .rst_trc_n  (rst_trc_n),
+    .trc_clk0   (trc_clk0),
+    .trc_d0     (trc_d0),
+    .trc_clk1   (trc_clk1),
+    .trc_d1     (trc_d1),
+    .test_mode  (1'b0),
+    .scan_en    (1'b0),
+    .scan_in    (8'd0),
+    .scan_out   (scan_out)
+  );
+
+  int           errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 200) begin
+      $display("%t ERROR trace_reset: %s", $realtime, message);
+    end
+  endfunction
+
+  initial begin
+    $timeformat(-9, 2, " ns", 12);
+    void'($value$plusargs("period_ns=%f", core_period));
+  end
+
+  // Clocks at unrelated phases
+  initial begin
+    clk_core = 1'b0;
+    #0.5;
+    forever begin
+      #(core_period / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    clk_trc = 1'b0;
+    #2.7;
+    forever begin
+      #(TRC_PERIOD / 2.0);
+      clk_trc = ~clk_trc;
+    end
+  end
+
+  initial begin
+    clk_dbg = 1'b0;
+    #11.3;
+    forever begin
+      #(DBG_PERIOD / 2.0);
+      clk_dbg = ~clk_dbg;
+    end
+  end
+
+  // Expected ring words
+  // Record format: header in unit 0, payload units after it, units filled from bits [15:0] upward.
+  function automatic bit [63:0] sync_word(int channel, bit [47:0] icount);
+    return {icount, 2'b11, 1'(channel), 1'b1, 12'd0};
+  endfunction
+
+  function automatic bit [63:0] first_event_word();
+    return {EVENT_VALUE[15:0], EVENT_ADDR, 2'b10, 1'b0, EVENT_TYPE, 9'(EVENT_DELTA)};
+  endfunction
+
+  function automatic bit [63:0] second_event_word();
+    return {16'h0000, EVENT_VALUE[63:16]};
+  endfunction
+
+  // Trace decoder state
+  // Words since the last restart word are judged against expect_now. A reset loads expect_next, which takes over
+  // at the restart word.
+  bit [63:0]    expect_now [$];
+  bit [63:0]    expect_next [$];
+  int           ring_received = 0;
+  bit           restart_due = 0;
+  realtime      reset_fall_at = -1.0;
+  int           restart_words = 0;
+  int           words_judged = 0;
+  int           cut_words = 0;
+
+  // Data word of the current scenario
+  localparam int DATA_NONE = 0;
+  localparam int DATA_CUT = 1;
+  localparam int DATA_WHOLE = 2;
+
+  bit           data_armed [2] = '{default: 0};
+  int           data_state = DATA_NONE;
+  realtime      data_fourth_at = -1.0;
+  realtime      data_first_change = -1.0;
+
+  // Reset placement, started from the data word's third edge
+  bit           sweep_armed = 0;
+  real          sweep_offset = 0.0;
+  realtime      trace_fall_at = -1.0;
+  bit           trace_reset_done = 0;
+
+  typedef struct {
+    bit [31:0]  bits;
+    bit         control;
+    bit         whole;
+    bit         held;
+    bit         data_word;
+    realtime    start;
+    realtime    last;
+    string      note;
+  } lane_word_t;
+
+  lane_word_t   lane_queue [2][$];
+  logic         lane_clock_before [2] = '{default: 'x};
+  realtime      lane_last_edge [2] = '{default: -1.0e6};
+  int           lane_edges [2] = '{default: 0};
+  bit           lane_after_pause [2] = '{default: 1};
+  lane_word_t   lane_word [2];
+  realtime      lane_change [2][$];
+
+  // Note data changes
+  function automatic void note_change(int lane);
+    lane_change[lane].push_back($realtime);
+    while (lane_change[lane].size() > 16) begin
+      void'(lane_change[lane].pop_front());
+    end
+  endfunction
+
+  always @(trc_d0) note_change(0);
+  always @(trc_d1) note_change(1);
+
+  // First data change after a given time, or -1
+  function automatic realtime change_after(int lane, realtime from);
+    for (int i = 0; i < lane_change[lane].size(); i++) begin
+      if (lane_change[lane][i] > from) begin
+        return lane_change[lane][i];
+      end
+    end
+    return -1.0;
+  endfunction
+
+  // Pair the two lanes' halves and judge the word
+  function automatic void combine_lanes();
+    while (lane_queue[0].size() != 0 && lane_queue[1].size() != 0) begin
+      lane_word_t low;
+      lane_word_t high;
+      bit [63:0]  word;
+      bit         after_reset;
+      low = lane_queue[0].pop_front();
+      high = lane_queue[1].pop_front();
+
+      if (low.start - high.start > LANE_SKEW || high.start - low.start > LANE_SKEW) begin
+        fail($sformatf("lane words start %0.2f ns apart", low.start - high.start));
+      end
+      if (low.whole != high.whole || low.control != high.control) begin
+        fail($sformatf("the lanes disagree on the framing of the word started at %t", low.start));
+      end
+      if (low.data_word) begin
+        data_state = low.whole ? DATA_WHOLE : DATA_CUT;
+        data_fourth_at = low.last;
+      end
+      if (!low.whole || !high.whole) begin
+        cut_words++;
+        continue;
+      end
+
+      for (int k = 0; k < 4; k++) begin
+        word[16 * k +: 16] = {high.bits[8 * k +: 8], low.bits[8 * k +: 8]};
+      end
+      words_judged++;
+
+      // Window of every edge of a whole word
+      if (!low.held) begin
+        fail($sformatf("word %016h started at %t: lane 0 %s, inside the %0.1f ns hold window",
+                       word, low.start, low.note, HOLD_WINDOW));
+      end
+      if (!high.held) begin
+        fail($sformatf("word %016h started at %t: lane 1 %s, inside the %0.1f ns hold window",
+                       word, high.start, high.note, HOLD_WINDOW));
+      end
+
+      // Interface, Trace port: the first word after a pause or a reset is a control word
+      after_reset = restart_due && low.start > reset_fall_at;
+      if (low.control) begin
+        if (word[63:56] != CONTROL_TAG || word[47:32] != 16'd0
+            || (word[55:48] != CONTROL_RESUME && word[55:48] != CONTROL_RESTART)) begin
+          fail($sformatf("control word %016h started at %t is malformed", word, low.start));
+        end else if (after_reset) begin
+          if (word[55:48] != CONTROL_RESTART || word[31:0] != 32'd0) begin
+            fail($sformatf("first word after the reset is %016h, not a restart word with count 0", word));
+          end
+          restart_due = 0;
+          restart_words++;
+          expect_now = expect_next;
+          ring_received = 0;
+        end else if (word[55:48] != CONTROL_RESUME) begin
+          fail($sformatf("restart word %016h at %t without a reset", word, low.start));
+        end else if (word[31:0] != 32'(ring_received)) begin
+          fail($sformatf("resume word %016h counts %0d ring words, %0d were sent since the restart",
+                         word, word[31:0], ring_received));
+        end
+      end else if (after_reset) begin
+        fail($sformatf("ring word %016h at %t came before the restart word", word, low.start));
+      end else begin
+        if (ring_received >= expect_now.size()) begin
+          fail($sformatf("ring word %016h at %t was not expected", word, low.start));
+        end else if (word != expect_now[ring_received]) begin
+          fail($sformatf("ring word %0d since the restart is %016h, expected %016h",
+                         ring_received, word, expect_now[ring_received]));
+        end
+        ring_received++;
+      end
+    end
+  endfunction
+
+  // Close the current word of a lane
+  function automatic void finish_word(int lane, bit whole);
+    lane_word[lane].whole = whole;
+    lane_queue[lane].push_back(lane_word[lane]);
+    lane_edges[lane] = 0;
+    combine_lanes();
+  endfunction
+
+  // Judge the hold window after an edge once it has passed
+  task automatic window_after(int lane, int edge_index, realtime at);
+    realtime change;
+    #(HOLD_WINDOW);
+    change = change_after(lane, at - 0.0005);
+    if (change >= 0.0 && change < at + HOLD_WINDOW) begin
+      if (lane_word[lane].held) begin
+        lane_word[lane].note = $sformatf("data changed %0.2f ns after edge %0d", change - at, edge_index + 1);
+      end
+      lane_word[lane].held = 0;
+      if (lane_word[lane].data_word && lane == 0 && data_first_change < 0.0) begin
+        data_first_change = change - at;
+      end
+    end
+    if (edge_index == 3) begin
+      finish_word(lane, 1'b1);
+    end
+  endtask
+
+  // Fall of rst_trc_n at a planned time, held its minimum length and released at a falling clk_trc edge
+  // Specification, Resets: words not completely sent before the restart word are lost, so the restarted log holds
+  // the two start syncs alone, with the counts held since the event.
+  task automatic trace_reset_at(realtime at);
+    #(at - $realtime);
+    rst_trc_n = 1'b0;
+    trace_fall_at = $realtime;
+    reset_fall_at = $realtime;
+    restart_due = 1;
+    expect_next = '{sync_word(0, ev_icount[0]), sync_word(1, ev_icount[1])};
+    #(real'(TRC_RESET_CYCLES) * TRC_PERIOD);
+    @(negedge clk_trc);
+    rst_trc_n = 1'b1;
+    trace_reset_done = 1;
+  endtask
+
+  // Decode one lane clock edge
+  // A gap over 15 ns is a pause, after which a falling edge ends a cut word and carries no data.
+  task automatic lane_edge(int lane, logic clock, logic [7:0] data);
+    realtime now;
+    realtime gap;
+    realtime change;
+    int      index;
+    now = $realtime;
+    if ($isunknown(clock) || $isunknown(lane_clock_before[lane]) || clock === lane_clock_before[lane]) begin
+      lane_clock_before[lane] = clock;
+      return;
+    end
+    lane_clock_before[lane] = clock;
+    gap = now - lane_last_edge[lane];
+    lane_last_edge[lane] = now;
+
+    if (gap > PAUSE_GAP) begin
+      if (lane_edges[lane] != 0) begin
+        finish_word(lane, 1'b0);
+      end
+      lane_after_pause[lane] = 1;
+      if (clock === 1'b0) begin
+        return;
+      end
+    end
+
+    // Start a word
+    if (lane_edges[lane] == 0) begin
+      lane_word[lane].bits = '0;
+      lane_word[lane].control = lane_after_pause[lane];
+      lane_word[lane].whole = 0;
+      lane_word[lane].held = 1;
+      lane_word[lane].data_word = 0;
+      lane_word[lane].start = now;
+      lane_word[lane].note = "";
+      lane_after_pause[lane] = 0;
+      if (clock !== 1'b1) begin
+        fail($sformatf("lane %0d starts a word with a falling edge", lane));
+      end
+      if (!lane_word[lane].control && data_armed[lane]) begin
+        lane_word[lane].data_word = 1;
+        data_armed[lane] = 0;
+      end
+    end
+
+    // Take the byte and judge the window before the edge
+    index = lane_edges[lane];
+    if ($isunknown(data)) begin
+      fail($sformatf("lane %0d data unknown at edge %0d", lane, index + 1));
+    end
+    lane_word[lane].bits[8 * index +: 8] = data;
+    lane_word[lane].last = now;
+    change = change_after(lane, now - HOLD_WINDOW);
+    if (change >= 0.0) begin
+      if (lane_word[lane].held) begin
+        lane_word[lane].note = $sformatf("data changed %0.2f ns before edge %0d", now - change, index + 1);
+      end
+      lane_word[lane].held = 0;
+    end
+    lane_edges[lane] = index + 1;
+
+    // Place the reset from the data word's third edge
+    if (lane == 0 && lane_word[lane].data_word && index == 2 && sweep_armed) begin
+      sweep_armed = 0;
+      fork
+        trace_reset_at(now + TRC_PERIOD + sweep_offset);
+      join_none
+    end
+
+    fork
+      window_after(lane, index, now);
+    join_none
+  endtask
+
+  always @(trc_clk0) lane_edge(0, trc_clk0, trc_d0);
+  always @(trc_clk1) lane_edge(1, trc_clk1, trc_d1);
+
+  // Register write with the four-phase handshake
+  task automatic write_register(bit [7:0] address, bit [31:0] data);
+    bit acked;
+    acked = 0;
+    @(negedge clk_dbg);
+    reg_req = 1'b1;
+    reg_we = 1'b1;
+    reg_addr = address;
+    reg_wdata = data;
+    repeat (100) begin
+      @(negedge clk_dbg);
+      if (reg_ack === 1'b1) begin
+        acked = 1;
+        break;
+      end
+    end
+    reg_req = 1'b0;
+    repeat (100) begin
+      @(negedge clk_dbg);
+      if (reg_ack === 1'b0) begin
+        break;
+      end
+    end
+    if (!acked) begin
+      fail($sformatf("write of %08h to %02h got no reg_ack", data, address));
+    end
+  endtask
+
+  // Reset every domain and configure
+  task automatic start_scenario();
+    bit synced;
+    for (int ch = 0; ch < 2; ch++) begin
+      ev_valid[ch] = 1'b0;
+      ev_icount[ch] = ICOUNT_BASE[ch];
+    end
+    rst_core_n = 1'b0;
+    rst_trc_n = 1'b0;
+    rst_dbg_n = 1'b0;
+    reset_fall_at = $realtime;
+    restart_due = 1;
+    expect_next = '{sync_word(0, ev_icount[0]), sync_word(1, ev_icount[1])};
+    #400.0;
+    @(negedge clk_trc);
+    rst_trc_n = 1'b1;
+    @(negedge clk_dbg);
+    rst_dbg_n = 1'b1;
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+
+    write_register(REG_FLUSH_IDLE, 32'd1);
+
+    // Both start syncs leave before the event
+    synced = 0;
+    for (int waited = 0; waited < WAIT_LIMIT_NS && !synced; waited += 10) begin
+      #10.0;
+      synced = !restart_due && ring_received >= 2;
+    end
+    if (!synced) begin
+      fail("no restart word and start syncs after the reset");
+    end
+    #200.0;
+  endtask
+
+  // Raise channel 0's count by the delta, then offer the event
+  task automatic send_event();
+    int left;
+    left = EVENT_DELTA;
+    while (left > 0) begin
+      @(negedge clk_core);
+      ev_icount[0] = ev_icount[0] + 48'(left > 4 ? 4 : left);
+      left -= left > 4 ? 4 : left;
+    end
+    data_armed = '{1, 1};
+    data_state = DATA_NONE;
+    data_fourth_at = -1.0;
+    data_first_change = -1.0;
+    expect_now.push_back(first_event_word());
+    expect_now.push_back(second_event_word());
+
+    // Ready is a register, so its value at a falling edge holds at the next rising edge
+    for (int cycle = 0; cycle < 1000; cycle++) begin
+      @(negedge clk_core);
+      if (ev0_ready === 1'b1) begin
+        break;
+      end
+    end
+    ev_type[0] = EVENT_TYPE;
+    ev_addr[0] = EVENT_ADDR;
+    ev_value[0] = EVENT_VALUE;
+    ev_valid[0] = 1'b1;
+    @(negedge clk_core);
+    ev_valid[0] = 1'b0;
+  endtask
+
+  function automatic string signed_ns(real value);
+    return value < 0.0 ? $sformatf("-%0.2f", -value) : $sformatf("+%0.2f", value);
+  endfunction
+
+  // Overall time limit
+  initial begin
+    #5ms;
+    fail("time limit reached");
+    $display("TRACE_RESET FAIL: time limit, %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    int  whole_cases;
+    int  cut_cases;
+    int  failed_cases;
+    int  errors_before;
+    bit  done;
+    real offset;
+    string follow;
+
+    whole_cases = 0;
+    cut_cases = 0;
+    failed_cases = 0;
+    $display("trace_reset: clk_core %0.2f ns, event type %0d at %08h, value %016h, delta %0d",
+             core_period, EVENT_TYPE, EVENT_ADDR, EVENT_VALUE, EVENT_DELTA);
+
+    // Whole scenario without the reset
+    errors_before = errors;
+    start_scenario();
+    send_event();
+    done = 0;
+    for (int waited = 0; waited < WAIT_LIMIT_NS && !done; waited += 10) begin
+      #10.0;
+      done = ring_received >= 4;
+    end
+    if (!done) begin
+      fail($sformatf("the event's two ring words did not both leave the port (%0d ring words)", ring_received));
+    end
+    $display("%t trace_reset: no reset: %0d ring words, data word %s%s", $realtime, ring_received,
+             data_state == DATA_WHOLE ? "whole" : "missing", errors != errors_before ? ", FAILED" : "");
+    if (errors != errors_before) begin
+      failed_cases++;
+    end
+
+    // Sweep rst_trc_n across the data word's fourth edge
+    for (int point = 0; point < SWEEP_POINTS; point++) begin
+      offset = SWEEP_FIRST + real'(point) * SWEEP_STEP;
+      errors_before = errors;
+      start_scenario();
+      sweep_offset = offset;
+      sweep_armed = 1;
+      trace_reset_done = 0;
+      send_event();
+      for (int waited = 0; waited < WAIT_LIMIT_NS && !trace_reset_done; waited += 10) begin
+        #10.0;
+      end
+      if (!trace_reset_done) begin
+        fail("the data word never reached its third edge, so no reset was placed");
+      end
+      done = 0;
+      for (int waited = 0; waited < WAIT_LIMIT_NS && !done; waited += 10) begin
+        #10.0;
+        done = !restart_due && ring_received >= 2;
+      end
+      if (!done) begin
+        fail("no restart word and start syncs after rst_trc_n");
+      end
+      follow = done ? "restart word and both start syncs follow" : "no restart word";
+      #100.0;
+
+      if (data_state == DATA_WHOLE) begin
+        whole_cases++;
+
+        // Check that the fall landed where it was planned, 10 ns after the third edge plus the offset
+        if (trace_fall_at - data_fourth_at - offset > 0.001 || data_fourth_at + offset - trace_fall_at > 0.001) begin
+          fail($sformatf("the fourth edge came at %t, not 10 ns after the third, so the fall missed its place",
+                         data_fourth_at));
+        end
+        $display("%t trace_reset: fall at 4th edge %s ns: data word whole, %s; %s%s",
+                 $realtime, signed_ns(trace_fall_at - data_fourth_at),
+                 data_first_change < 0.0 ? "data held through every window"
+                                         : $sformatf("lane 0 data changed %0.2f ns after its last edge", data_first_change),
+                 follow, errors != errors_before ? ", FAILED" : "");
+      end else begin
+        cut_cases++;
+        $display("%t trace_reset: fall at 4th edge %s ns (planned): data word %s; %s%s",
+                 $realtime, signed_ns(offset), data_state == DATA_CUT ? "cut before its fourth edge" : "never started",
+                 follow, errors != errors_before ? ", FAILED" : "");
+        if (data_state == DATA_NONE) begin
+          fail("the data word never reached the port");
+        end
+      end
+      if (errors != errors_before) begin
+        failed_cases++;
+      end
+    end
+
+    $display("trace_reset: %0d words judged, %0d cut words, %0d restart words", words_judged, cut_words, restart_words);
+    if (errors == 0) begin
+      $display("TRACE_RESET PASS: %0d offsets, %0d whole, %0d cut, 0 failed", SWEEP_POINTS, whole_cases, cut_cases);
+    end else begin
+      $display("TRACE_RESET FAIL: %0d offsets, %0d whole, %0d cut, %0d failed, %0d errors",
+               SWEEP_POINTS, whole_cases, cut_cases, failed_cases, errors);
+    end
+    $finish;
+  end
+
+endmodule
