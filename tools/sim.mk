@@ -3,6 +3,7 @@
 # Run from the repository root, alone or included by the Makefile:
 #   make -f tools/sim.mk bench | step-bad | latency | latency-bad | model-test | xcheck
 #   make -f tools/sim.mk scan-shift | latency-gates | xcheck-gates, and their -bad checks
+#   make -f tools/sim.mk core-reset-access | trace-reset, on any product (see below)
 
 PDK_ROOT ?= /opt/pdk
 SIM_BUILD ?= build/bench
@@ -412,3 +413,43 @@ $(LOCKSTEP_BAD_DIR)/obj/lockstep: $(LOCKSTEP_COMPARE) lowpower/rpl_lockstep_tb.s
 	  $(subst $(LOCKSTEP_NEW_RTL_DIR)/,$(LOCKSTEP_BAD_DIR)/rtl/,$(LOCKSTEP_NEW_FILES)) $(LOCKSTEP_RENAMED_FILES) \
 	  $(LOCKSTEP_KIT) $(LOCKSTEP_COMPARE) lowpower/rpl_lockstep_tb.sv)
 endif
+
+# ---------------------------------------------------------------------------
+# Reset benches on any product's sources, for example release 3.1:
+#   make -f tools/sim.mk core-reset-access TOP=rpl32_top \
+#     BANK_MASTER=RM_IHPSG13_1P_1024x64_c2_bm_bist PERIOD_NS=8.51 EXPECTED_ID=52504C13 \
+#     SIM_BUILD=build/rpl32lp/bench RTL_FILES="<the files list of build/rpl32lp/design.json>"
+# and trace-reset with the same variables.
+# EXPECTED_ID is the product's ID register value in hex, taken from the
+# register map, never from the sources under test.
+
+EXPECTED_ID ?=
+RESET_BENCH_TIMEOUT ?= 300
+CORE_RESET_BENCH ?= tb/rpl_core_reset_access_tb.sv
+TRACE_RESET_BENCH ?= tb/rpl_trace_reset_tb.sv
+RESET_BENCH_FLAGS = -DFUNCTIONAL -DRPL_TOP=$(TOP) --timescale 1ns/1ps \
+  -y $(patsubst %/,%,$(dir $(firstword $(RTL_FILES)))) +libext+.sv --threads 1 --build-threads $(SIM_THREADS)
+
+.PHONY: core-reset-access trace-reset
+
+# Run one bench under a wall-clock limit; a crash, a time-out or a missing
+# verdict fails like a FAIL verdict
+# $(1): bench top, $(2): bench file, $(3): log folder, $(4): verdict word
+define reset_bench_run
+	@test -n "$(EXPECTED_ID)" || { echo "$(1): set EXPECTED_ID to the product's ID value"; exit 1; }
+	@mkdir -p $(3)
+	@start=$$(date +%s); \
+	timeout $(RESET_BENCH_TIMEOUT) $(POPPY) sim $(RESET_BENCH_FLAGS) --top $(1) $(RTL_FILES) $(KIT_MODELS) $(2) \
+	  +period_ns=$(PERIOD_NS) +expected_id=$(EXPECTED_ID) > $(3)/run.log 2>&1; \
+	status=$$?; cat $(3)/run.log; \
+	echo "$(1): simulator exit $$status after $$(( $$(date +%s) - start )) s, log in $(3)/run.log"; \
+	test $$status -eq 0 && grep -E '^$(4) (PASS|FAIL)' $(3)/run.log | tail -1 | grep -q '^$(4) PASS'
+endef
+
+# Register accesses cut by rst_core_n
+core-reset-access:
+	$(call reset_bench_run,rpl_core_reset_access_tb,$(CORE_RESET_BENCH),$(SIM_BUILD)/core_reset_access,CORE_RESET_ACCESS)
+
+# Trace reset across the last lane clock edge of a word
+trace-reset:
+	$(call reset_bench_run,rpl_trace_reset_tb,$(TRACE_RESET_BENCH),$(SIM_BUILD)/trace_reset,TRACE_RESET)
