@@ -417,6 +417,7 @@ module rpl_core_reset_access_tb;
     #5ms;
     fail("time limit reached");
     $display("CORE_RESET_ACCESS FAIL: time limit, %0d cases, %0d failed, %0d errors", cases, failed_cases, errors);
+    $display("BENCH FAIL");
     $finish;
   end
 
@@ -432,6 +433,7 @@ module rpl_core_reset_access_tb;
     if (!id_given) begin
       fail("no +expected_id on the command line");
       $display("CORE_RESET_ACCESS FAIL: no expected ID");
+      $display("BENCH FAIL");
       $finish;
     end
     $display("core_reset_access: clk_core %0.2f ns, expected ID %08h, WATERMARK reset value %08h",
@@ -479,8 +481,10 @@ module rpl_core_reset_access_tb;
              cases, cut_cases, early_ack_cases);
     if (errors == 0 && cut_cases > 0) begin
       $display("CORE_RESET_ACCESS PASS: %0d cases, 0 failed", cases);
+      $display("BENCH PASS");
     end else begin
       $display("CORE_RESET_ACCESS FAIL: %0d cases, %0d failed, %0d errors", cases, failed_cases, errors);
+      $display("BENCH FAIL");
     end
     $finish;
   end

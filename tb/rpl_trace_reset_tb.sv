@@ -529,6 +529,7 @@ module rpl_trace_reset_tb;
     #5ms;
     fail("time limit reached");
     $display("TRACE_RESET FAIL: time limit, %0d errors", errors);
+    $display("BENCH FAIL");
     $finish;
   end
 
@@ -621,9 +622,11 @@ module rpl_trace_reset_tb;
     $display("trace_reset: %0d words judged, %0d cut words, %0d restart words", words_judged, cut_words, restart_words);
     if (errors == 0) begin
       $display("TRACE_RESET PASS: %0d offsets, %0d whole, %0d cut, 0 failed", SWEEP_POINTS, whole_cases, cut_cases);
+      $display("BENCH PASS");
     end else begin
       $display("TRACE_RESET FAIL: %0d offsets, %0d whole, %0d cut, %0d failed, %0d errors",
                SWEEP_POINTS, whole_cases, cut_cases, failed_cases, errors);
+      $display("BENCH FAIL");
     end
     $finish;
   end
