@@ -73,6 +73,11 @@ set_input_delay {*}$debug_clock -min 0.0 $debug_inputs
 set_output_delay {*}$debug_clock -max 10.0 $debug_outputs
 set_output_delay {*}$debug_clock -min 0.0 $debug_outputs
 
+# The lane reset synchronizer samples rst_trc_n at a data input, so give
+# the port the trace clock to time that path. The bound below applies too.
+set_input_delay {*}$trace_clock -max 0.0 [get_ports rst_trc_n]
+set_input_delay {*}$trace_clock -min 0.0 [get_ports rst_trc_n]
+
 # Reset ports are asynchronous here too, and in test mode they reach every
 # flop. Bound them to one core period.
 set reset_ports [get_ports {rst_core_n rst_trc_n rst_dbg_n}]

@@ -272,15 +272,59 @@ foreach sdc $sdc_file {
 unset_case_analysis [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 
-# Stop where a bank's clock pin leads its earliest read register by less
-# than the settings ask, at the slow corner. The tree places the bank's own
-# leaf freely, so the buffer alone does not fix the lead.
-dict for {bank_name pins} $bank_read_pins {
+# Measure how far a bank's clock pin leads its earliest read register at
+# the slow corner
+proc bank_lead {bank_name pins} {
     set bank_arrival [get_property [get_pins $bank_name/A_CLK] arrival_max_rise]
     set arrivals [lsort -real [lmap pin $pins { get_property $pin arrival_max_rise }]]
-    set lead [expr {[lindex $arrivals 0] - $bank_arrival}]
     puts [format "cts: %s clock pin at %.3f ns leads its read registers by %.3f to %.3f ns" \
-              $bank_name $bank_arrival $lead [expr {[lindex $arrivals end] - $bank_arrival}]]
+              $bank_name $bank_arrival [expr {[lindex $arrivals 0] - $bank_arrival}] \
+              [expr {[lindex $arrivals end] - $bank_arrival}]]
+    expr {[lindex $arrivals 0] - $bank_arrival}
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Hang a bank's own leaf on its parent's input net, one buffer earlier in
+# the tree, where the lead falls short. The builder balances the bank's
+# clock pin with every other sink, and where its leaf lands at the late end
+# of the skew, the read registers' buffer alone does not give the lead.
+proc lift_bank_leaf {bank_name} {
+    set block [ord::get_db_block]
+    set leaf [net_driver [[[$block findInst $bank_name] findITerm A_CLK] getNet]]
+    set leaf_input [$leaf findITerm A]
+    set parent_net [$leaf_input getNet]
+    set parent [net_driver $parent_net]
+    if {$parent eq "" || ![string match sg13g2_buf_* [[$parent getMaster] getName]]} {
+        error "$bank_name: the leaf [$leaf getName] has no clock buffer above it"
+    }
+    set parent_input [$parent findITerm A]
+    $leaf_input disconnect
+    $leaf_input connect [$parent_input getNet]
+    puts "cts: $bank_name leaf [$leaf getName] lifted from [$parent_net getName] to [[$parent_input getNet] getName]"
+}
+
+# Stop where a bank's clock pin leads its earliest read register by less
+# than the settings ask, once the short banks' leaves are lifted
+set lifted {}
+dict for {bank_name pins} $bank_read_pins {
+    if {[bank_lead $bank_name $pins] < $bank_read_clock_lead} {
+        lift_bank_leaf $bank_name
+        lappend lifted $bank_name
+    }
+}
+if {[llength $lifted]} {
+    estimate_parasitics -placement
+}
+foreach bank_name $lifted {
+    set lead [bank_lead $bank_name [dict get $bank_read_pins $bank_name]]
     if {$lead < $bank_read_clock_lead} {
         error [format "%s clock pin leads its read registers by %.3f ns, less than %.3f ns" \
                    $bank_name $lead $bank_read_clock_lead]

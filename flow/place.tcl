@@ -219,16 +219,17 @@ proc fanout_units {inst} {
     set fanout_memo($inst) [lsort -unique $units]
 }
 
-# Fence the packer, ring, encoders, drain and both reset synchronizers of
+# Fence the packer, ring, encoders, drain and the reset synchronizers of
 # the band into the packer band and its east end. Left outside, the clk_trc
 # synchronizer was pushed behind bank 1 and put a 420 um scan wire on a lane
-# output. Their logic joins the fence when
+# output, and the lanes' synchronizer went behind the banks and lengthened
+# the clk_trc tree threefold. Their logic joins the fence when
 # every register that it feeds is theirs, ports aside. The rows behind the
 # banks are then left to the register block, under its pins, and to the
 # channels' spill from the west column. Nothing routes upright over a bank,
 # so a fenced cell behind one would reach the band only around its end.
 set fenced_units {u_packer u_ring u_channel0.u_encoder u_channel1.u_encoder u_drain
-                  u_drain.u_serializer u_drain.u_lane0 u_drain.u_lane1 u_reset_core u_reset_trc}
+                  u_drain.u_serializer u_drain.u_lane0 u_drain.u_lane1 u_reset_core u_reset_trc u_reset_lane}
 set halo [expr {round($macro_halo * $units)}]
 set lower_banks {}
 set upper_banks {}

@@ -16,11 +16,13 @@ set synchronizers {
     {u_reset_core}                                      {first_stage second_stage}
     {u_reset_trc}                                       {first_stage second_stage}
     {u_reset_dbg}                                       {first_stage second_stage}
+    {u_reset_lane}                                      {first_stage second_stage}
+    {u_reset_core_dbg}                                  {first_stage second_stage}
 }
 set spare_flop_pattern {^spare_\d+_flop_\d+$}
 
 # Stages that the specification's crossing table lists
-set synchronizer_stage_count 40
+set synchronizer_stage_count 44
 
 set failures {}
 
