@@ -261,16 +261,45 @@ SIGNOFF_STEPS := signoff-run clock-check test-clock-check lane-skew test-lane-sk
                  latency latency-bad latency-gates latency-gates-bad scan-shift scan-shift-bad \
                  xcheck xcheck-gates xcheck-gates-bad topmetal2-check test-topmetal2-check
 
-# The checks of releases 1.0 to 2.2 and 3.0 to 5.0 run side by side, five at a
-# time, because the DRC deck of each sign-off run keeps one core busy for
-# most of its time and five runs take most of the memory. Every layout is
-# built first, so the parts share no target.
+# Reset benches of the products with the reset mend: register accesses cut
+# by a core reset, and a trace reset swept across a word's last lane clock
+# edge. Each must fail on its bad input, a copy of the sources with the
+# mend taken out again.
+RESET_BENCH_CHECKS := core-reset-access core-reset-access-bad trace-reset trace-reset-bad
+RESET_BENCH_SOURCE ?=
+RESET_BENCH_BAD = $(SIM_BUILD)/bad_$(1)
+reset_bench_bad = \
+	rm -rf $(call RESET_BENCH_BAD,$(1)); \
+	mkdir -p $(call RESET_BENCH_BAD,$(1)); \
+	cp -r $(RESET_BENCH_SOURCE)/rtl $(call RESET_BENCH_BAD,$(1))/; \
+	patch -p1 -d $(call RESET_BENCH_BAD,$(1)) --batch --fuzz=0 --no-backup-if-mismatch < tests/faults/$(2) > /dev/null || exit 1; \
+	if $(MAKE) --no-print-directory $(1) SIM_BUILD=$(call RESET_BENCH_BAD,$(1)) \
+	    RTL_FILES="$(subst $(RESET_BENCH_SOURCE)/,$(call RESET_BENCH_BAD,$(1))/,$(RTL_FILES))" \
+	    > $(call RESET_BENCH_BAD,$(1)).log 2>&1; then \
+	    echo "FAIL: $(1) passed with tests/faults/$(2)"; exit 1; \
+	elif grep -q '$(3)' $(call RESET_BENCH_BAD,$(1)).log; then \
+	    grep -m2 '$(3)' $(call RESET_BENCH_BAD,$(1)).log; echo "PASS: $(1) failed on tests/faults/$(2)"; \
+	else \
+	    tail -20 $(call RESET_BENCH_BAD,$(1)).log; echo "FAIL: $(1) failed on tests/faults/$(2) for another reason"; exit 1; \
+	fi
+
+.PHONY: core-reset-access-bad trace-reset-bad
+core-reset-access-bad:
+	@$(call reset_bench_bad,core-reset-access,ack_in_core_reset.patch,ERROR core_reset_access: reg_ack rose .* while rst_core_n was low)
+
+trace-reset-bad:
+	@$(call reset_bench_bad,trace-reset,lane_async_clear.patch,ERROR trace_reset: word .* data changed .* inside the 4.7 ns hold window)
+
+# make signoff lays out the four products that are handed off (releases
+# 2.3, 3.2, 4.1 and 5.1) and runs their checks side by side, because the
+# DRC deck of each sign-off run keeps one core busy for most of its time.
+# Every layout is built first, so the parts share no target.
 SIGNOFF_JOBS ?= 8
 
-signoff: $(FLOW_DIR)/7_eco.gds $(FLOW_DIR)/final.png
-	$(MAKE) --no-print-directory eco1-gds grade-gds spare-gds eco2-gds rpl32-gds lp-gds cp-gds grade32-gds
-	$(MAKE) --no-print-directory -j 5 --output-sync=recurse SIGNOFF_JOBS=3 grade32-signoff cp-signoff lp-signoff \
-	    rpl32-signoff signoff-release eco1-signoff grade-signoff spare-signoff eco2-signoff
+signoff:
+	$(MAKE) --no-print-directory spare-gds lp-gds cp-gds grade32-gds
+	$(MAKE) --no-print-directory -j 4 --output-sync=recurse SIGNOFF_JOBS=3 grade32-signoff cp-signoff lp-signoff \
+	    spare-signoff
 
 signoff-release:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
@@ -331,19 +360,18 @@ test-floorplan-check: $(FLOORPLAN_CHECK_DEF)
 ci-flow: floorplan-check test-floorplan-check
 
 # Landing checks: sources, bench and mutants, the sources and bench of
-# ECO 2 (release 2.2), the latency, model and X checks, and release 1.0's
+# release 2.3, the latency, model and X checks, and release 1.0's
 # flow through global placement with its floorplan rules, its equivalence
-# with the RTL and the constraints of its placed DEF. Release 3.1 adds its
+# with the RTL and the constraints of its placed DEF. Release 3.2 adds its
 # sources, bench and mutants and the lockstep simulation against release
-# 3.0, and release 4.0 its flow through the spares with the floorplan rules,
+# 3.0, and release 5.1 its flow through the spares with the floorplan rules,
 # the spare coverage, equivalence and the early check. The flows of
-# releases 2.0 to 3.1, and the bench and mutants of releases 1.1, 2.0 and
-# 3.0, run in make signoff alone, to keep CI near 20 minutes.
-CI_STEPS := signoff-function latency latency-bad step-bad model-test xcheck eco2-function ci-flow equivalence \
+# releases 2.3 to 4.1 run in make signoff alone, to keep CI near 20 minutes.
+CI_STEPS := signoff-function latency latency-bad step-bad model-test xcheck spare-function ci-flow equivalence \
             early-global lp-function lp-lockstep lp-test-lockstep grade32-function grade32-proof grade32-proof-bad \
             grade32-ci-flow
 
-# The CI flow of release 5.0 reads release 4.0's outline from its floorplan,
+# The CI flow of release 5.1 reads release 4.1's outline from its floorplan,
 # which make signoff shows equal to the one of its routed layout
 ci: export G32_REFERENCE_STAGE = floorplan
 
@@ -402,7 +430,7 @@ test-topmetal2-check: $(TOPMETAL2_GDS)
 
 # Hand-off views of the routed block: abstract, netlist, constraints, GDS,
 # and a timing model and parasitics for each corner, one corner a session
-.PHONY: views views-2.1 views-2.0 views-1.1 views-1.0 views-build test-check-views
+.PHONY: views views-1.0 views-build test-check-views
 VIEWS_DIR := build/views
 VIEWS_CORNERS := slow typ fast
 VIEWS_DB := $(FLOW_DIR)/7_eco.odb
@@ -417,32 +445,16 @@ VIEWS_REFERENCE_MATCH ?= shapes
 CHECK_VIEWS = VIEWS_DIR=$(VIEWS_DIR) VIEWS_NAME=$(VIEWS_NAME) VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_PERIOD_LIMIT=$(VIEWS_PERIOD_LIMIT) \
     VIEWS_REFERENCE_LEF=$(VIEWS_REFERENCE_LEF) VIEWS_REFERENCE_DESIGN=$(VIEWS_REFERENCE_DESIGN) \
     VIEWS_REFERENCE_MATCH=$(VIEWS_REFERENCE_MATCH) VIEWS_ROUTED_DEF=$(basename $(VIEWS_DB)).def $(CHECK_VIEWS_COMMAND)
-GRADE_CHECK_VIEWS = VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_PERIOD_LIMIT=$(GRADE_PERIOD) \
-    VIEWS_REFERENCE_LEF=build/views-2.0/$(TOP).lef
+GRADE_CHECK_VIEWS = VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_PERIOD_LIMIT=$(GRADE_PERIOD)
 
-# Hand off the layout of release 2.2, with its own lane skew report. Its
-# slow model must reach the grade's period, and its abstract must equal
-# release 2.0's in size and pins.
-views: eco2-gds views-2.0
-	$(GRADE_MAKE) views-build VIEWS_RELEASE="2.2, the current hand-off" VIEWS_DB=$(ECO2_FLOW_DIR)/8_eco2.odb \
-	    VIEWS_GDS=$(ECO2_FLOW_DIR)/8_eco2.gds \
-	    VIEWS_PERIOD_LIMIT=$(GRADE_PERIOD) VIEWS_REFERENCE_LEF=build/views-2.0/$(TOP).lef $(ECO2_CHECK_VARS)
+# Hand off the layout of release 2.3, with its own lane skew report. Its
+# slow model must reach the grade's period. Its ports, pins and outline are
+# release 1.0's, which its sign-off holds against release 1.0's floorplan.
+views: spare-gds
+	$(GRADE_MAKE) views-build VIEWS_RELEASE="2.3, the current hand-off" VIEWS_DB=$(SPARE_FLOW_DIR)/7_eco.odb \
+	    VIEWS_GDS=$(SPARE_FLOW_DIR)/7_eco.gds VIEWS_PERIOD_LIMIT=$(GRADE_PERIOD) $(SPARE_LAYOUT_VARS)
 
-# Build the views of releases 2.1, 2.0, 1.1 (ECO 1) and 1.0 apart from the hand-off
-views-2.1: spare-gds views-2.0
-	$(GRADE_MAKE) views-build VIEWS_DIR=build/views-2.1 VIEWS_RELEASE=2.1 VIEWS_DB=$(SPARE_FLOW_DIR)/7_eco.odb \
-	    VIEWS_GDS=$(SPARE_FLOW_DIR)/7_eco.gds VIEWS_PERIOD_LIMIT=$(GRADE_PERIOD) \
-	    VIEWS_REFERENCE_LEF=build/views-2.0/$(TOP).lef $(SPARE_LAYOUT_VARS)
-
-views-2.0: grade-gds views-1.1
-	$(GRADE_MAKE) views-build VIEWS_DIR=build/views-2.0 VIEWS_RELEASE=2.0 VIEWS_DB=$(GRADE_FLOW_DIR)/7_eco.odb \
-	    VIEWS_GDS=$(GRADE_FLOW_DIR)/7_eco.gds VIEWS_PERIOD_LIMIT=$(GRADE_PERIOD) \
-	    VIEWS_REFERENCE_LEF=build/views-1.1/$(TOP).lef $(GRADE_LAYOUT_VARS)
-
-views-1.1:
-	$(MAKE) --no-print-directory views-build VIEWS_DIR=build/views-1.1 VIEWS_RELEASE=1.1 VIEWS_DB=$(ECO1_FLOW_DIR)/8_eco1.odb \
-	    VIEWS_GDS=$(ECO1_FLOW_DIR)/8_eco1.gds $(ECO1_LAYOUT_VARS)
-
+# Build the views of release 1.0 apart from the hand-off
 views-1.0:
 	$(MAKE) --no-print-directory views-build VIEWS_DIR=build/views-1.0
 
@@ -479,10 +491,9 @@ test-check-views: views
 	else \
 	    tail -20 $(VIEWS_DIR)/tests/lef_pin_removed.log; echo "FAIL: the check failed for another reason"; exit 1; \
 	fi
-	sed -f tests/cases/lef_pin_removed.sed build/views-2.0/$(TOP).lef > $(VIEWS_DIR)/tests/reference_pin_removed.lef
 	@status=0; \
-	for case in "reference_pin_removed:VIEWS_REFERENCE_LEF=$(VIEWS_DIR)/tests/reference_pin_removed.lef:abstract differs from the reference at 1 pins: irq" \
-	            "release_1_1_period:VIEWS_DIR=build/views-1.1 VIEWS_PERIOD_LIMIT=$(GRADE_PERIOD):slow model's least clk_core period [0-9.]* ns is over"; do \
+	for case in "reference_pin_removed:VIEWS_REFERENCE_LEF=$(VIEWS_DIR)/tests/lef_pin_removed.lef:abstract differs from the reference at 1 pins: irq" \
+	            "period_6_00:VIEWS_PERIOD_LIMIT=6.00:slow model's least clk_core period [0-9.]* ns is over"; do \
 	    name=$${case%%:*}; rest=$${case#*:}; settings=$${rest%%:*}; expected=$${rest#*:}; \
 	    log=$(VIEWS_DIR)/tests/$$name.log; \
 	    if env $(GRADE_CHECK_VIEWS) $$settings $(CHECK_VIEWS_COMMAND) > $$log 2>&1; then \
@@ -495,14 +506,11 @@ test-check-views: views
 	done; \
 	exit $$status
 
-# ECO 1: software flush and ID version 2, on the routed database of release 1.0
-.PHONY: eco1-src eco1-synth eco1-layout eco1-gds eco1-picture eco1-signoff eco1-signoff-run eco1-function eco1-bench-check
+# Sources of ECO 1 (software flush and ID version 2): the RTL, model and
+# testbench with the eco/ patches
+.PHONY: eco1-src
 ECO1_DIR := build/eco1
 ECO1_SOURCE_DIR := $(ECO1_DIR)/src
-ECO1_SYNTH_DIR := $(ECO1_DIR)/synth
-ECO1_FLOW_DIR := $(ECO1_DIR)/flow
-ECO1_NETLIST := $(ECO1_SYNTH_DIR)/$(TOP).v
-ECO1_CONFIG := signoff/rpl_top_eco1.toml
 
 # Patched copy of the RTL, model and testbench
 ECO1_PATCHES := $(wildcard eco/rtl.patch) $(wildcard eco/model.patch) $(wildcard eco/tb.patch)
@@ -534,101 +542,14 @@ $(ECO1_DIR)/design.json: $(ECO1_DIR)/src.sha256
 	done
 	$(PYTHON3) -c "$$ECO1_DESIGN_SCRIPT" $(ECO1_SOURCE_DIR)/ $@
 
-# Synthesis of the patched RTL with the script and constraints of release 1.0
-eco1-synth: $(ECO1_DIR)/design.json
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO1_SYNTH_DIR) RTL_FILES="$(ECO1_RTL_FILES)"
-
-# Gate-level change of the routed database
-eco1-layout: $(ECO1_FLOW_DIR)/8_eco1.odb
-
-$(ECO1_FLOW_DIR)/eco1.sha256: $(FLOW_DIR)/7_eco.odb eco1-synth FORCE
-	$(call hash_inputs,$(FLOW_DIR)/7_eco.odb $(ECO1_NETLIST) flow/eco1.tcl flow/settings.tcl flow/setup.tcl \
-	    $(FUNC_SDC) tools/flow.mk $(LAYOUT_HOOKS))
-
-$(ECO1_FLOW_DIR)/8_eco1.odb: $(ECO1_FLOW_DIR)/eco1.sha256
-	$(call logged,$(ECO1_FLOW_DIR)/8_eco1.log,ECO 1 layout,\
-	    FLOW_START=$(FLOW_DIR)/7_eco.odb FLOW_SDC=$(FUNC_SDC) FLOW_DIR=$(ECO1_FLOW_DIR) ECO_NETLIST=$(ECO1_NETLIST) \
-	    $(LAYOUT) flow/eco1.tcl)
-	@grep '^eco1:' $(ECO1_FLOW_DIR)/8_eco1.log
-
-$(ECO1_FLOW_DIR)/8_eco1.def $(ECO1_FLOW_DIR)/8_eco1.v $(ECO1_FLOW_DIR)/8_eco1.spef: $(ECO1_FLOW_DIR)/8_eco1.odb
-
-# GDS and picture of the changed layout
-eco1-gds: $(ECO1_FLOW_DIR)/8_eco1.gds
-
-eco1-picture: $(ECO1_FLOW_DIR)/final.png $(ECO1_FLOW_DIR)/eco1_cells.png
-
-$(ECO1_FLOW_DIR)/8_eco1_gds.sha256: $(ECO1_FLOW_DIR)/8_eco1.def FORCE
-	$(call hash_inputs,$< scripts/def_to_gds.py $(GDS_LEFS) $(GDS_CELLS))
-
-$(ECO1_FLOW_DIR)/8_eco1.gds: $(ECO1_FLOW_DIR)/8_eco1_gds.sha256
-	$(call logged,$(ECO1_FLOW_DIR)/8_eco1_gds.log,GDS,$(STREAM) --def $(ECO1_FLOW_DIR)/8_eco1.def --out $@)
-	@tail -1 $(ECO1_FLOW_DIR)/8_eco1_gds.log
-
-$(ECO1_FLOW_DIR)/final.png: $(ECO1_FLOW_DIR)/8_eco1.def scripts/layout_picture.tcl
-	LAYOUT_DEF=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 scripts/layout_picture.tcl > $(ECO1_FLOW_DIR)/final_picture.log 2>&1
-
-# Where the added cells sit, marked over the macros and Metal5
+# Macro views for the spare cell picture
 ECO1_MACRO_LEFS := $(foreach macro,$(MACROS),$(call macro_view,lef,$(macro)))
-
-$(ECO1_FLOW_DIR)/eco1_cells.png: $(ECO1_FLOW_DIR)/8_eco1.gds scripts/eco1_picture.py
-	$(KLAYOUT_PYTHON) scripts/eco1_picture.py --gds $< --def $(ECO1_FLOW_DIR)/8_eco1.def \
-	    --cells $(ECO1_FLOW_DIR)/8_eco1_cells.txt $(addprefix --lef ,$(ECO1_MACRO_LEFS)) --out $@
-
-# Sign-off of the ECO: the command and release 1.0's own checks, each on
-# the ECO's database, netlist or patched sources
-ECO1_SIGNOFF_STEPS := eco1-signoff-run $(addprefix eco1-,$(filter-out signoff-run,$(SIGNOFF_STEPS)))
-
-eco1-signoff: $(ECO1_FLOW_DIR)/8_eco1.gds $(ECO1_FLOW_DIR)/final.png $(ECO1_FLOW_DIR)/eco1_cells.png
-	scripts/run_steps.sh $(ECO1_SIGNOFF_STEPS)
-
-# Give ECO1_SIGNOFF_FLAGS=--record to renew the ECO's figures in runs/signoff.csv
-eco1-signoff-run: $(ECO1_FLOW_DIR)/8_eco1.gds
-	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(ECO1_SIGNOFF_FLAGS)
-
-eco1-function: $(ECO1_DIR)/design.json
-	signoff run $(ECO1_CONFIG) --only lock,design,bench -j 8 --out build/signoff/eco1-function
-
-# Own checks through their release targets, pointed at the ECO's files
-ECO1_LAYOUT_CHECKS := clock-check test-clock-check lane-skew test-lane-skew floorplan-check test-floorplan-check \
-                      topmetal2-check test-topmetal2-check
-ECO1_GATES_CHECKS := latency-gates latency-gates-bad scan-shift scan-shift-bad xcheck-gates xcheck-gates-bad
-ECO1_RTL_CHECKS := latency latency-bad xcheck
-
-ECO1_LAYOUT_VARS = CLOCK_DB=$(ECO1_FLOW_DIR)/8_eco1.odb CLOCK_DIR=$(ECO1_FLOW_DIR)/clocks \
-    LANE_SKEW_REPORT=$(ECO1_FLOW_DIR)/lane_skew.rpt CHECK_TESTS_DIR=$(ECO1_FLOW_DIR)/tests \
-    CLOCK_TEST_DB=$(ECO1_FLOW_DIR)/8_eco1.odb CLOCK_TEST_PARASITICS=extract \
-    FLOORPLAN_CHECK_DEF=$(ECO1_FLOW_DIR)/8_eco1.def FLOORPLAN_ROUTED=1 TOPMETAL2_GDS=$(ECO1_FLOW_DIR)/8_eco1.gds
-ECO1_GATES_VARS = GATES_SOURCE=$(ECO1_FLOW_DIR)/8_eco1.v GATES_BUILD=$(ECO1_DIR)/gates \
-    LATENCY_GATES_FILES="$(addprefix $(ECO1_SOURCE_DIR)/,$(LATENCY_GATES_FILES))"
-ECO1_RTL_VARS = RTL_FILES="$(ECO1_RTL_FILES)" LATENCY_FILES="$(addprefix $(ECO1_SOURCE_DIR)/,$(LATENCY_FILES))" \
-    SIM_BUILD=$(ECO1_DIR)/bench
-
-.PHONY: $(addprefix eco1-,$(ECO1_LAYOUT_CHECKS) $(ECO1_GATES_CHECKS) $(ECO1_RTL_CHECKS))
-
-$(addprefix eco1-,$(ECO1_LAYOUT_CHECKS)): eco1-%:
-	$(MAKE) --no-print-directory $* $(ECO1_LAYOUT_VARS)
-
-$(addprefix eco1-,$(ECO1_GATES_CHECKS)): eco1-%: eco1-bench-check
-	$(MAKE) --no-print-directory $* $(ECO1_GATES_VARS)
-
-$(addprefix eco1-,$(ECO1_RTL_CHECKS)): eco1-%: eco1-bench-check
-	$(MAKE) --no-print-directory $* $(ECO1_RTL_VARS)
-
-# The simulator's X and scan checks read their testbenches from tb/, not
-# from the copy. Stop when a patch changes one, because the check would
-# then pass on the testbench of release 1.0.
-eco1-bench-check: $(ECO1_DIR)/design.json
-	@for bench in tb/rpl_xcheck_tb.sv tb/rpl_scan_tb.sv; do \
-	    cmp -s $$bench $(ECO1_SOURCE_DIR)/$$bench \
-	    || { echo "eco1: the patches change $$bench, which the X and scan checks take from tb/"; exit 1; }; \
-	done
 
 # Speed grade 133 MHz: release 1.1's sources and any patch of the grade's
 # own, synthesized at 7.50 ns and laid out anew on release 1.0's outline,
 # macros and pins
-.PHONY: grade-src grade-synth grade-reference grade-global grade-layout grade-gds grade-picture grade-signoff \
-        grade-signoff-run grade-function grade-ci-flow grade-early grade-equivalence grade-place
+.PHONY: grade-src grade-synth grade-reference grade-global grade-layout grade-gds grade-picture \
+        grade-function grade-ci-flow grade-early grade-equivalence grade-place
 GRADE_PERIOD := 7.50
 GRADE_DIR := build/grade
 GRADE_SOURCE_DIR := $(GRADE_DIR)/src
@@ -704,18 +625,6 @@ grade-picture: grade-layout
 
 grade-place: grade-synth $(GRADE_REFERENCE)
 	$(GRADE_MAKE) place $(GRADE_FLOW_VARS)
-
-# Sign-off of the grade: the command and release 1.0's own checks, each on
-# the grade's database, netlist or sources at its period
-GRADE_SIGNOFF_STEPS := grade-signoff-run $(addprefix grade-,$(filter-out signoff-run,$(SIGNOFF_STEPS))) \
-                       grade-test-bank-clock-lead
-
-grade-signoff: grade-gds grade-picture
-	scripts/run_steps.sh $(GRADE_SIGNOFF_STEPS)
-
-# Give GRADE_SIGNOFF_FLAGS=--record to renew the grade's figures in runs/signoff.csv
-grade-signoff-run: grade-gds
-	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_FLAGS)
 
 grade-function: $(GRADE_DIR)/design.json
 	signoff run $(GRADE_CONFIG) --only lock,design,bench -j 8 --out build/signoff/grade-function
@@ -915,28 +824,29 @@ test-ungated-check: $(CLOCK_DB)
 	    tail -20 $(CHECK_TESTS_DIR)/synchronizer_on_gated_clock.log; echo "FAIL: the check failed for another reason"; exit 1; \
 	fi
 
-# Release 2.1: the 133 MHz grade laid out again from its netlist, with
-# spare cell clusters and a clock-path slew limit
+# Release 2.3 of rpl_top: the netlist of the reset mend laid out at the
+# grade's period, with spare cell clusters and a clock-path slew limit, on
+# release 1.0's outline, macros and pins as release 2.1 was
 .PHONY: spare-global spare-spares spare-place spare-layout spare-gds spare-picture spare-signoff spare-signoff-run \
         spare-function spare-ci-flow spare-equivalence spare-early spare-paths
 SPARE_DIR := build/spare
 SPARE_FLOW_DIR := $(SPARE_DIR)/flow
 SPARE_CONFIG := signoff/rpl_top_133_base.toml
 SPARE_SLEW_SDC := constraints/rpl_top.clock_slew.sdc
-SPARE_FLOW_VARS = SYNTH_DIR=$(GRADE_SYNTH_DIR) FLOW_DIR=$(SPARE_FLOW_DIR) RTL_FILES="$(GRADE_RTL_FILES)" \
+SPARE_FLOW_VARS = SYNTH_DIR=$(MEND_SYNTH_DIR) FLOW_DIR=$(SPARE_FLOW_DIR) RTL_FILES="$(MEND_RTL_FILES)" \
     FLOORPLAN_REFERENCE=$(GRADE_REFERENCE) FLOW_GRADE_SETTINGS="flow/grade_133.tcl flow/spare_133.tcl" \
     MODE_EXTRA_SDC=$(SPARE_SLEW_SDC) PLACE_START=$(SPARE_FLOW_DIR)/3_spares.odb
 
-spare-global: grade-synth $(GRADE_REFERENCE)
+spare-global: mend-synth $(GRADE_REFERENCE)
 	$(GRADE_MAKE) global $(SPARE_FLOW_VARS)
 
-spare-spares: grade-synth $(GRADE_REFERENCE)
+spare-spares: mend-synth $(GRADE_REFERENCE)
 	$(GRADE_MAKE) spares $(SPARE_FLOW_VARS)
 
-spare-place: grade-synth $(GRADE_REFERENCE)
+spare-place: mend-synth $(GRADE_REFERENCE)
 	$(GRADE_MAKE) place $(SPARE_FLOW_VARS)
 
-spare-layout: grade-synth $(GRADE_REFERENCE)
+spare-layout: mend-synth $(GRADE_REFERENCE)
 	$(GRADE_MAKE) eco $(SPARE_FLOW_VARS)
 
 spare-gds: spare-layout
@@ -949,22 +859,23 @@ spare-picture: spare-layout
 spare-paths: spare-layout
 	$(GRADE_MAKE) paths $(SPARE_FLOW_VARS)
 
-# Sign-off of release 2.1: the command, the grade's own checks on its
+# Sign-off of release 2.3: the command, the grade's own checks on its
 # layout, and the spare coverage check
 SPARE_SIGNOFF_STEPS := spare-signoff-run $(addprefix spare-,$(filter-out signoff-run,$(SIGNOFF_STEPS))) \
-                       spare-test-bank-clock-lead spare-spare-check spare-test-spare-check spare-ci-flow
+                       spare-test-bank-clock-lead spare-spare-check spare-test-spare-check spare-ci-flow \
+                       $(addprefix spare-,$(RESET_BENCH_CHECKS))
 
 spare-signoff: spare-gds spare-picture
 	scripts/run_steps.sh $(SPARE_SIGNOFF_STEPS)
 
-# Give SPARE_SIGNOFF_FLAGS=--record to renew release 2.1's figures in runs/signoff.csv
+# Give SPARE_SIGNOFF_FLAGS=--record to renew release 2.3's figures in runs/signoff.csv
 spare-signoff-run: spare-gds
 	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) $(SPARE_SIGNOFF_FLAGS)
 
-spare-function: $(GRADE_DIR)/design.json
+spare-function: mend-src
 	signoff run $(SPARE_CONFIG) --only lock,design,bench -j 8 --out build/signoff/spare-function
 
-# Release 2.1's flow through global placement and the spares, with the
+# Release 2.3's flow through global placement and the spares, with the
 # floorplan rules, the spare coverage, the equivalence of the netlist with
 # its spares and the constraints of its placed DEF
 SPARE_CI_STEPS := spare-floorplan-check spare-test-floorplan-check spare-ci-spare-check spare-ci-test-spare-check \
@@ -983,7 +894,7 @@ spare-early: spare-spares
 spare-ci-spare-check spare-ci-test-spare-check: spare-ci-%: spare-spares
 	$(GRADE_MAKE) $* $(SPARE_FLOW_VARS) SPARE_CHECK_DEF=$(SPARE_FLOW_DIR)/3_spares.def CHECK_TESTS_DIR=$(SPARE_FLOW_DIR)/tests
 
-# Own checks through their release targets, pointed at release 2.1's files.
+# Own checks through their release targets, pointed at release 2.3's files.
 # The clock check reads the slew at the typical corner too.
 SPARE_LAYOUT_CHECKS := $(GRADE_LAYOUT_CHECKS) spare-check test-spare-check
 SPARE_LAYOUT_VARS = CLOCK_DB=$(SPARE_FLOW_DIR)/7_eco.odb CLOCK_DIR=$(SPARE_FLOW_DIR)/clocks \
@@ -993,8 +904,8 @@ SPARE_LAYOUT_VARS = CLOCK_DB=$(SPARE_FLOW_DIR)/7_eco.odb CLOCK_DIR=$(SPARE_FLOW_
     MODE_EXTRA_SDC=$(SPARE_SLEW_SDC) SPARE_CHECK_DEF=$(SPARE_FLOW_DIR)/7_eco.def \
     CLOCK_RUNS="func:slow:skew,lanes,slew func:typ:slew func:fast:lanes,slew shift:slow:slew shift:typ:slew shift:fast:slew"
 SPARE_GATES_VARS = GATES_SOURCE=$(SPARE_FLOW_DIR)/7_eco.v GATES_BUILD=$(SPARE_DIR)/gates PERIOD_NS=$(GRADE_PERIOD) \
-    LATENCY_GATES_FILES="$(addprefix $(GRADE_SOURCE_DIR)/,$(LATENCY_GATES_FILES))"
-SPARE_RTL_VARS = RTL_FILES="$(GRADE_RTL_FILES)" LATENCY_FILES="$(addprefix $(GRADE_SOURCE_DIR)/,$(LATENCY_FILES))" \
+    LATENCY_GATES_FILES="$(addprefix $(MEND_SOURCE_DIR)/,$(LATENCY_GATES_FILES))"
+SPARE_RTL_VARS = RTL_FILES="$(MEND_RTL_FILES)" LATENCY_FILES="$(addprefix $(MEND_SOURCE_DIR)/,$(LATENCY_FILES))" \
     SIM_BUILD=$(SPARE_DIR)/bench PERIOD_NS=$(GRADE_PERIOD)
 
 .PHONY: $(addprefix spare-,$(SPARE_LAYOUT_CHECKS) $(GRADE_GATES_CHECKS) $(GRADE_RTL_CHECKS)) spare-test-bank-clock-lead
@@ -1002,24 +913,24 @@ SPARE_RTL_VARS = RTL_FILES="$(GRADE_RTL_FILES)" LATENCY_FILES="$(addprefix $(GRA
 $(addprefix spare-,$(SPARE_LAYOUT_CHECKS)): spare-%:
 	$(GRADE_MAKE) $* $(SPARE_LAYOUT_VARS)
 
-$(addprefix spare-,$(GRADE_GATES_CHECKS)): spare-%: grade-bench-check
+$(addprefix spare-,$(GRADE_GATES_CHECKS)): spare-%: mend-bench-check
 	$(GRADE_MAKE) $* $(SPARE_GATES_VARS)
 
-$(addprefix spare-,$(GRADE_RTL_CHECKS)): spare-%: grade-bench-check
+$(addprefix spare-,$(GRADE_RTL_CHECKS)): spare-%: mend-bench-check
 	$(GRADE_MAKE) $* $(SPARE_RTL_VARS)
+
+.PHONY: $(addprefix spare-,$(RESET_BENCH_CHECKS))
+$(addprefix spare-,$(RESET_BENCH_CHECKS)): spare-%: mend-src
+	$(GRADE_MAKE) $* $(SPARE_RTL_VARS) RESET_BENCH_SOURCE=$(MEND_SOURCE_DIR) EXPECTED_ID=52504C03
 
 spare-test-bank-clock-lead: spare-layout
 	$(GRADE_MAKE) test-bank-clock-lead $(SPARE_FLOW_VARS)
 
-# Release 2.2: ECO 2 (CTRL.DEDUP_OFF and ID version 3) by metal alone on
-# release 2.1's routed database, with the eco2/ patches after eco/
-.PHONY: eco2-src eco2-synth eco2-function eco2-bench-check
+# Sources of ECO 2 (CTRL.DEDUP_OFF and ID version 3): release 2.0's sources
+# with the eco2/ patches after eco/
+.PHONY: eco2-src
 ECO2_DIR := build/eco2
 ECO2_SOURCE_DIR := $(ECO2_DIR)/src
-ECO2_SYNTH_DIR := $(ECO2_DIR)/synth
-ECO2_FLOW_DIR := $(ECO2_DIR)/flow
-ECO2_NETLIST := $(ECO2_SYNTH_DIR)/$(TOP).v
-ECO2_CONFIG := signoff/rpl_top_133_eco2.toml
 ECO2_PATCHES := $(wildcard eco2/rtl.patch) $(wildcard eco2/model.patch) $(wildcard eco2/tb.patch)
 ECO2_RTL_FILES := $(addprefix $(ECO2_SOURCE_DIR)/,$(call design_field,["files"]))
 # Patched copy of release 2.1's sources, with the grade's period in its
@@ -1052,58 +963,42 @@ $(ECO2_DIR)/design.json: $(ECO2_DIR)/src.sha256
 	done
 	$(PYTHON3) -c "$$ECO2_DESIGN_SCRIPT" $(GRADE_DIR)/design.json $@ $(GRADE_SOURCE_DIR)/ $(ECO2_SOURCE_DIR)/
 
-# Synthesis of the patched RTL at the grade's period, the netlist that the
-# metal change must equal
-eco2-synth: $(ECO2_DIR)/design.json
-	$(GRADE_MAKE) synth SYNTH_DIR=$(ECO2_SYNTH_DIR) RTL_FILES="$(ECO2_RTL_FILES)"
+# Release 2.3 of rpl_top: release 2.2's sources with the reset mend in
+# mend/rtl.patch, synthesized at the grade's period
+.PHONY: mend-src mend-synth mend-bench-check
+MEND_DIR := build/mend
+MEND_SOURCE_DIR := $(MEND_DIR)/src
+MEND_SYNTH_DIR := $(MEND_DIR)/synth
+MEND_PATCHES := $(wildcard mend/rtl.patch)
+MEND_RTL_FILES := $(addprefix $(MEND_SOURCE_DIR)/,$(call design_field,["files"]))
 
-eco2-function: $(ECO2_DIR)/design.json
-	signoff run $(ECO2_CONFIG) --only lock,design,bench -j 8 --out build/signoff/eco2-function
+mend-src: $(MEND_DIR)/design.json
+
+$(MEND_DIR)/src.sha256: $(ECO2_DIR)/design.json FORCE
+	$(call hash_inputs,$(ECO2_DIR)/src.sha256 $(MEND_PATCHES) Makefile)
+
+$(MEND_DIR)/design.json: $(MEND_DIR)/src.sha256
+	rm -rf $(MEND_SOURCE_DIR)
+	mkdir -p $(MEND_SOURCE_DIR)
+	cp -r $(ECO2_SOURCE_DIR)/rtl $(ECO2_SOURCE_DIR)/model $(ECO2_SOURCE_DIR)/tb $(MEND_SOURCE_DIR)/
+	@for patch in $(MEND_PATCHES); do \
+	    echo "mend: applying $$patch"; \
+	    patch -p1 -d $(MEND_SOURCE_DIR) --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	$(PYTHON3) -c "$$ECO2_DESIGN_SCRIPT" $(ECO2_DIR)/design.json $@ $(ECO2_SOURCE_DIR)/ $(MEND_SOURCE_DIR)/
+
+mend-synth: $(MEND_DIR)/design.json
+	$(GRADE_MAKE) synth SYNTH_DIR=$(MEND_SYNTH_DIR) RTL_FILES="$(MEND_RTL_FILES)"
 
 # The X and scan checks read their testbenches from tb/, so stop when a
 # patch changes one
-eco2-bench-check: $(ECO2_DIR)/design.json
+mend-bench-check: $(MEND_DIR)/design.json
 	@for bench in tb/rpl_xcheck_tb.sv tb/rpl_scan_tb.sv; do \
-	    cmp -s $$bench $(ECO2_SOURCE_DIR)/$$bench \
-	    || { echo "eco2: the patches change $$bench, which the X and scan checks take from tb/"; exit 1; }; \
+	    cmp -s $$bench $(MEND_SOURCE_DIR)/$$bench \
+	    || { echo "mend: the patches change $$bench, which the X and scan checks take from tb/"; exit 1; }; \
 	done
 
-# Metal change of release 2.1's routed layout: the netlist edit on the
-# spares, the changed nets routed alone in a session where every other
-# net is held, and their wires spliced back and checked
-.PHONY: eco2-layout eco2-gds
-ECO2_LAYOUT_VARS = FLOW_SDC="$(FUNC_SDC) $(SPARE_SLEW_SDC)" FLOW_DIR=$(ECO2_FLOW_DIR) \
-    FLOW_GRADE_SETTINGS="flow/grade_133.tcl flow/spare_133.tcl" CORE_PERIOD=$(GRADE_PERIOD)
-
-eco2-layout: $(ECO2_FLOW_DIR)/8_eco2.odb
-
-$(ECO2_FLOW_DIR)/eco2.sha256: $(SPARE_FLOW_DIR)/7_eco.odb eco2-synth FORCE
-	$(call hash_inputs,$(SPARE_FLOW_DIR)/7_eco.odb $(ECO2_NETLIST) flow/eco2.tcl flow/eco2_route.tcl flow/eco2_finish.tcl \
-	    flow/settings.tcl flow/setup.tcl flow/grade_133.tcl flow/spare_133.tcl $(FUNC_SDC) $(SPARE_SLEW_SDC) tools/flow.mk)
-
-$(ECO2_FLOW_DIR)/8_eco2.odb: $(ECO2_FLOW_DIR)/eco2.sha256
-	$(call logged,$(ECO2_FLOW_DIR)/8_eco2_edit.log,ECO 2 netlist edit,\
-	    FLOW_START=$(SPARE_FLOW_DIR)/7_eco.odb ECO_NETLIST=$(ECO2_NETLIST) $(ECO2_LAYOUT_VARS) $(LAYOUT) flow/eco2.tcl)
-	@grep '^eco2:' $(ECO2_FLOW_DIR)/8_eco2_edit.log
-	$(call logged,$(ECO2_FLOW_DIR)/8_eco2_route.log,ECO 2 routing of the changed nets,\
-	    $(ECO2_LAYOUT_VARS) $(LAYOUT) flow/eco2_route.tcl)
-	@grep '^eco2:' $(ECO2_FLOW_DIR)/8_eco2_route.log
-	$(call logged,$(ECO2_FLOW_DIR)/8_eco2.log,ECO 2 splice and checks,\
-	    $(ECO2_LAYOUT_VARS) $(LAYOUT) flow/eco2_finish.tcl)
-	@grep '^eco2:' $(ECO2_FLOW_DIR)/8_eco2.log
-
-$(ECO2_FLOW_DIR)/8_eco2.def $(ECO2_FLOW_DIR)/8_eco2.v $(ECO2_FLOW_DIR)/8_eco2.spef: $(ECO2_FLOW_DIR)/8_eco2.odb
-
-eco2-gds: $(ECO2_FLOW_DIR)/8_eco2.gds
-
-$(ECO2_FLOW_DIR)/8_eco2_gds.sha256: $(ECO2_FLOW_DIR)/8_eco2.def FORCE
-	$(call hash_inputs,$< scripts/def_to_gds.py $(GDS_LEFS) $(GDS_CELLS))
-
-$(ECO2_FLOW_DIR)/8_eco2.gds: $(ECO2_FLOW_DIR)/8_eco2_gds.sha256
-	$(call logged,$(ECO2_FLOW_DIR)/8_eco2_gds.log,GDS,$(STREAM) --def $(ECO2_FLOW_DIR)/8_eco2.def --out $@)
-	@tail -1 $(ECO2_FLOW_DIR)/8_eco2_gds.log
-
-# Where the spare cells of release 2.1 sit, marked over the macros and Metal5
+# Where the spare cells of release 2.3 sit, marked over the macros and Metal5
 .PHONY: spare-cells-picture
 spare-cells-picture: $(SPARE_FLOW_DIR)/spare_cells.png
 
@@ -1113,60 +1008,6 @@ $(SPARE_FLOW_DIR)/spare_cells.txt: $(SPARE_FLOW_DIR)/7_eco.def
 $(SPARE_FLOW_DIR)/spare_cells.png: $(SPARE_FLOW_DIR)/7_eco.gds $(SPARE_FLOW_DIR)/spare_cells.txt scripts/eco1_picture.py
 	$(KLAYOUT_PYTHON) scripts/eco1_picture.py --gds $< --def $(SPARE_FLOW_DIR)/7_eco.def \
 	    --cells $(SPARE_FLOW_DIR)/spare_cells.txt --marker 6 $(addprefix --lef ,$(ECO1_MACRO_LEFS)) --out $@
-
-# Where the spares that ECO 2 uses sit, marked over the macros and Metal5
-.PHONY: eco2-picture
-ECO2_PICTURES := $(ECO2_FLOW_DIR)/final.png $(ECO2_FLOW_DIR)/eco2_cells.png
-
-eco2-picture: $(ECO2_PICTURES)
-
-$(ECO2_FLOW_DIR)/final.png: $(ECO2_FLOW_DIR)/8_eco2.def scripts/layout_picture.tcl
-	LAYOUT_DEF=$< LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 scripts/layout_picture.tcl > $(ECO2_FLOW_DIR)/final_picture.log 2>&1
-
-$(ECO2_FLOW_DIR)/eco2_cells.txt: $(ECO2_FLOW_DIR)/8_eco2.odb
-	grep -oE 'spare_[0-9]+_[a-z_0-9]+' $(ECO2_FLOW_DIR)/8_eco2_edit.log | grep -vE '_(low|high)_[0-9]+$$' | sort -u > $@
-
-$(ECO2_FLOW_DIR)/eco2_cells.png: $(ECO2_FLOW_DIR)/8_eco2.gds $(ECO2_FLOW_DIR)/eco2_cells.txt scripts/eco1_picture.py
-	$(KLAYOUT_PYTHON) scripts/eco1_picture.py --gds $< --def $(ECO2_FLOW_DIR)/8_eco2.def \
-	    --cells $(ECO2_FLOW_DIR)/eco2_cells.txt $(addprefix --lef ,$(ECO1_MACRO_LEFS)) --out $@
-
-# Sign-off of release 2.2: the command and release 2.1's own checks, each on
-# ECO 2's database, netlist or patched sources. The tree stage's lead test
-# belongs to release 2.1, whose tree ECO 2 keeps.
-.PHONY: eco2-signoff eco2-signoff-run
-ECO2_SIGNOFF_STEPS := eco2-signoff-run $(addprefix eco2-,$(filter-out signoff-run,$(SIGNOFF_STEPS))) \
-                      eco2-spare-check eco2-test-spare-check
-
-eco2-signoff: eco2-gds eco2-picture
-	scripts/run_steps.sh $(ECO2_SIGNOFF_STEPS)
-
-# Give ECO2_SIGNOFF_FLAGS=--record to renew release 2.2's figures in runs/signoff.csv
-eco2-signoff-run: eco2-gds
-	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(ECO2_SIGNOFF_FLAGS)
-
-ECO2_LAYOUT_CHECKS := $(SPARE_LAYOUT_CHECKS)
-ECO2_CHECK_VARS = CLOCK_DB=$(ECO2_FLOW_DIR)/8_eco2.odb CLOCK_DIR=$(ECO2_FLOW_DIR)/clocks \
-    LANE_SKEW_REPORT=$(ECO2_FLOW_DIR)/lane_skew.rpt CHECK_TESTS_DIR=$(ECO2_FLOW_DIR)/tests \
-    CLOCK_TEST_DB=$(ECO2_FLOW_DIR)/8_eco2.odb CLOCK_TEST_PARASITICS=extract \
-    FLOORPLAN_CHECK_DEF=$(ECO2_FLOW_DIR)/8_eco2.def FLOORPLAN_ROUTED=1 TOPMETAL2_GDS=$(ECO2_FLOW_DIR)/8_eco2.gds \
-    FLOW_GRADE_SETTINGS="flow/grade_133.tcl flow/spare_133.tcl" MODE_EXTRA_SDC=$(SPARE_SLEW_SDC) \
-    SPARE_CHECK_DEF=$(ECO2_FLOW_DIR)/8_eco2.def \
-    CLOCK_RUNS="func:slow:skew,lanes,slew func:typ:slew func:fast:lanes,slew shift:slow:slew shift:typ:slew shift:fast:slew"
-ECO2_GATES_VARS = GATES_SOURCE=$(ECO2_FLOW_DIR)/8_eco2.v GATES_BUILD=$(ECO2_DIR)/gates PERIOD_NS=$(GRADE_PERIOD) \
-    LATENCY_GATES_FILES="$(addprefix $(ECO2_SOURCE_DIR)/,$(LATENCY_GATES_FILES))"
-ECO2_RTL_VARS = RTL_FILES="$(ECO2_RTL_FILES)" LATENCY_FILES="$(addprefix $(ECO2_SOURCE_DIR)/,$(LATENCY_FILES))" \
-    SIM_BUILD=$(ECO2_DIR)/bench PERIOD_NS=$(GRADE_PERIOD)
-
-.PHONY: $(addprefix eco2-,$(ECO2_LAYOUT_CHECKS) $(GRADE_GATES_CHECKS) $(GRADE_RTL_CHECKS))
-
-$(addprefix eco2-,$(ECO2_LAYOUT_CHECKS)): eco2-%:
-	$(GRADE_MAKE) $* $(ECO2_CHECK_VARS)
-
-$(addprefix eco2-,$(GRADE_GATES_CHECKS)): eco2-%: eco2-bench-check
-	$(GRADE_MAKE) $* $(ECO2_GATES_VARS)
-
-$(addprefix eco2-,$(GRADE_RTL_CHECKS)): eco2-%: eco2-bench-check
-	$(GRADE_MAKE) $* $(ECO2_RTL_VARS)
 
 # Derivative rpl32_top: release 2.2's sources with a 32 KiB ring of four
 # 1024x64 log banks, laid out anew at the mission's period as release 3.0
@@ -1341,7 +1182,7 @@ rpl32-ci-spare-check rpl32-ci-test-spare-check rpl32-ci-test-spare-domain-check:
 
 # Hand-off views of release 3.0 with its own lane skew report. Its slow
 # model must reach the mission's period, its abstract must have the routed
-# die's size, and its pins must equal release 2.2's in name and side.
+# die's size, and its pins must equal release 2.3's in name and side.
 .PHONY: views-3.0 test-check-views-3.0
 RPL32_VIEWS_VARS = VIEWS_DIR=build/views-3.0 VIEWS_RELEASE=3.0 VIEWS_DB=$(RPL32_FLOW_DIR)/7_eco.odb \
     VIEWS_GDS=$(RPL32_FLOW_DIR)/7_eco.gds VIEWS_PERIOD_LIMIT=8.51 VIEWS_REFERENCE_LEF=build/views/rpl_top.lef \
@@ -1350,7 +1191,7 @@ RPL32_VIEWS_VARS = VIEWS_DIR=build/views-3.0 VIEWS_RELEASE=3.0 VIEWS_DB=$(RPL32_
 views-3.0: rpl32-gds views
 	$(RPL32_MAKE) views-build $(RPL32_VIEWS_VARS) $(RPL32_LAYOUT_VARS)
 
-# The view check must fail when release 2.2's abstract, its reference, has lost a pin
+# The view check must fail when release 2.3's abstract, its reference, has lost a pin
 test-check-views-3.0: views-3.0
 	@mkdir -p build/views-3.0/tests
 	sed -f tests/cases/lef_pin_removed.sed build/views/rpl_top.lef > build/views-3.0/tests/reference_pin_removed.lef
@@ -1367,15 +1208,15 @@ test-check-views-3.0: views-3.0
 check-views-only:
 	$(CHECK_VIEWS)
 
-# Release 3.1 of rpl32_top: release 3.0's sources with the clock gates of
-# the power recovery, laid out anew at the mission's period
+# Release 3.2 of rpl32_top: release 3.0's sources with the clock gates of
+# the power recovery and the reset mend, laid out anew at the mission's period
 .PHONY: lp-src lp-function
 LP_DIR ?= build/rpl32lp
 LP_SOURCE_DIR = $(LP_DIR)/src
 LP_SYNTH_DIR = $(LP_DIR)/synth
 LP_FLOW_DIR = $(LP_DIR)/flow
 LP_CONFIG := signoff/rpl32_top_lp.toml
-LP_PATCHES := $(wildcard lowpower/rtl.patch)
+LP_PATCHES := $(wildcard lowpower/rtl.patch) $(wildcard mend/rpl32.patch)
 
 lp-src: $(LP_DIR)/design.json
 
@@ -1405,7 +1246,7 @@ lp-function: $(LP_DIR)/design.json
 	signoff run $(LP_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/lp-function
 
 # Outline, macros and pins of release 3.0, read from its floorplan, so
-# that release 3.1 takes its place in a chip
+# that release 3.2 takes its place in a chip
 .PHONY: lp-reference
 lp-reference: $(LP_REFERENCE)
 
@@ -1417,7 +1258,7 @@ $(LP_REFERENCE): $(LP_DIR)/reference.sha256
 	    FLOW_START=$(RPL32_FLOW_DIR)/2_floorplan.odb FLOORPLAN_REFERENCE=$@ $(LAYOUT) flow/floorplan_reference.tcl)
 	@grep '^reference:' $(LP_DIR)/floorplan_reference.log
 
-# Synthesis and the layout stages of release 3.1
+# Synthesis and the layout stages of release 3.2
 .PHONY: lp-synth lp-floorplan lp-global lp-spares lp-place lp-cts lp-route lp-layout lp-gds lp-picture lp-paths
 lp-synth: $(LP_DIR)/design.json
 	$(RPL32_MAKE) synth $(LP_FLOW_VARS)
@@ -1453,7 +1294,7 @@ lp-picture: lp-layout
 lp-paths: lp-layout
 	$(RPL32_MAKE) paths $(LP_FLOW_VARS)
 
-# Lockstep simulation of release 3.0 beside release 3.1, on the locked
+# Lockstep simulation of release 3.0 beside release 3.2, on the locked
 # bench's runs and on a directed bench of its own
 .PHONY: lp-lockstep lp-test-lockstep
 LP_LOCKSTEP_VARS = LOCKSTEP_BUILD=$(LP_DIR)/lockstep LOCKSTEP_NEW_DESIGN=$(LP_DIR)/design.json \
@@ -1466,20 +1307,21 @@ lp-lockstep: $(LP_DIR)/design.json $(RPL32_DIR)/design.json
 lp-test-lockstep: $(LP_DIR)/design.json $(RPL32_DIR)/design.json
 	$(MAKE) --no-print-directory -f tools/sim.mk lockstep-bad $(LP_LOCKSTEP_VARS)
 
-# Sign-off of release 3.1: the command and release 3.0's own checks on its
+# Sign-off of release 3.2: the command and release 3.0's own checks on its
 # layout, netlist and sources
 .PHONY: lp-signoff lp-signoff-run lp-test-bank-clock-lead lp-test-clock-insertion-limit lp-test-spare-domain-check
 LP_LAYOUT_CHECKS := $(RPL32_LAYOUT_CHECKS) test-spare-debug-check bank-lead-check test-bank-lead-check \
                     ungated-check test-ungated-check
-LP_SIGNOFF_STEPS := lp-signoff-run power-table-3.1 power-table-bad lp-lockstep lp-test-lockstep lp-ci-flow \
+LP_SIGNOFF_STEPS := lp-signoff-run power-table-3.2 power-table-bad lp-lockstep lp-test-lockstep lp-ci-flow \
                     $(addprefix lp-,$(filter-out signoff-run,$(SIGNOFF_STEPS))) \
                     lp-test-bank-clock-lead lp-test-clock-insertion-limit lp-test-spare-domain-check \
-                    $(addprefix lp-,$(filter-out $(SIGNOFF_STEPS),$(LP_LAYOUT_CHECKS)))
+                    $(addprefix lp-,$(filter-out $(SIGNOFF_STEPS),$(LP_LAYOUT_CHECKS))) \
+                    $(addprefix lp-,$(RESET_BENCH_CHECKS))
 
 lp-signoff: lp-gds lp-picture
 	scripts/run_steps.sh $(LP_SIGNOFF_STEPS)
 
-# Give LP_SIGNOFF_FLAGS=--record to renew release 3.1's figures in runs/signoff.csv
+# Give LP_SIGNOFF_FLAGS=--record to renew release 3.2's figures in runs/signoff.csv
 lp-signoff-run: lp-gds
 	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) $(LP_SIGNOFF_FLAGS)
 
@@ -1506,6 +1348,10 @@ $(addprefix lp-,$(GRADE_GATES_CHECKS)): lp-%: lp-src
 $(addprefix lp-,$(GRADE_RTL_CHECKS)): lp-%: lp-src
 	$(RPL32_MAKE) $* $(LP_RTL_VARS)
 
+.PHONY: $(addprefix lp-,$(RESET_BENCH_CHECKS))
+$(addprefix lp-,$(RESET_BENCH_CHECKS)): lp-%: lp-src
+	$(RPL32_MAKE) $* $(LP_RTL_VARS) RESET_BENCH_SOURCE=$(LP_SOURCE_DIR) EXPECTED_ID=52504C13
+
 lp-test-bank-clock-lead: lp-layout
 	$(RPL32_MAKE) test-bank-clock-lead $(LP_FLOW_VARS)
 
@@ -1515,7 +1361,7 @@ lp-test-clock-insertion-limit: lp-layout
 lp-test-spare-domain-check: lp-layout
 	$(RPL32_MAKE) test-spare-domain-check $(LP_LAYOUT_VARS)
 
-# Flow of release 3.1 through global placement and the spares, with the
+# Flow of release 3.2 through global placement and the spares, with the
 # floorplan rules, the spare coverage by cluster and by clock, the
 # equivalence of the netlist with its spares and the constraints of its
 # placed DEF
@@ -1537,32 +1383,32 @@ lp-ci-spare-check lp-ci-test-spare-check lp-ci-test-spare-domain-check lp-ci-tes
 	$(RPL32_MAKE) $* $(LP_LAYOUT_VARS) SPARE_CHECK_DEF=$(LP_FLOW_DIR)/3_spares.def \
 	    CHECK_TESTS_DIR=$(LP_FLOW_DIR)/ci-tests
 
-# Hand-off views of release 3.1 with its own lane skew report. Its slow
+# Hand-off views of release 3.2 with its own lane skew report. Its slow
 # model must reach the mission's period, and its abstract must equal
 # release 3.0's in size and in every pin's shape and place.
-.PHONY: views-3.1 test-check-views-3.1
-LP_VIEWS_VARS = VIEWS_DIR=build/views-3.1 VIEWS_RELEASE="3.1, the current hand-off of rpl32_top" \
+.PHONY: views-3.2 test-check-views-3.2
+LP_VIEWS_VARS = VIEWS_DIR=build/views-3.2 VIEWS_RELEASE="3.2, the current hand-off of rpl32_top" \
     VIEWS_DB=$(LP_FLOW_DIR)/7_eco.odb VIEWS_GDS=$(LP_FLOW_DIR)/7_eco.gds VIEWS_PERIOD_LIMIT=8.51 \
     VIEWS_REFERENCE_LEF=build/views-3.0/$(RPL32_TOP).lef VIEWS_REFERENCE_DESIGN=$(RPL32_TOP) \
     VIEWS_REFERENCE_MATCH=shapes FLOW_GRADE_SETTINGS="$(LP_SETTINGS)"
 
-views-3.1: lp-gds views-3.0
+views-3.2: lp-gds views-3.0
 	$(RPL32_MAKE) views-build $(LP_VIEWS_VARS) $(LP_LAYOUT_VARS)
 
 # The view check must fail when release 3.0's abstract, its reference, has lost a pin
-test-check-views-3.1: views-3.1
-	@mkdir -p build/views-3.1/tests
-	sed -f tests/cases/lef_pin_removed.sed build/views-3.0/$(RPL32_TOP).lef > build/views-3.1/tests/reference_pin_removed.lef
+test-check-views-3.2: views-3.2
+	@mkdir -p build/views-3.2/tests
+	sed -f tests/cases/lef_pin_removed.sed build/views-3.0/$(RPL32_TOP).lef > build/views-3.2/tests/reference_pin_removed.lef
 	@if $(RPL32_MAKE) --no-print-directory check-views-only $(LP_VIEWS_VARS) \
-	    VIEWS_REFERENCE_LEF=build/views-3.1/tests/reference_pin_removed.lef > build/views-3.1/tests/reference_pin_removed.log 2>&1; then \
+	    VIEWS_REFERENCE_LEF=build/views-3.2/tests/reference_pin_removed.lef > build/views-3.2/tests/reference_pin_removed.log 2>&1; then \
 	    echo "FAIL: the check passed a reference without irq"; exit 1; \
-	elif grep -q '^MISS  abstract differs from the reference at 1 pins: irq' build/views-3.1/tests/reference_pin_removed.log; then \
-	    grep '^MISS' build/views-3.1/tests/reference_pin_removed.log; echo "PASS: the missing pin was caught"; \
+	elif grep -q '^MISS  abstract differs from the reference at 1 pins: irq' build/views-3.2/tests/reference_pin_removed.log; then \
+	    grep '^MISS' build/views-3.2/tests/reference_pin_removed.log; echo "PASS: the missing pin was caught"; \
 	else \
-	    tail -20 build/views-3.1/tests/reference_pin_removed.log; echo "FAIL: the check failed for another reason"; exit 1; \
+	    tail -20 build/views-3.2/tests/reference_pin_removed.log; echo "FAIL: the check failed for another reason"; exit 1; \
 	fi
 
-# Release 4.0 of rpl32_top: release 3.1's sources and netlist in a 2:1
+# Release 4.1 of rpl32_top: release 3.2's sources and netlist in a 2:1
 # outline at 65% starting utilization, laid out anew with its own pins
 CP_DIR ?= build/rpl32c
 CP_FLOW_DIR = $(CP_DIR)/flow
@@ -1571,7 +1417,7 @@ CP_SETTINGS := $(LP_SETTINGS) flow/rpl32_compact.tcl
 CP_FLOW_VARS = SYNTH_DIR=$(LP_SYNTH_DIR) FLOW_DIR=$(CP_FLOW_DIR) RTL_FILES="$(LP_RTL_FILES)" \
     FLOW_GRADE_SETTINGS="$(CP_SETTINGS)" MODE_EXTRA_SDC=$(SPARE_SLEW_SDC) PLACE_START=$(CP_FLOW_DIR)/3_spares.odb
 
-# Synthesis and the layout stages of release 4.0
+# Synthesis and the layout stages of release 4.1
 .PHONY: cp-synth cp-floorplan cp-global cp-spares cp-place cp-cts cp-route cp-layout cp-gds cp-picture cp-paths
 cp-synth: lp-synth
 
@@ -1606,12 +1452,12 @@ cp-picture: cp-layout
 cp-paths: cp-layout
 	$(RPL32_MAKE) paths $(CP_FLOW_VARS)
 
-# Routing demand through the gap, the channel and the east strip of release
-# 3.1's routed layout, from which release 4.0's floorplan is derived
-.PHONY: floorplan-demand-3.1 route-probe
+# Routing demand through the gap, the channel and the east strip of the
+# rpl32_top layout, from which the compact floorplan was derived
+.PHONY: floorplan-demand route-probe
 DEMAND_COMMAND := openroad -exit -no_init -threads 4 scripts/floorplan_demand.tcl
 
-floorplan-demand-3.1: lp-layout
+floorplan-demand: lp-layout
 	@mkdir -p $(LP_DIR)/demand
 	FLOW_GRADE_SETTINGS="$(LP_SETTINGS)" DEMAND_DEF=$(LP_FLOW_DIR)/7_eco.def \
 	    DEMAND_REPORT=$(LP_DIR)/demand/demand.rpt $(DEMAND_COMMAND) > $(LP_DIR)/demand/demand.log 2>&1 \
@@ -1633,20 +1479,21 @@ route-probe:
 	    > $(PROBE_DIR)/probe.log 2>&1 || { tail -20 $(PROBE_DIR)/probe.log; exit 1; }
 	@grep '^probe:' $(PROBE_DIR)/probe.log
 
-# Sign-off of release 4.0: the command and release 3.1's own checks on its
+# Sign-off of release 4.1: the command and release 3.2's own checks on its
 # layout, netlist and sources, with the floorplan check judged at 52% as
 # its bad input of the utilization target
 .PHONY: cp-signoff cp-signoff-run cp-test-bank-clock-lead cp-test-clock-insertion-limit cp-test-spare-domain-check \
         cp-test-utilization-target
-CP_SIGNOFF_STEPS := cp-signoff-run power-table-4.0 cp-ci-flow \
+CP_SIGNOFF_STEPS := cp-signoff-run power-table-4.1 cp-ci-flow \
                     $(addprefix cp-,$(filter-out signoff-run,$(SIGNOFF_STEPS))) cp-test-utilization-target \
                     cp-test-bank-clock-lead cp-test-clock-insertion-limit cp-test-spare-domain-check \
-                    $(addprefix cp-,$(filter-out $(SIGNOFF_STEPS),$(LP_LAYOUT_CHECKS)))
+                    $(addprefix cp-,$(filter-out $(SIGNOFF_STEPS),$(LP_LAYOUT_CHECKS))) \
+                    $(addprefix cp-,$(RESET_BENCH_CHECKS))
 
 cp-signoff: cp-gds cp-picture
 	scripts/run_steps.sh $(CP_SIGNOFF_STEPS)
 
-# Give CP_SIGNOFF_FLAGS=--record to renew release 4.0's figures in runs/signoff.csv
+# Give CP_SIGNOFF_FLAGS=--record to renew release 4.1's figures in runs/signoff.csv
 cp-signoff-run: cp-gds
 	signoff run $(CP_CONFIG) -j $(SIGNOFF_JOBS) $(CP_SIGNOFF_FLAGS)
 
@@ -1673,6 +1520,10 @@ $(addprefix cp-,$(GRADE_GATES_CHECKS)): cp-%: lp-src
 $(addprefix cp-,$(GRADE_RTL_CHECKS)): cp-%: lp-src
 	$(RPL32_MAKE) $* $(CP_RTL_VARS)
 
+.PHONY: $(addprefix cp-,$(RESET_BENCH_CHECKS))
+$(addprefix cp-,$(RESET_BENCH_CHECKS)): cp-%: lp-src
+	$(RPL32_MAKE) $* $(CP_RTL_VARS) RESET_BENCH_SOURCE=$(LP_SOURCE_DIR) EXPECTED_ID=52504C13
+
 cp-test-bank-clock-lead: cp-layout
 	$(RPL32_MAKE) test-bank-clock-lead $(CP_FLOW_VARS)
 
@@ -1682,20 +1533,20 @@ cp-test-clock-insertion-limit: cp-layout
 cp-test-spare-domain-check: cp-layout
 	$(RPL32_MAKE) test-spare-domain-check $(CP_LAYOUT_VARS)
 
-# The floorplan check must fail on release 4.0 judged by release 3.1's
+# The floorplan check must fail on release 4.1 judged by release 3.2's
 # settings, which hold the mission's 52%
 cp-test-utilization-target: cp-spares
 	@mkdir -p $(CP_FLOW_DIR)/tests
 	@if FLOW_GRADE_SETTINGS="$(LP_SETTINGS)" FLOORPLAN_DEF=$(CP_FLOW_DIR)/3_spares.def FLOORPLAN_ROUTED=0 \
 	    $(FLOORPLAN_CHECK) > $(CP_FLOW_DIR)/tests/utilization_target.log 2>&1; then \
-	    echo "FAIL: the check passed release 4.0 at the mission's 52%"; exit 1; \
+	    echo "FAIL: the check passed release 4.1 at the mission's 52%"; exit 1; \
 	elif grep -q '^MISS  utilization [0-9.]*%, target 52% within 4 points' $(CP_FLOW_DIR)/tests/utilization_target.log; then \
 	    grep '^MISS' $(CP_FLOW_DIR)/tests/utilization_target.log; echo "PASS: the utilization target was caught"; \
 	else \
 	    tail -20 $(CP_FLOW_DIR)/tests/utilization_target.log; echo "FAIL: the check failed for another reason"; exit 1; \
 	fi
 
-# Flow of release 4.0 through global placement and the spares, with the
+# Flow of release 4.1 through global placement and the spares, with the
 # floorplan rules and their utilization case, the spare coverage by cluster
 # and by clock, the equivalence of the netlist with its spares and the
 # constraints of its placed DEF
@@ -1717,24 +1568,24 @@ cp-ci-spare-check cp-ci-test-spare-check cp-ci-test-spare-domain-check cp-ci-tes
 	$(RPL32_MAKE) $* $(CP_LAYOUT_VARS) SPARE_CHECK_DEF=$(CP_FLOW_DIR)/3_spares.def \
 	    CHECK_TESTS_DIR=$(CP_FLOW_DIR)/ci-tests
 
-# Hand-off views of release 4.0 under the name rpl32_top_compact, with its
+# Hand-off views of release 4.1 under the name rpl32_top_compact, with its
 # own lane skew report. Its slow model must reach the mission's period, its
 # abstract must have the routed die's size and every routed pin, and each
-# port must keep release 3.1's side of the block.
-.PHONY: views-4.0 test-check-views-4.0
-CP_VIEWS_VARS = VIEWS_DIR=build/views-4.0 VIEWS_NAME=rpl32_top_compact \
-    VIEWS_RELEASE="4.0, the hand-off of rpl32_top_compact" VIEWS_DB=$(CP_FLOW_DIR)/7_eco.odb \
-    VIEWS_GDS=$(CP_FLOW_DIR)/7_eco.gds VIEWS_PERIOD_LIMIT=8.51 VIEWS_REFERENCE_LEF=build/views-3.1/$(RPL32_TOP).lef \
+# port must keep release 3.2's side of the block.
+.PHONY: views-4.1 test-check-views-4.1
+CP_VIEWS_VARS = VIEWS_DIR=build/views-4.1 VIEWS_NAME=rpl32_top_compact \
+    VIEWS_RELEASE="4.1, the hand-off of rpl32_top_compact" VIEWS_DB=$(CP_FLOW_DIR)/7_eco.odb \
+    VIEWS_GDS=$(CP_FLOW_DIR)/7_eco.gds VIEWS_PERIOD_LIMIT=8.51 VIEWS_REFERENCE_LEF=build/views-3.2/$(RPL32_TOP).lef \
     VIEWS_REFERENCE_DESIGN=$(RPL32_TOP) VIEWS_REFERENCE_MATCH=sides FLOW_GRADE_SETTINGS="$(CP_SETTINGS)"
 
-views-4.0: cp-gds views-3.1
+views-4.1: cp-gds views-3.2
 	$(RPL32_MAKE) views-build $(CP_VIEWS_VARS) $(CP_LAYOUT_VARS)
 
 # Each comparison of the renamed views must fail on its bad input
-test-check-views-4.0: views-4.0
+test-check-views-4.1: views-4.1
 	$(RPL32_MAKE) test-check-views-renamed $(CP_VIEWS_VARS) $(CP_LAYOUT_VARS)
 
-# Release 5.0, the 133 MHz grade of rpl32_top_compact: release 3.1's
+# Release 5.1, the 133 MHz grade of rpl32_top_compact: release 3.2's
 # sources with the two-cycle bank read, at clk_core 7.50 ns
 G32_DIR ?= build/grade32
 G32_SOURCE_DIR = $(G32_DIR)/src
@@ -1751,7 +1602,7 @@ grade32-src: $(G32_DIR)/design.json
 $(G32_DIR)/src.sha256: $(LP_DIR)/design.json FORCE
 	$(call hash_inputs,$(LP_DIR)/src.sha256 $(G32_PATCHES) Makefile)
 
-# Copy release 3.1's patched tree, apply the grade's patch and give the
+# Copy release 3.2's patched tree, apply the grade's patch and give the
 # design file the grade's period and sources
 define G32_DESIGN_SCRIPT
 import json, sys
@@ -1776,9 +1627,9 @@ $(G32_DIR)/design.json: $(G32_DIR)/src.sha256
 	done
 	$(PYTHON3) -c "$$G32_DESIGN_SCRIPT" $(LP_DIR)/design.json $@ $(LP_SOURCE_DIR)/ $(G32_SOURCE_DIR)/ $(G32_PERIOD)
 
-# Settings, constraints and outline of release 5.0. The bank read's
+# Settings, constraints and outline of release 5.1. The bank read's
 # multicycle exception joins the functional constraints of synthesis and
-# layout, and the outline, macros and pins come from release 4.0's routed
+# layout, and the outline, macros and pins come from release 4.1's routed
 # layout.
 G32_SETTINGS := $(CP_SETTINGS) flow/rpl32_compact_133.tcl
 G32_BANK_READ_SDC := constraints/rpl_top.bank_read.sdc
@@ -1790,7 +1641,7 @@ G32_FLOW_VARS = SYNTH_DIR=$(G32_SYNTH_DIR) FLOW_DIR=$(G32_FLOW_DIR) RTL_FILES="$
     FLOW_GRADE_SETTINGS="$(G32_SETTINGS)" MODE_EXTRA_SDC="$(SPARE_SLEW_SDC) $(G32_BANK_READ_SDC)" \
     SYNTH_EXTRA_SDC=$(G32_BANK_READ_SDC) PLACE_START=$(G32_FLOW_DIR)/3_spares.odb FLOORPLAN_REFERENCE=$(G32_REFERENCE)
 
-# Outline, macros and pins of release 4.0, read from its routed layout, or
+# Outline, macros and pins of release 4.1, read from its routed layout, or
 # from its floorplan where the CI flow stops before routing
 .PHONY: grade32-reference grade32-reference-source
 grade32-reference: $(G32_REFERENCE)
@@ -1806,7 +1657,7 @@ $(G32_REFERENCE): $(G32_DIR)/reference.sha256
 	    FLOW_START=$(G32_REFERENCE_DB) FLOORPLAN_REFERENCE=$@ $(LAYOUT) flow/floorplan_reference.tcl)
 	@grep '^reference:' $(G32_DIR)/floorplan_reference.log
 
-# Synthesis at 7.50 ns and the layout stages of release 5.0
+# Synthesis at 7.50 ns and the layout stages of release 5.1
 .PHONY: grade32-synth grade32-floorplan grade32-global grade32-spares grade32-place grade32-cts grade32-route \
         grade32-layout grade32-gds grade32-picture grade32-paths grade32-probe
 grade32-synth: $(G32_DIR)/design.json
@@ -1847,27 +1698,28 @@ grade32-paths: grade32-layout
 grade32-probe: grade32-place
 	$(G32_MAKE) route-probe $(G32_FLOW_VARS) PROBE_DB=$(G32_FLOW_DIR)/3_placed.odb
 
-# Sign-off of release 5.0: the command, the proofs of the bank read, and
-# release 4.0's own checks on its layout, netlist and sources at 7.50 ns.
+# Sign-off of release 5.1: the command, the proofs of the bank read, and
+# release 4.1's own checks on its layout, netlist and sources at 7.50 ns.
 # The grade sets no bank clock lead, so the lead checks of the tree stage
 # and the routed layout have nothing to judge and are not run.
 .PHONY: grade32-signoff grade32-signoff-run grade32-function grade32-test-clock-insertion-limit \
         grade32-test-spare-domain-check grade32-test-utilization-target grade32-reference-equal \
         grade32-test-reference-equal
 G32_LAYOUT_CHECKS := $(filter-out bank-lead-check test-bank-lead-check,$(LP_LAYOUT_CHECKS))
-G32_SIGNOFF_STEPS := grade32-signoff-run power-table-5.0 grade32-proof grade32-proof-bad \
-                     grade32-reference-equal grade32-test-reference-equal views-5.0 test-check-views-5.0 \
+G32_SIGNOFF_STEPS := grade32-signoff-run power-table-5.1 grade32-proof grade32-proof-bad \
+                     grade32-reference-equal grade32-test-reference-equal views-5.1 test-check-views-5.1 \
                      $(addprefix grade32-,$(filter-out signoff-run,$(SIGNOFF_STEPS))) grade32-test-utilization-target \
                      grade32-test-clock-insertion-limit grade32-test-spare-domain-check \
-                     $(addprefix grade32-,$(filter-out $(SIGNOFF_STEPS),$(G32_LAYOUT_CHECKS)))
+                     $(addprefix grade32-,$(filter-out $(SIGNOFF_STEPS),$(G32_LAYOUT_CHECKS))) \
+                     $(addprefix grade32-,$(RESET_BENCH_CHECKS))
 
 grade32-signoff: grade32-gds grade32-picture
 	scripts/run_steps.sh $(G32_SIGNOFF_STEPS)
 
-# Give G32_SIGNOFF_FLAGS=--record to renew release 5.0's figures in runs/signoff.csv.
+# Give G32_SIGNOFF_FLAGS=--record to renew release 5.1's figures in runs/signoff.csv.
 # The constraints take the grade's period from the environment, which is
 # set for the command alone: exported for the target, it would reach the
-# prerequisites and rebuild release 4.0's layout at 7.50 ns.
+# prerequisites and rebuild release 4.1's layout at 7.50 ns.
 grade32-signoff-run: grade32-gds
 	CORE_PERIOD=$(G32_PERIOD) signoff run $(G32_CONFIG) -j $(SIGNOFF_JOBS) $(G32_SIGNOFF_FLAGS)
 
@@ -1900,26 +1752,30 @@ $(addprefix grade32-,$(GRADE_GATES_CHECKS)): grade32-%: grade32-src
 $(addprefix grade32-,$(GRADE_RTL_CHECKS)): grade32-%: grade32-src
 	$(G32_MAKE) $* $(G32_RTL_VARS)
 
+.PHONY: $(addprefix grade32-,$(RESET_BENCH_CHECKS))
+$(addprefix grade32-,$(RESET_BENCH_CHECKS)): grade32-%: grade32-src
+	$(G32_MAKE) $* $(G32_RTL_VARS) RESET_BENCH_SOURCE=$(G32_SOURCE_DIR) EXPECTED_ID=52504C13
+
 grade32-test-clock-insertion-limit: grade32-layout
 	$(G32_MAKE) test-clock-insertion-limit $(G32_FLOW_VARS)
 
 grade32-test-spare-domain-check: grade32-layout
 	$(G32_MAKE) test-spare-domain-check $(G32_LAYOUT_VARS)
 
-# The floorplan check must fail on release 5.0 judged by release 3.1's
+# The floorplan check must fail on release 5.1 judged by release 3.2's
 # settings, which hold the mission's 52%
 grade32-test-utilization-target: grade32-spares
 	@mkdir -p $(G32_FLOW_DIR)/tests
 	@if FLOW_GRADE_SETTINGS="$(LP_SETTINGS)" FLOORPLAN_DEF=$(G32_FLOW_DIR)/3_spares.def FLOORPLAN_ROUTED=0 \
 	    $(FLOORPLAN_CHECK) > $(G32_FLOW_DIR)/tests/utilization_target.log 2>&1; then \
-	    echo "FAIL: the check passed release 5.0 at the mission's 52%"; exit 1; \
+	    echo "FAIL: the check passed release 5.1 at the mission's 52%"; exit 1; \
 	elif grep -q '^MISS  utilization [0-9.]*%, target 52% within 4 points' $(G32_FLOW_DIR)/tests/utilization_target.log; then \
 	    grep '^MISS' $(G32_FLOW_DIR)/tests/utilization_target.log; echo "PASS: the utilization target was caught"; \
 	else \
 	    tail -20 $(G32_FLOW_DIR)/tests/utilization_target.log; echo "FAIL: the check failed for another reason"; exit 1; \
 	fi
 
-# The outline read from release 4.0's floorplan, which the CI flow takes,
+# The outline read from release 4.1's floorplan, which the CI flow takes,
 # must equal the one read from its routed layout
 G32_FLOORPLAN_REFERENCE = $(G32_DIR)/reference_check/floorplan_stage.tcl
 G32_COMPARE_REFERENCES = diff <(grep -v '^\#' $(1)) <(grep -v '^\#' $(2))
@@ -1932,7 +1788,7 @@ grade32-reference-equal: grade32-reference
 	    $(LAYOUT) flow/floorplan_reference.tcl)
 	@if bash -c '$(call G32_COMPARE_REFERENCES,$(G32_REFERENCE),$(G32_FLOORPLAN_REFERENCE))' \
 	    > $(G32_DIR)/reference_check/diff.log; then \
-	    echo "PASS: release 4.0's floorplan and routed layout give the same outline, macros and pins"; \
+	    echo "PASS: release 4.1's floorplan and routed layout give the same outline, macros and pins"; \
 	else \
 	    head -20 $(G32_DIR)/reference_check/diff.log; echo "MISS: the floorplan and routed references differ"; exit 1; \
 	fi
@@ -1950,8 +1806,8 @@ grade32-test-reference-equal: grade32-reference-equal
 	    cat $(G32_DIR)/reference_check/pin_moved.log; echo "FAIL: the comparison failed for another reason"; exit 1; \
 	fi
 
-# Flow of release 5.0 through global placement and the spares, from release
-# 4.0's floorplan, with the floorplan rules and their utilization case, the
+# Flow of release 5.1 through global placement and the spares, from release
+# 4.1's floorplan, with the floorplan rules and their utilization case, the
 # spare coverage by cluster and by clock, the equivalence of the netlist
 # with its spares and the constraints of its placed DEF
 .PHONY: grade32-ci-flow grade32-equivalence grade32-early grade32-ci-spare-check grade32-ci-test-spare-check \
@@ -1975,37 +1831,37 @@ grade32-ci-test-spare-debug-check: grade32-ci-%: grade32-spares
 	$(G32_MAKE) $* $(G32_LAYOUT_VARS) SPARE_CHECK_DEF=$(G32_FLOW_DIR)/3_spares.def \
 	    CHECK_TESTS_DIR=$(G32_FLOW_DIR)/ci-tests
 
-# Hand-off views of release 5.0 under release 4.0's name, rpl32_top_compact.
+# Hand-off views of release 5.1 under release 4.1's name, rpl32_top_compact.
 # Its slow model must reach 7.50 ns with the bank read's exception, and its
-# abstract must equal release 4.0's in size and in every pin's shape.
-.PHONY: views-5.0 test-check-views-5.0
-G32_VIEWS_VARS = VIEWS_DIR=build/views-5.0 VIEWS_NAME=rpl32_top_compact \
-    VIEWS_RELEASE="5.0, the 133 MHz grade of rpl32_top_compact" VIEWS_DB=$(G32_FLOW_DIR)/7_eco.odb \
+# abstract must equal release 4.1's in size and in every pin's shape.
+.PHONY: views-5.1 test-check-views-5.1
+G32_VIEWS_VARS = VIEWS_DIR=build/views-5.1 VIEWS_NAME=rpl32_top_compact \
+    VIEWS_RELEASE="5.1, the 133 MHz grade of rpl32_top_compact" VIEWS_DB=$(G32_FLOW_DIR)/7_eco.odb \
     VIEWS_GDS=$(G32_FLOW_DIR)/7_eco.gds VIEWS_PERIOD_LIMIT=$(G32_PERIOD) VIEWS_EXTRA_SDC=$(G32_BANK_READ_SDC) \
-    VIEWS_REFERENCE_LEF=build/views-4.0/rpl32_top_compact.lef VIEWS_REFERENCE_DESIGN=rpl32_top_compact \
+    VIEWS_REFERENCE_LEF=build/views-4.1/rpl32_top_compact.lef VIEWS_REFERENCE_DESIGN=rpl32_top_compact \
     VIEWS_REFERENCE_MATCH=shapes FLOW_GRADE_SETTINGS="$(G32_SETTINGS)"
 
-views-5.0: grade32-gds views-4.0
+views-5.1: grade32-gds views-4.1
 	$(G32_MAKE) views-build $(G32_VIEWS_VARS) $(G32_LAYOUT_VARS)
 
 # Each comparison of the renamed views must fail on its bad input, and the
-# period limit must fail on release 4.0's views, which reach 8.51 ns only
-test-check-views-5.0: views-5.0
+# period limit must fail on release 4.1's views, which reach 8.51 ns only
+test-check-views-5.1: views-5.1
 	$(G32_MAKE) test-check-views-renamed $(G32_VIEWS_VARS) $(G32_LAYOUT_VARS)
-	@mkdir -p build/views-5.0/tests
+	@mkdir -p build/views-5.1/tests
 	@if $(RPL32_MAKE) --no-print-directory check-views-only $(CP_VIEWS_VARS) $(CP_LAYOUT_VARS) \
-	    VIEWS_PERIOD_LIMIT=$(G32_PERIOD) > build/views-5.0/tests/release_4_0_period.log 2>&1; then \
-	    echo "FAIL: the check passed release 4.0's views at $(G32_PERIOD) ns"; exit 1; \
-	elif grep -q "^MISS  slow model's least clk_core period [0-9.]* ns is over 7.500 ns" build/views-5.0/tests/release_4_0_period.log; then \
-	    grep '^MISS' build/views-5.0/tests/release_4_0_period.log; echo "PASS: release 4.0's period was caught"; \
+	    VIEWS_PERIOD_LIMIT=$(G32_PERIOD) > build/views-5.1/tests/release_4_1_period.log 2>&1; then \
+	    echo "FAIL: the check passed release 4.1's views at $(G32_PERIOD) ns"; exit 1; \
+	elif grep -q "^MISS  slow model's least clk_core period [0-9.]* ns is over 7.500 ns" build/views-5.1/tests/release_4_1_period.log; then \
+	    grep '^MISS' build/views-5.1/tests/release_4_1_period.log; echo "PASS: release 4.1's period was caught"; \
 	else \
-	    tail -20 build/views-5.0/tests/release_4_0_period.log; echo "FAIL: the check failed for another reason"; exit 1; \
+	    tail -20 build/views-5.1/tests/release_4_1_period.log; echo "FAIL: the check failed for another reason"; exit 1; \
 	fi
 
 # Power tables of a release: sign-off's per-instance power over the whole
 # workload, and the simulator's activity over the ring fill and the drain
 # that follows, on the release's routed netlist, typical libraries and SPEF
-.PHONY: power-table-3.0 power-table-3.1 power-table-4.0 power-table-5.0
+.PHONY: power-table-3.0 power-table-3.2 power-table-4.1 power-table-5.1
 POWER_MACROS = $(SHADOW_MASTER) $(RPL32_BANK_MASTER)
 POWER_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
     $(foreach macro,$(POWER_MACROS),$(call macro_view,lef,$(macro)))
@@ -2016,18 +1872,18 @@ POWER_FIGURE = $(PYTHON3) scripts/power_saif.py figure
 
 power-table-3.0: POWER_RELEASE = $(RPL32_DIR)
 power-table-3.0: POWER_SIGNOFF = build/signoff/rpl32_top
-power-table-3.1: POWER_RELEASE = $(LP_DIR)
-power-table-3.1: POWER_SIGNOFF = build/signoff/rpl32_top_lp
-power-table-4.0: POWER_RELEASE = $(CP_DIR)
-power-table-4.0: POWER_SIGNOFF = build/signoff/rpl32_top_compact
-power-table-4.0: POWER_SOURCE_DIR = $(LP_SOURCE_DIR)
-power-table-5.0: POWER_RELEASE = $(G32_DIR)
-power-table-5.0: POWER_SIGNOFF = build/signoff/rpl32_top_compact_133
-power-table-5.0: POWER_SOURCE_DIR = $(G32_SOURCE_DIR)
-power-table-5.0: POWER_PERIOD_NS = $(G32_PERIOD)
-power-table-5.0: export CORE_PERIOD = $(G32_PERIOD)
+power-table-3.2: POWER_RELEASE = $(LP_DIR)
+power-table-3.2: POWER_SIGNOFF = build/signoff/rpl32_top_lp
+power-table-4.1: POWER_RELEASE = $(CP_DIR)
+power-table-4.1: POWER_SIGNOFF = build/signoff/rpl32_top_compact
+power-table-4.1: POWER_SOURCE_DIR = $(LP_SOURCE_DIR)
+power-table-5.1: POWER_RELEASE = $(G32_DIR)
+power-table-5.1: POWER_SIGNOFF = build/signoff/rpl32_top_compact_133
+power-table-5.1: POWER_SOURCE_DIR = $(G32_SOURCE_DIR)
+power-table-5.1: POWER_PERIOD_NS = $(G32_PERIOD)
+power-table-5.1: export CORE_PERIOD = $(G32_PERIOD)
 
-power-table-3.0 power-table-3.1 power-table-4.0 power-table-5.0:
+power-table-3.0 power-table-3.2 power-table-4.1 power-table-5.1:
 	@for file in $(POWER_RELEASE)/flow/7_eco.def $(POWER_RELEASE)/flow/7_eco.v $(POWER_RELEASE)/flow/7_eco.spef \
 	    $(POWER_SIGNOFF)/power/instances.tsv $(POWER_SIGNOFF)/report.json; do \
 	    test -f $$file || { echo "power: $$file is missing"; exit 1; }; \

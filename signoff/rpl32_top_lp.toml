@@ -75,7 +75,7 @@ reason = "address, write flag and data stay fixed from the request until the syn
 scheme = "qualified"
 from = ["u_registers.done_data"]
 to = ["u_registers.u_port.reg_rdata"]
-reason = "read data is taken on clk_dbg only after the synchronized done level, and the core side holds it until the request drops"
+reason = "read data is taken on clk_dbg only after the synchronized done level, and only while the register port's own synchronizer of the core reset is released; the core side loads it at the done edge and holds it, through a core reset too, since it has no reset, until the next access"
 
 # Reset ports into their synchronizers
 [[crossing]]
@@ -98,6 +98,35 @@ from = ["rst_dbg_n"]
 to = ["u_reset_dbg.first_stage", "u_reset_dbg.second_stage"]
 modes = ["func"]
 reason = "clk_dbg reset, asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_core_dbg.first_stage", "u_reset_core_dbg.second_stage"]
+modes = ["func"]
+reason = "clk_core reset as the register port sees it, asserted asynchronously and released through its own two-flop synchronizer on clk_dbg"
+
+# Trace reset for the lanes, asserted and released at clk_trc edges
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_trc_n"]
+to = ["u_reset_lane.first_stage"]
+modes = ["func"]
+reason = "the asynchronous trace reset enters a two-flop synchronizer without a reset, so the lanes and their launch decision see it only at clk_trc edges"
+
+# Register accesses cut by a core reset, and a trace reset swept across
+# a word's last lane clock edge
+[[extra_bench]]
+top = "rpl_core_reset_access_tb"
+files = ["tb/rpl_core_reset_access_tb.sv"]
+defines = ["RPL_TOP=rpl32_top"]
+plusargs = ["+expected_id=52504C13"]
+
+[[extra_bench]]
+top = "rpl_trace_reset_tb"
+files = ["tb/rpl_trace_reset_tb.sv"]
+defines = ["RPL_TOP=rpl32_top"]
+plusargs = ["+expected_id=52504C13"]
 
 # Latency check, which sees which units of an open word reach a bank
 [[extra_bench]]

@@ -1,10 +1,11 @@
 name = "rpl_top-133-base"
 include = "signoff/rpl_top.limits.toml"
-design = "build/grade/design.json"
+design = "build/mend/design.json"
 
-# Release 2.1: the grade's netlist laid out again with spare cells
+# Release 2.3: release 2.2's sources with the reset mend, synthesized at
+# 7.50 ns and laid out with spare cells
 [files]
-synth = "build/grade/synth/rpl_top.v"
+synth = "build/mend/synth/rpl_top.v"
 def = "build/spare/flow/7_eco.def"
 gds = "build/spare/flow/7_eco.gds"
 
@@ -77,7 +78,7 @@ reason = "address, write flag and data stay fixed from the request until the syn
 scheme = "qualified"
 from = ["u_registers.done_data"]
 to = ["u_registers.u_port.reg_rdata"]
-reason = "read data is taken on clk_dbg only after the synchronized done level, and the core side holds it until the request drops"
+reason = "read data is taken on clk_dbg only after the synchronized done level, and only while the register port's own synchronizer of the core reset is released; the core side loads it at the done edge and holds it, through a core reset too, since it has no reset, until the next access"
 
 # Reset ports into their synchronizers
 [[crossing]]
@@ -101,21 +102,56 @@ to = ["u_reset_dbg.first_stage", "u_reset_dbg.second_stage"]
 modes = ["func"]
 reason = "clk_dbg reset, asserted asynchronously and released through its two-flop synchronizer"
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_core_dbg.first_stage", "u_reset_core_dbg.second_stage"]
+modes = ["func"]
+reason = "clk_core reset as the register port sees it, asserted asynchronously and released through its own two-flop synchronizer on clk_dbg"
+
+# Trace reset for the lanes, asserted and released at clk_trc edges
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_trc_n"]
+to = ["u_reset_lane.first_stage"]
+modes = ["func"]
+reason = "the asynchronous trace reset enters a two-flop synchronizer without a reset, so the lanes and their launch decision see it only at clk_trc edges"
+
+# Register accesses cut by a core reset, and a trace reset swept across
+# a word's last lane clock edge
+[[extra_bench]]
+top = "rpl_core_reset_access_tb"
+files = ["tb/rpl_core_reset_access_tb.sv"]
+defines = ["RPL_TOP=rpl_top"]
+plusargs = ["+expected_id=52504C03"]
+
+[[extra_bench]]
+top = "rpl_trace_reset_tb"
+files = ["tb/rpl_trace_reset_tb.sv"]
+defines = ["RPL_TOP=rpl_top"]
+plusargs = ["+expected_id=52504C03"]
+
 # Latency check of the grade's sources at its period
 [[extra_bench]]
 top = "rpl_latency_tb"
-files = ["build/grade/src/model/rpl_model_pkg.sv", "build/grade/src/tb/rpl_latency_tb.sv"]
+files = ["build/mend/src/model/rpl_model_pkg.sv", "build/mend/src/tb/rpl_latency_tb.sv"]
 plusargs = ["+deadline=7", "+period_ns=7.50"]
 
-# Release 2.1 drops into the place of release 1.1 as the grade does: its
-# ports, pins, their order and the outline stay those of the routed layout
-# of release 1.1. Cells, spares and clock trees are laid out anew.
-[frozen]
-start = "build/eco1/flow/8_eco1.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.1 is a new layout of release 1.1's function at 7.50 ns with spare cells, and the chip must take it without a change"
+# The bench must catch DEDUP_OFF ignored by channel 1
+[[fault]]
+patch = "tests/faults/eco2_gate_one_channel.patch"
+build = "make mend-src"
+fails = "bench"
 
-# Release 2.1 is of the 133 MHz grade only at 7.50 ns or less
+# Release 2.3 drops into the place of release 2.2: its ports, pins, their
+# order and the outline stay those of release 1.0's floorplan, which every
+# rpl_top release keeps. Cells, spares and clock trees are laid out anew.
+[frozen]
+start = "build/flow/2_floorplan.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.3 is a new layout of release 2.2's function at 7.50 ns with spare cells, and the chip must take it without a change"
+
+# Release 2.3 is of the 133 MHz grade only at 7.50 ns or less
 [[goal]]
 figure = "period_clk_core_ns"
 max = 7.5
