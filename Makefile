@@ -430,7 +430,7 @@ test-topmetal2-check: $(TOPMETAL2_GDS)
 
 # Hand-off views of the routed block: abstract, netlist, constraints, GDS,
 # and a timing model and parasitics for each corner, one corner a session
-.PHONY: views views-1.0 views-build test-check-views
+.PHONY: views views-1.0 views-build test-check-views check-views-sdc test-check-views-sdc
 VIEWS_DIR := build/views
 VIEWS_CORNERS := slow typ fast
 VIEWS_DB := $(FLOW_DIR)/7_eco.odb
@@ -446,6 +446,21 @@ CHECK_VIEWS = VIEWS_DIR=$(VIEWS_DIR) VIEWS_NAME=$(VIEWS_NAME) VIEWS_CORNERS="$(V
     VIEWS_REFERENCE_LEF=$(VIEWS_REFERENCE_LEF) VIEWS_REFERENCE_DESIGN=$(VIEWS_REFERENCE_DESIGN) \
     VIEWS_REFERENCE_MATCH=$(VIEWS_REFERENCE_MATCH) VIEWS_ROUTED_DEF=$(basename $(VIEWS_DB)).def $(CHECK_VIEWS_COMMAND)
 GRADE_CHECK_VIEWS = VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_PERIOD_LIMIT=$(GRADE_PERIOD)
+
+# Hand-off constraints of each mode, written in a timing session on the
+# delivered netlist and parasitics, and read back alone in a session where
+# the sign-off installation is hidden
+SIGNOFF_ROOT := /opt/signoff
+VIEWS_MODE_SDC = $(FUNC_SDC) $(SHIFT_SDC)
+VIEWS_SDC = VIEWS_DIR=$(VIEWS_DIR) VIEWS_NAME=$(VIEWS_NAME) VIEWS_CORNERS="$(VIEWS_CORNERS)" \
+    VIEWS_RELEASE="$(VIEWS_RELEASE)" sta -no_init -no_splash -threads 4 -exit flow/views_sdc.tcl
+VIEWS_SDC_DIR = $(VIEWS_DIR)
+VIEWS_SDC_COMPARE_DIR = $(VIEWS_DIR)/logs
+CHECK_VIEWS_SDC = VIEWS_DIR=$(VIEWS_DIR) VIEWS_NAME=$(VIEWS_NAME) VIEWS_SDC_DIR=$(VIEWS_SDC_DIR) \
+    VIEWS_SDC_MODES="$(patsubst rpl_top.%.sdc,%,$(notdir $(VIEWS_MODE_SDC)))" \
+    VIEWS_SDC_EXTRAS="$(patsubst rpl_top.%.sdc,%,$(notdir $(MODE_EXTRA_SDC)))" VIEWS_SDC_LIBS="$(SLOW_LIBS)" \
+    VIEWS_SDC_COMPARE_DIR=$(VIEWS_SDC_COMPARE_DIR) VIEWS_SDC_HIDDEN=$(SIGNOFF_ROOT) \
+    VIEWS_SDC_LOG_DIR=$(VIEWS_SDC_DIR)/logs/sdc tclsh scripts/check_views_sdc.tcl
 
 # Hand off the layout of release 2.3, with its own lane skew report. Its
 # slow model must reach the grade's period. Its ports, pins and outline are
@@ -468,20 +483,55 @@ views-build: $(VIEWS_DB) $(VIEWS_GDS) lane-skew
 	    || { tail -30 $(VIEWS_DIR)/logs/$$corner.log; exit 1; }; \
 	    grep -E '^views:|WARNING' $(VIEWS_DIR)/logs/$$corner.log; \
 	done
-	@for sdc in $(FUNC_SDC) $(SHIFT_SDC) $(MODE_EXTRA_SDC); do \
-	    sed -e "s/^set core_period 8.51$$/set core_period $${CORE_PERIOD:-8.51}/" \
-	        -e "s/^current_design $(TOP)$$/current_design $(VIEWS_NAME)/" $$sdc \
-	        > $(VIEWS_DIR)/$$(basename $$sdc | sed 's/^rpl_top\./$(VIEWS_NAME)./'); \
+	@for sdc in $(VIEWS_MODE_SDC); do \
+	    mode=$$(basename $$sdc .sdc); mode=$${mode#rpl_top.}; \
+	    echo "views: $$mode constraints, log in $(VIEWS_DIR)/logs/$$mode.sdc.log"; \
+	    VIEWS_MODE=$$mode VIEWS_MODE_SDC=$$sdc $(VIEWS_SDC) > $(VIEWS_DIR)/logs/$$mode.sdc.log 2>&1 \
+	    || { tail -30 $(VIEWS_DIR)/logs/$$mode.sdc.log; exit 1; }; \
+	    grep -E '^views:|WARNING|Warning' $(VIEWS_DIR)/logs/$$mode.sdc.log; \
+	done
+	@for sdc in $(MODE_EXTRA_SDC); do \
+	    sed -e "s/^current_design $(TOP)$$/current_design $(VIEWS_NAME)/" $$sdc > $(VIEWS_DIR)/$$(basename $$sdc | sed 's/^rpl_top\./$(VIEWS_NAME)./'); \
 	done
 	grep -H '^set core_period' $(VIEWS_DIR)/*.sdc
 	$(if $(filter-out $(TOP),$(VIEWS_NAME)),$(RENAME_GDS),cp) $(VIEWS_GDS) $(VIEWS_DIR)/$(VIEWS_NAME).gds
 	echo "$(VIEWS_NAME) views of release $(VIEWS_RELEASE), from $(VIEWS_DB)" > $(VIEWS_DIR)/release.txt
 	$(call logged,$(VIEWS_DIR)/logs/check.log,view check,$(CHECK_VIEWS))
 	@grep -E '^(PASS|MISS|views:)' $(VIEWS_DIR)/logs/check.log
+	$(call logged,$(VIEWS_DIR)/logs/sdc_check.log,constraint check,$(CHECK_VIEWS_SDC))
+	@grep -E '^(PASS|FAIL|views sdc:)' $(VIEWS_DIR)/logs/sdc_check.log
 	$(if $(filter-out $(TOP),$(VIEWS_NAME)),@$(MAKE) --no-print-directory check-views-renamed)
 
-# The view check must fail on an abstract that has lost a pin
+# Read each hand-off constraint file back alone
+check-views-sdc:
+	$(CHECK_VIEWS_SDC)
+
+# The constraint check must fail on the files that the views carried up to
+# now, copies of the project's constraints that source sign-off's sdc.tcl,
+# because the sign-off installation is hidden from it
+test-check-views-sdc: VIEWS_SDC_DIR = $(VIEWS_DIR)/tests/sdc_sourced
+test-check-views-sdc: VIEWS_SDC_COMPARE_DIR =
+
+test-check-views-sdc:
+	@mkdir -p $(VIEWS_SDC_DIR)
+	@for sdc in $(VIEWS_MODE_SDC); do \
+	    sed -e "s/^set core_period 8.51$$/set core_period $${CORE_PERIOD:-8.51}/" $$sdc > $(VIEWS_SDC_DIR)/$$(basename $$sdc | sed 's/^rpl_top\./$(VIEWS_NAME)./'); \
+	done
+	@for sdc in $(MODE_EXTRA_SDC); do \
+	    name=$$(basename $$sdc | sed 's/^rpl_top\./$(VIEWS_NAME)./'); cp $(VIEWS_DIR)/$$name $(VIEWS_SDC_DIR)/$$name || exit 1; \
+	done
+	@if $(CHECK_VIEWS_SDC) > $(VIEWS_SDC_DIR)/check.log 2>&1; then \
+	    cat $(VIEWS_SDC_DIR)/check.log; echo "FAIL: the check passed constraints that source $(SIGNOFF_ROOT)/sdc.tcl"; exit 1; \
+	elif [ $$(grep -cE '^FAIL  (func|shift) $(VIEWS_NAME)\.(func|shift)\.sdc: Error: .*couldn.t read file "$(SIGNOFF_ROOT)/sdc.tcl"' $(VIEWS_SDC_DIR)/check.log) -eq 2 ]; then \
+	    grep -E '^(PASS|FAIL)' $(VIEWS_SDC_DIR)/check.log; echo "PASS: the sourced sdc.tcl was caught in both modes"; \
+	else \
+	    cat $(VIEWS_SDC_DIR)/check.log; echo "FAIL: the check failed on the sourced sdc.tcl for another reason"; exit 1; \
+	fi
+
+# The view check must fail on an abstract that has lost a pin, and the
+# constraint check on the constraints that source sign-off's sdc.tcl
 test-check-views: views
+	$(GRADE_MAKE) test-check-views-sdc $(SPARE_LAYOUT_VARS)
 	@mkdir -p $(VIEWS_DIR)/tests
 	sed -f tests/cases/lef_pin_removed.sed $(VIEWS_DIR)/$(TOP).lef > $(VIEWS_DIR)/tests/lef_pin_removed.lef
 	@if VIEWS_LEF=$(VIEWS_DIR)/tests/lef_pin_removed.lef $(CHECK_VIEWS) > $(VIEWS_DIR)/tests/lef_pin_removed.log 2>&1; then \
@@ -1191,8 +1241,10 @@ RPL32_VIEWS_VARS = VIEWS_DIR=build/views-3.0 VIEWS_RELEASE=3.0 VIEWS_DB=$(RPL32_
 views-3.0: rpl32-gds views
 	$(RPL32_MAKE) views-build $(RPL32_VIEWS_VARS) $(RPL32_LAYOUT_VARS)
 
-# The view check must fail when release 2.3's abstract, its reference, has lost a pin
+# The view check must fail when release 2.3's abstract, its reference, has
+# lost a pin, and the constraint check on constraints that source sign-off's sdc.tcl
 test-check-views-3.0: views-3.0
+	$(RPL32_MAKE) test-check-views-sdc $(RPL32_VIEWS_VARS) $(RPL32_LAYOUT_VARS)
 	@mkdir -p build/views-3.0/tests
 	sed -f tests/cases/lef_pin_removed.sed build/views/rpl_top.lef > build/views-3.0/tests/reference_pin_removed.lef
 	@if $(RPL32_MAKE) --no-print-directory check-views-only $(RPL32_VIEWS_VARS) \
@@ -1395,8 +1447,10 @@ LP_VIEWS_VARS = VIEWS_DIR=build/views-3.2 VIEWS_RELEASE="3.2, the current hand-o
 views-3.2: lp-gds views-3.0
 	$(RPL32_MAKE) views-build $(LP_VIEWS_VARS) $(LP_LAYOUT_VARS)
 
-# The view check must fail when release 3.0's abstract, its reference, has lost a pin
+# The view check must fail when release 3.0's abstract, its reference, has
+# lost a pin, and the constraint check on constraints that source sign-off's sdc.tcl
 test-check-views-3.2: views-3.2
+	$(RPL32_MAKE) test-check-views-sdc $(LP_VIEWS_VARS) $(LP_LAYOUT_VARS)
 	@mkdir -p build/views-3.2/tests
 	sed -f tests/cases/lef_pin_removed.sed build/views-3.0/$(RPL32_TOP).lef > build/views-3.2/tests/reference_pin_removed.lef
 	@if $(RPL32_MAKE) --no-print-directory check-views-only $(LP_VIEWS_VARS) \
@@ -1581,9 +1635,11 @@ CP_VIEWS_VARS = VIEWS_DIR=build/views-4.1 VIEWS_NAME=rpl32_top_compact \
 views-4.1: cp-gds views-3.2
 	$(RPL32_MAKE) views-build $(CP_VIEWS_VARS) $(CP_LAYOUT_VARS)
 
-# Each comparison of the renamed views must fail on its bad input
+# Each comparison of the renamed views must fail on its bad input, and the
+# constraint check on constraints that source sign-off's sdc.tcl
 test-check-views-4.1: views-4.1
 	$(RPL32_MAKE) test-check-views-renamed $(CP_VIEWS_VARS) $(CP_LAYOUT_VARS)
+	$(RPL32_MAKE) test-check-views-sdc $(CP_VIEWS_VARS) $(CP_LAYOUT_VARS)
 
 # Release 5.1, the 133 MHz grade of rpl32_top_compact: release 3.2's
 # sources with the two-cycle bank read, at clk_core 7.50 ns
@@ -1844,10 +1900,12 @@ G32_VIEWS_VARS = VIEWS_DIR=build/views-5.1 VIEWS_NAME=rpl32_top_compact \
 views-5.1: grade32-gds views-4.1
 	$(G32_MAKE) views-build $(G32_VIEWS_VARS) $(G32_LAYOUT_VARS)
 
-# Each comparison of the renamed views must fail on its bad input, and the
-# period limit must fail on release 4.1's views, which reach 8.51 ns only
+# Each comparison of the renamed views must fail on its bad input, the
+# constraint check on constraints that source sign-off's sdc.tcl, and the
+# period limit on release 4.1's views, which reach 8.51 ns only
 test-check-views-5.1: views-5.1
 	$(G32_MAKE) test-check-views-renamed $(G32_VIEWS_VARS) $(G32_LAYOUT_VARS)
+	$(G32_MAKE) test-check-views-sdc $(G32_VIEWS_VARS) $(G32_LAYOUT_VARS)
 	@mkdir -p build/views-5.1/tests
 	@if $(RPL32_MAKE) --no-print-directory check-views-only $(CP_VIEWS_VARS) $(CP_LAYOUT_VARS) \
 	    VIEWS_PERIOD_LIMIT=$(G32_PERIOD) > build/views-5.1/tests/release_4_1_period.log 2>&1; then \
