@@ -291,6 +291,22 @@ level, keep the three input clocks asynchronous and add no timing between
 them. Scan shift timing must be taken from the netlist, the SPEF and the
 shift SDC, since no model covers it.
 
+The SDC files of every release load on their own in a static timing
+session, with the delivered netlist as the top design and its SPEF, and
+need no other script, variable or setting. Each file fixes its release's
+core period and propagates every clock through the routed trees. Budgets
+against ``clk_core``, ``clk_trc`` and ``clk_dbg`` count from the clock pin
+of one register of that clock, named near the top of the file and given to
+``set_input_delay`` and ``set_output_delay`` as ``-reference_pin``. Each is
+the register nearest its clock's mean arrival at the slow, typical and fast
+corners together (2 ps or less from the mean at each corner for release
+1.0), so the files time the ports as the block's sign-off did. Read a mode's
+file first, then the release's other SDC files, then the corner's SPEF.
+Every views target reads its files back in this way in OpenSTA, with the
+slow SPEF and no access to the sign-off installation, and fails on any
+error or warning and on any file that reads the environment or sources a
+script.
+
 rpl32_top_compact
 -----------------
 
