@@ -293,13 +293,19 @@ trace-reset-bad:
 # make signoff lays out the four products that are handed off (releases
 # 2.3, 3.2, 4.1 and 5.1) and runs their checks side by side, because the
 # DRC deck of each sign-off run keeps one core busy for most of its time.
-# Every layout is built first, so the parts share no target.
+# Every layout is built first, so the parts share no target. The views
+# follow in one run, since each product's abstract is checked against the
+# one before it (release 3.2's against release 3.0's).
 SIGNOFF_JOBS ?= 8
+VIEWS_CHECKS := test-check-views test-check-views-3.0 test-check-views-3.2 test-check-views-4.1 test-check-views-5.1
 
 signoff:
 	$(MAKE) --no-print-directory spare-gds lp-gds cp-gds grade32-gds
+	@status=0; \
 	$(MAKE) --no-print-directory -j 4 --output-sync=recurse SIGNOFF_JOBS=3 grade32-signoff cp-signoff lp-signoff \
-	    spare-signoff
+	    spare-signoff || status=1; \
+	$(MAKE) --no-print-directory $(VIEWS_CHECKS) || status=1; \
+	exit $$status
 
 signoff-release:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
@@ -1763,7 +1769,7 @@ grade32-probe: grade32-place
         grade32-test-reference-equal
 G32_LAYOUT_CHECKS := $(filter-out bank-lead-check test-bank-lead-check,$(LP_LAYOUT_CHECKS))
 G32_SIGNOFF_STEPS := grade32-signoff-run power-table-5.1 grade32-proof grade32-proof-bad \
-                     grade32-reference-equal grade32-test-reference-equal views-5.1 test-check-views-5.1 \
+                     grade32-reference-equal grade32-test-reference-equal \
                      $(addprefix grade32-,$(filter-out signoff-run,$(SIGNOFF_STEPS))) grade32-test-utilization-target \
                      grade32-test-clock-insertion-limit grade32-test-spare-domain-check \
                      $(addprefix grade32-,$(filter-out $(SIGNOFF_STEPS),$(G32_LAYOUT_CHECKS))) \

@@ -26,8 +26,10 @@ and SPEC32-1 to SPEC32-4. The area recovery of release 4.0 was reviewed
 once by reading, before its first layout, and gave AREA-1 to AREA-10. The
 133 MHz grade of ``rpl32_top_compact`` (release 5.0) was reviewed once by
 reading, before its RTL patch and its first layout, and gave GRADE32-1 to
-GRADE32-14 (last table). Each row names the test or run that fails if the
-fault returns.
+GRADE32-14. The reset mend of releases 2.3, 3.2, 4.1 and 5.1 was reviewed
+once by reading, after its first layouts, against the requirements, the
+plan and the specification, and gave MEND-1 to MEND-4 (last table). Each
+row names the test or run that fails if the fault returns.
 
 .. list-table::
    :header-rows: 1
@@ -655,3 +657,45 @@ read.
 The review also found these sound: 7.79 + 0.355 ns against 7.245 ns, 0.55 to 0.67 ns short with release 4.0's leads, and +6.675 ns for the bank read with the exception on release 4.0's routed layout at 7.50 ns, with 2.373 ns of hold at fast at the read edge. The 1024x64's input setup and hold equal the 512x64's, with which release 2.0 closed the packer's writes at 7.50 ns. The wrapper drives read enable low on a write, so a write never changes the read data in the model. A read issued as the ring's hold rises lands at least two edges before the discard. The core reset's minimum length holds at 7.50 ns. The locked limits differ from release 4.0's only in period, uncertainty and crossing bound. The constraints' 0.2553 ns of setup uncertainty is 3.4% of 7.50 ns, stricter than the limit's 0.225 ns. These inherited settings hold at 7.50 ns because none of them follows the period: the tree stage's stop at 2.85 ns of insertion, the skew and insertion limits, the 0.15 ns slew aim, the 0.16 ns gate buffer threshold and the 0.20 ns clock-path slew limit, the 0.3 ns kept by area recovery (the gap between the flow's and the views' extraction), the setup, hold and macro hold margins, the 65% target within 2 points, and the crossing and reset bounds of one core period.
 
 It did not check whether the model writer leaves a multicycle path out of its least period, crossing slack on the compact floorplan at 7.50 ns, or the lockstep comparison, which release 5.0 does not run.
+
+Reset mend (releases 2.3, 3.2, 4.1 and 5.1)
+-------------------------------------------
+
+The plan of the reset mend (``reg_ack`` held by a synchronizer of
+``rst_core_n`` on ``clk_dbg``, ``done_data`` without a reset, and a second
+synchronizer of ``rst_trc_n`` that asserts at ``clk_trc`` edges for the
+lanes and the launch decision) was reviewed once by reading, against the
+requirements, the plan and the specification's reset, crossing, scan and
+trace sections. The RTL and the testbenches were not read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - MEND-1
+     - medium
+     - ``rst_trc_n`` falls 1 ns after a ``clk_trc`` edge. The lane reset synchronizer's stages take it at the next two edges and the lanes act on it at the third, 29 ns later, so a word whose fourth lane clock edge comes 25 ns after the fall leaves whole, and the core side, which froze the read pointer at the fall, counts it as not sent. The plan said the lanes take the restart one or two edges after the fall.
+     - The specification (Resets) and the interface (Trace port, and ``LOST`` in Sticky errors) give the third edge, or the fourth when the first stage resolves late, and a ``LOST`` window of 25 ns (35 ns) before the fourth lane clock edge.
+     - the trace reset bench, which judges every whole word's data and does not depend on the edge count
+   * - MEND-2
+     - medium
+     - The two stages of ``u_reset_lane`` and ``lane_clear`` join chain 6, and the two of ``u_reset_core_dbg`` join chain 7, so a pattern timed to the specification's chain lengths comes out three clocks late on chain 6.
+     - The chain lengths are restated from the mended netlists: chain 6 holds 96 flops and chain 7 63 in every product.
+     - the scan shift simulation through every chain, whose lengths come from the netlist
+   * - MEND-3
+     - medium
+     - The specification's clock gate table gives ``u_done_gate``'s enable as ``access | ~rst_core_n`` and says every gate's registers load their reset values in reset, while ``done_data`` now holds its value through a core reset.
+     - The row gives ``access``, and the paragraph leaves ``u_done_gate`` out with the reason.
+     - the lockstep simulation, whose gate judgement covers the new enable; the core reset access bench
+   * - MEND-4
+     - low
+     - ``rst_core_n`` rises just before a ``clk_dbg`` edge, and the first stage of ``u_reset_core_dbg`` resolves to 0, so ``reg_ack`` can rise one ``clk_dbg`` cycle later than two edges after the release.
+     - The specification gives two or three edges. Later is always safe.
+     - the core reset access bench, which waits for the acknowledge
+
+The review also found these sound: the argument that ``reg_ack`` never takes a done level from before a core reset (``u_reset_core_dbg`` releases only after ``rst_core_n`` has been high at the edge where ``done_sync`` was sampled); the need to assert ``u_reset_core_dbg`` at once, since a synchronously asserted copy would let a stale done level through; ``reg_rdata`` taking a held value when a core reset meets the acknowledge edge; the unchanged minimum reset lengths, ready counts and ``STATUS[3]`` timing, since ``trace_clear`` still takes the reset at once and both trace reset synchronizers release at the same edge; the order of the drain FIFO's clear handshake, since ``lane_clear`` is set before the trace side can see the core side's clear (30 ns against at least 35 ns); the port's data window; the count of 44 synchronizer stages; and the constraint that times ``rst_trc_n`` into its new synchronizer.

@@ -319,7 +319,12 @@ Clock             Source        Period       Sinks
 ``clk_core``, ``clk_trc`` and ``clk_dbg`` are asynchronous to each other.
 Each domain has its own active-low reset port. A reset is asserted
 asynchronously and released through a two-flop synchronizer in its domain.
-In ``test_mode`` each reset comes straight from its port.
+Two more synchronizers carry a reset where its asynchronous assertion must
+not reach: the trace lanes, the toggle flop of the lane dividers and the
+serializer's launch decision take ``rst_trc_n`` through ``u_reset_lane``,
+which asserts and releases at rising ``clk_trc`` edges, and the register
+port takes ``rst_core_n`` through ``u_reset_core_dbg`` on ``clk_dbg``,
+asserted at once. In ``test_mode`` each reset comes straight from its port.
 
 Resets
 ~~~~~~
@@ -343,9 +348,10 @@ Reset              Minimum length      What it clears
                    cycles
 =================  ==================  ==============================================
 
-One domain's reset never clears a flop of another domain asynchronously. It
-reaches the other domain as a level through a two-flop synchronizer and
-acts there as a synchronous clear. The clear of the drain FIFO is a
+One domain's reset never clears a flop of another domain asynchronously,
+except the register port's own synchronizer of ``rst_core_n``. It reaches
+the other domain as a level through a two-flop synchronizer and acts there
+as a synchronous clear. The clear of the drain FIFO is a
 handshake: the side whose reset is asserted keeps its pointer until the
 other side is in its clear, so neither side ever samples a pointer that
 jumps by more than one Gray step. After a ``clk_trc`` reset the core side
@@ -370,7 +376,20 @@ therefore the start sync.
 No port accepts a transfer while the logic behind it is in reset:
 ``evN_ready`` is low while the core domain is in reset or in a drain
 restart, and ``reg_ack`` stays low until both the front end and the core
-domain are out of reset.
+domain are out of reset. ``reg_ack`` rises only while ``u_reset_core_dbg``
+is released, two or three ``clk_dbg`` edges after ``rst_core_n`` rises, so
+an access that a core reset cuts is performed after the reset and
+acknowledged then.
+The core side's read data register has no reset and holds the value of
+the last access until the next one.
+
+The lanes take a drain restart at the third rising ``clk_trc`` edge after
+``rst_trc_n`` falls (the fourth if the first stage of ``u_reset_lane``
+resolves late), never between edges. A word whose fourth lane clock edge
+comes before then keeps its data through that edge's window, and a later
+word is cut without its fourth edge. The core side
+starts its restart at the fall, so it can count such a word as not sent
+although it left the port whole (see :doc:`interface`, Sticky errors).
 
 A reset of ``clk_trc`` alone starts a drain restart in the core domain:
 
@@ -611,7 +630,7 @@ Scan uses eight chains, stitched by location after the first global
 placement. Chains 0 to 5 are on ``clk_core``, chain 6 on ``clk_trc`` with
 the falling-edge dividers at its head, and chain 7 on ``clk_dbg``. Each
 divider captures its scan data half a cycle after the flop before it, so
-chain 6 shifts through its 89 flops in 88 clocks. No chain
+chain 6 of release 2.3 shifts through its 96 flops in 95 clocks. No chain
 crosses a domain, and none ends on a synchronizer's first stage. Clock gates
 are the kit's ``sg13g2_slgcp_1`` behind a wrapper, with the test enable on
 ``scan_en``. ``scan_en`` is buffered as a tree.
@@ -1116,7 +1135,7 @@ every condition under which a register behind it changes in release 3.0.
 Gate                                   Enable                                Registers behind it
 =====================================  ====================================  ===============================
 ``u_channel*.u_dedup.u_valid_gate``    ``table_clear | e1_read | ~rst_n``    ``valid_bits`` (256 a channel)
-``u_registers.u_done_gate``            ``access | ~rst_core_n``              ``done_data`` (32)
+``u_registers.u_done_gate``            ``access``                            ``done_data`` (32)
 ``u_registers.u_config_gate``          ``write_strobe | ~rst_core_n``        ``enable``, ``dedup_off``,
                                                                              ``flush_idle``, ``watermark``,
                                                                              ``irq_enable`` (35)
@@ -1164,10 +1183,12 @@ spans the die. ``u_channel1.u_dedup.u_valid_gate`` has the least slack of
 them, 1.225 ns, on the reset's path. ``scripts/gate_enable_slack.tcl``
 reports every gate.
 
-Each new gate's enable also holds the reset. The registers behind the
-gate load their reset values from the clock in reset as they did on the
-free clock, because a two-state simulator starts with the synchronized
-reset already low and gives the registers no falling edge (run R26).
+Each new gate's enable also holds the reset, except ``u_done_gate``'s,
+whose registers have no reset (see Resets). The registers behind the
+other gates load their reset values from the clock in reset as they did
+on the free clock, because a two-state simulator starts with the
+synchronized reset already low and gives the registers no falling edge
+(run R26).
 
 Crossings
 ~~~~~~~~~
@@ -1177,7 +1198,7 @@ stage stays on an ungated leaf in every release. A gated synchronizer
 never sees the other side change: a write pointer synchronizer gated by
 FIFO not empty would keep the FIFO empty for good. The check of ungated
 clocks fails on any stage or spare flop behind a clock gate, and on a
-count of stages other than 40.
+count of stages other than 44.
 
 ===========================================  ==================  ============  =====  =======================
 Synchronizer                                 From                To            Flops  Reset
@@ -1190,6 +1211,8 @@ Synchronizer                                 From                To            F
 ``u_registers.u_request_sync``               register request    ``clk_core``  2      ``rst_core_n``, to 0
 ``u_registers.u_port.u_done_sync``           done                ``clk_dbg``   2      ``rst_dbg_n``, to 1
 ``u_reset_core``, ``_trc``, ``_dbg``         reset ports         own clock     6      asserted asynchronously
+``u_reset_lane``                             ``rst_trc_n``       ``clk_trc``   2      none
+``u_reset_core_dbg``                         ``rst_core_n``      ``clk_dbg``   2      asserted asynchronously
 ===========================================  ==================  ============  =====  =======================
 
 Clock trees
