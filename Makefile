@@ -373,9 +373,12 @@ ci-flow: floorplan-check test-floorplan-check
 # 3.0, and release 5.1 its flow through the spares with the floorplan rules,
 # the spare coverage, equivalence and the early check. The flows of
 # releases 2.3 to 4.1 run in make signoff alone, to keep CI near 20 minutes.
+# The reset benches run on the sources of releases 2.3, 3.2 and 5.1, with
+# their bad inputs on release 2.3's.
 CI_STEPS := signoff-function latency latency-bad step-bad model-test xcheck spare-function ci-flow equivalence \
             early-global lp-function lp-lockstep lp-test-lockstep grade32-function grade32-proof grade32-proof-bad \
-            grade32-ci-flow
+            grade32-ci-flow $(addprefix spare-,$(RESET_BENCH_CHECKS)) lp-core-reset-access lp-trace-reset \
+            grade32-core-reset-access grade32-trace-reset
 
 # The CI flow of release 5.1 reads release 4.1's outline from its floorplan,
 # which make signoff shows equal to the one of its routed layout
