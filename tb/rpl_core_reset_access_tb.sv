@@ -11,6 +11,7 @@ module rpl_core_reset_access_tb;
 
   localparam bit [7:0] REG_ID = 8'h00;
   localparam bit [7:0] REG_CTRL = 8'h04;
+  localparam bit [7:0] REG_FLUSH_IDLE = 8'h0C;
   localparam bit [7:0] REG_WATERMARK = 8'h10;
 
   localparam real TRC_PERIOD = 10.0;
@@ -25,6 +26,8 @@ module rpl_core_reset_access_tb;
   localparam bit [31:0] WATERMARK_BEFORE = 32'h2A5;
   localparam bit [31:0] CTRL_BEFORE = 32'h1;
   localparam bit [31:0] CTRL_RESET = 32'h3;
+  localparam bit [31:0] FLUSH_IDLE_BEFORE = 32'h1D;
+  localparam bit [31:0] FLUSH_IDLE_RESET = 32'h40;
 
   typedef enum int {
     KIND_WRITE_WATERMARK,
@@ -48,6 +51,7 @@ module rpl_core_reset_access_tb;
   logic         rst_core_n = '0;
   logic         rst_trc_n = '0;
   logic         rst_dbg_n = '0;
+  logic         test_mode = '0;
   logic         reg_req = '0;
   logic         reg_we = '0;
   logic [7:0]   reg_addr = '0;
@@ -93,7 +97,7 @@ module rpl_core_reset_access_tb;
     .trc_d0     (trc_d0),
     .trc_clk1   (trc_clk1),
     .trc_d1     (trc_d1),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_en    (1'b0),
     .scan_in    (8'd0),
     .scan_out   (scan_out)
@@ -104,10 +108,12 @@ module rpl_core_reset_access_tb;
   int         failed_cases = 0;
   int         cut_cases = 0;
   int         early_ack_cases = 0;
+  int         test_mode_cases = 0;
+  int         test_mode_cut_cases = 0;
 
   function automatic void fail(string message);
     errors++;
-    $display("%t ERROR core_reset_access: %s", $realtime, message);
+    $display("%t ERROR core_reset_access: %s%s", $realtime, test_mode ? "test mode, " : "", message);
   endfunction
 
   // Read the settings
@@ -212,7 +218,8 @@ module rpl_core_reset_access_tb;
 
   // Pulse rst_core_n at a given time
   // The release waits for a falling clk_core edge, as the specification asks, so the reset lasts from cycles to
-  // cycles + 1 periods.
+  // cycles + 1 periods. In test mode the reset comes straight from the port, so the core domain is out of it at
+  // the release.
   task automatic core_reset_at(realtime at, int cycles);
     if (at > $realtime) begin
       #(at - $realtime);
@@ -223,7 +230,9 @@ module rpl_core_reset_access_tb;
     @(negedge clk_core);
     rst_core_n = 1'b1;
     release_at = $realtime;
-    repeat (2) @(posedge clk_core);
+    if (!test_mode) begin
+      repeat (2) @(posedge clk_core);
+    end
     core_out_at = $realtime;
   endtask
 
@@ -232,6 +241,10 @@ module rpl_core_reset_access_tb;
     repeat (20) @(posedge clk_core);
     repeat (3) @(negedge clk_dbg);
   endtask
+
+  function automatic string mode_name();
+    return test_mode ? "test mode, " : "";
+  endfunction
 
   function automatic string kind_name(kind_t kind);
     case (kind)
@@ -306,8 +319,8 @@ module rpl_core_reset_access_tb;
     if (!acked) begin
       fail("baseline: no reg_ack");
     end
-    $display("%t core_reset_access: baseline %s: reg_ack at D%0d, value %08h",
-             $realtime, kind_name(kind), ack_cycles, after);
+    $display("%t core_reset_access: %sbaseline %s: reg_ack at D%0d, value %08h",
+             $realtime, mode_name(), kind_name(kind), ack_cycles, after);
     if (errors != errors_before) begin
       failed_cases++;
     end
@@ -402,11 +415,15 @@ module rpl_core_reset_access_tb;
       seen = "no reg_ack";
       cut_cases++;
     end
-    $display("%t core_reset_access: %s, fall at D%0d + %0.1f ns, held %0.2f ns: %s%s",
-             $realtime, kind_name(kind), cycle, offset, release_at - fall_at, seen,
+    $display("%t core_reset_access: %s%s, fall at D%0d + %0.1f ns, held %0.2f ns: %s%s",
+             $realtime, mode_name(), kind_name(kind), cycle, offset, release_at - fall_at, seen,
              errors != errors_before ? ", FAILED" : "");
     if (errors != errors_before) begin
       failed_cases++;
+    end
+    if (test_mode) begin
+      test_mode_cases++;
+      test_mode_cut_cases += early ? 0 : 1;
     end
     cases++;
     settle();
@@ -421,30 +438,16 @@ module rpl_core_reset_access_tb;
     $finish;
   end
 
-  initial begin
-    int        ack_cycles;
-    int        lengths [2];
-    kind_t     kinds [3];
+  // Reset every domain, each released at a falling edge of its own clock
+  // test_mode changes only while every reset is asserted.
+  task automatic reset_all(bit mode);
     bit [31:0] id_read;
-
-    lengths = '{MIN_RESET_CYCLES, LONG_RESET_CYCLES};
-    kinds = '{KIND_WRITE_WATERMARK, KIND_READ_ID, KIND_READ_CTRL};
-    #0.1;
-    if (!id_given) begin
-      fail("no +expected_id on the command line");
-      $display("CORE_RESET_ACCESS FAIL: no expected ID");
-      $display("BENCH FAIL");
-      $finish;
-    end
-    $display("core_reset_access: clk_core %0.2f ns, expected ID %08h, WATERMARK reset value %08h",
-             core_period, expected_id, watermark_reset);
-    $display("core_reset_access: D0 is the clk_dbg edge that takes reg_req, Dn the nth edge after it");
-
-    // Reset every domain, each released at a falling edge of its own clock
     rst_core_n = 1'b0;
     rst_trc_n = 1'b0;
     rst_dbg_n = 1'b0;
-    #300.0;
+    #100.0;
+    test_mode = mode;
+    #200.0;
     @(negedge clk_trc);
     rst_trc_n = 1'b1;
     @(negedge clk_dbg);
@@ -455,10 +458,15 @@ module rpl_core_reset_access_tb;
 
     read_register(REG_ID, id_read);
     if (id_read !== expected_id) begin
-      fail($sformatf("ID reads %08h after power-on, expected %08h", id_read, expected_id));
+      fail($sformatf("ID reads %08h after the reset of every domain, expected %08h", id_read, expected_id));
     end
+  endtask
 
-    // Sweep the fall over every clk_dbg cycle from the request to the acknowledge
+  // Sweep the fall over every clk_dbg cycle from the request to the acknowledge
+  task automatic sweep(int lengths [$]);
+    int    ack_cycles;
+    kind_t kinds [3];
+    kinds = '{KIND_WRITE_WATERMARK, KIND_READ_ID, KIND_READ_CTRL};
     foreach (kinds[k]) begin
       baseline(kinds[k], ack_cycles);
       if (ack_cycles < 1) begin
@@ -476,14 +484,94 @@ module rpl_core_reset_access_tb;
         end
       end
     end
+  endtask
+
+  // Check that a core reset returns written registers to their reset values
+  // Interface, Register map: CTRL resets to 00000003, FLUSH_IDLE to 00000040 and WATERMARK to three quarters of
+  // the ring.
+  task automatic registers_after_reset();
+    bit [7:0]  addresses [3];
+    bit [31:0] written [3];
+    bit [31:0] reset_values [3];
+    string     names [3];
+    bit [31:0] data;
+    int        errors_before;
+
+    addresses = '{REG_WATERMARK, REG_FLUSH_IDLE, REG_CTRL};
+    written = '{WATERMARK_BEFORE, FLUSH_IDLE_BEFORE, CTRL_BEFORE};
+    reset_values = '{watermark_reset, FLUSH_IDLE_RESET, CTRL_RESET};
+    names = '{"WATERMARK", "FLUSH_IDLE", "CTRL"};
+    errors_before = errors;
+
+    foreach (addresses[i]) begin
+      write_register(addresses[i], written[i]);
+      read_register(addresses[i], data);
+      if (data !== written[i]) begin
+        fail($sformatf("%s reads %08h after a plain write of %08h", names[i], data, written[i]));
+      end
+    end
+
+    @(negedge clk_dbg);
+    core_reset_at($realtime, MIN_RESET_CYCLES);
+    settle();
+
+    foreach (addresses[i]) begin
+      read_register(addresses[i], data);
+      if (data !== reset_values[i]) begin
+        fail($sformatf("%s reads %08h after a core reset, expected its reset value %08h (written %08h before)",
+                       names[i], data, reset_values[i], written[i]));
+      end
+    end
+    $display("%t core_reset_access: %sWATERMARK, FLUSH_IDLE and CTRL written, then rst_core_n held %0.2f ns: %s",
+             $realtime, mode_name(), release_at - fall_at,
+             errors != errors_before ? "FAILED" : "every one reads its reset value");
+    if (errors != errors_before) begin
+      failed_cases++;
+    end
+    cases++;
+    if (test_mode) begin
+      test_mode_cases++;
+    end
+    settle();
+  endtask
+
+  initial begin
+    int lengths [$];
+
+    #0.1;
+    if (!id_given) begin
+      fail("no +expected_id on the command line");
+      $display("CORE_RESET_ACCESS FAIL: no expected ID");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $display("core_reset_access: clk_core %0.2f ns, expected ID %08h, WATERMARK reset value %08h",
+             core_period, expected_id, watermark_reset);
+    $display("core_reset_access: D0 is the clk_dbg edge that takes reg_req, Dn the nth edge after it");
+
+    // Functional mode
+    reset_all(1'b0);
+    lengths = '{MIN_RESET_CYCLES, LONG_RESET_CYCLES};
+    sweep(lengths);
+
+    // Test mode, at the minimum reset length
+    // Specification, Modes, and Integration notes, Test: with test_mode = 1 and scan_en = 0 the block works as in
+    // the functional mode, except that each reset acts straight from its port. A reset must therefore still clear
+    // the core domain, and an access that it cuts must still follow Interface, Requests that meet.
+    $display("core_reset_access: test mode, each reset straight from its port");
+    reset_all(1'b1);
+    registers_after_reset();
+    lengths = '{MIN_RESET_CYCLES};
+    sweep(lengths);
 
     $display("core_reset_access: %0d cases, %0d with reg_ack after the fall, %0d acknowledged before it",
              cases, cut_cases, early_ack_cases);
-    if (errors == 0 && cut_cases > 0) begin
-      $display("CORE_RESET_ACCESS PASS: %0d cases, 0 failed", cases);
+    if (errors == 0 && cut_cases > 0 && test_mode_cut_cases > 0) begin
+      $display("CORE_RESET_ACCESS PASS: %0d cases, %0d in test mode, 0 failed", cases, test_mode_cases);
       $display("BENCH PASS");
     end else begin
-      $display("CORE_RESET_ACCESS FAIL: %0d cases, %0d failed, %0d errors", cases, failed_cases, errors);
+      $display("CORE_RESET_ACCESS FAIL: %0d cases, %0d in test mode, %0d failed, %0d errors", cases, test_mode_cases,
+               failed_cases, errors);
       $display("BENCH FAIL");
     end
     $finish;

@@ -29,6 +29,16 @@ module rpl_trace_reset_tb;
   localparam real SWEEP_STEP = 0.2;
   localparam int SWEEP_POINTS = 52;
 
+  // Fall times from the expected fourth edge in test mode
+  // They take the fall from just after the third edge's unit to just after the next word's first launch.
+  localparam real TEST_MODE_OFFSETS [7] = '{-9.89, -5.09, -4.89, -0.09, 0.11, 4.51, 5.11};
+
+  // Specification, Resets: the lanes take a drain restart at the third rising clk_trc edge after the fall of
+  // rst_trc_n, or the fourth if the first synchronizer stage resolves late. The simulator has no metastability,
+  // so the third is judged here.
+  localparam int RESTART_EDGE = 3;
+  localparam real EDGE_TOLERANCE = 1.0;
+
   localparam int WAIT_LIMIT_NS = 10000;
 
   // Event under test, a full record from an empty open word
@@ -57,6 +67,7 @@ module rpl_trace_reset_tb;
   logic [31:0]  ev_addr [2] = '{default: '0};
   logic [63:0]  ev_value [2] = '{default: '0};
   logic [47:0]  ev_icount [2] = '{default: '0};
+  logic         test_mode = '0;
   logic         reg_req = '0;
   logic         reg_we = '0;
   logic [7:0]   reg_addr = '0;
@@ -102,7 +113,7 @@ module rpl_trace_reset_tb;
     .trc_d0     (trc_d0),
     .trc_clk1   (trc_clk1),
     .trc_d1     (trc_d1),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_en    (1'b0),
     .scan_in    (8'd0),
     .scan_out   (scan_out)
@@ -113,7 +124,7 @@ module rpl_trace_reset_tb;
   function automatic void fail(string message);
     errors++;
     if (errors <= 200) begin
-      $display("%t ERROR trace_reset: %s", $realtime, message);
+      $display("%t ERROR trace_reset: %s%s", $realtime, test_mode ? "test mode, " : "", message);
     end
   endfunction
 
@@ -192,6 +203,16 @@ module rpl_trace_reset_tb;
   realtime      trace_fall_at = -1.0;
   bit           trace_reset_done = 0;
 
+  // Edge count of the drain restart, judged in the functional mode only
+  // Units launched after the restart edge are found at the port as data changes after that edge, or as lane clock
+  // edges after it that carry data. The watch of a lane ends when the restart word starts there.
+  bit           restart_watch = 0;
+  realtime      fall_edges [4];
+  int           fall_edge_count = 0;
+  bit           restart_word_started [2] = '{default: 0};
+  realtime      last_unit_edge [2] = '{default: -1.0};
+  realtime      late_changes [2][$];
+
   typedef struct {
     bit [31:0]  bits;
     bit         control;
@@ -221,6 +242,50 @@ module rpl_trace_reset_tb;
 
   always @(trc_d0) note_change(0);
   always @(trc_d1) note_change(1);
+
+  // Note data changes after the restart edge
+  function automatic void note_late_change(int lane);
+    if (restart_watch && !restart_word_started[lane] && fall_edge_count >= RESTART_EDGE
+        && $realtime > fall_edges[RESTART_EDGE - 1] + EDGE_TOLERANCE) begin
+      late_changes[lane].push_back($realtime);
+    end
+  endfunction
+
+  always @(trc_d0) note_late_change(0);
+  always @(trc_d1) note_late_change(1);
+
+  // Judge the data changes of a lane after the restart edge
+  // Every change up to the launch of the restart word's first unit, 5 ns before its first lane clock edge, is a
+  // unit launched late.
+  function automatic void judge_late_changes(int lane, realtime launch_limit);
+    while (late_changes[lane].size() != 0) begin
+      realtime at;
+      at = late_changes[lane].pop_front();
+      if (at < launch_limit) begin
+        fail($sformatf("lane %0d data changed %0.2f ns after rising clk_trc edge %0d after the fall, past the restart",
+                       lane, at - fall_edges[RESTART_EDGE - 1], RESTART_EDGE));
+      end
+    end
+  endfunction
+
+  // Count the rising clk_trc edges after the fall
+  // At the restart edge, a word in progress must have had every edge that fell due before it, because the lanes
+  // take the restart at that edge and never earlier.
+  task automatic count_fall_edges();
+    for (int k = 0; k < 4; k++) begin
+      @(posedge clk_trc);
+      fall_edges[k] = $realtime;
+      fall_edge_count = k + 1;
+      if (k == RESTART_EDGE - 1 && restart_watch) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          if (lane_edges[lane] != 0 && $realtime - lane_last_edge[lane] > TRC_PERIOD / 2.0 + EDGE_TOLERANCE) begin
+            fail($sformatf("lane %0d stopped after edge %0d of a word, %0.2f ns before clk_trc edge %0d after the fall",
+                           lane, lane_edges[lane], $realtime - lane_last_edge[lane], RESTART_EDGE));
+          end
+        end
+      end
+    end
+  endtask
 
   // First data change after a given time, or -1
   function automatic realtime change_after(int lane, realtime from);
@@ -343,6 +408,15 @@ module rpl_trace_reset_tb;
     reset_fall_at = $realtime;
     restart_due = 1;
     expect_next = '{sync_word(0, ev_icount[0]), sync_word(1, ev_icount[1])};
+    restart_watch = !test_mode;
+    fall_edge_count = 0;
+    restart_word_started = '{0, 0};
+    last_unit_edge = '{-1.0, -1.0};
+    late_changes[0].delete();
+    late_changes[1].delete();
+    fork
+      count_fall_edges();
+    join_none
     #(real'(TRC_RESET_CYCLES) * TRC_PERIOD);
     @(negedge clk_trc);
     rst_trc_n = 1'b1;
@@ -372,6 +446,19 @@ module rpl_trace_reset_tb;
       lane_after_pause[lane] = 1;
       if (clock === 1'b0) begin
         return;
+      end
+    end
+
+    // Judge a data edge against the restart edge
+    if (restart_watch && !restart_word_started[lane]) begin
+      if (lane_edges[lane] == 0 && trace_reset_done) begin
+        restart_word_started[lane] = 1;
+        judge_late_changes(lane, now - TRC_PERIOD / 2.0 - EDGE_TOLERANCE);
+      end else if (fall_edge_count >= RESTART_EDGE && now > fall_edges[RESTART_EDGE - 1]) begin
+        fail($sformatf("lane %0d carries edge %0d of a word %0.2f ns after rising clk_trc edge %0d after the fall",
+                       lane, lane_edges[lane] + 1, now - fall_edges[RESTART_EDGE - 1], RESTART_EDGE));
+      end else if (now > trace_fall_at) begin
+        last_unit_edge[lane] = now;
       end
     end
 
@@ -426,6 +513,30 @@ module rpl_trace_reset_tb;
   always @(trc_clk0) lane_edge(0, trc_clk0, trc_d0);
   always @(trc_clk1) lane_edge(1, trc_clk1, trc_d1);
 
+  // End the watch of the restart edge
+  function automatic void end_restart_watch();
+    for (int lane = 0; lane < 2; lane++) begin
+      if (!restart_word_started[lane]) begin
+        judge_late_changes(lane, $realtime);
+      end
+    end
+    restart_watch = 0;
+  endfunction
+
+  // Rising clk_trc edge after the fall that launched the last unit of lane 0 before the restart
+  function automatic string last_launch();
+    if (last_unit_edge[0] < 0.0 || last_unit_edge[0] - TRC_PERIOD / 2.0 < trace_fall_at) begin
+      return "no unit launched after the fall";
+    end
+    for (int k = 0; k < fall_edge_count; k++) begin
+      if (last_unit_edge[0] - TRC_PERIOD / 2.0 - fall_edges[k] < EDGE_TOLERANCE
+          && fall_edges[k] - last_unit_edge[0] + TRC_PERIOD / 2.0 < EDGE_TOLERANCE) begin
+        return $sformatf("last unit launched at rising clk_trc edge %0d after the fall", k + 1);
+      end
+    end
+    return "last unit launched between clk_trc edges";
+  endfunction
+
   // Register write with the four-phase handshake
   task automatic write_register(bit [7:0] address, bit [31:0] data);
     bit acked;
@@ -455,7 +566,8 @@ module rpl_trace_reset_tb;
   endtask
 
   // Reset every domain and configure
-  task automatic start_scenario();
+  // test_mode changes only while every reset is asserted.
+  task automatic start_scenario(bit mode);
     bit synced;
     for (int ch = 0; ch < 2; ch++) begin
       ev_valid[ch] = 1'b0;
@@ -464,10 +576,13 @@ module rpl_trace_reset_tb;
     rst_core_n = 1'b0;
     rst_trc_n = 1'b0;
     rst_dbg_n = 1'b0;
+    restart_watch = 0;
     reset_fall_at = $realtime;
     restart_due = 1;
     expect_next = '{sync_word(0, ev_icount[0]), sync_word(1, ev_icount[1])};
-    #400.0;
+    #100.0;
+    test_mode = mode;
+    #300.0;
     @(negedge clk_trc);
     rst_trc_n = 1'b1;
     @(negedge clk_dbg);
@@ -533,24 +648,88 @@ module rpl_trace_reset_tb;
     $finish;
   end
 
+  int           whole_cases = 0;
+  int           cut_cases = 0;
+  int           failed_cases = 0;
+  int           test_mode_cases = 0;
+
+  // One fall of rst_trc_n at a planned time from the data word's fourth edge
+  task automatic sweep_point(bit mode, real offset);
+    int    errors_before;
+    bit    done;
+    string follow;
+    string mode_label;
+    string launch_note;
+
+    errors_before = errors;
+    mode_label = mode ? "test mode, " : "";
+    start_scenario(mode);
+    sweep_offset = offset;
+    sweep_armed = 1;
+    trace_reset_done = 0;
+    send_event();
+    for (int waited = 0; waited < WAIT_LIMIT_NS && !trace_reset_done; waited += 10) begin
+      #10.0;
+    end
+    if (!trace_reset_done) begin
+      fail("the data word never reached its third edge, so no reset was placed");
+    end
+    done = 0;
+    for (int waited = 0; waited < WAIT_LIMIT_NS && !done; waited += 10) begin
+      #10.0;
+      done = !restart_due && ring_received >= 2;
+    end
+    if (!done) begin
+      fail("no restart word and start syncs after rst_trc_n");
+    end
+    follow = done ? "restart word and both start syncs follow" : "no restart word";
+    #100.0;
+    launch_note = mode ? "" : $sformatf("; %s", last_launch());
+    if (!mode) begin
+      end_restart_watch();
+    end
+
+    if (data_state == DATA_WHOLE) begin
+      whole_cases++;
+
+      // Check that the fall landed where it was planned, 10 ns after the third edge plus the offset
+      if (trace_fall_at - data_fourth_at - offset > 0.001 || data_fourth_at + offset - trace_fall_at > 0.001) begin
+        fail($sformatf("the fourth edge came at %t, not 10 ns after the third, so the fall missed its place",
+                       data_fourth_at));
+      end
+      $display("%t trace_reset: %sfall at 4th edge %s ns: data word whole, %s; %s%s%s",
+               $realtime, mode_label, signed_ns(trace_fall_at - data_fourth_at),
+               data_first_change < 0.0 ? "data held through every window"
+                                       : $sformatf("lane 0 data changed %0.2f ns after its last edge", data_first_change),
+               follow, launch_note, errors != errors_before ? ", FAILED" : "");
+    end else begin
+      cut_cases++;
+      $display("%t trace_reset: %sfall at 4th edge %s ns (planned): data word %s; %s%s%s",
+               $realtime, mode_label, signed_ns(offset),
+               data_state == DATA_CUT ? "cut before its fourth edge" : "never started",
+               follow, launch_note, errors != errors_before ? ", FAILED" : "");
+      if (data_state == DATA_NONE) begin
+        fail("the data word never reached the port");
+      end
+    end
+    if (errors != errors_before) begin
+      failed_cases++;
+    end
+    if (mode) begin
+      test_mode_cases++;
+    end
+  endtask
+
   initial begin
-    int  whole_cases;
-    int  cut_cases;
-    int  failed_cases;
     int  errors_before;
     bit  done;
-    real offset;
-    string follow;
 
-    whole_cases = 0;
-    cut_cases = 0;
-    failed_cases = 0;
     $display("trace_reset: clk_core %0.2f ns, event type %0d at %08h, value %016h, delta %0d",
              core_period, EVENT_TYPE, EVENT_ADDR, EVENT_VALUE, EVENT_DELTA);
 
     // Whole scenario without the reset
     errors_before = errors;
-    start_scenario();
+    start_scenario(1'b0);
     send_event();
     done = 0;
     for (int waited = 0; waited < WAIT_LIMIT_NS && !done; waited += 10) begin
@@ -568,64 +747,27 @@ module rpl_trace_reset_tb;
 
     // Sweep rst_trc_n across the data word's fourth edge
     for (int point = 0; point < SWEEP_POINTS; point++) begin
-      offset = SWEEP_FIRST + real'(point) * SWEEP_STEP;
-      errors_before = errors;
-      start_scenario();
-      sweep_offset = offset;
-      sweep_armed = 1;
-      trace_reset_done = 0;
-      send_event();
-      for (int waited = 0; waited < WAIT_LIMIT_NS && !trace_reset_done; waited += 10) begin
-        #10.0;
-      end
-      if (!trace_reset_done) begin
-        fail("the data word never reached its third edge, so no reset was placed");
-      end
-      done = 0;
-      for (int waited = 0; waited < WAIT_LIMIT_NS && !done; waited += 10) begin
-        #10.0;
-        done = !restart_due && ring_received >= 2;
-      end
-      if (!done) begin
-        fail("no restart word and start syncs after rst_trc_n");
-      end
-      follow = done ? "restart word and both start syncs follow" : "no restart word";
-      #100.0;
+      sweep_point(1'b0, SWEEP_FIRST + real'(point) * SWEEP_STEP);
+    end
 
-      if (data_state == DATA_WHOLE) begin
-        whole_cases++;
-
-        // Check that the fall landed where it was planned, 10 ns after the third edge plus the offset
-        if (trace_fall_at - data_fourth_at - offset > 0.001 || data_fourth_at + offset - trace_fall_at > 0.001) begin
-          fail($sformatf("the fourth edge came at %t, not 10 ns after the third, so the fall missed its place",
-                         data_fourth_at));
-        end
-        $display("%t trace_reset: fall at 4th edge %s ns: data word whole, %s; %s%s",
-                 $realtime, signed_ns(trace_fall_at - data_fourth_at),
-                 data_first_change < 0.0 ? "data held through every window"
-                                         : $sformatf("lane 0 data changed %0.2f ns after its last edge", data_first_change),
-                 follow, errors != errors_before ? ", FAILED" : "");
-      end else begin
-        cut_cases++;
-        $display("%t trace_reset: fall at 4th edge %s ns (planned): data word %s; %s%s",
-                 $realtime, signed_ns(offset), data_state == DATA_CUT ? "cut before its fourth edge" : "never started",
-                 follow, errors != errors_before ? ", FAILED" : "");
-        if (data_state == DATA_NONE) begin
-          fail("the data word never reached the port");
-        end
-      end
-      if (errors != errors_before) begin
-        failed_cases++;
-      end
+    // Test mode
+    // Specification, Modes, and Integration notes, Test: with test_mode = 1 and scan_en = 0 the block works as in
+    // the functional mode, except that each reset acts straight from its port. A drain restart must still cut or
+    // finish the word on the port, every whole word must hold its data through its windows, and a restart word
+    // must follow. The edge count of the lanes does not apply.
+    $display("trace_reset: test mode, each reset straight from its port");
+    foreach (TEST_MODE_OFFSETS[i]) begin
+      sweep_point(1'b1, TEST_MODE_OFFSETS[i]);
     end
 
     $display("trace_reset: %0d words judged, %0d cut words, %0d restart words", words_judged, cut_words, restart_words);
-    if (errors == 0) begin
-      $display("TRACE_RESET PASS: %0d offsets, %0d whole, %0d cut, 0 failed", SWEEP_POINTS, whole_cases, cut_cases);
+    if (errors == 0 && test_mode_cases == $size(TEST_MODE_OFFSETS)) begin
+      $display("TRACE_RESET PASS: %0d offsets, %0d in test mode, %0d whole, %0d cut, 0 failed",
+               SWEEP_POINTS + test_mode_cases, test_mode_cases, whole_cases, cut_cases);
       $display("BENCH PASS");
     end else begin
-      $display("TRACE_RESET FAIL: %0d offsets, %0d whole, %0d cut, %0d failed, %0d errors",
-               SWEEP_POINTS, whole_cases, cut_cases, failed_cases, errors);
+      $display("TRACE_RESET FAIL: %0d offsets, %0d in test mode, %0d whole, %0d cut, %0d failed, %0d errors",
+               SWEEP_POINTS + test_mode_cases, test_mode_cases, whole_cases, cut_cases, failed_cases, errors);
       $display("BENCH FAIL");
     end
     $finish;
