@@ -1357,15 +1357,28 @@ lp-paths: lp-layout
 
 # Lockstep simulation of release 3.0 beside release 3.2, on the locked
 # bench's runs and on a directed bench of its own
+# The reference is release 3.0's sources with the reset mend
+# (mend/rpl30.patch), so the clock gates are the only difference.
 .PHONY: lp-lockstep lp-test-lockstep
+RPL30_MEND_DIR := build/rpl30mend
 LP_LOCKSTEP_VARS = LOCKSTEP_BUILD=$(LP_DIR)/lockstep LOCKSTEP_NEW_DESIGN=$(LP_DIR)/design.json \
-    LOCKSTEP_OLD_DESIGN=$(RPL32_DIR)/design.json
+    LOCKSTEP_OLD_DESIGN=$(RPL30_MEND_DIR)/design.json
 
-lp-lockstep: $(LP_DIR)/design.json $(RPL32_DIR)/design.json
+$(RPL30_MEND_DIR)/src.sha256: $(RPL32_DIR)/design.json FORCE
+	$(call hash_inputs,$(RPL32_DIR)/src.sha256 mend/rpl30.patch Makefile)
+
+$(RPL30_MEND_DIR)/design.json: $(RPL30_MEND_DIR)/src.sha256
+	rm -rf $(RPL30_MEND_DIR)/src
+	mkdir -p $(RPL30_MEND_DIR)/src
+	cp -r $(RPL32_SOURCE_DIR)/rtl $(RPL32_SOURCE_DIR)/model $(RPL32_SOURCE_DIR)/tb $(RPL30_MEND_DIR)/src/
+	patch -p1 -d $(RPL30_MEND_DIR)/src --batch --forward --fuzz=0 --no-backup-if-mismatch < mend/rpl30.patch
+	sed 's#"$(RPL32_SOURCE_DIR)/#"$(RPL30_MEND_DIR)/src/#g' $(RPL32_DIR)/design.json > $@
+
+lp-lockstep: $(LP_DIR)/design.json $(RPL30_MEND_DIR)/design.json
 	$(MAKE) --no-print-directory -f tools/sim.mk lockstep $(LP_LOCKSTEP_VARS)
 
 # Each planted difference must fail the lockstep simulation with its own line
-lp-test-lockstep: $(LP_DIR)/design.json $(RPL32_DIR)/design.json
+lp-test-lockstep: $(LP_DIR)/design.json $(RPL30_MEND_DIR)/design.json
 	$(MAKE) --no-print-directory -f tools/sim.mk lockstep-bad $(LP_LOCKSTEP_VARS)
 
 # Sign-off of release 3.2: the command and release 3.0's own checks on its

@@ -324,7 +324,9 @@ not reach: the trace lanes, the toggle flop of the lane dividers and the
 serializer's launch decision take ``rst_trc_n`` through ``u_reset_lane``,
 which asserts and releases at rising ``clk_trc`` edges, and the register
 port takes ``rst_core_n`` through ``u_reset_core_dbg`` on ``clk_dbg``,
-asserted at once. In ``test_mode`` each reset comes straight from its port.
+asserted at once. In ``test_mode`` each reset comes straight from its port,
+except through ``u_reset_core_dbg``, which holds ``reg_ack`` and resets no
+flop, so it keeps its release edges there too.
 
 Resets
 ~~~~~~
