@@ -105,12 +105,38 @@ set held_cells [lmap inst [$block getInsts] {
     $inst getName
 }]
 
+# Read extracted wires into each corner, the capacitance scaled to it
+proc read_corner_spef {spef} {
+    global corner_cap_scale
+    dict for {corner scale} $corner_cap_scale {
+        set scaled [file rootname $spef]_$corner.spef
+        set input [open $spef]
+        set output [open $scaled w]
+        set in_caps 0
+        while {[gets $input line] >= 0} {
+            if {[string range $line 0 6] eq "*D_NET " || ($in_caps && $line ne "" && [string index $line 0] ne "*")} {
+                set fields [split $line]
+                set line [join [lreplace $fields end end [format %.6g [expr {[lindex $fields end] * $scale}]]]]
+            } elseif {$line eq "*CAP"} {
+                set in_caps 1
+            } elseif {[string index $line 0] eq "*"} {
+                set in_caps 0
+            }
+            puts $output $line
+        }
+        close $input
+        close $output
+        read_spef -corner $corner $scaled
+        file delete $scaled
+    }
+}
+
 # Time the routed layout on extracted wires
 set rules $platform/rcx_patterns.rules
 set start_spef $out_dir/7_eco_start.spef
 extract_parasitics -ext_model_file $rules
 write_spef $start_spef
-read_spef $start_spef
+read_corner_spef $start_spef
 file delete $start_spef
 puts [format "eco: start setup slack %.3f ns, hold slack %.3f ns" [worst_slack -max] [worst_slack -min]]
 
@@ -295,7 +321,7 @@ write_verilog $out_dir/7_eco.v
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 extract_parasitics -ext_model_file $rules
 write_spef $out_dir/7_eco.spef
-read_spef $out_dir/7_eco.spef
+read_corner_spef $out_dir/7_eco.spef
 foreach corner {slow fast} {
     puts [format "eco: %s corner setup slack %.3f ns, hold slack %.3f ns" $corner \
               [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]

@@ -93,6 +93,11 @@ set lane_scan_buffer sg13g2_buf_1
 set lane_load_buffer ""
 set setup_margin 0.05
 
+# Capacitance of the routed repair's extracted wires at each corner, times
+# the kit's nominal rules, as sign-off scales them. At nominal values the
+# repair left release 2.3's clock gate enables 0.04 ns short at slow.
+set corner_cap_scale {slow 1.12 fast 0.88}
+
 # Slew and load repair aims this far (percent) under the limits, because
 # sign-off's extraction reads more load than the flow's (323 fF against the
 # 300 fF limit on flop outputs that the routed repair had left at the limit)
