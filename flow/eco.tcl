@@ -245,6 +245,46 @@ if {$area_recovery ne ""} {
     puts [format "eco: area recovery from %.0f to %.0f um2 of standard cells" $area_before [standard_cell_area $block]]
 }
 
+# Size up the weak buffers and inverters that carry a tie cell's level.
+# Repair times no constant, and setup repair at placement had carried one
+# tie net across the die through sg13g2_buf_1 and sg13g2_inv_1 cells, whose
+# far end reached a 2.53 ns edge at sign-off against the pins' 2.507 ns.
+set tie_drivers {}
+set levels {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend levels [$iterm getNet]
+        }
+    }
+}
+while {[llength $levels]} {
+    set levels [lassign $levels net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[$load isDoNotTouch] || ![regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$load getMaster] getName]]
+            || [dict exists $tie_drivers [$load getName]]} continue
+        dict set tie_drivers [$load getName] $load
+        foreach output [$load getITerms] {
+            if {[$output isOutputSignal]} {
+                lappend levels [$output getNet]
+            }
+        }
+    }
+}
+set sized 0
+dict for {name inst} $tie_drivers {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_(1|2)$} $master -> family]} {
+        replace_cell [get_cells $name] sg13g2_${family}_4
+        incr sized
+    }
+}
+puts "eco: [dict size $tie_drivers] buffers and inverters carry tie levels, $sized sized up to _4"
+
 # Legalize the changed cells
 place_new_cells $block $cells_before
 check_placement
