@@ -168,6 +168,35 @@ if {$clock_gate_slew_limit ne ""} {
     puts "eco: $buffered clock gates buffered"
 }
 
+# Size up a clock tree buffer where the edge that it drives at the slow
+# corner comes closer to the clock-path slew limit than the settings allow.
+# The tree stage times placement wires, which the routed and extracted
+# wires of a long branch outrun.
+if {$clock_buffer_slew_limit ne ""} {
+    set next_size {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+    set sized 0
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            set master [[$inst getMaster] getName]
+            if {![string match clkbuf_* [$inst getName]] || [$inst isDoNotTouch] || ![dict exists $next_size $master]} continue
+            set output [$inst findITerm X]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+            set worst 0.0
+            foreach pin [get_pins -of_objects [get_nets [[$output getNet] getName]]] {
+                set worst [tcl::mathfunc::max $worst [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+            }
+            if {$worst <= $clock_buffer_slew_limit} continue
+            replace_cell [get_cells [$inst getName]] [dict get $next_size $master]
+            puts [format "eco: %s drives a %.3f ns edge, %s to %s" [$inst getName] $worst $master [dict get $next_size $master]]
+            incr changed
+        }
+        incr sized $changed
+        if {!$changed} break
+    }
+    puts "eco: $sized clock tree buffers sized up"
+}
+
 # Give each trace port flop's loads other than its port buffer a buffer of
 # their own beside the flop, where the settings name one, data and lane
 # clocks alike so the lanes keep their balance. The trace port is kept out

@@ -169,6 +169,10 @@ set bank_clock_leaf_buffer ""
 set clock_gate_slew_limit ""
 set clock_gate_buffer sg13g2_buf_4
 
+# Clock-path edge at slow on the routed layout above which the ECO stage
+# sizes up the tree buffer that drives it, or none
+set clock_buffer_slew_limit ""
+
 # Share of the paths with slack that the routed repair gives up for cell
 # area, in percent, or none, and the setup slack that it keeps in hand
 set area_recovery ""

@@ -52,3 +52,9 @@ set clock_port_buffer sg13g2_buf_16
 # edges reached 0.226 ns once routed. The grade's single sg13g2_buf_2
 # ahead of each group of bank read registers stays.
 set clock_tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Size up a tree buffer whose routed edge at slow passes 0.18 ns, 20 ps
+# under the 0.20 ns limit. Release 2.3's routed tree put up to 0.247 ns at
+# slow on nine clock pins, where the tree stage had seen them under the
+# limit on placement wires.
+set clock_buffer_slew_limit 0.18
