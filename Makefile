@@ -893,7 +893,7 @@ SPARE_FLOW_DIR := $(SPARE_DIR)/flow
 SPARE_CONFIG := signoff/rpl_top_133_base.toml
 SPARE_SLEW_SDC := constraints/rpl_top.clock_slew.sdc
 SPARE_FLOW_VARS = SYNTH_DIR=$(MEND_SYNTH_DIR) FLOW_DIR=$(SPARE_FLOW_DIR) RTL_FILES="$(MEND_RTL_FILES)" \
-    FLOORPLAN_REFERENCE=$(GRADE_REFERENCE) FLOW_GRADE_SETTINGS="flow/grade_133.tcl flow/spare_133.tcl" \
+    FLOORPLAN_REFERENCE=$(GRADE_REFERENCE) FLOW_GRADE_SETTINGS="flow/grade_133.tcl flow/spare_133.tcl flow/mend_133.tcl" \
     MODE_EXTRA_SDC=$(SPARE_SLEW_SDC) PLACE_START=$(SPARE_FLOW_DIR)/3_spares.odb
 
 spare-global: mend-synth $(GRADE_REFERENCE)
@@ -959,7 +959,7 @@ SPARE_LAYOUT_CHECKS := $(GRADE_LAYOUT_CHECKS) spare-check test-spare-check
 SPARE_LAYOUT_VARS = CLOCK_DB=$(SPARE_FLOW_DIR)/7_eco.odb CLOCK_DIR=$(SPARE_FLOW_DIR)/clocks \
     LANE_SKEW_REPORT=$(SPARE_FLOW_DIR)/lane_skew.rpt CHECK_TESTS_DIR=$(SPARE_FLOW_DIR)/tests \
     CLOCK_TEST_DB=$(SPARE_FLOW_DIR)/4_cts.odb FLOORPLAN_CHECK_DEF=$(SPARE_FLOW_DIR)/3_spares.def \
-    TOPMETAL2_GDS=$(SPARE_FLOW_DIR)/7_eco.gds FLOW_GRADE_SETTINGS="flow/grade_133.tcl flow/spare_133.tcl" \
+    TOPMETAL2_GDS=$(SPARE_FLOW_DIR)/7_eco.gds FLOW_GRADE_SETTINGS="flow/grade_133.tcl flow/spare_133.tcl flow/mend_133.tcl" \
     MODE_EXTRA_SDC=$(SPARE_SLEW_SDC) SPARE_CHECK_DEF=$(SPARE_FLOW_DIR)/7_eco.def \
     CLOCK_RUNS="func:slow:skew,lanes,slew func:typ:slew func:fast:lanes,slew shift:slow:slew shift:typ:slew shift:fast:slew"
 SPARE_GATES_VARS = GATES_SOURCE=$(SPARE_FLOW_DIR)/7_eco.v GATES_BUILD=$(SPARE_DIR)/gates PERIOD_NS=$(GRADE_PERIOD) \

@@ -146,28 +146,6 @@ dict for {layer share} $routing_adjustments {
 }
 global_route -start_incremental
 
-# Buffer a clock gate's output where its edge at the slow corner comes
-# closer to the clock-path slew limit than the settings allow. The gates
-# are _1 cells, and a gate that drives two leaves apart sets the slowest
-# edge in its tree.
-if {$clock_gate_slew_limit ne ""} {
-    set buffered 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ni {sg13g2_slgcp_1 sg13g2_lgcp_1}} continue
-        set pin [get_pins "[$inst getName]/GCLK"]
-        set slew [get_property $pin slew_max_rise]
-        if {$slew <= $clock_gate_slew_limit} continue
-        lassign [$inst getLocation] x y
-        set units [expr {double([$block getDefUnits])}]
-        set name clock_gate_drive_$buffered
-        insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -buffer_cell $clock_gate_buffer \
-            -location [list [expr {$x / $units}] [expr {$y / $units}]] -buffer_name $name -net_name $name
-        puts [format "eco: %s edge %.3f ns, %s behind it" [$inst getName] $slew $clock_gate_buffer]
-        incr buffered
-    }
-    puts "eco: $buffered clock gates buffered"
-}
-
 # Size up a clock tree buffer where the edge that it drives at the slow
 # corner comes closer to the clock-path slew limit than the settings allow.
 # The tree stage times placement wires, which the routed and extracted
@@ -195,6 +173,31 @@ if {$clock_buffer_slew_limit ne ""} {
         if {!$changed} break
     }
     puts "eco: $sized clock tree buffers sized up"
+}
+
+# Buffer a clock gate's output where its edge at the slow corner, at the
+# gate or at the far end of its wire, comes closer to the clock-path slew
+# limit than the settings allow. The gates are _1 cells, and a gate that
+# drives two leaves apart sets the slowest edge in its tree.
+if {$clock_gate_slew_limit ne ""} {
+    set buffered 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni {sg13g2_slgcp_1 sg13g2_lgcp_1}} continue
+        set pin [get_pins "[$inst getName]/GCLK"]
+        set slew 0.0
+        foreach load [get_pins -of_objects [get_nets -of_objects $pin]] {
+            set slew [tcl::mathfunc::max $slew [get_property $load slew_max_rise]]
+        }
+        if {$slew <= $clock_gate_slew_limit} continue
+        lassign [$inst getLocation] x y
+        set units [expr {double([$block getDefUnits])}]
+        set name clock_gate_drive_$buffered
+        insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -buffer_cell $clock_gate_buffer \
+            -location [list [expr {$x / $units}] [expr {$y / $units}]] -buffer_name $name -net_name $name
+        puts [format "eco: %s edge %.3f ns, %s behind it" [$inst getName] $slew $clock_gate_buffer]
+        incr buffered
+    }
+    puts "eco: $buffered clock gates buffered"
 }
 
 # Give each trace port flop's loads other than its port buffer a buffer of

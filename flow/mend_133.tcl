@@ -1,0 +1,10 @@
+# Settings of release 2.3
+
+# Keep a sg13g2_buf_8 leaf at each log bank's clock pin, as release 3.2
+# does. With the tree's own leaf, bank 2's clock pin led its earliest read
+# register by 0.106 ns against 0.12 ns.
+set bank_clock_leaf_buffer sg13g2_buf_8
+
+# Put a buffer behind a clock gate whose routed edge at slow passes 0.16 ns,
+# as release 4.1 does. Behind one gate the edge reached 0.210 ns at slow.
+set clock_gate_slew_limit 0.16
