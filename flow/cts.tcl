@@ -312,31 +312,23 @@ proc lift_bank_leaf {bank_name} {
 }
 
 # Stop where a bank's clock pin leads its earliest read register by less
-# than the settings ask, once the short banks' leaves are lifted up to
-# three buffers
-set short {}
+# than the settings ask, once the short banks' leaves are lifted
+set lifted {}
 dict for {bank_name pins} $bank_read_pins {
     if {[bank_lead $bank_name $pins] < $bank_read_clock_lead} {
-        lappend short $bank_name
-    }
-}
-for {set level 1} {$level <= 3 && [llength $short]} {incr level} {
-    foreach bank_name $short {
         lift_bank_leaf $bank_name
+        lappend lifted $bank_name
     }
-    estimate_parasitics -placement
-    set still_short {}
-    foreach bank_name $short {
-        set lead [bank_lead $bank_name [dict get $bank_read_pins $bank_name]]
-        if {$lead < $bank_read_clock_lead} {
-            lappend still_short $bank_name
-        }
-    }
-    set short $still_short
 }
-foreach bank_name $short {
-    error [format "%s clock pin leads its read registers by %.3f ns, less than %.3f ns" \
-               $bank_name [bank_lead $bank_name [dict get $bank_read_pins $bank_name]] $bank_read_clock_lead]
+if {[llength $lifted]} {
+    estimate_parasitics -placement
+}
+foreach bank_name $lifted {
+    set lead [bank_lead $bank_name [dict get $bank_read_pins $bank_name]]
+    if {$lead < $bank_read_clock_lead} {
+        error [format "%s clock pin leads its read registers by %.3f ns, less than %.3f ns" \
+                   $bank_name $lead $bank_read_clock_lead]
+    }
 }
 
 # Stop where the core clock's insertion delay at the slow corner, at any
