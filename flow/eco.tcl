@@ -249,10 +249,13 @@ if {$lane_load_buffer ne ""} {
     puts "eco: $isolated trace port flops given a buffer for their other loads"
 }
 
-# Repair slew and load, then setup, then hold
+# Repair slew and load, then setup, slew and load again, then hold. Setup
+# repair can hang a far load on a small driver: on release 2.3 it left a
+# nand2b_2 with a 300 um branch to an inverter, 2.531 ns at slow.
 set_max_transition $data_slew_limit [current_design]
 repair_design -slew_margin $load_margin -cap_margin $load_margin
 repair_timing -setup -setup_margin $setup_margin
+repair_design -slew_margin $load_margin -cap_margin $load_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Recover cell area from paths with slack, where the settings ask, keeping

@@ -8,3 +8,7 @@ set bank_clock_leaf_buffer sg13g2_buf_8
 # Put a buffer behind a clock gate whose routed edge at slow passes 0.16 ns,
 # as release 4.1 does. Behind one gate the edge reached 0.210 ns at slow.
 set clock_gate_slew_limit 0.16
+
+# Repair hold to 0.04 ns. At 0.02 ns a scan path between packer flops came
+# out at -0.009 ns in sign-off's fast corner.
+set hold_margin 0.04
