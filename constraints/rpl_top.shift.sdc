@@ -73,8 +73,9 @@ set_input_delay {*}$debug_clock -min 0.0 $debug_inputs
 set_output_delay {*}$debug_clock -max 10.0 $debug_outputs
 set_output_delay {*}$debug_clock -min 0.0 $debug_outputs
 
-# The lane reset synchronizer samples rst_trc_n at a data input, so give
-# the port the trace clock to time that path. The bound below applies too.
+# The lane reset synchronizer's first stage takes rst_trc_n at its clear,
+# and its second stage samples that stage at a data input, so give the port
+# the trace clock to time that path. The bound below applies too.
 set_input_delay {*}$trace_clock -max 0.0 [get_ports rst_trc_n]
 set_input_delay {*}$trace_clock -min 0.0 [get_ports rst_trc_n]
 

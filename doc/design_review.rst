@@ -28,8 +28,9 @@ once by reading, before its first layout, and gave AREA-1 to AREA-10. The
 reading, before its RTL patch and its first layout, and gave GRADE32-1 to
 GRADE32-14. The reset mend of releases 2.3, 3.2, 4.1 and 5.1 was reviewed
 once by reading, after its first layouts, against the requirements, the
-plan and the specification, and gave MEND-1 to MEND-4 (last table). Each
-row names the test or run that fails if the fault returns.
+plan and the specification, and gave MEND-1 to MEND-4 (last table).
+MEND-5 comes from the sign-off runs of those layouts (run R38). Each row
+names the test or run that fails if the fault returns.
 
 .. list-table::
    :header-rows: 1
@@ -680,7 +681,7 @@ trace sections. The RTL and the testbenches were not read.
    * - MEND-1
      - medium
      - ``rst_trc_n`` falls 1 ns after a ``clk_trc`` edge. The lane reset synchronizer's stages take it at the next two edges and the lanes act on it at the third, 29 ns later, so a word whose fourth lane clock edge comes 25 ns after the fall leaves whole, and the core side, which froze the read pointer at the fall, counts it as not sent. The plan said the lanes take the restart one or two edges after the fall.
-     - The specification (Resets) and the interface (Trace port, and ``LOST`` in Sticky errors) give the third edge, or the fourth when the first stage resolves late, and a ``LOST`` window of 25 ns (35 ns) before the fourth lane clock edge.
+     - The specification (Resets) and the interface (Trace port, and ``LOST`` in Sticky errors) give the edge count and the ``LOST`` window before the fourth lane clock edge, both as MEND-5 left them.
      - the trace reset bench, which judges every whole word's data and does not depend on the edge count
    * - MEND-2
      - medium
@@ -697,5 +698,10 @@ trace sections. The RTL and the testbenches were not read.
      - ``rst_core_n`` rises just before a ``clk_dbg`` edge, and the first stage of ``u_reset_core_dbg`` resolves to 0, so ``reg_ack`` can rise one ``clk_dbg`` cycle later than two edges after the release.
      - The specification gives two or three edges. Later is always safe.
      - the core reset access bench, which waits for the acknowledge
+   * - MEND-5
+     - medium
+     - A lane clock left high by the power-up state falls only at the fourth falling ``clk_trc`` edge in the reset when both stages of ``u_reset_lane`` start released: the second stage passes the reset at the second rising edge, a launch decided before it toggles the divider once more, and the release waits for two edges without a launch. When the first rising edge comes 15 ns after power-up, that falling edge comes after 50 ns, where the locked bench starts to count lane clock edges, so from one random start of release 3.2's synthesized netlist one lane had an edge more than the other (run R38).
+     - The first stage is cleared at the fall and the second takes the reset at the next rising edge, so each lane clock makes its last edge of a reset by the third falling edge after the first rising edge in it. The lanes take a drain restart at the second rising edge after the fall (the third if the second stage resolves late), and the ``LOST`` window before a word's fourth lane clock edge is 15 ns (25 ns).
+     - the trace reset bench's power-up case, which starts the lane dividers in that state; the locked bench's gate-level runs from random starts
 
 The review also found these sound: the argument that ``reg_ack`` never takes a done level from before a core reset (``u_reset_core_dbg`` releases only after ``rst_core_n`` has been high at the edge where ``done_sync`` was sampled); the need to assert ``u_reset_core_dbg`` at once, since a synchronously asserted copy would let a stale done level through; ``reg_rdata`` taking a held value when a core reset meets the acknowledge edge; the unchanged minimum reset lengths, ready counts and ``STATUS[3]`` timing, since ``trace_clear`` still takes the reset at once and both trace reset synchronizers release at the same edge; the order of the drain FIFO's clear handshake, since ``lane_clear`` is set before the trace side can see the core side's clear (30 ns against at least 35 ns); the port's data window; the count of 44 synchronizer stages; and the constraint that times ``rst_trc_n`` into its new synchronizer.

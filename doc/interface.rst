@@ -264,7 +264,7 @@ Bit           Set when
               within two ``clk_core`` cycles after a word's last unit left
               can also set it, because the read pointer and the reset
               cross in separate synchronizers, and so can a restart up to
-              25 ns before a word's fourth lane clock edge (35 ns if the
+              15 ns before a word's fourth lane clock edge (25 ns if the
               lanes' reset synchronizer takes one more edge), because the
               lanes finish that word before they take the restart. A set
               ``LOST`` never hides a loss.
@@ -366,8 +366,8 @@ marks a pause (edges are 10 ns apart otherwise).
 A reset can cut a word while a lane clock is high. That clock then falls
 only after a pause, so after a pause a word starts only at a rising edge,
 and a falling edge that directly follows a pause ends a cut word and carries
-no data. A drain restart reaches the lanes at the third rising
-``clk_trc`` edge after ``rst_trc_n`` falls, or the fourth, so the data of
+no data. A drain restart reaches the lanes at the second rising
+``clk_trc`` edge after ``rst_trc_n`` falls, or the third, so the data of
 every lane clock edge before then holds through the edge's window.
 
 The first word after each pause, and the first word after a reset of either

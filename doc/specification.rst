@@ -385,11 +385,16 @@ acknowledged then.
 The core side's read data register has no reset and holds the value of
 the last access until the next one.
 
-The lanes take a drain restart at the third rising ``clk_trc`` edge after
-``rst_trc_n`` falls (the fourth if the first stage of ``u_reset_lane``
-resolves late), never between edges. A word whose fourth lane clock edge
-comes before then keeps its data through that edge's window, and a later
-word is cut without its fourth edge. The core side
+The first stage of ``u_reset_lane`` is cleared at the fall of
+``rst_trc_n`` and its second stage takes the reset at the next rising
+``clk_trc`` edge, so the lanes take a drain restart at the second rising
+edge after the fall (the third if the second stage resolves late), never
+between edges. A word whose fourth lane clock edge comes before then keeps
+its data through that edge's window, and a later word is cut without its
+fourth edge. Whatever state its flops start in, each lane clock makes its
+last edge of the reset by the third falling ``clk_trc`` edge after the
+first rising edge after the fall (one edge later if the second stage
+resolves late), and is low from then on until the restart. The core side
 starts its restart at the fall, so it can count such a word as not sent
 although it left the port whole (see :doc:`interface`, Sticky errors).
 
@@ -1213,7 +1218,7 @@ Synchronizer                                 From                To            F
 ``u_registers.u_request_sync``               register request    ``clk_core``  2      ``rst_core_n``, to 0
 ``u_registers.u_port.u_done_sync``           done                ``clk_dbg``   2      ``rst_dbg_n``, to 1
 ``u_reset_core``, ``_trc``, ``_dbg``         reset ports         own clock     6      asserted asynchronously
-``u_reset_lane``                             ``rst_trc_n``       ``clk_trc``   2      none
+``u_reset_lane``                             ``rst_trc_n``       ``clk_trc``   2      first stage, at once
 ``u_reset_core_dbg``                         ``rst_core_n``      ``clk_dbg``   2      asserted asynchronously
 ===========================================  ==================  ============  =====  =======================
 

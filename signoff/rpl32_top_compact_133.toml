@@ -108,11 +108,11 @@ reason = "clk_core reset as the register port sees it, asserted asynchronously a
 
 # Trace reset for the lanes, asserted and released at clk_trc edges
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["rst_trc_n"]
 to = ["u_reset_lane.first_stage"]
 modes = ["func"]
-reason = "the asynchronous trace reset enters a two-flop synchronizer without a reset, so the lanes and their launch decision see it only at clk_trc edges"
+reason = "the asynchronous trace reset clears the first stage of a two-flop synchronizer, and the second stage, which has no reset, passes it on at the next clk_trc edge, so the lanes and their launch decision see it only at clk_trc edges"
 
 # Register accesses cut by a core reset, and a trace reset swept across
 # a word's last lane clock edge
