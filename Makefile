@@ -263,24 +263,24 @@ SIGNOFF_STEPS := signoff-run clock-check test-clock-check lane-skew test-lane-sk
 
 # Reset benches of the products with the reset mend: register accesses cut
 # by a core reset, and a trace reset swept across a word's last lane clock
-# edge. Each must fail on its bad input, a copy of the sources with the
-# mend taken out again.
+# edge, with the lane dividers' power-up state. Each must fail on its bad
+# inputs, copies of the sources with a part of the mend taken out again.
 RESET_BENCH_CHECKS := core-reset-access core-reset-access-bad trace-reset trace-reset-bad
 RESET_BENCH_SOURCE ?=
-RESET_BENCH_BAD = $(SIM_BUILD)/bad_$(1)
+RESET_BENCH_BAD = $(SIM_BUILD)/bad_$(1)_$(basename $(2))
 reset_bench_bad = \
-	rm -rf $(call RESET_BENCH_BAD,$(1)); \
-	mkdir -p $(call RESET_BENCH_BAD,$(1)); \
-	cp -r $(RESET_BENCH_SOURCE)/rtl $(call RESET_BENCH_BAD,$(1))/; \
-	patch -p1 -d $(call RESET_BENCH_BAD,$(1)) --batch --fuzz=0 --no-backup-if-mismatch < tests/faults/$(2) > /dev/null || exit 1; \
-	if $(MAKE) --no-print-directory $(1) SIM_BUILD=$(call RESET_BENCH_BAD,$(1)) \
-	    RTL_FILES="$(subst $(RESET_BENCH_SOURCE)/,$(call RESET_BENCH_BAD,$(1))/,$(RTL_FILES))" \
-	    > $(call RESET_BENCH_BAD,$(1)).log 2>&1; then \
+	rm -rf $(call RESET_BENCH_BAD,$(1),$(2)); \
+	mkdir -p $(call RESET_BENCH_BAD,$(1),$(2)); \
+	cp -r $(RESET_BENCH_SOURCE)/rtl $(call RESET_BENCH_BAD,$(1),$(2))/; \
+	patch -p1 -d $(call RESET_BENCH_BAD,$(1),$(2)) --batch --fuzz=0 --no-backup-if-mismatch < tests/faults/$(2) > /dev/null || exit 1; \
+	if $(MAKE) --no-print-directory $(1) SIM_BUILD=$(call RESET_BENCH_BAD,$(1),$(2)) \
+	    RTL_FILES="$(subst $(RESET_BENCH_SOURCE)/,$(call RESET_BENCH_BAD,$(1),$(2))/,$(RTL_FILES))" \
+	    > $(call RESET_BENCH_BAD,$(1),$(2)).log 2>&1; then \
 	    echo "FAIL: $(1) passed with tests/faults/$(2)"; exit 1; \
-	elif grep -q '$(3)' $(call RESET_BENCH_BAD,$(1)).log; then \
-	    grep -m2 '$(3)' $(call RESET_BENCH_BAD,$(1)).log; echo "PASS: $(1) failed on tests/faults/$(2)"; \
+	elif grep -q '$(3)' $(call RESET_BENCH_BAD,$(1),$(2)).log; then \
+	    grep -m2 '$(3)' $(call RESET_BENCH_BAD,$(1),$(2)).log; echo "PASS: $(1) failed on tests/faults/$(2)"; \
 	else \
-	    tail -20 $(call RESET_BENCH_BAD,$(1)).log; echo "FAIL: $(1) failed on tests/faults/$(2) for another reason"; exit 1; \
+	    tail -20 $(call RESET_BENCH_BAD,$(1),$(2)).log; echo "FAIL: $(1) failed on tests/faults/$(2) for another reason"; exit 1; \
 	fi
 
 .PHONY: core-reset-access-bad trace-reset-bad
@@ -289,6 +289,7 @@ core-reset-access-bad:
 
 trace-reset-bad:
 	@$(call reset_bench_bad,trace-reset,lane_async_clear.patch,ERROR trace_reset: word .* data changed .* inside the 4.7 ns hold window)
+	@$(call reset_bench_bad,trace-reset,lane_reset_edge_assert.patch,ERROR trace_reset: power-up: lane . clock made an edge .* past the third falling edge)
 
 # make signoff lays out the four products that are handed off (releases
 # 2.3, 3.2, 4.1 and 5.1) and runs their checks side by side, because the

@@ -33,10 +33,14 @@ module rpl_trace_reset_tb;
   // They take the fall from just after the third edge's unit to just after the next word's first launch.
   localparam real TEST_MODE_OFFSETS [7] = '{-9.89, -5.09, -4.89, -0.09, 0.11, 4.51, 5.11};
 
-  // Specification, Resets: the lanes take a drain restart at the third rising clk_trc edge after the fall of
-  // rst_trc_n, or the fourth if the first synchronizer stage resolves late. The simulator has no metastability,
-  // so the third is judged here.
-  localparam int RESTART_EDGE = 3;
+  // Specification, Resets: the lanes take a drain restart at the second rising clk_trc edge after the fall of
+  // rst_trc_n, or the third if the second synchronizer stage resolves late. The simulator has no metastability,
+  // so the second is judged here.
+  localparam int RESTART_EDGE = 2;
+
+  // Specification, Resets: each lane clock makes its last edge of a trace reset by the third falling clk_trc edge
+  // after the first rising edge after the fall, whatever state its flops start in, and is low from then on.
+  localparam real POWER_UP_LAST_EDGE = 2.5;
   localparam real EDGE_TOLERANCE = 1.0;
 
   localparam int WAIT_LIMIT_NS = 10000;
@@ -225,6 +229,9 @@ module rpl_trace_reset_tb;
   } lane_word_t;
 
   lane_word_t   lane_queue [2][$];
+  bit           power_up_watch = 0;
+  int           power_up_edges [2] = '{default: 0};
+  realtime      power_up_last [2] = '{default: -1.0};
   logic         lane_clock_before [2] = '{default: 'x};
   realtime      lane_last_edge [2] = '{default: -1.0e6};
   int           lane_edges [2] = '{default: 0};
@@ -436,6 +443,11 @@ module rpl_trace_reset_tb;
       return;
     end
     lane_clock_before[lane] = clock;
+    if (power_up_watch) begin
+      power_up_edges[lane]++;
+      power_up_last[lane] = now;
+      return;
+    end
     gap = now - lane_last_edge[lane];
     lane_last_edge[lane] = now;
 
@@ -639,6 +651,64 @@ module rpl_trace_reset_tb;
     return value < 0.0 ? $sformatf("-%0.2f", -value) : $sformatf("+%0.2f", value);
   endfunction
 
+  // Power-up with the lane dividers in their worst start state
+  // Lane 0's clock starts high and lane 1's low, the lane reset's two stages start released, a unit is due and the
+  // next launch is decided, so both lanes toggle once more after the fall. The start state is forced at time 0 and
+  // released at once: the flops keep it until their own next edge. rst_trc_n falls at 1 ns, before the first clk_trc
+  // edge, as at a power-on.
+  task automatic power_up();
+    realtime first_rise;
+    realtime limit;
+    power_up_watch = 1;
+    rst_trc_n = 1'b1;
+    force dut.u_reset_lane.first_stage = 1'b1;
+    force dut.u_reset_lane.second_stage = 1'b1;
+    force dut.u_drain.u_serializer.lane_clear = 1'b0;
+    force dut.u_drain.u_serializer.unit_count = 2'd1;
+    force dut.u_drain.u_serializer.toggle = 1'b1;
+    force dut.u_drain.u_serializer.launch_history = 2'b11;
+    force dut.u_drain.u_serializer.u_request_sync.first_stage = 1'b0;
+    force dut.u_drain.u_serializer.u_request_sync.q = 1'b0;
+    force dut.u_drain.u_lane0.lane_clock = 1'b1;
+    force dut.u_drain.u_lane1.lane_clock = 1'b0;
+    #0.2;
+    release dut.u_reset_lane.first_stage;
+    release dut.u_reset_lane.second_stage;
+    release dut.u_drain.u_serializer.lane_clear;
+    release dut.u_drain.u_serializer.unit_count;
+    release dut.u_drain.u_serializer.toggle;
+    release dut.u_drain.u_serializer.launch_history;
+    release dut.u_drain.u_serializer.u_request_sync.first_stage;
+    release dut.u_drain.u_serializer.u_request_sync.q;
+    release dut.u_drain.u_lane0.lane_clock;
+    release dut.u_drain.u_lane1.lane_clock;
+    #0.8;
+    rst_trc_n = 1'b0;
+    @(posedge clk_trc);
+    first_rise = $realtime;
+    limit = first_rise + POWER_UP_LAST_EDGE * TRC_PERIOD + EDGE_TOLERANCE;
+    repeat (6) @(posedge clk_trc);
+    for (int lane = 0; lane < 2; lane++) begin
+      if (power_up_last[lane] > limit) begin
+        fail($sformatf("power-up: lane %0d clock made an edge %0.2f ns after the first rising clk_trc edge in reset, past the third falling edge",
+                       lane, power_up_last[lane] - first_rise));
+      end
+    end
+    if (trc_clk0 !== 1'b0 || trc_clk1 !== 1'b0) begin
+      fail($sformatf("power-up: lane clocks %b and %b, not both low, six clk_trc edges into the reset", trc_clk0, trc_clk1));
+    end
+    if (power_up_edges[0] == 0 && power_up_edges[1] == 0) begin
+      fail("power-up: no lane clock edge after the forced start state, so the start state did not take");
+    end
+    $display("%t trace_reset: power-up: %0d and %0d lane clock edges, the last %0.2f and %0.2f ns after the first rising clk_trc edge in reset%s",
+             $realtime, power_up_edges[0], power_up_edges[1],
+             power_up_last[0] < 0.0 ? 0.0 : power_up_last[0] - first_rise,
+             power_up_last[1] < 0.0 ? 0.0 : power_up_last[1] - first_rise,
+             errors != 0 ? ", FAILED" : "");
+    lane_clock_before = '{trc_clk0, trc_clk1};
+    power_up_watch = 0;
+  endtask
+
   // Overall time limit
   initial begin
     #5ms;
@@ -726,6 +796,12 @@ module rpl_trace_reset_tb;
 
     $display("trace_reset: clk_core %0.2f ns, event type %0d at %08h, value %016h, delta %0d",
              core_period, EVENT_TYPE, EVENT_ADDR, EVENT_VALUE, EVENT_DELTA);
+
+    // Power-up
+    power_up();
+    if (errors != 0) begin
+      failed_cases++;
+    end
 
     // Whole scenario without the reset
     errors_before = errors;
