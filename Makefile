@@ -151,7 +151,7 @@ $(FLOW_DIR)/6_final.def: $(FLOW_DIR)/6_final.odb
 eco: $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.gds
 
 $(FLOW_DIR)/eco.sha256: $(FLOW_DIR)/6_final.odb FORCE
-	$(call hash_inputs,$< $(LAYOUT_SDC) $(FLOW_SCRIPTS) flow/eco.tcl tools/flow.mk)
+	$(call hash_inputs,$< $(LAYOUT_SDC) $(FLOW_SCRIPTS) flow/eco.tcl flow/cut_resistance.tcl tools/flow.mk)
 
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/eco.sha256
 	$(call logged,$(FLOW_DIR)/7_eco.log,routed repair,\

@@ -1,6 +1,7 @@
 # Timing repair on the routed layout
 
 source flow/settings.tcl
+source flow/cut_resistance.tcl
 set start_db $::env(FLOW_START)
 set sdc_file $::env(FLOW_SDC)
 set out_dir $::env(FLOW_DIR)
@@ -134,7 +135,9 @@ proc read_corner_spef {spef} {
 # Time the routed layout on extracted wires
 set rules $platform/rcx_patterns.rules
 set start_spef $out_dir/7_eco_start.spef
-extract_parasitics -ext_model_file $rules
+with_lef_cut_resistance $tech_lef {
+    extract_parasitics -ext_model_file $rules
+}
 write_spef $start_spef
 read_corner_spef $start_spef
 file delete $start_spef
@@ -394,7 +397,9 @@ write_verilog $out_dir/7_eco.v
 
 # Report the extracted design in the functional mode
 set_case_analysis 0 [get_ports {test_mode scan_en}]
-extract_parasitics -ext_model_file $rules
+with_lef_cut_resistance $tech_lef {
+    extract_parasitics -ext_model_file $rules
+}
 write_spef $out_dir/7_eco.spef
 read_corner_spef $out_dir/7_eco.spef
 foreach corner {slow fast} {

@@ -1,6 +1,7 @@
 # Hand-off views of the routed block
 
 source flow/settings.tcl
+source flow/cut_resistance.tcl
 set corner $::env(VIEWS_CORNER)
 set out_dir $::env(VIEWS_DIR)
 set view_name [expr {[info exists ::env(VIEWS_NAME)] && $::env(VIEWS_NAME) ne "" ? $::env(VIEWS_NAME) : $design}]
@@ -55,11 +56,14 @@ proc scale_spef {source target factor name} {
     close $output
 }
 
-# Extract the routed wires, then scale the capacitance to the corner. The
-# kit's rules are nominal only, and sign-off takes its slow and fast corners
-# as their capacitance times 1.12 and 0.88.
+# Extract the routed wires with the technology LEF's via resistance, then
+# scale the capacitance to the corner. The kit's rules are nominal only, and
+# sign-off takes its slow and fast corners as their capacitance times 1.12
+# and 0.88.
 set extraction_scale {slow 1.12 typ 1.0 fast 0.88}
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+with_lef_cut_resistance $tech_lef {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
 set nominal_spef $out_dir/logs/${design}_nominal.spef
 write_spef $nominal_spef
 scale_spef $nominal_spef $out_dir/${view_name}_$corner.spef [dict get $extraction_scale $corner] $view_name
