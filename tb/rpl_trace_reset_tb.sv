@@ -651,11 +651,13 @@ module rpl_trace_reset_tb;
     return value < 0.0 ? $sformatf("-%0.2f", -value) : $sformatf("+%0.2f", value);
   endfunction
 
+`ifdef RPL_FORCE_START
   // Power-up with the lane dividers in their worst start state
   // Lane 0's clock starts high and lane 1's low, the lane reset's two stages start released, a unit is due and the
   // next launch is decided, so both lanes toggle once more after the fall. The start state is forced at time 0 and
   // released at once: the flops keep it until their own next edge. rst_trc_n falls at 1 ns, before the first clk_trc
-  // edge, as at a power-on.
+  // edge, as at a power-on. The forces name flops of the RTL hierarchy, so the case is built only with
+  // RPL_FORCE_START, which the project's reset bench targets define.
   task automatic power_up();
     realtime first_rise;
     realtime limit;
@@ -708,6 +710,7 @@ module rpl_trace_reset_tb;
     lane_clock_before = '{trc_clk0, trc_clk1};
     power_up_watch = 0;
   endtask
+`endif
 
   // Overall time limit
   initial begin
@@ -798,10 +801,14 @@ module rpl_trace_reset_tb;
              core_period, EVENT_TYPE, EVENT_ADDR, EVENT_VALUE, EVENT_DELTA);
 
     // Power-up
+`ifdef RPL_FORCE_START
     power_up();
     if (errors != 0) begin
       failed_cases++;
     end
+`else
+    $display("trace_reset: power-up case not built: it forces flops by their RTL names, and RPL_FORCE_START is not defined");
+`endif
 
     // Whole scenario without the reset
     errors_before = errors;
