@@ -427,7 +427,9 @@ EXPECTED_ID ?=
 RESET_BENCH_TIMEOUT ?= 300
 CORE_RESET_BENCH ?= tb/rpl_core_reset_access_tb.sv
 TRACE_RESET_BENCH ?= tb/rpl_trace_reset_tb.sv
-RESET_BENCH_FLAGS = -DFUNCTIONAL -DRPL_TOP=$(TOP) --timescale 1ns/1ps \
+# RPL_FORCE_START builds the trace reset bench's power-up case, which forces
+# flops by their RTL names; the sign-off command's extra bench runs without it.
+RESET_BENCH_FLAGS = -DFUNCTIONAL -DRPL_TOP=$(TOP) -DRPL_FORCE_START --timescale 1ns/1ps \
   -y $(patsubst %/,%,$(dir $(firstword $(RTL_FILES)))) +libext+.sv --threads 1 --build-threads $(SIM_THREADS)
 
 .PHONY: core-reset-access trace-reset
