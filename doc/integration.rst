@@ -33,15 +33,14 @@ cells. All three keep release 1.1's outline, pins and pin order and the
 grade's clocks and port budgets, so everything said of release 2.0 holds
 for them, with timing models of their own. Their views add
 ``rpl_top.clock_slew.sdc``, which holds the slew limit for both modes.
-``make views`` builds the views of release 2.3, the hand-off, and ``make
-views-1.0`` those of release 1.0. The views of releases 2.0 to 2.2 build
-at commit ad3603a.
+``make views`` builds the views of release 2.3, the hand-off. The views
+of releases 1.0 to 2.2 build at commit ad3603a.
 
 The reset mend of releases 2.3, 3.2, 4.1 and 5.1 changes what you see at
 the ports in two cases. ``reg_ack`` never rises while ``rst_core_n`` is
 low: an access cut by a core reset is performed after it and acknowledged
-two or three ``clk_dbg`` edges after ``rst_core_n`` rises, in the test mode
-too. A drain restart reaches the trace lanes at the second rising
+at the third ``clk_dbg`` edge after ``rst_core_n`` rises or later, once the
+core domain has performed it, in the test mode too. A drain restart reaches the trace lanes at the second rising
 ``clk_trc`` edge after ``rst_trc_n`` falls, so every lane clock edge
 before then keeps its data through its window. The register map and
 ``ID`` values are unchanged, so software cannot tell a mended release from
@@ -342,8 +341,9 @@ new places along the shorter edges. Its views are ``rpl32_top_compact.gds``
 ``rpl32_top_compact.v`` (module ``rpl32_top_compact``), the SDC files of
 both modes and ``rpl32_top_compact.clock_slew.sdc`` (core period 8.51 ns),
 Liberty (cell ``rpl32_top_compact``) and SPEF for the slow, typical and
-fast corners, and its per-lane skew report, which ``make views-4.0``
-builds into ``build/views-4.0/``. A library can hold ``rpl32_top`` and
+fast corners, and its per-lane skew report, which ``make views-4.1``
+builds for release 4.1, on release 4.0's die and pins, into
+``build/views-4.1/``. A library can hold ``rpl32_top`` and
 ``rpl32_top_compact`` side by side, and neither fits the other's slot by
 name. The views check reads the name back from every view, compares the
 abstract with the routed layout in size and in every pin, the GDS with the

@@ -1085,8 +1085,8 @@ for the remaining 93% of its 186.7 us. Release 3.0 draws 110.8 mW in the
 fill and 16.2 mW in the drain (run R25), and release 3.1 109.1 and 12.3
 mW (run R27). The table sums sign-off's per-instance power of each run,
 and the windows come from the simulator's activity on the routed netlist
-(``make power-table-3.0`` and ``power-table-3.1``). Most of the drain's power is
-clock: the ``clk_core`` tree above the gates toggles on every edge, and so
+(``make power-table-3.0`` and ``power-table-3.1`` at commit ad3603a). Most
+of the drain's power is clock: the ``clk_core`` tree above the gates toggles on every edge, and so
 does every ungated register, at about 5 uW each. The two largest ungated
 groups are the shadow tables' valid bits, 256 per channel, which change
 only at a bus read or a log start.

@@ -2,8 +2,8 @@ name = "rpl32_top_compact"
 include = "signoff/rpl32_top_compact.limits.toml"
 design = "build/rpl32lp/design.json"
 
-# Release 4.0: release 3.1's sources and synthesized netlist, laid out in a
-# 2:1 outline at 65% starting utilization with pins of its own
+# Release 4.1: release 3.2's sources and synthesized netlist, laid out on
+# release 4.0's 2:1 die, macro places and pins
 [files]
 synth = "build/rpl32lp/synth/rpl32_top.v"
 def = "build/rpl32c/flow/7_eco.def"

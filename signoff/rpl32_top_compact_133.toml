@@ -2,8 +2,8 @@ name = "rpl32_top_compact_133"
 include = "signoff/rpl32_top_compact_133.limits.toml"
 design = "build/grade32/design.json"
 
-# Release 5.0: release 3.1's sources with the two-cycle bank read,
-# synthesized at 7.50 ns and laid out on release 4.0's outline, macros and pins
+# Release 5.1: release 3.2's sources with the two-cycle bank read,
+# synthesized at 7.50 ns and laid out on release 4.1's outline, macros and pins
 [files]
 synth = "build/grade32/synth/rpl32_top.v"
 def = "build/grade32/flow/7_eco.def"
@@ -143,7 +143,7 @@ fails = "bench"
 [frozen]
 start = "build/rpl32c/flow/7_eco.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the 133 MHz grade is a new layout of release 4.0's function in its slot, and the chip must take either grade without a change"
+reason = "release 5.1 is a new layout of release 4.1's function in its slot, and the chip must take either grade without a change"
 
 # The grade is only a grade at 7.50 ns or less
 [[goal]]

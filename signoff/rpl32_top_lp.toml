@@ -2,8 +2,8 @@ name = "rpl32_top_lp"
 include = "signoff/rpl32_top_lp.limits.toml"
 design = "build/rpl32lp/design.json"
 
-# Release 3.1: release 3.0's function, ports and outline with the clock
-# gates of the power recovery, laid out anew from its RTL
+# Release 3.2: release 3.1's sources with the reset mend, laid out anew
+# on release 3.0's die, macro places and pins
 [files]
 synth = "build/rpl32lp/synth/rpl32_top.v"
 def = "build/rpl32lp/flow/7_eco.def"
