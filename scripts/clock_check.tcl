@@ -1,6 +1,7 @@
 # Clock tree and trace lane check
 
 source flow/settings.tcl
+source flow/cut_resistance.tcl
 set corner $::env(CLOCK_CHECK_CORNER)
 set mode $::env(CLOCK_CHECK_MODE)
 set report_file $::env(CLOCK_CHECK_REPORT)
@@ -49,11 +50,39 @@ source $platform/setRC.tcl
 
 # Take the wires from extraction on a routed database, else from placement
 set parasitics $::env(CLOCK_CHECK_PARASITICS)
+# The extraction takes each cut layer's resistance from the technology LEF,
+# not the platform's tenth of it, and the wire capacitance is scaled to the
+# corner as the flow's settings give it (max RC at slow, min RC at fast),
+# the corners at which the sign-off command times the layout.
 if {$parasitics eq "extract"} {
     set spef [file rootname $report_file].spef
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    with_lef_cut_resistance $tech_lef {
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    }
     write_spef $spef
-    read_spef $spef
+    set cap_scale 1.0
+    if {[dict exists $corner_cap_scale $corner]} {
+        set cap_scale [dict get $corner_cap_scale $corner]
+    }
+    set scaled [file rootname $report_file]_scaled.spef
+    set input [open $spef]
+    set output [open $scaled w]
+    set unit_lines 0
+    while {[gets $input line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)\s*$} $line -> value unit]} {
+            set line [format "*C_UNIT %.6g %s" [expr {$value * $cap_scale}] $unit]
+            incr unit_lines
+        }
+        puts $output $line
+    }
+    close $input
+    close $output
+    if {$unit_lines != 1} {
+        error "clock check: $spef has $unit_lines *C_UNIT lines, expected one"
+    }
+    read_spef $scaled
+    file rename -force $scaled $spef
+    note [format "clock check: cut layers at the technology LEF's resistance, wire capacitance x%.2f at %s" $cap_scale $corner]
 } elseif {$parasitics eq "placement"} {
     estimate_parasitics -placement
 } else {
@@ -179,8 +208,10 @@ foreach sdc $sdc_files {
     close $channel
 }
 
-# Walk each clock network from its port through buffers, inverters and
-# gates to the register and macro clock pins, and read the slew at each pin
+# Walk each clock network from its port through buffers, inverters, gates
+# and clock gates to the register and macro clock pins, and read the slew at
+# each pin. The walk stops at every sequential cell other than a clock gate,
+# whose output is data, also where the timer counts no clock at its pin.
 proc clock_network_pins {port_name sink_pins} {
     set pins {}
     set seen [dict create]
@@ -197,6 +228,8 @@ proc clock_network_pins {port_name sink_pins} {
             dict set seen $name 1
             lappend pins $pin
             if {![$iterm isInputSignal] || [dict exists $sink_pins $name]} continue
+            set cell [lindex [get_lib_cells -quiet "*/[[[$iterm getInst] getMaster] getName]"] 0]
+            if {$cell ne "" && [get_property $cell is_sequential] && ![get_property $cell is_clock_gate]} continue
             foreach output [[$iterm getInst] getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend pins [get_pins "[[$output getInst] getName]/[[$output getMTerm] getName]"]
@@ -231,6 +264,19 @@ if {$clock_slew_limit eq ""} {
         }
         judge slew [expr {$over == 0}] [format "%s %s %s clock slew %.3f ns at %s, limit %.3f, %d of %d pins over" \
                                              $clock $mode $corner {*}$worst $clock_slew_limit $over $count]
+    }
+    # The timer's own count of pins over a slew limit, the constraints'
+    # clock-path limit and Liberty's alike, which sees every clock path
+    # whether or not the walk above reaches it
+    set timer_over [sta::max_slew_violation_count]
+    judge slew [expr {$timer_over == 0}] \
+        [format "timer %s %s: %d pins over a slew limit of the constraints or Liberty" $mode $corner $timer_over]
+    if {$timer_over > 0} {
+        set violators [file rootname $report_file]_slew.rpt
+        report_check_types -max_slew -violators > $violators
+        set channel [open $violators]
+        puts $report [read $channel]
+        close $channel
     }
 }
 
