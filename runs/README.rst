@@ -399,6 +399,15 @@ record of each run is beside this table.
      - 0
      - 0
      - 624,177, 650,070, 629,334, 630,651
+   * - R42
+     - cb9f8c7
+     - the clock check with the technology LEF's cut resistance on the four DEFs of runs R39 and R40, byte for byte: releases 2.3 and 3.2 miss the clock-path slew (0.331 and 0.210 ns) and 3.2 the clk_core insertion target (3.154 ns); 4.1 and 5.1 pass
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - unchanged
 
 Records:
 
@@ -439,3 +448,4 @@ Records:
 * :doc:`r39_lane_reset_first_stage`
 * :doc:`r40_tree_buffer_place`
 * :doc:`r41_clean_signoff`
+* :doc:`r42_clock_check_extraction`
