@@ -1299,9 +1299,12 @@ $(LP_DIR)/design.json: $(LP_DIR)/src.sha256
 
 LP_RTL_FILES = $(subst $(RPL32_SOURCE_DIR)/,$(LP_SOURCE_DIR)/,$(RPL32_RTL_FILES))
 LP_SETTINGS := $(RPL32_SETTINGS) flow/rpl32_lp.tcl
+# Release 3.2's own clock tree settings, which releases 4.1 and 5.1 do not
+# take from it
+LP_RELEASE_SETTINGS := $(LP_SETTINGS) flow/rpl32_lp_clock.tcl
 LP_REFERENCE = $(LP_DIR)/floorplan_reference.tcl
 LP_FLOW_VARS = SYNTH_DIR=$(LP_SYNTH_DIR) FLOW_DIR=$(LP_FLOW_DIR) RTL_FILES="$(LP_RTL_FILES)" \
-    FLOW_GRADE_SETTINGS="$(LP_SETTINGS)" MODE_EXTRA_SDC=$(SPARE_SLEW_SDC) PLACE_START=$(LP_FLOW_DIR)/3_spares.odb \
+    FLOW_GRADE_SETTINGS="$(LP_RELEASE_SETTINGS)" MODE_EXTRA_SDC=$(SPARE_SLEW_SDC) PLACE_START=$(LP_FLOW_DIR)/3_spares.odb \
     FLOORPLAN_REFERENCE=$(LP_REFERENCE)
 
 lp-function: $(LP_DIR)/design.json
@@ -1403,7 +1406,7 @@ lp-signoff-run: lp-gds
 LP_LAYOUT_VARS = CLOCK_DB=$(LP_FLOW_DIR)/7_eco.odb CLOCK_DIR=$(LP_FLOW_DIR)/clocks \
     LANE_SKEW_REPORT=$(LP_FLOW_DIR)/lane_skew.rpt CHECK_TESTS_DIR=$(LP_FLOW_DIR)/tests \
     CLOCK_TEST_DB=$(LP_FLOW_DIR)/4_cts.odb FLOORPLAN_CHECK_DEF=$(LP_FLOW_DIR)/3_spares.def \
-    TOPMETAL2_GDS=$(LP_FLOW_DIR)/7_eco.gds FLOW_GRADE_SETTINGS="$(LP_SETTINGS)" \
+    TOPMETAL2_GDS=$(LP_FLOW_DIR)/7_eco.gds FLOW_GRADE_SETTINGS="$(LP_RELEASE_SETTINGS)" \
     MODE_EXTRA_SDC=$(SPARE_SLEW_SDC) SPARE_CHECK_DEF=$(LP_FLOW_DIR)/7_eco.def BANK_LEAD_DB=$(LP_FLOW_DIR)/7_eco.odb \
     CLOCK_RUNS="func:slow:skew,lanes,slew func:typ:slew func:fast:lanes,slew shift:slow:slew shift:typ:slew shift:fast:slew"
 LP_GATES_VARS = GATES_SOURCE=$(LP_FLOW_DIR)/7_eco.v GATES_BUILD=$(LP_DIR)/gates \
@@ -1465,7 +1468,7 @@ lp-ci-spare-check lp-ci-test-spare-check lp-ci-test-spare-domain-check lp-ci-tes
 LP_VIEWS_VARS = VIEWS_DIR=build/views-3.2 VIEWS_RELEASE="3.2, the current hand-off of rpl32_top" \
     VIEWS_DB=$(LP_FLOW_DIR)/7_eco.odb VIEWS_GDS=$(LP_FLOW_DIR)/7_eco.gds VIEWS_PERIOD_LIMIT=8.51 \
     VIEWS_REFERENCE_LEF=build/views-3.0/$(RPL32_TOP).lef VIEWS_REFERENCE_DESIGN=$(RPL32_TOP) \
-    VIEWS_REFERENCE_MATCH=shapes FLOW_GRADE_SETTINGS="$(LP_SETTINGS)"
+    VIEWS_REFERENCE_MATCH=shapes FLOW_GRADE_SETTINGS="$(LP_RELEASE_SETTINGS)"
 
 views-3.2: lp-gds views-3.0
 	$(RPL32_MAKE) views-build $(LP_VIEWS_VARS) $(LP_LAYOUT_VARS)
@@ -1540,7 +1543,7 @@ DEMAND_COMMAND := openroad -exit -no_init -threads 4 scripts/floorplan_demand.tc
 
 floorplan-demand: lp-layout
 	@mkdir -p $(LP_DIR)/demand
-	FLOW_GRADE_SETTINGS="$(LP_SETTINGS)" DEMAND_DEF=$(LP_FLOW_DIR)/7_eco.def \
+	FLOW_GRADE_SETTINGS="$(LP_RELEASE_SETTINGS)" DEMAND_DEF=$(LP_FLOW_DIR)/7_eco.def \
 	    DEMAND_REPORT=$(LP_DIR)/demand/demand.rpt $(DEMAND_COMMAND) > $(LP_DIR)/demand/demand.log 2>&1 \
 	    || { tail -20 $(LP_DIR)/demand/demand.log; exit 1; }
 	@grep '^demand:' $(LP_DIR)/demand/demand.log

@@ -166,7 +166,7 @@ if {$clock_tree_slew_aim ne ""} {
 }
 
 # Build the trees, by the layout tool's own hook where the flow has one
-set_cts_config -sink_clustering_size $clock_cluster_size -apply_ndr none
+set_cts_config -sink_clustering_size $clock_cluster_size -apply_ndr $clock_tree_ndr
 if {$clock_tree_buffers ne ""} {
     set_cts_config -buf_list $clock_tree_buffers
 }

@@ -143,6 +143,11 @@ set lane_clock_buffer sg13g2_buf_4
 set debug_clock_buffer sg13g2_buf_4
 set clock_cluster_size 8
 
+# Levels of clock nets that the tree builder gives its routing rule of
+# doubled spacing: none, root_only, half or full. The nets at registers
+# never get it.
+set clock_tree_ndr none
+
 # Cell that drives each sink cluster, or the tree builder's own choice
 set clock_leaf_buffer ""
 set hold_margin 0.02
