@@ -408,6 +408,15 @@ record of each run is beside this table.
      - 0
      - 0
      - unchanged
+   * - R43
+     - d2297fc
+     - release 3.2 laid out anew with the tree builder's spacing rule and a 0.13 ns tree aim: clk_core insertion 2.896 ns, slowest clock edge 0.167 ns, SIGNOFF PASS and 37 of 37 own steps; every probe on release 2.3's tree all miss the slew limit or skew (best 0.257 ns), so 2.3 keeps run R40's layout and stays listed
+     - +0.095 (3.2)
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 644,030
 
 Records:
 
@@ -449,3 +458,4 @@ Records:
 * :doc:`r40_tree_buffer_place`
 * :doc:`r41_clean_signoff`
 * :doc:`r42_clock_check_extraction`
+* :doc:`r43_release_3_2_clock_tree`

@@ -55,19 +55,19 @@ rpl32_top_lp,bench_accept_rate,1
 rpl32_top_lp,bench_cycles,21540
 rpl32_top_lp,bench_fill_end_ns,13773.9
 rpl32_top_lp,bench_fill_start_ns,1621.7
-rpl32_top_lp,cell_area_um2,650070
+rpl32_top_lp,cell_area_um2,644030
 rpl32_top_lp,core_area_um2,4.09938e+06
 rpl32_top_lp,die_area_um2,4.19746e+06
 rpl32_top_lp,excepted_endpoints,2440
 rpl32_top_lp,exceptions,24
-rpl32_top_lp,hold_slack_ns,0.025322
+rpl32_top_lp,hold_slack_ns,0.066673
 rpl32_top_lp,max_delays_ns,8.51
 rpl32_top_lp,period_ns,8.51
-rpl32_top_lp,power_mw,15.5989
-rpl32_top_lp,setup_slack_ns,0.094348
+rpl32_top_lp,power_mw,14.9078
+rpl32_top_lp,setup_slack_ns,0.094749
 rpl32_top_lp,synth_cells,22124
 rpl32_top_lp,timed_endpoints,25378
-rpl32_top_lp,wire_length_um,3.95238e+06
+rpl32_top_lp,wire_length_um,3.98153e+06
 rpl_top,bench_accept_rate,1
 rpl_top,bench_cycles,11053
 rpl_top,bench_fill_end_ns,7680.8
