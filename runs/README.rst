@@ -417,6 +417,24 @@ record of each run is beside this table.
      - 0
      - 0
      - 644,030
+   * - R44
+     - d2297fc
+     - make signoff on a clean checkout: the four DEFs of run R43 byte for byte and the view checks pass; release 2.3's clock check step misses, and release 3.2's sign-off failed only its record item, whose figures landed in a3048b4; exit 2
+     - +0.121, +0.095, +0.081, +0.089
+     - 0
+     - +0.045, +0.067, +0.079, +0.063
+     - 0
+     - 0
+     - 624,177, 644,030, 629,334, 630,651
+   * - R45
+     - a3048b4
+     - release 3.2's sign-off command on a clean checkout with run R43's record
+     - +0.095
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 644,030
 
 Records:
 
@@ -459,3 +477,4 @@ Records:
 * :doc:`r41_clean_signoff`
 * :doc:`r42_clock_check_extraction`
 * :doc:`r43_release_3_2_clock_tree`
+* :doc:`r44_clean_signoff`
