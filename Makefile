@@ -118,7 +118,7 @@ $(FLOW_DIR)/3_placed.def: $(FLOW_DIR)/3_placed.odb
 cts: $(FLOW_DIR)/4_cts.odb
 
 $(FLOW_DIR)/cts.sha256: $(FLOW_DIR)/3_placed.odb FORCE
-	$(call hash_inputs,$< $(LAYOUT_SDC) $(FLOW_SCRIPTS) flow/cts.tcl scripts/clock_check.tcl tools/flow.mk $(LAYOUT_HOOKS))
+	$(call hash_inputs,$< $(LAYOUT_SDC) $(FLOW_SCRIPTS) flow/cts.tcl flow/clock_detours.tcl scripts/clock_check.tcl tools/flow.mk $(LAYOUT_HOOKS))
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.sha256
 	$(call logged,$(FLOW_DIR)/4_cts.log,clock trees,\

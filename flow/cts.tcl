@@ -195,6 +195,20 @@ if {[llength $clock_tree_places]} {
     detailed_placement
 }
 
+# Move tree loads that a macro parts from their driver, where the settings
+# give a least route length
+source flow/clock_detours.tcl
+if {$clock_detour_length ne ""} {
+    reparent_clock_loads $block $clock_detour_length
+}
+
+# Split the tree nets whose loads lie far off on both sides of the driver,
+# where the settings give a least route length
+if {$clock_split_length ne ""} {
+    split_clock_nets $block $clock_split_length
+    detailed_placement
+}
+
 # Drive each log bank's clock pin from a stronger leaf, where the settings
 # name one. Small leaves delay the bank's clock as much as its read
 # registers', and the bank's clock pin must keep its lead over them.

@@ -18,3 +18,12 @@ set hold_margin 0.04
 # channel 1's value macros, and the router carried its input wire 1,870 um
 # round the west end of the macro column, to a 0.237 ns edge at slow.
 set clock_tree_places {{clkbuf_2_0__f_clk_core_port15281 820.0 240.0}}
+
+# Keep the clock tree's nets on their own side of the macros. No vertical
+# wire crosses a macro, so a tree net across the shadow column is routed
+# round its crowded ends, at two to three times its half perimeter. A
+# buf_16 reaches about 0.20 ns at slow at the far end of 550 um each way or
+# 1,100 um one way, so a load whose way round is 400 um or more moves to a
+# buffer of its level on its side, and a net that reaches 800 um is split.
+set clock_detour_length 400.0
+set clock_split_length 800.0

@@ -173,6 +173,15 @@ set bank_clock_leaf_buffer ""
 # each {instance x_um y_um}; none by default
 set clock_tree_places {}
 
+# Least route length round the macros, in microns, from which a clock tree
+# load moves to a buffer of the same level on its side of them, or none
+set clock_detour_length ""
+
+# Least route length to a tree net's farthest load, in microns, from which
+# the net's driver gets a copy beside it for the loads of one side, where
+# both sides reach half that length, or else for its loads that do, or none
+set clock_split_length ""
+
 # Clock gate output slew at slow on the routed layout above which the ECO
 # stage puts a buffer behind the gate, or none, and that buffer
 set clock_gate_slew_limit ""
