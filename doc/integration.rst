@@ -213,7 +213,7 @@ Product and release                  Power       ``VDD``     ``VSS``     Run
 ``rpl32_top`` release 3.1            15.36 mW    0.084%      0.049%      R27
 ``rpl32_top_compact`` release 4.0    13.28 mW    0.037%      0.069%      R31
 ``rpl32_top_compact`` release 5.0    14.32 mW    0.062%      0.104%      R34
-``rpl_top`` release 2.3              17.60 mW    0.096%      0.040%      R40
+``rpl_top`` release 2.3              17.54 mW    0.092%      0.048%      R46
 ``rpl32_top`` release 3.2            15.60 mW    0.089%      0.044%      R39
 ``rpl32_top_compact`` release 4.1    13.66 mW    0.032%      0.074%      R39
 ``rpl32_top_compact`` release 5.1    14.16 mW    0.070%      0.064%      R39
@@ -301,8 +301,8 @@ extraction rules have one corner only.
 The Liberty models are written from the routed block, one corner per
 session, for the functional mode only. Each release's models are its own.
 The least ``clk_core`` period in the slow model is 7.431 ns for release
-2.0 (run R16), 7.334 ns for release 2.1 (after run R19) and 7.296 ns
-for release 2.3 (run R40), against
+2.0 (run R16), 7.334 ns for release 2.1 (after run R19) and 7.334 ns
+for release 2.3 (run R46), against
 7.803 ns for release 1.1, and the view check of each release of the grade
 fails if it exceeds 7.50 ns. They leave out the bounds that the
 SDC puts on the crossings between the clocks (exceptions with ``-through``

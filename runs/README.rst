@@ -435,6 +435,15 @@ record of each run is beside this table.
      - 0
      - 0
      - 644,030
+   * - R46
+     - 9b5179c
+     - release 2.3 laid out anew with each clock tree net kept on its side of the macros: slowest clock edge 0.190 ns at slow (0.331 ns before), SIGNOFF PASS with 26 of 26 own steps and the views; releases 3.2, 4.1 and 5.1 rebuilt byte for byte
+     - +0.119
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 625,912
 
 Records:
 
@@ -478,3 +487,4 @@ Records:
 * :doc:`r42_clock_check_extraction`
 * :doc:`r43_release_3_2_clock_tree`
 * :doc:`r44_clean_signoff`
+* :doc:`r46_release_2_3_clock_detours`

@@ -106,19 +106,19 @@ rpl_top-133-base,bench_accept_rate,1
 rpl_top-133-base,bench_cycles,12435
 rpl_top-133-base,bench_fill_end_ns,6799.2
 rpl_top-133-base,bench_fill_start_ns,1489.2
-rpl_top-133-base,cell_area_um2,624177
+rpl_top-133-base,cell_area_um2,625912
 rpl_top-133-base,core_area_um2,3.23241e+06
 rpl_top-133-base,die_area_um2,3.31953e+06
 rpl_top-133-base,excepted_endpoints,2380
 rpl_top-133-base,exceptions,24
-rpl_top-133-base,hold_slack_ns,0.045317
+rpl_top-133-base,hold_slack_ns,0.050686
 rpl_top-133-base,max_delays_ns,7.5
 rpl_top-133-base,period_ns,7.5
-rpl_top-133-base,power_mw,17.6032
-rpl_top-133-base,setup_slack_ns,0.120956
+rpl_top-133-base,power_mw,17.5448
+rpl_top-133-base,setup_slack_ns,0.11926
 rpl_top-133-base,synth_cells,22188
 rpl_top-133-base,timed_endpoints,25280
-rpl_top-133-base,wire_length_um,3.4219e+06
+rpl_top-133-base,wire_length_um,3.42693e+06
 rpl_top-133-eco2,bench_accept_rate,1
 rpl_top-133-eco2,bench_cycles,12435
 rpl_top-133-eco2,bench_fill_end_ns,6799.2
