@@ -437,7 +437,7 @@ record of each run is beside this table.
      - 644,030
    * - R46
      - 9b5179c
-     - release 2.3 laid out anew with each clock tree net kept on its side of the macros: slowest clock edge 0.190 ns at slow (0.331 ns before), SIGNOFF PASS with 26 of 26 own steps and the views; releases 3.2, 4.1 and 5.1 rebuilt byte for byte
+     - release 2.3 laid out anew with each clock tree net kept on its side of the macros: slowest clock edge 0.190 ns at slow (0.331 ns before), SIGNOFF PASS with 26 of 26 own steps and the views; make signoff on a clean checkout of 12e7013: four DEFs byte for byte, exit 0
      - +0.119
      - 0
      - +0.051

@@ -132,6 +132,25 @@ A clean clone of commit 9b5179c rebuilt release 2.3's DEF byte for byte
 (``make spare-gds``), and ``.ci/run`` on another clean clone of it, with
 an empty ``HOME``, passed 25 of 25 steps in 2,191 s.
 
+``make signoff`` on a clean clone of commit 12e7013, which adds this
+record, exited 0 after 129 minutes. It rebuilt the four handed-off DEFs
+byte for byte (fff1e06d18ac9dd3..., 65b2edec3c8491fe...,
+03e46af4bb9ecaba..., 9c864dd88459a7a7...):
+
+::
+
+   SIGNOFF PASS rpl_top-133-base: 31 passed; not applicable: lock, rebuilt, levels
+   26 passed, 0 failed
+   SIGNOFF PASS rpl32_top_lp: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   37 passed, 0 failed
+   SIGNOFF PASS rpl32_top_compact: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   35 passed, 0 failed
+   SIGNOFF OPEN rpl32_top_compact_133 (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, rebuilt, levels
+   35 passed, 0 failed
+
+The view checks passed, with least ``clk_core`` periods of 7.334 ns
+(2.3), 8.409 ns (3.0), 8.344 ns (3.2), 8.330 ns (4.1) and 7.097 ns (5.1).
+
 The first sign-off run of this layout failed the equivalence, netlist,
 gate-level, power and drop checks and found no parasitics for the split
 nets, because each copy's net had its instance's name, which a Verilog
