@@ -214,7 +214,7 @@ Product and release                  Power       ``VDD``     ``VSS``     Run
 ``rpl32_top_compact`` release 4.0    13.28 mW    0.037%      0.069%      R31
 ``rpl32_top_compact`` release 5.0    14.32 mW    0.062%      0.104%      R34
 ``rpl_top`` release 2.3              17.54 mW    0.092%      0.048%      R46
-``rpl32_top`` release 3.2            15.60 mW    0.089%      0.044%      R39
+``rpl32_top`` release 3.2            14.91 mW    0.062%      0.044%      R43
 ``rpl32_top_compact`` release 4.1    13.66 mW    0.032%      0.074%      R39
 ``rpl32_top_compact`` release 5.1    14.16 mW    0.070%      0.064%      R39
 ===================================  ==========  ==========  ==========  ======
@@ -285,9 +285,9 @@ same names, which ``make views-3.2`` builds for release 3.2 into
 ``build/views-3.2/``. Their abstract has release 3.0's size and every
 pin's layer and shape, supplies included, and the view check compares the
 two. Release 3.1's slow model's least ``clk_core`` period is 8.375 ns (run
-R28) and release 3.2's is 8.392 ns (run R39). Release 3.1 draws 15.36 mW on the
+R28) and release 3.2's is 8.344 ns (run R44). Release 3.1 draws 15.36 mW on the
 sustained workload where release 3.0 draws 19.11 mW (see Power), and
-release 3.2 draws 15.60 mW (run R39). Their timing models are their own, so time the
+release 3.2 draws 14.91 mW (run R43). Their timing models are their own, so time the
 chip again with them.
 
 Timing models
